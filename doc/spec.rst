@@ -307,7 +307,7 @@ is live. A lower-half flip at position q < 128 of K(m) component j has its cross
 K(m-1), entry q, at position 128 + j. An upper-half flip at q >= 128 has it in K(m+1), entry q - 128, at
 position j.
 
-A decision is dropped, and issues nothing, when:
+A decision is dropped, and issues nothing, in the first of these cases that applies:
 
 ========================================================  ============  ==========
 case                                                      name          counted
@@ -321,12 +321,13 @@ decision of the same batch
 ========================================================  ============  ==========
 
 The others are effective. An effective decision conflicts with each touched crossing component
-that is trusted, when ``VETO_EN`` is 1.
+that is trusted, when ``VETO_EN`` is 1. A component of set N + 1 counts as not trusted, because its
+bank still holds the flags of set N - 4.
 
 * No conflict: the decision is accepted if its queue entries fit (see "Queues"). Otherwise it is
   rejected for room (counted in ``ROOM``), with no flag change.
-* Accepted: A becomes trusted (with ``VETO_EN`` 1). If there are flips, A's own update and one
-  crossing update for each flip with a live crossing set go to the state queues, and one correction
+* Accepted: A becomes trusted (with ``VETO_EN`` 1). If there are flips, A's own update (if A's set is
+  live) and one crossing update for each flip with a live crossing set go to the state queues, and one correction
   for each flip goes to the hard-bit queues. Dirty is set on A and every crossing component, frozen is
   cleared on the crossing components. ``CORR_BITS`` counts the flips.
 * Conflict: see below.
@@ -348,16 +349,18 @@ the decision's reversal request T.
 * No reversal request: the decision is rejected and A frozen, and every conflicting component counts
   + 1. ``CONFLICTS`` counts it.
 
-A reversal admitted at V2 cycle u reserves room for its worst case: four entries in each hard-bit
-queue and four in each state queue of T's two crossing sets. At u + 1 it reads T's word with
-priority (the update read slot of T's bank). At u + 2 its updates enter the queues in place of the
-reservation:
+A reversal admitted at V2 cycle u reserves room for its worst case: one entry in the state queue of
+T's own bank, four in each state queue of T's two crossing sets (whether live or not) and four in
+each hard-bit queue. At u + 1 it reads T's word with priority, in the update read slot of T's bank;
+the read is merged like an engine read and written nowhere. At u + 2 its updates enter the queues in
+place of the reservation:
 
-* T's own update: the syndrome XOR h(p) over the undone positions, corrections and trial bits cleared.
-  It is written straight to the bank at u + 3, not through the queue, and counts as entering at u + 2.
-* The undone positions are T's valid corrections and the marks its trial bits name. Each gives a
-  crossing update (if the crossing set is live) and a hard-bit correction. These never count as
-  conflicts.
+* The undone positions are T's valid corrections and the marks its trial bits name, in increasing
+  order.
+* T's own update enters first: the XOR of h(p) over the undone positions, with corrections and trial
+  bits cleared.
+* Each undone position then gives a crossing update (if its crossing set is live) and a hard-bit
+  correction. These never count as conflicts.
 * Dirty is set on T and on each crossing component, and frozen is cleared on them.
 
 Because every queue entry of a reversal is in place by u + 2 and S covers it, a reversal admitted in
@@ -393,7 +396,8 @@ Drain
 
 * State queue: at each odd cycle the head leaves, unless a reversal holds the slot. A dead target is
   dropped. A column-buffer target is XORed into the buffer. A bank target is read at u and written
-  at u + 2.
+  at u + 2 with the head's change alone applied. Entries still waiting behind it are not written with
+  it, so no update is applied twice.
 * Correction queue: at each of its macro's two correction reads per frame the head leaves and is
   read, flipped and written back.
 * Egress clears every correction for the row it reads, at the end of the read cycle. A cleared entry
@@ -403,8 +407,8 @@ Visibility
 ~~~~~~~~~~
 
 A bank read at cycle t returns the entry with every update that entered a queue before t applied,
-whether it still waits, is in flight or has landed. An own update replaces the correction and trial
-fields. The RTL meets this by merging matching queue entries and in-flight writes into the read data.
+whether it still waits, is in flight or has landed, matched by set and entry. An own update replaces
+the correction and trial fields. The RTL meets this by merging matching queue entries and in-flight writes into the read data.
 
 Egress outputs row r with every correction that entered a queue before its read cycle applied. The
 schedule guarantees that no correction for a block arrives after egress has read it. The RTL
