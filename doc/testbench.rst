@@ -1,0 +1,153 @@
+Lilyturf-FEC testbench
+======================
+
+The top-level testbench ``lilyturf_fec_tb`` (tb/lilyturf_fec_tb.sv) drives the slice from the pins and
+checks it against cases written by the reference model's generator. It is written from the
+specification and the interface document. It uses no internal signal of the design, no DPI and no
+parameter override, and it writes no file. The design stands once, as ``dut``.
+
+Structure
+---------
+
+One module holds the bench. It runs these processes:
+
+* The clocks. ``clk`` runs at ``+period_ns`` and ``hclk`` at 2.5 ns. Both are low at time 0 and rise
+  first half a period later.
+* The stream process. It drives ``rst_n``, ``rx_start``, ``rx_mark`` and ``rx_data`` from one line of
+  stimulus.hex per cycle, right after the falling edge of ``clk``, and samples ``tx_valid``,
+  ``tx_start`` and ``tx_data`` 50 ps before the next rising edge.
+* The bus process, an AHB-Lite master that runs the script of events.hex.
+* A watchdog.
+
+``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0. The bench's ``hready`` is the slice's own
+``hreadyout``, since the slice is the only slave on the bus.
+
+Case files
+~~~~~~~~~~
+
+A run is named by ``+test=NAME`` and reads tests/cases/NAME/ with ``$readmemh``, relative to the
+project root. Before the run the bench counts the lines of every file and fails when they do not
+agree with meta.hex (K cycles, the number of events, the latency, the number of blocks out), when
+the event list does not end with the end word, or when an event starts after the case ends. The
+bench holds up to 262,144 cycles and 4,096 events.
+
+Bus master
+~~~~~~~~~~
+
+Each event is a single transfer (``NONSEQ``, ``hsize`` 2) or an ``hresetn`` pulse. It starts at the
+first falling edge of ``hclk`` at which the bench cycle has reached the event's cycle and the previous
+event has completed. The bus inputs change at falling edges of ``hclk``, half a period before the
+slave samples them, which matches the 1.25 ns input budget. The address phase waits while ``hready``
+is 0, and the data phase waits while ``hreadyout`` is 0.
+
+* The bench holds ``hresetn`` low for the first four ``hclk`` cycles of every run and releases it on a
+  falling edge.
+* An event of kind 4 pulls ``hresetn`` low for the given number of ``hclk`` cycles. The next event may
+  start on the edge that releases it, so a transfer lands in the first cycle after the reset.
+* Every transfer of the script must end with OKAY. Reads of kind 2 compare all 32 bits, reads of kind
+  3 compare bits 31:16 (``STATUS.CTRL_BLOCK``).
+* During an ``hresetn`` pulse ``hreadyout`` must be 1 from the second cycle on.
+
+In the first gap of at least 128 core cycles in the script, the bench also runs an error probe. A
+read of 0x00C, a write of 0xFFC, a byte write of ``CTRL`` and a halfword read of ``CTRL`` must each get
+the two-cycle ERROR response (``hresp`` 1 with ``hreadyout`` 0, then ``hresp`` 1 with ``hreadyout`` 1).
+A word read of ``CTRL`` must then return the last value the script wrote, or the reset value 0x2F. A
+run in which the probe finds no gap fails.
+
+Checks
+------
+
+The output compare uses expected.hex. The other checks use only the pins and the stimulus.
+
+=========================  ==================================================================
+check                      fails when
+=========================  ==================================================================
+output compare             ``{tx_valid, tx_start, tx_data}`` differs from expected.hex in a
+                           cycle whose check bit is 1. The first five mismatches are printed
+                           with cycle, expected and got, and the run stops at the fifth
+latency                    a block leaves with a latency other than the one in meta.hex
+missing block              an accepted block has not left 128 cycles after its due cycle, or
+                           is due before the end of the case and never leaves
+block count                the number of ``tx_start`` with ``tx_valid`` differs from meta.hex
+stray start                ``tx_start`` with ``tx_valid`` comes with no accepted block in flight
+``tx_valid`` steady        ``tx_valid`` falls with ``rst_n`` high in the last three cycles, or
+                           rises without ``tx_start``
+idle outputs               ``tx_start`` or ``tx_data`` is not 0 while ``tx_valid`` is 0
+reset                      ``tx_valid`` is not 0 three edges after ``rst_n`` is low
+bus                        a transfer of the script does not end OKAY, or a read differs
+error probe                see "Bus master"
+throughput                 in the workload run, a cycle of the steady window lacks ``tx_valid``
+bus waits                  a transfer waits more than 64 ``hclk`` cycles (the run stops)
+watchdog                   the run goes on 4,096 cycles past K (the run stops)
+nothing compared           no cycle had its check bit at 1
+=========================  ==================================================================
+
+The pin checks start once the first core reset has acted, three cycles after the first line
+with ``rst_n`` at 0, because the flops are not judged before reset.
+
+Latency
+~~~~~~~
+
+The bench measures latency at the pins and does not take it from the case. It follows the
+interface's acceptance rule. The first ``rx_start`` sampled at the third rising edge of ``clk`` after
+``rst_n`` rises, or later, starts block 1, and every 256 cycles after it a further block starts for
+as long as ``rst_n`` stays high. Each start goes into a queue. Every cycle with ``tx_start`` and
+``tx_valid`` takes the oldest start from the queue, and the difference of the two cycles is that
+block's latency. Three cycles after ``rst_n`` falls the queue is emptied, because the blocks in flight
+are lost with the reset. Every block's latency must equal the one in meta.hex (1544), so they are all
+equal. The worst latency of a run is printed as ``FIGURE latency_cycles N`` in every run where a block
+left.
+
+Throughput
+~~~~~~~~~~
+
+In the workload run the steady window goes from the first cycle with ``tx_valid`` to the last cycle
+whose check bit is 1. The bench prints ``FIGURE bits_per_cycle X``, which is 64 times the number of
+cycles in the window with ``tx_valid``, over the number of cycles in the window. It fails unless
+every cycle of the window is valid, so X is 64. It also prints ``FIGURE steady_start_ns`` and
+``FIGURE steady_end_ns`` as the window for the power run.
+
+Output
+~~~~~~
+
+Every run prints a line ``CASE NAME`` with the number of cycles, compared cycles, mismatches, blocks
+in and out, latency pairs with their lowest and highest latency, events run, reads checked, the
+longest bus wait and the number of errors. The last line is ``BENCH PASS`` only when every check
+passed and at least one cycle was compared, else ``BENCH FAIL``. Other failures print as
+``ERROR`` lines, the first twenty of them.
+
+Runs
+----
+
+The runs are listed in design.json, one ``+test=NAME`` each, and sign-off adds
+``+period_ns=0.909``.
+
+===================  ==============================================================
+run                  what it covers
+===================  ==============================================================
+workload             sustained traffic, the steady window and its throughput
+reset_core           ``rst_n`` alone in mid-traffic, ``rx_start`` and a bus access in
+                     the first cycle after it
+reset_ahb            ``hresetn`` alone in mid-traffic, a bus access in the first cycle
+                     after it
+controls             threshold and enable changes in mid-traffic, ``STATUS`` checked
+queue_fill           error patterns that fill the queues and force late reversals
+dr1_build_route      updates into the set being built
+dr2_retired_anchor   veto state of a retired set
+dr5_reversal_word    the reverted component's own word
+dr6_stale            stale decisions
+dr7_edge_rows        errors in the first and last rows, builder and engine writes
+heavy_reset          a core reset after heavy errors
+===================  ==============================================================
+
+Running by hand
+---------------
+
+From the project root, with the file lists of design.json::
+
+    verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal --top-module lilyturf_fec_tb \
+      --Mdir build/tb/obj -o sim RTL_FILES BENCH_FILES
+    build/tb/obj/sim +test=workload +period_ns=0.909
+
+Verilator warns that the clock delays are not constant (``ZERODLY``), which is expected, because the
+period comes from ``+period_ns``.
