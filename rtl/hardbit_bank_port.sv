@@ -1,0 +1,231 @@
+// Port logic of one hard-bit macro: the six-cycle frame, the correction queue and the egress lookup.
+module hardbit_bank_port #(
+  parameter int MACRO = 0,
+  parameter int PUSHES = 16
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  // Egress read of B(n-6) row r
+  input  logic                      egress_read,
+  input  logic [1:0]                egress_macro,
+  input  logic [7:0]                egress_address,
+  input  logic [2:0]                egress_slot,
+  input  logic [6:0]                egress_row,
+  output logic [7:0]                flip_valid,
+  output logic [7:0][6:0]           flip_column,
+
+  // Ingress write of B(n) row r
+  input  logic                      ingress_write,
+  input  logic [1:0]                ingress_macro,
+  input  logic [7:0]                ingress_address,
+  input  logic [127:0]              ingress_data,
+
+  // Corrections from the veto unit: {column[6:0], row[6:0], slot[2:0]}
+  input  logic [PUSHES-1:0]         push_valid,
+  input  logic [PUSHES-1:0][16:0]   push_data,
+  output logic [3:0]                occupancy,
+  input  logic                      drain_slot,
+
+  // Macro port
+  output logic                      macro_enable,
+  output logic                      macro_write,
+  output logic [7:0]                macro_address,
+  output logic [127:0]              macro_write_data,
+  input  logic [127:0]              macro_read_data
+);
+
+  localparam int WIDTH = 17;
+  localparam int KEY_WIDTH = 10;
+  localparam int DEPTH = 8;
+
+  typedef struct packed {
+    logic [6:0] column;
+    logic [6:0] row;
+    logic [2:0] slot;
+  } correction_t;
+
+  // Quotient of 128 s + r by 3, split as a per-slot base plus (remainder + r) / 3.
+  function automatic logic [7:0] row_address(input logic [2:0] slot, input logic [6:0] row);
+    logic [9:0] slot_rows;
+    logic [7:0] base;
+    logic [7:0] rest;
+    slot_rows = {slot, 7'd0};
+    base = 8'(slot_rows / 10'd3);
+    rest = 8'(slot_rows % 10'd3) + 8'(row);
+    return base + 8'(rest / 8'd3);
+  endfunction
+
+  // QUEUE
+  logic                          pop;
+  logic                          head_valid;
+  logic                          head_live;
+  correction_t                   head;
+  logic [3:0]                    queue_count;
+  logic [2:0]                    head_index;
+  logic [DEPTH-1:0]              lookup_match;
+  logic [DEPTH-1:0][WIDTH-1:0]   entries;
+  logic                          egress_here;
+  logic [DEPTH-1:0]              unused_marks;
+
+  assign egress_here = egress_read && egress_macro == 2'(MACRO);
+
+  update_queue #(
+    .WIDTH     (WIDTH),
+    .KEY_WIDTH (KEY_WIDTH),
+    .PUSHES    (PUSHES),
+    .DEPTH     (DEPTH)
+  ) queue (
+    .clk          (clk),
+    .rst          (rst),
+    .push_valid   (push_valid),
+    .push_data    (push_data),
+    .pop          (pop),
+    .head_valid   (head_valid),
+    .head_live    (head_live),
+    .head_data    (head),
+    .count        (queue_count),
+    .head_index   (head_index),
+    .lookup_key   ({egress_row, egress_slot}),
+    .lookup_match (lookup_match),
+    .entries      (entries),
+    .clear_valid  (egress_here),
+    .clear_key    ({egress_row, egress_slot}),
+    .mark_valid   (1'b0),
+    .mark_key     ('0),
+    .marked       (unused_marks)
+  );
+
+  assign occupancy = queue_count;
+
+  // FRAME
+  // The drain slots come from the stream count: this macro reads corrections while egress and
+  // ingress use the next macro.
+  logic ingress_here;
+  logic correction_read;
+
+  assign ingress_here = ingress_write && ingress_macro == 2'(MACRO);
+  assign pop = drain_slot;
+  assign correction_read = drain_slot && head_live;
+
+  // CORRECTION PIPELINE
+  // A read at c is flipped in c + 1 and written at c + 2; the write in flight replaces the macro
+  // data when both reads of a frame hit one row.
+  logic         read_valid;
+  logic [7:0]   read_address;
+  logic [6:0]   read_column;
+  logic         write_valid;
+  logic [7:0]   write_address;
+  logic [127:0] write_word;
+  logic [127:0] base_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      read_valid <= correction_read;
+      write_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (correction_read) begin
+      read_address <= row_address(head.slot, head.row);
+      read_column <= head.column;
+    end
+    if (read_valid) begin
+      write_address <= read_address;
+      write_word <= base_word ^ (128'd1 << read_column);
+    end
+  end
+
+  assign base_word = (write_valid && write_address == read_address) ? write_word : macro_read_data;
+
+  // MACRO PORT
+  always_comb begin
+    macro_enable = 1'b0;
+    macro_write = 1'b0;
+    macro_address = '0;
+    macro_write_data = ingress_data;
+    if (egress_here) begin
+      macro_enable = 1'b1;
+      macro_address = egress_address;
+    end else if (ingress_here) begin
+      macro_enable = 1'b1;
+      macro_write = 1'b1;
+      macro_address = ingress_address;
+    end else if (correction_read) begin
+      macro_enable = 1'b1;
+      macro_address = row_address(head.slot, head.row);
+    end else if (write_valid) begin
+      macro_enable = 1'b1;
+      macro_write = 1'b1;
+      macro_address = write_address;
+      macro_write_data = write_word;
+    end
+  end
+
+  // EGRESS LOOKUP
+  logic [DEPTH-1:0] lookup_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      lookup_taken <= '0;
+    end else begin
+      lookup_taken <= lookup_match & {DEPTH{egress_here}};
+    end
+  end
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      correction_t entry_k;
+      entry_k = entries[k];
+      flip_valid[k] = lookup_taken[k];
+      flip_column[k] = entry_k.column;
+    end
+  end
+
+  // EGRESS PROGRESS
+  logic [2:0] read_slot;
+  logic [6:0] read_row;
+  logic       read_started;
+  logic       block_open;
+  logic [2:0] current_slot;
+  logic [6:0] current_row;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_started <= 1'b0;
+      read_slot <= '0;
+      read_row <= '0;
+    end else if (egress_read) begin
+      read_started <= 1'b1;
+      read_slot <= egress_slot;
+      read_row <= egress_row;
+    end
+  end
+
+  assign current_slot = egress_read ? egress_slot : read_slot;
+  assign current_row = egress_read ? egress_row : read_row;
+  assign block_open = egress_read || (read_started && read_row != 7'd127);
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!((egress_here || ingress_here) && (correction_read || write_valid)))
+        else $error("hard-bit macro %0d asked twice in one cycle", MACRO);
+      assert (!(egress_here && ingress_here))
+        else $error("hard-bit macro %0d read and written by the stream together", MACRO);
+      assert (!(correction_read && write_valid))
+        else $error("hard-bit macro %0d correction read and write together", MACRO);
+      for (int i = 0; i < PUSHES; i++) begin
+        correction_t pushed;
+        pushed = push_data[i];
+        assert (!(push_valid[i] && block_open && pushed.slot == current_slot && pushed.row <= current_row))
+          else $error("correction for slot %0d row %0d after egress read it", pushed.slot, pushed.row);
+      end
+    end
+  end
+
+endmodule

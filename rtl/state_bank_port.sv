@@ -1,0 +1,298 @@
+// Port logic of one state bank: read and write slots, update queue, drain routing and read merging.
+module state_bank_port #(
+  parameter int PUSHES = 9
+) (
+  input  logic                      clk,
+  input  logic                      rst,
+
+  // Schedule
+  input  logic                      update_slot,        // odd cycle while running
+  input  logic [3:0]                build_set,          // N mod 16
+  input  logic [7:0]                build_limit,        // entries below this are built
+  input  logic                      bank_valid,
+
+  // Engine and reversal reads
+  input  logic                      engine_read,
+  input  logic [3:0]                engine_set,
+  input  logic [6:0]                engine_entry,
+  input  logic                      priority_read,
+  input  logic [3:0]                priority_set,
+  input  logic [6:0]                priority_entry,
+  output logic [63:0]               merged_word,
+
+  // Reversal of T: its own word is written straight back at u + 3
+  input  logic                      reversal_write,
+  input  logic [16:0]               reversal_delta,
+
+  // Updates from the veto unit
+  input  logic [PUSHES-1:0]         push_valid,
+  input  logic [PUSHES-1:0][48:0]   push_data,
+  output logic [3:0]                occupancy,
+
+  // Drains into the column buffers
+  output logic                      held_update_valid,
+  output logic [6:0]                held_update_column,
+  output logic [16:0]               held_update_delta,
+  output logic                      next_update_valid,
+  output logic [6:0]                next_update_column,
+  output logic [16:0]               next_update_delta,
+
+  // Macro ports
+  output logic                      read_enable,
+  output logic [6:0]                read_address,
+  input  logic [63:0]               read_data,
+  output logic                      update_write,
+  output logic [6:0]                update_address,
+  output logic [63:0]               update_data
+);
+
+  // Queue entry: {fields[19:0], own, delta[16:0], set[3:0], entry[6:0]}; the key is {set, entry}.
+  localparam int WIDTH = 49;
+  localparam int KEY_WIDTH = 11;
+  localparam int DEPTH = 8;
+
+  typedef struct packed {
+    logic [19:0] fields;
+    logic        own;
+    logic [16:0] delta;
+    logic [3:0]  set;
+    logic [6:0]  entry;
+  } update_t;
+
+  // QUEUE
+  logic                          pop;
+  logic                          head_valid;
+  logic                          head_live;
+  update_t                       head;
+  logic [3:0]                    queue_count;
+  logic [2:0]                    head_index;
+  logic [KEY_WIDTH-1:0]          lookup_key;
+  logic [DEPTH-1:0]              lookup_match;
+  logic [DEPTH-1:0][WIDTH-1:0]   entries;
+  logic [DEPTH-1:0]              own_voided;
+  logic                          head_own;
+
+  update_queue #(
+    .WIDTH     (WIDTH),
+    .KEY_WIDTH (KEY_WIDTH),
+    .PUSHES    (PUSHES),
+    .DEPTH     (DEPTH)
+  ) queue (
+    .clk          (clk),
+    .rst          (rst),
+    .push_valid   (push_valid),
+    .push_data    (push_data),
+    .pop          (pop),
+    .head_valid   (head_valid),
+    .head_live    (head_live),
+    .head_data    (head),
+    .count        (queue_count),
+    .head_index   (head_index),
+    .lookup_key   (lookup_key),
+    .lookup_match (lookup_match),
+    .entries      (entries),
+    .clear_valid  (1'b0),
+    .clear_key    ('0),
+    .mark_valid   (reversal_write),
+    .mark_key     ({priority_set, priority_entry}),
+    .marked       (own_voided)
+  );
+
+  // A reversal rewrites the correction fields of T, so the own updates of T still waiting keep only
+  // their syndrome change.
+  assign head_own = head.own && !own_voided[head_index];
+
+  assign occupancy = queue_count;
+
+  // DRAIN ROUTING
+  logic [3:0] distance;
+  logic       route_next;
+  logic       route_held;
+  logic       route_bank;
+
+  assign pop = update_slot && !priority_read;
+  assign distance = head.set - build_set;
+
+  always_comb begin
+    route_next = 1'b0;
+    route_held = 1'b0;
+    route_bank = 1'b0;
+    if (pop && head_valid) begin
+      if (distance == 4'd1) begin
+        route_next = 1'b1;
+      end else if (distance == 4'd0) begin
+        if ({1'b0, head.entry} < build_limit) begin
+          route_bank = 1'b1;
+        end else begin
+          route_held = 1'b1;
+        end
+      end else if (distance >= 4'd12 && bank_valid) begin
+        route_bank = 1'b1;
+      end
+    end
+  end
+
+  assign held_update_valid = route_held;
+  assign held_update_column = head.entry;
+  assign held_update_delta = head.delta;
+  assign next_update_valid = route_next;
+  assign next_update_column = head.entry;
+  assign next_update_delta = head.delta;
+
+  // READ PORT
+  // Even cycles serve the engine, odd cycles the reversal read or the queue head.
+  always_comb begin
+    read_enable = 1'b0;
+    read_address = engine_entry;
+    lookup_key = {engine_set, engine_entry};
+    if (engine_read) begin
+      read_enable = 1'b1;
+    end else if (priority_read) begin
+      read_enable = 1'b1;
+      read_address = priority_entry;
+      lookup_key = {priority_set, priority_entry};
+    end else if (route_bank) begin
+      read_enable = 1'b1;
+      read_address = head.entry;
+    end
+  end
+
+  // UPDATE PIPELINE
+  // The head read at u is changed in u + 1 and written at u + 2.
+  logic        change_valid;
+  update_t     change;
+  logic [63:0] changed_word;
+  logic        write_valid;
+  logic [6:0]  write_entry;
+  logic [63:0] write_word;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      change_valid <= 1'b0;
+      write_valid <= 1'b0;
+    end else begin
+      change_valid <= route_bank;
+      write_valid <= change_valid || reversal_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (route_bank) begin
+      change <= head;
+      change.own <= head_own;
+    end
+    if (change_valid) begin
+      write_entry <= change.entry;
+      write_word <= changed_word;
+    end else if (reversal_write) begin
+      write_entry <= read_entry;
+      write_word <= reversed_word;
+    end
+  end
+
+  assign update_write = write_valid;
+  assign update_address = write_entry;
+  assign update_data = write_word;
+
+  // WRITE FORWARDING
+  // A write in the cycle of a read leaves the macro output undefined, so its word is taken instead.
+  logic [6:0]  read_entry;
+  logic        forward_valid;
+  logic [63:0] forward_word;
+  logic [63:0] base_word;
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      read_entry <= read_address;
+      forward_valid <= write_valid && write_entry == read_address;
+      forward_word <= write_word;
+    end
+  end
+
+  always_comb begin
+    if (forward_valid) begin
+      base_word = forward_word;
+    end else if (write_valid && write_entry == read_entry) begin
+      base_word = write_word;
+    end else begin
+      base_word = read_data;
+    end
+  end
+
+  logic [63:0] reversed_word;
+
+  always_comb begin
+    reversed_word = base_word;
+    reversed_word[16:0] = base_word[16:0] ^ reversal_delta;
+    reversed_word[54:35] = '0;
+  end
+
+  always_comb begin
+    changed_word = base_word;
+    changed_word[16:0] = base_word[16:0] ^ change.delta;
+    if (change.own) begin
+      changed_word[54:35] = change.fields;
+    end
+  end
+
+  // QUEUE MERGE
+  // Matches are taken in the read cycle, before that cycle's pushes, and applied a cycle later.
+  logic [DEPTH-1:0] merge_match;
+  logic [DEPTH-1:0] merge_newest_own;
+  logic [DEPTH-1:0] newest_own;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      update_t entry_k;
+      logic [2:0] age_k;
+      entry_k = entries[k];
+      age_k = 3'(k) - head_index;
+      newest_own[k] = lookup_match[k] && entry_k.own && !own_voided[k];
+      for (int j = 0; j < DEPTH; j++) begin
+        update_t entry_j;
+        logic [2:0] age_j;
+        entry_j = entries[j];
+        age_j = 3'(j) - head_index;
+        if (lookup_match[j] && entry_j.own && !own_voided[j] && age_j > age_k) begin
+          newest_own[k] = 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_enable) begin
+      merge_match <= lookup_match & {DEPTH{engine_read || priority_read}};
+      merge_newest_own <= newest_own & {DEPTH{engine_read || priority_read}};
+    end
+  end
+
+  always_comb begin
+    logic [16:0] delta_sum;
+    logic [19:0] own_fields;
+    delta_sum = '0;
+    own_fields = '0;
+    for (int k = 0; k < DEPTH; k++) begin
+      update_t entry_k;
+      entry_k = entries[k];
+      delta_sum = delta_sum ^ ({17{merge_match[k]}} & entry_k.delta);
+      own_fields = own_fields | ({20{merge_newest_own[k]}} & entry_k.fields);
+    end
+    merged_word = base_word;
+    merged_word[16:0] = base_word[16:0] ^ delta_sum;
+    if (merge_newest_own != '0) begin
+      merged_word[54:35] = own_fields;
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(engine_read && (priority_read || update_slot)))
+        else $error("state bank read port asked twice");
+      assert (!(reversal_write && change_valid))
+        else $error("state bank reversal write meets an update write");
+    end
+  end
+
+endmodule

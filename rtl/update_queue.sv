@@ -1,0 +1,164 @@
+// First-in first-out queue of pending updates with ordered multiple pushes and lookup by key.
+module update_queue #(
+  parameter int WIDTH = 17,
+  parameter int KEY_WIDTH = 10,
+  parameter int PUSHES = 4,
+  parameter int DEPTH = 8
+) (
+  input  logic                           clk,
+  input  logic                           rst,
+
+  input  logic [PUSHES-1:0]              push_valid,
+  input  logic [PUSHES-1:0][WIDTH-1:0]   push_data,
+
+  input  logic                           pop,
+  output logic                           head_valid,
+  output logic                           head_live,
+  output logic [WIDTH-1:0]               head_data,
+  output logic [$clog2(DEPTH):0]         count,
+  output logic [$clog2(DEPTH)-1:0]       head_index,
+
+  input  logic [KEY_WIDTH-1:0]           lookup_key,
+  output logic [DEPTH-1:0]               lookup_match,
+  output logic [DEPTH-1:0][WIDTH-1:0]    entries,
+
+  input  logic                           clear_valid,
+  input  logic [KEY_WIDTH-1:0]           clear_key,
+
+  input  logic                           mark_valid,
+  input  logic [KEY_WIDTH-1:0]           mark_key,
+  output logic [DEPTH-1:0]               marked
+);
+
+  localparam int INDEX_WIDTH = $clog2(DEPTH);
+  localparam int COUNT_WIDTH = INDEX_WIDTH + 1;
+  localparam int RANK_WIDTH = $clog2(PUSHES + 1);
+
+  // STORAGE
+  logic [DEPTH-1:0][WIDTH-1:0] slot_data;
+  logic [DEPTH-1:0]            slot_cleared;
+  logic [INDEX_WIDTH-1:0]      head;
+  logic [COUNT_WIDTH-1:0]      occupancy;
+  logic [DEPTH-1:0]            occupied;
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      logic [INDEX_WIDTH-1:0] age;
+      age = INDEX_WIDTH'(k) - head;
+      occupied[k] = COUNT_WIDTH'(age) < occupancy;
+    end
+  end
+
+  assign head_valid = occupancy != '0;
+  assign head_live = head_valid && !slot_cleared[head];
+  assign head_data = slot_data[head];
+  assign count = occupancy;
+  assign head_index = head;
+  assign entries = slot_data;
+
+  // LOOKUP
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      lookup_match[k] = occupied[k] && !slot_cleared[k] && slot_data[k][KEY_WIDTH-1:0] == lookup_key;
+    end
+  end
+
+  // PUSH PLACEMENT
+  logic [PUSHES-1:0][RANK_WIDTH-1:0] rank;
+  logic [RANK_WIDTH-1:0]             push_total;
+  logic [INDEX_WIDTH-1:0]            tail;
+  logic [DEPTH-1:0][PUSHES-1:0]      select;
+  logic [DEPTH-1:0]                  slot_write;
+  logic [DEPTH-1:0][WIDTH-1:0]       slot_write_data;
+
+  always_comb begin
+    logic [RANK_WIDTH-1:0] running;
+    running = '0;
+    for (int i = 0; i < PUSHES; i++) begin
+      rank[i] = running;
+      running = running + RANK_WIDTH'(push_valid[i]);
+    end
+    push_total = running;
+  end
+
+  assign tail = head + occupancy[INDEX_WIDTH-1:0];
+
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      logic [INDEX_WIDTH-1:0] offset;
+      offset = INDEX_WIDTH'(k) - tail;
+      slot_write_data[k] = '0;
+      for (int i = 0; i < PUSHES; i++) begin
+        select[k][i] = push_valid[i] && rank[i] == RANK_WIDTH'(offset);
+        slot_write_data[k] = slot_write_data[k] | ({WIDTH{select[k][i]}} & push_data[i]);
+      end
+      slot_write[k] = |select[k];
+    end
+  end
+
+  // STATE
+  logic popping;
+
+  assign popping = pop && head_valid;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head <= '0;
+      occupancy <= '0;
+    end else begin
+      head <= head + INDEX_WIDTH'(popping);
+      occupancy <= occupancy + COUNT_WIDTH'(push_total) - COUNT_WIDTH'(popping);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < DEPTH; k++) begin
+      if (slot_write[k]) begin
+        slot_data[k] <= slot_write_data[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_cleared <= '0;
+    end else begin
+      for (int k = 0; k < DEPTH; k++) begin
+        if (slot_write[k]) begin
+          slot_cleared[k] <= 1'b0;
+        end else if (clear_valid && occupied[k] && slot_data[k][KEY_WIDTH-1:0] == clear_key) begin
+          slot_cleared[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // MARKS
+  // A mark is a per-entry flag for the user of the queue, set by key and cleared when the slot is reused.
+  logic [DEPTH-1:0] slot_marked;
+
+  assign marked = slot_marked;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_marked <= '0;
+    end else begin
+      for (int k = 0; k < DEPTH; k++) begin
+        if (slot_write[k]) begin
+          slot_marked[k] <= 1'b0;
+        end else if (mark_valid && occupied[k] && slot_data[k][KEY_WIDTH-1:0] == mark_key) begin
+          slot_marked[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // CHECKS
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (32'(occupancy) + 32'(push_total) <= DEPTH)
+        else $error("update_queue overflow: %0d entries and %0d pushes", occupancy, push_total);
+    end
+  end
+
+endmodule
