@@ -27,9 +27,6 @@ class StaircaseTransmitter:
 
 
 class Channel:
-    """Flips each bit with probability flip, marks flipped bits with probability
-    flipped_mark and the others with probability other_mark."""
-
     def __init__(self, seed, flip, flipped_mark, other_mark):
         self.random = random.Random(seed)
         self.flip = flip
@@ -56,7 +53,6 @@ class Channel:
 
 
 def place_errors(rows, errors=(), marks=()):
-    """Flips the listed (row, column) bits and marks the listed (row, column) bits."""
     received = list(rows)
     mark_rows = [0] * 128
     for row, column in errors:

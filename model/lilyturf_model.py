@@ -393,6 +393,13 @@ class Slice:
             self.counters[name] += amount
             self.counter_changes.append((self.bench_cycle, name, self.counters[name]))
 
+    def flags(self, set_number, entry):
+        bank = set_number % 5
+        if self.bank_set[bank] != set_number:
+            return None
+        return {"trusted": self.trusted[bank][entry], "frozen": self.frozen[bank][entry],
+                "dirty": self.dirty[bank][entry], "count": self.count[bank][entry]}
+
     def fail(self, text):
         raise ModelError(f"bench cycle {self.bench_cycle} T {self.T}: {text}")
 
@@ -471,6 +478,8 @@ class Slice:
             self._correction_drain(T)
             self._enqueue(T, entries)
         else:
+            # Clear the new set's flags ahead of the V1 read of the same cycle, so that position 4's
+            # first crossings into K(n) never see the anchors of K(n-5).
             if T % 256 == 3:
                 self._start_set((T - 3) // 256 + 1)
             self._state_drains(T)
@@ -566,6 +575,7 @@ class Slice:
         entry.corrections = ()
         entry.trial = (False, False)
         entry.built = True
+        self.log(f"BUILD K({N})[{e}] b{N % 5} syn 0x{entry.syndrome:05x} marks {list(entry.marks)}")
 
     # ENGINE READS
 
@@ -592,7 +602,7 @@ class Slice:
             self.dirty[bank][e] = False
             decision.syndrome = entry.syndrome
             decision.marks = entry.marks
-            self.log(f"READ p{position} K({set_number})[{e}] syn 0x{entry.syndrome:05x} marks {list(entry.marks)} "
+            self.log(f"READ p{position} K({set_number})[{e}] b{bank} syn 0x{entry.syndrome:05x} marks {list(entry.marks)} "
                      f"corr {list(entry.corrections)} trial {int(entry.trial[0])}{int(entry.trial[1])}")
             if not controls.decode:
                 decision.none_reason = "disabled"
@@ -703,7 +713,8 @@ class Slice:
                     queue = crossing_set % 5
                     if self._occupancy_state(queue, start_state, added_state) + 4 > QUEUE_DEPTH:
                         fits = False
-            # A reversal of a set that retires before u + 2 could not land before egress reads its lower block.
+            # Refuse a reversal whose anchor's set retires before u + 2. Its undone lower bits would reach
+            # egress after the row was read, and its word would land in the bank of the new set.
             landing_live = self.live(target, self.build_set(T + 2))
             if fits and landing_live:
                 target_bank = target % 5
@@ -715,6 +726,7 @@ class Slice:
                         self._count_conflict(crossing)
                 for queue in range(3):
                     self.reserved_correction[queue] += 4
+                # Both crossing queues are reserved even when one crossing set is dead.
                 for crossing_set in (target - 1, target + 1):
                     self.reserved_state[crossing_set % 5] += 4
                 self.reversal = {"admitted": T, "set": target, "entry": target_entry, "by": decision,
@@ -790,7 +802,6 @@ class Slice:
                     self.frozen[crossing[1] % 5][crossing[2]] = False
         self.count_up("CORR_BITS", len(candidate.flips))
         decision.outcome = "accepted"
-        decision.detail = candidate.attempt
         entries.extend(new_state)
         entries.extend(new_corrections)
 
@@ -798,8 +809,9 @@ class Slice:
         flips = list(decision.candidate.flips) if decision.candidate is not None else []
         attempt = decision.candidate.attempt if decision.candidate is not None else "-"
         if decision.outcome != "none" or decision.none_reason == "failed":
-            self.log(f"V2 p{decision.position} K({decision.set})[{decision.entry}] {decision.outcome} "
-                     f"{decision.detail} attempt {attempt} flips {flips}")
+            detail = f" {decision.detail}" if decision.detail else ""
+            self.log(f"V2 p{decision.position} K({decision.set})[{decision.entry}] {decision.outcome}{detail} "
+                     f"attempt {attempt} flips {flips}")
         self.record("decision", position=decision.position, set=decision.set, entry=decision.entry,
                     outcome=decision.outcome, detail=decision.detail, attempt=attempt, flips=tuple(flips),
                     period=(decision.read_cycle + LEAD) // 256 + 1,
@@ -841,6 +853,8 @@ class Slice:
         self.frozen[bank][e] = False
         label = f"rev K({set_number})[{e}]"
         entries = []
+
+        # Liveness of the crossing sets is taken at u + 2, when the entries go in.
         for position in reversal["undone"]:
             target, target_entry, crossing_delta = crossing_of(set_number, e, position)
             if self.live(target, N):
@@ -856,6 +870,7 @@ class Slice:
             self.reserved_state[crossing_set % 5] -= 4
         self.log(f"REVLAND K({set_number})[{e}] syn 0x{entry.syndrome:05x} undone {list(reversal['undone'])}")
         self.record("reversal", set=set_number, entry=e, undone=reversal["undone"], admitted=reversal["admitted"],
+                    syndrome=entry.syndrome,
                     by=(reversal["by"].position, reversal["by"].set, reversal["by"].entry),
                     period=(reversal["by"].read_cycle + LEAD) // 256 + 1)
         self._pending_reversal_check = (set_number, e)
@@ -868,6 +883,8 @@ class Slice:
         for item in entries:
             if isinstance(item, StateUpdate):
                 item.entered = T
+
+                # An update for the next set waits in the queue of its future bank, which still holds K(N-4).
                 queue = item.target % 5
                 self.state_queues[queue].append(item)
                 target_set = self.sets.get(item.target)
@@ -928,7 +945,8 @@ class Slice:
             route = self._route(T, N, update)
             self.log(f"SQOUT b{queue} K({update.target})[{update.entry}] {route}")
             self.record("route", set=update.target, entry=update.entry, route=route, entered=update.entered,
-                        own=update.own, origin=update.origin)
+                        own=update.own, origin=update.origin, builder_set=N,
+                        build_cycle=self.build_cycle(update.target, update.entry))
 
     def _route(self, T, N, update):
         x = update.target
@@ -1121,10 +1139,11 @@ def _selftest_decoder(generator):
                 patterns += 1
         if decode_syndrome(0) != ():
             raise ModelError("decoder flips bits of a codeword")
+    # Minimum distance six: three errors are always detected, never miscorrected.
     for trial in range(2000):
         errors = generator.sample(range(256), 3)
         result = decode_syndrome(_word_syndrome(sum(1 << p for p in errors)))
-        if result is not None and (len(result) > 2 or set(result) & set(errors)):
+        if result is not None:
             raise ModelError(f"three errors {errors} decode to {result}")
     for syndrome in range(1 << 17):
         if generator.random() < 0.02:
@@ -1162,6 +1181,35 @@ def _selftest_stream(generator, corrupt=False):
     return model.counters["BLOCKS"]
 
 
+def _selftest_noisy(generator, num_cores):
+    previous = [0] * 128
+    blocks = []
+    received = []
+    for index in range(10):
+        previous = encode_block(previous, [generator.getrandbits(111) for _ in range(128)])
+        blocks.append(previous)
+        noisy = list(previous)
+        if index < 3:
+            for _ in range(60):
+                noisy[generator.randrange(128)] ^= 1 << generator.randrange(128)
+        received.append(noisy)
+    model = Slice(num_cores=num_cores)
+    pins = [(0, 0, 0, 0)] * 8 + [(1, 0, 0, 0)] * 4 + list(stream_pins(received))
+    out_rows = []
+    for rst_n, start, data, mark in pins:
+        valid, tx_start, tx_data = model.step(rst_n, start, data, mark)
+        if valid:
+            out_rows.append(tx_data)
+    left = 0
+    for index, beat in enumerate(out_rows[:3 * 256]):
+        block, offset = divmod(index, 256)
+        row, half = divmod(offset, 2)
+        left += bin(beat ^ ((blocks[block][row] >> (64 * half)) & MASK64)).count("1")
+    if model.counters["CORR_BITS"] < 150 or left > 10:
+        raise ModelError(f"noisy stream at NUM_CORES {num_cores}: {left} errors left, {model.counters}")
+    return model.counters["CORR_BITS"], left
+
+
 def selftest():
     generator = random.Random(20240611)
     _selftest_encoder(generator)
@@ -1170,6 +1218,10 @@ def selftest():
     print(f"selftest decoder: {patterns} patterns of 0 to 2 errors decoded exactly")
     blocks = _selftest_stream(generator)
     print(f"selftest stream: {blocks} clean blocks out unchanged, no flips")
+    for num_cores in (1, 2):
+        flips, left = _selftest_noisy(generator, num_cores)
+        print(f"selftest noisy stream at NUM_CORES {num_cores}: {flips} bits flipped, {left} errors left, "
+              f"window checks passed")
     try:
         _selftest_stream(generator, corrupt=True)
     except ModelError as error:

@@ -1,0 +1,247 @@
+Lilyturf-FEC reference model and test cases
+===========================================
+
+The reference model (model/lilyturf_model.py) is the executable form of the specification
+(doc/spec.rst). It takes the pin values of each bench cycle (``rst_n``, ``rx_start``, ``rx_data``,
+``rx_mark``) and the control values that the AHB side delivers, and it gives ``tx_valid``,
+``tx_start`` and ``tx_data`` for the same cycle. The testbench compares the slice with these values
+bit for bit in every cycle, so the model follows the slot schedule of the specification exactly and
+is written for that, not for speed. It uses the Python 3.11 standard library only.
+
+The encoder and the channel are in model/channel.py, and the case generator is model/gen_cases.py.
+The cases in tests/cases/ are generated files, committed with the generator.
+
+What the model covers
+---------------------
+
+* GF(2^8) with 0x11D, the parity-check columns h(p), component syndromes, and bounded-distance
+  decoding by the table of the specification, with trials for ``NUM_CORES`` of 1 and 2 (default 2).
+* Marks: the first two marked rows of the column of B(n-1), then the first two marked columns of the
+  row of B(n).
+* The staircase encoder from the all-zero block 0, with the 17 parity bits found by a precomputed
+  GF(2) inverse, and a seeded channel that flips bits with probability p and marks flipped bits with
+  probability q and other bits with probability r. Directed cases place errors by hand.
+* The reset synchronizer (two flops, synchronous reset), so that ``rx_start`` counts from the third
+  rising edge after ``rst_n`` rises, and outputs drop three edges after ``rst_n`` falls.
+* Ingress with both column buffers, the row-0 overwrite and the builder, and updates into the set
+  being built routed by the build pointer (next buffer, held buffer or bank).
+* State banks with the visibility rule, valid flags, and the veto flags (trusted, frozen, dirty, count)
+  with the V1 and V2 timing, batches in position order, staleness and liveness.
+* All eight queues with exact occupancy: entries at the start of the cycle, open reservations and the
+  batch's own entries. State queues drain on odd cycles except in a reversal's priority read slot.
+  Correction queues drain in the two correction reads of their macro's six-cycle frame. Egress
+  clears entries of the row it reads, and a cleared entry keeps its place.
+* Reversals: priority read at u + 1, reservation, entries at u + 2, the batch after is stale.
+* Egress, the output pipeline with a latency of 1544 cycles, ``tx_valid`` and ``tx_start``.
+* The counters ``CORR_BITS``, ``CONFLICTS``, ``STALE``, ``ROOM``, ``REVERSALS``, ``SYNC_ERR`` and
+  ``BLOCKS``.
+* Control values that take effect at a decode period start chosen by the case, or at once before the
+  first ``rx_start``. After a core reset the core runs with 0x2F until the AHB side's value arrives.
+
+The model raises an error, and the generator stops, when one of its own checks fails:
+
+* At every decode period start, every built entry of every live set (with the updates still queued
+  for it) holds the syndrome recomputed from the corrected hard bits.
+* After every reversal the reverted word holds the syndrome of its corrected hard bits.
+* No correction enters for a row that egress has already read.
+* No queue holds more than eight entries, no engine reads an entry that is not built or that has an
+  update not yet routed, and no update reaches a column buffer while row 0 overwrites that column.
+
+Readings of the specification
+-----------------------------
+
+Where the specification leaves a choice, the model takes the reading below. Each is also noted in a
+comment of the model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - point
+     - reading taken
+   * - V1 read at T_n + 3, the cycle of the bank clear
+     - The V1 read already sees the cleared flags. Otherwise position 4's decision of entry 1 would
+       meet the anchors of K(n-5) for every upper-half flip. ``dr2_retired_anchor`` depends on it.
+   * - Reversal of an anchor in K(n-5), requested by position 1 at V2 = T_n + 2
+     - K(n-5) is still live at T_n + 2 (N = n - 1), but it is dead at u + 2. Such a reversal is not
+       admitted, the decision is rejected and frozen, and ``CONFLICTS`` counts it. Admitting it would
+       land corrections of B(n-6) row 0 after egress has read it and write the word into the bank
+       of K(n).
+   * - Liveness of a reversal's crossing updates
+     - Taken at u + 2, when the entries enter.
+   * - Reservation of a reversal
+     - Four entries in each correction queue and four in the state queues of banks m - 1 and m + 1
+       (mod 5), whether or not those crossing sets are live.
+   * - Queue of an update for set N + 1
+     - The queue of bank (N + 1) mod 5, which still holds K(N - 4).
+   * - Clean decodes
+     - A clean decode with A dirty at V1, or in the batch after a reversal, is stale and counted in
+       ``STALE``. A clean decode does not set A's dirty flag.
+   * - Flips into block 0
+     - A lower-half flip of K(1) puts a correction for the virtual block 0 into a correction queue like
+       any other. It is never output.
+   * - ``CTRL_BLOCK`` after a core reset followed at once by ``rx_start``
+     - The value sent after the reset reaches the core after the stream has started, so it takes
+       effect at the start of decode period 2 and reads back as block 2.
+
+Case format
+-----------
+
+Each case is a folder tests/cases/NAME/ with four $readmemh files, one hex word a line. Line k of a
+stream file is bench cycle k, the cycle that ends with rising edge k + 1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - file
+     - contents
+   * - stimulus.hex
+     - 130 bits a line: ``{rst_n, rx_start, rx_mark[63:0], rx_data[63:0]}``
+   * - expected.hex
+     - 67 bits a line: ``{check, tx_valid, tx_start, tx_data[63:0]}``. Check is 0 in the first
+       three cycles of every ``rst_n`` low phase, while the reset passes the synchronizer.
+   * - events.hex
+     - four words an event (bench cycle, kind, address, data), then ``ffffffff``. Kinds: 1 write,
+       2 read with exact data, 3 read of ``STATUS.CTRL_BLOCK`` (bits 31:16), 4 ``hresetn`` low for
+       data ``hclk`` cycles, 6 SNAP write.
+   * - meta.hex
+     - cycles, events, latency (1544), blocks out, then the blocks out of each stream (one word per
+       accepted first ``rx_start``, the power-on stream first).
+
+Every case starts with ``rst_n`` low for 16 cycles and the stream at bench cycle 160, with
+``rx_start`` on every block boundary. The stream carries flush blocks (zero information, no errors)
+to the end, so every data block leaves. A CTRL write is placed at least 64 core cycles before the
+decode period start where it must take effect, or at least 24 cycles after one, and it is checked by
+a kind-3 read of ``STATUS``. The SNAP and the seven counter reads come at the end, 100 cycles into a
+block period, after the last change of every counter other than ``BLOCKS``. The generator refuses a
+case in which a counter changes within 120 cycles of the SNAP (60 for ``BLOCKS``), or with events
+closer than 20 cycles.
+
+Cases
+-----
+
+Each directed case asserts in the generator that the model showed its event, so a case that stops
+exercising its rule fails to generate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 56 18
+
+   * - case
+     - cycles
+     - what it exercises
+     - finding
+   * - workload
+     - 7328
+     - 20 data blocks at p = 0.006, q = 0.5, r = 0.003, then flush. Every block carries errors.
+       Asserts trials accepted, conflicts, reversals and stale decisions, and fewer than 5% of the
+       errors left.
+     - sustained traffic, activity
+   * - reset_core
+     - 6506
+     - Core reset in mid-traffic, 120 beats into block 9. SNAP, counter read and CTRL write while the
+       core is in reset. ``rx_start`` in the last reset cycle (ignored) and in the first cycle after
+       (accepted), then a SNAP at once. ``CTRL_BLOCK`` 2 and the counters after the reset.
+     - DR-9
+   * - reset_ahb
+     - 5280
+     - CTRL 0x3F before the stream, ``hresetn`` in mid-traffic, a CTRL read in the first cycle after it
+       (0x2F), counters read 0, the reset value resent and taking effect at block 6. One misaligned
+       ``rx_start`` (``SYNC_ERR`` 1).
+     - DR-9
+   * - controls
+     - 6304
+     - ``TRIAL_EN`` 0 at block 4, ``THRESH`` 1 at 6 (written 30 cycles after a period start), ``VETO_EN``
+       0 at 8 (written 64 cycles before), ``REV_EN`` 0 and ``THRESH`` 3 at 9 (written 24 cycles after
+       the start of 8), ``DEC_EN`` 0 at 11 and 0x2F at 12, each checked in ``STATUS``. Asserts that
+       every value changes the decisions of its periods.
+     - DR-10
+   * - queue_fill
+     - 3744
+     - ``THRESH`` 1 and ``DEC_EN`` 0 until block 7, so four sets decide for the first time in one
+       period. Dense errors fill every queue, decisions are rejected for room and reversals are
+       refused for room. Ends with a position-1 reversal in slot 125 and a reversal of a
+       position-1 anchor in slot 127, whose undone bit lands in row 0 of B(2) one cycle before
+       egress reads it.
+     - DR-4
+   * - dr1_build_route
+     - 3744
+     - Errors at (10, 100), (50, 50), (51, 50) of B(3) and (0, 127) of B(2): updates into K(4) one
+       cycle before and one after the switch from held buffer to bank, and an update that enters
+       while its set is still the next one. ``DEC_EN`` 0 at block 6 lets position 3 correct rows 0 to 3
+       of B(5) during the lead, one update entering in the build cycle of its entry.
+     - DR-1, DR-7
+   * - dr2_retired_anchor
+     - 3744
+     - ``THRESH`` 0, ``VETO_EN`` 0 at block 4 only. A five-error miscorrection in K(3) makes the anchor
+       K(2)[21] end trusted and frozen. Rows 0, 1 and 2 of B(6) carry errors in column 21 that only
+       their row components can fix, decided when K(7) is the next set, in the cycle of the bank clear
+       and after it.
+     - DR-2
+   * - dr5_reversal_word
+     - 3488
+     - ``THRESH`` 1. Anchor K(2)[40] miscorrects five errors into one wrong bit, is reverted, decodes
+       again and is reverted a second time. Asserts the reverted word's syndrome after each reversal,
+       the stale batch after it, and a clean block 2 at the output.
+     - DR-5
+   * - dr6_stale
+     - 3488
+     - Bit (20, 22) of B(2) wrong in a row component that succeeds only in its second period, so the
+       column component is read before the row's update and is stale by its dirty flag. A diagonal
+       bit (60, 60) of B(4) gives a stale decision within one batch. No conflict, no freeze.
+     - DR-6
+   * - dr7_edge_rows
+     - 5792
+     - 14 blocks with errors only in rows 0 to 4 and 122 to 127. Asserts updates into the set being
+       built within nine cycles before and after the build of their entry.
+     - DR-7
+   * - heavy_reset
+     - 5778
+     - Heavy errors (p = 0.012) with room rejections and conflicts, a core reset, then clean
+       traffic. Asserts that every read after the reset is of an invalid bank or clean, and that the
+       counters stay at 0.
+     - DR-3
+
+DR-8 (the macro model) is covered by every case, since every case overwrites each slot of the
+hard-bit macros. DR-11 to DR-13 are flow findings and have no bench case.
+
+Running
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - command
+     - what it does
+   * - ``python3 model/lilyturf_model.py --selftest``
+     - encoder round trip, every 0 to 2 error pattern of three codewords, 3-error detection, a clean
+       stream with no flips, noisy streams at ``NUM_CORES`` 1 and 2, and a corrupted syndrome that
+       must be caught
+   * - ``python3 model/gen_cases.py``
+     - writes every case into tests/cases/ (``--only NAME`` for one)
+   * - ``python3 model/gen_cases.py --check``
+     - regenerates every case in a temporary folder and fails if a committed file differs
+   * - ``python3 model/gen_cases.py --trace NAME``
+     - prints the model's trace of one case
+
+The generator runs on two processes. On the development machine ``--check`` took 3.9 s, the
+self-test 3.3 s.
+
+The trace has one line per event, starting with the bench cycle and T (cycles from the accepted
+``rx_start``): ``READ`` (bank read with the syndrome, marks, corrections and trial bits returned),
+``BUILD``, ``V2`` (position, set, entry, outcome with its detail, attempt, flips), ``SQIN`` and
+``SQOUT`` (state queue entry and drain with its route: next_buffer, held_buffer, bank or dead),
+``CQIN`` and ``CQOUT`` (correction queues), ``REVREAD`` and ``REVLAND`` (reversals), ``CTRL``,
+``CHECK`` and ``SETSTART``.
+
+Limits
+------
+
+* The cases are generated at ``NUM_CORES`` 2, the value the RTL is built with. The model runs at 1 in
+  the self-test only.
+* The model does not model the AHB side. The generator places every control change with margins,
+  and the bus timing itself is checked by the testbench.
+* The model is checked against its own internal invariants and the self-test. It has not yet been
+  compared with the RTL.

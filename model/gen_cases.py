@@ -1,0 +1,944 @@
+import argparse
+import filecmp
+import itertools
+import multiprocessing
+import os
+import random
+import shutil
+import sys
+import tempfile
+import time
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from channel import Channel, StaircaseTransmitter, place_errors
+from lilyturf_model import (COLUMN, CTRL_RESET, LATENCY, MASK64, ModelError, Slice, decode_syndrome,
+                            row_syndrome)
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
+
+# AHB MAP
+
+ADDRESS_CTRL = 0x000
+ADDRESS_STATUS = 0x004
+ADDRESS_SNAP = 0x008
+COUNTER_ADDRESSES = [("CORR_BITS", 0x010), ("CONFLICTS", 0x014), ("STALE", 0x018), ("ROOM", 0x01C),
+                     ("REVERSALS", 0x020), ("SYNC_ERR", 0x024), ("BLOCKS", 0x028)]
+
+EVENT_WRITE = 1
+EVENT_READ = 2
+EVENT_READ_BLOCK = 3
+EVENT_BUS_RESET = 4
+EVENT_SNAP = 6
+
+POWER_ON_RESET = 16
+STREAM_START = 160
+CTRL_LEAD = 100
+STATUS_DELAY = 48
+EVENT_SPACING = 20
+SNAP_OFFSET = 100
+
+POSITION_OF_COLUMN = {COLUMN[position]: position for position in range(256)}
+
+
+class CaseError(Exception):
+    pass
+
+
+def require(condition, text):
+    if not condition:
+        raise CaseError(text)
+
+
+# CASE BUILDER
+
+class Case:
+    def __init__(self, name, seed):
+        self.name = name
+        self.random = random.Random(seed)
+        self.pins = []
+        self.events = []
+        self.streams = []
+        self.falling_edges = []
+        self.power_on()
+
+    def power_on(self):
+        self.pins += [(0, 0, 0, 0)] * POWER_ON_RESET
+        self.falling_edges.append(0)
+
+    def idle_until(self, cycle):
+        require(cycle >= len(self.pins), f"idle_until {cycle} is in the past")
+        self.pins += [(1, 0, 0, 0)] * (cycle - len(self.pins))
+
+    def start_stream(self, initial=CTRL_RESET, seed=1):
+        stream = {"start": len(self.pins), "initial": initial, "schedule": {}, "sent": [], "received": [],
+                  "transmitter": StaircaseTransmitter(seed)}
+        self.streams.append(stream)
+        return stream
+
+    def send(self, stream, received, marks=None, start_pulse=True):
+        if marks is None:
+            marks = [0] * 128
+        for r in range(128):
+            for half in range(2):
+                start = 1 if (r == 0 and half == 0 and start_pulse) else 0
+                self.pins.append((1, start, (received[r] >> (64 * half)) & MASK64, (marks[r] >> (64 * half)) & MASK64))
+        stream["received"].append(received)
+
+    def send_partial(self, stream, received, marks, beats):
+        for index in range(beats):
+            r, half = divmod(index, 2)
+            start = 1 if index == 0 else 0
+            self.pins.append((1, start, (received[r] >> (64 * half)) & MASK64, (marks[r] >> (64 * half)) & MASK64))
+
+    def pulse_start(self, cycle):
+        rst_n, _, data, mark = self.pins[cycle]
+        self.pins[cycle] = (rst_n, 1, data, mark)
+
+    def flush_to(self, stream, blocks):
+        while len(stream["received"]) < blocks:
+            self.send(stream, self.flush_block(stream))
+
+    def data_block(self, stream):
+        rows = stream["transmitter"].data_block()
+        stream["sent"].append(rows)
+        return rows
+
+    def flush_block(self, stream):
+        rows = stream["transmitter"].flush_block()
+        stream["sent"].append(rows)
+        return rows
+
+    def send_clean(self, stream, count, data=True):
+        for _ in range(count):
+            rows = self.data_block(stream) if data else self.flush_block(stream)
+            self.send(stream, rows)
+
+    def block_start(self, stream, n):
+        return stream["start"] + 256 * (n - 1)
+
+    def decode_start(self, stream, n):
+        return self.block_start(stream, n) - 8
+
+    def core_reset(self, low_cycles):
+        falling = len(self.pins)
+        self.falling_edges.append(falling)
+        for index in range(low_cycles):
+            start = 1 if index in (5, low_cycles // 2) else 0
+            self.pins.append((0, start, self.random.getrandbits(64), self.random.getrandbits(64)))
+        # rx_start in the last reset cycle is ignored, the one after it is accepted.
+        self.pins.append((1, 0, 0, 0))
+        self.pins.append((1, 1, 0, 0))
+        return falling
+
+    def event(self, cycle, kind, address=0, data=0):
+        self.events.append((cycle, kind, address, data))
+
+    def ctrl(self, stream, n, value, lead=CTRL_LEAD):
+        self.event(self.decode_start(stream, n) - lead, EVENT_WRITE, ADDRESS_CTRL, value)
+        stream["schedule"][n] = value
+
+    def status(self, stream, n, delay=STATUS_DELAY, block=None):
+        block = n if block is None else block
+        self.event(self.decode_start(stream, n) + delay, EVENT_READ_BLOCK, ADDRESS_STATUS, block << 16)
+
+    # MODEL RUN
+
+    def run_model(self, trace=None, num_cores=2, probes=None):
+        controls = [(stream["initial"], stream["schedule"]) for stream in self.streams]
+        model = Slice(num_cores=num_cores, controls=controls, trace=trace)
+        expected = []
+        reset_lines = set()
+        for edge in self.falling_edges:
+            reset_lines.update(range(edge, edge + 3))
+        counter_values = []
+        probes = probes or {}
+        self.probed = {}
+        for cycle, pin in enumerate(self.pins):
+            if cycle in probes:
+                self.probed[cycle] = probes[cycle](model)
+            valid, start, data = model.step(*pin)
+            check = 0 if cycle in reset_lines else 1
+            expected.append((check << 66) | (valid << 65) | (start << 64) | data)
+            counter_values.append(dict(model.counters))
+        self.model = model
+        self.expected = expected
+        self.counter_values = counter_values
+        return model
+
+    # END OF CASE
+
+    def finish_with_counters(self, stream, snap_period, extra_events=()):
+        snap = self.block_start(stream, snap_period) + SNAP_OFFSET
+        self.event(snap, EVENT_SNAP, ADDRESS_SNAP, 0)
+        self.snap_cycle = snap
+        cycle = snap + 30
+        for name, address in COUNTER_ADDRESSES:
+            self.event(cycle, EVENT_READ, address, None)
+            cycle += EVENT_SPACING
+        for item in extra_events:
+            self.event(cycle, *item)
+            cycle += EVENT_SPACING
+        return cycle
+
+    def fill_counter_reads(self):
+        snap = self.snap_cycle
+        values = self.counter_values[snap]
+        for cycle in range(snap - 120, min(len(self.pins), snap + 120)):
+            for name in values:
+                if name == "BLOCKS" and abs(cycle - snap) > 60:
+                    continue
+                require(self.counter_values[cycle][name] == values[name],
+                        f"{name} changes at cycle {cycle}, too near the SNAP at {snap}")
+        filled = []
+        addresses = dict((address, name) for name, address in COUNTER_ADDRESSES)
+        for cycle, kind, address, data in self.events:
+            if kind == EVENT_READ and data is None:
+                data = values[addresses[address]] & 0xFFFFFFFF
+            filled.append((cycle, kind, address, data))
+        self.events = filled
+        self.snap_values = values
+
+    def check_events(self):
+        events = sorted(self.events, key=lambda item: item[0])
+        self.events = events
+        gaps = [later[0] - earlier[0] for earlier, later in zip(events, events[1:])]
+        require(all(gap == 0 or gap >= EVENT_SPACING for gap in gaps), f"events closer than {EVENT_SPACING} cycles")
+        require(any(gap >= 200 for gap in gaps) or (events and events[0][0] >= 200),
+                "no idle gap for the bench's error probe")
+        require(all(item[0] < len(self.pins) - 40 for item in events), "an event starts too near the end")
+
+    # FILES
+
+    def write(self, folder):
+        os.makedirs(folder, exist_ok=True)
+        with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
+            for rst_n, start, data, mark in self.pins:
+                word = (rst_n << 129) | (start << 128) | (mark << 64) | data
+                handle.write(f"{word:033x}\n")
+        with open(os.path.join(folder, "expected.hex"), "w") as handle:
+            for word in self.expected:
+                handle.write(f"{word:017x}\n")
+        with open(os.path.join(folder, "events.hex"), "w") as handle:
+            for cycle, kind, address, data in self.events:
+                for word in (cycle, kind, address, data):
+                    handle.write(f"{word & 0xFFFFFFFF:08x}\n")
+            handle.write("ffffffff\n")
+        blocks_out = sum(1 for word in self.expected if (word >> 64) & 3 == 3)
+        per_stream = []
+        for index, stream in enumerate(self.streams):
+            end = self.streams[index + 1]["start"] if index + 1 < len(self.streams) else len(self.pins)
+            per_stream.append(sum(1 for word in self.expected[stream["start"]:end] if (word >> 64) & 3 == 3))
+        require(sum(per_stream) == blocks_out, "blocks out per stream do not add up")
+        with open(os.path.join(folder, "meta.hex"), "w") as handle:
+            for word in [len(self.pins), len(self.events), LATENCY, blocks_out] + per_stream:
+                handle.write(f"{word:08x}\n")
+
+    # RESULT HELPERS
+
+    def decisions(self, stream_index=1, **match):
+        found = []
+        for item in self.model.events:
+            if item["kind"] != "decision" or item["stream"] != stream_index:
+                continue
+            if all(item.get(key) == value for key, value in match.items()):
+                found.append(item)
+        return found
+
+    def model_events(self, kind, stream_index=1, **match):
+        return [item for item in self.model.events if item["kind"] == kind and item["stream"] == stream_index
+                and all(item.get(key) == value for key, value in match.items())]
+
+    def residual_errors(self, stream_index, block):
+        stream = self.streams[stream_index - 1]
+        sent = stream["sent"][block - 1]
+        start = self.block_start(stream, block) + LATENCY
+        errors = 0
+        for offset in range(256):
+            word = self.expected[start + offset]
+            require((word >> 65) & 1 == 1, f"block {block} is not valid at the output")
+            row, half = divmod(offset, 2)
+            errors += bin((word & MASK64) ^ ((sent[row] >> (64 * half)) & MASK64)).count("1")
+        return errors
+
+    def channel_errors(self, stream_index, block):
+        stream = self.streams[stream_index - 1]
+        return sum(bin(a ^ b).count("1") for a, b in zip(stream["sent"][block - 1], stream["received"][block - 1]))
+
+
+def noisy_blocks(case, stream, count, channel, rows=None):
+    for _ in range(count):
+        sent = case.data_block(stream)
+        received, marks = channel.send(sent)
+        if rows is not None:
+            keep = [(r in rows) for r in range(128)]
+            received = [received[r] if keep[r] else sent[r] for r in range(128)]
+            marks = [marks[r] if keep[r] else 0 for r in range(128)]
+        case.send(stream, received, marks)
+
+
+def region_errors(case, rows, region_rows, region_columns, probability, mark_probability):
+    errors = []
+    marks = []
+    for r in region_rows:
+        for c in region_columns:
+            if case.random.random() < probability:
+                errors.append((r, c))
+                if case.random.random() < mark_probability:
+                    marks.append((r, c))
+    return place_errors(rows, errors, marks)
+
+
+def column_position(syndrome):
+    return POSITION_OF_COLUMN.get(syndrome)
+
+
+# Five errors are the fewest that the decoder takes for one error at target, because the code has
+# minimum distance six. Three errors always fail.
+def find_five(target, candidates):
+    candidates = sorted(candidates)
+    allowed = set(candidates)
+    for combination in itertools.combinations(candidates, 4):
+        syndrome = COLUMN[target]
+        for position in combination:
+            syndrome ^= COLUMN[position]
+        last = column_position(syndrome)
+        if last is not None and last in allowed and last > combination[-1]:
+            return combination + (last,)
+    return None
+
+
+
+# WORKLOAD
+
+def build_workload():
+    case = Case("workload", 101)
+    case.idle_until(STREAM_START)
+    stream = case.start_stream(seed=11)
+    channel = Channel(12, 0.006, 0.5, 0.003)
+    data = 20
+    noisy_blocks(case, stream, data, channel)
+    case.flush_to(stream, data + 8)
+    case.finish_with_counters(stream, data + 7)
+    case.data_blocks = data
+    return case
+
+
+def check_workload(case):
+    counters = case.snap_values
+    data = case.data_blocks
+    injected = [case.channel_errors(1, block) for block in range(1, data + 1)]
+    require(all(count > 0 for count in injected), "a workload block carries no channel error")
+    residual = sum(case.residual_errors(1, block) for block in range(1, data + 1))
+    require(residual * 20 < sum(injected), f"{residual} of {sum(injected)} errors left")
+    trials = [item for item in case.decisions(outcome="accepted") if item["attempt"] != "base"]
+    require(len(trials) >= 10, f"only {len(trials)} trial decisions accepted")
+    for name in ("CONFLICTS", "REVERSALS", "STALE"):
+        require(counters[name] > 0, f"workload counts no {name}")
+    return (f"{sum(injected)} channel errors, {residual} left, {len(trials)} trials accepted, "
+            f"counters {counters}")
+
+
+# RESET OF THE CORE
+
+def build_reset_core():
+    case = Case("reset_core", 202)
+    case.idle_until(STREAM_START)
+    first = case.start_stream(seed=21)
+    channel = Channel(22, 0.005, 0.5, 0.003)
+    noisy_blocks(case, first, 8, channel)
+    sent = case.data_block(first)
+    received, marks = channel.send(sent)
+    case.send_partial(first, received, marks, 120)
+    falling = case.core_reset(80)
+    case.event(falling + 16, EVENT_SNAP, ADDRESS_SNAP, 0)
+    case.event(falling + 36, EVENT_READ, 0x010, 0)
+    case.event(falling + 56, EVENT_WRITE, ADDRESS_CTRL, 0x3F)
+    second = case.start_stream(seed=23)
+    case.event(second["start"], EVENT_SNAP, ADDRESS_SNAP, 0)
+    case.event(second["start"] + 20, EVENT_READ, 0x028, 0)
+    case.event(second["start"] + 40, EVENT_READ, 0x010, 0)
+    second["schedule"][2] = 0x3F
+    case.status(second, 2)
+    case.event(case.decode_start(second, 2) + 80, EVENT_READ, ADDRESS_CTRL, 0x3F)
+    channel = Channel(24, 0.005, 0.5, 0.003)
+    data = 8
+    noisy_blocks(case, second, data, channel)
+    case.flush_to(second, data + 8)
+    case.finish_with_counters(second, data + 7)
+    case.data_blocks = data
+    case.falling = falling
+    return case
+
+
+def check_reset_core(case):
+    second = case.streams[1]
+    require(second["start"] == case.falling + 80 + 2, "rx_start is not in the first cycle after the reset")
+    require(case.model.streams_started == 2, "the model did not start the second stream")
+    first_blocks = sum(1 for item in case.model.events if item["kind"] == "decision" and item["stream"] == 1
+                       and item["outcome"] == "accepted" and item["flips"])
+    require(first_blocks > 0, "no correction before the reset")
+    controls = [item for item in case.model.events if item["kind"] == "control" and item["stream"] == 2]
+    require([(item["block"], item["value"]) for item in controls] == [(2, 0x3F)], "controls after the reset")
+    residual = sum(case.residual_errors(2, block) for block in range(1, case.data_blocks + 1))
+    counters = case.snap_values
+    require(counters["CORR_BITS"] > 0, "no corrections counted after the reset")
+    return f"after the reset: {residual} errors left, counters {counters}"
+
+
+# RESET OF THE AHB SIDE
+
+def build_reset_ahb():
+    case = Case("reset_ahb", 303)
+    case.event(20, EVENT_WRITE, ADDRESS_CTRL, 0x3F)
+    case.event(120, EVENT_READ_BLOCK, ADDRESS_STATUS, 0)
+    case.idle_until(STREAM_START)
+    stream = case.start_stream(initial=0x3F, seed=31)
+    channel = Channel(32, 0.005, 0.5, 0.003)
+    data = 12
+    noisy_blocks(case, stream, data, channel)
+    case.pulse_start(case.block_start(stream, 4) + 37)
+    reset_cycle = case.decode_start(stream, 6) - 160
+    case.event(reset_cycle, EVENT_BUS_RESET, 0, 6)
+    case.event(reset_cycle, EVENT_READ, ADDRESS_CTRL, CTRL_RESET)
+    case.event(reset_cycle + 40, EVENT_READ, 0x010, 0)
+    case.event(reset_cycle + 60, EVENT_READ_BLOCK, ADDRESS_STATUS, 0)
+    stream["schedule"][6] = CTRL_RESET
+    case.status(stream, 6)
+    case.flush_to(stream, data + 8)
+    case.finish_with_counters(stream, data + 7)
+    case.data_blocks = data
+    return case
+
+
+def check_reset_ahb(case):
+    counters = case.snap_values
+    require(counters["SYNC_ERR"] == 1, "the misaligned rx_start was not counted")
+    controls = [(item["block"], item["value"]) for item in case.model.events if item["kind"] == "control"]
+    require(controls == [(6, CTRL_RESET)], f"controls {controls}")
+    residual = sum(case.residual_errors(1, block) for block in range(1, case.data_blocks + 1))
+    return f"{residual} errors left, counters {counters}"
+
+
+# CONTROL CHANGES
+
+def build_controls():
+    case = Case("controls", 404)
+    case.idle_until(STREAM_START)
+    stream = case.start_stream(seed=41)
+    channel = Channel(42, 0.007, 0.5, 0.003)
+    data = 16
+    noisy_blocks(case, stream, data, channel)
+    case.pulse_start(case.block_start(stream, 9) + 101)
+    case.ctrl(stream, 4, 0x2D)
+    case.status(stream, 4)
+    case.event(case.decode_start(stream, 5) + 30, EVENT_WRITE, ADDRESS_CTRL, 0x1F)
+    stream["schedule"][6] = 0x1F
+    case.status(stream, 6)
+    case.ctrl(stream, 8, 0x2B, lead=64)
+    case.status(stream, 8, delay=80)
+    case.event(case.decode_start(stream, 8) + 24, EVENT_WRITE, ADDRESS_CTRL, 0x37)
+    stream["schedule"][9] = 0x37
+    case.status(stream, 9)
+    case.ctrl(stream, 11, 0x2E)
+    case.status(stream, 11)
+    case.ctrl(stream, 12, 0x2F)
+    case.status(stream, 12)
+    case.event(case.decode_start(stream, 12) + 80, EVENT_READ, ADDRESS_CTRL, 0x2F)
+    case.flush_to(stream, data + 8)
+    case.finish_with_counters(stream, data + 7)
+    case.data_blocks = data
+    return case
+
+
+def check_controls(case):
+    by_period = {}
+    for item in case.decisions():
+        by_period.setdefault(item["period"], []).append(item)
+
+    def outcomes(periods, outcome=None, attempt=None):
+        return [item for period in periods for item in by_period.get(period, [])
+                if (outcome is None or item["outcome"] == outcome)
+                and (attempt is None or item["attempt"] != "base")]
+
+    require(not [item for item in outcomes([4, 5], "accepted") if item["attempt"] != "base"],
+            "a trial was accepted with TRIAL_EN 0")
+    require([item for item in outcomes([2, 3, 6, 7], "accepted") if item["attempt"] != "base"],
+            "no trial accepted with TRIAL_EN 1")
+    require(not outcomes([8], "conflict") and not outcomes([8], "reversal"), "a conflict with VETO_EN 0")
+    require(outcomes([6, 7], "reversal"), "no reversal with THRESH 1")
+    require(not outcomes([9, 10], "reversal"), "a reversal with REV_EN 0")
+    require(outcomes([9, 10], "conflict"), "no conflict with REV_EN 0 and THRESH 3")
+    period11 = by_period.get(11, [])
+    require(period11 and all(item["outcome"] == "none" for item in period11), "decisions with DEC_EN 0")
+    require(outcomes([12], "accepted"), "no decision after DEC_EN returns")
+    counters = case.snap_values
+    require(counters["SYNC_ERR"] == 1, "the misaligned rx_start was not counted")
+    residual = sum(case.residual_errors(1, block) for block in range(1, case.data_blocks + 1))
+    return f"{residual} errors left, counters {counters}"
+
+
+# DR-1: UPDATES INTO THE SET BEING BUILT
+
+def build_dr1_build_route():
+    case = Case("dr1_build_route", 505)
+    case.idle_until(STREAM_START)
+    stream = case.start_stream(seed=51)
+    errors = {2: [(0, 127)], 3: [(10, 100), (50, 50), (51, 50)], 5: [(0, 127), (1, 126), (2, 125), (3, 124)]}
+    data = 6
+    for block in range(1, data + 1):
+        received, marks = place_errors(case.data_block(stream), errors.get(block, ()))
+        case.send(stream, received, marks)
+    case.ctrl(stream, 6, 0x2E)
+    case.status(stream, 6)
+    case.ctrl(stream, 7, 0x2F)
+    case.status(stream, 7)
+    case.flush_to(stream, data + 8)
+    case.finish_with_counters(stream, data + 7)
+    case.data_blocks = data
+    return case
+
+
+def check_dr1_build_route(case):
+    routes = case.model_events("route")
+
+    def route_of(target, entry, origin):
+        found = [item for item in routes if item["set"] == target and item["entry"] == entry
+                 and item["origin"] == origin]
+        require(len(found) == 1, f"no single update of K({target})[{entry}] from {origin}")
+        return found[0]
+
+    held = route_of(4, 100, "p4 K(3)[10]")
+    require(held["route"] == "held_buffer", "(10, 100) of block 3 did not go to the held column buffer")
+    before = route_of(4, 50, "p4 K(3)[50]")
+    after = route_of(4, 50, "p4 K(3)[51]")
+    require(before["route"] == "held_buffer" and before["T"] == before["build_cycle"] - 1,
+            "the update one cycle before the switch did not go to the held buffer")
+    require(after["route"] == "bank" and after["T"] == after["build_cycle"] + 1,
+            "the update one cycle after the switch did not go to the bank")
+    lead = route_of(3, 127, "p4 K(2)[0]")
+    require(lead["entered"] == 256 * 2 + 2 and (lead["entered"] - 3) // 256 + 1 == 2,
+            "the update of (0, 127) of block 2 did not enter while its set was the next one")
+    require(lead["route"] == "held_buffer", "the update of (0, 127) of block 2 was not held")
+    for index in range(4):
+        item = route_of(6, 127 - index, f"p3 K(5)[{index}]")
+        require(item["route"] == "bank" and item["entered"] == 256 * 6 + 2 + 2 * index,
+                f"position 3 update {index} during the lead")
+    require(route_of(6, 127, "p3 K(5)[0]")["entered"] == route_of(6, 127, "p3 K(5)[0]")["build_cycle"],
+            "the lead update of entry 127 did not enter in the build cycle")
+    residual = sum(case.residual_errors(1, block) for block in range(1, case.data_blocks + 1))
+    require(residual == 0, f"{residual} errors left")
+    require(case.snap_values["CORR_BITS"] == 8, f"CORR_BITS {case.snap_values['CORR_BITS']}")
+    return f"all routes as intended, counters {case.snap_values}"
+
+
+# DR-2: FLAGS OF A RETIRED SET
+
+def find_dr2(d=20):
+    for x in range(d + 1, d + 6):
+        found = find_five(x, [128 + column for column in range(d + 1, 128)])
+        if found:
+            return d, x, tuple(position - 128 for position in found)
+    raise CaseError("no five-error pattern for the retired anchor")
+
+
+def build_dr2_retired_anchor():
+    case = Case("dr2_retired_anchor", 606)
+    d, x, columns = find_dr2()
+    case.event(20, EVENT_WRITE, ADDRESS_CTRL, 0x0F)
+    case.event(120, EVENT_READ_BLOCK, ADDRESS_STATUS, 0)
+    case.idle_until(STREAM_START)
+    stream = case.start_stream(initial=0x0F, seed=61)
+    errors = {3: [(d, c) for c in columns], 6: [(0, x), (1, x), (2, x)]}
+    data = 6
+    for block in range(1, data + 1):
+        received, marks = place_errors(case.data_block(stream), errors.get(block, ()))
+        case.send(stream, received, marks)
+    case.ctrl(stream, 4, 0x0B)
+    case.status(stream, 4)
+    case.ctrl(stream, 5, 0x0F)
+    case.status(stream, 5)
+    case.flush_to(stream, data + 8)
+    case.finish_with_counters(stream, data + 7)
+    case.data_blocks = data
+    case.pattern = (d, x, columns)
+    case.probe_cycle = case.decode_start(stream, 7) - 1
+    return case
+
+
+def probes_dr2_retired_anchor(case):
+    d, x, columns = case.pattern
+    return {case.probe_cycle: lambda model: model.flags(2, x)}
+
+
+def check_dr2_retired_anchor(case):
+    d, x, columns = case.pattern
+    miscorrection = case.decisions(position=4, set=3, entry=d, period=4)
+    require(miscorrection and miscorrection[0]["outcome"] == "accepted" and miscorrection[0]["flips"] == (x,),
+            "the crossing component did not miscorrect with VETO_EN 0")
+    require(case.decisions(position=3, set=2, entry=x, period=4)[0]["detail"] == "dirty", "anchor not stale")
+    require(case.decisions(position=2, set=2, entry=x, period=5)[0]["outcome"] == "conflict", "anchor not frozen")
+    flags = case.probed[case.probe_cycle]
+    require(flags is not None and flags["trusted"] and flags["frozen"],
+            f"K(2)[{x}] does not end trusted and frozen: {flags}")
+    for row in range(3):
+        found = case.decisions(position=4, set=6, entry=row, period=7)
+        require(found and found[0]["outcome"] == "accepted" and found[0]["flips"] == (128 + x,),
+                f"row component K(6)[{row}] was not accepted")
+    require(case.residual_errors(1, 6) == 0, "block 6 keeps errors")
+    return f"anchor K(2)[{x}] ended trusted and frozen, rows 0 to 2 of block 6 corrected, counters {case.snap_values}"
+
+
+# DR-5: A REVERSAL RESTORES THE ANCHOR'S WORD
+
+def find_dr5(t=40):
+    for g in range(t - 7, 9, -1):
+        found = find_five(128 + g, [128 + column for column in range(t + 1, 128)])
+        if found:
+            return t, g, tuple(position - 128 for position in found)
+    raise CaseError("no miscorrecting pattern")
+
+
+def build_dr5_reversal_word():
+    case = Case("dr5_reversal_word", 707)
+    t, g, columns = find_dr5()
+    case.event(20, EVENT_WRITE, ADDRESS_CTRL, 0x1F)
+    case.event(120, EVENT_READ_BLOCK, ADDRESS_STATUS, 0)
+    case.idle_until(STREAM_START)
+    stream = case.start_stream(initial=0x1F, seed=71)
+    data = 5
+    for block in range(1, data + 1):
+        errors = [(t, c) for c in columns] if block == 2 else []
+        received, marks = place_errors(case.data_block(stream), errors)
+        case.send(stream, received, marks)
+    case.flush_to(stream, data + 8)
+    case.finish_with_counters(stream, data + 7)
+    case.data_blocks = data
+    case.pattern = (t, g, columns)
+    return case
+
+
+def check_dr5_reversal_word(case):
+    t, g, columns = case.pattern
+    first = case.decisions(set=2, entry=t, period=3)
+    require(first and first[0]["outcome"] == "accepted" and first[0]["flips"] == (128 + g,),
+            "the anchor did not miscorrect")
+    reversals = case.model_events("reversal", set=2, entry=t)
+    require(len(reversals) >= 2, f"{len(reversals)} reversals of the anchor")
+    real = 0
+    for column in columns:
+        real ^= COLUMN[128 + column]
+    for item in reversals[:2]:
+        require(item["undone"] == (128 + g,), f"reversal undid {item['undone']}")
+        require(item["syndrome"] == real, "the reverted word does not hold the syndrome of the real errors")
+    require(case.decisions(outcome="stale", detail="after_reversal"), "no stale batch after a reversal")
+    require(case.residual_errors(1, 2) == 0, "block 2 keeps errors")
+    return f"anchor K(2)[{t}] reverted {len(reversals)} times, block 2 corrected, counters {case.snap_values}"
+
+
+# DR-6: STALE DECISIONS
+
+def failing_row(columns):
+    syndrome = 0
+    for c in columns:
+        syndrome ^= COLUMN[128 + c]
+    return decode_syndrome(syndrome) is None
+
+
+def build_dr6_stale():
+    case = Case("dr6_stale", 808)
+    require(failing_row((22, 5, 40)) and failing_row((60, 10, 90)), "a three-error row decodes")
+    case.idle_until(STREAM_START)
+    stream = case.start_stream(seed=81)
+    errors = {2: [(20, 22), (20, 5), (20, 40)], 4: [(60, 60), (60, 10), (60, 90)]}
+    data = 5
+    for block in range(1, data + 1):
+        received, marks = place_errors(case.data_block(stream), errors.get(block, ()))
+        case.send(stream, received, marks)
+    case.flush_to(stream, data + 8)
+    case.finish_with_counters(stream, data + 7)
+    case.data_blocks = data
+    return case
+
+
+def check_dr6_stale(case):
+    row = case.decisions(position=3, set=2, entry=20, period=4)
+    require(row and row[0]["outcome"] == "accepted" and row[0]["flips"] == (128 + 22, 128 + 40),
+            "row component did not correct (20, 22)")
+    column = case.decisions(position=4, set=3, entry=22, period=4)
+    require(column and column[0]["outcome"] == "stale" and column[0]["detail"] == "dirty",
+            "column component was not stale by its dirty flag")
+    diagonal = case.decisions(position=3, set=4, entry=60, period=6)
+    require(diagonal and diagonal[0]["outcome"] == "accepted", "diagonal row component not accepted")
+    same_batch = case.decisions(position=4, set=5, entry=60, period=6)
+    require(same_batch and same_batch[0]["outcome"] == "stale" and same_batch[0]["detail"] == "batch",
+            "diagonal column component was not stale in its batch")
+    require(not case.decisions(outcome="frozen") and not case.decisions(outcome="conflict"), "a conflict or freeze")
+    counters = case.snap_values
+    require(counters["CONFLICTS"] == 0 and counters["STALE"] == 2, f"counters {counters}")
+    residual = sum(case.residual_errors(1, block) for block in range(1, case.data_blocks + 1))
+    require(residual == 0, f"{residual} errors left")
+    return f"both stale kinds seen, no conflict, counters {counters}"
+
+
+# DR-7: EDGE ROWS
+
+def build_dr7_edge_rows():
+    case = Case("dr7_edge_rows", 909)
+    case.idle_until(STREAM_START)
+    stream = case.start_stream(seed=91)
+    channel = Channel(92, 0.02, 0.5, 0.01)
+    data = 14
+    noisy_blocks(case, stream, data, channel, rows=set(range(5)) | set(range(122, 128)))
+    case.flush_to(stream, data + 8)
+    case.finish_with_counters(stream, data + 7)
+    case.data_blocks = data
+    return case
+
+
+def check_dr7_edge_rows(case):
+    routes = case.model_events("route")
+    building = [item for item in routes if item["set"] == item["builder_set"] and not item["own"]]
+    near_before = [item for item in building if item["route"] == "held_buffer"
+                   and item["build_cycle"] - item["T"] <= 9]
+    near_after = [item for item in building if item["route"] == "bank" and 0 < item["T"] - item["build_cycle"] <= 9]
+    require(near_before and near_after, "no update near the build of its entry")
+    next_set = [item for item in routes if item["entered"] is not None and (item["entered"] - 3) // 256 + 1 == item["set"] - 1]
+    require(next_set, "no update entered for the next set")
+    edge = [item for item in case.decisions(outcome="accepted") if item["flips"]
+            and (item["entry"] <= 4 or item["entry"] >= 122)]
+    positions = {item["position"] for item in edge}
+    require(positions == {1, 2, 3, 4} or len(positions) >= 3, f"edge decisions only at positions {positions}")
+    residual = sum(case.residual_errors(1, block) for block in range(1, case.data_blocks + 1))
+    injected = sum(case.channel_errors(1, block) for block in range(1, case.data_blocks + 1))
+    return (f"{len(near_before)} held and {len(near_after)} bank updates within 9 cycles of the build, "
+            f"{injected} errors in, {residual} left, counters {case.snap_values}")
+
+
+# DR-3: HEAVY ERRORS, CORE RESET, CLEAN TRAFFIC
+
+def build_heavy_reset():
+    case = Case("heavy_reset", 1010)
+    case.idle_until(STREAM_START)
+    first = case.start_stream(seed=101)
+    channel = Channel(102, 0.012, 0.5, 0.004)
+    noisy_blocks(case, first, 7, channel)
+    sent = case.data_block(first)
+    received, marks = channel.send(sent)
+    case.send_partial(first, received, marks, 200)
+    falling = case.core_reset(40)
+    second = case.start_stream(seed=103)
+    data = 6
+    case.send_clean(second, data)
+    case.flush_to(second, data + 8)
+    case.finish_with_counters(second, data + 7)
+    case.data_blocks = data
+    case.falling = falling
+    return case
+
+
+def check_heavy_reset(case):
+    first = case.decisions(stream_index=1)
+    require(any(item["outcome"] == "room" for item in first), "no decision rejected for room before the reset")
+    require(any(item["outcome"] == "conflict" for item in first), "no conflict before the reset")
+    second = case.decisions(stream_index=2)
+    invalid = [item for item in second if item["outcome"] == "none" and item["detail"] == "invalid"]
+    require(invalid, "no read of an invalid bank after the reset")
+    require(all(item["outcome"] in ("none", "accepted") and not item["flips"] for item in second),
+            "a decision after the reset flips bits of clean traffic")
+    require(all(item["detail"] == "invalid" for item in second if item["outcome"] == "none"),
+            "a decision after the reset failed")
+    residual = sum(case.residual_errors(2, block) for block in range(1, case.data_blocks + 1))
+    require(residual == 0, f"{residual} errors after the reset")
+    counters = case.snap_values
+    require(all(value == 0 for name, value in counters.items() if name != "BLOCKS"), f"counters {counters}")
+    return f"{len(invalid)} reads of invalid banks after the reset, clean output, counters {counters}"
+
+
+# DR-4: QUEUES FULL AND REVERSALS AT THE END OF A PERIOD
+
+def find_queue_fill():
+    for c in range(64, 110):
+        found = find_five(128 + c, [row for row in range(64, 128) if row != 125])
+        if found:
+            first = (c, c + 8, found)
+            break
+    else:
+        raise CaseError("no pattern for the position-1 reversal")
+    for q in range(118, 63, -1):
+        if q in (125, 127, c):
+            continue
+        found = find_five(q, [row for row in range(64, 128) if row not in (125, 127, q, c)])
+        if found:
+            return first, (q, found)
+    raise CaseError("no pattern for the reversal of the position-1 set")
+
+
+def build_queue_fill():
+    case = Case("queue_fill", 1111)
+    (c, d, anchor_rows), (q, failing_rows) = find_queue_fill()
+    case.event(20, EVENT_WRITE, ADDRESS_CTRL, 0x1E)
+    case.event(120, EVENT_READ_BLOCK, ADDRESS_STATUS, 0)
+    case.idle_until(STREAM_START)
+    stream = case.start_stream(initial=0x1E, seed=111)
+    spare = [row for row in range(64, 128) if row not in anchor_rows + failing_rows + (q, 125, 127)]
+    designed = {2: [(row, 125) for row in anchor_rows] + [(0, q)], 3: [(row, 127) for row in failing_rows],
+                4: [(c, d)]}
+    for index, column in enumerate(failing_rows):
+        designed[2] += [(spare[2 * index], column), (spare[2 * index + 1], column)]
+    data = 6
+    for block in range(1, data + 1):
+        sent = case.data_block(stream)
+        received, marks = list(sent), [0] * 128
+        if block >= 2:
+            received, marks = region_errors(case, sent, range(64), range(64), 0.03, 0.5)
+        for row, column in designed.get(block, ()):
+            received[row] ^= 1 << column
+        case.send(stream, received, marks)
+    case.ctrl(stream, 7, 0x1F)
+    case.status(stream, 7)
+    case.flush_to(stream, data + 8)
+    case.finish_with_counters(stream, data + 7)
+    case.data_blocks = data
+    case.pattern = (c, d, anchor_rows, q, failing_rows)
+    return case
+
+
+def check_queue_fill(case):
+    c, d, anchor_rows, q, failing_rows = case.pattern
+    burst = case.decisions(period=7)
+    require(any(item["outcome"] == "room" for item in burst), "no decision rejected for room")
+    refused = [item for item in burst if item["outcome"] == "conflict" and "reversal_refused_room" in item["detail"]]
+    require(refused, "no reversal refused for queue room")
+    require(max(case.model.max_state_occupancy) == 8 and max(case.model.max_correction_occupancy) == 8,
+            "the queues never filled")
+    reversals = case.model_events("reversal", period=7)
+    late = [item for item in reversals if item["admitted"] >= 256 * 6 + 2 * 120 + 2]
+    by_position_one = [item for item in late if item["by"] == (1, 3, 125) and (item["set"], item["entry"]) == (4, c)]
+    require(by_position_one and by_position_one[0]["undone"] == (128 + d,),
+            "no position-1 reversal in the last eight slots")
+    of_position_one = [item for item in late if item["by"] == (2, 4, 127) and (item["set"], item["entry"]) == (3, q)]
+    require(of_position_one and of_position_one[0]["undone"] == (0,) and of_position_one[0]["T"] == 256 * 7 + 2,
+            "no reversal of the position-1 set in the last slot")
+    counters = case.snap_values
+    return (f"{len(refused)} reversals refused for room, {len(reversals)} reversals in the burst, last one lands "
+            f"at T {of_position_one[0]['T']}, counters {counters}")
+
+
+# CASE LIST
+
+CASES = [
+    ("workload", build_workload, check_workload),
+    ("reset_core", build_reset_core, check_reset_core),
+    ("reset_ahb", build_reset_ahb, check_reset_ahb),
+    ("controls", build_controls, check_controls),
+    ("queue_fill", build_queue_fill, check_queue_fill),
+    ("dr1_build_route", build_dr1_build_route, check_dr1_build_route),
+    ("dr2_retired_anchor", build_dr2_retired_anchor, check_dr2_retired_anchor),
+    ("dr5_reversal_word", build_dr5_reversal_word, check_dr5_reversal_word),
+    ("dr6_stale", build_dr6_stale, check_dr6_stale),
+    ("dr7_edge_rows", build_dr7_edge_rows, check_dr7_edge_rows),
+    ("heavy_reset", build_heavy_reset, check_heavy_reset),
+]
+
+PROBES = {"dr2_retired_anchor": probes_dr2_retired_anchor}
+
+
+def generate(name, folder, trace=None):
+    started = time.time()
+    builder, checker = next((build, check) for case_name, build, check in CASES if case_name == name)
+    case = builder()
+    probes = PROBES[name](case) if name in PROBES else None
+    case.run_model(trace=trace, probes=probes)
+    case.fill_counter_reads()
+    case.check_events()
+    summary = checker(case)
+    if folder is not None:
+        case.write(os.path.join(folder, name))
+    return name, len(case.pins), time.time() - started, summary
+
+
+def _generate_job(arguments):
+    name, folder = arguments
+    try:
+        return generate(name, folder) + (None,)
+    except (CaseError, ModelError) as error:
+        return name, 0, 0.0, "", str(error)
+
+
+def generate_all(names, folder):
+    with multiprocessing.Pool(2) as pool:
+        results = pool.map(_generate_job, [(name, folder) for name in names])
+    failed = False
+    for name, cycles, seconds, summary, error in results:
+        if error:
+            print(f"FAIL {name}: {error}")
+            failed = True
+        else:
+            print(f"{name}: {cycles} cycles, {seconds:.1f} s. {summary}")
+    return not failed
+
+
+def compare_folders(fresh, committed):
+    differences = []
+    fresh_names = sorted(os.listdir(fresh))
+    committed_names = sorted(os.listdir(committed)) if os.path.isdir(committed) else []
+    for name in sorted(set(fresh_names) | set(committed_names)):
+        if name not in committed_names or name not in fresh_names:
+            differences.append(f"{name}: present on one side only")
+            continue
+        comparison = filecmp.dircmp(os.path.join(fresh, name), os.path.join(committed, name))
+        for file_name in comparison.left_only + comparison.right_only:
+            differences.append(f"{name}/{file_name}: present on one side only")
+        for file_name in comparison.common_files:
+            if not filecmp.cmp(os.path.join(fresh, name, file_name), os.path.join(committed, name, file_name),
+                               shallow=False):
+                differences.append(f"{name}/{file_name}: differs")
+    return differences
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--check", action="store_true")
+    parser.add_argument("--trace")
+    parser.add_argument("--only", action="append")
+    parser.add_argument("--out", default=CASES_FOLDER)
+    arguments = parser.parse_args()
+    names = [name for name, _, _ in CASES]
+
+    if arguments.trace:
+        if arguments.trace not in names:
+            print(f"unknown case {arguments.trace}")
+            return 1
+        generate(arguments.trace, None, trace=sys.stdout)
+        return 0
+
+    started = time.time()
+    if arguments.check:
+        with tempfile.TemporaryDirectory() as folder:
+            if not generate_all(names, folder):
+                return 1
+            differences = compare_folders(folder, CASES_FOLDER)
+        for line in differences:
+            print(f"DIFFERS {line}")
+        print(f"generation took {time.time() - started:.1f} s")
+        if differences:
+            print("CHECK FAIL: committed cases differ from the generator")
+            return 1
+        print("CHECK PASS")
+        return 0
+
+    selected = arguments.only or names
+    unknown = [name for name in selected if name not in names]
+    if unknown:
+        print(f"unknown cases {unknown}")
+        return 1
+    if not generate_all(selected, arguments.out):
+        return 1
+    print(f"generation took {time.time() - started:.1f} s")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
