@@ -77,6 +77,11 @@ comment of the model.
    * - Clean decodes
      - A clean decode with A dirty at V1, or in the batch after a reversal, is stale and counted in
        ``STALE``. A clean decode does not set A's dirty flag.
+   * - Position 1's first batch of a period (V2 = T_n + 2)
+     - K(n-5) is still live (N = n - 1), so lower-half flips of K(n-4) touch its components, can
+       conflict with its anchors, and put crossing updates into the queue, which are dropped at drain.
+   * - Engine reads with ``DEC_EN`` 0
+     - The read still happens and clears the dirty flag, and the decision is none.
    * - Flips into block 0
      - A lower-half flip of K(1) puts a correction for the virtual block 0 into a correction queue like
        any other. It is never output.
@@ -224,7 +229,7 @@ Running
    * - ``python3 model/gen_cases.py --check``
      - regenerates every case in a temporary folder and fails if a committed file differs
    * - ``python3 model/gen_cases.py --trace NAME``
-     - prints the model's trace of one case
+     - prints the model's trace of one case (``--num-cores 1`` for the same stimulus at one core)
 
 The generator runs on two processes. On the development machine ``--check`` took 3.9 s, the
 self-test 3.3 s.

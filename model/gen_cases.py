@@ -704,7 +704,8 @@ def check_dr7_edge_rows(case):
                    and item["build_cycle"] - item["T"] <= 9]
     near_after = [item for item in building if item["route"] == "bank" and 0 < item["T"] - item["build_cycle"] <= 9]
     require(near_before and near_after, "no update near the build of its entry")
-    next_set = [item for item in routes if item["entered"] is not None and (item["entered"] - 3) // 256 + 1 == item["set"] - 1]
+    next_set = [item for item in routes
+                if item["entered"] is not None and (item["entered"] - 3) // 256 + 1 == item["set"] - 1]
     require(next_set, "no update entered for the next set")
     edge = [item for item in case.decisions(outcome="accepted") if item["flips"]
             and (item["entry"] <= 4 or item["entry"] >= 122)]
@@ -845,15 +846,15 @@ CASES = [
 PROBES = {"dr2_retired_anchor": probes_dr2_retired_anchor}
 
 
-def generate(name, folder, trace=None):
+def generate(name, folder, trace=None, num_cores=2):
     started = time.time()
     builder, checker = next((build, check) for case_name, build, check in CASES if case_name == name)
     case = builder()
     probes = PROBES[name](case) if name in PROBES else None
-    case.run_model(trace=trace, probes=probes)
+    case.run_model(trace=trace, probes=probes, num_cores=num_cores)
     case.fill_counter_reads()
     case.check_events()
-    summary = checker(case)
+    summary = checker(case) if num_cores == 2 else "case checks skipped at NUM_CORES 1"
     if folder is not None:
         case.write(os.path.join(folder, name))
     return name, len(case.pins), time.time() - started, summary
@@ -904,6 +905,7 @@ def main():
     parser.add_argument("--trace")
     parser.add_argument("--only", action="append")
     parser.add_argument("--out", default=CASES_FOLDER)
+    parser.add_argument("--num-cores", type=int, default=2, choices=(1, 2))
     arguments = parser.parse_args()
     names = [name for name, _, _ in CASES]
 
@@ -911,8 +913,11 @@ def main():
         if arguments.trace not in names:
             print(f"unknown case {arguments.trace}")
             return 1
-        generate(arguments.trace, None, trace=sys.stdout)
+        generate(arguments.trace, None, trace=sys.stdout, num_cores=arguments.num_cores)
         return 0
+    if arguments.num_cores != 2:
+        print("--num-cores applies to --trace only, the cases are written at NUM_CORES 2")
+        return 1
 
     started = time.time()
     if arguments.check:

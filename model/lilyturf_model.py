@@ -279,7 +279,7 @@ class Correction:
 
 
 class Decision:
-    __slots__ = ("position", "set", "entry", "read_cycle", "controls", "syndrome", "marks", "candidate",
+    __slots__ = ("position", "set", "entry", "read_cycle", "controls", "syndrome", "candidate",
                  "none_reason", "frozen", "dirty", "crossings", "outcome", "detail")
 
     def __init__(self, position, set_number, entry, read_cycle, controls):
@@ -289,7 +289,6 @@ class Decision:
         self.read_cycle = read_cycle
         self.controls = controls
         self.syndrome = 0
-        self.marks = ()
         self.candidate = None
         self.none_reason = None
         self.frozen = False
@@ -333,7 +332,6 @@ class Slice:
         self.streams_started = 0
         self.bench_cycle = -1
         self.events = []
-        self.counter_changes = []
         self.max_state_occupancy = [0] * 5
         self.max_correction_occupancy = [0] * 3
         self._reset_core()
@@ -343,10 +341,8 @@ class Slice:
     def _reset_core(self):
         self.running = False
         self.T = None
-        self.stream_start = None
         self.controls = Controls(CTRL_RESET)
         self.schedule = {}
-        self.control_blocks = []
         self.received = {}
         self.marks_in = {}
         self.row_syndromes = {}
@@ -391,7 +387,6 @@ class Slice:
     def count_up(self, name, amount=1):
         if amount:
             self.counters[name] += amount
-            self.counter_changes.append((self.bench_cycle, name, self.counters[name]))
 
     def flags(self, set_number, entry):
         bank = set_number % 5
@@ -426,13 +421,11 @@ class Slice:
     def _start_stream(self):
         self.running = True
         self.T = 0
-        self.stream_start = self.bench_cycle
         initial, schedule = CTRL_RESET, {}
         if self.streams_started < len(self.stream_controls):
             initial, schedule = self.stream_controls[self.streams_started]
         self.controls = Controls(initial)
         self.schedule = dict(schedule)
-        self.control_blocks.append((0, initial))
         self.streams_started += 1
         self.log(f"START stream {self.streams_started} ctrl 0x{initial:02x}")
 
@@ -448,6 +441,7 @@ class Slice:
     def build_cycle(self, set_number, entry):
         return self.period_start(set_number) + 4 + 2 * entry
 
+    # K(n-5) stays live up to T_n + 2, so position 1's first batch of period n still touches it.
     def live(self, set_number, N):
         if set_number == N + 1 or set_number == N:
             return set_number >= 1
@@ -538,7 +532,6 @@ class Slice:
         if n in self.schedule:
             value = self.schedule[n]
             self.controls = Controls(value)
-            self.control_blocks.append((n, value))
             self.log(f"CTRL block {n} value 0x{value:02x}")
             self.record("control", block=n, value=value)
 
@@ -599,11 +592,12 @@ class Slice:
                     for update in queue:
                         if update.target == set_number and update.entry == e and not update.applied:
                             self.fail(f"engine read of K({set_number})[{e}] with an update not yet routed")
+            # The read slot is used with DEC_EN at 0 too, so the read still clears dirty.
             self.dirty[bank][e] = False
             decision.syndrome = entry.syndrome
-            decision.marks = entry.marks
-            self.log(f"READ p{position} K({set_number})[{e}] b{bank} syn 0x{entry.syndrome:05x} marks {list(entry.marks)} "
-                     f"corr {list(entry.corrections)} trial {int(entry.trial[0])}{int(entry.trial[1])}")
+            self.log(f"READ p{position} K({set_number})[{e}] b{bank} syn 0x{entry.syndrome:05x} "
+                     f"marks {list(entry.marks)} corr {list(entry.corrections)} "
+                     f"trial {int(entry.trial[0])}{int(entry.trial[1])}")
             if not controls.decode:
                 decision.none_reason = "disabled"
                 continue
@@ -637,6 +631,9 @@ class Slice:
     def _occupancy_state(self, bank, start, added):
         return start[bank] + self.reserved_state[bank] + added[bank]
 
+    def _occupancy_correction(self, macro, start, added):
+        return start[macro] + self.reserved_correction[macro] + added[macro]
+
     def _veto_batch(self, T):
         batch = self.pipeline.pop(T, None)
         if not batch:
@@ -650,13 +647,11 @@ class Slice:
         added_state = [0] * 5
         added_correction = [0] * 3
         touched_batch = set()
-        reversal_in_batch = False
         entries = []
         for decision in batch:
             self._decide(T, N, decision, follows_reversal, touched_batch, start_state, start_correction,
                          added_state, added_correction, entries)
             if decision.outcome == "reversal":
-                reversal_in_batch = True
                 self.reversal_admitted = T
             self._log_decision(T, decision)
         return entries
@@ -707,7 +702,7 @@ class Slice:
             fits = self.reversal is None and self.reversal_admitted != T
             if fits:
                 for queue in range(3):
-                    if start_correction[queue] + self.reserved_correction[queue] + added_correction[queue] + 4 > QUEUE_DEPTH:
+                    if self._occupancy_correction(queue, start_correction, added_correction) + 4 > QUEUE_DEPTH:
                         fits = False
                 for crossing_set in (target - 1, target + 1):
                     queue = crossing_set % 5
@@ -777,11 +772,12 @@ class Slice:
             need_correction[block_slot_macro(correction.block, correction.row)] += 1
         fits = True
         for queue in range(5):
-            if need_state[queue] and self._occupancy_state(queue, start_state, added_state) + need_state[queue] > QUEUE_DEPTH:
+            occupancy = self._occupancy_state(queue, start_state, added_state)
+            if need_state[queue] and occupancy + need_state[queue] > QUEUE_DEPTH:
                 fits = False
         for queue in range(3):
-            if need_correction[queue] and (start_correction[queue] + self.reserved_correction[queue]
-                                           + added_correction[queue] + need_correction[queue]) > QUEUE_DEPTH:
+            occupancy = self._occupancy_correction(queue, start_correction, added_correction)
+            if need_correction[queue] and occupancy + need_correction[queue] > QUEUE_DEPTH:
                 fits = False
         if not fits:
             decision.outcome = "room"
