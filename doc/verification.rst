@@ -231,8 +231,8 @@ Running
    * - ``python3 model/gen_cases.py --trace NAME``
      - prints the model's trace of one case (``--num-cores 1`` for the same stimulus at one core)
 
-The generator runs on two processes. On the development machine ``--check`` took 3.9 s, the
-self-test 3.3 s.
+The generator runs on two processes. On the development machine ``--check`` took 3.4 to 4.8 s
+of wall time (about 7.5 s of processor time), and the self-test 3.3 s.
 
 The trace has one line per event, starting with the bench cycle and T (cycles from the accepted
 ``rx_start``): ``READ`` (bank read with the syndrome, marks, corrections and trial bits returned),

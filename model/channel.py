@@ -10,9 +10,6 @@ class StaircaseTransmitter:
         self.random = random.Random(seed)
         self.previous = [0] * 128
 
-    def restart(self):
-        self.previous = [0] * 128
-
     def data_block(self):
         information = [self.random.getrandbits(111) for _ in range(128)]
         return self._send(information)

@@ -4,7 +4,6 @@ import itertools
 import multiprocessing
 import os
 import random
-import shutil
 import sys
 import tempfile
 import time
@@ -12,8 +11,7 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel, StaircaseTransmitter, place_errors
-from lilyturf_model import (COLUMN, CTRL_RESET, LATENCY, MASK64, ModelError, Slice, decode_syndrome,
-                            row_syndrome)
+from lilyturf_model import COLUMN, CTRL_RESET, LATENCY, MASK64, ModelError, Slice, decode_syndrome
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -44,6 +42,10 @@ POSITION_OF_COLUMN = {COLUMN[position]: position for position in range(256)}
 
 class CaseError(Exception):
     pass
+
+
+def beat_pins(start, row, mark_row, half):
+    return (1, start, (row >> (64 * half)) & MASK64, (mark_row >> (64 * half)) & MASK64)
 
 
 def require(condition, text):
@@ -77,20 +79,20 @@ class Case:
         self.streams.append(stream)
         return stream
 
-    def send(self, stream, received, marks=None, start_pulse=True):
+    def send(self, stream, received, marks=None):
         if marks is None:
             marks = [0] * 128
         for r in range(128):
             for half in range(2):
-                start = 1 if (r == 0 and half == 0 and start_pulse) else 0
-                self.pins.append((1, start, (received[r] >> (64 * half)) & MASK64, (marks[r] >> (64 * half)) & MASK64))
+                start = 1 if (r == 0 and half == 0) else 0
+                self.pins.append(beat_pins(start, received[r], marks[r], half))
         stream["received"].append(received)
 
     def send_partial(self, stream, received, marks, beats):
         for index in range(beats):
             r, half = divmod(index, 2)
             start = 1 if index == 0 else 0
-            self.pins.append((1, start, (received[r] >> (64 * half)) & MASK64, (marks[r] >> (64 * half)) & MASK64))
+            self.pins.append(beat_pins(start, received[r], marks[r], half))
 
     def pulse_start(self, cycle):
         rst_n, _, data, mark = self.pins[cycle]
@@ -110,10 +112,9 @@ class Case:
         stream["sent"].append(rows)
         return rows
 
-    def send_clean(self, stream, count, data=True):
+    def send_clean(self, stream, count):
         for _ in range(count):
-            rows = self.data_block(stream) if data else self.flush_block(stream)
-            self.send(stream, rows)
+            self.send(stream, self.data_block(stream))
 
     def block_start(self, stream, n):
         return stream["start"] + 256 * (n - 1)
@@ -139,9 +140,8 @@ class Case:
         self.event(self.decode_start(stream, n) - lead, EVENT_WRITE, ADDRESS_CTRL, value)
         stream["schedule"][n] = value
 
-    def status(self, stream, n, delay=STATUS_DELAY, block=None):
-        block = n if block is None else block
-        self.event(self.decode_start(stream, n) + delay, EVENT_READ_BLOCK, ADDRESS_STATUS, block << 16)
+    def status(self, stream, n, delay=STATUS_DELAY):
+        self.event(self.decode_start(stream, n) + delay, EVENT_READ_BLOCK, ADDRESS_STATUS, n << 16)
 
     # MODEL RUN
 
@@ -169,7 +169,7 @@ class Case:
 
     # END OF CASE
 
-    def finish_with_counters(self, stream, snap_period, extra_events=()):
+    def finish_with_counters(self, stream, snap_period):
         snap = self.block_start(stream, snap_period) + SNAP_OFFSET
         self.event(snap, EVENT_SNAP, ADDRESS_SNAP, 0)
         self.snap_cycle = snap
@@ -177,10 +177,6 @@ class Case:
         for name, address in COUNTER_ADDRESSES:
             self.event(cycle, EVENT_READ, address, None)
             cycle += EVENT_SPACING
-        for item in extra_events:
-            self.event(cycle, *item)
-            cycle += EVENT_SPACING
-        return cycle
 
     def fill_counter_reads(self):
         snap = self.snap_cycle
@@ -192,7 +188,7 @@ class Case:
                 require(self.counter_values[cycle][name] == values[name],
                         f"{name} changes at cycle {cycle}, too near the SNAP at {snap}")
         filled = []
-        addresses = dict((address, name) for name, address in COUNTER_ADDRESSES)
+        addresses = {address: name for name, address in COUNTER_ADDRESSES}
         for cycle, kind, address, data in self.events:
             if kind == EVENT_READ and data is None:
                 data = values[addresses[address]] & 0xFFFFFFFF
@@ -204,7 +200,8 @@ class Case:
         events = sorted(self.events, key=lambda item: item[0])
         self.events = events
         gaps = [later[0] - earlier[0] for earlier, later in zip(events, events[1:])]
-        require(all(gap == 0 or gap >= EVENT_SPACING for gap in gaps), f"events closer than {EVENT_SPACING} cycles")
+        require(all(gap == 0 or gap >= EVENT_SPACING for gap in gaps),
+                f"events closer than {EVENT_SPACING} cycles")
         require(any(gap >= 200 for gap in gaps) or (events and events[0][0] >= 200),
                 "no idle gap for the bench's error probe")
         require(all(item[0] < len(self.pins) - 40 for item in events), "an event starts too near the end")
@@ -278,7 +275,7 @@ def noisy_blocks(case, stream, count, channel, rows=None):
         case.send(stream, received, marks)
 
 
-def region_errors(case, rows, region_rows, region_columns, probability, mark_probability):
+def region_errors(case, sent, region_rows, region_columns, probability, mark_probability):
     errors = []
     marks = []
     for r in region_rows:
@@ -287,7 +284,7 @@ def region_errors(case, rows, region_rows, region_columns, probability, mark_pro
                 errors.append((r, c))
                 if case.random.random() < mark_probability:
                     marks.append((r, c))
-    return place_errors(rows, errors, marks)
+    return place_errors(sent, errors, marks)
 
 
 def column_position(syndrome):
