@@ -5,8 +5,8 @@ The reference model (model/lilyturf_model.py) is the executable form of the spec
 (doc/spec.rst). It takes the pin values of each bench cycle (``rst_n``, ``rx_start``, ``rx_data``,
 ``rx_mark``) and the control values that the AHB side delivers, and it gives ``tx_valid``,
 ``tx_start`` and ``tx_data`` for the same cycle. The testbench compares the slice with these values
-bit for bit in every cycle, so the model follows the slot schedule of the specification exactly and
-is written for that, not for speed. It uses the Python 3.11 standard library only.
+bit for bit in every cycle, so we wrote the model to follow the slot schedule of the specification
+exactly rather than to be fast. It uses the Python 3.11 standard library only.
 
 The encoder and the channel are in model/channel.py, and the case generator is model/gen_cases.py.
 The cases in tests/cases/ are generated files, committed with the generator.
@@ -50,8 +50,8 @@ The model raises an error, and the generator stops, when one of its own checks f
 Readings of the specification
 -----------------------------
 
-Where the specification leaves a choice, the model takes the reading below. Each is also noted in a
-comment of the model.
+Where the specification leaves a choice, we took the reading below. Each is also noted in a comment
+of the model.
 
 .. list-table::
    :header-rows: 1
@@ -127,7 +127,8 @@ Cases
 -----
 
 Each directed case asserts in the generator that the model showed its event, so a case that stops
-exercising its rule fails to generate.
+exercising its rule fails to generate. We searched no seeds by hand: the directed error patterns are
+placed by rule, and the five-error miscorrections are found by a fixed search in the generator.
 
 .. list-table::
    :header-rows: 1
@@ -248,5 +249,5 @@ Limits
   the self-test only.
 * The model does not model the AHB side. The generator places every control change with margins,
   and the bus timing itself is checked by the testbench.
-* The model is checked against its own internal invariants and the self-test. It has not yet been
+* We have checked the model against its own invariants and the self-test only. It has not yet been
   compared with the RTL.
