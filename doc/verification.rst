@@ -251,3 +251,7 @@ Limits
   and the bus timing itself is checked by the testbench.
 * We have checked the model against its own invariants and the self-test only. It has not yet been
   compared with the RTL.
+* We ran the testbench on all eleven cases with a stand-in for the slice that plays expected.hex back
+  and answers every read with a constant. Every stream check passed (no mismatch, latency 1544,
+  blocks out as in meta.hex, no missing block), so the files and the bench agree on cycle numbering.
+  Only the bus reads failed, as they must with that stand-in.
