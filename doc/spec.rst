@@ -263,17 +263,26 @@ A read of an invalid bank issues no candidate. The plan set the flag when the bu
 last entry, but position 4 decides on entries of K(n-1) while the builder finishes it, so we set
 it at the start. Entries that the builder has not reached are never read (see "Lead S").
 
-The builder's set N is n from T_n + 3 to T_{n+1} + 2. A target set x of an update is live, seen from
-N in the cycle of the check, when:
+The builder's set N is n from T_n + 3 to T_{n+1} + 2.
 
-* x = N + 1: the update goes into the column buffer of B(N) at drain;
-* x = N: the update goes into the held column buffer if its drain cycle u is before W(e), otherwise
-  into the bank;
-* N - 4 <= x <= N - 1 and the bank of x is valid: the update goes into the bank.
+When a decision of decode period n is taken (or its reversal lands), the crossing set x of a flip is:
 
-An update for any other set is dropped. Liveness is checked when a decision is taken and again when
-the update drains. Since W(e) is even and drains are odd, the switch from buffer to bank is never
-ambiguous.
+* dead if x = n - 5, the lower crossing of a position-1 component. That set has left the window and
+  its bank is about to be reused, so the flip updates no syndrome and meets no anchor. Its hard-bit
+  correction is still made.
+* the builder's set if x = n, the upper crossing of a position-4 component. It holds no anchor in
+  period n.
+* a window set if n - 4 <= x <= n - 1, live when its bank is valid (after reset, sets not yet built
+  are not).
+
+An update is routed when it drains in odd cycle u, by the builder's set N of that cycle:
+
+* x = N + 1: into the column buffer of B(N);
+* x = N: into the held column buffer if u is before W(e), otherwise into the bank;
+* N - 4 <= x <= N - 1: into the bank;
+* x <= N - 5: dropped, because the bank now holds a newer set.
+
+Since W(e) is even and drains are odd, the switch from buffer to bank is never ambiguous.
 
 Veto unit
 ---------
@@ -292,7 +301,8 @@ conflict count of three bits that saturates at 7.
   engine read of the component. A set and a clear in one cycle leave it set.
 * count: see "Conflicts and reversals". Cleared by a reversal of the component.
 
-All four are cleared for a whole bank at T_n + 3. Flags of a target in set N + 1 are not changed.
+All four are cleared for a whole bank at T_n + 3. Flags of a target in set N + 1 are not changed,
+because its bank still holds set N - 4.
 
 Decisions
 ~~~~~~~~~
@@ -320,9 +330,8 @@ touches a component touched by an earlier effective       stale         STALE
 decision of the same batch
 ========================================================  ============  ==========
 
-The others are effective. An effective decision conflicts with each touched crossing component
-that is trusted, when ``VETO_EN`` is 1. A component of set N + 1 counts as not trusted, because its
-bank still holds the flags of set N - 4.
+The others are effective. An effective decision conflicts with each touched crossing component in
+a window set that is trusted, when ``VETO_EN`` is 1.
 
 * No conflict: the decision is accepted if its queue entries fit (see "Queues"). Otherwise it is
   rejected for room (counted in ``ROOM``), with no flag change.
@@ -349,9 +358,10 @@ the decision's reversal request T.
 * No reversal request: the decision is rejected and A frozen, and every conflicting component counts
   + 1. ``CONFLICTS`` counts it.
 
-A reversal admitted at V2 cycle u reserves room for its worst case: one entry in the state queue of
-T's own bank, four in each state queue of T's two crossing sets (whether live or not) and four in
-each hard-bit queue. At u + 1 it reads T's word with priority, in the update read slot of T's bank;
+T always lies in a window set, so its bank is not reused before its updates land. A reversal
+admitted at V2 cycle u reserves room for its worst case: one entry in the state queue of T's own
+bank, four in each state queue of T's two crossing sets (whether live or not) and four in each
+hard-bit queue. At u + 1 it reads T's word with priority, in the update read slot of T's bank;
 the read is merged like an engine read and written nowhere. At u + 2 its updates enter the queues in
 place of the reservation:
 

@@ -441,7 +441,7 @@ class Slice:
     def build_cycle(self, set_number, entry):
         return self.period_start(set_number) + 4 + 2 * entry
 
-    # K(n-5) stays live up to T_n + 2, so position 1's first batch of period n still touches it.
+    # Drain-time liveness: a set whose bank has been handed to a newer set is dead.
     def live(self, set_number, N):
         if set_number == N + 1 or set_number == N:
             return set_number >= 1
@@ -449,6 +449,22 @@ class Slice:
             bank = set_number % 5
             return set_number >= 1 and self.valid[bank] and self.bank_set[bank] == set_number
         return False
+
+    # Generation-time liveness, by window position of the deciding period nd: the lower crossing of a
+    # position-1 component (set nd - 5) is dead, set nd is the builder's, the window sets need a valid bank.
+    def generation_live(self, set_number, nd):
+        if set_number == nd - 5:
+            return False
+        if set_number == nd:
+            return set_number >= 1
+        if nd - 4 <= set_number <= nd - 1:
+            bank = set_number % 5
+            return set_number >= 1 and self.valid[bank] and self.bank_set[bank] == set_number
+        return False
+
+    @staticmethod
+    def decode_period(read_cycle):
+        return (read_cycle + LEAD) // 256 + 1
 
     def has_flags(self, set_number, N):
         if not self.live(set_number, N) or set_number == N + 1:
@@ -620,10 +636,14 @@ class Slice:
             decision.dirty = self.dirty[bank][decision.entry]
             for position in decision.candidate.flips:
                 target, target_entry, delta = crossing_of(decision.set, decision.entry, position)
-                live = self.live(target, N)
-                flags = self.has_flags(target, N)
-                trusted = flags and self.trusted[target % 5][target_entry]
-                count = self.count[target % 5][target_entry] if flags else 0
+                nd = self.decode_period(decision.read_cycle)
+                live = self.generation_live(target, nd)
+                flags = live and self.has_flags(target, N)
+
+                # Set nd is the one the builder makes in this period: it holds no anchor yet.
+                anchor = flags and target <= nd - 1
+                trusted = anchor and self.trusted[target % 5][target_entry]
+                count = self.count[target % 5][target_entry] if anchor else 0
                 decision.crossings.append((position, target, target_entry, delta, live, flags, trusted, count))
 
     # VETO DECISION (V2)
@@ -708,10 +728,12 @@ class Slice:
                     queue = crossing_set % 5
                     if self._occupancy_state(queue, start_state, added_state) + 4 > QUEUE_DEPTH:
                         fits = False
-            # Refuse a reversal whose anchor's set retires before u + 2. Its undone lower bits would reach
-            # egress after the row was read, and its word would land in the bank of the new set.
+                if self._occupancy_state(target % 5, start_state, added_state) + 1 > QUEUE_DEPTH:
+                    fits = False
             landing_live = self.live(target, self.build_set(T + 2))
-            if fits and landing_live:
+            if not landing_live:
+                self.fail(f"reversal request for K({target}) whose bank is reused before its updates land")
+            if fits:
                 target_bank = target % 5
                 self.trusted[target_bank][target_entry] = False
                 self.count[target_bank][target_entry] = 0
@@ -724,6 +746,7 @@ class Slice:
                 # Both crossing queues are reserved even when one crossing set is dead.
                 for crossing_set in (target - 1, target + 1):
                     self.reserved_state[crossing_set % 5] += 4
+                self.reserved_state[target % 5] += 1
                 self.reversal = {"admitted": T, "set": target, "entry": target_entry, "by": decision,
                                  "undone": None}
                 decision.outcome = "reversal"
@@ -732,7 +755,7 @@ class Slice:
                 return
             self.frozen[bank][decision.entry] = True
             decision.outcome = "conflict"
-            reason = "room" if landing_live else "retiring"
+            reason = "room"
             if self.reversal_admitted == T:
                 reason = "second"
             decision.detail = f"reversal_refused_{reason} K({target})[{target_entry}]"
@@ -841,19 +864,17 @@ class Slice:
         delta = 0
         for position in reversal["undone"]:
             delta ^= COLUMN[position]
-        entry.syndrome ^= delta
-        entry.corrections = ()
-        entry.trial = (False, False)
         bank = set_number % 5
         self.dirty[bank][e] = True
         self.frozen[bank][e] = False
         label = f"rev K({set_number})[{e}]"
-        entries = []
 
-        # Liveness of the crossing sets is taken at u + 2, when the entries go in.
+        # The own update goes first, through T's own queue, into the entry reserved at admission.
+        entries = [StateUpdate(set_number, e, delta, label, own=True, corrections=(), trial=(False, False))]
+        nd = self.decode_period(reversal["by"].read_cycle)
         for position in reversal["undone"]:
             target, target_entry, crossing_delta = crossing_of(set_number, e, position)
-            if self.live(target, N):
+            if self.generation_live(target, nd):
                 entries.append(StateUpdate(target, target_entry, crossing_delta, label))
                 if self.has_flags(target, N):
                     self.dirty[target % 5][target_entry] = True
@@ -864,9 +885,10 @@ class Slice:
             self.reserved_correction[queue] -= 4
         for crossing_set in (set_number - 1, set_number + 1):
             self.reserved_state[crossing_set % 5] -= 4
-        self.log(f"REVLAND K({set_number})[{e}] syn 0x{entry.syndrome:05x} undone {list(reversal['undone'])}")
+        self.reserved_state[bank] -= 1
+        self.log(f"REVLAND K({set_number})[{e}] syn 0x{entry.syndrome ^ delta:05x} undone {list(reversal['undone'])}")
         self.record("reversal", set=set_number, entry=e, undone=reversal["undone"], admitted=reversal["admitted"],
-                    syndrome=entry.syndrome,
+                    syndrome=entry.syndrome ^ delta,
                     by=(reversal["by"].position, reversal["by"].set, reversal["by"].entry),
                     period=(reversal["by"].read_cycle + LEAD) // 256 + 1)
         self._pending_reversal_check = (set_number, e)
