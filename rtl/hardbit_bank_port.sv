@@ -66,7 +66,6 @@ module hardbit_bank_port #(
   logic [DEPTH-1:0]              lookup_match;
   logic [DEPTH-1:0][WIDTH-1:0]   entries;
   logic                          egress_here;
-  logic [DEPTH-1:0]              unused_marks;
 
   assign egress_here = egress_read && egress_macro == 2'(MACRO);
 
@@ -90,10 +89,7 @@ module hardbit_bank_port #(
     .lookup_match (lookup_match),
     .entries      (entries),
     .clear_valid  (egress_here),
-    .clear_key    ({egress_row, egress_slot}),
-    .mark_valid   (1'b0),
-    .mark_key     ('0),
-    .marked       (unused_marks)
+    .clear_key    ({egress_row, egress_slot})
   );
 
   assign occupancy = queue_count;

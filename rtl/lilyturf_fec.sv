@@ -256,8 +256,6 @@ module lilyturf_fec (
   logic [MACROS-1:0][15:0]          correction_push_valid;
   logic [MACROS-1:0][15:0][16:0]    correction_push_data;
   logic                             priority_read;
-  logic                             reversal_write;
-  logic [16:0]                      reversal_delta;
   logic [2:0]                       priority_bank;
   logic [3:0]                       priority_set;
   logic [6:0]                       priority_entry;
@@ -303,8 +301,6 @@ module lilyturf_fec (
     .priority_set             (priority_set),
     .priority_entry           (priority_entry),
     .priority_word            (bank_merged_word[priority_bank]),
-    .reversal_write           (reversal_write),
-    .reversal_delta           (reversal_delta),
     .corr_bits_add            (corr_bits_add),
     .conflicts_add            (conflicts_add),
     .stale_add                (stale_add),
@@ -342,8 +338,6 @@ module lilyturf_fec (
       .priority_set       (priority_set),
       .priority_entry     (priority_entry),
       .merged_word        (bank_merged_word[b]),
-      .reversal_write     (reversal_write && priority_bank == 3'(b)),
-      .reversal_delta     (reversal_delta),
       .push_valid         (state_push_valid[b]),
       .push_data          (state_push_data[b]),
       .occupancy          (state_occupancy[b]),

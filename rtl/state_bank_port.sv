@@ -20,10 +20,6 @@ module state_bank_port #(
   input  logic [6:0]                priority_entry,
   output logic [63:0]               merged_word,
 
-  // Reversal of T: its own word is written straight back at u + 3
-  input  logic                      reversal_write,
-  input  logic [16:0]               reversal_delta,
-
   // Updates from the veto unit
   input  logic [PUSHES-1:0]         push_valid,
   input  logic [PUSHES-1:0][48:0]   push_data,
@@ -69,8 +65,6 @@ module state_bank_port #(
   logic [KEY_WIDTH-1:0]          lookup_key;
   logic [DEPTH-1:0]              lookup_match;
   logic [DEPTH-1:0][WIDTH-1:0]   entries;
-  logic [DEPTH-1:0]              own_voided;
-  logic                          head_own;
 
   update_queue #(
     .WIDTH     (WIDTH),
@@ -92,15 +86,8 @@ module state_bank_port #(
     .lookup_match (lookup_match),
     .entries      (entries),
     .clear_valid  (1'b0),
-    .clear_key    ('0),
-    .mark_valid   (reversal_write),
-    .mark_key     ({priority_set, priority_entry}),
-    .marked       (own_voided)
+    .clear_key    ('0)
   );
-
-  // A reversal rewrites the correction fields of T, so the own updates of T still waiting keep only
-  // their syndrome change.
-  assign head_own = head.own && !own_voided[head_index];
 
   assign occupancy = queue_count;
 
@@ -172,21 +159,17 @@ module state_bank_port #(
       write_valid <= 1'b0;
     end else begin
       change_valid <= route_bank;
-      write_valid <= change_valid || reversal_write;
+      write_valid <= change_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     if (route_bank) begin
       change <= head;
-      change.own <= head_own;
     end
     if (change_valid) begin
       write_entry <= change.entry;
       write_word <= changed_word;
-    end else if (reversal_write) begin
-      write_entry <= read_entry;
-      write_word <= reversed_word;
     end
   end
 
@@ -219,14 +202,6 @@ module state_bank_port #(
     end
   end
 
-  logic [63:0] reversed_word;
-
-  always_comb begin
-    reversed_word = base_word;
-    reversed_word[16:0] = base_word[16:0] ^ reversal_delta;
-    reversed_word[54:35] = '0;
-  end
-
   always_comb begin
     changed_word = base_word;
     changed_word[16:0] = base_word[16:0] ^ change.delta;
@@ -247,13 +222,13 @@ module state_bank_port #(
       logic [2:0] age_k;
       entry_k = entries[k];
       age_k = 3'(k) - head_index;
-      newest_own[k] = lookup_match[k] && entry_k.own && !own_voided[k];
+      newest_own[k] = lookup_match[k] && entry_k.own;
       for (int j = 0; j < DEPTH; j++) begin
         update_t entry_j;
         logic [2:0] age_j;
         entry_j = entries[j];
         age_j = 3'(j) - head_index;
-        if (lookup_match[j] && entry_j.own && !own_voided[j] && age_j > age_k) begin
+        if (lookup_match[j] && entry_j.own && age_j > age_k) begin
           newest_own[k] = 1'b0;
         end
       end
@@ -290,8 +265,6 @@ module state_bank_port #(
     if (!rst) begin
       assert (!(engine_read && (priority_read || update_slot)))
         else $error("state bank read port asked twice");
-      assert (!(reversal_write && change_valid))
-        else $error("state bank reversal write meets an update write");
     end
   end
 

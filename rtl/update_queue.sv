@@ -23,11 +23,7 @@ module update_queue #(
   output logic [DEPTH-1:0][WIDTH-1:0]    entries,
 
   input  logic                           clear_valid,
-  input  logic [KEY_WIDTH-1:0]           clear_key,
-
-  input  logic                           mark_valid,
-  input  logic [KEY_WIDTH-1:0]           mark_key,
-  output logic [DEPTH-1:0]               marked
+  input  logic [KEY_WIDTH-1:0]           clear_key
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -128,26 +124,6 @@ module update_queue #(
           slot_cleared[k] <= 1'b0;
         end else if (clear_valid && occupied[k] && slot_data[k][KEY_WIDTH-1:0] == clear_key) begin
           slot_cleared[k] <= 1'b1;
-        end
-      end
-    end
-  end
-
-  // MARKS
-  // A mark is a per-entry flag for the user of the queue, set by key and cleared when the slot is reused.
-  logic [DEPTH-1:0] slot_marked;
-
-  assign marked = slot_marked;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_marked <= '0;
-    end else begin
-      for (int k = 0; k < DEPTH; k++) begin
-        if (slot_write[k]) begin
-          slot_marked[k] <= 1'b0;
-        end else if (mark_valid && occupied[k] && slot_data[k][KEY_WIDTH-1:0] == mark_key) begin
-          slot_marked[k] <= 1'b1;
         end
       end
     end

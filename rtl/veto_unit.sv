@@ -45,8 +45,6 @@ module veto_unit
   output logic [3:0]                  priority_set,
   output logic [6:0]                  priority_entry,
   input  logic [63:0]                 priority_word,
-  output logic                        reversal_write,      // u + 2: T's word with the undo applied
-  output logic [16:0]                 reversal_delta,
 
   // Counter increments
   output logic [4:0]                  corr_bits_add,
@@ -63,11 +61,6 @@ module veto_unit
   localparam int ENTRIES = 128;
   localparam int SOURCES = 9;
   localparam int CAPACITY = 8;
-
-  localparam logic [1:0] DEAD = 2'd0;
-  localparam logic [1:0] NEXT = 2'd1;
-  localparam logic [1:0] CURRENT = 2'd2;
-  localparam logic [1:0] BANKED = 2'd3;
 
   // TYPES
   typedef struct packed {
@@ -90,7 +83,6 @@ module veto_unit
     logic                   stale;
     logic                   conflict;
     logic                   reversal_request;
-    logic                   landing_live;
     logic [1:0]             target_flip;
     logic                   veto_enable;
     logic                   has_flips;
@@ -98,9 +90,9 @@ module veto_unit
     logic [3:0]             flip_valid;
     logic [3:0][7:0]        flip_position;
     logic [3:0]             flip_live;
+    logic [3:0]             flip_flags;
     logic [3:0]             flip_anchor;
     logic [3:0][1:0]        flip_macro;
-    logic                   own_live;
     logic [16:0]            syndrome;
     logic [19:0]            fields;
     logic [4:0][2:0]        state_add;
@@ -125,21 +117,6 @@ module veto_unit
     logic [8:0] global_row;
     global_row = {5'd0, slot, 1'b0} + {2'd0, row};
     return 2'(global_row % 9'd3);
-  endfunction
-
-  function automatic logic [1:0] set_class(input logic [3:0] set, input logic [3:0] build, input logic valid);
-    logic [3:0] distance;
-    distance = set - build;
-    if (distance == 4'd1) begin
-      return NEXT;
-    end
-    if (distance == 4'd0) begin
-      return CURRENT;
-    end
-    if (distance >= 4'd12 && valid) begin
-      return BANKED;
-    end
-    return DEAD;
   endfunction
 
   // FLAGS
@@ -178,10 +155,12 @@ module veto_unit
   logic [POSITIONS-1:0][2:0] above_upper_bank;
   logic [POSITIONS-1:0][2:0] lower_slot;       // block m - 1
   logic [POSITIONS-1:0][2:0] own_slot;         // block m
-  logic [POSITIONS-1:0][1:0] lower_class;
-  logic [POSITIONS-1:0][1:0] upper_class;
-  logic [POSITIONS-1:0][1:0] own_class;
+  logic [POSITIONS-1:0]      lower_live;
+  logic [POSITIONS-1:0]      upper_live;
+  logic [POSITIONS-1:0]      upper_flags;
+  logic [POSITIONS-1:0]      upper_anchor;
   logic [BANKS-1:0]          bank_cleared;
+  logic                      builder_on_batch;   // the builder already makes set P
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
@@ -196,9 +175,23 @@ module veto_unit
       above_upper_bank[p] = bank_step(batch_bank, p + 3);
       lower_slot[p] = slot_step(batch_slot, p + 1);
       own_slot[p] = slot_step(batch_slot, p + 2);
-      lower_class[p] = set_class(own_set[p] - 4'd1, build_set, bank_valid[lower_bank[p]]);
-      upper_class[p] = set_class(own_set[p] + 4'd1, build_set, bank_valid[upper_bank[p]]);
-      own_class[p] = set_class(own_set[p], build_set, bank_valid[own_bank[p]]);
+    end
+
+    // Liveness by window position: the lower crossings of position 1 lie in P - 5, which has left
+    // the window, and the upper crossings of position 4 lie in P, which the builder makes and which
+    // holds no anchor. Its flags change only once the builder has started it.
+    builder_on_batch = build_set == batch_set;
+    for (int p = 0; p < POSITIONS; p++) begin
+      lower_live[p] = p != 0 && bank_valid[lower_bank[p]];
+      if (p == POSITIONS - 1) begin
+        upper_live[p] = 1'b1;
+        upper_flags[p] = builder_on_batch;
+        upper_anchor[p] = 1'b0;
+      end else begin
+        upper_live[p] = bank_valid[upper_bank[p]];
+        upper_flags[p] = upper_live[p];
+        upper_anchor[p] = upper_live[p];
+      end
     end
   end
 
@@ -208,20 +201,26 @@ module veto_unit
   logic [POSITIONS-1:0][FLIPS-1:0]       flip_upper;
   logic [POSITIONS-1:0][FLIPS-1:0][6:0]  flip_entry;
   logic [POSITIONS-1:0][FLIPS-1:0]       flip_live;
+  logic [POSITIONS-1:0][FLIPS-1:0]       flip_flags;
   logic [POSITIONS-1:0][FLIPS-1:0]       flip_anchor;
   logic [POSITIONS-1:0][FLIPS-1:0][1:0]  flip_macro;
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
       for (int k = 0; k < FLIPS; k++) begin
-        logic [1:0] half_class;
         flip_valid[p][k] = decision_flip_valid[p][k];
         flip_position[p][k] = decision_flip_position[p][8*k +: 8];
         flip_upper[p][k] = flip_position[p][k][7];
         flip_entry[p][k] = flip_position[p][k][6:0];
-        half_class = flip_upper[p][k] ? upper_class[p] : lower_class[p];
-        flip_live[p][k] = flip_valid[p][k] && half_class != DEAD;
-        flip_anchor[p][k] = flip_valid[p][k] && (half_class == CURRENT || half_class == BANKED);
+        if (flip_upper[p][k]) begin
+          flip_live[p][k] = flip_valid[p][k] && upper_live[p];
+          flip_flags[p][k] = flip_valid[p][k] && upper_flags[p];
+          flip_anchor[p][k] = flip_valid[p][k] && upper_anchor[p];
+        end else begin
+          flip_live[p][k] = flip_valid[p][k] && lower_live[p];
+          flip_flags[p][k] = flip_valid[p][k] && lower_live[p];
+          flip_anchor[p][k] = flip_valid[p][k] && lower_live[p];
+        end
         if (flip_upper[p][k]) begin
           flip_macro[p][k] = macro_of(own_slot[p], batch_entry);
         end else begin
@@ -308,23 +307,6 @@ module veto_unit
     end
   end
 
-  // A target whose set retires before u + 2 cannot land its undo, so its reversal is refused. The
-  // builder turns to the next set between V2 and u + 2 only for entry 0.
-  logic [3:0]            landing_build_set;
-  logic [POSITIONS-1:0]  landing_live;
-
-  assign landing_build_set = build_set + 4'(batch_entry == 7'd0);
-
-  always_comb begin
-    for (int p = 0; p < POSITIONS; p++) begin
-      if (flip_upper[p][target_flip[p]]) begin
-        landing_live[p] = set_class(own_set[p] + 4'd1, landing_build_set, bank_valid[upper_bank[p]]) != DEAD;
-      end else begin
-        landing_live[p] = set_class(own_set[p] - 4'd1, landing_build_set, bank_valid[lower_bank[p]]) != DEAD;
-      end
-    end
-  end
-
   // V1: OVERLAPS AND EFFECTIVE DECISIONS
   // Only neighbouring positions can share a component: A of p against the upper crossings of p - 1,
   // the lower crossings of p against A of p - 1, and the lower crossings of p against the upper
@@ -384,7 +366,7 @@ module veto_unit
       for (int b = 0; b < BANKS; b++) begin
         state_add[p][b] = '0;
         state_reserve[p][b] = '0;
-        if (own_bank[p] == 3'(b) && has_flips[p] && own_class[p] != DEAD) begin
+        if (own_bank[p] == 3'(b) && has_flips[p]) begin
           state_add[p][b] = state_add[p][b] + 3'd1;
         end
         for (int k = 0; k < FLIPS; k++) begin
@@ -393,10 +375,16 @@ module veto_unit
           end
         end
         if (flip_upper[p][target_flip[p]]) begin
+          if (upper_bank[p] == 3'(b)) begin
+            state_reserve[p][b] = 3'd1;
+          end
           if (own_bank[p] == 3'(b) || above_upper_bank[p] == 3'(b)) begin
             state_reserve[p][b] = 3'd4;
           end
         end else begin
+          if (lower_bank[p] == 3'(b)) begin
+            state_reserve[p][b] = 3'd1;
+          end
           if (below_lower_bank[p] == 3'(b) || own_bank[p] == 3'(b)) begin
             state_reserve[p][b] = 3'd4;
           end
@@ -452,7 +440,6 @@ module veto_unit
         held[p].stale <= stale[p];
         held[p].conflict <= conflict[p];
         held[p].reversal_request <= reversal_request[p];
-        held[p].landing_live <= landing_live[p];
         held[p].target_flip <= target_flip[p];
         held[p].veto_enable <= decision_veto_enable[p];
         held[p].has_flips <= has_flips[p];
@@ -460,9 +447,9 @@ module veto_unit
         held[p].flip_valid <= flip_valid[p];
         held[p].flip_position <= flip_position[p];
         held[p].flip_live <= flip_live[p];
+        held[p].flip_flags <= flip_flags[p];
         held[p].flip_anchor <= flip_anchor[p];
         held[p].flip_macro <= flip_macro[p];
-        held[p].own_live <= own_class[p] != DEAD;
         held[p].syndrome <= decision_syndrome[p];
         held[p].fields <= {decision_trial[p], decision_correction[p]};
         held[p].state_add <= state_add[p];
@@ -514,8 +501,7 @@ module veto_unit
       end
       accepted[p] = held_strobe && held[p].effective && !held[p].conflict && fits_add;
       room_rejected[p] = held_strobe && held[p].effective && !held[p].conflict && !fits_add;
-      reversal_admitted[p] = held_strobe && held[p].effective && held[p].reversal_request && held[p].landing_live
-                             && fits_reserve && !reversal_taken;
+      reversal_admitted[p] = held_strobe && held[p].effective && held[p].reversal_request && fits_reserve && !reversal_taken;
       reversal_refused[p] = held_strobe && held[p].effective && held[p].reversal_request && !reversal_admitted[p];
       conflict_rejected[p] = held_strobe && held[p].effective && held[p].conflict && !held[p].reversal_request;
       if (accepted[p]) begin
@@ -569,6 +555,8 @@ module veto_unit
   logic [2:0] target_upper_bank;   // set y + 1
   logic [2:0] target_lower_slot;   // block y - 1
   logic [2:0] target_own_slot;     // block y
+  logic       target_lower_dead;   // y - 1 = P - 5
+  logic       target_upper_builder; // y + 1 = P
 
   always_comb begin
     decision_t chosen;
@@ -577,6 +565,8 @@ module veto_unit
     chosen = held[p];
     target_upper = chosen.flip_position[chosen.target_flip][7];
     target_entry = chosen.flip_position[chosen.target_flip][6:0];
+    target_lower_dead = !target_upper && p == 1;
+    target_upper_builder = target_upper && p == 2;
     if (target_upper) begin
       target_set = held_own_set[p] + 4'd1;
       target_bank = held_upper_bank[p];
@@ -605,6 +595,8 @@ module veto_unit
   logic [2:0] reversal_upper_bank;
   logic [2:0] reversal_lower_slot;
   logic [2:0] reversal_own_slot;
+  logic       reversal_lower_dead;
+  logic       reversal_upper_builder;
   logic [16:0] reversal_lower_delta;   // h(128 + t)
   logic [16:0] reversal_upper_delta;   // h(t)
 
@@ -627,6 +619,8 @@ module veto_unit
       reversal_upper_bank <= target_upper_bank;
       reversal_lower_slot <= target_lower_slot;
       reversal_own_slot <= target_own_slot;
+      reversal_lower_dead <= target_lower_dead;
+      reversal_upper_builder <= target_upper_builder;
       reversal_lower_delta <= check_column({1'b1, target_entry});
       reversal_upper_delta <= check_column({1'b0, target_entry});
     end
@@ -641,9 +635,9 @@ module veto_unit
   // Corrections and flipped marks are each in increasing order, so one merge sorts them.
   logic [3:0]      undo_valid;
   logic [3:0][7:0] undo_position;
-  logic [1:0]      undo_class_own;
-  logic [1:0]      undo_class_lower;
-  logic [1:0]      undo_class_upper;
+  logic            undo_lower_live;
+  logic            undo_upper_live;
+  logic            undo_upper_flags;
   logic [16:0]     undo_delta;
 
   always_comb begin
@@ -681,13 +675,14 @@ module veto_unit
         undo_delta = undo_delta ^ check_column(undo_position[k]);
       end
     end
-    undo_class_own = set_class(reversal_set, build_set, bank_valid[reversal_bank]);
-    undo_class_lower = set_class(reversal_set - 4'd1, build_set, bank_valid[reversal_lower_bank]);
-    undo_class_upper = set_class(reversal_set + 4'd1, build_set, bank_valid[reversal_upper_bank]);
   end
 
-  assign reversal_write = undo_stage;
-  assign reversal_delta = undo_delta;
+  // The crossings of T take the liveness of the period that decided the reversal.
+  always_comb begin
+    undo_lower_live = !reversal_lower_dead && bank_valid[reversal_lower_bank];
+    undo_upper_live = reversal_upper_builder || bank_valid[reversal_upper_bank];
+    undo_upper_flags = reversal_upper_builder ? build_set == reversal_set + 4'd1 : undo_upper_live;
+  end
 
   // PUSHES
   always_comb begin
@@ -726,7 +721,7 @@ module veto_unit
           own_update.delta = held[p].syndrome;
           own_update.set = held_own_set[p];
           own_update.entry = held_entry;
-          state_push_valid[b][4] = accepted[p] && held[p].has_flips && held[p].own_live;
+          state_push_valid[b][4] = accepted[p] && held[p].has_flips;
           state_push_data[b][4] = own_update;
         end
         for (int k = 0; k < FLIPS; k++) begin
@@ -769,9 +764,16 @@ module veto_unit
       end
     end
 
-    // Reversal undo at u + 2, alone in its cycle because the batch then is stale. T's own word goes
-    // straight to its bank and takes no queue entry.
+    // Reversal undo at u + 2, alone in its cycle because the batch then is stale.
     if (undo_stage) begin
+      update_t own_undo;
+      own_undo.fields = '0;
+      own_undo.own = 1'b1;
+      own_undo.delta = undo_delta;
+      own_undo.set = reversal_set;
+      own_undo.entry = reversal_entry;
+      state_push_valid[reversal_bank][4] = 1'b1;
+      state_push_data[reversal_bank][4] = own_undo;
       for (int k = 0; k < 4; k++) begin
         update_t     crossing;
         correction_t correction;
@@ -782,7 +784,7 @@ module veto_unit
         if (undo_position[k][7]) begin
           crossing.delta = reversal_upper_delta;
           crossing.set = reversal_set + 4'd1;
-          state_push_valid[reversal_upper_bank][k] = undo_valid[k] && undo_class_upper != DEAD;
+          state_push_valid[reversal_upper_bank][k] = undo_valid[k] && undo_upper_live;
           state_push_data[reversal_upper_bank][k] = crossing;
           correction.slot = reversal_own_slot;
           correction.row = reversal_entry;
@@ -790,7 +792,7 @@ module veto_unit
         end else begin
           crossing.delta = reversal_lower_delta;
           crossing.set = reversal_set - 4'd1;
-          state_push_valid[reversal_lower_bank][k] = undo_valid[k] && undo_class_lower != DEAD;
+          state_push_valid[reversal_lower_bank][k] = undo_valid[k] && undo_lower_live;
           state_push_data[reversal_lower_bank][k] = crossing;
           correction.slot = reversal_lower_slot;
           correction.row = undo_position[k][6:0];
@@ -856,12 +858,12 @@ module veto_unit
         end
         for (int k = 0; k < FLIPS; k++) begin
           logic touched;
-          touched = held[p].flip_anchor[k] && held[p].flip_position[k][7] == upper_half;
+          touched = held[p].flip_flags[k] && held[p].flip_position[k][7] == upper_half;
           if (first_group || second_group) begin
             slot_valid[b][(second_group ? 4 : 0) + k] = touched;
             slot_entry[b][(second_group ? 4 : 0) + k] = held[p].flip_position[k][6:0];
             slot_accept[b][(second_group ? 4 : 0) + k] = accepted[p];
-            slot_count[b][(second_group ? 4 : 0) + k] = conflict_rejected[p] || reversal_admitted[p];
+            slot_count[b][(second_group ? 4 : 0) + k] = (conflict_rejected[p] || reversal_admitted[p]) && held[p].flip_anchor[k];
           end
         end
       end
@@ -870,16 +872,16 @@ module veto_unit
 
     // The undo marks T and its undone crossings; the decision slots are free in that cycle.
     if (undo_stage) begin
-      slot_valid[reversal_bank][0] = undo_class_own == CURRENT || undo_class_own == BANKED;
+      slot_valid[reversal_bank][0] = 1'b1;
       slot_entry[reversal_bank][0] = reversal_entry;
       slot_accept[reversal_bank][0] = 1'b1;
       for (int k = 0; k < 4; k++) begin
         if (undo_position[k][7]) begin
-          slot_valid[reversal_upper_bank][4 + k] = undo_valid[k] && (undo_class_upper == CURRENT || undo_class_upper == BANKED);
+          slot_valid[reversal_upper_bank][4 + k] = undo_valid[k] && undo_upper_flags;
           slot_entry[reversal_upper_bank][4 + k] = undo_position[k][6:0];
           slot_accept[reversal_upper_bank][4 + k] = 1'b1;
         end else begin
-          slot_valid[reversal_lower_bank][4 + k] = undo_valid[k] && (undo_class_lower == CURRENT || undo_class_lower == BANKED);
+          slot_valid[reversal_lower_bank][4 + k] = undo_valid[k] && undo_lower_live;
           slot_entry[reversal_lower_bank][4 + k] = undo_position[k][6:0];
           slot_accept[reversal_lower_bank][4 + k] = 1'b1;
         end
