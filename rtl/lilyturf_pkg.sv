@@ -12,6 +12,8 @@ package lilyturf_pkg;
   localparam int FIELD_ORDER = 255;
 
   // TABLE BUILDERS
+  // Every builder computes from scratch and reads no other table parameter, because some simulators
+  // evaluate a parameter again at each use inside a constant function.
   function automatic logic [7:0] times_alpha(input logic [7:0] value);
     logic [7:0] shifted;
     shifted = {value[6:0], 1'b0};
@@ -21,82 +23,13 @@ package lilyturf_pkg;
     return shifted;
   endfunction
 
-  function automatic logic [255:0][7:0] build_alpha_power_table();
-    logic [255:0][7:0] table_value;
-    logic [7:0] power;
-    power = 8'h01;
-    for (int i = 0; i < 256; i++) begin
-      table_value[i] = power;
-      power = times_alpha(power);
+  function automatic logic [7:0] times_alpha_inverse(input logic [7:0] value);
+    logic [7:0] shifted;
+    shifted = {1'b0, value[7:1]};
+    if (value[0]) begin
+      shifted = {1'b1, value[7:1] ^ FIELD_REDUCTION[7:1]};
     end
-    return table_value;
-  endfunction
-
-  localparam logic [255:0][7:0] ALPHA_POWER_TABLE = build_alpha_power_table();
-
-  function automatic logic [255:0][7:0] build_alpha_cube_power_table();
-    logic [255:0][7:0] table_value;
-    for (int i = 0; i < 256; i++) begin
-      table_value[i] = ALPHA_POWER_TABLE[(3 * i) % FIELD_ORDER];
-    end
-    return table_value;
-  endfunction
-
-  function automatic logic [255:0][7:0] build_log_table();
-    logic [255:0][7:0] table_value;
-    table_value = '0;
-    for (int i = 0; i < FIELD_ORDER; i++) begin
-      table_value[ALPHA_POWER_TABLE[i]] = 8'(i);
-    end
-    return table_value;
-  endfunction
-
-  localparam logic [255:0][7:0] ALPHA_CUBE_POWER_TABLE = build_alpha_cube_power_table();
-  localparam logic [255:0][7:0] LOG_TABLE = build_log_table();
-
-  // The inverse cube of zero is taken as zero; the decoder never uses it.
-  function automatic logic [255:0][7:0] build_inverse_cube_table();
-    logic [255:0][7:0] table_value;
-    int exponent;
-    table_value = '0;
-    for (int i = 0; i < FIELD_ORDER; i++) begin
-      exponent = (3 * (FIELD_ORDER - i)) % FIELD_ORDER;
-      table_value[ALPHA_POWER_TABLE[i]] = ALPHA_POWER_TABLE[exponent];
-    end
-    return table_value;
-  endfunction
-
-  localparam logic [255:0][7:0] INVERSE_CUBE_TABLE = build_inverse_cube_table();
-
-  // Row m selects the partial products a[i] & b[j] (bit 8 i + j) that fold into product bit m.
-  function automatic logic [7:0][63:0] build_multiply_masks();
-    logic [7:0][63:0] masks;
-    logic [7:0] power;
-    masks = '0;
-    for (int i = 0; i < 8; i++) begin
-      for (int j = 0; j < 8; j++) begin
-        power = ALPHA_POWER_TABLE[i + j];
-        for (int m = 0; m < 8; m++) begin
-          masks[m][8 * i + j] = power[m];
-        end
-      end
-    end
-    return masks;
-  endfunction
-
-  localparam logic [7:0][63:0] MULTIPLY_MASKS = build_multiply_masks();
-
-  // The trace is linear, so it is the parity of the bits whose basis element has trace 1.
-  function automatic logic [7:0] trace_by_powers(input logic [7:0] value);
-    logic [7:0] sum;
-    logic [7:0] power;
-    sum = '0;
-    power = value;
-    for (int k = 0; k < 8; k++) begin
-      sum = sum ^ power;
-      power = slow_multiply(power, power);
-    end
-    return sum;
+    return shifted;
   endfunction
 
   function automatic logic [7:0] slow_multiply(input logic [7:0] a, input logic [7:0] b);
@@ -113,31 +46,101 @@ package lilyturf_pkg;
     return product;
   endfunction
 
+  function automatic logic slow_trace(input logic [7:0] value);
+    logic [7:0] sum;
+    logic [7:0] power;
+    sum = '0;
+    power = value;
+    for (int k = 0; k < 8; k++) begin
+      sum = sum ^ power;
+      power = slow_multiply(power, power);
+    end
+    return (sum == 8'h01);
+  endfunction
+
+  function automatic logic [255:0][7:0] build_alpha_power_table();
+    logic [255:0][7:0] table_value;
+    logic [7:0] power;
+    power = 8'h01;
+    for (int i = 0; i < 256; i++) begin
+      table_value[i] = power;
+      power = times_alpha(power);
+    end
+    return table_value;
+  endfunction
+
+  function automatic logic [255:0][7:0] build_alpha_cube_power_table();
+    logic [255:0][7:0] table_value;
+    logic [7:0] power;
+    power = 8'h01;
+    for (int i = 0; i < 256; i++) begin
+      table_value[i] = power;
+      power = times_alpha(times_alpha(times_alpha(power)));
+    end
+    return table_value;
+  endfunction
+
+  // The log of zero is taken as zero; no caller uses it.
+  function automatic logic [255:0][7:0] build_log_table();
+    logic [255:0][7:0] table_value;
+    logic [7:0] power;
+    table_value = '0;
+    power = 8'h01;
+    for (int i = 0; i < FIELD_ORDER; i++) begin
+      table_value[power] = 8'(i);
+      power = times_alpha(power);
+    end
+    return table_value;
+  endfunction
+
+  // The inverse cube of zero is taken as zero; the decoder never uses it.
+  function automatic logic [255:0][7:0] build_inverse_cube_table();
+    logic [255:0][7:0] table_value;
+    logic [7:0] power;
+    logic [7:0] inverse_cube;
+    table_value = '0;
+    power = 8'h01;
+    inverse_cube = 8'h01;
+    for (int i = 0; i < FIELD_ORDER; i++) begin
+      table_value[power] = inverse_cube;
+      power = times_alpha(power);
+      inverse_cube = times_alpha_inverse(times_alpha_inverse(times_alpha_inverse(inverse_cube)));
+    end
+    return table_value;
+  endfunction
+
+  // Row m selects the partial products a[i] & b[j] (bit 8 i + j) that fold into product bit m.
+  function automatic logic [7:0][63:0] build_multiply_masks();
+    logic [7:0][63:0] masks;
+    logic [7:0] power;
+    masks = '0;
+    for (int i = 0; i < 8; i++) begin
+      for (int j = 0; j < 8; j++) begin
+        power = 8'h01;
+        for (int k = 0; k < i + j; k++) begin
+          power = times_alpha(power);
+        end
+        for (int m = 0; m < 8; m++) begin
+          masks[m][8 * i + j] = power[m];
+        end
+      end
+    end
+    return masks;
+  endfunction
+
+  // The trace is linear, so it is the parity of the bits whose basis element has trace 1.
   function automatic logic [7:0] build_trace_mask();
     logic [7:0] mask;
     for (int i = 0; i < 8; i++) begin
-      mask[i] = (trace_by_powers(8'(1 << i)) == 8'h01);
+      mask[i] = slow_trace(8'(1 << i));
     end
     return mask;
   endfunction
-
-  localparam logic [7:0] TRACE_MASK = build_trace_mask();
 
   // Quadratic solver as a linear map. Of the two roots y and y + 1 of y^2 + y = c we take the one
   // with bit 0 clear, which makes the solution linear in c over the trace-0 elements. A basis
   // element of trace 1 is first moved into the trace-0 space by adding a fixed trace-1 element, so
   // the map stays linear on the whole field.
-  function automatic logic [7:0] find_trace_one_element();
-    logic [7:0] element;
-    element = '0;
-    for (int i = 7; i >= 0; i--) begin
-      if (TRACE_MASK[i]) begin
-        element = 8'(1 << i);
-      end
-    end
-    return element;
-  endfunction
-
   function automatic logic [7:0] brute_force_root(input logic [7:0] target);
     logic [7:0] root;
     logic [7:0] candidate;
@@ -153,12 +156,19 @@ package lilyturf_pkg;
 
   function automatic logic [7:0][7:0] build_quadratic_masks();
     logic [7:0][7:0] masks;
+    logic [7:0] trace_one;
     logic [7:0] basis;
     logic [7:0] root;
+    trace_one = '0;
+    for (int i = 7; i >= 0; i--) begin
+      if (slow_trace(8'(1 << i))) begin
+        trace_one = 8'(1 << i);
+      end
+    end
     for (int i = 0; i < 8; i++) begin
       basis = 8'(1 << i);
-      if (TRACE_MASK[i]) begin
-        basis = basis ^ find_trace_one_element();
+      if (slow_trace(basis)) begin
+        basis = basis ^ trace_one;
       end
       root = brute_force_root(basis);
       for (int m = 0; m < 8; m++) begin
@@ -168,6 +178,12 @@ package lilyturf_pkg;
     return masks;
   endfunction
 
+  localparam logic [255:0][7:0] ALPHA_POWER_TABLE = build_alpha_power_table();
+  localparam logic [255:0][7:0] ALPHA_CUBE_POWER_TABLE = build_alpha_cube_power_table();
+  localparam logic [255:0][7:0] LOG_TABLE = build_log_table();
+  localparam logic [255:0][7:0] INVERSE_CUBE_TABLE = build_inverse_cube_table();
+  localparam logic [7:0][63:0] MULTIPLY_MASKS = build_multiply_masks();
+  localparam logic [7:0] TRACE_MASK = build_trace_mask();
   localparam logic [7:0][7:0] QUADRATIC_MASKS = build_quadratic_masks();
 
   // FIELD OPERATIONS
