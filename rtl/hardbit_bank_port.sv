@@ -21,9 +21,11 @@ module hardbit_bank_port #(
   input  logic [7:0]                ingress_address,
   input  logic [127:0]              ingress_data,
 
-  // Corrections from the veto unit: {column[6:0], row[6:0], slot[2:0]}
+  // Corrections from the veto unit, four per position: {upper, q} of each flip and, per position,
+  // {slot of B(m - 1), slot of B(m), entry j}
   input  logic [PUSHES-1:0]         push_valid,
-  input  logic [PUSHES-1:0][16:0]   push_data,
+  input  logic [PUSHES-1:0][7:0]    push_data,
+  input  logic [3:0][12:0]          group_data,
   output logic [3:0]                occupancy,
   input  logic                      drain_slot,
 
@@ -35,15 +37,36 @@ module hardbit_bank_port #(
   input  logic [127:0]              macro_read_data
 );
 
-  localparam int WIDTH = 17;
-  localparam int KEY_WIDTH = 10;
+  localparam int WIDTH = 21;
   localparam int DEPTH = 8;
 
+  // A flip at position q of component j of K(m) is bit (q, j) of B(m - 1) when q < 128, and bit
+  // (j, q - 128) of B(m) otherwise.
   typedef struct packed {
-    logic [6:0] column;
-    logic [6:0] row;
-    logic [2:0] slot;
+    logic [2:0] lower_slot;
+    logic [2:0] own_slot;
+    logic [6:0] entry;
+    logic       upper;
+    logic [6:0] position;
   } correction_t;
+
+  function automatic logic [16:0] locate(input correction_t correction);
+    logic [2:0] slot;
+    logic [6:0] row;
+    logic [6:0] column;
+    slot = correction.upper ? correction.own_slot : correction.lower_slot;
+    row = correction.upper ? correction.entry : correction.position;
+    column = correction.upper ? correction.position : correction.entry;
+    return {column, row, slot};
+  endfunction
+
+  function automatic logic [PUSHES-1:0][1:0] source_groups();
+    logic [PUSHES-1:0][1:0] groups;
+    for (int i = 0; i < PUSHES; i++) begin
+      groups[i] = 2'(i / 4);
+    end
+    return groups;
+  endfunction
 
   // Quotient of 128 s + r by 3, split as a per-slot base plus (remainder + r) / 3.
   function automatic logic [7:0] row_address(input logic [2:0] slot, input logic [6:0] row);
@@ -61,36 +84,58 @@ module hardbit_bank_port #(
   logic                          head_valid;
   logic                          head_live;
   correction_t                   head;
+  logic [2:0]                    head_slot;
+  logic [6:0]                    head_row;
+  logic [6:0]                    head_column;
   logic [3:0]                    queue_count;
   logic [2:0]                    head_index;
   logic [DEPTH-1:0]              lookup_match;
+  logic [DEPTH-1:0]              unused_match;
   logic [DEPTH-1:0][WIDTH-1:0]   entries;
+  logic [DEPTH-1:0]              live;
   logic                          egress_here;
 
   assign egress_here = egress_read && egress_macro == 2'(MACRO);
 
   update_queue #(
-    .WIDTH     (WIDTH),
-    .KEY_WIDTH (KEY_WIDTH),
-    .PUSHES    (PUSHES),
-    .DEPTH     (DEPTH)
+    .WIDTH       (8),
+    .GROUPS      (4),
+    .GROUP_WIDTH (13),
+    .PUSHES      (PUSHES),
+    .KEY_WIDTH   (1),
+    .DEPTH       (DEPTH)
   ) queue (
     .clk          (clk),
     .rst          (rst),
     .push_valid   (push_valid),
     .push_data    (push_data),
+    .push_group   (source_groups()),
+    .group_data   (group_data),
     .pop          (pop),
     .head_valid   (head_valid),
     .head_live    (head_live),
     .head_data    (head),
     .count        (queue_count),
     .head_index   (head_index),
-    .lookup_key   ({egress_row, egress_slot}),
-    .lookup_match (lookup_match),
+    .lookup_key   (1'b0),
+    .lookup_match (unused_match),
     .entries      (entries),
-    .clear_valid  (egress_here),
-    .clear_key    ({egress_row, egress_slot})
+    .live         (live),
+    .clear_mask   (lookup_match & {DEPTH{egress_here}})
   );
+
+  assign {head_column, head_row, head_slot} = locate(head);
+
+  // Egress clears every correction of the row it reads, at the end of the read cycle.
+  always_comb begin
+    for (int k = 0; k < DEPTH; k++) begin
+      logic [6:0] row_k;
+      logic [6:0] column_k;
+      logic [2:0] slot_k;
+      {column_k, row_k, slot_k} = locate(entries[k]);
+      lookup_match[k] = live[k] && slot_k == egress_slot && row_k == egress_row;
+    end
+  end
 
   assign occupancy = queue_count;
 
@@ -127,8 +172,8 @@ module hardbit_bank_port #(
 
   always_ff @(posedge clk) begin
     if (correction_read) begin
-      read_address <= row_address(head.slot, head.row);
-      read_column <= head.column;
+      read_address <= row_address(head_slot, head_row);
+      read_column <= head_column;
     end
     if (read_valid) begin
       write_address <= read_address;
@@ -153,7 +198,7 @@ module hardbit_bank_port #(
       macro_address = ingress_address;
     end else if (correction_read) begin
       macro_enable = 1'b1;
-      macro_address = row_address(head.slot, head.row);
+      macro_address = row_address(head_slot, head_row);
     end else if (write_valid) begin
       macro_enable = 1'b1;
       macro_write = 1'b1;
@@ -175,10 +220,10 @@ module hardbit_bank_port #(
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      correction_t entry_k;
-      entry_k = entries[k];
+      logic [6:0] row_k;
+      logic [2:0] slot_k;
       flip_valid[k] = lookup_taken[k];
-      flip_column[k] = entry_k.column;
+      {flip_column[k], row_k, slot_k} = locate(entries[k]);
     end
   end
 
@@ -216,10 +261,12 @@ module hardbit_bank_port #(
       assert (!(correction_read && write_valid))
         else $error("hard-bit macro %0d correction read and write together", MACRO);
       for (int i = 0; i < PUSHES; i++) begin
-        correction_t pushed;
-        pushed = push_data[i];
-        assert (!(push_valid[i] && block_open && pushed.slot == current_slot && pushed.row <= current_row))
-          else $error("correction for slot %0d row %0d after egress read it", pushed.slot, pushed.row);
+        logic [6:0] pushed_column;
+        logic [6:0] pushed_row;
+        logic [2:0] pushed_slot;
+        {pushed_column, pushed_row, pushed_slot} = locate({group_data[i / 4], push_data[i]});
+        assert (!(push_valid[i] && block_open && pushed_slot == current_slot && pushed_row <= current_row))
+          else $error("correction for slot %0d row %0d after egress read it", pushed_slot, pushed_row);
       end
     end
   end

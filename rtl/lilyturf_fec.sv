@@ -252,9 +252,11 @@ module lilyturf_fec (
   logic [BANKS-1:0][3:0]            state_occupancy;
   logic [MACROS-1:0][3:0]           correction_occupancy;
   logic [BANKS-1:0][8:0]            state_push_valid;
-  logic [BANKS-1:0][8:0][48:0]      state_push_data;
+  logic [BANKS-1:0][8:0][6:0]       state_push_entry;
+  logic [BANKS-1:0][2:0][41:0]      state_group_data;
   logic [MACROS-1:0][15:0]          correction_push_valid;
-  logic [MACROS-1:0][15:0][16:0]    correction_push_data;
+  logic [MACROS-1:0][15:0][7:0]     correction_push_data;
+  logic [3:0][12:0]                 correction_group_data;
   logic                             priority_read;
   logic [2:0]                       priority_bank;
   logic [3:0]                       priority_set;
@@ -293,9 +295,11 @@ module lilyturf_fec (
     .state_occupancy          (state_occupancy),
     .correction_occupancy     (correction_occupancy),
     .state_push_valid         (state_push_valid),
-    .state_push_data          (state_push_data),
+    .state_push_entry         (state_push_entry),
+    .state_group_data         (state_group_data),
     .correction_push_valid    (correction_push_valid),
     .correction_push_data     (correction_push_data),
+    .correction_group_data    (correction_group_data),
     .priority_read            (priority_read),
     .priority_bank            (priority_bank),
     .priority_set             (priority_set),
@@ -339,7 +343,8 @@ module lilyturf_fec (
       .priority_entry     (priority_entry),
       .merged_word        (bank_merged_word[b]),
       .push_valid         (state_push_valid[b]),
-      .push_data          (state_push_data[b]),
+      .push_entry         (state_push_entry[b]),
+      .group_data         (state_group_data[b]),
       .occupancy          (state_occupancy[b]),
       .held_update_valid  (bank_held_valid[b]),
       .held_update_column (bank_held_column[b]),
@@ -473,6 +478,7 @@ module lilyturf_fec (
       .ingress_data     (row_write_data),
       .push_valid       (correction_push_valid[m]),
       .push_data        (correction_push_data[m]),
+      .group_data       (correction_group_data),
       .occupancy        (correction_occupancy[m]),
       .drain_slot       (correction_drain && drain_macro == 2'(m)),
       .macro_enable     (macro_enable),

@@ -20,9 +20,11 @@ module state_bank_port #(
   input  logic [6:0]                priority_entry,
   output logic [63:0]               merged_word,
 
-  // Updates from the veto unit
+  // Updates from the veto unit: entries of the first crossing group, the own update and the
+  // second crossing group, each group with one shared {fields, own, delta, set}
   input  logic [PUSHES-1:0]         push_valid,
-  input  logic [PUSHES-1:0][48:0]   push_data,
+  input  logic [PUSHES-1:0][6:0]    push_entry,
+  input  logic [2:0][41:0]          group_data,
   output logic [3:0]                occupancy,
 
   // Drains into the column buffers
@@ -47,6 +49,14 @@ module state_bank_port #(
   localparam int KEY_WIDTH = 11;
   localparam int DEPTH = 8;
 
+  function automatic logic [PUSHES-1:0][1:0] source_groups();
+    logic [PUSHES-1:0][1:0] groups;
+    for (int i = 0; i < PUSHES; i++) begin
+      groups[i] = (i < 4) ? 2'd0 : (i == 4) ? 2'd1 : 2'd2;
+    end
+    return groups;
+  endfunction
+
   typedef struct packed {
     logic [19:0] fields;
     logic        own;
@@ -65,17 +75,22 @@ module state_bank_port #(
   logic [KEY_WIDTH-1:0]          lookup_key;
   logic [DEPTH-1:0]              lookup_match;
   logic [DEPTH-1:0][WIDTH-1:0]   entries;
+  logic [DEPTH-1:0]              live;
 
   update_queue #(
-    .WIDTH     (WIDTH),
-    .KEY_WIDTH (KEY_WIDTH),
-    .PUSHES    (PUSHES),
-    .DEPTH     (DEPTH)
+    .WIDTH       (7),
+    .GROUPS      (3),
+    .GROUP_WIDTH (42),
+    .PUSHES      (PUSHES),
+    .KEY_WIDTH   (KEY_WIDTH),
+    .DEPTH       (DEPTH)
   ) queue (
     .clk          (clk),
     .rst          (rst),
     .push_valid   (push_valid),
-    .push_data    (push_data),
+    .push_data    (push_entry),
+    .push_group   (source_groups()),
+    .group_data   (group_data),
     .pop          (pop),
     .head_valid   (head_valid),
     .head_live    (head_live),
@@ -85,8 +100,8 @@ module state_bank_port #(
     .lookup_key   (lookup_key),
     .lookup_match (lookup_match),
     .entries      (entries),
-    .clear_valid  (1'b0),
-    .clear_key    ('0)
+    .live         (live),
+    .clear_mask   ('0)
   );
 
   assign occupancy = queue_count;

@@ -1,29 +1,36 @@
 // First-in first-out queue of pending updates with ordered multiple pushes and lookup by key.
 module update_queue #(
-  parameter int WIDTH = 17,
-  parameter int KEY_WIDTH = 10,
-  parameter int PUSHES = 4,
-  parameter int DEPTH = 8
+  parameter int WIDTH = 7,
+  parameter int GROUPS = 3,
+  parameter int GROUP_WIDTH = 42,
+  parameter int PUSHES = 9,
+  parameter int KEY_WIDTH = 11,
+  parameter int DEPTH = 8,
+  localparam int ENTRY_WIDTH = GROUP_WIDTH + WIDTH,
+  localparam int GROUP_INDEX_WIDTH = (GROUPS > 1) ? $clog2(GROUPS) : 1
 ) (
-  input  logic                           clk,
-  input  logic                           rst,
+  input  logic                                        clk,
+  input  logic                                        rst,
 
-  input  logic [PUSHES-1:0]              push_valid,
-  input  logic [PUSHES-1:0][WIDTH-1:0]   push_data,
+  // Each push carries its own part, and names the group whose shared part completes the entry.
+  input  logic [PUSHES-1:0]                           push_valid,
+  input  logic [PUSHES-1:0][WIDTH-1:0]                push_data,
+  input  logic [PUSHES-1:0][GROUP_INDEX_WIDTH-1:0]    push_group,
+  input  logic [GROUPS-1:0][GROUP_WIDTH-1:0]          group_data,
 
-  input  logic                           pop,
-  output logic                           head_valid,
-  output logic                           head_live,
-  output logic [WIDTH-1:0]               head_data,
-  output logic [$clog2(DEPTH):0]         count,
-  output logic [$clog2(DEPTH)-1:0]       head_index,
+  input  logic                                        pop,
+  output logic                                        head_valid,
+  output logic                                        head_live,
+  output logic [ENTRY_WIDTH-1:0]                      head_data,
+  output logic [$clog2(DEPTH):0]                      count,
+  output logic [$clog2(DEPTH)-1:0]                    head_index,
 
-  input  logic [KEY_WIDTH-1:0]           lookup_key,
-  output logic [DEPTH-1:0]               lookup_match,
-  output logic [DEPTH-1:0][WIDTH-1:0]    entries,
+  input  logic [KEY_WIDTH-1:0]                        lookup_key,
+  output logic [DEPTH-1:0]                            lookup_match,
+  output logic [DEPTH-1:0][ENTRY_WIDTH-1:0]           entries,
+  output logic [DEPTH-1:0]                            live,
 
-  input  logic                           clear_valid,
-  input  logic [KEY_WIDTH-1:0]           clear_key
+  input  logic [DEPTH-1:0]                            clear_mask
 );
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
@@ -31,11 +38,12 @@ module update_queue #(
   localparam int RANK_WIDTH = $clog2(PUSHES + 1);
 
   // STORAGE
-  logic [DEPTH-1:0][WIDTH-1:0] slot_data;
-  logic [DEPTH-1:0]            slot_cleared;
-  logic [INDEX_WIDTH-1:0]      head;
-  logic [COUNT_WIDTH-1:0]      occupancy;
-  logic [DEPTH-1:0]            occupied;
+  // An entry is {group part, push part}; the key is its low bits.
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0] slot_data;
+  logic [DEPTH-1:0]                  slot_cleared;
+  logic [INDEX_WIDTH-1:0]            head;
+  logic [COUNT_WIDTH-1:0]            occupancy;
+  logic [DEPTH-1:0]                  occupied;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
@@ -51,21 +59,22 @@ module update_queue #(
   assign count = occupancy;
   assign head_index = head;
   assign entries = slot_data;
+  assign live = occupied & ~slot_cleared;
 
   // LOOKUP
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      lookup_match[k] = occupied[k] && !slot_cleared[k] && slot_data[k][KEY_WIDTH-1:0] == lookup_key;
+      lookup_match[k] = live[k] && slot_data[k][KEY_WIDTH-1:0] == lookup_key;
     end
   end
 
   // PUSH PLACEMENT
-  logic [PUSHES-1:0][RANK_WIDTH-1:0] rank;
-  logic [RANK_WIDTH-1:0]             push_total;
-  logic [INDEX_WIDTH-1:0]            tail;
-  logic [DEPTH-1:0][PUSHES-1:0]      select;
-  logic [DEPTH-1:0]                  slot_write;
-  logic [DEPTH-1:0][WIDTH-1:0]       slot_write_data;
+  // Push i goes to slot tail + rank(i), its rank being the number of valid pushes before it.
+  logic [PUSHES-1:0][RANK_WIDTH-1:0]  rank;
+  logic [RANK_WIDTH-1:0]              push_total;
+  logic [INDEX_WIDTH-1:0]             tail;
+  logic [DEPTH-1:0]                   slot_write;
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0]  slot_write_data;
 
   always_comb begin
     logic [RANK_WIDTH-1:0] running;
@@ -81,14 +90,29 @@ module update_queue #(
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      logic [INDEX_WIDTH-1:0] offset;
+      logic [INDEX_WIDTH-1:0]  offset;
+      logic [PUSHES-1:0]       select;
+      logic [GROUPS-1:0]       group_select;
+      logic [WIDTH-1:0]        own_part;
+      logic [GROUP_WIDTH-1:0]  shared_part;
       offset = INDEX_WIDTH'(k) - tail;
-      slot_write_data[k] = '0;
+      own_part = '0;
+      shared_part = '0;
+      group_select = '0;
       for (int i = 0; i < PUSHES; i++) begin
-        select[k][i] = push_valid[i] && rank[i] == RANK_WIDTH'(offset);
-        slot_write_data[k] = slot_write_data[k] | ({WIDTH{select[k][i]}} & push_data[i]);
+        select[i] = push_valid[i] && rank[i] == RANK_WIDTH'(offset);
+        own_part = own_part | ({WIDTH{select[i]}} & push_data[i]);
+        for (int g = 0; g < GROUPS; g++) begin
+          if (push_group[i] == GROUP_INDEX_WIDTH'(g)) begin
+            group_select[g] = group_select[g] | select[i];
+          end
+        end
       end
-      slot_write[k] = |select[k];
+      for (int g = 0; g < GROUPS; g++) begin
+        shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & group_data[g]);
+      end
+      slot_write[k] = |select;
+      slot_write_data[k] = {shared_part, own_part};
     end
   end
 
@@ -115,6 +139,7 @@ module update_queue #(
     end
   end
 
+  // A cleared entry keeps its place until it reaches the head.
   always_ff @(posedge clk) begin
     if (rst) begin
       slot_cleared <= '0;
@@ -122,7 +147,7 @@ module update_queue #(
       for (int k = 0; k < DEPTH; k++) begin
         if (slot_write[k]) begin
           slot_cleared[k] <= 1'b0;
-        end else if (clear_valid && occupied[k] && slot_data[k][KEY_WIDTH-1:0] == clear_key) begin
+        end else if (clear_mask[k] && occupied[k]) begin
           slot_cleared[k] <= 1'b1;
         end
       end

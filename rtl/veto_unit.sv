@@ -35,9 +35,11 @@ module veto_unit
   input  logic [4:0][3:0]             state_occupancy,
   input  logic [2:0][3:0]             correction_occupancy,
   output logic [4:0][8:0]             state_push_valid,
-  output logic [4:0][8:0][48:0]       state_push_data,
+  output logic [4:0][8:0][6:0]        state_push_entry,
+  output logic [4:0][2:0][41:0]       state_group_data,
   output logic [2:0][15:0]            correction_push_valid,
-  output logic [2:0][15:0][16:0]      correction_push_data,
+  output logic [2:0][15:0][7:0]       correction_push_data,
+  output logic [3:0][12:0]            correction_group_data,
 
   // Reversal read of T's word
   output logic                        priority_read,
@@ -63,27 +65,14 @@ module veto_unit
   localparam int CAPACITY = 8;
 
   // TYPES
-  typedef struct packed {
-    logic [19:0] fields;
-    logic        own;
-    logic [16:0] delta;
-    logic [3:0]  set;
-    logic [6:0]  entry;
-  } update_t;
-
-  typedef struct packed {
-    logic [6:0] column;
-    logic [6:0] row;
-    logic [2:0] slot;
-  } correction_t;
-
   // One decision as registered at the end of V1.
   typedef struct packed {
     logic                   effective;
     logic                   stale;
     logic                   conflict;
     logic                   reversal_request;
-    logic [1:0]             target_flip;
+    logic                   target_upper;
+    logic [6:0]             target_entry;
     logic                   veto_enable;
     logic                   has_flips;
     logic [2:0]             flip_count;
@@ -91,7 +80,7 @@ module veto_unit
     logic [3:0][7:0]        flip_position;
     logic [3:0]             flip_live;
     logic [3:0]             flip_flags;
-    logic [3:0]             flip_anchor;
+    logic [1:0]             group_anchor;       // lower, upper
     logic [3:0][1:0]        flip_macro;
     logic [16:0]            syndrome;
     logic [19:0]            fields;
@@ -117,6 +106,50 @@ module veto_unit
     logic [8:0] global_row;
     global_row = {5'd0, slot, 1'b0} + {2'd0, row};
     return 2'(global_row % 9'd3);
+  endfunction
+
+  // One-hot masks of up to four entries, from two predecoded halves of each entry.
+  function automatic logic [127:0] entry_mask(input logic [3:0] valid, input logic [3:0][6:0] entry);
+    logic [127:0] mask;
+    logic [3:0][15:0] high;
+    logic [3:0][7:0]  low;
+    for (int k = 0; k < 4; k++) begin
+      high[k] = 16'(valid[k]) << entry[k][6:3];
+      low[k] = 8'd1 << entry[k][2:0];
+    end
+    for (int i = 0; i < 128; i++) begin
+      mask[i] = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        mask[i] = mask[i] | (high[k][i / 8] & low[k][i % 8]);
+      end
+    end
+    return mask;
+  endfunction
+
+  // Lowest set bit of a 128-bit vector, as a tree of groups of eight.
+  function automatic logic [7:0] first_one(input logic [127:0] vector);
+    logic [15:0]      group_any;
+    logic [15:0][2:0] group_index;
+    logic [3:0]       group;
+    logic             found;
+    for (int g = 0; g < 16; g++) begin
+      group_any[g] = vector[8*g +: 8] != '0;
+      group_index[g] = '0;
+      for (int i = 7; i >= 0; i--) begin
+        if (vector[8*g + i]) begin
+          group_index[g] = 3'(i);
+        end
+      end
+    end
+    group = '0;
+    found = 1'b0;
+    for (int g = 15; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group = 4'(g);
+        found = 1'b1;
+      end
+    end
+    return {found, group, group_index[group]};
   endfunction
 
   // FLAGS
@@ -202,7 +235,6 @@ module veto_unit
   logic [POSITIONS-1:0][FLIPS-1:0][6:0]  flip_entry;
   logic [POSITIONS-1:0][FLIPS-1:0]       flip_live;
   logic [POSITIONS-1:0][FLIPS-1:0]       flip_flags;
-  logic [POSITIONS-1:0][FLIPS-1:0]       flip_anchor;
   logic [POSITIONS-1:0][FLIPS-1:0][1:0]  flip_macro;
 
   always_comb begin
@@ -215,11 +247,9 @@ module veto_unit
         if (flip_upper[p][k]) begin
           flip_live[p][k] = flip_valid[p][k] && upper_live[p];
           flip_flags[p][k] = flip_valid[p][k] && upper_flags[p];
-          flip_anchor[p][k] = flip_valid[p][k] && upper_anchor[p];
         end else begin
           flip_live[p][k] = flip_valid[p][k] && lower_live[p];
           flip_flags[p][k] = flip_valid[p][k] && lower_live[p];
-          flip_anchor[p][k] = flip_valid[p][k] && lower_live[p];
         end
         if (flip_upper[p][k]) begin
           flip_macro[p][k] = macro_of(own_slot[p], batch_entry);
@@ -230,80 +260,79 @@ module veto_unit
     end
   end
 
+  // GROUP MASKS
+  // Bank b takes the crossings of two groups of flips: the first group is the upper crossings of the
+  // position whose set is b's set minus one, the second the lower crossings of the position above.
+  // In the bank of set P the first group is the (dead) lower crossings of position 1 and the second
+  // the upper crossings of position 4. One decoder per slot serves the V1 read in odd cycles, the V2
+  // write and the reversal undo in even cycles.
+  logic [BANKS-1:0][ENTRIES-1:0]  first_mask;
+  logic [BANKS-1:0][ENTRIES-1:0]  second_mask;
+
   // V1: FLAG READS
-  // Bank b holds the upper crossings of one position and the lower crossings of the next but one.
-  logic [BANKS-1:0][2:0]                 bank_position;   // 1 to 4, or 0 when no set of the batch
-  logic [BANKS-1:0][FLIPS-1:0]           upper_read_trusted;
-  logic [BANKS-1:0][FLIPS-1:0]           upper_read_reach;
-  logic [BANKS-1:0][FLIPS-1:0]           lower_read_trusted;
-  logic [BANKS-1:0][FLIPS-1:0]           lower_read_reach;
-  logic [BANKS-1:0]                      entry_frozen;
-  logic [BANKS-1:0]                      entry_dirty;
+  logic [BANKS-1:0][2:0]  bank_position;       // position of the bank's set in the batch, 0 for set P
+  logic [BANKS-1:0]       entry_frozen;
+  logic [BANKS-1:0]       entry_dirty;
+  logic [BANKS-1:0][1:0]  group_anchor;
+  logic [BANKS-1:0][1:0]  group_conflict;
+  logic [BANKS-1:0][1:0]  group_found;
+  logic [BANKS-1:0][1:0][6:0] group_target;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      int upper_source;
-      int lower_source;
+      logic [ENTRIES-1:0] trusted_live;
+      logic [ENTRIES-1:0] reach_live;
       bank_position[b] = bank_step(3'(b), 5 - int'(batch_bank));
-      upper_source = (bank_position[b] == 3'd0) ? 4 : int'(bank_position[b]) - 1;
-      lower_source = int'(bank_position[b]) + 1;
       entry_frozen[b] = frozen[b][batch_entry] && !bank_cleared[b];
       entry_dirty[b] = dirty[b][batch_entry] && !bank_cleared[b];
-      for (int k = 0; k < FLIPS; k++) begin
-        logic [6:0] upper_entry;
-        logic [6:0] lower_entry;
-        upper_entry = '0;
-        lower_entry = '0;
-        for (int p = 0; p < POSITIONS; p++) begin
-          if (upper_source == p + 1) begin
-            upper_entry = flip_entry[p][k];
-          end
-          if (lower_source == p + 1) begin
-            lower_entry = flip_entry[p][k];
-          end
+      group_anchor[b] = '0;
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (bank_position[b] == 3'(p + 2)) begin
+          group_anchor[b][0] = upper_anchor[p];
         end
-        upper_read_trusted[b][k] = trusted[b][upper_entry] && !bank_cleared[b];
-        upper_read_reach[b][k] = reach[b][upper_entry] && !bank_cleared[b];
-        lower_read_trusted[b][k] = trusted[b][lower_entry] && !bank_cleared[b];
-        lower_read_reach[b][k] = reach[b][lower_entry] && !bank_cleared[b];
+        if (bank_position[b] == 3'(p)) begin
+          group_anchor[b][1] = p == 0 ? 1'b0 : lower_live[p];
+        end
       end
+      if (bank_position[b] == 3'd0) begin
+        group_anchor[b] = '0;
+      end
+      trusted_live = trusted[b] & {ENTRIES{!bank_cleared[b]}};
+      reach_live = reach[b] & {ENTRIES{!bank_cleared[b]}};
+      group_conflict[b][0] = group_anchor[b][0] && (first_mask[b] & trusted_live) != '0;
+      group_conflict[b][1] = group_anchor[b][1] && (second_mask[b] & trusted_live) != '0;
+      {group_found[b][0], group_target[b][0]} = first_one(first_mask[b] & reach_live);
+      {group_found[b][1], group_target[b][1]} = first_one(second_mask[b] & reach_live);
+      group_found[b] = group_found[b] & group_anchor[b];
     end
   end
 
   // V1: CONFLICTS
-  logic [POSITIONS-1:0]                  own_frozen;
-  logic [POSITIONS-1:0]                  own_dirty;
-  logic [POSITIONS-1:0][FLIPS-1:0]       flip_trusted;
-  logic [POSITIONS-1:0][FLIPS-1:0]       flip_reach;
-  logic [POSITIONS-1:0]                  conflict;
-  logic [POSITIONS-1:0]                  reversal_request;
-  logic [POSITIONS-1:0][1:0]             target_flip;
+  // Lower flips come before upper flips, and inside a group the lowest entry is the first flip.
+  logic [POSITIONS-1:0]       own_frozen;
+  logic [POSITIONS-1:0]       own_dirty;
+  logic [POSITIONS-1:0]       conflict;
+  logic [POSITIONS-1:0]       reversal_request;
+  logic [POSITIONS-1:0]       target_upper_flip;
+  logic [POSITIONS-1:0][6:0]  target_flip_entry;
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
-      logic found;
+      int lower_group;
+      int upper_group;
+      logic lower_found;
+      logic upper_found;
+      lower_group = (p == 0) ? 0 : 1;
+      upper_group = (p == POSITIONS - 1) ? 1 : 0;
       own_frozen[p] = entry_frozen[own_bank[p]];
       own_dirty[p] = entry_dirty[own_bank[p]];
-      conflict[p] = 1'b0;
-      found = 1'b0;
-      target_flip[p] = '0;
-      for (int k = 0; k < FLIPS; k++) begin
-        if (flip_upper[p][k]) begin
-          flip_trusted[p][k] = flip_anchor[p][k] && upper_read_trusted[upper_bank[p]][k];
-          flip_reach[p][k] = flip_anchor[p][k] && upper_read_reach[upper_bank[p]][k];
-        end else begin
-          flip_trusted[p][k] = flip_anchor[p][k] && lower_read_trusted[lower_bank[p]][k];
-          flip_reach[p][k] = flip_anchor[p][k] && lower_read_reach[lower_bank[p]][k];
-        end
-        if (flip_trusted[p][k]) begin
-          conflict[p] = decision_veto_enable[p];
-        end
-        if (flip_reach[p][k] && !found) begin
-          found = 1'b1;
-          target_flip[p] = 2'(k);
-        end
-      end
-      reversal_request[p] = conflict[p] && found && decision_reversal_enable[p] && threshold != 3'd0;
+      conflict[p] = decision_veto_enable[p]
+                    && (group_conflict[lower_bank[p]][lower_group] || group_conflict[upper_bank[p]][upper_group]);
+      lower_found = group_found[lower_bank[p]][lower_group];
+      upper_found = group_found[upper_bank[p]][upper_group];
+      target_upper_flip[p] = !lower_found;
+      target_flip_entry[p] = lower_found ? group_target[lower_bank[p]][lower_group] : group_target[upper_bank[p]][upper_group];
+      reversal_request[p] = conflict[p] && (lower_found || upper_found) && decision_reversal_enable[p] && threshold != 3'd0;
     end
   end
 
@@ -374,7 +403,7 @@ module veto_unit
             state_add[p][b] = state_add[p][b] + 3'd1;
           end
         end
-        if (flip_upper[p][target_flip[p]]) begin
+        if (target_upper_flip[p]) begin
           if (upper_bank[p] == 3'(b)) begin
             state_reserve[p][b] = 3'd1;
           end
@@ -440,7 +469,8 @@ module veto_unit
         held[p].stale <= stale[p];
         held[p].conflict <= conflict[p];
         held[p].reversal_request <= reversal_request[p];
-        held[p].target_flip <= target_flip[p];
+        held[p].target_upper <= target_upper_flip[p];
+        held[p].target_entry <= target_flip_entry[p];
         held[p].veto_enable <= decision_veto_enable[p];
         held[p].has_flips <= has_flips[p];
         held[p].flip_count <= flip_count[p];
@@ -448,7 +478,7 @@ module veto_unit
         held[p].flip_position <= flip_position[p];
         held[p].flip_live <= flip_live[p];
         held[p].flip_flags <= flip_flags[p];
-        held[p].flip_anchor <= flip_anchor[p];
+        held[p].group_anchor <= {p == POSITIONS - 1 ? 1'b0 : upper_anchor[p], lower_live[p]};
         held[p].flip_macro <= flip_macro[p];
         held[p].syndrome <= decision_syndrome[p];
         held[p].fields <= {decision_trial[p], decision_correction[p]};
@@ -563,8 +593,8 @@ module veto_unit
     int        p;
     p = int'(reversal_position);
     chosen = held[p];
-    target_upper = chosen.flip_position[chosen.target_flip][7];
-    target_entry = chosen.flip_position[chosen.target_flip][6:0];
+    target_upper = chosen.target_upper;
+    target_entry = chosen.target_entry;
     target_lower_dead = !target_upper && p == 1;
     target_upper_builder = target_upper && p == 2;
     if (target_upper) begin
@@ -685,152 +715,16 @@ module veto_unit
   end
 
   // PUSHES
+  // A state queue takes per bank the crossings of the earlier position, the own update and the
+  // crossings of the later position, each group with one shared {fields, own, delta, set}. A
+  // correction queue takes the flips of the four positions with a shared part per position.
   always_comb begin
     state_push_valid = '0;
-    state_push_data = '0;
+    state_push_entry = '0;
+    state_group_data = '0;
     correction_push_valid = '0;
     correction_push_data = '0;
-
-    // Accepted decisions: per bank the earlier position's crossings, the own update, the later
-    // position's crossings.
-    for (int b = 0; b < BANKS; b++) begin
-      int position;
-      position = int'(bank_step(3'(b), 5 - int'(held_batch_bank)));
-      for (int p = 0; p < POSITIONS; p++) begin
-        logic first_group;
-        logic second_group;
-        logic own_group;
-        logic upper_half;
-        first_group = 1'b0;
-        second_group = 1'b0;
-        own_group = position == p + 1;
-        upper_half = 1'b0;
-        if (position == 0) begin
-          first_group = p == 0;
-          second_group = p == 3;
-          upper_half = p == 3;
-        end else begin
-          first_group = position == p + 2;
-          second_group = position == p;
-          upper_half = position == p + 2;
-        end
-        if (own_group) begin
-          update_t own_update;
-          own_update.fields = held[p].fields;
-          own_update.own = 1'b1;
-          own_update.delta = held[p].syndrome;
-          own_update.set = held_own_set[p];
-          own_update.entry = held_entry;
-          state_push_valid[b][4] = accepted[p] && held[p].has_flips;
-          state_push_data[b][4] = own_update;
-        end
-        for (int k = 0; k < FLIPS; k++) begin
-          update_t crossing;
-          logic    pushed;
-          crossing.fields = '0;
-          crossing.own = 1'b0;
-          crossing.delta = upper_half ? held_upper_delta : held_lower_delta;
-          crossing.set = upper_half ? held_own_set[p] + 4'd1 : held_own_set[p] - 4'd1;
-          crossing.entry = held[p].flip_position[k][6:0];
-          pushed = accepted[p] && held[p].flip_live[k] && held[p].flip_position[k][7] == upper_half;
-          if (first_group) begin
-            state_push_valid[b][k] = pushed;
-            state_push_data[b][k] = crossing;
-          end
-          if (second_group) begin
-            state_push_valid[b][5 + k] = pushed;
-            state_push_data[b][5 + k] = crossing;
-          end
-        end
-      end
-    end
-
-    for (int m = 0; m < MACROS; m++) begin
-      for (int p = 0; p < POSITIONS; p++) begin
-        for (int k = 0; k < FLIPS; k++) begin
-          correction_t correction;
-          if (held[p].flip_position[k][7]) begin
-            correction.slot = held_own_slot[p];
-            correction.row = held_entry;
-            correction.column = held[p].flip_position[k][6:0];
-          end else begin
-            correction.slot = held_lower_slot[p];
-            correction.row = held[p].flip_position[k][6:0];
-            correction.column = held_entry;
-          end
-          correction_push_valid[m][4*p + k] = accepted[p] && held[p].flip_valid[k] && held[p].flip_macro[k] == 2'(m);
-          correction_push_data[m][4*p + k] = correction;
-        end
-      end
-    end
-
-    // Reversal undo at u + 2, alone in its cycle because the batch then is stale.
-    if (undo_stage) begin
-      update_t own_undo;
-      own_undo.fields = '0;
-      own_undo.own = 1'b1;
-      own_undo.delta = undo_delta;
-      own_undo.set = reversal_set;
-      own_undo.entry = reversal_entry;
-      state_push_valid[reversal_bank][4] = 1'b1;
-      state_push_data[reversal_bank][4] = own_undo;
-      for (int k = 0; k < 4; k++) begin
-        update_t     crossing;
-        correction_t correction;
-        logic [1:0]  macro;
-        crossing.fields = '0;
-        crossing.own = 1'b0;
-        crossing.entry = undo_position[k][6:0];
-        if (undo_position[k][7]) begin
-          crossing.delta = reversal_upper_delta;
-          crossing.set = reversal_set + 4'd1;
-          state_push_valid[reversal_upper_bank][k] = undo_valid[k] && undo_upper_live;
-          state_push_data[reversal_upper_bank][k] = crossing;
-          correction.slot = reversal_own_slot;
-          correction.row = reversal_entry;
-          correction.column = undo_position[k][6:0];
-        end else begin
-          crossing.delta = reversal_lower_delta;
-          crossing.set = reversal_set - 4'd1;
-          state_push_valid[reversal_lower_bank][k] = undo_valid[k] && undo_lower_live;
-          state_push_data[reversal_lower_bank][k] = crossing;
-          correction.slot = reversal_lower_slot;
-          correction.row = undo_position[k][6:0];
-          correction.column = reversal_entry;
-        end
-        macro = macro_of(correction.slot, correction.row);
-        for (int m = 0; m < MACROS; m++) begin
-          correction_push_valid[m][k] = undo_valid[k] && macro == 2'(m);
-          correction_push_data[m][k] = correction;
-        end
-      end
-    end
-  end
-
-  // FLAG ACTIONS
-  // Each bank takes the own decision at the batch entry, up to four upper crossings of the
-  // position below and four lower crossings of the position above, and the reversal target.
-  logic [BANKS-1:0]                  own_trust;
-  logic [BANKS-1:0]                  own_mark_dirty;
-  logic [BANKS-1:0]                  own_freeze;
-  logic [BANKS-1:0][7:0]             slot_valid;
-  logic [BANKS-1:0][7:0][6:0]        slot_entry;
-  logic [BANKS-1:0][7:0]             slot_accept;     // dirty set, frozen cleared
-  logic [BANKS-1:0][7:0]             slot_count;      // count + 1 where trusted
-  logic [BANKS-1:0]                  target_here;
-  logic [6:0]                        target_flag_entry;
-  logic [BANKS-1:0]                  bank_touched;
-
-  always_comb begin
-    own_trust = '0;
-    own_mark_dirty = '0;
-    own_freeze = '0;
-    slot_valid = '0;
-    slot_entry = '0;
-    slot_accept = '0;
-    slot_count = '0;
-    target_here = '0;
-    target_flag_entry = target_entry;
+    correction_group_data = '0;
 
     for (int b = 0; b < BANKS; b++) begin
       int position;
@@ -839,63 +733,188 @@ module veto_unit
         logic first_group;
         logic second_group;
         logic upper_half;
-        first_group = 1'b0;
-        second_group = 1'b0;
-        upper_half = 1'b0;
         if (position == 0) begin
           first_group = p == 0;
-          second_group = p == 3;
-          upper_half = p == 3;
+          second_group = p == POSITIONS - 1;
+          upper_half = p == POSITIONS - 1;
         end else begin
           first_group = position == p + 2;
           second_group = position == p;
           upper_half = position == p + 2;
         end
         if (position == p + 1) begin
+          state_push_valid[b][4] = accepted[p] && held[p].has_flips;
+          state_push_entry[b][4] = held_entry;
+          state_group_data[b][1] = {held[p].fields, 1'b1, held[p].syndrome, held_own_set[p]};
+        end
+        for (int g = 0; g < 2; g++) begin
+          if (g == 0 ? first_group : second_group) begin
+            state_group_data[b][2 * g] = {20'd0, 1'b0, upper_half ? held_upper_delta : held_lower_delta,
+                                          upper_half ? held_own_set[p] + 4'd1 : held_own_set[p] - 4'd1};
+            for (int k = 0; k < FLIPS; k++) begin
+              state_push_valid[b][5 * g + k] = accepted[p] && held[p].flip_live[k] && held[p].flip_position[k][7] == upper_half;
+              state_push_entry[b][5 * g + k] = held[p].flip_position[k][6:0];
+            end
+          end
+        end
+      end
+    end
+
+    for (int p = 0; p < POSITIONS; p++) begin
+      correction_group_data[p] = {held_lower_slot[p], held_own_slot[p], held_entry};
+      for (int m = 0; m < MACROS; m++) begin
+        for (int k = 0; k < FLIPS; k++) begin
+          correction_push_valid[m][4*p + k] = accepted[p] && held[p].flip_valid[k] && held[p].flip_macro[k] == 2'(m);
+          correction_push_data[m][4*p + k] = held[p].flip_position[k];
+        end
+      end
+    end
+
+    // Reversal undo at u + 2, alone in its cycle because the batch then is stale.
+    if (undo_stage) begin
+      state_push_valid[reversal_bank][4] = 1'b1;
+      state_push_entry[reversal_bank][4] = reversal_entry;
+      state_group_data[reversal_bank][1] = {20'd0, 1'b1, undo_delta, reversal_set};
+      state_group_data[reversal_upper_bank][0] = {20'd0, 1'b0, reversal_upper_delta, reversal_set + 4'd1};
+      state_group_data[reversal_lower_bank][0] = {20'd0, 1'b0, reversal_lower_delta, reversal_set - 4'd1};
+      correction_group_data[0] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
+      for (int k = 0; k < 4; k++) begin
+        logic [1:0] macro;
+        if (undo_position[k][7]) begin
+          state_push_valid[reversal_upper_bank][k] = undo_valid[k] && undo_upper_live;
+          state_push_entry[reversal_upper_bank][k] = undo_position[k][6:0];
+          macro = macro_of(reversal_own_slot, reversal_entry);
+        end else begin
+          state_push_valid[reversal_lower_bank][k] = undo_valid[k] && undo_lower_live;
+          state_push_entry[reversal_lower_bank][k] = undo_position[k][6:0];
+          macro = macro_of(reversal_lower_slot, undo_position[k][6:0]);
+        end
+        for (int m = 0; m < MACROS; m++) begin
+          correction_push_valid[m][k] = undo_valid[k] && macro == 2'(m);
+          correction_push_data[m][k] = undo_position[k];
+        end
+      end
+    end
+  end
+
+  // GROUP SLOTS
+  // Odd cycles decode the arriving batch, even cycles the held batch, or the undo at u + 2.
+  always_comb begin
+    logic [2:0] base_bank;
+    base_bank = batch_strobe ? batch_bank : held_batch_bank;
+    for (int b = 0; b < BANKS; b++) begin
+      logic [3:0]      first_valid;
+      logic [3:0]      second_valid;
+      logic [3:0][6:0] first_entry;
+      logic [3:0][6:0] second_entry;
+      int              position;
+      position = int'(bank_step(3'(b), 5 - int'(base_bank)));
+      first_valid = '0;
+      second_valid = '0;
+      first_entry = '0;
+      second_entry = '0;
+      for (int p = 0; p < POSITIONS; p++) begin
+        logic [3:0]      valid;
+        logic [3:0][6:0] entry;
+        logic [3:0]      upper;
+        for (int k = 0; k < FLIPS; k++) begin
+          if (batch_strobe) begin
+            valid[k] = flip_flags[p][k];
+            entry[k] = flip_entry[p][k];
+            upper[k] = flip_upper[p][k];
+          end else begin
+            valid[k] = held[p].flip_flags[k];
+            entry[k] = held[p].flip_position[k][6:0];
+            upper[k] = held[p].flip_position[k][7];
+          end
+        end
+        if ((position == 0 && p == 0) || (position != 0 && position == p + 2)) begin
+          first_valid = valid & (position == 0 ? ~upper : upper);
+          first_entry = entry;
+        end
+        if ((position == 0 && p == POSITIONS - 1) || (position != 0 && position == p)) begin
+          second_valid = valid & (position == 0 ? upper : ~upper);
+          second_entry = entry;
+        end
+      end
+      if (undo_stage) begin
+        first_valid = '0;
+        second_valid = '0;
+        if (reversal_bank == 3'(b)) begin
+          first_valid[0] = 1'b1;
+          first_entry[0] = reversal_entry;
+        end
+        if (reversal_upper_bank == 3'(b)) begin
+          for (int k = 0; k < 4; k++) begin
+            first_valid[k] = undo_valid[k] && undo_position[k][7] && undo_upper_flags;
+            first_entry[k] = undo_position[k][6:0];
+          end
+        end
+        if (reversal_lower_bank == 3'(b)) begin
+          for (int k = 0; k < 4; k++) begin
+            second_valid[k] = undo_valid[k] && !undo_position[k][7] && undo_lower_live;
+            second_entry[k] = undo_position[k][6:0];
+          end
+        end
+      end
+      first_mask[b] = entry_mask(first_valid, first_entry);
+      second_mask[b] = entry_mask(second_valid, second_entry);
+    end
+  end
+
+  // FLAG ACTIONS
+  // Every flag write comes from the group masks, the entry of the batch or the reversal target.
+  logic [BANKS-1:0]     own_trust;
+  logic [BANKS-1:0]     own_mark_dirty;
+  logic [BANKS-1:0]     own_freeze;
+  logic [BANKS-1:0][1:0] group_accept;    // dirty set, frozen cleared
+  logic [BANKS-1:0][1:0] group_count;     // count + 1 where trusted
+  logic [BANKS-1:0]     target_here;
+  logic [BANKS-1:0]     read_here;
+  logic [BANKS-1:0]     bank_touched;
+  logic [ENTRIES-1:0]   own_select;
+  logic [ENTRIES-1:0]   target_select;
+  logic [ENTRIES-1:0]   read_select;
+
+  assign own_select = entry_mask(4'b0001, {21'd0, held_entry});
+  assign target_select = entry_mask(4'b0001, {21'd0, target_entry});
+  assign read_select = entry_mask(4'b0001, {21'd0, engine_entry});
+
+  always_comb begin
+    own_trust = '0;
+    own_mark_dirty = '0;
+    own_freeze = '0;
+    group_accept = '0;
+    group_count = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      int position;
+      position = int'(bank_step(3'(b), 5 - int'(held_batch_bank)));
+      for (int p = 0; p < POSITIONS; p++) begin
+        logic counted;
+        counted = conflict_rejected[p] || reversal_admitted[p];
+        if (position == p + 1) begin
           own_trust[b] = accepted[p] && held[p].veto_enable;
           own_mark_dirty[b] = accepted[p] && held[p].has_flips;
           own_freeze[b] = conflict_rejected[p] || reversal_refused[p];
         end
-        for (int k = 0; k < FLIPS; k++) begin
-          logic touched;
-          touched = held[p].flip_flags[k] && held[p].flip_position[k][7] == upper_half;
-          if (first_group || second_group) begin
-            slot_valid[b][(second_group ? 4 : 0) + k] = touched;
-            slot_entry[b][(second_group ? 4 : 0) + k] = held[p].flip_position[k][6:0];
-            slot_accept[b][(second_group ? 4 : 0) + k] = accepted[p];
-            slot_count[b][(second_group ? 4 : 0) + k] = (conflict_rejected[p] || reversal_admitted[p]) && held[p].flip_anchor[k];
-          end
+        if (position != 0 && position == p + 2) begin
+          group_accept[b][0] = accepted[p];
+          group_count[b][0] = counted && held[p].group_anchor[1];
         end
+        if (position != 0 && position == p) begin
+          group_accept[b][1] = accepted[p];
+          group_count[b][1] = counted && held[p].group_anchor[0];
+        end
+        if (position == 0 && p == POSITIONS - 1) begin
+          group_accept[b][1] = accepted[p];
+        end
+      end
+      if (undo_stage) begin
+        group_accept[b] = 2'b11;
       end
       target_here[b] = reversal_any && target_bank == 3'(b);
-    end
-
-    // The undo marks T and its undone crossings; the decision slots are free in that cycle.
-    if (undo_stage) begin
-      slot_valid[reversal_bank][0] = 1'b1;
-      slot_entry[reversal_bank][0] = reversal_entry;
-      slot_accept[reversal_bank][0] = 1'b1;
-      for (int k = 0; k < 4; k++) begin
-        if (undo_position[k][7]) begin
-          slot_valid[reversal_upper_bank][4 + k] = undo_valid[k] && undo_upper_flags;
-          slot_entry[reversal_upper_bank][4 + k] = undo_position[k][6:0];
-          slot_accept[reversal_upper_bank][4 + k] = 1'b1;
-        end else begin
-          slot_valid[reversal_lower_bank][4 + k] = undo_valid[k] && undo_lower_live;
-          slot_entry[reversal_lower_bank][4 + k] = undo_position[k][6:0];
-          slot_accept[reversal_lower_bank][4 + k] = 1'b1;
-        end
-      end
-    end
-
-    for (int b = 0; b < BANKS; b++) begin
-      bank_touched[b] = own_trust[b] || own_mark_dirty[b] || own_freeze[b] || target_here[b]
-                        || bank_cleared[b] || (engine_read && engine_idle_bank != 3'(b));
-      for (int s = 0; s < 8; s++) begin
-        if (slot_valid[b][s] && (slot_accept[b][s] || slot_count[b][s])) begin
-          bank_touched[b] = 1'b1;
-        end
-      end
+      read_here[b] = engine_read && engine_idle_bank != 3'(b);
+      bank_touched[b] = rst || bank_cleared[b] || read_here[b] || held_strobe || undo_stage;
     end
   end
 
@@ -903,64 +922,59 @@ module veto_unit
   logic [BANKS-1:0] flag_clock;
 
   for (genvar b = 0; b < BANKS; b++) begin : flag_banks
-    clock_gate gate (
-      .clk         (clk),
-      .enable      (bank_touched[b] || rst),
-      .test_enable (scan_en),
-      .gated_clock (flag_clock[b])
-    );
-
     logic [ENTRIES-1:0]      bank_trusted;
     logic [ENTRIES-1:0]      bank_frozen;
     logic [ENTRIES-1:0]      bank_dirty;
     logic [ENTRIES-1:0][2:0] bank_count;
+    logic [ENTRIES-1:0]      accept_hit;
+    logic [ENTRIES-1:0]      count_hit;
+    logic [ENTRIES-1:0]      target_hit;
+    logic [ENTRIES-1:0]      own_hit;
 
     assign trusted[b] = bank_trusted;
     assign frozen[b] = bank_frozen;
     assign dirty[b] = bank_dirty;
     assign count[b] = bank_count;
 
+    assign accept_hit = (first_mask[b] & {ENTRIES{group_accept[b][0]}}) | (second_mask[b] & {ENTRIES{group_accept[b][1]}});
+    assign count_hit = (first_mask[b] & {ENTRIES{group_count[b][0]}}) | (second_mask[b] & {ENTRIES{group_count[b][1]}});
+    assign target_hit = target_select & {ENTRIES{target_here[b]}};
+    assign own_hit = own_select & {ENTRIES{held_strobe}};
+
+    clock_gate gate (
+      .clk         (clk),
+      .enable      (bank_touched[b]),
+      .test_enable (scan_en),
+      .gated_clock (flag_clock[b])
+    );
+
     always_ff @(posedge flag_clock[b]) begin
       for (int i = 0; i < ENTRIES; i++) begin
-        logic accept_hit;
-        logic count_hit;
-        logic target_hit;
-        logic own_hit;
-        accept_hit = 1'b0;
-        count_hit = 1'b0;
-        for (int s = 0; s < 8; s++) begin
-          if (slot_valid[b][s] && slot_entry[b][s] == 7'(i)) begin
-            accept_hit = accept_hit || slot_accept[b][s];
-            count_hit = count_hit || slot_count[b][s];
-          end
-        end
-        target_hit = target_here[b] && target_flag_entry == 7'(i);
-        own_hit = held_entry == 7'(i);
         if (rst || bank_cleared[b]) begin
           bank_trusted[i] <= 1'b0;
           bank_frozen[i] <= 1'b0;
           bank_dirty[i] <= 1'b0;
           bank_count[i] <= '0;
         end else begin
-          if (target_hit) begin
+          if (target_hit[i]) begin
             bank_trusted[i] <= 1'b0;
             bank_count[i] <= '0;
           end else begin
-            if (own_hit && own_trust[b]) begin
+            if (own_hit[i] && own_trust[b]) begin
               bank_trusted[i] <= 1'b1;
             end
-            if (count_hit && bank_trusted[i] && bank_count[i] != 3'd7) begin
+            if (count_hit[i] && bank_trusted[i] && bank_count[i] != 3'd7) begin
               bank_count[i] <= bank_count[i] + 3'd1;
             end
           end
-          if (accept_hit) begin
+          if (accept_hit[i]) begin
             bank_frozen[i] <= 1'b0;
-          end else if (own_hit && own_freeze[b]) begin
+          end else if (own_hit[i] && own_freeze[b]) begin
             bank_frozen[i] <= 1'b1;
           end
-          if (accept_hit || target_hit || (own_hit && own_mark_dirty[b])) begin
+          if (accept_hit[i] || target_hit[i] || (own_hit[i] && own_mark_dirty[b])) begin
             bank_dirty[i] <= 1'b1;
-          end else if (engine_read && engine_idle_bank != 3'(b) && engine_entry == 7'(i)) begin
+          end else if (read_here[b] && read_select[i]) begin
             bank_dirty[i] <= 1'b0;
           end
         end
