@@ -1,0 +1,88 @@
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow
+
+# DESIGN
+export DESIGN_NAME     = lilyturf_fec
+export DESIGN_NICKNAME = lilyturf_fec
+export PLATFORM        = asap7
+export NUM_CORES       = 8
+
+# The RTL file list is the one in design.json.
+VERILOG_LIST          ?= $(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" $(PROJECT_ROOT)/design.json)
+export VERILOG_FILES   = $(addprefix $(PROJECT_ROOT)/,$(VERILOG_LIST))
+export SDC_FILE        = $(PROJECT_ROOT)/constraints/lilyturf_fec.sdc
+# SDC_FILE is unset after synthesis, so the hooks read the SDC under a name of their own. The flow
+# leaves scan_en and scan_mode free, so that shift paths get hold repair too.
+export LILYTURF_SDC    = $(SDC_FILE)
+export SDC_SCAN_FREE   = 1
+
+MACRO_NAMES            = fakeram_256x128 fakeregfile_128x64
+MACRO_LIBS             = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(name).lib)
+export ADDITIONAL_LEFS = $(foreach name,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(name).lef)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# LIBRARIES AND CORNERS
+# LVT comes first, so flops, clock buffers and ties are LVT, and SLVT serves critical paths. The macros
+# have one typical view, used at both corners. DONT_USE_CELLS comes on make's command line from the top
+# Makefile, because the platform overwrites it.
+export ASAP7_USE_VT    = LVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# SYNTHESIS
+# The package's constant functions need the slang front end. It elaborates every instance as a module
+# of its own, so clock_gate is read as a black box, which synth_cells.tcl then fills with the ICG cell.
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_BLACKBOXES        = clock_gate
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_REPEATABLE_BUILD  = 1
+export ABC_CLOCK_PERIOD_IN_PS  = 909
+export ADDER_MAP_FILE         :=
+export SYNTH_ARGS              = -noabc
+export SYNTH_CANONICALIZE_TCL  = $(FLOW_SCRIPTS)/synth_cells.tcl
+
+# FLOORPLAN
+export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
+export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
+export UTILIZATION_TARGET  = 0.52
+export REMOVE_ABC_BUFFERS  = 1
+export IO_PLACER_H         = M4
+export IO_PLACER_V         = M5
+
+# MACROS AND TAPS
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+# POWER GRID
+export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_SCRIPTS)/floorplan_check.tcl
+
+# PLACEMENT
+export PLACE_DENSITY                      = 0.60
+# Timing-driven placement resizes only virtually, so the cell area at the end of global placement is
+# still the one the outline was sized on. The resizer stage buffers and sizes afterwards.
+export GPL_KEEP_OVERFLOW                  = 0
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
+export PRE_GLOBAL_PLACE_TCL               = $(FLOW_SCRIPTS)/padding.tcl
+export POST_GLOBAL_PLACE_TCL              = $(FLOW_SCRIPTS)/placement_check.tcl
+export PRE_DETAIL_PLACE_TCL               = $(FLOW_SCRIPTS)/padding.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(FLOW_SCRIPTS)/padding.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/padding.tcl
+export POST_CTS_TCL           = $(FLOW_SCRIPTS)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 10
+
+# ROUTING
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+export PRE_GLOBAL_ROUTE_TCL   = $(FLOW_SCRIPTS)/padding.tcl
