@@ -1,0 +1,257 @@
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+import odb
+
+HALO_UM = 2.0
+LEAST_ROW_UM = 14.0
+TOLERANCE_PCT = 0.5
+SCAN_FLOP = "SDFHx1_ASAP7_75t_L"
+EDGES = {
+    "west": [r"rx_data\[\d+\]", r"rx_mark\[\d+\]", "rx_start"],
+    "east": [r"tx_data\[\d+\]", "tx_start", "tx_valid"],
+    "north": ["clk", "rst_n", "hclk", "hresetn", "hsel", r"haddr\[\d+\]", r"htrans\[\d+\]", "hwrite",
+              r"hsize\[\d+\]", r"hwdata\[\d+\]", "hready", "hreadyout", r"hrdata\[\d+\]", "hresp"],
+    "south": ["scan_en", "scan_mode", r"scan_in\[\d+\]", r"scan_out\[\d+\]"],
+}
+
+
+class Report:
+    def __init__(self):
+        self.failures = 0
+
+    def item(self, ok, name, text):
+        print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
+        self.failures += not ok
+
+
+def flow_settings(config, names):
+    """The values that the flow itself uses, platform defaults included."""
+    flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
+    command = ["make", "--no-print-directory", "-s", "-C", flow_home, f"DESIGN_CONFIG={config}"]
+    command += [f"print-{name}" for name in names]
+    result = subprocess.run(command, capture_output=True, text=True, check=False)
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition(":")
+        if name.strip() in names:
+            values[name.strip()] = value.strip()
+    return values
+
+
+def is_flop(master):
+    return re.match(r"(DFF|SDF|DHL|DLL)", master.getName()) is not None
+
+
+def is_scan_flop(master):
+    return master.getName().startswith("SDF")
+
+
+def is_filler_or_tap(master):
+    return master.isFiller() or master.isEndCap() or master.getType() in ("CORE_WELLTAP", "CORE_SPACER")
+
+
+def signal_pins(master):
+    return sum(1 for mterm in master.getMTerms() if mterm.getSigType() not in ("POWER", "GROUND"))
+
+
+def is_padded(master):
+    return signal_pins(master) >= 5 or re.match(r"(SDF|ICG)", master.getName()) is not None
+
+
+def expand(box, margin):
+    return (box.xMin() - margin, box.yMin() - margin, box.xMax() + margin, box.yMax() + margin)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def check_utilization(report, block, target_pct, um2):
+    db = block.getDataBase()
+    scan_master = db.findMaster(SCAN_FLOP)
+    scan_area = scan_master.getWidth() * scan_master.getHeight()
+    site = next(iter(block.getRows())).getSite()
+    site_area = site.getWidth() * site.getHeight()
+    cells = macros = padding = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macros += area
+        elif is_filler_or_tap(master):
+            continue
+        else:
+            cells += scan_area if is_flop(master) else area
+            padding += 2 * site_area if is_padded(master) else 0
+    core = block.getCoreArea()
+    core_area = core.dx() * core.dy()
+    utilization = 100.0 * (cells + macros) / core_area
+    padded = 100.0 * (cells + padding + macros) / core_area
+    free = 100.0 * (cells + padding) / (core_area - macros)
+    report.item(abs(utilization - target_pct) <= TOLERANCE_PCT, "utilization",
+                f"{utilization:.2f}% (cells {cells / um2:.1f} um2 with flops as {SCAN_FLOP}, macros {macros / um2:.1f} um2, "
+                f"core {core_area / um2:.1f} um2; target {target_pct:.1f} +/- {TOLERANCE_PCT}%)")
+    print(f"NOTE effective density with padding: {padded:.2f}% of the core, {free:.2f}% of the core outside macros")
+
+
+def check_outline(report, block, dbu):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    report.item(die.dx() == 2 * die.dy(), "outline",
+                f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, twice as wide as tall")
+    group = 4 * block.getDataBase().getTech().findLayer("M7").getPitch()
+    report.item(core.dx() % group == 0, "core width",
+                f"{core.dx() / dbu:.3f} um, {core.dx() / group:.2f} groups of four M7 tracks")
+
+
+def check_macros(report, block, dbu):
+    tech = block.getDataBase().getTech()
+    grid = int(round(tech.getManufacturingGrid()))
+    halo = int(round(HALO_UM * dbu))
+    core = block.getCoreArea()
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    report.item(len(macros) > 0, "macros", f"{len(macros)} macros")
+    rows = [row.getBBox() for row in block.getRows()]
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock() and inst.isPlaced()]
+    legal = legalized(block, cells)
+    if not legal:
+        print("NOTE cells are not legalized yet, so the keep-outs are judged by the rows alone")
+    for inst in macros:
+        name = inst.getName()
+        box = inst.getBBox()
+        report.item(inst.getOrient() in ("R0", "MY"), f"orientation {name}", inst.getOrient())
+        report.item(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"fixed {name}", inst.getPlacementStatus())
+        report.item(box.xMin() % grid == 0 and box.yMin() % grid == 0, f"grid {name}",
+                    f"at ({box.xMin() / dbu:.3f}, {box.yMin() / dbu:.3f}) um")
+        report.item(box.xMin() >= core.xMin() and box.yMin() >= core.yMin() and box.xMax() <= core.xMax()
+                    and box.yMax() <= core.yMax(), f"inside core {name}", "")
+        zone = expand(box, halo)
+        in_halo = [row for row in rows if overlaps((row.xMin(), row.yMin(), row.xMax(), row.yMax()), zone)]
+        report.item(not in_halo, f"halo {name}", f"{len(in_halo)} rows within {HALO_UM} um")
+        if legal:
+            intruders = [cell.getName() for cell in cells if overlaps(
+                (cell.getBBox().xMin(), cell.getBBox().yMin(), cell.getBBox().xMax(), cell.getBBox().yMax()), zone)]
+            report.item(not intruders, f"keep-out {name}",
+                        f"{len(intruders)} cells within {HALO_UM} um" + (f", first {intruders[0]}" if intruders else ""))
+        others = [other.getName() for other in macros if other is not inst and overlaps(
+            (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
+            (other.getBBox().xMin(), other.getBBox().yMin(), other.getBBox().xMax(), other.getBBox().yMax()))]
+        report.item(not others, f"overlap {name}", ", ".join(others))
+    narrow = [row for row in rows if row.dx() < LEAST_ROW_UM * dbu]
+    report.item(not narrow, "rows", f"{len(rows)} rows, {len(narrow)} narrower than {LEAST_ROW_UM} um")
+
+
+def legalized(block, cells):
+    """Whether every placed cell sits on a site of a row."""
+    sites = {}
+    for row in block.getRows():
+        box = row.getBBox()
+        sites.setdefault(box.yMin(), []).append((box.xMin(), box.xMax(), row.getSite().getWidth()))
+    for cell in cells:
+        x, y = cell.getLocation()
+        if not any(low <= x < high and (x - low) % width == 0 for low, high, width in sites.get(y, [])):
+            return False
+    return True
+
+
+def check_pins(report, block, dbu):
+    die = block.getDieArea()
+    faults = []
+    count = 0
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        name = bterm.getName()
+        edges = [edge for edge, patterns in EDGES.items() if any(re.fullmatch(p, name) for p in patterns)]
+        if len(edges) != 1:
+            faults.append(f"{name} belongs to no edge")
+            continue
+        boxes = [box for bpin in bterm.getBPins() for box in bpin.getBoxes()]
+        if not boxes:
+            faults.append(f"{name} has no pin")
+            continue
+        touches = {"west": lambda b: b.xMin() == die.xMin(), "east": lambda b: b.xMax() == die.xMax(),
+                   "south": lambda b: b.yMin() == die.yMin(), "north": lambda b: b.yMax() == die.yMax()}
+        if not all(touches[edges[0]](box) for box in boxes):
+            faults.append(f"{name} is off the {edges[0]} edge")
+        count += 1
+    report.item(not faults, "pins", f"{count} pins on their edges" + (f"; {len(faults)} faults, first: {faults[0]}" if faults else ""))
+
+
+def check_scan(report, block):
+    flops = [inst for inst in block.getInsts() if is_flop(inst.getMaster())]
+    plain = [inst for inst in flops if not is_scan_flop(inst.getMaster())]
+    report.item(len(flops) > 0 and not plain, "scan flops",
+                f"{len(flops) - len(plain)} of {len(flops)} flops are scan flops"
+                + (f", first plain one {plain[0].getName()} ({plain[0].getMaster().getName()})" if plain else ""))
+
+
+def check_reserved_tracks(report, block, dbu):
+    tech = block.getDataBase().getTech()
+    m7 = tech.findLayer("M7")
+    die = block.getDieArea()
+    tracks = block.findTrackGrid(m7).getGridX()
+    wanted = {x for index, x in enumerate(tracks, start=1) if index % 4 == 0}
+    half = m7.getWidth() // 2
+    found = set()
+    for obstruction in block.getObstructions():
+        box = obstruction.getBBox()
+        if box.getTechLayer() == m7 and box.yMin() <= die.yMin() and box.yMax() >= die.yMax():
+            centre = (box.xMin() + box.xMax()) // 2
+            if box.xMax() - box.xMin() >= 2 * half:
+                found.add(centre)
+    missing = wanted - found
+    report.item(bool(wanted) and not missing, "reserved M7 tracks",
+                f"{len(wanted & found)} of {len(wanted)} (every fourth track from the west edge) obstructed for the full height"
+                + (f"; first missing at x = {min(missing) / dbu:.3f} um" if missing else ""))
+
+
+def check_routing_layers(report, block, settings):
+    top = settings.get("MAX_ROUTING_LAYER", "")
+    report.item(top == "M7", "MAX_ROUTING_LAYER", top or "not set")
+    stored = block.getMaxRoutingLayer()
+    if stored > 0:
+        layer = block.getDataBase().getTech().findRoutingLayer(stored)
+        report.item(layer is not None and layer.getName() == "M7", "routing layers in the database", layer.getName() if layer else str(stored))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--odb", required=True)
+    parser.add_argument("--config", required=True)
+    args = parser.parse_args()
+
+    report = Report()
+    settings = flow_settings(args.config, ["MAX_ROUTING_LAYER", "UTILIZATION_TARGET"])
+    db = odb.dbDatabase.create()
+    # A missing file would abort OpenROAD itself, so it is caught first.
+    if not os.path.exists(args.odb) or odb.read_db(db, args.odb) is None:
+        print(f"FAIL database: cannot read {args.odb}")
+        sys.exit(1)
+    block = db.getChip().getBlock()
+    dbu = block.getDbUnitsPerMicron()
+
+    target = settings.get("UTILIZATION_TARGET")
+    if target is None:
+        report.item(False, "utilization", "the flow sets no UTILIZATION_TARGET")
+    else:
+        check_utilization(report, block, 100.0 * float(target), dbu * dbu)
+    check_outline(report, block, dbu)
+    check_macros(report, block, dbu)
+    check_pins(report, block, dbu)
+    check_scan(report, block)
+    check_reserved_tracks(report, block, dbu)
+    check_routing_layers(report, block, settings)
+
+    if report.failures:
+        print(f"FLOORPLAN CHECK FAILED: {report.failures} items")
+        sys.exit(1)
+    print("FLOORPLAN CHECK PASSED")
+
+
+if __name__ == "__main__":
+    main()
