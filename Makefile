@@ -1,0 +1,48 @@
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD  ?= openroad
+
+# FLOW
+# The platform sets DONT_USE_CELLS with '=', so it is given on make's command line. DFFHQx4 and DFFLQx4
+# have Q outputs and no scan twin, so synthesis maps flops to DFFHQN and DFFLQN only.
+FLOW_WORK    ?= $(CURDIR)/build/flow
+FLOW_RESULTS  = $(FLOW_WORK)/results/asap7/lilyturf_fec/base
+DONT_USE      = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+ORFS          = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+                WORK_HOME=$(FLOW_WORK) DONT_USE_CELLS='$(DONT_USE)' $(FLOW_ARGS)
+CHECK_FLOORPLAN = $(OPENROAD) -no_splash -exit -python $(CURDIR)/scripts/check_floorplan.py
+
+.PHONY: synth floorplan place flow-ci check-floorplan check-floorplan-rejects
+.PHONY: clean-synth clean-floorplan clean-place clean-flow
+
+synth:
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+
+flow-ci: floorplan
+	$(ORFS) 3_3_place_gp
+	$(MAKE) --no-print-directory check-floorplan check-floorplan-rejects
+
+check-floorplan:
+	$(CHECK_FLOORPLAN) --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(CURDIR)/flow/config.mk
+
+# The check must reject the placed database once one macro is turned R180.
+check-floorplan-rejects:
+	mkdir -p $(FLOW_WORK)/rejects
+	PLACED_ODB=$(FLOW_RESULTS)/3_3_place_gp.odb REJECTED_ODB=$(FLOW_WORK)/rejects/macro_r180.odb \
+	    $(OPENROAD) -no_splash -exit $(CURDIR)/tests/cases/floorplan_macro_r180.tcl
+	! $(CHECK_FLOORPLAN) --odb $(FLOW_WORK)/rejects/macro_r180.odb --config $(CURDIR)/flow/config.mk \
+	    > $(FLOW_WORK)/rejects/macro_r180.log 2>&1
+	grep -E '^FAIL orientation .*: R180$$' $(FLOW_WORK)/rejects/macro_r180.log
+	grep -E '^FLOORPLAN CHECK FAILED' $(FLOW_WORK)/rejects/macro_r180.log
+
+# The stages do not depend on the hook scripts, so a changed hook needs its stage cleaned.
+clean-synth clean-floorplan clean-place:
+	$(ORFS) $(subst -,_,$@)
+
+clean-flow:
+	rm -rf $(FLOW_WORK)
