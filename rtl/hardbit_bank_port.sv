@@ -68,15 +68,29 @@ module hardbit_bank_port #(
     return groups;
   endfunction
 
-  // Quotient of 128 s + r by 3, split as a per-slot base plus (remainder + r) / 3.
+  // Address of row r of slot s, (128 s + r) / 3, as a per-slot base plus (remainder + r) / 3.
+  function automatic logic [255:0][7:0] build_third_table();
+    logic [255:0][7:0] table_value;
+    for (int i = 0; i < 256; i++) begin
+      table_value[i] = 8'(i / 3);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [255:0][7:0] THIRD = build_third_table();
+
   function automatic logic [7:0] row_address(input logic [2:0] slot, input logic [6:0] row);
-    logic [9:0] slot_rows;
     logic [7:0] base;
-    logic [7:0] rest;
-    slot_rows = {slot, 7'd0};
-    base = 8'(slot_rows / 10'd3);
-    rest = 8'(slot_rows % 10'd3) + 8'(row);
-    return base + 8'(rest / 8'd3);
+    logic [1:0] remainder;
+    case (slot)
+      3'd1: {base, remainder} = {8'd42, 2'd2};
+      3'd2: {base, remainder} = {8'd85, 2'd1};
+      3'd3: {base, remainder} = {8'd128, 2'd0};
+      3'd4: {base, remainder} = {8'd170, 2'd2};
+      3'd5: {base, remainder} = {8'd213, 2'd1};
+      default: {base, remainder} = {8'd0, 2'd0};
+    endcase
+    return base + THIRD[8'(row) + 8'(remainder)];
   endfunction
 
   // QUEUE

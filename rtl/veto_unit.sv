@@ -90,22 +90,39 @@ module veto_unit
   } decision_t;
 
   // FUNCTIONS
+  // Steps are constants of the call site; they wrap by one subtraction.
   function automatic logic [2:0] bank_step(input logic [2:0] bank, input int step);
-    int value;
-    value = (int'(bank) + step + 10) % 5;
-    return 3'(value);
+    logic [3:0] sum;
+    sum = {1'b0, bank} + 4'((step + 5) % 5);
+    return (sum >= 4'd5) ? 3'(sum - 4'd5) : sum[2:0];
   endfunction
 
   function automatic logic [2:0] slot_step(input logic [2:0] slot, input int step);
-    int value;
-    value = (int'(slot) + step + 12) % 6;
-    return 3'(value);
+    logic [3:0] sum;
+    sum = {1'b0, slot} + 4'((step + 6) % 6);
+    return (sum >= 4'd6) ? 3'(sum - 4'd6) : sum[2:0];
   endfunction
 
+  // (bank - base) mod 5, the window position of a bank's set.
+  function automatic logic [2:0] bank_offset(input logic [2:0] bank, input logic [2:0] base);
+    logic [3:0] difference;
+    difference = {1'b0, bank} - {1'b0, base};
+    return difference[3] ? 3'(difference + 4'd5) : difference[2:0];
+  endfunction
+
+  function automatic logic [255:0][1:0] build_residue_table();
+    logic [255:0][1:0] table_value;
+    for (int i = 0; i < 256; i++) begin
+      table_value[i] = 2'(i % 3);
+    end
+    return table_value;
+  endfunction
+
+  localparam logic [255:0][1:0] RESIDUE = build_residue_table();
+
+  // Macro of global row 128 s + r, which is (2 s + r) mod 3.
   function automatic logic [1:0] macro_of(input logic [2:0] slot, input logic [6:0] row);
-    logic [8:0] global_row;
-    global_row = {5'd0, slot, 1'b0} + {2'd0, row};
-    return 2'(global_row % 9'd3);
+    return RESIDUE[{4'd0, slot, 1'b0} + {1'b0, row}];
   endfunction
 
   // One-hot masks of up to four entries, from two predecoded halves of each entry.
@@ -117,10 +134,10 @@ module veto_unit
       high[k] = 16'(valid[k]) << entry[k][6:3];
       low[k] = 8'd1 << entry[k][2:0];
     end
-    for (int i = 0; i < 128; i++) begin
-      mask[i] = 1'b0;
-      for (int k = 0; k < 4; k++) begin
-        mask[i] = mask[i] | (high[k][i / 8] & low[k][i % 8]);
+    mask = '0;
+    for (int k = 0; k < 4; k++) begin
+      for (int g = 0; g < 16; g++) begin
+        mask[8*g +: 8] = mask[8*g +: 8] | ({8{high[k][g]}} & low[k]);
       end
     end
     return mask;
@@ -282,7 +299,7 @@ module veto_unit
     for (int b = 0; b < BANKS; b++) begin
       logic [ENTRIES-1:0] trusted_live;
       logic [ENTRIES-1:0] reach_live;
-      bank_position[b] = bank_step(3'(b), 5 - int'(batch_bank));
+      bank_position[b] = bank_offset(3'(b), batch_bank);
       entry_frozen[b] = frozen[b][batch_entry] && !bank_cleared[b];
       entry_dirty[b] = dirty[b][batch_entry] && !bank_cleared[b];
       group_anchor[b] = '0;
@@ -728,7 +745,7 @@ module veto_unit
 
     for (int b = 0; b < BANKS; b++) begin
       int position;
-      position = int'(bank_step(3'(b), 5 - int'(held_batch_bank)));
+      position = int'(bank_offset(3'(b), held_batch_bank));
       for (int p = 0; p < POSITIONS; p++) begin
         logic first_group;
         logic second_group;
@@ -808,7 +825,7 @@ module veto_unit
       logic [3:0][6:0] first_entry;
       logic [3:0][6:0] second_entry;
       int              position;
-      position = int'(bank_step(3'(b), 5 - int'(base_bank)));
+      position = int'(bank_offset(3'(b), base_bank));
       first_valid = '0;
       second_valid = '0;
       first_entry = '0;
@@ -888,7 +905,7 @@ module veto_unit
     group_count = '0;
     for (int b = 0; b < BANKS; b++) begin
       int position;
-      position = int'(bank_step(3'(b), 5 - int'(held_batch_bank)));
+      position = int'(bank_offset(3'(b), held_batch_bank));
       for (int p = 0; p < POSITIONS; p++) begin
         logic counted;
         counted = conflict_rejected[p] || reversal_admitted[p];
@@ -948,36 +965,36 @@ module veto_unit
       .gated_clock (flag_clock[b])
     );
 
-    always_ff @(posedge flag_clock[b]) begin
+    // Next state written out per flag, so that every entry costs a handful of gates.
+    logic                    bank_clear;
+    logic [ENTRIES-1:0]      keep;
+    logic [ENTRIES-1:0]      trust_set;
+    logic [ENTRIES-1:0]      freeze_set;
+    logic [ENTRIES-1:0]      dirty_set;
+    logic [ENTRIES-1:0]      dirty_clear;
+    logic [ENTRIES-1:0]      count_up;
+    logic [ENTRIES-1:0][2:0] next_count;
+
+    assign bank_clear = rst || bank_cleared[b];
+    assign keep = {ENTRIES{!bank_clear}} & ~target_hit;
+    assign trust_set = own_hit & {ENTRIES{own_trust[b]}};
+    assign freeze_set = own_hit & {ENTRIES{own_freeze[b]}};
+    assign dirty_set = accept_hit | target_hit | (own_hit & {ENTRIES{own_mark_dirty[b]}});
+    assign dirty_clear = read_select & {ENTRIES{read_here[b]}};
+
+    always_comb begin
       for (int i = 0; i < ENTRIES; i++) begin
-        if (rst || bank_cleared[b]) begin
-          bank_trusted[i] <= 1'b0;
-          bank_frozen[i] <= 1'b0;
-          bank_dirty[i] <= 1'b0;
-          bank_count[i] <= '0;
-        end else begin
-          if (target_hit[i]) begin
-            bank_trusted[i] <= 1'b0;
-            bank_count[i] <= '0;
-          end else begin
-            if (own_hit[i] && own_trust[b]) begin
-              bank_trusted[i] <= 1'b1;
-            end
-            if (count_hit[i] && bank_trusted[i] && bank_count[i] != 3'd7) begin
-              bank_count[i] <= bank_count[i] + 3'd1;
-            end
-          end
-          if (accept_hit[i]) begin
-            bank_frozen[i] <= 1'b0;
-          end else if (own_hit[i] && own_freeze[b]) begin
-            bank_frozen[i] <= 1'b1;
-          end
-          if (accept_hit[i] || target_hit[i] || (own_hit[i] && own_mark_dirty[b])) begin
-            bank_dirty[i] <= 1'b1;
-          end else if (read_here[b] && read_select[i]) begin
-            bank_dirty[i] <= 1'b0;
-          end
-        end
+        count_up[i] = count_hit[i] && bank_trusted[i] && bank_count[i] != 3'd7;
+        next_count[i] = bank_count[i] + 3'(count_up[i]);
+      end
+    end
+
+    always_ff @(posedge flag_clock[b]) begin
+      bank_trusted <= keep & (bank_trusted | trust_set);
+      bank_frozen <= {ENTRIES{!bank_clear}} & ~accept_hit & (bank_frozen | freeze_set);
+      bank_dirty <= {ENTRIES{!bank_clear}} & (dirty_set | (bank_dirty & ~dirty_clear));
+      for (int i = 0; i < ENTRIES; i++) begin
+        bank_count[i] <= {3{keep[i]}} & next_count[i];
       end
     end
   end
