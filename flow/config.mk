@@ -74,6 +74,9 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL               = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL              = $(FLOW_SCRIPTS)/placement_check.tcl
 export PRE_DETAIL_PLACE_TCL               = $(FLOW_SCRIPTS)/padding.tcl
+# The placement improver after legalization moved a padded cell into its neighbour's padding (DPL-0011),
+# so it stays off.
+export ENABLE_DPO                         = 0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(FLOW_SCRIPTS)/padding.tcl
 
 # CLOCK TREE
