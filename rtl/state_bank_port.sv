@@ -194,23 +194,20 @@ module state_bank_port #(
 
   // WRITE FORWARDING
   // A write in the cycle of a read leaves the macro output undefined, so its word is taken instead.
+  // Writes come only in odd cycles, so the write register still holds that word a cycle later.
   logic [6:0]  read_entry;
   logic        forward_valid;
-  logic [63:0] forward_word;
   logic [63:0] base_word;
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
       read_entry <= read_address;
       forward_valid <= write_valid && write_entry == read_address;
-      forward_word <= write_word;
     end
   end
 
   always_comb begin
-    if (forward_valid) begin
-      base_word = forward_word;
-    end else if (write_valid && write_entry == read_entry) begin
+    if (forward_valid || (write_valid && write_entry == read_entry)) begin
       base_word = write_word;
     end else begin
       base_word = read_data;

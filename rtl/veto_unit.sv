@@ -816,42 +816,48 @@ module veto_unit
 
   // GROUP SLOTS
   // Odd cycles decode the arriving batch, even cycles the held batch, or the undo at u + 2.
+  logic [2:0]                       slot_base_bank;
+  logic [POSITIONS-1:0][FLIPS-1:0]  slot_flip_valid;
+  logic [POSITIONS-1:0][FLIPS-1:0]  slot_flip_upper;
+  logic [POSITIONS-1:0][FLIPS-1:0][6:0] slot_flip_entry;
+
   always_comb begin
-    logic [2:0] base_bank;
-    base_bank = batch_strobe ? batch_bank : held_batch_bank;
+    slot_base_bank = batch_strobe ? batch_bank : held_batch_bank;
+    for (int p = 0; p < POSITIONS; p++) begin
+      for (int k = 0; k < FLIPS; k++) begin
+        if (batch_strobe) begin
+          slot_flip_valid[p][k] = flip_flags[p][k];
+          slot_flip_entry[p][k] = flip_entry[p][k];
+          slot_flip_upper[p][k] = flip_upper[p][k];
+        end else begin
+          slot_flip_valid[p][k] = held[p].flip_flags[k];
+          slot_flip_entry[p][k] = held[p].flip_position[k][6:0];
+          slot_flip_upper[p][k] = held[p].flip_position[k][7];
+        end
+      end
+    end
+  end
+
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       logic [3:0]      first_valid;
       logic [3:0]      second_valid;
       logic [3:0][6:0] first_entry;
       logic [3:0][6:0] second_entry;
       int              position;
-      position = int'(bank_offset(3'(b), base_bank));
+      position = int'(bank_offset(3'(b), slot_base_bank));
       first_valid = '0;
       second_valid = '0;
       first_entry = '0;
       second_entry = '0;
       for (int p = 0; p < POSITIONS; p++) begin
-        logic [3:0]      valid;
-        logic [3:0][6:0] entry;
-        logic [3:0]      upper;
-        for (int k = 0; k < FLIPS; k++) begin
-          if (batch_strobe) begin
-            valid[k] = flip_flags[p][k];
-            entry[k] = flip_entry[p][k];
-            upper[k] = flip_upper[p][k];
-          end else begin
-            valid[k] = held[p].flip_flags[k];
-            entry[k] = held[p].flip_position[k][6:0];
-            upper[k] = held[p].flip_position[k][7];
-          end
-        end
         if ((position == 0 && p == 0) || (position != 0 && position == p + 2)) begin
-          first_valid = valid & (position == 0 ? ~upper : upper);
-          first_entry = entry;
+          first_valid = slot_flip_valid[p] & (position == 0 ? ~slot_flip_upper[p] : slot_flip_upper[p]);
+          first_entry = slot_flip_entry[p];
         end
         if ((position == 0 && p == POSITIONS - 1) || (position != 0 && position == p)) begin
-          second_valid = valid & (position == 0 ? upper : ~upper);
-          second_entry = entry;
+          second_valid = slot_flip_valid[p] & (position == 0 ? slot_flip_upper[p] : ~slot_flip_upper[p]);
+          second_entry = slot_flip_entry[p];
         end
       end
       if (undo_stage) begin
