@@ -167,14 +167,34 @@ module ingress
     end
   end
 
-  // The check column of the beat's row and the row-0 flag are prepared a cycle ahead, because they
-  // fan out to every column of both buffers.
-  logic [16:0] row_column;
-  logic        row_first;
+  // ACCUMULATION STAGE
+  // Column buffers take a beat one cycle after the input register, from registered copies, because
+  // the beat's controls fan out to every column. In this stage even cycles hold half 0 of a row.
+  logic [63:0]      accumulate_data;
+  logic [63:0]      accumulate_mark;
+  logic [1:0][1:0]  accumulate_here;     // [buffer][half]
+  logic             accumulate_first;
+  logic [6:0]       accumulate_row;
+  logic [16:0]      accumulate_column;
 
   always_ff @(posedge clk) begin
-    row_column <= check_column({1'b0, next_beat_index[7:1]});
-    row_first <= (next_beat_index[7:1] == 7'd0);
+    if (rst) begin
+      accumulate_here <= '0;
+    end else begin
+      for (int b = 0; b < 2; b++) begin
+        for (int h = 0; h < 2; h++) begin
+          accumulate_here[b][h] <= beat_valid & (beat_parity == 1'(b)) & (beat_half == 1'(h));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    accumulate_data <= data_in;
+    accumulate_mark <= mark_in;
+    accumulate_first <= (beat_row == 7'd0);
+    accumulate_row <= beat_row;
+    accumulate_column <= check_column({1'b0, beat_row});
   end
 
   // UPDATE ROUTING
@@ -197,52 +217,63 @@ module ingress
     end
   end
 
-  // An update to the half of a buffer that the beat accumulates into waits one cycle in the pending
-  // register, so that every column takes one XOR term a cycle. The beat moves to the other half in
-  // the next cycle, and updates drain only on odd cycles, so the wait never meets another update.
-  // The builder never reads a buffer that the beat accumulates into, so it never sees a late update.
-  logic        pending_valid;
-  logic        pending_buffer;
-  logic [6:0]  pending_column;
-  logic [16:0] pending_delta;
+  // Updates arrive on odd cycles and are registered, then XORed in the even cycle that follows. An
+  // update to half 0 of the buffer that takes a beat in that cycle waits one more cycle, when the
+  // beat is in half 1. So every column takes one term a cycle, and the builder's read merges the
+  // registered updates of its column.
+  logic [1:0]        arrived_valid;
+  logic [1:0][6:0]   arrived_column;
+  logic [1:0][16:0]  arrived_delta;
+  logic [1:0]        arrived_waits;
+  logic              delayed_valid;
+  logic              delayed_buffer;
+  logic [6:0]        delayed_column;
+  logic [16:0]       delayed_delta;
 
-  logic [1:0]        update_valid;
-  logic [1:0][6:0]   update_column;
-  logic [1:0][16:0]  update_delta;
-  logic [1:0]        update_waits;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      arrived_valid <= 2'b00;
+      delayed_valid <= 1'b0;
+    end else begin
+      arrived_valid <= routed_valid;
+      delayed_valid <= |arrived_waits;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (routed_valid[b]) begin
+        arrived_column[b] <= routed_column[b];
+        arrived_delta[b] <= routed_delta[b];
+      end
+    end
+    if (|arrived_waits) begin
+      delayed_buffer <= arrived_waits[1];
+      delayed_column <= arrived_waits[1] ? arrived_column[1] : arrived_column[0];
+      delayed_delta <= arrived_waits[1] ? arrived_delta[1] : arrived_delta[0];
+    end
+  end
+
+  logic [1:0]        apply_valid;
+  logic [1:0][6:0]   apply_column;
+  logic [1:0][16:0]  apply_delta;
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      update_waits[b] = routed_valid[b] & beat_valid & (beat_parity == 1'(b)) & (beat_half == routed_column[b][6]);
-      if (pending_valid && pending_buffer == 1'(b)) begin
-        update_valid[b] = 1'b1;
-        update_column[b] = pending_column;
-        update_delta[b] = pending_delta;
+      arrived_waits[b] = arrived_valid[b] & accumulate_here[b][arrived_column[b][6]];
+      if (delayed_valid && delayed_buffer == 1'(b)) begin
+        apply_valid[b] = 1'b1;
+        apply_column[b] = delayed_column;
+        apply_delta[b] = delayed_delta;
       end else begin
-        update_valid[b] = routed_valid[b] & ~update_waits[b];
-        update_column[b] = routed_column[b];
-        update_delta[b] = routed_delta[b];
+        apply_valid[b] = arrived_valid[b] & ~arrived_waits[b];
+        apply_column[b] = arrived_column[b];
+        apply_delta[b] = arrived_delta[b];
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      pending_valid <= 1'b0;
-    end else begin
-      pending_valid <= |update_waits;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (|update_waits) begin
-      pending_buffer <= update_waits[1];
-      pending_column <= update_waits[1] ? routed_column[1] : routed_column[0];
-      pending_delta <= update_waits[1] ? routed_delta[1] : routed_delta[0];
-    end
-  end
-
-  // Updates drain on odd cycles only, which the pending register and the builder bypass rely on.
+  // Updates drain on odd cycles only, which the update registers and the builder bypass rely on.
   always_ff @(posedge clk) begin
     assert (rst !== 1'b0 || !((held_update_valid === 1'b1 || next_update_valid === 1'b1) && !(running && cycle[0])))
       else $error("ingress: column update outside an odd cycle of a running stream");
@@ -263,10 +294,10 @@ module ingress
       logic        syndrome_clock;
       logic        mark_clock;
 
-      assign beat_here = beat_valid & (beat_parity == 1'(b)) & (beat_half == 1'(h));
-      assign update_here = update_valid[b] & (update_column[b][6] == 1'(h));
-      assign clear = beat_here & row_first;
-      assign term = beat_here ? row_column : update_delta[b];
+      assign beat_here = accumulate_here[b][h];
+      assign update_here = apply_valid[b] & (apply_column[b][6] == 1'(h));
+      assign clear = beat_here & accumulate_first;
+      assign term = beat_here ? accumulate_column : apply_delta[b];
       assign syndrome_enable = rst | beat_here | update_here;
       assign mark_enable = rst | beat_here;
 
@@ -292,8 +323,8 @@ module ingress
         logic        term_select;
         logic        mark_set;
 
-        assign term_select = (beat_here & data_in[k]) | (update_here & (update_column[b][5:0] == 6'(k)));
-        assign mark_set = beat_here & mark_in[k];
+        assign term_select = (beat_here & accumulate_data[k]) | (update_here & (apply_column[b][5:0] == 6'(k)));
+        assign mark_set = beat_here & accumulate_mark[k];
 
         always_ff @(posedge syndrome_clock) begin
           if (rst) begin
@@ -310,9 +341,9 @@ module ingress
           end else if (clear) begin
             marks <= {8'd0, mark_set, 7'd0};
           end else if (mark_set & ~marks[7]) begin
-            marks[7:0] <= {1'b1, beat_row};
+            marks[7:0] <= {1'b1, accumulate_row};
           end else if (mark_set & ~marks[15]) begin
-            marks[15:8] <= {1'b1, beat_row};
+            marks[15:8] <= {1'b1, accumulate_row};
           end
         end
 
@@ -346,13 +377,39 @@ module ingress
   end
 
   // BUILDER READ OF THE HELD COLUMN
-  // Column e of B(n-1) is read in the even cycle while beat 1 of row e is in the input register, and
-  // an update to it in the odd cycle that follows is merged into the word.
-  logic        row_complete;
-  logic        read_buffer;
+  // Column e of B(n-1) is read in the even cycle while beat 1 of row e is in the input register,
+  // through a one-hot column select that moves on after every read. An update registered for the
+  // column is merged here, and one arriving in the odd cycle that follows is merged into the word.
+  logic         row_complete;
+  logic         read_buffer;
+  logic [127:0] read_select;
+  logic [16:0]  read_syndrome;
+  logic [15:0]  read_marks;
+  logic         read_update_hit;
 
   assign row_complete = beat_valid & beat_half;
   assign read_buffer = ~beat_parity;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_select <= 128'd1;
+    end else if (row_complete) begin
+      read_select <= {read_select[126:0], read_select[127]};
+    end
+  end
+
+  always_comb begin
+    read_syndrome = 17'd0;
+    read_marks = 16'd0;
+    for (int c = 0; c < 128; c++) begin
+      if (read_select[c]) begin
+        read_syndrome = read_syndrome | column_syndrome[read_buffer][c];
+        read_marks = read_marks | column_marks[read_buffer][c];
+      end
+    end
+  end
+
+  assign read_update_hit = arrived_valid[read_buffer] & (arrived_column[read_buffer] == beat_row);
 
   logic        row_ready;
   logic [6:0]  ready_row;
@@ -372,8 +429,8 @@ module ingress
     if (row_complete) begin
       ready_row <= beat_row;
       ready_buffer <= read_buffer;
-      held_syndrome <= column_syndrome[read_buffer][beat_row];
-      held_marks <= column_marks[read_buffer][beat_row];
+      held_syndrome <= read_syndrome ^ (read_update_hit ? arrived_delta[read_buffer] : 17'd0);
+      held_marks <= read_marks;
     end
   end
 
@@ -381,9 +438,9 @@ module ingress
   logic        ready_update_hit;
   logic [16:0] entry_syndrome;
 
-  assign ready_update_hit = update_valid[ready_buffer] & (update_column[ready_buffer] == ready_row);
+  assign ready_update_hit = routed_valid[ready_buffer] & (routed_column[ready_buffer] == ready_row);
   assign entry_syndrome = held_syndrome
-                          ^ (ready_update_hit ? update_delta[ready_buffer] : 17'd0)
+                          ^ (ready_update_hit ? routed_delta[ready_buffer] : 17'd0)
                           ^ low_syndrome
                           ^ high_syndrome;
 
