@@ -31,9 +31,10 @@ module ingress
 );
 
   // ROW SYNDROME MASKS
-  // Bit m of the partial row syndrome of a beat is the parity of the beat bits under mask m.
-  function automatic logic [16:0][63:0] build_row_masks(input int half);
-    logic [16:0][63:0] masks;
+  // Bit m of the partial row syndrome of a beat is the parity of the beat bits under mask m, held in
+  // bits 64 m + 63 to 64 m of a flat vector.
+  function automatic logic [1087:0] build_row_masks(input int half);
+    logic [1087:0] masks;
     logic [7:0] power;
     logic [7:0] cube;
     logic [16:0] column;
@@ -49,7 +50,7 @@ module ingress
         column = 17'h10000;
       end
       for (int m = 0; m < 17; m++) begin
-        masks[m][k] = column[m];
+        masks[64 * m + k] = column[m];
       end
       power = times_alpha(power);
       cube = times_alpha(times_alpha(times_alpha(cube)));
@@ -57,13 +58,13 @@ module ingress
     return masks;
   endfunction
 
-  localparam logic [16:0][63:0] LOW_ROW_MASKS = build_row_masks(0);
-  localparam logic [16:0][63:0] HIGH_ROW_MASKS = build_row_masks(1);
+  localparam logic [1087:0] LOW_ROW_MASKS = build_row_masks(0);
+  localparam logic [1087:0] HIGH_ROW_MASKS = build_row_masks(1);
 
-  function automatic logic [16:0] partial_row_syndrome(input logic [63:0] bits, input logic [16:0][63:0] masks);
+  function automatic logic [16:0] partial_row_syndrome(input logic [63:0] bits, input logic [1087:0] masks);
     logic [16:0] syndrome;
     for (int m = 0; m < 17; m++) begin
-      syndrome[m] = ^(bits & masks[m]);
+      syndrome[m] = ^(bits & masks[64 * m +: 64]);
     end
     return syndrome;
   endfunction
@@ -172,18 +173,18 @@ module ingress
   // the beat's controls fan out to every column. In this stage even cycles hold half 0 of a row.
   logic [63:0]      accumulate_data;
   logic [63:0]      accumulate_mark;
-  logic [1:0][1:0]  accumulate_here;     // [buffer][half]
+  logic [3:0]       accumulate_here;     // bit 2 buffer + half
   logic             accumulate_first;
   logic [6:0]       accumulate_row;
   logic [16:0]      accumulate_column;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      accumulate_here <= '0;
+      accumulate_here <= 4'd0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         for (int h = 0; h < 2; h++) begin
-          accumulate_here[b][h] <= beat_valid & (beat_parity == 1'(b)) & (beat_half == 1'(h));
+          accumulate_here[2 * b + h] <= beat_valid & (beat_parity == 1'(b)) & (beat_half == 1'(h));
         end
       end
     end
@@ -257,10 +258,13 @@ module ingress
   logic [1:0]        apply_valid;
   logic [1:0][6:0]   apply_column;
   logic [1:0][16:0]  apply_delta;
+  logic [1:0]        arrived_half;
+
+  assign arrived_half = {arrived_column[1][6], arrived_column[0][6]};
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      arrived_waits[b] = arrived_valid[b] & accumulate_here[b][arrived_column[b][6]];
+      arrived_waits[b] = arrived_valid[b] & accumulate_here[2 * b + int'(arrived_half[b])];
       if (delayed_valid && delayed_buffer == 1'(b)) begin
         apply_valid[b] = 1'b1;
         apply_column[b] = delayed_column;
@@ -294,7 +298,7 @@ module ingress
       logic        syndrome_clock;
       logic        mark_clock;
 
-      assign beat_here = accumulate_here[b][h];
+      assign beat_here = accumulate_here[2 * b + h];
       assign update_here = apply_valid[b] & (apply_column[b][6] == 1'(h));
       assign clear = beat_here & accumulate_first;
       assign term = beat_here ? accumulate_column : apply_delta[b];
@@ -403,8 +407,8 @@ module ingress
     read_marks = 16'd0;
     for (int c = 0; c < 128; c++) begin
       if (read_select[c]) begin
-        read_syndrome = read_syndrome | column_syndrome[read_buffer][c];
-        read_marks = read_marks | column_marks[read_buffer][c];
+        read_syndrome = read_syndrome | (read_buffer ? column_syndrome[1][c] : column_syndrome[0][c]);
+        read_marks = read_marks | (read_buffer ? column_marks[1][c] : column_marks[0][c]);
       end
     end
   end

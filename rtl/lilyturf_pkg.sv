@@ -13,7 +13,8 @@ package lilyturf_pkg;
 
   // TABLE BUILDERS
   // Every builder computes from scratch and reads no other table parameter, because some simulators
-  // evaluate a parameter again at each use inside a constant function.
+  // evaluate a parameter again at each use inside a constant function. Tables are flat vectors, one
+  // byte per entry, because not every simulator takes packed array parameters.
   function automatic logic [7:0] times_alpha(input logic [7:0] value);
     logic [7:0] shifted;
     shifted = {value[6:0], 1'b0};
@@ -58,51 +59,51 @@ package lilyturf_pkg;
     return (sum == 8'h01);
   endfunction
 
-  function automatic logic [255:0][7:0] build_alpha_power_table();
-    logic [255:0][7:0] table_value;
+  function automatic logic [2047:0] build_alpha_power_table();
+    logic [2047:0] table_value;
     logic [7:0] power;
     power = 8'h01;
     for (int i = 0; i < 256; i++) begin
-      table_value[i] = power;
+      table_value[8 * i +: 8] = power;
       power = times_alpha(power);
     end
     return table_value;
   endfunction
 
-  function automatic logic [255:0][7:0] build_alpha_cube_power_table();
-    logic [255:0][7:0] table_value;
+  function automatic logic [2047:0] build_alpha_cube_power_table();
+    logic [2047:0] table_value;
     logic [7:0] power;
     power = 8'h01;
     for (int i = 0; i < 256; i++) begin
-      table_value[i] = power;
+      table_value[8 * i +: 8] = power;
       power = times_alpha(times_alpha(times_alpha(power)));
     end
     return table_value;
   endfunction
 
   // The log of zero is taken as zero; no caller uses it.
-  function automatic logic [255:0][7:0] build_log_table();
-    logic [255:0][7:0] table_value;
+  function automatic logic [2047:0] build_log_table();
+    logic [2047:0] table_value;
     logic [7:0] power;
     table_value = '0;
     power = 8'h01;
     for (int i = 0; i < FIELD_ORDER; i++) begin
-      table_value[power] = 8'(i);
+      table_value[8 * power +: 8] = 8'(i);
       power = times_alpha(power);
     end
     return table_value;
   endfunction
 
   // The inverse cube of zero is taken as zero; the decoder never uses it.
-  function automatic logic [255:0][7:0] build_inverse_cube_table();
-    logic [255:0][7:0] table_value;
+  function automatic logic [2047:0] build_inverse_cube_table();
+    logic [2047:0] table_value;
     logic [7:0] power;
     logic [7:0] inverse_cube;
     table_value = '0;
     power = 8'h01;
     inverse_cube = 8'h01;
     for (int i = 0; i < FIELD_ORDER; i++) begin
-      table_value[power] = inverse_cube;
+      table_value[8 * power +: 8] = inverse_cube;
       power = times_alpha(power);
       inverse_cube = times_alpha_inverse(times_alpha_inverse(times_alpha_inverse(inverse_cube)));
     end
@@ -110,8 +111,8 @@ package lilyturf_pkg;
   endfunction
 
   // Row m selects the partial products a[i] & b[j] (bit 8 i + j) that fold into product bit m.
-  function automatic logic [7:0][63:0] build_multiply_masks();
-    logic [7:0][63:0] masks;
+  function automatic logic [511:0] build_multiply_masks();
+    logic [511:0] masks;
     logic [7:0] power;
     masks = '0;
     for (int i = 0; i < 8; i++) begin
@@ -121,7 +122,7 @@ package lilyturf_pkg;
           power = times_alpha(power);
         end
         for (int m = 0; m < 8; m++) begin
-          masks[m][8 * i + j] = power[m];
+          masks[64 * m + 8 * i + j] = power[m];
         end
       end
     end
@@ -154,8 +155,8 @@ package lilyturf_pkg;
     return root;
   endfunction
 
-  function automatic logic [7:0][7:0] build_quadratic_masks();
-    logic [7:0][7:0] masks;
+  function automatic logic [63:0] build_quadratic_masks();
+    logic [63:0] masks;
     logic [7:0] trace_one;
     logic [7:0] basis;
     logic [7:0] root;
@@ -172,19 +173,19 @@ package lilyturf_pkg;
       end
       root = brute_force_root(basis);
       for (int m = 0; m < 8; m++) begin
-        masks[m][i] = root[m];
+        masks[8 * m + i] = root[m];
       end
     end
     return masks;
   endfunction
 
-  localparam logic [255:0][7:0] ALPHA_POWER_TABLE = build_alpha_power_table();
-  localparam logic [255:0][7:0] ALPHA_CUBE_POWER_TABLE = build_alpha_cube_power_table();
-  localparam logic [255:0][7:0] LOG_TABLE = build_log_table();
-  localparam logic [255:0][7:0] INVERSE_CUBE_TABLE = build_inverse_cube_table();
-  localparam logic [7:0][63:0] MULTIPLY_MASKS = build_multiply_masks();
+  localparam logic [2047:0] ALPHA_POWER_TABLE = build_alpha_power_table();
+  localparam logic [2047:0] ALPHA_CUBE_POWER_TABLE = build_alpha_cube_power_table();
+  localparam logic [2047:0] LOG_TABLE = build_log_table();
+  localparam logic [2047:0] INVERSE_CUBE_TABLE = build_inverse_cube_table();
+  localparam logic [511:0] MULTIPLY_MASKS = build_multiply_masks();
   localparam logic [7:0] TRACE_MASK = build_trace_mask();
-  localparam logic [7:0][7:0] QUADRATIC_MASKS = build_quadratic_masks();
+  localparam logic [63:0] QUADRATIC_MASKS = build_quadratic_masks();
 
   // FIELD OPERATIONS
   function automatic logic [7:0] gf_multiply(input logic [7:0] a, input logic [7:0] b);
@@ -196,25 +197,25 @@ package lilyturf_pkg;
       end
     end
     for (int m = 0; m < 8; m++) begin
-      product[m] = ^(partial & MULTIPLY_MASKS[m]);
+      product[m] = ^(partial & MULTIPLY_MASKS[64 * m +: 64]);
     end
     return product;
   endfunction
 
   function automatic logic [7:0] gf_alpha_power(input logic [7:0] exponent);
-    return ALPHA_POWER_TABLE[exponent];
+    return ALPHA_POWER_TABLE[8 * exponent +: 8];
   endfunction
 
   function automatic logic [7:0] gf_alpha_cube_power(input logic [7:0] exponent);
-    return ALPHA_CUBE_POWER_TABLE[exponent];
+    return ALPHA_CUBE_POWER_TABLE[8 * exponent +: 8];
   endfunction
 
   function automatic logic [7:0] gf_log(input logic [7:0] value);
-    return LOG_TABLE[value];
+    return LOG_TABLE[8 * value +: 8];
   endfunction
 
   function automatic logic [7:0] gf_inverse_cube(input logic [7:0] value);
-    return INVERSE_CUBE_TABLE[value];
+    return INVERSE_CUBE_TABLE[8 * value +: 8];
   endfunction
 
   function automatic logic gf_trace(input logic [7:0] value);
@@ -225,7 +226,7 @@ package lilyturf_pkg;
   function automatic logic [7:0] gf_quadratic_root(input logic [7:0] c);
     logic [7:0] root;
     for (int m = 0; m < 8; m++) begin
-      root[m] = ^(c & QUADRATIC_MASKS[m]);
+      root[m] = ^(c & QUADRATIC_MASKS[8 * m +: 8]);
     end
     return root;
   endfunction
