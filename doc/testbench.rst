@@ -140,6 +140,62 @@ dr7_edge_rows        errors in the first and last rows, builder and engine write
 heavy_reset          a core reset after heavy errors
 ===================  ==============================================================
 
+Results
+-------
+
+We built the bench with the RTL and macro models of commit 1bcd781, with the Verilator options that
+sign-off uses (``--x-initial unique``, ``--x-assign unique``, ``+verilator+seed+1``), and ran every case
+at ``+period_ns=0.909``. The build took 72 s of wall time on two jobs. Every run passed.
+
+===================  ======  ========  =====  ======  =======  ======  ======
+run                  cycles  compared  valid  blocks  latency  events  cpu s
+===================  ======  ========  =====  ======  =======  ======  ======
+workload             7328    7325      5624   22      1544     8       0.56
+reset_core           6506    6500      3176   13      1544     16      0.44
+reset_ahb            5280    5277      3576   14      1544     15      0.37
+controls             6304    6301      4600   18      1544     21      0.66
+queue_fill           3744    3741      2040   8       1544     12      0.42
+dr1_build_route      3744    3741      2040   8       1544     12      0.25
+dr2_retired_anchor   3744    3741      2040   8       1544     14      0.24
+dr5_reversal_word    3488    3485      1784   7       1544     10      0.36
+dr6_stale            3488    3485      1784   7       1544     8       0.42
+dr7_edge_rows        5792    5789      4088   16      1544     8       0.51
+heavy_reset          5778    5772      2488   10      1544     8       0.38
+===================  ======  ========  =====  ======  =======  ======  ======
+
+Compared counts the cycles with the check bit at 1, valid those of them with ``tx_valid`` expected at
+1, blocks the blocks that left with ``tx_start``, and latency is the same for every block of the run.
+The error probe ran in every run. The workload run printed ``FIGURE bits_per_cycle 64.000`` over a
+steady window from 1548.9 ns to 6661.2 ns. The eleven runs took 4.6 s of processor time together.
+
+Bench on bad input
+~~~~~~~~~~~~~~~~~~
+
+To show that the checks can fail, we ran the same build on copies of cases with one fault each, kept
+outside the repository.
+
+======================================================  ===============================================
+fault in the copy                                       what the bench printed
+======================================================  ===============================================
+workload, bit 5 of cycle 4000 flipped in expected.hex   one ``MISMATCH`` at cycle 4000, diff
+                                                        0000000000000020, BENCH FAIL
+reset_core, ``tx_start`` cleared at cycle 6258          one ``MISMATCH`` at cycle 6258, BENCH FAIL
+controls, ``CTRL_BLOCK`` 5 expected instead of 4        bus event 1 read 0x00040000, BENCH FAIL
+queue_fill, ``REVERSALS`` one higher                    bus event 9 read 0x0000001f, BENCH FAIL
+dr6_stale, latency 1545 in meta.hex                     seven latency errors (1544 measured), BENCH FAIL
+heavy_reset, one more block out in meta.hex             10 blocks left, 11 expected, BENCH FAIL
+dr5_reversal_word, expected.hex one line short          refused before the run, BENCH FAIL
+dr7_edge_rows, first accepted ``rx_start`` removed      output late from cycle 1704, stopped after
+                                                        five mismatches, BENCH FAIL
+======================================================  ===============================================
+
+Before the RTL existed we also ran the bench against two stand-ins of our own: one with all outputs at
+0, which failed every check that reads an output, and a 1544-cycle delay line with a small register
+slave, which passed. Variants of the delay line with a latency of 1543, a one-cycle ERROR response and
+a ``tx_valid`` gap each failed with the matching error.
+
+Not run yet: the gate-level runs, coverage and mutants of sign-off.
+
 Running by hand
 ---------------
 
