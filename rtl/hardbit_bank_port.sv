@@ -164,7 +164,7 @@ module hardbit_bank_port #(
   assign correction_read = drain_slot && head_live;
 
   // CORRECTION PIPELINE
-  // A read at c is flipped in c + 1 and written at c + 2; the write in flight replaces the macro
+  // A read at c is flipped in c + 1 and written at c + 2. The write in flight replaces the macro
   // data when both reads of a frame hit one row.
   logic         read_valid;
   logic [7:0]   read_address;

@@ -44,7 +44,7 @@ module state_bank_port #(
   output logic [63:0]               update_data
 );
 
-  // Queue entry: {fields[19:0], own, delta[16:0], set[3:0], entry[6:0]}; the key is {set, entry}.
+  // Queue entry: {fields[19:0], own, delta[16:0], set[3:0], entry[6:0]}, keyed by {set, entry}.
   localparam int WIDTH = 49;
   localparam int KEY_WIDTH = 11;
   localparam int DEPTH = 8;

@@ -38,7 +38,7 @@ module update_queue #(
   localparam int RANK_WIDTH = $clog2(PUSHES + 1);
 
   // STORAGE
-  // An entry is {group part, push part}; the key is its low bits.
+  // An entry is {group part, push part}, keyed by its low bits.
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] slot_data;
   logic [DEPTH-1:0]                  slot_cleared;
   logic [INDEX_WIDTH-1:0]            head;

@@ -80,7 +80,7 @@ module veto_unit
     logic [3:0][7:0]        flip_position;
     logic [3:0]             flip_live;
     logic [3:0]             flip_flags;
-    logic [1:0]             group_anchor;       // lower, upper
+    logic [1:0]             group_anchor;       // bit 0 lower crossings, bit 1 upper
     logic [3:0][1:0]        flip_macro;
     logic [16:0]            syndrome;
     logic [19:0]            fields;
@@ -90,7 +90,7 @@ module veto_unit
   } decision_t;
 
   // FUNCTIONS
-  // Steps are constants of the call site; they wrap by one subtraction.
+  // A step is a constant of the call site and wraps with one subtraction.
   function automatic logic [2:0] bank_step(input logic [2:0] bank, input int step);
     logic [3:0] sum;
     sum = {1'b0, bank} + 4'((step + 5) % 5);
@@ -632,7 +632,7 @@ module veto_unit
   end
 
   // REVERSAL STAGES
-  // u + 1 reads T's word with priority; u + 2 pushes the undo.
+  // T's word is read with priority at u + 1, and the undo is pushed at u + 2.
   logic       read_stage;
   logic       undo_stage;
   logic [6:0] reversal_entry;
@@ -679,7 +679,10 @@ module veto_unit
   assign priority_entry = reversal_entry;
 
   // UNDO LIST
-  // Corrections and flipped marks are each in increasing order, so one merge sorts them.
+  // The undone positions are T's valid corrections and the marks its trial bits name. They are
+  // taken in field order, not sorted: each goes to a different queue entry whose order inside a
+  // queue changes neither a merged read nor an occupancy, and the sort would lengthen the path from
+  // the priority read.
   logic [3:0]      undo_valid;
   logic [3:0][7:0] undo_position;
   logic            undo_lower_live;
@@ -688,36 +691,10 @@ module veto_unit
   logic [16:0]     undo_delta;
 
   always_comb begin
-    logic [3:0][8:0] key;
-    logic [8:0]      swap;
-    swap = '0;
-    key[0] = {!priority_word[43], priority_word[42:35]};
-    key[1] = {!priority_word[52], priority_word[51:44]};
-    key[2] = {!priority_word[53], priority_word[24:17]};
-    key[3] = {!priority_word[54], priority_word[33:26]};
-    if (priority_word[54] && !priority_word[53]) begin
-      key[2] = key[3];
-      key[3] = 9'h100;
-    end
-    if (key[2] < key[0]) begin
-      swap = key[0];
-      key[0] = key[2];
-      key[2] = swap;
-    end
-    if (key[3] < key[1]) begin
-      swap = key[1];
-      key[1] = key[3];
-      key[3] = swap;
-    end
-    if (key[2] < key[1]) begin
-      swap = key[1];
-      key[1] = key[2];
-      key[2] = swap;
-    end
+    undo_valid = {priority_word[54], priority_word[53], priority_word[52], priority_word[43]};
+    undo_position = {priority_word[33:26], priority_word[24:17], priority_word[51:44], priority_word[42:35]};
     undo_delta = '0;
     for (int k = 0; k < 4; k++) begin
-      undo_valid[k] = !key[k][8];
-      undo_position[k] = key[k][7:0];
       if (undo_valid[k]) begin
         undo_delta = undo_delta ^ check_column(undo_position[k]);
       end
