@@ -42,11 +42,7 @@ module ahb_regs (
   localparam logic [3:0] INDEX_FIRST_COUNTER = 4'd4;
   localparam logic [3:0] INDEX_LAST_COUNTER = 4'd10;
 
-  // ==========================================================================================
-  // CORE SIDE
-  // ==========================================================================================
-
-  // COUNTERS
+  // CORE SIDE COUNTERS
   // Increments are registered first, so a count reaches its counter one cycle late.
   logic [4:0] corr_bits_step;
   logic [2:0] conflicts_step;
@@ -97,7 +93,7 @@ module ahb_regs (
     end
   end
 
-  // SNAPSHOT, CORE SIDE
+  // CORE SIDE SNAPSHOT
   // The copy is taken when the synchronized request rises and stays until the next one, so the
   // bus side may load it whenever the synchronized acknowledge is up.
   logic snapshot_request;        // hclk domain
@@ -138,7 +134,7 @@ module ahb_regs (
     snapshot <= counter;
   end
 
-  // CONTROLS, CORE SIDE
+  // CORE SIDE CONTROLS
   // A value is applied at the start of a decode period, or at once before the stream runs, and
   // acknowledged with the block number at which it took effect.
   logic        control_request;        // hclk domain
@@ -183,11 +179,7 @@ module ahb_regs (
     end
   end
 
-  // ==========================================================================================
-  // BUS SIDE
-  // ==========================================================================================
-
-  // SYNCHRONIZERS
+  // BUS SIDE SYNCHRONIZERS
   // These three have no bus reset, so right after hresetn they already show the core's real state
   // and no handshake restarts against a stale acknowledge.
   logic core_in_reset;

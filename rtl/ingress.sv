@@ -1,4 +1,4 @@
-// Demapper input: stream count, syndromes and marks of the arriving block, set builder and hard-bit row writes.
+// Demapper input with the stream count, the column buffers, the set builder and the hard-bit row writes.
 module ingress
   import lilyturf_pkg::*;
 (

@@ -1,4 +1,4 @@
-// Core reset synchronizer; the pin drives the reset directly in scan mode.
+// Core reset synchronizer, bypassed by the pin in scan mode.
 module reset_sync (
   input  logic clk,
   input  logic rst_n_pin,
