@@ -219,65 +219,58 @@ module ingress
   end
 
   // Updates arrive on odd cycles and are registered, then XORed in the even cycle that follows. An
-  // update to half 0 of the buffer that takes a beat in that cycle waits one more cycle, when the
-  // beat is in half 1. So every column takes one term a cycle, and the builder's read merges the
-  // registered updates of its column.
-  logic [1:0]        arrived_valid;
-  logic [1:0][6:0]   arrived_column;
-  logic [1:0][16:0]  arrived_delta;
-  logic [1:0]        arrived_waits;
-  logic              delayed_valid;
-  logic              delayed_buffer;
-  logic [6:0]        delayed_column;
-  logic [16:0]       delayed_delta;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      arrived_valid <= 2'b00;
-      delayed_valid <= 1'b0;
-    end else begin
-      arrived_valid <= routed_valid;
-      delayed_valid <= |arrived_waits;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (routed_valid[b]) begin
-        arrived_column[b] <= routed_column[b];
-        arrived_delta[b] <= routed_delta[b];
-      end
-    end
-    if (|arrived_waits) begin
-      delayed_buffer <= arrived_waits[1];
-      delayed_column <= arrived_waits[1] ? arrived_column[1] : arrived_column[0];
-      delayed_delta <= arrived_waits[1] ? arrived_delta[1] : arrived_delta[0];
-    end
-  end
-
+  // update to half 0 of the buffer that takes a beat in that cycle waits one more cycle in the
+  // pending register, until the beat is in half 1. So every column takes one term a cycle, and the
+  // builder's read merges the registered update of its column.
+  logic [1:0]        update_waits;
+  logic              pending_valid;
+  logic              pending_buffer;
+  logic [6:0]        pending_column;
+  logic [16:0]       pending_delta;
   logic [1:0]        apply_valid;
   logic [1:0][6:0]   apply_column;
   logic [1:0][16:0]  apply_delta;
-  logic [1:0]        arrived_half;
 
-  assign arrived_half = {arrived_column[1][6], arrived_column[0][6]};
+  logic [1:0]        routed_half;
+
+  assign routed_half = {routed_column[1][6], routed_column[0][6]};
 
   always_comb begin
     for (int b = 0; b < 2; b++) begin
-      arrived_waits[b] = arrived_valid[b] & accumulate_here[2 * b + int'(arrived_half[b])];
-      if (delayed_valid && delayed_buffer == 1'(b)) begin
-        apply_valid[b] = 1'b1;
-        apply_column[b] = delayed_column;
-        apply_delta[b] = delayed_delta;
-      end else begin
-        apply_valid[b] = arrived_valid[b] & ~arrived_waits[b];
-        apply_column[b] = arrived_column[b];
-        apply_delta[b] = arrived_delta[b];
+      update_waits[b] = routed_valid[b] & beat_valid & (beat_parity == 1'(b)) & (beat_half == routed_half[b]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_valid <= 1'b0;
+      apply_valid <= 2'b00;
+    end else begin
+      pending_valid <= |update_waits;
+      for (int b = 0; b < 2; b++) begin
+        apply_valid[b] <= (pending_valid & (pending_buffer == 1'(b))) | (routed_valid[b] & ~update_waits[b]);
       end
     end
   end
 
-  // Updates drain on odd cycles only, which the update registers and the builder bypass rely on.
+  always_ff @(posedge clk) begin
+    if (|update_waits) begin
+      pending_buffer <= update_waits[1];
+      pending_column <= update_waits[1] ? routed_column[1] : routed_column[0];
+      pending_delta <= update_waits[1] ? routed_delta[1] : routed_delta[0];
+    end
+    for (int b = 0; b < 2; b++) begin
+      if (pending_valid && pending_buffer == 1'(b)) begin
+        apply_column[b] <= pending_column;
+        apply_delta[b] <= pending_delta;
+      end else if (routed_valid[b]) begin
+        apply_column[b] <= routed_column[b];
+        apply_delta[b] <= routed_delta[b];
+      end
+    end
+  end
+
+  // Updates drain on odd cycles only, which the pending register and the builder bypass rely on.
   always_ff @(posedge clk) begin
     assert (rst !== 1'b0 || !((held_update_valid === 1'b1 || next_update_valid === 1'b1) && !(running && cycle[0])))
       else $error("ingress: column update outside an odd cycle of a running stream");
@@ -413,7 +406,7 @@ module ingress
     end
   end
 
-  assign read_update_hit = arrived_valid[read_buffer] & (arrived_column[read_buffer] == beat_row);
+  assign read_update_hit = apply_valid[read_buffer] & (apply_column[read_buffer] == beat_row);
 
   logic        row_ready;
   logic [6:0]  ready_row;
@@ -433,7 +426,7 @@ module ingress
     if (row_complete) begin
       ready_row <= beat_row;
       ready_buffer <= read_buffer;
-      held_syndrome <= read_syndrome ^ (read_update_hit ? arrived_delta[read_buffer] : 17'd0);
+      held_syndrome <= read_syndrome ^ (read_update_hit ? apply_delta[read_buffer] : 17'd0);
       held_marks <= read_marks;
     end
   end
