@@ -11,6 +11,8 @@ module lilyturf_fec_tb;
   localparam int STREAM_WIDTH = 64;
   localparam int START_DELAY_EDGES = 3;           // rx_start counts from the third clk edge after rst_n rises
   localparam int RESET_EDGES = 3;                 // the core is in reset at most three clk edges after rst_n falls
+  localparam int SCAN_START_DELAY_EDGES = 1;      // in scan mode rst_n reaches the core without the synchronizer
+  localparam int SCAN_RESET_EDGES = 1;
   localparam int MISSING_SLACK_CYCLES = 128;
   localparam int HCLK_PERIOD_PS = 2500;
   localparam int CLK_SAMPLE_LEAD_PS = 50;
@@ -116,7 +118,7 @@ module lilyturf_fec_tb;
   int meta_latency = 0;
   int meta_blocks_out = 0;
 
-  logic [129:0] stimulus [MAX_CYCLES];
+  logic [130:0] stimulus [MAX_CYCLES];
   logic [66:0] expected [MAX_CYCLES];
   logic [31:0] events [MAX_EVENT_WORDS];
   logic [31:0] meta [MAX_META_WORDS];
@@ -147,6 +149,7 @@ module lilyturf_fec_tb;
   int reset_high_lines = 0;
   int last_reset_line = -1000;
   int flush_cycle = -1;
+  int reset_edges = RESET_EDGES;
   bit reset_acted = 1'b0;
   bit stream_started = 1'b0;
   int next_block_cycle = 0;
@@ -295,13 +298,17 @@ module lilyturf_fec_tb;
   function automatic void track_input(int cycle);
     logic line_reset_n;
     logic line_start;
+    logic scan_line;
 
     line_reset_n = stimulus[cycle][129];
     line_start = stimulus[cycle][128];
+    scan_line = stimulus[cycle][130];
 
     if (!line_reset_n) begin
-      if (previous_line_reset_n)
-        flush_cycle = cycle + RESET_EDGES;
+      if (previous_line_reset_n) begin
+        reset_edges = scan_line ? SCAN_RESET_EDGES : RESET_EDGES;
+        flush_cycle = cycle + reset_edges;
+      end
       previous_line_reset_n = 1'b0;
       reset_high_lines = 0;
       last_reset_line = cycle;
@@ -311,7 +318,7 @@ module lilyturf_fec_tb;
     previous_line_reset_n = 1'b1;
     reset_high_lines++;
 
-    if (!stream_started && line_start && reset_high_lines >= START_DELAY_EDGES) begin
+    if (!stream_started && line_start && reset_high_lines >= (scan_line ? SCAN_START_DELAY_EDGES : START_DELAY_EDGES)) begin
       stream_started = 1'b1;
       next_block_cycle = cycle;
     end
@@ -361,7 +368,7 @@ module lilyturf_fec_tb;
     if (!reset_acted)
       return;
 
-    if (cycle >= RESET_EDGES && !stimulus[cycle - RESET_EDGES][129] && tx_valid !== 1'b0)
+    if (cycle >= reset_edges && !stimulus[cycle - reset_edges][129] && tx_valid !== 1'b0)
       report_error($sformatf("tx_valid is %b at cycle %0d with the core in reset", tx_valid, cycle));
 
     if (tx_valid !== 1'b1 && (tx_start !== 1'b0 || tx_data !== '0))
@@ -414,7 +421,7 @@ module lilyturf_fec_tb;
 
     sample_delay_ps = clk_low_ps - ((CLK_SAMPLE_LEAD_PS < clk_low_ps / 4) ? CLK_SAMPLE_LEAD_PS : clk_low_ps / 4);
     for (int cycle = 0; cycle < cycle_count && !run_finished; cycle++) begin
-      {rst_n, rx_start, rx_mark, rx_data} = stimulus[cycle];
+      {scan_mode, rst_n, rx_start, rx_mark, rx_data} = stimulus[cycle];
       track_input(cycle);
 
       #(real'(sample_delay_ps) / 1000.0);
