@@ -11,7 +11,8 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel, StaircaseTransmitter, place_errors
-from lilyturf_model import COLUMN, CTRL_RESET, LATENCY, MASK64, ModelError, Slice, decode_syndrome
+from lilyturf_model import (COLUMN, CTRL_RESET, LATENCY, LEAD, MASK64, QUEUE_DEPTH, ModelError, Slice, choose_candidate,
+                            decode_syndrome)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -63,6 +64,9 @@ class Case:
         self.events = []
         self.streams = []
         self.falling_edges = []
+        self.scan_ranges = []
+        self.snap_cycles = []
+        self.quiet_snaps = []
         self.power_on()
 
     def power_on(self):
@@ -133,6 +137,22 @@ class Case:
         self.pins.append((1, 1, 0, 0))
         return falling
 
+    # The pin then reaches the core at the next edge, so an rx_start in the last low line is ignored and one
+    # in the first high line is accepted.
+    def core_reset_scan(self, low_cycles):
+        falling = len(self.pins)
+        self.falling_edges.append(falling)
+        for index in range(low_cycles):
+            start = 1 if index in (5, low_cycles // 2, low_cycles - 1) else 0
+            self.pins.append((0, start, self.random.getrandbits(64), self.random.getrandbits(64)))
+        return falling
+
+    def scan_mode(self, first, last):
+        self.scan_ranges.append((first, last))
+
+    def scan_at(self, cycle):
+        return 1 if any(first <= cycle < last for first, last in self.scan_ranges) else 0
+
     def event(self, cycle, kind, address=0, data=0):
         self.events.append((cycle, kind, address, data))
 
@@ -158,7 +178,7 @@ class Case:
         for cycle, pin in enumerate(self.pins):
             if cycle in probes:
                 self.probed[cycle] = probes[cycle](model)
-            valid, start, data = model.step(*pin)
+            valid, start, data = model.step(*pin, scan_mode=self.scan_at(cycle))
             check = 0 if cycle in reset_lines else 1
             expected.append((check << 66) | (valid << 65) | (start << 64) | data)
             counter_values.append(dict(model.counters))
@@ -170,31 +190,60 @@ class Case:
     # END OF CASE
 
     def finish_with_counters(self, stream, snap_period):
-        snap = self.block_start(stream, snap_period) + SNAP_OFFSET
+        self.counters_at(self.block_start(stream, snap_period) + SNAP_OFFSET)
+
+    # The seven reads take the values of the SNAP before them, once the model has run.
+    def counters_at(self, snap):
         self.event(snap, EVENT_SNAP, ADDRESS_SNAP, 0)
-        self.snap_cycle = snap
+        self.snap_cycles.append(snap)
         cycle = snap + 30
         for name, address in COUNTER_ADDRESSES:
             self.event(cycle, EVENT_READ, address, None)
             cycle += EVENT_SPACING
 
+    # A SNAP at the first cycle from `after` on where no counter moves near it and no bus event is in its way.
+    def counters_when_quiet(self, after):
+        self.quiet_snaps.append(after)
+
+    def place_quiet_snaps(self):
+        others = [0]
+        blocks = [0]
+        for cycle in range(1, len(self.pins)):
+            before, now = self.counter_values[cycle - 1], self.counter_values[cycle]
+            others.append(others[-1] + any(now[name] != before[name] for name in now if name != "BLOCKS"))
+            blocks.append(blocks[-1] + (now["BLOCKS"] != before["BLOCKS"]))
+        for after in self.quiet_snaps:
+            for snap in range(max(after, 121), len(self.pins) - 400):
+                steady = others[snap + 120] == others[snap - 120] and blocks[snap + 60] == blocks[snap - 60]
+                clear = all(not snap - EVENT_SPACING < cycle < snap + 30 + 7 * EVENT_SPACING + EVENT_SPACING
+                            for cycle, _, _, _ in self.events)
+                if steady and clear:
+                    self.counters_at(snap)
+                    break
+            else:
+                raise CaseError(f"no quiet cycle for a SNAP after cycle {after}")
+
     def fill_counter_reads(self):
-        snap = self.snap_cycle
-        values = self.counter_values[snap]
-        for cycle in range(snap - 120, min(len(self.pins), snap + 120)):
-            for name in values:
-                if name == "BLOCKS" and abs(cycle - snap) > 60:
-                    continue
-                require(self.counter_values[cycle][name] == values[name],
-                        f"{name} changes at cycle {cycle}, too near the SNAP at {snap}")
+        self.snap_cycles.sort()
+        self.snap_values_list = []
+        for snap in self.snap_cycles:
+            values = self.counter_values[snap]
+            for cycle in range(snap - 120, min(len(self.pins), snap + 120)):
+                for name in values:
+                    if name == "BLOCKS" and abs(cycle - snap) > 60:
+                        continue
+                    require(self.counter_values[cycle][name] == values[name],
+                            f"{name} changes at cycle {cycle}, too near the SNAP at {snap}")
+            self.snap_values_list.append(values)
         filled = []
         addresses = {address: name for name, address in COUNTER_ADDRESSES}
         for cycle, kind, address, data in self.events:
             if kind == EVENT_READ and data is None:
-                data = values[addresses[address]] & 0xFFFFFFFF
+                snap = max(index for index, snap in enumerate(self.snap_cycles) if snap < cycle)
+                data = self.snap_values_list[snap][addresses[address]] & 0xFFFFFFFF
             filled.append((cycle, kind, address, data))
         self.events = filled
-        self.snap_values = values
+        self.snap_values = self.snap_values_list[-1]
 
     def check_events(self):
         events = sorted(self.events, key=lambda item: item[0])
@@ -211,8 +260,8 @@ class Case:
     def write(self, folder):
         os.makedirs(folder, exist_ok=True)
         with open(os.path.join(folder, "stimulus.hex"), "w") as handle:
-            for rst_n, start, data, mark in self.pins:
-                word = (rst_n << 129) | (start << 128) | (mark << 64) | data
+            for cycle, (rst_n, start, data, mark) in enumerate(self.pins):
+                word = (self.scan_at(cycle) << 130) | (rst_n << 129) | (start << 128) | (mark << 64) | data
                 handle.write(f"{word:033x}\n")
         with open(os.path.join(folder, "expected.hex"), "w") as handle:
             for word in self.expected:
@@ -364,24 +413,60 @@ def build_reset_core():
     noisy_blocks(case, second, data, channel)
     case.flush_to(second, data + 8)
     case.finish_with_counters(second, data + 7)
+
+    # SCAN-MODE RESET
+    # scan_mode changes only while rst_n is high, so neither edge may reset the core.
+    scan_first = len(case.pins)
+    sent = case.flush_block(second)
+    case.send_partial(second, sent, [0] * 128, 77)
+    scan_falling = case.core_reset_scan(80)
+    case.scan_mode(scan_first, scan_falling + 80 + 100)
+    case.event(scan_falling + 12, EVENT_SNAP, ADDRESS_SNAP, 0)
+    case.event(scan_falling + 32, EVENT_READ, 0x010, 0)
+    case.event(scan_falling + 52, EVENT_WRITE, ADDRESS_CTRL, 0x4F)
+    third = case.start_stream(seed=25)
+    case.event(third["start"], EVENT_SNAP, ADDRESS_SNAP, 0)
+    case.event(third["start"] + 20, EVENT_READ, 0x028, 0)
+    case.event(third["start"] + 40, EVENT_READ, 0x010, 0)
+    third["schedule"][2] = 0x4F
+    case.status(third, 2)
+    case.event(case.decode_start(third, 2) + 80, EVENT_READ, ADDRESS_CTRL, 0x4F)
+    channel = Channel(26, 0.005, 0.5, 0.003)
+    scan_data = 4
+    noisy_blocks(case, third, scan_data, channel)
+    case.flush_to(third, scan_data + 8)
+    case.finish_with_counters(third, scan_data + 7)
     case.data_blocks = data
+    case.scan_data_blocks = scan_data
     case.falling = falling
+    case.scan_falling = scan_falling
     return case
 
 
 def check_reset_core(case):
     second = case.streams[1]
     require(second["start"] == case.falling + 80 + 2, "rx_start is not in the first cycle after the reset")
-    require(case.model.streams_started == 2, "the model did not start the second stream")
     first_blocks = sum(1 for item in case.model.events if item["kind"] == "decision" and item["stream"] == 1
                        and item["outcome"] == "accepted" and item["flips"])
     require(first_blocks > 0, "no correction before the reset")
     controls = [item for item in case.model.events if item["kind"] == "control" and item["stream"] == 2]
     require([(item["block"], item["value"]) for item in controls] == [(2, 0x3F)], "controls after the reset")
     residual = sum(case.residual_errors(2, block) for block in range(1, case.data_blocks + 1))
-    counters = case.snap_values
+    counters = case.snap_values_list[0]
     require(counters["CORR_BITS"] > 0, "no corrections counted after the reset")
-    return f"after the reset: {residual} errors left, counters {counters}"
+    third = case.streams[2]
+    require(case.model.streams_started == 3, "the model did not start the stream after the scan-mode reset")
+    require(third["start"] == case.scan_falling + 80, "rx_start is not in the first cycle after the scan-mode reset")
+    require(case.scan_at(case.scan_falling) and not case.scan_at(len(case.pins) - 1), "scan mode not where intended")
+    controls = [item for item in case.model.events if item["kind"] == "control" and item["stream"] == 3]
+    require([(item["block"], item["value"]) for item in controls] == [(2, 0x4F)], "controls after the scan-mode reset")
+    second_out = sum(1 for item in case.model.events if item["kind"] == "decision" and item["stream"] == 2)
+    require(second_out > 0, "no decision in the second stream")
+    scan_residual = sum(case.residual_errors(3, block) for block in range(1, case.scan_data_blocks + 1))
+    scan_counters = case.snap_values_list[1]
+    require(scan_counters["CORR_BITS"] > 0, "no corrections counted after the scan-mode reset")
+    return (f"after the reset: {residual} errors left, counters {counters}; after the scan-mode reset: "
+            f"{scan_residual} errors left, counters {scan_counters}")
 
 
 # RESET OF THE AHB SIDE
@@ -773,6 +858,34 @@ def find_queue_fill():
     raise CaseError("no pattern for the reversal of the position-1 set")
 
 
+# The second burst decides for the first time in period P = burst. Position 2 rows with two upper
+# errors each push two crossings a batch into the queue of position 3, which drains one, so that
+# queue climbs through every level to full; position 3 rows do the same to the queue of position 4.
+# Each row's second crossing is read by the next batch while it still waits as the newest entry.
+# A row with one error now and then pushes one crossing, so that the newest entries of a queue
+# fall on odd and even places of its eight.
+def plan_queue_sweeps(burst):
+    errors = {}
+    for e in range(2, 28):
+        errors.setdefault(burst - 3, []).extend([(e, e + 6)] if e % 4 == 3 else [(e, e + 5), (e, e + 6)])
+
+    # A position-4 entry decides at x and is reverted at x + 1 by a miscorrecting position-3 row,
+    # while its own update still waits behind the sweep.
+    x = 58
+    proposer = x + 1
+    columns = find_five(128 + x, [128 + c for c in range(x + 8, 128)])
+    require(columns is not None, "no five-error pattern for the reverting row")
+    columns = tuple(position - 128 for position in columns)
+    skip = {x - 6, x - 5, proposer, proposer - 6, proposer - 5}
+    skip |= {c - 6 for c in columns} | {c - 5 for c in columns}
+    for e in range(44, 84):
+        if e not in skip:
+            errors.setdefault(burst - 2, []).extend([(e, e + 6)] if e % 3 == 1 else [(e, e + 5), (e, e + 6)])
+    errors[burst - 2] += [(proposer, c) for c in columns]
+    errors.setdefault(burst - 1, []).append((x, 20))
+    return errors, x
+
+
 def build_queue_fill():
     case = Case("queue_fill", 1111)
     (c, d, anchor_rows), (q, failing_rows) = find_queue_fill()
@@ -796,10 +909,25 @@ def build_queue_fill():
         case.send(stream, received, marks)
     case.ctrl(stream, 7, 0x1F)
     case.status(stream, 7)
-    case.flush_to(stream, data + 8)
-    case.finish_with_counters(stream, data + 7)
+
+    # SECOND BURST
+    burst = 16
+    sweeps, x = plan_queue_sweeps(burst)
+    for block in range(data + 1, burst):
+        received, marks = place_errors(case.data_block(stream), sweeps.get(block, ()))
+        case.send(stream, received, marks)
+    case.counters_at(case.block_start(stream, 12) + SNAP_OFFSET)
+    case.ctrl(stream, burst - 2, 0x1E)
+    case.status(stream, burst - 2)
+    case.ctrl(stream, burst, 0x1F)
+    case.status(stream, burst)
+    case.ctrl(stream, burst + 1, 0x2F)
+    case.status(stream, burst + 1)
+    case.flush_to(stream, burst - 1 + 8)
+    case.finish_with_counters(stream, burst + 6)
     case.data_blocks = data
     case.pattern = (c, d, anchor_rows, q, failing_rows)
+    case.burst = (burst, x)
     return case
 
 
@@ -819,9 +947,215 @@ def check_queue_fill(case):
     of_position_one = [item for item in late if item["by"] == (2, 4, 127) and (item["set"], item["entry"]) == (3, q)]
     require(of_position_one and of_position_one[0]["undone"] == (0,) and of_position_one[0]["T"] == 256 * 7 + 2,
             "no reversal of the position-1 set in the last slot")
+    first_counters = case.snap_values_list[0]
+
+    # SECOND BURST
+    burst, x = case.burst
+    require((burst - 2) % 5 == 4 and (burst - 1) % 5 == 0, "the sweeps do not fill banks 4 and 0")
+    sweep = case.decisions(period=burst)
+    for position, bank in ((2, 4), (3, 0)):
+        filled = [item for item in sweep if item["position"] == position and item["outcome"] == "accepted"
+                  and (bank, QUEUE_DEPTH) in item["levels"]]
+        require(filled, f"no position-{position} decision filled the queue of bank {bank} to eight")
+        require([item for item in sweep if item["position"] == position and item["outcome"] == "room"],
+                f"no position-{position} decision rejected for room")
+        merges = [item for item in case.model_events("merge", bank=bank) if item["T"] >= 256 * (burst - 1) - LEAD]
+        odd = {item["place"] for item in merges if item["newest"] and item["occupancy"] % 2}
+        depths = {item["depth"] for item in merges}
+        # A full queue drains before the next read, so a read sees at most seven entries.
+        require(odd == set(range(QUEUE_DEPTH)) and set(range(QUEUE_DEPTH - 1)) <= depths,
+                f"bank {bank} reads merge the newest entry of an odd queue at places {sorted(odd)}, "
+                f"entries at depths {sorted(depths)}")
+    late = [item for item in case.model_events("reversal", period=burst)
+            if (item["set"], item["entry"]) == (burst - 1, x)]
+    require(late and late[0]["own_waiting"] and late[0]["undone"] == (128 + 20,),
+            "no reversal read found its target's own update waiting")
     counters = case.snap_values
     return (f"{len(refused)} reversals refused for room, {len(reversals)} reversals in the burst, last one lands "
-            f"at T {of_position_one[0]['T']}, counters {counters}")
+            f"at T {of_position_one[0]['T']}, counters {first_counters}; second burst counters {counters}")
+
+
+# COLUMN MARKS AND ANCHOR COUNTS
+
+def syndrome_of(positions):
+    syndrome = 0
+    for position in positions:
+        syndrome ^= COLUMN[position]
+    return syndrome
+
+
+def fails(positions, marks=()):
+    return choose_candidate(syndrome_of(positions), marks, 2, True) is None
+
+
+# An anchor K(m)[i] decodes clean in period m + 1. Each of its proposers is a column K(m + 1)[c] whose
+# row c of B(m + 1) carries five errors that decode to the one wrong bit (i, c) of B(m), so the
+# proposers meet the anchor in period m + 2 in the order of c. Their five errors sit in columns
+# below c, where single-error columns of K(m + 2) repair them in period m + 3 before c is read again.
+def plan_anchor_counts(targets):
+    errors = {}
+    proposer_rows = {}
+    fix_columns = {}
+    proposers = {}
+    for m in sorted(targets):
+        block = m + 1
+        used_rows = proposer_rows.setdefault(block, set())
+        used_columns = fix_columns.setdefault(block, set())
+        busy_rows = {entry for entry, _ in targets.get(m + 1, [])} | fix_columns.get(m, set())
+        busy_columns = {entry for entry, _ in targets.get(m + 2, [])}
+        for entry, conflicts in targets[m]:
+            proposers[(m, entry)] = []
+            for _ in range(conflicts):
+                for row in range(127, 5, -1):
+                    # Proposers two batches apart, so that none falls in the stale batch after a reversal.
+                    if row in busy_rows or row == entry or any(abs(row - other) < 2 for other in used_rows):
+                        continue
+                    allowed = [column for column in range(row) if column not in used_columns
+                               and column not in busy_columns and column not in proposer_rows.get(block + 1, set())]
+                    found = find_five(entry, [128 + column for column in allowed])
+                    if found is None:
+                        continue
+                    columns = tuple(position - 128 for position in found)
+                    used_rows.add(row)
+                    used_columns.update(columns)
+                    errors.setdefault(block, []).extend((row, column) for column in columns)
+                    proposers[(m, entry)].append(row)
+                    break
+                else:
+                    raise CaseError(f"no proposer for the anchor K({m})[{entry}]")
+    return errors, proposers
+
+
+# Groups of four stall rows whose four-error column syndrome decodes to nothing, so that a stall
+# column fails its base decode. Found by rotating the row pool until every group fits.
+def partition_rows(rows):
+    for shift in range(len(rows)):
+        pool = rows[shift:] + rows[:shift]
+        groups = []
+        while pool:
+            group = next((combination for combination in itertools.combinations(pool, 4) if fails(combination)), None)
+            if group is None:
+                break
+            groups.append(tuple(sorted(group)))
+            for row in group:
+                pool.remove(row)
+        if not pool:
+            return groups
+    raise CaseError("no partition of the stall rows")
+
+
+# A stall is four rows by three columns of B(n), every bit wrong. Each row has three errors and its
+# two marks come from two correct bits of column r in B(n - 1), which no trial can use, so no row
+# decodes. The first column is marked on its two lowest error rows and decodes only by the trial
+# {m1, m2}; the other two carry no mark. So K(n + 1)[target] breaks the stall in period n + 2 only
+# when both its column-mark registers hold the right rows. Rows come from one parity and columns from
+# the other, so neighbouring blocks never share a line; after eight blocks the parities swap, with
+# one block of marks between, and every column is a target once in each column buffer.
+def plan_mark_stalls(first):
+    even = list(range(0, 128, 2))
+    odd = list(range(1, 128, 2))
+    layout = []
+    block = first + 1
+    for stall_rows, stall_columns in ((even, odd), (odd, even)):
+        for index in range(8):
+            layout.append((block, stall_rows, stall_columns, index // 2))
+            block += 1
+        block += 1
+    last = block - 2
+    columns_of = {block: stall_columns for block, _, stall_columns, _ in layout}
+    errors = {}
+    marks = {}
+    stalls = []
+    groups = {}
+    for block, stall_rows, stall_columns, turn in layout:
+        if stall_rows[0] not in groups:
+            groups[stall_rows[0]] = partition_rows(stall_rows)
+        mark_rows = [row for row in range(128) if row not in columns_of.get(block - 2, ())]
+        if block - 1 in columns_of:
+            mark_rows = [row for row in mark_rows if row in stall_rows]
+        for s, rows in enumerate(groups[stall_rows[0]]):
+            target = stall_columns[4 * s + turn]
+            columns = (target, stall_columns[4 * s + (turn + 1) % 4], stall_columns[4 * s + (turn + 2) % 4])
+            errors.setdefault(block, []).extend((row, column) for row in rows for column in columns)
+            marks.setdefault(block, []).extend([(rows[0], target), (rows[1], target)])
+            stalls.append((block, target, rows))
+            for row in rows:
+                row_errors = [128 + column for column in columns]
+                pair = next((pair for pair in itertools.combinations(mark_rows, 2) if fails(row_errors, pair)), None)
+                require(pair is not None, f"no blocking marks for row {row} of block {block}")
+                marks.setdefault(block - 1, []).extend([(pair[0], row), (pair[1], row)])
+    return errors, marks, stalls, last
+
+
+# Three phases with a quiet period after each, so that a SNAP can take the counts of each phase.
+ANCHOR_TARGETS = {3: [(99, 1), (104, 2), (20, 1), (60, 2)], 4: [(56, 1), (10, 2), (90, 1)],
+                  5: [(30, 1), (77, 2)], 6: [(45, 1), (120, 2)], 7: [(5, 1), (64, 2)],
+                  10: [(99, 2), (40, 3)], 11: [(56, 1), (12, 3)],
+                  14: [(33, 4), (70, 5)], 15: [(104, 4), (8, 5)]}
+ANCHOR_CONTROLS = {12: 0x3F, 16: 0x5F, 19: 0x2F}
+ANCHOR_QUIET = (11, 15, 19)
+
+
+def build_marks_anchors():
+    case = Case("marks_anchors", 1212)
+    case.idle_until(STREAM_START)
+    stream = case.start_stream(seed=121)
+    anchor_errors, proposers = plan_anchor_counts(ANCHOR_TARGETS)
+    stall_errors, stall_marks, stalls, last = plan_mark_stalls(19)
+    for block in range(1, last + 1):
+        errors = anchor_errors.get(block, []) + stall_errors.get(block, [])
+        received, marks = place_errors(case.data_block(stream), errors, stall_marks.get(block, ()))
+        case.send(stream, received, marks)
+    for n, value in ANCHOR_CONTROLS.items():
+        case.ctrl(stream, n, value)
+        case.status(stream, n)
+    for n in ANCHOR_QUIET:
+        case.counters_when_quiet(case.block_start(stream, n))
+    case.flush_to(stream, last + 8)
+    case.finish_with_counters(stream, last + 7)
+    case.data_blocks = last
+    case.proposers = proposers
+    case.stalls = stalls
+    return case
+
+
+def threshold_in(case, period):
+    value = CTRL_RESET
+    for n in sorted(ANCHOR_CONTROLS):
+        if n <= period:
+            value = ANCHOR_CONTROLS[n]
+    return (value >> 4) & 7
+
+
+def check_marks_anchors(case):
+    by_component = {}
+    for item in case.decisions():
+        by_component.setdefault((item["set"], item["entry"]), []).append(item)
+    for (m, entry), rows in case.proposers.items():
+        threshold = threshold_in(case, m + 2)
+        outcomes = []
+        for row in sorted(rows):
+            found = [item for item in by_component.get((m + 1, row), []) if item["period"] == m + 2]
+            require(found and found[0]["conflicts"] == ((m, entry),),
+                    f"proposer K({m + 1})[{row}] missed the anchor K({m})[{entry}]")
+            outcomes.append(found[0]["outcome"])
+        want = ["conflict"] * min(len(rows), threshold - 1) + ["reversal"] * (len(rows) >= threshold)
+        require(outcomes == want, f"K({m})[{entry}] at THRESH {threshold}: {outcomes}")
+    for block, target, rows in case.stalls:
+        accepted = [item for item in by_component.get((block + 1, target), []) if item["outcome"] == "accepted"]
+        require(accepted and accepted[0]["attempt"] == "m1m2" and accepted[0]["flips"] == rows,
+                f"stall at column {target} of block {block} was not broken by the trial of both marks")
+    columns = {(block % 2, target) for block, target, _ in case.stalls}
+    require(len(columns) == 256, f"{len(columns)} of 256 column-mark registers observed")
+    residual = sum(case.residual_errors(1, block) for block in range(1, case.data_blocks + 1))
+    require(residual == 0, f"{residual} errors left")
+    snaps = case.snap_values_list
+    quiet = [case.block_start(case.streams[0], n) for n in ANCHOR_QUIET] + [len(case.pins)]
+    require(all(quiet[index] <= snap < quiet[index + 1] for index, snap in enumerate(case.snap_cycles[:3])),
+            f"a phase SNAP is not in its quiet period: {case.snap_cycles}")
+    require(snaps[0]["REVERSALS"] < snaps[1]["REVERSALS"] < snaps[2]["REVERSALS"], "a phase counts no reversal")
+    return (f"{len(case.proposers)} anchors met at THRESH 2, 3 and 5, {len(case.stalls)} stalls broken by both "
+            f"marks, counters {snaps}")
 
 
 # CASE LIST
@@ -838,6 +1172,7 @@ CASES = [
     ("dr6_stale", build_dr6_stale, check_dr6_stale),
     ("dr7_edge_rows", build_dr7_edge_rows, check_dr7_edge_rows),
     ("heavy_reset", build_heavy_reset, check_heavy_reset),
+    ("marks_anchors", build_marks_anchors, check_marks_anchors),
 ]
 
 PROBES = {"dr2_retired_anchor": probes_dr2_retired_anchor}
@@ -849,6 +1184,7 @@ def generate(name, folder, trace=None, num_cores=2):
     case = builder()
     probes = PROBES[name](case) if name in PROBES else None
     case.run_model(trace=trace, probes=probes, num_cores=num_cores)
+    case.place_quiet_snaps()
     case.fill_counter_reads()
     case.check_events()
     summary = checker(case) if num_cores == 2 else "case checks skipped at NUM_CORES 1"
@@ -880,8 +1216,10 @@ def generate_all(names, folder):
 
 def compare_folders(fresh, committed):
     differences = []
-    fresh_names = sorted(os.listdir(fresh))
-    committed_names = sorted(os.listdir(committed)) if os.path.isdir(committed) else []
+    # Other files in tests/cases are inputs of other checks, not cases.
+    fresh_names = sorted(name for name in os.listdir(fresh) if os.path.isdir(os.path.join(fresh, name)))
+    committed_names = sorted(name for name in os.listdir(committed) if os.path.isdir(os.path.join(committed, name))) \
+        if os.path.isdir(committed) else []
     for name in sorted(set(fresh_names) | set(committed_names)):
         if name not in committed_names or name not in fresh_names:
             differences.append(f"{name}: present on one side only")

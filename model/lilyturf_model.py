@@ -253,7 +253,7 @@ class Entry:
 
 
 class StateUpdate:
-    __slots__ = ("target", "entry", "delta", "own", "corrections", "trial", "applied", "origin", "entered")
+    __slots__ = ("target", "entry", "delta", "own", "corrections", "trial", "applied", "origin", "entered", "place")
 
     def __init__(self, target, entry, delta, origin, own=False, corrections=(), trial=(False, False)):
         self.target = target
@@ -265,6 +265,7 @@ class StateUpdate:
         self.applied = False
         self.origin = origin
         self.entered = None
+        self.place = None
 
 
 class Correction:
@@ -280,7 +281,7 @@ class Correction:
 
 class Decision:
     __slots__ = ("position", "set", "entry", "read_cycle", "controls", "syndrome", "candidate",
-                 "none_reason", "frozen", "dirty", "crossings", "outcome", "detail")
+                 "none_reason", "frozen", "dirty", "crossings", "outcome", "detail", "levels")
 
     def __init__(self, position, set_number, entry, read_cycle, controls):
         self.position = position
@@ -296,6 +297,7 @@ class Decision:
         self.crossings = []
         self.outcome = None
         self.detail = ""
+        self.levels = ()
 
 
 class ModelError(Exception):
@@ -362,6 +364,7 @@ class Slice:
         self.count = [[0] * 128 for _ in range(5)]
         self.pipeline = {}
         self.state_queues = [[] for _ in range(5)]
+        self.state_pushes = [0] * 5
         self.correction_queues = [[] for _ in range(3)]
         self.reserved_state = [0] * 5
         self.reserved_correction = [0] * 3
@@ -400,9 +403,10 @@ class Slice:
 
     # PIN STEP
 
-    def step(self, rst_n, rx_start, rx_data, rx_mark):
+    # In scan mode the pin reaches the core without the synchronizer, which keeps running.
+    def step(self, rst_n, rx_start, rx_data, rx_mark, scan_mode=0):
         self.bench_cycle += 1
-        reset_cycle = self.sync[1] == 0
+        reset_cycle = not rst_n if scan_mode else self.sync[1] == 0
         self.sync = [1 if rst_n else 0, self.sync[0]]
         pins = (0, 0, 0)
         if self.running:
@@ -608,6 +612,13 @@ class Slice:
                     for update in queue:
                         if update.target == set_number and update.entry == e and not update.applied:
                             self.fail(f"engine read of K({set_number})[{e}] with an update not yet routed")
+            # Updates still waiting in the queue reach the read by merging; the generator counts them.
+            queue = self.state_queues[bank]
+            for depth, update in enumerate(queue):
+                if update.target == set_number and update.entry == e:
+                    self.record("merge", bank=bank, set=set_number, entry=e, depth=depth, occupancy=len(queue),
+                                newest=depth == len(queue) - 1, own=update.own, place=update.place)
+
             # The read slot is used with DEC_EN at 0 too, so the read still clears dirty.
             self.dirty[bank][e] = False
             decision.syndrome = entry.syndrome
@@ -802,6 +813,8 @@ class Slice:
             occupancy = self._occupancy_correction(queue, start_correction, added_correction)
             if need_correction[queue] and occupancy + need_correction[queue] > QUEUE_DEPTH:
                 fits = False
+        decision.levels = tuple((queue, self._occupancy_state(queue, start_state, added_state) + need_state[queue])
+                                for queue in range(5) if need_state[queue])
         if not fits:
             decision.outcome = "room"
             self.count_up("ROOM")
@@ -834,7 +847,7 @@ class Slice:
         self.record("decision", position=decision.position, set=decision.set, entry=decision.entry,
                     outcome=decision.outcome, detail=decision.detail, attempt=attempt, flips=tuple(flips),
                     period=(decision.read_cycle + LEAD) // 256 + 1,
-                    conflicts=tuple((c[1], c[2]) for c in decision.crossings if c[6]))
+                    conflicts=tuple((c[1], c[2]) for c in decision.crossings if c[6]), levels=decision.levels)
 
     # REVERSALS
 
@@ -849,6 +862,9 @@ class Slice:
         if entry.trial[1]:
             undone.append(entry.marks[1])
         reversal["undone"] = tuple(sorted(undone))
+        target = (reversal["set"], reversal["entry"])
+        reversal["own_waiting"] = any(update.own and (update.target, update.entry) == target
+                                      for update in self.state_queues[reversal["set"] % 5])
         self.log(f"REVREAD K({reversal['set']})[{reversal['entry']}] syn 0x{entry.syndrome:05x} "
                  f"undo {list(reversal['undone'])}")
 
@@ -890,6 +906,7 @@ class Slice:
         self.record("reversal", set=set_number, entry=e, undone=reversal["undone"], admitted=reversal["admitted"],
                     syndrome=entry.syndrome ^ delta,
                     by=(reversal["by"].position, reversal["by"].set, reversal["by"].entry),
+                    own_waiting=reversal["own_waiting"],
                     period=(reversal["by"].read_cycle + LEAD) // 256 + 1)
         self._pending_reversal_check = (set_number, e)
         return entries
@@ -905,6 +922,10 @@ class Slice:
                 # An update for the next set waits in the queue of its future bank, which still holds K(N-4).
                 queue = item.target % 5
                 self.state_queues[queue].append(item)
+
+                # Place in a ring of eight entries, counted from the core reset, for coverage only.
+                item.place = self.state_pushes[queue] % QUEUE_DEPTH
+                self.state_pushes[queue] += 1
                 target_set = self.sets.get(item.target)
                 if target_set is not None and item.target <= N and target_set[item.entry].built:
                     self._apply_update(item)
