@@ -43,7 +43,8 @@
       "+test=dr5_reversal_word",
       "+test=dr6_stale",
       "+test=dr7_edge_rows",
-      "+test=heavy_reset"
+      "+test=heavy_reset",
+      "+test=marks_anchors"
     ]
   },
   "spec": "doc/spec.rst",
