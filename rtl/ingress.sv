@@ -174,6 +174,7 @@ module ingress
   logic [63:0]      accumulate_data;
   logic [63:0]      accumulate_mark;
   logic [3:0]       accumulate_here;     // bit 2 buffer + half
+  logic [3:0]       accumulate_clear;    // row 0 in this buffer half
   logic             accumulate_first;
   logic [6:0]       accumulate_row;
   logic [16:0]      accumulate_column;
@@ -181,10 +182,12 @@ module ingress
   always_ff @(posedge clk) begin
     if (rst) begin
       accumulate_here <= 4'd0;
+      accumulate_clear <= 4'd0;
     end else begin
       for (int b = 0; b < 2; b++) begin
         for (int h = 0; h < 2; h++) begin
           accumulate_here[2 * b + h] <= beat_valid & (beat_parity == 1'(b)) & (beat_half == 1'(h));
+          accumulate_clear[2 * b + h] <= beat_valid & (beat_parity == 1'(b)) & (beat_half == 1'(h)) & (beat_row == 7'd0);
         end
       end
     end
@@ -293,7 +296,7 @@ module ingress
 
       assign beat_here = accumulate_here[2 * b + h];
       assign update_here = apply_valid[b] & (apply_column[b][6] == 1'(h));
-      assign clear = beat_here & accumulate_first;
+      assign clear = accumulate_clear[2 * b + h];
       assign term = beat_here ? accumulate_column : apply_delta[b];
       assign syndrome_enable = rst | beat_here | update_here;
       assign mark_enable = rst | beat_here;
@@ -321,7 +324,7 @@ module ingress
         logic        mark_set;
 
         assign term_select = (beat_here & accumulate_data[k]) | (update_here & (apply_column[b][5:0] == 6'(k)));
-        assign mark_set = beat_here & accumulate_mark[k];
+        assign mark_set = accumulate_mark[k];
 
         always_ff @(posedge syndrome_clock) begin
           if (rst) begin
@@ -331,11 +334,12 @@ module ingress
           end
         end
 
+        // The gated clock runs only with a beat in this half, so the beat needs no qualifier here.
         // Row 0 starts the column afresh; its row number is 0, so only the valid bits change.
         always_ff @(posedge mark_clock) begin
           if (rst) begin
             marks <= 16'd0;
-          end else if (clear) begin
+          end else if (accumulate_first) begin
             marks <= {8'd0, mark_set, 7'd0};
           end else if (mark_set & ~marks[7]) begin
             marks[7:0] <= {1'b1, accumulate_row};
@@ -395,16 +399,25 @@ module ingress
     end
   end
 
+  // Both buffers are reduced and the buffer chosen last, so the buffer flag drives one mux only.
+  logic [1:0][16:0] buffer_syndrome;
+  logic [1:0][15:0] buffer_marks;
+
   always_comb begin
-    read_syndrome = 17'd0;
-    read_marks = 16'd0;
+    buffer_syndrome = '0;
+    buffer_marks = '0;
     for (int c = 0; c < 128; c++) begin
       if (read_select[c]) begin
-        read_syndrome = read_syndrome | (read_buffer ? column_syndrome[1][c] : column_syndrome[0][c]);
-        read_marks = read_marks | (read_buffer ? column_marks[1][c] : column_marks[0][c]);
+        buffer_syndrome[0] = buffer_syndrome[0] | column_syndrome[0][c];
+        buffer_syndrome[1] = buffer_syndrome[1] | column_syndrome[1][c];
+        buffer_marks[0] = buffer_marks[0] | column_marks[0][c];
+        buffer_marks[1] = buffer_marks[1] | column_marks[1][c];
       end
     end
   end
+
+  assign read_syndrome = read_buffer ? buffer_syndrome[1] : buffer_syndrome[0];
+  assign read_marks = read_buffer ? buffer_marks[1] : buffer_marks[0];
 
   assign read_update_hit = apply_valid[read_buffer] & (apply_column[read_buffer] == beat_row);
 
