@@ -69,15 +69,15 @@ module hardbit_bank_port #(
   endfunction
 
   // Address of row r of slot s, (128 s + r) / 3, as a per-slot base plus (remainder + r) / 3.
-  function automatic logic [255:0][7:0] build_third_table();
-    logic [255:0][7:0] table_value;
+  function automatic logic [2047:0] build_third_table();
+    logic [2047:0] table_value;
     for (int i = 0; i < 256; i++) begin
-      table_value[i] = 8'(i / 3);
+      table_value[8*i +: 8] = 8'(i / 3);
     end
     return table_value;
   endfunction
 
-  localparam logic [255:0][7:0] THIRD = build_third_table();
+  localparam logic [2047:0] THIRD = build_third_table();
 
   function automatic logic [7:0] row_address(input logic [2:0] slot, input logic [6:0] row);
     logic [7:0] base;
@@ -90,7 +90,7 @@ module hardbit_bank_port #(
       3'd5: {base, remainder} = {8'd213, 2'd1};
       default: {base, remainder} = {8'd0, 2'd0};
     endcase
-    return base + THIRD[8'(row) + 8'(remainder)];
+    return base + THIRD[8*(int'(row) + int'(remainder)) +: 8];
   endfunction
 
   // QUEUE

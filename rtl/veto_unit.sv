@@ -110,19 +110,19 @@ module veto_unit
     return difference[3] ? 3'(difference + 4'd5) : difference[2:0];
   endfunction
 
-  function automatic logic [255:0][1:0] build_residue_table();
-    logic [255:0][1:0] table_value;
+  function automatic logic [511:0] build_residue_table();
+    logic [511:0] table_value;
     for (int i = 0; i < 256; i++) begin
-      table_value[i] = 2'(i % 3);
+      table_value[2*i +: 2] = 2'(i % 3);
     end
     return table_value;
   endfunction
 
-  localparam logic [255:0][1:0] RESIDUE = build_residue_table();
+  localparam logic [511:0] RESIDUE = build_residue_table();
 
   // Macro of global row 128 s + r, which is (2 s + r) mod 3.
   function automatic logic [1:0] macro_of(input logic [2:0] slot, input logic [6:0] row);
-    return RESIDUE[{4'd0, slot, 1'b0} + {1'b0, row}];
+    return RESIDUE[2*(2*int'(slot) + int'(row)) +: 2];
   endfunction
 
   // One-hot masks of up to four entries, from two predecoded halves of each entry.
