@@ -61,7 +61,6 @@ module veto_unit
   localparam int BANKS = 5;
   localparam int MACROS = 3;
   localparam int ENTRIES = 128;
-  localparam int SOURCES = 9;
   localparam int CAPACITY = 8;
 
   // TYPES
@@ -774,6 +773,7 @@ module veto_unit
       correction_group_data[0] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
       for (int k = 0; k < 4; k++) begin
         logic [1:0] macro;
+        macro = '0;
         if (undo_position[k][7]) begin
           state_push_valid[reversal_upper_bank][k] = undo_valid[k] && undo_upper_live;
           state_push_entry[reversal_upper_bank][k] = undo_position[k][6:0];
