@@ -378,28 +378,29 @@ module ingress
   end
 
   // BUILDER READ OF THE HELD COLUMN
-  // Column e of B(n-1) is read in the even cycle while beat 1 of row e is in the input register,
-  // through a one-hot column select that moves on after every read. An update registered for the
-  // column is merged here, and one arriving in the odd cycle that follows is merged into the word.
+  // Column e of B(n-1) is read in three steps. In the odd cycle while beat 0 of row e is in the input
+  // register, a one-hot column select picks the column from both buffers. In the even cycle that
+  // follows, the buffer is chosen and the update registered for the column is merged, because it
+  // lands in the buffer only at the end of that cycle. An update arriving in the next odd cycle is
+  // merged into the word. In odd cycles only waiting updates land, and never in the held buffer.
+  logic         row_start;
   logic         row_complete;
   logic         read_buffer;
   logic [127:0] read_select;
-  logic [16:0]  read_syndrome;
-  logic [15:0]  read_marks;
   logic         read_update_hit;
 
+  assign row_start = beat_valid & ~beat_half;
   assign row_complete = beat_valid & beat_half;
   assign read_buffer = ~beat_parity;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       read_select <= 128'd1;
-    end else if (row_complete) begin
+    end else if (row_start) begin
       read_select <= {read_select[126:0], read_select[127]};
     end
   end
 
-  // Both buffers are reduced and the buffer chosen last, so the buffer flag drives one mux only.
   logic [1:0][16:0] buffer_syndrome;
   logic [1:0][15:0] buffer_marks;
 
@@ -416,8 +417,15 @@ module ingress
     end
   end
 
-  assign read_syndrome = read_buffer ? buffer_syndrome[1] : buffer_syndrome[0];
-  assign read_marks = read_buffer ? buffer_marks[1] : buffer_marks[0];
+  logic [1:0][16:0] selected_syndrome;
+  logic [1:0][15:0] selected_marks;
+
+  always_ff @(posedge clk) begin
+    if (row_start) begin
+      selected_syndrome <= buffer_syndrome;
+      selected_marks <= buffer_marks;
+    end
+  end
 
   assign read_update_hit = apply_valid[read_buffer] & (apply_column[read_buffer] == beat_row);
 
@@ -439,8 +447,8 @@ module ingress
     if (row_complete) begin
       ready_row <= beat_row;
       ready_buffer <= read_buffer;
-      held_syndrome <= read_syndrome ^ (read_update_hit ? apply_delta[read_buffer] : 17'd0);
-      held_marks <= read_marks;
+      held_syndrome <= selected_syndrome[read_buffer] ^ (read_update_hit ? apply_delta[read_buffer] : 17'd0);
+      held_marks <= selected_marks[read_buffer];
     end
   end
 
