@@ -1026,59 +1026,75 @@ def plan_anchor_counts(targets):
     return errors, proposers
 
 
-# Groups of four stall rows whose four-error column syndrome decodes to nothing, so that a stall
-# column fails its base decode. Found by rotating the row pool until every group fits.
-def partition_rows(rows):
-    for shift in range(len(rows)):
-        pool = rows[shift:] + rows[:shift]
-        groups = []
-        while pool:
-            group = next((combination for combination in itertools.combinations(pool, 4) if fails(combination)), None)
-            if group is None:
-                break
-            groups.append(tuple(sorted(group)))
-            for row in group:
-                pool.remove(row)
-        if not pool:
-            return groups
-    raise CaseError("no partition of the stall rows")
+# Marked pairs of the three passes, as row bits 6:1 (the row is 2 u + parity). For each stall index
+# s the first rows of the three pairs are u, its complement and a third value, and the second rows
+# are v, a third value and the complement of v, so each of the six bits of both column-mark registers
+# is seen at 0 and at 1. The first row stays below the second, as the marks keep row order.
+MARK_PAIRS = [[(2 * s + 1, 2 * s + 2) for s in range(16)],
+              [(62 - 2 * s, 63 - 2 * s) for s in range(16)],
+              [(60 - 2 * s, 61 - 2 * s) for s in range(16)]]
+
+
+# Each stall group holds its marked pair and two more rows of the same parity, so that its four-error
+# column syndrome decodes to nothing and the stall column fails its base decode.
+def stall_groups(parity, pairs):
+    marked = [(2 * u + parity, 2 * v + parity) for u, v in pairs]
+    spare = sorted(set(range(parity, 128, 2)) - {row for pair in marked for row in pair})
+    groups = [None] * len(marked)
+
+    def place(index, pool):
+        if index == len(marked):
+            return True
+        for fillers in itertools.combinations(pool, 2):
+            rows = tuple(sorted(marked[index] + fillers))
+            if fails(rows):
+                groups[index] = (rows, marked[index])
+                if place(index + 1, [row for row in pool if row not in fillers]):
+                    return True
+        return False
+
+    require(place(0, spare), f"no stall groups for parity {parity}")
+    return groups
 
 
 # A stall is four rows by three columns of B(n), every bit wrong. Each row has three errors and its
 # two marks come from two correct bits of column r in B(n - 1), which no trial can use, so no row
-# decodes. The first column is marked on its two lowest error rows and decodes only by the trial
+# decodes. The first column is marked on two of its error rows and decodes only by the trial
 # {m1, m2}; the other two carry no mark. So K(n + 1)[target] breaks the stall in period n + 2 only
 # when both its column-mark registers hold the right rows. Rows come from one parity and columns from
-# the other, so neighbouring blocks never share a line; after eight blocks the parities swap, with
-# one block of marks between, and every column is a target once in each column buffer.
+# the other, so neighbouring blocks never share a line. A phase of eight blocks makes every column of
+# the other parity a target once in each column buffer, and one block of marks separates phases.
+# Three passes of both phases take the three marked pairs.
 def plan_mark_stalls(first):
     even = list(range(0, 128, 2))
     odd = list(range(1, 128, 2))
     layout = []
     block = first + 1
-    for stall_rows, stall_columns in ((even, odd), (odd, even)):
-        for index in range(8):
-            layout.append((block, stall_rows, stall_columns, index // 2))
+    for pairs in MARK_PAIRS:
+        for stall_rows, stall_columns in ((even, odd), (odd, even)):
+            for index in range(8):
+                layout.append((block, stall_rows, stall_columns, index // 2, pairs))
+                block += 1
             block += 1
-        block += 1
     last = block - 2
-    columns_of = {block: stall_columns for block, _, stall_columns, _ in layout}
+    columns_of = {block: stall_columns for block, _, stall_columns, _, _ in layout}
     errors = {}
     marks = {}
     stalls = []
     groups = {}
-    for block, stall_rows, stall_columns, turn in layout:
-        if stall_rows[0] not in groups:
-            groups[stall_rows[0]] = partition_rows(stall_rows)
+    for block, stall_rows, stall_columns, turn, pairs in layout:
+        key = (stall_rows[0], pairs[0])
+        if key not in groups:
+            groups[key] = stall_groups(stall_rows[0], pairs)
         mark_rows = [row for row in range(128) if row not in columns_of.get(block - 2, ())]
         if block - 1 in columns_of:
             mark_rows = [row for row in mark_rows if row in stall_rows]
-        for s, rows in enumerate(groups[stall_rows[0]]):
+        for s, (rows, marked) in enumerate(groups[key]):
             target = stall_columns[4 * s + turn]
             columns = (target, stall_columns[4 * s + (turn + 1) % 4], stall_columns[4 * s + (turn + 2) % 4])
             errors.setdefault(block, []).extend((row, column) for row in rows for column in columns)
-            marks.setdefault(block, []).extend([(rows[0], target), (rows[1], target)])
-            stalls.append((block, target, rows))
+            marks.setdefault(block, []).extend([(marked[0], target), (marked[1], target)])
+            stalls.append((block, target, rows, marked))
             for row in rows:
                 row_errors = [128 + column for column in columns]
                 pair = next((pair for pair in itertools.combinations(mark_rows, 2) if fails(row_errors, pair)), None)
@@ -1141,12 +1157,16 @@ def check_marks_anchors(case):
             outcomes.append(found[0]["outcome"])
         want = ["conflict"] * min(len(rows), threshold - 1) + ["reversal"] * (len(rows) >= threshold)
         require(outcomes == want, f"K({m})[{entry}] at THRESH {threshold}: {outcomes}")
-    for block, target, rows in case.stalls:
+    seen = {}
+    for block, target, rows, marked in case.stalls:
         accepted = [item for item in by_component.get((block + 1, target), []) if item["outcome"] == "accepted"]
         require(accepted and accepted[0]["attempt"] == "m1m2" and accepted[0]["flips"] == rows,
                 f"stall at column {target} of block {block} was not broken by the trial of both marks")
-    columns = {(block % 2, target) for block, target, _ in case.stalls}
-    require(len(columns) == 256, f"{len(columns)} of 256 column-mark registers observed")
+        for register, row in enumerate(marked):
+            for bit in range(1, 7):
+                seen.setdefault((block % 2, target, register, bit), set()).add((row >> bit) & 1)
+    require(len(seen) == 2 * 128 * 2 * 6 and all(values == {0, 1} for values in seen.values()),
+            "a row bit of a column-mark register is not seen at 0 and at 1")
     residual = sum(case.residual_errors(1, block) for block in range(1, case.data_blocks + 1))
     require(residual == 0, f"{residual} errors left")
     snaps = case.snap_values_list
