@@ -40,6 +40,11 @@ check-floorplan-rejects:
 	grep -E '^FAIL orientation .*: R180$$' $(FLOW_WORK)/rejects/macro_r180.log
 	grep -E '^FLOORPLAN CHECK FAILED' $(FLOW_WORK)/rejects/macro_r180.log
 
+# ORFS's do- targets (do-floorplan, do-place, do-3_3_place_gp and so on) run a stage on the databases at
+# hand, without rebuilding what it depends on.
+do-%:
+	$(ORFS) $@
+
 # The stages do not depend on the hook scripts, so a changed hook needs its stage cleaned.
 clean-synth clean-floorplan clean-place:
 	$(ORFS) $(subst -,_,$@)

@@ -115,7 +115,12 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$fabric -max [expr {0.25 * $hclk_period}] [get_ports {scan_out[15]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
+# Scan enables in the flow
 if {$scan_free} {
     set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
     set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+    # The flow leaves the enables free only so that clocks pass the clock gates and shift paths get hold
+    # repair. Sign-off holds them constant in both modes and times none of their paths, and the flow does
+    # the same, rather than build a 909 ps tree for the 20,000 SE pins.
+    set_false_path -from [get_ports {scan_en scan_mode}]
 }

@@ -1,6 +1,8 @@
-# SYNTHESIS BUFFERS
-# The floorplan stage removes the buffers from synthesis, and the resizer buffers again after placement.
-# They go before the outline is sized, so that it is sized on the cells that are placed.
+# DEAD LOGIC AND SYNTHESIS BUFFERS
+# The floorplan stage removes dead logic and the buffers from synthesis (the resizer buffers again after
+# placement), and gives every load of a tie cell a tie cell of its own. The outline is sized on the cells
+# as they are after that, so the first two steps come here already.
+eliminate_dead_logic
 if {$::env(REMOVE_ABC_BUFFERS)} {
     remove_buffers
 }
@@ -25,6 +27,14 @@ foreach inst [$block getInsts] {
     } elseif {[regexp {^(DFF|SDF)} [$master getName]]} {
         set cell_area [expr {$cell_area + $scan_area}]
         incr flops
+    } elseif {[regexp {^TIE} [$master getName]]} {
+        set loads 0
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set loads [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+            }
+        }
+        set cell_area [expr {$cell_area + max($loads, 1) * $area}]
     } elseif {![$master isEndCap] && [$master getType] ne "CORE_WELLTAP"} {
         set cell_area [expr {$cell_area + $area}]
     }
