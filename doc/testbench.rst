@@ -13,14 +13,14 @@ One module holds the bench. It runs these processes:
 
 * The clocks. ``clk`` runs at ``+period_ns`` and ``hclk`` at 2.5 ns. Both are low at time 0 and rise
   first half a period later.
-* The stream process. It drives ``rst_n``, ``rx_start``, ``rx_mark`` and ``rx_data`` from one line of
-  stimulus.hex per cycle, right after the falling edge of ``clk``, and samples ``tx_valid``,
-  ``tx_start`` and ``tx_data`` 50 ps before the next rising edge.
+* The stream process. It drives ``scan_mode``, ``rst_n``, ``rx_start``, ``rx_mark`` and ``rx_data``
+  from one line of stimulus.hex per cycle, right after the falling edge of ``clk``, and samples
+  ``tx_valid``, ``tx_start`` and ``tx_data`` 50 ps before the next rising edge.
 * The bus process, an AHB-Lite master that runs the script of events.hex.
 * A watchdog.
 
-``scan_en``, ``scan_mode`` and ``scan_in`` are held at 0. The bench's ``hready`` is the slice's own
-``hreadyout``, since the slice is the only slave on the bus.
+``scan_en`` and ``scan_in`` are held at 0, and ``scan_mode`` follows its column of stimulus.hex. The
+bench's ``hready`` is the slice's own ``hreadyout``, since the slice is the only slave on the bus.
 
 Case files
 ~~~~~~~~~~
@@ -73,7 +73,8 @@ stray start                ``tx_start`` with ``tx_valid`` comes with no accepted
 ``tx_valid`` steady        ``tx_valid`` falls with ``rst_n`` high in the last three cycles, or
                            rises without ``tx_start``
 idle outputs               ``tx_start`` or ``tx_data`` is not 0 while ``tx_valid`` is 0
-reset                      ``tx_valid`` is not 0 three edges after ``rst_n`` is low
+reset                      ``tx_valid`` is not 0 three edges after ``rst_n`` is low (one edge
+                           with ``scan_mode`` at 1)
 bus                        a transfer of the script does not end OKAY, or a read differs
 error probe                see "Bus master"
 throughput                 in the workload run, a cycle of the steady window lacks ``tx_valid``
@@ -90,13 +91,14 @@ Latency
 
 The bench measures latency at the pins and does not take it from the case. It follows the
 interface's acceptance rule. The first ``rx_start`` sampled at the third rising edge of ``clk`` after
-``rst_n`` rises, or later, starts block 1, and every 256 cycles after it a further block starts for
-as long as ``rst_n`` stays high. Each start goes into a queue. Every cycle with ``tx_start`` and
-``tx_valid`` takes the oldest start from the queue, and the difference of the two cycles is that
-block's latency. Three cycles after ``rst_n`` falls the queue is emptied, because the blocks in flight
-are lost with the reset. Every block's latency must equal the one in meta.hex (1544), so they are all
-equal. The worst latency of a run is printed as ``FIGURE latency_cycles N`` in every run where a block
-left.
+``rst_n`` rises, or later, starts block 1 (the first edge with ``scan_mode`` at 1, because the
+specification takes the pin straight to the core in scan mode), and every 256 cycles after it a
+further block starts for as long as ``rst_n`` stays high. Each start goes into a queue. Every cycle
+with ``tx_start`` and ``tx_valid`` takes the oldest start from the queue, and the difference of the
+two cycles is that block's latency. Three cycles after ``rst_n`` falls (one in scan mode) the queue
+is emptied, because the blocks in flight are lost with the reset. Every block's latency must equal
+the one in meta.hex (1544), so they are all equal. The worst latency of a run is printed as
+``FIGURE latency_cycles N`` in every run where a block left.
 
 Throughput
 ~~~~~~~~~~
@@ -127,46 +129,52 @@ run                  what it covers
 ===================  ==============================================================
 workload             sustained traffic, the steady window and its throughput
 reset_core           ``rst_n`` alone in mid-traffic, ``rx_start`` and a bus access in
-                     the first cycle after it
+                     the first cycle after it, once with ``scan_mode`` at 0 and once at 1
 reset_ahb            ``hresetn`` alone in mid-traffic, a bus access in the first cycle
                      after it
 controls             threshold and enable changes in mid-traffic, ``STATUS`` checked
-queue_fill           error patterns that fill the queues and force late reversals
+queue_fill           error patterns that fill the queues and force late reversals, and a
+                     sweep of two state queues through every level
 dr1_build_route      updates into the set being built
 dr2_retired_anchor   veto state of a retired set
 dr5_reversal_word    the reverted component's own word
 dr6_stale            stale decisions
 dr7_edge_rows        errors in the first and last rows, builder and engine writes
 heavy_reset          a core reset after heavy errors
+marks_anchors        exact conflict counts against ``THRESH`` 2, 3 and 5, and every
+                     column-mark register seen through a trial decode
 ===================  ==============================================================
 
 Results
 -------
 
-We built the bench with the RTL and macro models of commit 1bcd781, with the Verilator options that
-sign-off uses (``--x-initial unique``, ``--x-assign unique``, ``+verilator+seed+1``), and ran every case
-at ``+period_ns=0.909``. The build took 72 s of wall time on two jobs. Every run passed.
+We ran ``signoff run --only lock,design,bench`` on the RTL, macro models and cases of commit
+55c6fea. It builds the bench with Verilator (``--x-initial unique``, ``--x-assign unique``,
+``+verilator+seed+1``) and runs every case at ``+period_ns=0.909``. Every run passed, and the check
+took 46 s including its build.
 
 ===================  ======  ========  =====  ======  =======  ======  ======
 run                  cycles  compared  valid  blocks  latency  events  cpu s
 ===================  ======  ========  =====  ======  =======  ======  ======
-workload             7328    7325      5624   22      1544     8       0.56
-reset_core           6506    6500      3176   13      1544     16      0.44
-reset_ahb            5280    5277      3576   14      1544     15      0.37
-controls             6304    6301      4600   18      1544     21      0.66
-queue_fill           3744    3741      2040   8       1544     12      0.42
-dr1_build_route      3744    3741      2040   8       1544     12      0.25
-dr2_retired_anchor   3744    3741      2040   8       1544     14      0.24
-dr5_reversal_word    3488    3485      1784   7       1544     10      0.36
-dr6_stale            3488    3485      1784   7       1544     8       0.42
-dr7_edge_rows        5792    5789      4088   16      1544     8       0.51
-heavy_reset          5778    5772      2488   10      1544     8       0.38
+workload             7328    7325      5624   22      1544     8       0.90
+reset_core           9735    9726      4781   20      1544     32      1.19
+reset_ahb            5280    5277      3576   14      1544     15      0.58
+controls             6304    6301      4600   18      1544     21      0.70
+queue_fill           6048    6045      4344   17      1544     26      0.74
+dr1_build_route      3744    3741      2040   8       1544     12      0.37
+dr2_retired_anchor   3744    3741      2040   8       1544     14      0.50
+dr5_reversal_word    3488    3485      1784   7       1544     10      0.47
+dr6_stale            3488    3485      1784   7       1544     8       0.38
+dr7_edge_rows        5792    5789      4088   16      1544     8       0.60
+heavy_reset          5778    5772      2488   10      1544     8       0.66
+marks_anchors        20640   20637     18936  74      1544     38      2.39
 ===================  ======  ========  =====  ======  =======  ======  ======
 
 Compared counts the cycles with the check bit at 1, valid those of them with ``tx_valid`` expected at
 1, blocks the blocks that left with ``tx_start``, and latency is the same for every block of the run.
 The error probe ran in every run. The workload run printed ``FIGURE bits_per_cycle 64.000`` over a
-steady window from 1548.9 ns to 6661.2 ns. The eleven runs took 4.6 s of processor time together.
+steady window from 1548.9 ns to 6661.2 ns. Sign-off reported 9.5 s of simulation for the twelve
+runs together, on a shared machine.
 
 Bench on bad input
 ~~~~~~~~~~~~~~~~~~
@@ -194,7 +202,56 @@ Before the RTL existed we also ran the bench against two stand-ins of our own: o
 slave, which passed. Variants of the delay line with a latency of 1543, a one-cycle ERROR response and
 a ``tx_valid`` gap each failed with the matching error.
 
-Not run yet: the gate-level runs, coverage and mutants of sign-off.
+Mutant check
+~~~~~~~~~~~~
+
+``signoff run --only mutants -j 4`` on commit 55c6fea caught 26 of the 30 mutants drawn over the
+whole design (86.7 %, bar 85 %) and 19 of the 20 in control logic (95 %, bar 70 %). It took 946 s
+on four jobs. Each draw follows the RTL text, so it moved as the RTL changed. The patterns added
+for the survivors of earlier draws catch these mutants, each checked on its own:
+
+* reset_core, scan-mode reset: the pin path of ``reset_sync`` in scan mode.
+* marks_anchors: the ``THRESH`` compare and the count increment of single flag entries, and bits,
+  write conditions and the builder read of single column-mark registers.
+* queue_fill, second burst: the occupancy compare of one queue place, the room sum of one position,
+  the cleared flag of one queue place, and the own-field merge of a reversal read.
+
+No input can bring the five survivors to a pin or to a register read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - survivor
+     - why no run sees it
+   * - bdd_core.sv, ``third_single`` stuck at 0 in core 1 of position 2
+     - Core 1 decodes {m1} at R+3 and {m1, m2} at R+4, and the engine takes its answer only when the
+       attempts before it failed. A single error left after flipping m1 puts the base word within two
+       bits of a codeword, so the base decode succeeded. A single error left after flipping both
+       marks puts the {m1} word within two bits of one, so {m1} succeeded.
+   * - clock_gate.sv, ``clk`` inverted in the flag gate of bank 0
+     - The flags of bank 0 then load at the falling edge, with the same next state. They change only
+       in even cycles (V2, read clear, undo) and at the bank clear in T_n + 3, and V1 reads them
+       only in odd cycles, where a bank being cleared is masked. No register samples a flag half a
+       cycle early, and an extra edge while the enable is low holds every flag.
+   * - sync_cell.sv, reset value 1 of the second stage of the snapshot request
+     - The core then copies zero counters during a core reset and raises its acknowledge for one cycle
+       after it. The bus side takes the copy only while a SNAP waits, which cannot start before it
+       sees the core out of reset, and the counters are still zero then, as a fresh copy gives. At
+       most a SNAP that starts in that ``hclk`` cycle waits one cycle more, and the interface leaves
+       the SNAP wait open.
+   * - veto_unit.sv, ``own_mark_dirty`` inverted
+     - Whether a decision sets dirty on its own entry at R+10 never matters. The next engine read of
+       that entry at R+256 clears the flag before its next V1, and a V1 reads the flags of its own
+       batch's entry only. The bank of position 1 is cleared at T_n + 3 before any read.
+   * - lilyturf_fec.sv, ``next_update_valid`` stuck at 1 (control)
+     - No update for set N + 1 drains while N is the builder's set, because the first decisions of a
+       decode period enter at T_n + 2 and drain from T_n + 3, when N has moved on. The model routes no
+       update to the next buffer in any case. The port then carries only the forced update with a
+       zero change, which changes no syndrome. The ingress assertion on that port's cycles would
+       fire, but mutants run without assertions.
+
+Not run yet: the gate-level runs and coverage of sign-off.
 
 Running by hand
 ---------------

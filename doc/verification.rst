@@ -2,8 +2,8 @@ Lilyturf-FEC reference model and test cases
 ===========================================
 
 The reference model (model/lilyturf_model.py) is the executable form of the specification
-(doc/spec.rst). It takes the pin values of each bench cycle (``rst_n``, ``rx_start``, ``rx_data``,
-``rx_mark``) and the control values that the AHB side delivers, and it gives ``tx_valid``,
+(doc/spec.rst). It takes the pin values of each bench cycle (``scan_mode``, ``rst_n``, ``rx_start``,
+``rx_data``, ``rx_mark``) and the control values that the AHB side delivers, and it gives ``tx_valid``,
 ``tx_start`` and ``tx_data`` for the same cycle. The testbench compares the slice with these values
 bit for bit in every cycle, so we wrote the model to follow the slot schedule of the specification
 exactly rather than to be fast. It uses the Python 3.11 standard library only.
@@ -22,7 +22,8 @@ What the model covers
   GF(2) inverse, and a seeded channel that flips bits with probability p and marks flipped bits with
   probability q and other bits with probability r. Directed cases place errors by hand.
 * The reset synchronizer (two flops, synchronous reset), so that ``rx_start`` counts from the third
-  rising edge after ``rst_n`` rises, and outputs drop three edges after ``rst_n`` falls.
+  rising edge after ``rst_n`` rises, and outputs drop three edges after ``rst_n`` falls. With
+  ``scan_mode`` at 1 the pin reaches the core at the next edge, so both take one edge.
 * Ingress with both column buffers, the row-0 overwrite and the builder, and updates into the set
   being built routed by the build pointer (next buffer, held buffer or bank).
 * State banks with the visibility rule, valid flags, and the veto flags (trusted, frozen, dirty, count)
@@ -37,6 +38,10 @@ What the model covers
   ``BLOCKS``.
 * Control values that take effect at a decode period start chosen by the case, or at once before the
   first ``rx_start``. After a core reset the core runs with 0x2F until the AHB side's value arrives.
+* For the case checks only, each read that merges an update still waiting in its queue (with its
+  depth, the queue length and its place in a ring of eight counted from the reset), the queue levels
+  that each decision would reach, and whether a reversal's read finds the target's own update still
+  waiting.
 
 The model raises an error, and the generator stops, when one of its own checks fails:
 
@@ -102,7 +107,8 @@ stream file is bench cycle k, the cycle that ends with rising edge k + 1.
    * - file
      - contents
    * - stimulus.hex
-     - 130 bits a line: ``{rst_n, rx_start, rx_mark[63:0], rx_data[63:0]}``
+     - 131 bits a line: ``{scan_mode, rst_n, rx_start, rx_mark[63:0], rx_data[63:0]}``. ``scan_mode``
+       changes only while ``rst_n`` is high.
    * - expected.hex
      - 67 bits a line: ``{check, tx_valid, tx_start, tx_data[63:0]}``. Check is 0 in the first
        three cycles of every ``rst_n`` low phase, while the reset passes the synchronizer.
@@ -121,7 +127,8 @@ decode period start where it must take effect, or at least 24 cycles after one, 
 a kind-3 read of ``STATUS``. The SNAP and the seven counter reads come at the end, 100 cycles into a
 block period, after the last change of every counter other than ``BLOCKS``. The generator refuses a
 case in which a counter changes within 120 cycles of the SNAP (60 for ``BLOCKS``), or with events
-closer than 20 cycles.
+closer than 20 cycles. A case may take more SNAPs in mid-stream. The generator places such a SNAP at
+the first cycle of a given period that meets the same rule, and the reads after it take its values.
 
 Cases
 -----
@@ -145,10 +152,15 @@ placed by rule, and the five-error miscorrections are found by a fixed search in
        errors left.
      - sustained traffic, activity
    * - reset_core
-     - 6506
+     - 9735
      - Core reset in mid-traffic, 120 beats into block 9. SNAP, counter read and CTRL write while the
        core is in reset. ``rx_start`` in the last reset cycle (ignored) and in the first cycle after
-       (accepted), then a SNAP at once. ``CTRL_BLOCK`` 2 and the counters after the reset.
+       (accepted), then a SNAP at once. ``CTRL_BLOCK`` 2 and the counters after the reset. Then
+       ``scan_mode`` rises and a second core reset comes 77 beats into block 17, with the same bus
+       accesses. In scan mode the first cycle after the reset is the first high line, so its
+       ``rx_start`` is accepted two cycles earlier than after a normal reset. CTRL 0x4F written
+       during that reset takes effect at block 2, ``scan_mode`` falls again 100 cycles after the
+       reset, and a SNAP after each stream.
      - DR-9
    * - reset_ahb
      - 5280
@@ -164,12 +176,17 @@ placed by rule, and the five-error miscorrections are found by a fixed search in
        every value changes the decisions of its periods.
      - DR-10
    * - queue_fill
-     - 3744
+     - 6048
      - ``THRESH`` 1 and ``DEC_EN`` 0 until block 7, so four sets decide for the first time in one
        period. Dense errors fill every queue, decisions are rejected for room and reversals are
        refused for room. Ends with a position-1 reversal in slot 125 and a reversal of a
        position-1 anchor in slot 127, whose undone bit lands in row 0 of B(2) one cycle before
-       egress reads it.
+       egress reads it. SNAP at block 12. A second burst (``DEC_EN`` 0 in periods 14 and 15) sweeps
+       the state queues of banks 4 and 0 through every level: position 2 and 3 rows with two upper
+       errors each push two crossings a batch into the next position's queue, which drains one.
+       Asserts a decision that fills a queue to exactly eight, rejections for room, reads that merge
+       the newest waiting entry of a queue of odd length in each of its eight places, and a
+       reversal whose priority read finds the target's own update still waiting.
      - DR-4
    * - dr1_build_route
      - 3744
@@ -208,6 +225,19 @@ placed by rule, and the five-error miscorrections are found by a fixed search in
        traffic. Asserts that every read after the reset is of an invalid bank or clean, and that the
        counters stay at 0.
      - DR-3
+   * - marks_anchors
+     - 20640
+     - Anchors that meet 1 to 5 conflicting proposers in one period, at ``THRESH`` 2, then 3, then 5,
+       with a SNAP in the quiet period after each phase. A proposer is a column whose row carries
+       five errors that decode to one wrong bit of the clean anchor. Asserts the exact sequence of
+       conflicts and the reversal at the threshold for each of 21 anchors in all five banks. Then
+       768 stalls of four rows by three columns in blocks 20 to 72, which only the trial of both
+       column marks of one column can break, three in every column of each column buffer. Asserts
+       that each stall is broken that way, that row bits 6:1 of both column-mark registers are seen
+       at 0 and at 1 in every column of each buffer, and that no error is left. Row bit 0 is the
+       parity of the stall rows, which is fixed for a column. Queue room rejects many of the row
+       decisions that follow a broken stall, and they decide a period later.
+     - mutant check
 
 DR-8 (the macro model) is covered by every case, since every case overwrites each slot of the
 hard-bit macros. DR-11 to DR-13 are flow findings and have no bench case.
@@ -232,8 +262,8 @@ Running
    * - ``python3 model/gen_cases.py --trace NAME``
      - prints the model's trace of one case (``--num-cores 1`` for the same stimulus at one core)
 
-The generator runs on two processes. On the development machine ``--check`` took 3.4 to 4.8 s
-of wall time (about 7.5 s of processor time), and the self-test 3.3 s.
+The generator runs on two processes. On the development machine ``--check`` took 13.6 s of wall
+time, of which marks_anchors alone took 6.7 s, and the self-test 3.3 s.
 
 The trace has one line per event, starting with the bench cycle and T (cycles from the accepted
 ``rx_start``): ``READ`` (bank read with the syndrome, marks, corrections and trial bits returned),
@@ -249,8 +279,8 @@ Limits
   the self-test only.
 * The model does not model the AHB side. The generator places every control change with margins,
   and the bus timing itself is checked by the testbench.
-* We have checked the model against its own invariants and the self-test only. It has not yet been
-  compared with the RTL.
+* Beyond its own invariants and the self-test, the model is compared with the RTL by the twelve
+  testbench runs, which all pass (see the testbench notes).
 * We ran the testbench on all eleven cases with a stand-in for the slice that plays expected.hex back
   and answers every read with a constant. Every stream check passed (no mismatch, latency 1544,
   blocks out as in meta.hex, no missing block), so the files and the bench agree on cycle numbering.
