@@ -51,3 +51,23 @@ clean-synth clean-floorplan clean-place:
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# VERIFICATION
+SIGNOFF = signoff run signoff/lilyturf_fec.toml
+
+.PHONY: ci cases bench mutants coverage
+
+ci:
+	bash scripts/ci.sh
+
+cases:
+	$(PYTHON) model/gen_cases.py
+
+bench:
+	$(SIGNOFF) --only lock,design,bench --out build/signoff_bench
+
+mutants:
+	$(SIGNOFF) --only mutants -j 4 --out build/signoff_mutants
+
+coverage:
+	$(SIGNOFF) --only coverage --out build/signoff_coverage
