@@ -137,6 +137,10 @@ Each directed case asserts in the generator that the model showed its event, so 
 exercising its rule fails to generate. We searched no seeds by hand: the directed error patterns are
 placed by rule, and the five-error miscorrections are found by a fixed search in the generator.
 
+The generator reads ``NUM_CORES`` from the RTL package (rtl/lilyturf_pkg.sv), so the cases always
+match the core count that the RTL is built with. It writes every case and runs every case check at
+that value, now 1, and stops when the package does not hold exactly one value of 1 or 2.
+
 .. list-table::
    :header-rows: 1
    :widths: 18 8 56 18
@@ -179,13 +183,15 @@ placed by rule, and the five-error miscorrections are found by a fixed search in
      - 6048
      - ``THRESH`` 1 and ``DEC_EN`` 0 until block 7, so four sets decide for the first time in one
        period. Dense errors fill every queue, decisions are rejected for room and reversals are
-       refused for room. Ends with a position-1 reversal in slot 125 and a reversal of a
-       position-1 anchor in slot 127, whose undone bit lands in row 0 of B(2) one cycle before
-       egress reads it. SNAP at block 12. A second burst (``DEC_EN`` 0 in periods 14 and 15) sweeps
-       the state queues of banks 4 and 0 through every level: position 2 and 3 rows with two upper
-       errors each push two crossings a batch into the next position's queue, which drains one.
-       Asserts a decision that fills a queue to exactly eight, rejections for room, reads that merge
-       the newest waiting entry of a queue of odd length in each of its eight places, and a
+       refused for room. Ends with a position-1 reversal in slot 125 and a reversal of the
+       position-1 anchor K(3)[0] in slot 127, whose undone bit lands in row 0 of B(2) one cycle
+       before egress reads it. The dense errors keep out of row and column 0, so the anchor decodes
+       clean and comes first in the flip order of the last decision even when a miscorrected row
+       adds a flip in column 127. SNAP at block 12. A second burst (``DEC_EN`` 0 in periods 14 and
+       15) sweeps the state queues of banks 4 and 0 through every level: position 2 and 3 rows with
+       two upper errors each push two crossings a batch into the next position's queue, which drains
+       one. Asserts a decision that fills a queue to exactly eight, rejections for room, reads that
+       merge the newest waiting entry of a queue of odd length in each of its eight places, and a
        reversal whose priority read finds the target's own update still waiting.
      - DR-4
    * - dr1_build_route
@@ -227,16 +233,16 @@ placed by rule, and the five-error miscorrections are found by a fixed search in
      - DR-3
    * - marks_anchors
      - 20640
-     - Anchors that meet 1 to 5 conflicting proposers in one period, at ``THRESH`` 2, then 3, then 5,
-       with a SNAP in the quiet period after each phase. A proposer is a column whose row carries
+     - Anchors that meet 1 to 5 conflicting proposers in one period, at ``THRESH`` 2, then 3, then
+       5, with a SNAP in the quiet period after each phase. A proposer is a column whose row carries
        five errors that decode to one wrong bit of the clean anchor. Asserts the exact sequence of
        conflicts and the reversal at the threshold for each of 21 anchors in all five banks. Then
-       768 stalls of four rows by three columns in blocks 20 to 72, which only the trial of both
-       column marks of one column can break, three in every column of each column buffer. Asserts
-       that each stall is broken that way, that row bits 6:1 of both column-mark registers are seen
-       at 0 and at 1 in every column of each buffer, and that no error is left. Row bit 0 is the
-       parity of the stall rows, which is fixed for a column. Queue room rejects many of the row
-       decisions that follow a broken stall, and they decide a period later.
+       768 stalls of four rows by three columns in blocks 20 to 72, which only a trial that flips
+       both column marks of one column can break, three in every column of each column buffer.
+       Asserts that each stall is broken that way, that row bits 6:1 of both column-mark registers
+       are seen at 0 and at 1 in every column of each buffer, and that no error is left. Row bit 0
+       is the parity of the stall rows, which is fixed for a column. Queue room rejects many of the
+       row decisions that follow a broken stall, and they decide a period later.
      - mutant check
 
 DR-8 (the macro model) is covered by every case, since every case overwrites each slot of the
@@ -260,10 +266,12 @@ Running
    * - ``python3 model/gen_cases.py --check``
      - regenerates every case in a temporary folder and fails if a committed file differs
    * - ``python3 model/gen_cases.py --trace NAME``
-     - prints the model's trace of one case (``--num-cores 1`` for the same stimulus at one core)
+     - prints the model's trace of one case and runs its check (``--num-cores N`` traces the same
+       stimulus at the other core count, without the check)
 
-The generator runs on two processes. On the development machine ``--check`` took 13.6 s of wall
-time, of which marks_anchors alone took 6.7 s, and the self-test 3.3 s.
+The generator runs on two processes. On the development machine ``--check`` took 7.9 to 13.6 s of
+wall time (12 to 19 s of processor time), of which marks_anchors alone took 3.8 to 7.3 s, and the
+self-test 3.6 to 6.3 s. The spread follows the load of the machine.
 
 The trace has one line per event, starting with the bench cycle and T (cycles from the accepted
 ``rx_start``): ``READ`` (bank read with the syndrome, marks, corrections and trial bits returned),
@@ -275,8 +283,11 @@ The trace has one line per event, starting with the bench cycle and T (cycles fr
 Limits
 ------
 
-* The cases are generated at ``NUM_CORES`` 2, the value the RTL is built with. The model runs at 1 in
-  the self-test only.
+* The stimulus and the bus event times of every case are the same at ``NUM_CORES`` 1 and 2, and only
+  the expected outputs and counter values differ. With the package set to 2, every case check also
+  passes.
+* At ``NUM_CORES`` 1, no case check tells a trial of one valid mark from a trial of two. The model's
+  trace of workload shows 12 accepted trials of one valid mark and 25 of two.
 * The model does not model the AHB side. The generator places every control change with margins,
   and the bus timing itself is checked by the testbench.
 * Beyond its own invariants and the self-test, the model is compared with the RTL by the twelve

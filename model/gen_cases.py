@@ -4,6 +4,7 @@ import itertools
 import multiprocessing
 import os
 import random
+import re
 import sys
 import tempfile
 import time
@@ -16,6 +17,7 @@ from lilyturf_model import (COLUMN, CTRL_RESET, LATENCY, LEAD, MASK64, QUEUE_DEP
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
+PACKAGE = os.path.join(ROOT, "rtl", "lilyturf_pkg.sv")
 
 # AHB MAP
 
@@ -52,6 +54,17 @@ def beat_pins(start, row, mark_row, half):
 def require(condition, text):
     if not condition:
         raise CaseError(text)
+
+
+# The cases follow the core count that the RTL is built with.
+def package_num_cores():
+    with open(PACKAGE) as handle:
+        found = re.findall(r"^\s*localparam\s+int\s+NUM_CORES\s*=\s*(\d+)\s*;", handle.read(), re.MULTILINE)
+    name = os.path.relpath(PACKAGE, ROOT)
+    require(len(found) == 1, f"{len(found)} NUM_CORES parameters in {name}")
+    num_cores = int(found[0])
+    require(num_cores in (1, 2), f"NUM_CORES {num_cores} in {name}, the model takes 1 or 2")
+    return num_cores
 
 
 # CASE BUILDER
@@ -165,7 +178,7 @@ class Case:
 
     # MODEL RUN
 
-    def run_model(self, trace=None, num_cores=2, probes=None):
+    def run_model(self, num_cores, trace=None, probes=None):
         controls = [(stream["initial"], stream["schedule"]) for stream in self.streams]
         model = Slice(num_cores=num_cores, controls=controls, trace=trace)
         expected = []
@@ -841,6 +854,9 @@ def check_heavy_reset(case):
 
 # DR-4: QUEUES FULL AND REVERSALS AT THE END OF A PERIOD
 
+# The anchor of the last slot is K(3)[0], and the dense errors keep out of row and column 0. So the anchor
+# decodes its one error clean, and it comes first in the flip order of the last decision even when a
+# miscorrected row of the region adds a flip to column 127.
 def find_queue_fill():
     for c in range(64, 110):
         found = find_five(128 + c, [row for row in range(64, 128) if row != 125])
@@ -849,13 +865,10 @@ def find_queue_fill():
             break
     else:
         raise CaseError("no pattern for the position-1 reversal")
-    for q in range(118, 63, -1):
-        if q in (125, 127, c):
-            continue
-        found = find_five(q, [row for row in range(64, 128) if row not in (125, 127, q, c)])
-        if found:
-            return first, (q, found)
-    raise CaseError("no pattern for the reversal of the position-1 set")
+    q = 0
+    found = find_five(q, [row for row in range(64, 128) if row not in (125, 127, c)])
+    require(found is not None, "no pattern for the reversal of the position-1 set")
+    return first, (q, found)
 
 
 # The second burst decides for the first time in period P = burst. Position 2 rows with two upper
@@ -903,7 +916,7 @@ def build_queue_fill():
         sent = case.data_block(stream)
         received, marks = list(sent), [0] * 128
         if block >= 2:
-            received, marks = region_errors(case, sent, range(64), range(64), 0.03, 0.5)
+            received, marks = region_errors(case, sent, range(1, 64), range(1, 64), 0.03, 0.5)
         for row, column in designed.get(block, ()):
             received[row] ^= 1 << column
         case.send(stream, received, marks)
@@ -984,6 +997,7 @@ def syndrome_of(positions):
     return syndrome
 
 
+# The trials of one core are a subset of those of two, so a pattern that fails at two fails at both.
 def fails(positions, marks=()):
     return choose_candidate(syndrome_of(positions), marks, 2, True) is None
 
@@ -1157,10 +1171,11 @@ def check_marks_anchors(case):
             outcomes.append(found[0]["outcome"])
         want = ["conflict"] * min(len(rows), threshold - 1) + ["reversal"] * (len(rows) >= threshold)
         require(outcomes == want, f"K({m})[{entry}] at THRESH {threshold}: {outcomes}")
+    both_marks = "m1m2" if case.num_cores == 2 else "marks"
     seen = {}
     for block, target, rows, marked in case.stalls:
         accepted = [item for item in by_component.get((block + 1, target), []) if item["outcome"] == "accepted"]
-        require(accepted and accepted[0]["attempt"] == "m1m2" and accepted[0]["flips"] == rows,
+        require(accepted and accepted[0]["attempt"] == both_marks and accepted[0]["flips"] == rows,
                 f"stall at column {target} of block {block} was not broken by the trial of both marks")
         for register, row in enumerate(marked):
             for bit in range(1, 7):
@@ -1198,7 +1213,7 @@ CASES = [
 PROBES = {"dr2_retired_anchor": probes_dr2_retired_anchor}
 
 
-def generate(name, folder, trace=None, num_cores=2):
+def generate(name, folder, num_cores, trace=None, check=True):
     started = time.time()
     builder, checker = next((build, check) for case_name, build, check in CASES if case_name == name)
     case = builder()
@@ -1207,23 +1222,24 @@ def generate(name, folder, trace=None, num_cores=2):
     case.place_quiet_snaps()
     case.fill_counter_reads()
     case.check_events()
-    summary = checker(case) if num_cores == 2 else "case checks skipped at NUM_CORES 1"
+    case.num_cores = num_cores
+    summary = checker(case) if check else f"case checks skipped at NUM_CORES {num_cores}"
     if folder is not None:
         case.write(os.path.join(folder, name))
     return name, len(case.pins), time.time() - started, summary
 
 
 def _generate_job(arguments):
-    name, folder = arguments
+    name, folder, num_cores = arguments
     try:
-        return generate(name, folder) + (None,)
+        return generate(name, folder, num_cores) + (None,)
     except (CaseError, ModelError) as error:
         return name, 0, 0.0, "", str(error)
 
 
-def generate_all(names, folder):
+def generate_all(names, folder, num_cores):
     with multiprocessing.Pool(2) as pool:
-        results = pool.map(_generate_job, [(name, folder) for name in names])
+        results = pool.map(_generate_job, [(name, folder, num_cores) for name in names])
     failed = False
     for name, cycles, seconds, summary, error in results:
         if error:
@@ -1260,24 +1276,37 @@ def main():
     parser.add_argument("--trace")
     parser.add_argument("--only", action="append")
     parser.add_argument("--out", default=CASES_FOLDER)
-    parser.add_argument("--num-cores", type=int, default=2, choices=(1, 2))
+    parser.add_argument("--num-cores", type=int, choices=(1, 2))
     arguments = parser.parse_args()
     names = [name for name, _, _ in CASES]
+    try:
+        num_cores = package_num_cores()
+    except (OSError, CaseError) as error:
+        print(f"FAIL {error}")
+        return 1
 
+    # Checks are kept for the package's value, so another value traces the stimulus unchecked.
     if arguments.trace:
         if arguments.trace not in names:
             print(f"unknown case {arguments.trace}")
             return 1
-        generate(arguments.trace, None, trace=sys.stdout, num_cores=arguments.num_cores)
+        traced = num_cores if arguments.num_cores is None else arguments.num_cores
+        try:
+            summary = generate(arguments.trace, None, traced, trace=sys.stdout, check=traced == num_cores)[3]
+        except (CaseError, ModelError) as error:
+            print(f"FAIL {arguments.trace}: {error}")
+            return 1
+        print(f"{arguments.trace} at NUM_CORES {traced}: {summary}")
         return 0
-    if arguments.num_cores != 2:
-        print("--num-cores applies to --trace only, the cases are written at NUM_CORES 2")
+    if arguments.num_cores is not None:
+        print(f"--num-cores applies to --trace only, the cases are written at the package's NUM_CORES {num_cores}")
         return 1
 
+    print(f"cases at NUM_CORES {num_cores}, from {os.path.relpath(PACKAGE, ROOT)}")
     started = time.time()
     if arguments.check:
         with tempfile.TemporaryDirectory() as folder:
-            if not generate_all(names, folder):
+            if not generate_all(names, folder, num_cores):
                 return 1
             differences = compare_folders(folder, CASES_FOLDER)
         for line in differences:
@@ -1294,7 +1323,7 @@ def main():
     if unknown:
         print(f"unknown cases {unknown}")
         return 1
-    if not generate_all(selected, arguments.out):
+    if not generate_all(selected, arguments.out, num_cores):
         return 1
     print(f"generation took {time.time() - started:.1f} s")
     return 0

@@ -2,7 +2,7 @@
 package lilyturf_pkg;
 
   // SIZES
-  localparam int NUM_CORES = 2;
+  localparam int NUM_CORES = 1;
   localparam int LEAD = 8;
   localparam int QUEUE_DEPTH = 8;
 
