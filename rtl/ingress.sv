@@ -175,8 +175,7 @@ module ingress
   logic [63:0]      accumulate_mark;
   logic [3:0]       accumulate_here;     // bit 2 buffer + half
   logic [3:0]       accumulate_clear;    // row 0 in this buffer half
-  logic             accumulate_first;
-  logic [6:0]       accumulate_row;
+  logic [3:0][6:0]  accumulate_row;      // one copy per buffer half, loaded with its beats
   logic [16:0]      accumulate_column;
 
   always_ff @(posedge clk) begin
@@ -196,8 +195,11 @@ module ingress
   always_ff @(posedge clk) begin
     accumulate_data <= data_in;
     accumulate_mark <= mark_in;
-    accumulate_first <= (beat_row == 7'd0);
-    accumulate_row <= beat_row;
+    for (int i = 0; i < 4; i++) begin
+      if (beat_valid && beat_parity == 1'(i / 2) && beat_half == 1'(i % 2)) begin
+        accumulate_row[i] <= beat_row;
+      end
+    end
     accumulate_column <= check_column({1'b0, beat_row});
   end
 
@@ -283,8 +285,14 @@ module ingress
   logic [1:0][127:0][16:0] column_syndrome;
   logic [1:0][127:0][15:0] column_marks;    // {second valid, second row, first valid, first row}
 
+  // Only buffer 0, which holds block 0 for K(1), is cleared by reset. Row 0 of block 1 overwrites
+  // buffer 1 before anything reads it, and no update reaches it before, so it keeps its reset-free
+  // flops off the reset tree. Mark positions need no reset, because a clear valid bit hides them.
   for (genvar b = 0; b < 2; b++) begin : buffers
+    localparam bit CLEARED = (b == 0);
+
     for (genvar h = 0; h < 2; h++) begin : halves
+      logic        reset_here;
       logic        beat_here;
       logic        update_here;
       logic        clear;
@@ -294,12 +302,13 @@ module ingress
       logic        syndrome_clock;
       logic        mark_clock;
 
+      assign reset_here = CLEARED & rst;
       assign beat_here = accumulate_here[2 * b + h];
       assign update_here = apply_valid[b] & (apply_column[b][6] == 1'(h));
       assign clear = accumulate_clear[2 * b + h];
       assign term = beat_here ? accumulate_column : apply_delta[b];
-      assign syndrome_enable = rst | beat_here | update_here;
-      assign mark_enable = rst | beat_here;
+      assign syndrome_enable = reset_here | beat_here | update_here;
+      assign mark_enable = reset_here | beat_here;
 
       clock_gate syndrome_gate (
         .clk         (clk),
@@ -327,24 +336,25 @@ module ingress
         assign mark_set = accumulate_mark[k];
 
         always_ff @(posedge syndrome_clock) begin
-          if (rst) begin
+          if (reset_here) begin
             syndrome <= 17'd0;
           end else begin
             syndrome <= (clear ? 17'd0 : syndrome) ^ (term_select ? term : 17'd0);
           end
         end
 
-        // The gated clock runs only with a beat in this half, so the beat needs no qualifier here.
-        // Row 0 starts the column afresh; its row number is 0, so only the valid bits change.
+        // The gated clock runs only with a beat in this half or a reset, so the beat needs no
+        // qualifier here. Row 0 starts the column afresh; its row number is 0.
         always_ff @(posedge mark_clock) begin
-          if (rst) begin
-            marks <= 16'd0;
-          end else if (accumulate_first) begin
+          if (reset_here) begin
+            marks[7] <= 1'b0;
+            marks[15] <= 1'b0;
+          end else if (clear) begin
             marks <= {8'd0, mark_set, 7'd0};
           end else if (mark_set & ~marks[7]) begin
-            marks[7:0] <= {1'b1, accumulate_row};
+            marks[7:0] <= {1'b1, accumulate_row[2 * b + h]};
           end else if (mark_set & ~marks[15]) begin
-            marks[15:8] <= {1'b1, accumulate_row};
+            marks[15:8] <= {1'b1, accumulate_row[2 * b + h]};
           end
         end
 
