@@ -157,8 +157,8 @@ cycle    stage
 =======  ==================================================================
 R        bank read of component e (even cycle)
 R+1      read data with bypass of queued updates
-R+2      syndrome forming: base, and h(m1), h(m2) for the trials
-R+3      first pair into the BDD cores
+R+2      syndrome forming: base, and h(m1) for the trials
+R+3      first pair into the BDD cores, h(m2) for the second pair
 R+4      second pair into the BDD cores
 R+4..8   BDD, four stages
 R+9      candidate choice done, veto read V1
@@ -169,6 +169,11 @@ At NUM_CORES = 2, core 0 takes the base syndrome at R+3 and {m2} at R+4, and cor
 and {m1, m2} at R+4. At NUM_CORES = 1 the one core takes the base at R+3 and the trial at R+4. The
 design supports NUM_CORES of 1 and 2. Values 3 and 4 would need a second read of every component,
 which the 1R1W state banks have no slot for.
+
+The first synthesis gave 209,547 cells at NUM_CORES = 2 and 196,552 at NUM_CORES = 1, both far above
+the planned 51,000 placed instances (runs R01 and R02). The value nearest the plan is 1, so the design
+is built with NUM_CORES = 1. Most of the size is storage that the plan fixes, not the cores: about
+20,800 flops, of which 8,448 hold the two column buffers and 3,840 the veto flags.
 
 Controls
 ~~~~~~~~
@@ -365,8 +370,9 @@ hard-bit queue. At u + 1 it reads T's word with priority, in the update read slo
 the read is merged like an engine read and written nowhere. At u + 2 its updates enter the queues in
 place of the reservation:
 
-* The undone positions are T's valid corrections and the marks its trial bits name, in increasing
-  order.
+* The undone positions are T's valid corrections and the marks its trial bits name, in field order
+  (correction 1, correction 2, mark 1, mark 2). Their order inside a queue is not seen at the pins,
+  because it changes neither a merged read, nor an occupancy, nor an output bit.
 * T's own update enters first: the XOR of h(p) over the undone positions, with corrections and trial
   bits cleared.
 * Each undone position then gives a crossing update (if its crossing set is live) and a hard-bit
