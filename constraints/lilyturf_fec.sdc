@@ -119,8 +119,12 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 if {$scan_free} {
     set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
     set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
-    # The flow leaves the enables free only so that clocks pass the clock gates and shift paths get hold
-    # repair. Sign-off holds them constant in both modes and times none of their paths, and the flow does
-    # the same, rather than build a 909 ps tree for the 20,000 SE pins.
-    set_false_path -from [get_ports {scan_en scan_mode}]
+    # The enables are free in the flow only so that clocks pass the clock gates and shift paths get hold
+    # repair. They change only between shift and capture, so like rst_n they get one core period from the
+    # pin, to registers of both clocks.
+    set_max_delay 909 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
+    # Their hold checks are cut for the same reason.
+    set_false_path -hold -from [get_ports {scan_en scan_mode}]
+    # The resizer buffers scan_en, the resets and the wide enables as trees, not as chains along the net.
+    set_max_fanout 32 [current_design]
 }

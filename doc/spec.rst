@@ -170,7 +170,7 @@ and {m1, m2} at R+4. At NUM_CORES = 1 the one core takes the base at R+3 and the
 design supports NUM_CORES of 1 and 2. Values 3 and 4 would need a second read of every component,
 which the 1R1W state banks have no slot for.
 
-The first synthesis gave 209,547 cells at NUM_CORES = 2 and 196,552 at NUM_CORES = 1, both far above
+The first synthesis gave 209,547 cells at NUM_CORES = 2 and 196,560 at NUM_CORES = 1 (macros included), both far above
 the planned 51,000 placed instances (runs R01 and R02). The value nearest the plan is 1, so the design
 is built with NUM_CORES = 1. Most of the size is storage that the plan fixes, not the cores: about
 20,800 flops, of which 8,448 hold the two column buffers and 3,840 the veto flags.
