@@ -430,11 +430,10 @@ module ingress
   logic [1:0][16:0] selected_syndrome;
   logic [1:0][15:0] selected_marks;
 
+  // Loaded every cycle with no enable, since only the load of the odd cycle is used.
   always_ff @(posedge clk) begin
-    if (row_start) begin
-      selected_syndrome <= buffer_syndrome;
-      selected_marks <= buffer_marks;
-    end
+    selected_syndrome <= buffer_syndrome;
+    selected_marks <= buffer_marks;
   end
 
   assign read_update_hit = apply_valid[read_buffer] & (apply_column[read_buffer] == beat_row);
