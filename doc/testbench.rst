@@ -148,32 +148,32 @@ marks_anchors        exact conflict counts against ``THRESH`` 2, 3 and 5, and ev
 Results
 -------
 
-We ran ``signoff run --only lock,design,bench`` on the RTL, macro models and cases of commit
-55c6fea. It builds the bench with Verilator (``--x-initial unique``, ``--x-assign unique``,
-``+verilator+seed+1``) and runs every case at ``+period_ns=0.909``. Every run passed, and the check
-took 46 s including its build.
+The CI run on commit f7eec49 (NUM_CORES 1) ran ``signoff run --only lock,design,bench,mutants`` on
+the RTL, macro models and cases of that commit. It builds the bench with Verilator (``--x-initial
+unique``, ``--x-assign unique``, ``+verilator+seed+1``) and runs every case at ``+period_ns=0.909``.
+Every run passed.
 
-===================  ======  ========  =====  ======  =======  ======  ======
-run                  cycles  compared  valid  blocks  latency  events  cpu s
-===================  ======  ========  =====  ======  =======  ======  ======
-workload             7328    7325      5624   22      1544     8       0.90
-reset_core           9735    9726      4781   20      1544     32      1.19
-reset_ahb            5280    5277      3576   14      1544     15      0.58
-controls             6304    6301      4600   18      1544     21      0.70
-queue_fill           6048    6045      4344   17      1544     26      0.74
-dr1_build_route      3744    3741      2040   8       1544     12      0.37
-dr2_retired_anchor   3744    3741      2040   8       1544     14      0.50
-dr5_reversal_word    3488    3485      1784   7       1544     10      0.47
-dr6_stale            3488    3485      1784   7       1544     8       0.38
-dr7_edge_rows        5792    5789      4088   16      1544     8       0.60
-heavy_reset          5778    5772      2488   10      1544     8       0.66
-marks_anchors        20640   20637     18936  74      1544     38      2.39
-===================  ======  ========  =====  ======  =======  ======  ======
+===================  ======  ========  =====  ======  =======  ======
+run                  cycles  compared  valid  blocks  latency  cpu s
+===================  ======  ========  =====  ======  =======  ======
+workload             7328    7325      5624   22      1544     0.54
+reset_core           9735    9726      4781   20      1544     1.08
+reset_ahb            5280    5277      3576   14      1544     0.56
+controls             6304    6301      4600   18      1544     0.55
+queue_fill           6048    6045      4344   17      1544     0.64
+dr1_build_route      3744    3741      2040   8       1544     0.38
+dr2_retired_anchor   3744    3741      2040   8       1544     0.42
+dr5_reversal_word    3488    3485      1784   7       1544     0.33
+dr6_stale            3488    3485      1784   7       1544     0.37
+dr7_edge_rows        5792    5789      4088   16      1544     0.64
+heavy_reset          5778    5772      2488   10      1544     0.65
+marks_anchors        20640   20637     18936  74      1544     2.20
+===================  ======  ========  =====  ======  =======  ======
 
 Compared counts the cycles with the check bit at 1, valid those of them with ``tx_valid`` expected at
 1, blocks the blocks that left with ``tx_start``, and latency is the same for every block of the run.
 The error probe ran in every run. The workload run printed ``FIGURE bits_per_cycle 64.000`` over a
-steady window from 1548.9 ns to 6661.2 ns. Sign-off reported 9.5 s of simulation for the twelve
+steady window from 1548.9 ns to 6661.2 ns. Sign-off reported 8.3 s of simulation for the twelve
 runs together, on a shared machine.
 
 Bench on bad input
@@ -205,10 +205,10 @@ a ``tx_valid`` gap each failed with the matching error.
 Mutant check
 ~~~~~~~~~~~~
 
-``signoff run --only mutants -j 4`` on commit 55c6fea caught 26 of the 30 mutants drawn over the
-whole design (86.7 %, bar 85 %) and 19 of the 20 in control logic (95 %, bar 70 %). It took 946 s
-on four jobs. Each draw follows the RTL text, so it moved as the RTL changed. The patterns added
-for the survivors of earlier draws catch these mutants, each checked on its own:
+The same CI run on commit f7eec49 caught 26 of the 30 mutants drawn over the whole design (86.7 %,
+bar 85 %) and 19 of the 20 in control logic (95 %, bar 70 %) in 920 s on four jobs. Each draw follows
+the RTL text, so it moves as the RTL changes. The patterns added for the survivors of earlier draws
+(at NUM_CORES 2 on commit 55c6fea, with the same result) catch these mutants, each checked on its own:
 
 * reset_core, scan-mode reset: the pin path of ``reset_sync`` in scan mode.
 * marks_anchors: the ``THRESH`` compare and the count increment of single flag entries, and bits,
@@ -224,11 +224,12 @@ No input can bring the five survivors to a pin or to a register read:
 
    * - survivor
      - why no run sees it
-   * - bdd_core.sv, ``third_single`` stuck at 0 in core 1 of position 2
-     - Core 1 decodes {m1} at R+3 and {m1, m2} at R+4, and the engine takes its answer only when the
-       attempts before it failed. A single error left after flipping m1 puts the base word within two
-       bits of a codeword, so the base decode succeeded. A single error left after flipping both
-       marks puts the {m1} word within two bits of one, so {m1} succeeded.
+   * - decode_engine.sv:105, bit 5 of one input of the key merge in the one-core trial step of
+       position 3
+     - The merged value is used only where the second pair's key lands in a slot that an earlier key
+       already took, which needs an unsorted pair. Marks are kept in increasing order with valid marks
+       first, and so are decoded positions, so no input gets there. This is a reading of the code, not
+       a proof.
    * - clock_gate.sv, ``clk`` inverted in the flag gate of bank 0
      - The flags of bank 0 then load at the falling edge, with the same next state. They change only
        in even cycles (V2, read clear, undo) and at the bank clear in T_n + 3, and V1 reads them
@@ -251,7 +252,9 @@ No input can bring the five survivors to a pin or to a register read:
        zero change, which changes no syndrome. The ingress assertion on that port's cycles would
        fire, but mutants run without assertions.
 
-Not run yet: the gate-level runs and coverage of sign-off.
+``signoff run --only coverage`` on commit a8a7a35 found 98.4 % of the RTL's lines and 97.3 % of its
+branches covered by the twelve runs together (bar 90 % each). The gate-level runs of sign-off have not
+been run yet.
 
 Running by hand
 ---------------

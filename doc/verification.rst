@@ -56,7 +56,8 @@ Readings of the specification
 -----------------------------
 
 Where the specification leaves a choice, we took the reading below. Each is also noted in a comment
-of the model.
+of the model. Liveness, anchors and reversal reservations follow the specification's rule by window
+position (section "Sets and validity") and are not listed here.
 
 .. list-table::
    :header-rows: 1
@@ -65,26 +66,13 @@ of the model.
    * - point
      - reading taken
    * - V1 read at T_n + 3, the cycle of the bank clear
-     - The V1 read already sees the cleared flags. Otherwise position 4's decision of entry 1 would
-       meet the anchors of K(n-5) for every upper-half flip. ``dr2_retired_anchor`` depends on it.
-   * - Reversal of an anchor in K(n-5), requested by position 1 at V2 = T_n + 2
-     - K(n-5) is still live at T_n + 2 (N = n - 1), but it is dead at u + 2. Such a reversal is not
-       admitted, the decision is rejected and frozen, and ``CONFLICTS`` counts it. Admitting it would
-       land corrections of B(n-6) row 0 after egress has read it and write the word into the bank
-       of K(n).
-   * - Liveness of a reversal's crossing updates
-     - Taken at u + 2, when the entries enter.
-   * - Reservation of a reversal
-     - Four entries in each correction queue and four in the state queues of banks m - 1 and m + 1
-       (mod 5), whether or not those crossing sets are live.
+     - No V1 read of that cycle reaches the bank being cleared: position 4's upper crossings hold no
+       anchor and position 1's lower crossings are dead. The model still reads the cleared flags there.
    * - Queue of an update for set N + 1
      - The queue of bank (N + 1) mod 5, which still holds K(N - 4).
    * - Clean decodes
      - A clean decode with A dirty at V1, or in the batch after a reversal, is stale and counted in
        ``STALE``. A clean decode does not set A's dirty flag.
-   * - Position 1's first batch of a period (V2 = T_n + 2)
-     - K(n-5) is still live (N = n - 1), so lower-half flips of K(n-4) touch its components, can
-       conflict with its anchors, and put crossing updates into the queue, which are dropped at drain.
    * - Engine reads with ``DEC_EN`` 0
      - The read still happens and clears the dirty flag, and the decision is none.
    * - Flips into block 0
