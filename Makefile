@@ -71,3 +71,14 @@ mutants:
 
 coverage:
 	$(SIGNOFF) --only coverage --out build/signoff_coverage
+
+# LAYOUT PICTURE
+# doc/img/placed.png comes from the placed database of the flow, coloured by unit.
+PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+
+.PHONY: picture
+
+picture:
+	mkdir -p build/picture
+	$(OPENROAD) -python -no_splash -exit scripts/layout_boxes.py $(PICTURE_ODB) build/picture/boxes.txt
+	$${PYTHON_EXE:-python3} scripts/layout_image.py build/picture/boxes.txt doc/img/placed.png

@@ -1,0 +1,27 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the SS corner in mode ``func`` with the flow's SDC
+(``scan_en`` and ``scan_mode`` free), in ps. Area is standard-cell area without macros, in um2. A dash
+means the stage did not produce the figure.
+
+=====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
+run    what                        commit   stage         WNS     TNS          hold    overflow  DRC    area
+=====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
+R01    first synthesis, 2 cores    bd3b3bc  synthesis     .       .            .       .         .      24,847
+R02    first synthesis, 1 core     8096598  synthesis     .       .            .       .         .      23,613
+R03    first placement, 2 cores    bd3b3bc  detail place  -2,355  -19,516 ns   .       .         .      24,767
+R04    synthesis, 1 core           f7eec49  synthesis     .       .            .       .         .      23,116
+R05    synthesis, 2 cores          f7eec49  synthesis     .       .            .       .         .      24,005
+R06    CI flow, 1 core             f7eec49  floorplan     .       .            .       .         .      23,166
+=====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
+
+R01 to R03 ran on the working tree after the commit named, with the edits of that hour. Area is
+standard-cell area without the macros' own 5,504 um2 of Liberty area (their placed outlines take 5,618 um2). At floorplan and later the area is the outline script's,
+with synthesis buffers removed and every flop counted as SDFHx1.
+
+Records:
+
+* ``r01_first_synthesis.rst``: R01, R02, R04 and R05, cell counts and the choice of NUM_CORES.
+* ``r03_first_placement.rst``: R03, the first placement of the full design.
+* ``r06_ci_floorplan.rst``: R06, the CI flow stopped at the floorplan check.
