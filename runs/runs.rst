@@ -14,6 +14,7 @@ R03    first placement, 2 cores    bd3b3bc  detail place  -2,355  -19,516 ns   .
 R04    synthesis, 1 core           f7eec49  synthesis     .       .            .       .         .      23,116
 R05    synthesis, 2 cores          f7eec49  synthesis     .       .            .       .         .      24,005
 R06    CI flow, 1 core             f7eec49  floorplan     .       .            .       .         .      23,166
+R07    placement, 1 core           f7eec49  detail place  -2,462  -14,974 ns   .       .         .      24,786
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. Area is
@@ -25,3 +26,4 @@ Records:
 * ``r01_first_synthesis.rst``: R01, R02, R04 and R05, cell counts and the choice of NUM_CORES.
 * ``r03_first_placement.rst``: R03, the first placement of the full design.
 * ``r06_ci_floorplan.rst``: R06, the CI flow stopped at the floorplan check.
+* ``r07_placement_one_core.rst``: R07, placement of the one-core design, the layout picture.
