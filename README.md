@@ -27,7 +27,7 @@ and the physical sign-off are open.
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | CI mutants, f7eec49 |
 | coverage | 90% lines and branches | 98.4%, 97.3% | coverage, a8a7a35 |
 | synthesized cells | at most 153,000 (1.5 x 102,000) | 192,649 at NUM_CORES 1 | R04, f7eec49 |
-| setup slack, SS, func | at least 0 ps (issue target -45 ps at placement) | -2462 ps after detailed placement | R07, f7eec49 |
+| setup slack, SS, func | at least 0 ps, and -45 ps (5%) at placement | -2462 ps after detailed placement | R07, f7eec49 |
 | placed instances | about 51,000 planned | 193,197 | R07, f7eec49 |
 | utilization at placement | 52% | 52.08% | R06, f7eec49 |
 | outline | 2:1, long side east-west | 341.82 x 170.91 um | R06, f7eec49 |
