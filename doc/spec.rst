@@ -264,9 +264,9 @@ Sets and validity
 ~~~~~~~~~~~~~~~~~
 
 Each bank has a valid flag, cleared by reset and set at T_n + 3 when the builder starts a set in it.
-A read of an invalid bank issues no candidate. The plan set the flag when the builder has written the
-last entry, but position 4 decides on entries of K(n-1) while the builder finishes it, so we set
-it at the start. Entries that the builder has not reached are never read (see "Lead S").
+A read of an invalid bank issues no candidate. The flag is set at the start of the set, not after its
+last entry, because position 4 decides on entries of K(n-1) while the builder finishes it. Entries
+that the builder has not reached are never read (see "Lead S").
 
 The builder's set N is n from T_n + 3 to T_{n+1} + 2.
 
