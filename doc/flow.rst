@@ -1,0 +1,341 @@
+Lilyturf-FEC implementation flow
+================================
+
+Lilyturf-FEC is built as one flat ASAP7 block with OpenROAD-flow-scripts (ORFS) from
+``$FLOW_HOME``. The settings are in ``flow/config.mk``, by stage, and every step that the stock flow
+does not do our way is a hook script in ``flow/``. Nothing of the platform is copied into the
+repository. The top-level Makefile runs the flow into ``build/flow`` with eight threads.
+
+==================  ===========================================  =============================
+stage               our scripts                                  database
+==================  ===========================================  =============================
+synthesis           ``synth_cells.tcl``, ``cells/clock_gate.v``  ``1_synth.odb``
+floorplan           ``outline.tcl``, ``pins.tcl``,               ``2_1_floorplan.odb``
+                    ``floorplan.tcl``, ``scan_swap.tcl``
+macro placement     ``macros.tcl``                               ``2_2_floorplan_macro.odb``
+taps                platform script                              ``2_3_floorplan_tapcell.odb``
+power grid          ``pdn.tcl``, ``floorplan_check.tcl``         ``2_4_floorplan_pdn.odb``
+global placement    ``padding.tcl``, ``placement_check.tcl``     ``3_3_place_gp.odb``
+resizing                                                         ``3_4_place_resized.odb``
+detailed placement  ``padding.tcl``                              ``3_5_place_dp.odb``
+clock tree          ``padding.tcl``, ``post_cts.tcl``            ``4_1_cts.odb``
+==================  ===========================================  =============================
+
+Each stage writes its own database, so ``make place`` resumes after the last one that is up to
+date, and ``make do-floorplan`` or ``make do-place`` runs a stage on the databases at hand without
+rebuilding what it depends on. The stages do not depend on the hook scripts, so a changed hook needs
+``make clean-floorplan`` or ``make clean-place`` before the run.
+
+Constraints
+-----------
+
+``constraints/lilyturf_fec.sdc`` is the one SDC for the flow and for sign-off. It is in ps and fF.
+The mode comes from ``SIGNOFF_MODE`` and is ``func`` when that is unset.
+
+=====  ======  =======  ===========  ===========================================
+mode   clk     hclk     scan_en      scan_mode
+=====  ======  =======  ===========  ===========================================
+func   909     2500     0            0
+shift  10000   10000    1            1
+=====  ======  =======  ===========  ===========================================
+
+The case analysis on ``scan_en`` and ``scan_mode`` is for sign-off only. OpenSTA passes no clock
+through an ICG whose test enable is held at 1, so with ``scan_en`` held the flow would leave every
+gated register unclocked in shift and give its scan path no hold repair. The flow therefore sets
+``SDC_SCAN_FREE=1``, which leaves both free, gives them an input delay of 0 on ``clk``, and treats
+them like ``rst_n``: one core period from the pin to registers of either clock, no hold check. The
+same branch caps fanout at 32, so that the resizer buffers ``scan_en`` (20,612 SE pins), the resets
+and the wide enables as trees. Without the cap it strung the ``scan_en`` buffers along the net, 21 in
+a row, and a false path in place of the bound left every SE pin unconstrained.
+
+Setup uncertainty is 3% of the period and hold uncertainty 8 ps on both clocks. Cells and nets
+are derated by 5% early and late, and the two SRAM macros, which have one typical view for every
+corner, by 10%. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output loads 5 fF.
+
+Port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` of
+``/opt/signoff/sdc.tcl``). Before the clock tree that is the ideal clock edge. After it, the flow
+reads the SDC again with ``::clock_tree_built`` set (``post_cts.tcl``), so that the budgets move
+with the tree before the timing repair.
+
+=================================  =======  ================  ================
+ports                              clock    input (ps)        output (ps)
+=================================  =======  ================  ================
+``rx_data``, ``rx_mark``,          clk      0 to 409
+``rx_start``
+``tx_data``, ``tx_start``,         clk                        0 to 364
+``tx_valid``
+AHB inputs with ``hresetn``        hclk     0 to 1250
+``hreadyout``, ``hrdata``,         hclk                       0 to 1250
+``hresp``
+``scan_in[14:0]``,                 clk      0 to 25% of the   0 to 25% of the
+``scan_out[14:0]``                          period            period
+``scan_in[15]``, ``scan_out[15]``  hclk     0 to 25%          0 to 25%
+``rst_n``                          clk      0
+=================================  =======  ================  ================
+
+The functional ports keep their budgets in mode ``shift`` too, where the period is 10 ns. The
+limits give no budget for the scan ports or for any port in ``shift``, so the sign-off
+configuration has to name these.
+
+The exceptions, each with its reason in the SDC:
+
+* ``set_max_delay 909 -ignore_clock_latency`` from ``clk`` to ``hclk`` and back, and
+  ``set_false_path -hold`` both ways. Everything that crosses goes through two-flop synchronizers or
+  a handshake, so one core period bounds the skew between the bits of a crossing word.
+* The same bound and hold cut from ``rst_n``, which is asynchronous at the pin and reaches only the
+  reset synchronizer and the ``scan_mode`` reset multiplexer.
+* The case analysis on ``scan_en`` and ``scan_mode`` in sign-off, and in the flow the bound and hold
+  cut from both pins described above.
+
+There is no clock group and no false path that covers a whole clock.
+
+Synthesis
+---------
+
+* Hierarchical synthesis (``SYNTH_HIERARCHICAL=1``, ``SYNTH_MINIMUM_KEEP_SIZE=0``), so that every
+  module keeps its name in the reports. The layout is flat.
+* The slang front end reads the RTL, because Yosys' own parser rejects the package's constant
+  functions.
+* LVT first, then SLVT (``ASAP7_USE_VT=LVT SLVT``). Flops, clock buffers and ties are LVT, and
+  SLVT serves critical paths. Synthesis maps at the slow corner (``CORNER=WC``).
+* No adder map and ``SYNTH_ARGS=-noabc``, which leaves the arithmetic to ABC's delay script.
+* ``DONT_USE_CELLS`` comes on make's command line, because the platform sets it with ``=``. It adds
+  ``DFFHQx4`` and ``DFFLQx4`` to the platform's list. They have a Q output and no scan twin, so every
+  flop is mapped to ``DFFHQN`` (or ``DFFLQN``).
+* ``clock_gate`` in the RTL is a latch and an AND gate for simulation. slang elaborates every
+  instance as a module of its own, so ``clock_gate`` is read as a black box, and
+  ``synth_cells.tcl`` reads ``flow/cells/clock_gate.v`` over it. That module is one
+  ``ICGx1_ASAP7_75t_L`` with ``test_enable`` (``scan_en`` in the RTL) on its ``SE`` pin. The script
+  asserts that the module holds exactly that cell and nothing else.
+
+Outline
+-------
+
+Utilization is counted as the design review (DR-11) defines it:
+
+.. code-block:: text
+
+   U = (A_cells + A_macros) / A_core
+
+A_cells is the standard-cell area after dead logic and the synthesis buffers are removed, with every
+flop counted as ``SDFHx1`` (0.3645 um2), since the scan swap follows the floorplan, and every load of
+a tie cell given a tie cell of its own, as the floorplan stage does. Taps, padding and fill are not in
+it. A_macros = 3 x 16.72 x 84.0 + 5 x 8.36 x 33.6 = 5617.9 um2. ``outline.tcl`` measures A_cells
+on the synthesized netlist at the start of the floorplan stage and sizes the core for U = 52%.
+
+The core width must be a whole number of sites (0.054 um) and of four-track M7 groups
+(4 x 0.064 = 0.256 um), so it steps by their least common multiple, 6.912 um (128 sites, 27 groups).
+The core height steps by one row (0.27 um). The die is exactly twice as wide as it is tall. The
+margin from core to die is at least 2.16 um on every side, a whole number of rows above and below,
+so that the rails stay on the M2 track pattern, and a multiple of 0.108 um on the west side (two
+sites, three M1 tracks). The east margin takes what is left. Among the outlines within 0.1 point of
+52%, the script takes the smallest die.
+
+The macro rows bound the outline from below. The core must be at least 84 + 2 + 14.256 = 100.3 um
+tall for rows above the hard-bit macros, and the south edge carries 199.5 um of macros, channels
+and strips (see below) plus the ingress rows at the west end.
+
+Once the RTL is frozen, ``DIE_AREA`` and ``CORE_AREA`` go into the configuration, and the script
+then only reports the utilization.
+
+Macros
+------
+
+All eight macros stand on the south edge of the core (``macros.tcl``). Their pins are on M4 along
+one side, so they are R0 (pins west) or MY (pins east) only, and each is raised by less than one
+M4 pitch so that its pins lie on M4 tracks. Every macro has a 2 um halo in which the tap step cuts
+the rows. A gap between two macros, or between a macro and the core edge, is either closed (backs
+abutting) or holds rows of at least 14.256 um (264 sites), so that no row is narrower than 14 um
+after rounding to sites. That makes a channel 2 + 14.256 + 2 = 18.256 um wide.
+
+* The three hard-bit macros (16.72 x 84 um, R0) stand in the east, with their pins facing west into
+  two channels and into the egress area. A strip of 14.256 um of rows along the east edge holds the
+  output registers. The group is 16.256 + 3 x 16.72 + 2 x 18.256 = 102.9 um wide.
+* The five state banks (8.36 x 33.6 um) stand in a row R0, MY, channel, R0, MY, channel, R0. Pairs
+  stand back to back with their pins facing into the channels, so five macros need two channels and
+  the row is 5 x 8.36 + 2 x 18.256 = 78.3 um wide. The row is centred on the die, unless that brings
+  it closer than one channel to the hard-bit macros, in which case it ends one channel west of them.
+  At the present outline it is centred, inside the middle third.
+
+Pins
+----
+
+``pins.tcl`` places every port on the die edge of its interface, centred on a track, 0.192 um long.
+A port that no edge claims stops the stage.
+
+=====  =====  ===========================================================================
+edge   layer  ports, in order
+=====  =====  ===========================================================================
+west   M4     ``rx_data[i]`` and ``rx_mark[i]`` side by side from bit 0 at the south, ``rx_start``
+              in the middle, spread over the core height
+east   M4     ``tx_data`` from bit 0 at the south, ``tx_start`` and ``tx_valid`` in the middle
+north  M5     ``haddr``, ``hready``, ``hwdata``, then ``clk`` at the middle of the edge, then
+              ``rst_n``, ``hclk``, ``hresetn``, ``hsel``, ``htrans``, ``hwrite``, ``hsize``,
+              ``hreadyout``, ``hresp``, ``hrdata``, at a pitch of 1.008 um
+south  M5     ``scan_in[i]`` and ``scan_out[i]`` in the i-th sixteenth of the edge, ``scan_en`` and
+              ``scan_mode`` at the middle
+=====  =====  ===========================================================================
+
+Reserved M7 tracks
+------------------
+
+Every fourth M7 track, counted from the west edge of the die, stays empty for the chip's nets over
+the block. M7 tracks lie at x = 0.016 + 0.064 k um, so the reserved ones lie at
+x = 0.208 + 0.256 j um. ``floorplan.tcl`` gives each an M7 routing obstruction one track wide
+(0.032 um) for the full height of the die, before any routing. Signals route on M2 to M7
+(``MAX_ROUTING_LAYER=M7``).
+
+Power grid
+----------
+
+``pdn.tcl`` builds three grids on one domain:
+
+* Rails of 0.018 um on M1 and M2 on every row boundary, VSS and VDD in turn.
+* M9 straps of 0.160 um at a pitch of 5.12 um for each net, VSS and VDD alternating every 2.56 um.
+  They are the block's supply pins. Via stacks join each M9 strap to every rail of its net below it,
+  with a cut pitch of 0.114 um, and no strap on M3 to M7.
+* M8 straps of 0.400 um, each centred on a rail of its own net, at a pitch of 38 rows (10.26 um), so
+  that VSS and VDD straps alternate every 19 rows. They are joined to the M9 straps where they
+  cross. pdngen looks for the rails' connection on the next strap layer of their own grid, and M8
+  runs parallel to them, so the M8 straps form a grid of their own.
+* The M9 straps over each macro drop stacks onto its M4 supply pins.
+
+The strap positions follow the reserved tracks. Each M9 strap is centred midway between two
+reserved M7 tracks, at x_r + 0.128 um. Its stacks land on M7 with pads 0.110 um wide, so a pad keeps
+0.128 - 0.055 - 0.016 = 0.057 um from a wire on the reserved track, more than the M7 spacing of
+0.032 um. An M8 strap reaches 0.200 um from its rail, and the other net's stack pads on the
+neighbouring rails reach 0.0245 um, which leaves 0.270 - 0.200 - 0.0245 = 0.0455 um against the
+M8 spacing of 0.040 um. The M8 straps start 10 rows above the core edge and move up until none is
+cut at the top edge, where its vias would not line up with the stacks.
+
+The drop is estimated per rail. A VDD rail feeds 0.54 um of cell height and has a stack every
+5.12 um. With the platform's via resistances, a stack of two cuts on V2 to V4 and V8 and one cut on
+V5 to V7 has about 54 ohm. M1 and M2 rails together have about 28 ohm/um. For a current density J,
+the stack carries J x 0.54 x 5.12 um2 and the rail drops J x 0.54 x 28 x 5.12^2 / 8 midway, about
+J x 200 ohm um2 in all. OpenSTA gives the placed design 234 mW at the slow corner with its default
+activity, 194 mW of it in standard cells. At 0.63 V over the 49,650 um2 of core outside the macros,
+J is 6.2 uA/um2 and the drop about 1.2 mV (0.2%) on each rail, well inside the 1% that the grid is
+designed for. The M9 straps are fed over their length as pins and add little. This is an estimate
+from placement parasitics and a default activity, and sign-off measures the drop on the workload.
+
+Scan swap
+---------
+
+``scan_swap.tcl`` runs after the floorplan. It replaces every ``DFFHQN`` by ``SDFHx1_ASAP7_75t_L``
+and every ``DFFLQN`` by ``SDFLx1_ASAP7_75t_L``, keeping the instance name and the nets on ``CLK``,
+``D`` and ``QN``. SDFH has only QN, and with ``SE`` low its QN is the inverse of the captured D, as
+DFFHQN's is, so the function is unchanged. ``SE`` goes to ``scan_en`` and ``SI`` to the flop's own
+QN until the chains are stitched, which keeps every flop defined while shifting. Any other
+sequential cell (a Q-output flop, a flop with asynchronous set or reset, a latch) stops the stage.
+The 16 chains are not stitched yet, so ``scan_out`` is still tied low as in the RTL.
+
+Padding
+-------
+
+``padding.tcl`` gives one site of padding on each side of every library cell with five or more
+signal pins, every scan flop and every clock gate. The placer keeps padding only for its session, so
+the script runs before global placement, detailed placement, the clock tree, the post-placement
+repair and global routing. Global placement counts the padding in its cell area.
+
+The placement improver that ORFS runs after legalization moved a padded cell into its neighbour's
+padding (DPL-0011), so it is off (``ENABLE_DPO=0``).
+
+Placement
+---------
+
+Global placement is timing and routability driven at a target density of 0.60. Its timing-driven
+resizing stays virtual (``GPL_KEEP_OVERFLOW=0``), so the cell area at the end of global placement is
+still the one the outline was sized on. The resizer stage then buffers and sizes, and detailed
+placement legalizes.
+
+Flow checks
+-----------
+
+The flow stops with an error at the first of these faults:
+
+===========================================  ===================================  ==========
+fault                                        where                                message
+===========================================  ===================================  ==========
+a name in the SDC that matches nothing       after floorplan, after global place  FLW-0941
+anything that ``check_setup`` reports        after floorplan, after global place  FLW-0942
+(unconstrained endpoints, missing port
+delays, unclocked registers, loops)
+a macro not fixed, not R0 or MY, off the     after the power grid, after global   FLW-0952
+grid, off track, outside the core,           place
+overlapping, with rows in its halo, or a
+row narrower than 14 um
+a reserved M7 track without its              after the power grid                 FLW-0970,
+obstruction, or a supply shape near one                                           FLW-0971
+a supply pin on no net, a supply net         after the power grid, after global   FLW-0960
+without block pins or not in one piece       place                                to 0963
+===========================================  ===================================  ==========
+
+Each check was made to fail once on this design's floorplan database, in a session of its own:
+an SDC with an unknown port (FLW-0941), one without the deframer's output delays (FLW-0942, 66
+outputs), a hard-bit macro turned R180 (FLW-0952) and a flop's VDD pin taken off its net
+(FLW-0960).
+
+CI
+--
+
+``make flow-ci`` runs synthesis, the floorplan and global placement, then
+``scripts/check_floorplan.py`` on ``3_3_place_gp.odb`` and the flow's own settings (read through
+ORFS, platform defaults included). The check fails, with one line for each item, unless:
+
+* utilization as above is 52 +/- 0.5%, with the effective density with padding printed beside it,
+* the die is 2:1 and the core width a whole number of four-track M7 groups,
+* every macro is fixed, R0 or MY, on the manufacturing grid, inside the core and apart from the
+  others, no row lies in its halo, no row is narrower than 14 um, and once cells are legalized none
+  lies in a halo,
+* every port is on its interface's edge,
+* every flop is a scan flop,
+* every fourth M7 track from the west edge has its full-height obstruction,
+* ``MAX_ROUTING_LAYER`` is M7, in the settings and in the database.
+
+``make check-floorplan-rejects`` turns the first macro of the placed database to R180
+(``tests/cases/floorplan_macro_r180.tcl``) and passes only if the check then fails on that macro's
+orientation.
+
+Results
+-------
+
+One run of ``make synth``, ``make do-floorplan`` and ``make do-place`` on the RTL of commit
+f7eec49 (``NUM_CORES`` = 1), on eight threads:
+
+=============================================  ==================================================
+item                                           result
+=============================================  ==================================================
+synthesis                                      28 min 57 s, of which ABC 23 min 21 s
+cells after synthesis                          192,649: 138,559 logic, 15,042 inverters, 18,133
+                                               buffers, 26 ties, 20,866 flops, 15 clock gates,
+                                               8 macros
+cells without buffers and ties                 174,490
+SLVT share after synthesis                     19.5% of cells
+floorplan stage (to the power grid)            10 min 32 s
+A_cells for the outline                        23,166.4 um2, 20,597 flops as ``SDFHx1``
+die                                            341.820 x 170.910 um
+core                                           331.776 x 166.590 um at (4.968, 2.160)
+reserved M7 tracks                             1,335
+global placement stage                         37 min 33 s, 185,600 instances
+utilization at global placement (DR-11)        52.11%, with padding 55.21% (50.14% outside macros)
+resizing, detailed placement                   13 min 37 s, 8 min 21 s
+placed instances after detailed placement      193,197, of them 7,002 taps and end caps, 10,520
+                                               buffers, 3,419 ties
+utilization after resizing                     54.64%
+padding misses after detailed placement        0 of 58,680 padded cells (own count)
+setup at detailed placement (slow corner,      WNS -2,462 ps, TNS -14,974 ns, 17,632 endpoints
+ideal clocks, placement parasitics)
+=============================================  ==================================================
+
+The worst paths are logic depth, not placement. The worst one runs through 50 cells from a hard-bit
+queue's count, through the veto unit, into a state-bank update queue (3.31 ns against 0.85 ns). By
+endpoint, the ingress column buffers (8,882 endpoints, worst -875 ps), the veto unit (4,956, -2,454
+ps) and the state and hard-bit bank ports (2,971, -2,462 ps) take most of the total. The bound of
+one core period from ``scan_mode`` and ``rst_n`` through the synchronous reset to every core flop
+misses by up to 489 ps before any timing repair.
+
+The stages that ``make flow-ci`` runs took about 78 minutes here (synthesis 29, floorplan 11,
+global placement 38), against the 20 minutes that CI aims at.
+
+We have not run the clock tree, routing or sign-off on this design yet, so ``post_cts.tcl`` and its
+second reading of the SDC are untried on it.
