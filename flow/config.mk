@@ -51,8 +51,6 @@ export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export UTILIZATION_TARGET  = 0.52
 export REMOVE_ABC_BUFFERS  = 1
-export IO_PLACER_H         = M4
-export IO_PLACER_V         = M5
 
 # MACROS AND TAPS
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
@@ -69,6 +67,7 @@ export PLACE_DENSITY                      = 0.60
 # Timing-driven placement resizes only virtually, so the cell area at the end of global placement is
 # still the one the outline was sized on. The resizer stage buffers and sizes afterwards.
 export GPL_KEEP_OVERFLOW                  = 0
+# Padding comes by master from padding.tcl, not as one value for every cell.
 export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 0
 export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL               = $(FLOW_SCRIPTS)/padding.tcl

@@ -1,6 +1,6 @@
 # PIN PLACEMENT
-# Pins sit on the die edge of their interface. West and east pins are on M4, north and south pins on M5,
-# each 0.192 um long and centred on a routing track.
+# Pins sit on the die edge of their interface, each 0.192 um long and centred on a routing track. West
+# and east pins are on M4, north and south pins on M5.
 proc bus_bits {pattern} {
     set names {}
     foreach port [get_ports $pattern] {
