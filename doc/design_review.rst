@@ -98,7 +98,7 @@ finding stays open until its test or run has passed, and the last column says wh
      - Utilization counts cell area after the scan swap plus macros over the core, 52% at the start of
        placement; core width a multiple of four M7 tracks.
      - CI floorplan check
-     - 52.02% in run R03; CI check on f7eec49 below
+     - passed: the CI floorplan check read 52.11% after the scan swap (run R08, dba5f88)
    * - DR-12
      - With ``scan_en`` held at 1 in the flow, gated flops are unclocked in shift and get no hold
        repair.

@@ -15,6 +15,7 @@ R04    synthesis, 1 core           f7eec49  synthesis     .       .            .
 R05    synthesis, 2 cores          f7eec49  synthesis     .       .            .       .         .      24,005
 R06    CI flow, 1 core             f7eec49  floorplan     .       .            .       .         .      23,166
 R07    placement, 1 core           f7eec49  detail place  -2,462  -14,974 ns   .       .         .      24,786
+R08    CI run, 1 core              dba5f88  global place  .       .            .       0.195     .      22,999
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. Area is
@@ -27,3 +28,4 @@ Records:
 * ``r03_first_placement.rst``: R03, the first placement of the full design.
 * ``r06_ci_floorplan.rst``: R06, the CI flow stopped at the floorplan check.
 * ``r07_placement_one_core.rst``: R07, placement of the one-core design, the layout picture.
+* ``r08_ci_run.rst``: R08, the CI run on a clean clone and the early run's port budgets in shift.

@@ -29,7 +29,7 @@ and the physical sign-off are open.
 | synthesized cells | at most 153,000 (1.5 x 102,000) | 192,649 at NUM_CORES 1 | R04, f7eec49 |
 | setup slack, SS, func | at least 0 ps, and -45 ps (5%) at placement | -2462 ps after detailed placement | R07, f7eec49 |
 | placed instances | about 51,000 planned | 193,197 | R07, f7eec49 |
-| utilization at placement | 52% | 52.08% | R06, f7eec49 |
+| utilization at placement | 52 +/- 0.5% | 52.11% (CI floorplan check) | R08, dba5f88 |
 | outline | 2:1, long side east-west | 341.82 x 170.91 um | R06, f7eec49 |
 
 What is closed:
@@ -58,8 +58,8 @@ in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, OpenROAD, KLayout's Pytho
 The test command is `make ci` (what `.ci/run` calls). It runs the model self-test, checks that the
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench and mutants,
 and, beside that, the flow through global placement with the floorplan check (and its rejection of
-a bad database), then `signoff run --early` on the placed database. It takes about 90 minutes,
-most of it synthesis and global placement.
+a bad database), then `signoff run --early` on the placed database. It took about 100 minutes on a
+clean clone (run R08), most of it synthesis and global placement, far over the 20-minute aim.
 
 | target | what it does |
 |---|---|
