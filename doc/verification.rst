@@ -348,6 +348,58 @@ Limits
   blocks out as in meta.hex, no missing block), so the files and the bench agree on cycle numbering.
   Only the bus reads failed, as they must with that stand-in.
 
+Sign-off configuration
+----------------------
+
+Every signal that crosses between ``clk`` and ``hclk`` does so inside ``ahb_regs``, and the only
+asynchronous input is ``rst_n``. The configuration lists each crossing with the scheme that the
+netlist has, so that the sign-off command checks its structure:
+
+====================================  =========  ====  ============  ================================
+signal                                into       bits  scheme        receiver
+====================================  =========  ====  ============  ================================
+``rst_n`` pin                         clk        1     reset         ``core_reset.synchronizer``
+control and snapshot requests         clk        2     synchronizer  two flops each
+control and snapshot acknowledges     hclk       2     synchronizer  two flops each
+core reset state                      hclk       1     synchronizer  ``core_reset_sync``
+CTRL value (``control_transfer``)     clk        7     qualified     control registers
+block number (``control_block``)      hclk       16    qualified     ``ctrl_block``
+counter copy (``snapshot``)           hclk       224   qualified     ``copies``
+====================================  =========  ====  ============  ================================
+
+Qualified data is held in its own domain for as long as its request or acknowledge is up, and the
+receiving registers load it only after that signal has passed its synchronizer. The counter copy is
+loaded through the clock gate ``copy_gate``, whose enable is the synchronized acknowledge. The command
+checks that the load follows from a listed synchronizer. It does not check that the data stays stable,
+so the testbench covers that (reset_core, reset_ahb, controls, and the SNAP with its counter reads
+at the end of every case).
+
+In mode ``shift`` the reset has an entry of its own with the scheme ``other``, because
+``scan_mode`` passes ``rst_n`` straight to the core flops there. The reset entry itself holds in
+``func`` only.
+
+The structure check allows 26 unread inputs, all named in the interface document: ``htrans[0]``,
+because NONSEQ and SEQ transfers are taken alike, and ``hwdata[31:7]``, because CTRL holds seven
+bits and no other register takes write data. It reports no latch (the clock-gate latches are mapped
+to ICG cells), loop, constant output, undriven net or net with several drivers.
+
+We ran the three logic checks on the global placement of the second CI run of R13 (a clean clone of
+250ce84, chains stitched), with that run's synthesized netlist as ``files.synth``, on one or two
+threads:
+
+=========  ==================================================================  ======
+check      result                                                              time
+=========  ==================================================================  ======
+structure  PASS, 7 of 7 items, 26 unread inputs listed                         60 s
+crossings  PASS, 10 of 10 items, 253 crossings in ``func``, ``shift`` not      1711 s
+           searched because every flop shifts there
+equiv      PASS, 100 outputs, 20,644 registers and 1,147 macro inputs proved,  105 s
+           with ``scan_en`` and ``scan_mode`` held at 0
+=========  ==================================================================  ======
+
+Without entries the crossing check failed with all 253 crossings unlisted, and the structure check
+failed on the 26 unread inputs.
+
 Own checks
 ----------
 
