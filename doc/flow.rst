@@ -144,8 +144,9 @@ The macro rows bound the outline from below. The core must be at least 84 + 2 + 
 tall for rows above the hard-bit macros, and the south edge carries 199.5 um of macros, channels
 and strips (see below) plus the ingress rows at the west end.
 
-Once the RTL is frozen, ``DIE_AREA`` and ``CORE_AREA`` go into the configuration, and the script
-then only reports the utilization.
+Since the RTL freeze, ``DIE_AREA`` and ``CORE_AREA`` in the configuration hold the outline that
+the script derived for the frozen RTL (die 339.660 x 169.830 um, core 331.776 x 165.510 um at
+(3.888, 2.160)), and the script only reports the utilization (FLW-0904).
 
 Macros
 ------
@@ -379,11 +380,10 @@ Sign-off
 --------
 
 ``make signoff`` rebuilds the flow up to the GDS, then runs ``signoff run
-signoff/lilyturf_fec.toml --out build/signoff_full``, the route check, and each command listed in
-``SIGNOFF_SCRIPTS``. Each command runs from the repository root with ``FLOW_RESULTS`` (the flow's
-results folder) and ``SIGNOFF_OUT`` (the sign-off output folder) in its environment, and must exit
-non-zero when its check fails or cannot run. Every step runs, and the target fails if any of them
-failed or if ``SIGNOFF_SCRIPTS`` is empty.
+signoff/lilyturf_fec.toml --out build/signoff_full``, the route check and ``make own-checks`` (the
+project's own scripts, described in the verification notes). Every step runs, and the target fails if
+any of them failed. There is one level, so the flat timing of the sign-off run is the sign-off
+timing.
 
 Flow checks
 -----------

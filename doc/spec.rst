@@ -627,3 +627,22 @@ Wrappers
 
 Both macros have simulation models of our own in models/, with the ports of the kit's LEF and Liberty
 and a plain store. A read of an address written in the same cycle returns X.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6577931. Later commits up to the freeze declaration change no file in
+rtl/, and the first full pass through routing and sign-off (run R15) is of this RTL. From the freeze
+on, CI runs the coverage check as well, and an RTL change needs a reason from a report, a review
+finding or a failing test.
+
+===========================================  ==============================
+item                                         value
+===========================================  ==============================
+die                                          339.660 x 169.830 um
+core                                         331.776 x 165.510 um at (3.888, 2.160)
+core area                                    54,912.2 um2
+utilization at the start of placement        52.06% (DR-11 count)
+===========================================  ==============================
+
+The outline is fixed in the flow configuration, as the flow notes describe (section "Outline").

@@ -37,7 +37,7 @@ signoff_checked() {
 function_lane() {
     step model-selftest python3 model/lilyturf_model.py --selftest
     step cases-current python3 model/gen_cases.py --check
-    step signoff-function signoff_checked build/ci/signoff_function --only lock,design,bench,mutants -j 4
+    step signoff-function signoff_checked build/ci/signoff_function --only lock,design,bench,mutants,coverage -j 4
 }
 
 # FLOW LANE
