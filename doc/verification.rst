@@ -395,10 +395,18 @@ crossings  PASS, 10 of 10 items, 253 crossings in ``func``, ``shift`` not      1
            searched because every flop shifts there
 equiv      PASS, 100 outputs, 20,644 registers and 1,147 macro inputs proved,  105 s
            with ``scan_en`` and ``scan_mode`` held at 0
+rtl        FAIL, 40 of 20,883 registers differ, 10 macro inputs undecided      1827 s
 =========  ==================================================================  ======
 
 Without entries the crossing check failed with all 253 crossings unlisted, and the structure check
 failed on the 26 unread inputs.
+
+The 40 registers that differ in the rtl check are bit 27 (bit 16 of the syndrome delta) of each of
+the eight entries of the five state queues. Bit 16 of every check column is 1, and synthesis replaces
+that bit of ``veto.reversal_lower_delta`` and ``veto.reversal_upper_delta``, which have no reset, by
+a constant. The check reports both as registers of the RTL with no partner and starts them from
+either value, so a reversal push can differ in that bit. A ``[[retimed]]`` entry for the two
+registers left the result unchanged (1647 s).
 
 Own checks
 ----------
