@@ -404,9 +404,10 @@ failed on the 26 unread inputs.
 The 40 registers that differ in the rtl check are bit 27 (bit 16 of the syndrome delta) of each of
 the eight entries of the five state queues. Bit 16 of every check column is 1, and synthesis replaces
 that bit of ``veto.reversal_lower_delta`` and ``veto.reversal_upper_delta``, which have no reset, by
-a constant. The check reports both as registers of the RTL with no partner and starts them from
-either value, so a reversal push can differ in that bit. A ``[[retimed]]`` entry for the two
-registers left the result unchanged (1647 s).
+a constant. The check reports both as registers of the RTL with no partner, and we take this to be
+the cause: started at 0, they give a reversal push that differs in that bit, a state that the RTL
+never reaches because both are loaded two cycles before every push. A ``[[retimed]]`` entry for the
+two registers left the result unchanged (1647 s).
 
 Own checks
 ----------
