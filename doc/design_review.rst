@@ -6,6 +6,8 @@ three directions: ordinary operation, limits and mode changes, and budgets. Each
 the failing case, its severity, the fix in the specification and the test or run that covers it. A
 finding stays open until its test or run has passed, and the last column says where it stands.
 
+DR-19 was found while the crossing entries of the sign-off configuration were written, and is open.
+
 DR-14 to DR-18 come from a second review of the plan, made once the RTL was written. One of them
 held (DR-17) and was fixed. The other four describe failures that rules of the plan already prevent.
 Each now has a directed scenario whose outcome and output bits the case generator asserts, and we
@@ -163,3 +165,13 @@ checked that each fails once its rule is taken out of the reference model.
        into the set being built are routed by the build pointer.
      - bench run ``dr1_build_route``
      - already handled; passed on 6061048
+   * - DR-19
+     - A ``rst_n`` pulse of one to three ``clk`` cycles can fall between two ``hclk`` edges (2.5 ns),
+       so the core reset state never reaches the bus side. The core's controls return to their reset
+       value while ``CTRL`` is not sent again, against the interface's rule for ``rst_n`` rising.
+     - serious
+     - Not fixed yet. Either the specification gives ``rst_n`` a minimum low time of at least four
+       ``clk`` cycles, or the core stretches its reset state until the bus side has seen it.
+     - none; every bench run holds ``rst_n`` low for 16 cycles, and the sign-off crossing check does
+       not judge pulse width
+     - open
