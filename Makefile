@@ -118,15 +118,15 @@ coverage:
 	$(SIGNOFF) --only coverage --out build/signoff_coverage
 
 # LAYOUT PICTURE
-# doc/img/placed.png comes from the placed database of the flow, coloured by unit.
-PICTURE_ODB ?= $(FLOW_RESULTS)/3_place.odb
+# doc/img/layout.png comes from the final database of the flow, coloured by unit.
+PICTURE_ODB ?= $(FLOW_RESULTS)/6_final.odb
 
 .PHONY: picture
 
 picture:
 	mkdir -p build/picture
 	$(OPENROAD) -python -no_splash -exit scripts/layout_boxes.py $(PICTURE_ODB) build/picture/boxes.txt
-	$${PYTHON_EXE:-python3} scripts/layout_image.py build/picture/boxes.txt doc/img/placed.png
+	$${PYTHON_EXE:-python3} scripts/layout_image.py build/picture/boxes.txt doc/img/layout.png
 
 # OWN CHECKS
 # The project's own sign-off scripts, each with one PASS or FAIL line. The databases and netlists

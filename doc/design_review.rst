@@ -46,7 +46,8 @@ checked that each fails once its rule is taken out of the reference model.
        ``tx_valid`` is 0 until block 1 leaves.
      - bench run ``heavy_reset``, gate-level runs from random and all-ones starts, four-state run
      - bench run passed on f7eec49; the four-state run on the synthesized netlist of 7563876 passed,
-       with no output unknown after reset; gate-level runs not run yet
+       with no output unknown after reset; the gate-level runs passed on the synthesized and the
+       routed netlist of the frozen RTL (R15)
    * - DR-4
      - With ``THRESH`` 1 every position-3 decision reverts a position-4 anchor, and the queues
        overflow with nothing allowed to stall.
@@ -113,13 +114,16 @@ checked that each fails once its rule is taken out of the reference model.
      - serious
      - The flow's SDC leaves ``scan_en`` and ``scan_mode`` free; only sign-off's modes hold them.
      - check_setup after the tree, sign-off hold in ``shift`` at FF
-     - open: no clock tree yet
+     - open: in R15 hold in ``shift`` at FF misses by 11.0 ps on 88 scan inputs, the same endpoints
+       as in ``func``, because hold repair stopped at its buffer cap
    * - DR-13
      - The DSP grid's own drop adds to the slice's 2%.
      - minor
      - The grid is designed for about 1% from the M9 pins; the integration notes state the split.
      - sign-off IR on the block
-     - open: no IR analysis yet
+     - open: the static drop in R15 is 1.90% on VDD and 1.89% on VSS at 0.115 W, fed at the 65 M9
+       pin shapes of each supply. That is inside the 2% limit but about twice the 1% the grid was
+       designed for, which leaves little for the DSP grid
    * - DR-14
      - Anchor A has miscorrected two bits. The column of the first bit reverts A, and the column of
        the second, read before the reversal landed, flips the second bit in the next batch or later,

@@ -351,8 +351,8 @@ Routing
 * The flow's own repair after global routing (``SKIP_INCREMENTAL_REPAIR=1``) is off, because it
   includes timing repair, which has no working bound while timing is far from closed.
   ``global_route_repair.tcl`` repairs slew, capacitance and fanout alone on the global-route
-  parasitics, legalizes the new buffers with padding and routes the changed nets again. It was
-  added after the first full pass, which it did not yet run in.
+  parasitics, legalizes the new buffers with padding and routes the changed nets again. In run R15
+  it inserted 948 buffers for 447 slew misses.
 * Filler cells follow detailed routing. The platform has no metal fill rules for ASAP7.
 
 Finishing and GDS
@@ -533,6 +533,14 @@ The first attempt at the clock tree stage repaired setup with ``-max_iterations 
 went past iteration 560 in 40 minutes with WNS stuck at -1,797 ps, and the stage was stopped, so
 setup repair after the tree is now off (``SETUP_REPAIR``). The slew misses come from the placement
 stage and grow with the global-route parasitics, because the repair after global routing was off,
-which ``global_route_repair.tcl`` now addresses. Filler cells, the final report, the GDS and the route
-check have not run on the full design yet, so the share of trunk wire on M5 to M7 and the signal
-shapes on reserved tracks have no full-size figure.
+which ``global_route_repair.tcl`` now addresses.
+
+Full pass of the frozen RTL
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R15 took the CI placement of the frozen RTL through every later stage to the GDS, with detailed
+routing bounded at four iterations (91,193, 22,580, 19,498 and 891 violations, 97 minutes on twelve
+threads, 31.6 GB). Global routing had no overflow, and the final database holds 477,545 instances,
+272,819 of them fill. The run record gives the whole sign-off run on it, the own checks, and the fix
+that each class of miss needs. No signal shape lies on a reserved M7 track, and 98.46% of the clock
+trunk wire lies on M5 to M7.

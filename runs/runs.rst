@@ -22,11 +22,15 @@ R11    registered schedule         dcefa3d  detail place  -2,690  -14,904 ns   .
 R12    veto restructure (branch)   cd23a11  synthesis     -482    .            .       .         .      .
 R13    CI run, scan ports          7563876  global place  .       .            .       0.099     .      22,987
 R14    first full pass, 1 core     73cf5e3  global route  -2,609  -19,655 ns   -7.5    0         .      .
+R15    full pass, whole sign-off   ac3292e  sign-off      -2,953  -17,320 ns   -11.0   0         891    25,974
+R16    veto restructure on main    3c115a3  detail place  -2,268  -8,955 ns    .       .         .      .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. Area is
 standard-cell area without the macros' own 5,504 um2 of Liberty area (their placed outlines take 5,618 um2). At floorplan and later the area is the outline script's,
-with synthesis buffers removed and every flop counted as SDFHx1.
+with synthesis buffers removed and every flop counted as SDFHx1. R15's figures are the sign-off run's
+(setup at SS, hold at FF, routed parasitics), its DRC count is the detailed router's, and its area
+is the final standard-cell area without fill.
 
 Records:
 
@@ -43,3 +47,6 @@ Records:
 * ``r13_ci_run_scan_ports.rst``: R13, the CI run with stitched chains, the scan ports' budgets, and
   the own checks on its results.
 * ``r14_first_full_pass.rst``: R14, the first pass through the clock tree, global and detailed routing.
+* ``r15_full_pass.rst``: R15, the frozen RTL through routing and the GDS, and the whole sign-off run.
+* ``r16_veto_restructure_on_main.rst``: R16, the veto restructure merged into main's RTL, its timing
+  and the mutant draw that keeps it off main.

@@ -7,60 +7,75 @@ marked bits and an anchor veto, and sends 64 corrected bits per cycle on its eas
 after they arrived. It is one flat ASAP7 block at 1.1 GHz with three `fakeram_256x128` hard-bit banks
 and five `fakeregfile_128x64` state banks, and an AHB-Lite slave on a 400 MHz fabric clock.
 
-![Placement of the slice, coloured by unit](doc/img/placed.png)
+![Routed layout of the slice, coloured by unit](doc/img/layout.png)
 
-Placement after detailed placement, run R11 (see runs/), commit dcefa3d, NUM_CORES 1, made by `make picture`. Blue ingress,
-green decode engines, red veto unit, purple state-bank ports, brown hard-bit ports, pink egress, olive
-AHB slave, dark grey macros (five state banks along the south edge, in pairs, three hard-bit banks in
-the east third), light grey buffers.
+Cells of the routed database of run R15 (RTL of 6577931, the RTL freeze), made by `make picture`. Blue
+ingress, green decode engines, red veto unit, purple state-bank ports, brown hard-bit ports, pink
+egress, olive AHB slave, dark grey macros (five state banks along the south edge, three hard-bit banks
+in the east third), light grey buffers.
 
 ## Status
 
-The design is **not signed off**. The RTL, the reference model and the testbench are complete at
-full size, the bench passes every run, and the flow runs through detailed placement with scan chains
-stitched after global placement. Hooks for the clock tree, routing and GDS are written. A first pass
-on the placement of an older commit reached detailed routing (run R14), and no routed database of
-this RTL exists yet. Timing, size and the physical sign-off are open.
+The design is **not signed off**. The RTL is frozen at 6577931 (doc/spec.rst, "RTL freeze"). The
+reference model, the testbench and the RTL are complete at full size, and the bench passes every run.
+The frozen RTL went through the whole flow to a GDS and a whole `signoff` run (run R15), whose
+routing check was still running when this was written. Equivalence, crossings, structure and the
+gate-level runs pass on the routed netlist. The comparison with the RTL, timing, slew, size, DRC and
+LVS are open, as the table and signoff/pending give.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI R13, 7563876 |
-| throughput | 64 bits per cycle | 64.000 (workload run) | CI R13, 7563876 |
-| bench runs | all pass | 12 of 12 | CI R13, 7563876 |
-| mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | CI R13, 7563876 |
-| coverage | 90% lines and branches | 98.5%, 97.3% | `make coverage`, b041772 |
-| synthesized cells | at most 153,000 (1.5 x 102,000) | 191,185 at NUM_CORES 1 | R11, dcefa3d |
-| setup slack, SS, func | at least 0 ps, and -45 ps (5%) at placement | -2,690 ps after detailed placement, no repair_timing | R11, dcefa3d |
-| utilization at placement | 52 +/- 0.5% | 52.09% | CI floorplan check, R13, 7563876 |
-| outline | 2:1, long side east-west | 340.20 x 170.10 um | R11, dcefa3d |
-| SLVT share | at most 32% of cells | 13.57% after placement | own Vt check, 73cf5e3 |
-| scan chains | 16, 15 on clk and 1 on hclk | 16 stitched and traced | CI floorplan check, R13, 7563876 |
-| control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R13, 7563876 |
-| scan shift through every chain | passes | 16 of 16 chains flushed (netlist after global placement) | own scan shift, R13, 7563876 |
+| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | whole run R15, ac3292e |
+| throughput | 64 bits per cycle | 64.000 (workload run) | whole run R15, ac3292e |
+| bench runs, RTL and both gate-level netlists | all pass | 12 of 12, and gatesim 24 of 24 | whole run R15, ac3292e |
+| mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | whole run R15, ac3292e |
+| coverage | 90% lines and branches | 98.5%, 97.3% | whole run R15, ac3292e |
+| equivalence, crossings, structure | pass | pass | whole run R15, ac3292e |
+| routed netlist against the RTL (rtl) | pass | 40 of 20,883 registers differ | whole run R15, ac3292e |
+| cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 | whole run R15, ac3292e |
+| setup slack, func | at least 0 ps | -2,953 ps at SS, -1,871 at TT, -1,301 at FF | whole run R15, ac3292e |
+| hold slack | at least 0 ps | -11.0 ps at FF, 88 endpoints | whole run R15, ac3292e |
+| slew | at most 0.32 ns | 4,989 pins over at SS | whole run R15, ac3292e |
+| detailed routing | no violation | 891 after four iterations (bounded) | R15 |
+| DRC, LVS | clean | 73 judged markers, 71 shorts | whole run R15, ac3292e |
+| utilization at placement | 52 +/- 0.5% | 52.06% | own check, R15 |
+| outline | 2:1, long side east-west | 339.66 x 169.83 um | R15, frozen in flow/config.mk |
+| SLVT share | at most 32% of cells | 13.12% | own Vt check, R15 |
+| clock trunk on M5 to M7 | 100% | 98.46% | own manufacturability report, R15 |
+| scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R15 |
+| control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
+| CI | green, aim 20 minutes | green in 43 minutes | clean clone of 0fb8550 |
 
 What is closed:
 
-* Specification, interface and design review table, DR-1 to DR-18 (doc/).
+* Specification, interface and design review table, DR-1 to DR-19 (doc/). DR-19 is open.
 * Bit-exact reference model, encoder and channel, with a case generator (model/, tests/cases/).
-* RTL of every unit at full size, NUM_CORES = 1 (rtl/), own macro models (models/).
+* RTL of every unit at full size, NUM_CORES = 1 (rtl/), own macro models (models/), frozen.
 * Self-checking testbench with twelve runs (tb/), run by `signoff` as bench.
-* Constraints for modes `func` and `shift` (constraints/), the flow through detailed placement with
-  our floorplan, power grid, padding, reserved M7 tracks, scan swap and scan stitching (flow/).
+* Constraints for modes `func` and `shift` (constraints/), and the flow from synthesis to the GDS
+  with our floorplan, power grid, padding, reserved M7 tracks, scan swap and stitching, clock tree and
+  routing hooks (flow/).
+* The sign-off configuration with its crossing and structure entries. Equivalence, crossings,
+  structure, gate-level simulation, the bench, mutants and coverage pass on the routed design.
 * The project's own sign-off scripts: manufacturability report, Vt mix, utilization, four-state run
   and scan shift simulation (scripts/, `make own-checks`), each seen to fail on a bad input
   (`make own-checks-rejects`).
 
 What is open is listed with its figure in signoff/pending. The largest items:
 
-* Timing: the V2 decision chain of the veto unit and the reversal undo miss 909 ps by far after
-  placement. A restructure that reaches -482 ps at synthesis is kept off main because its mutant draw
-  falls below the bar (run R12).
+* Timing. The state and correction queue pushes behind the veto's V2 chain and the reversal undo
+  miss by 2.95 ns at SS. A restructure of the veto unit gains 480 ps after placement but is kept off
+  main, because its mutant draw falls below the bar (runs R12 and R16).
+* Routing was bounded at four detailed-route iterations to leave time for the sign-off run, so 891
+  violations remain, which the LVS shorts and most DRC markers follow. The M8 grid leaves short
+  pieces at the hard-bit macros.
+* The rtl check misses bit 16 of two unreset veto registers, which synthesis makes constant.
 * Size: the design is about four times the planned 51,000 instances. Most of it is storage that the
   plan fixes (two column buffers of 8,448 flops, 3,840 veto flags, eight queues).
-* Clock tree, routing, GDS, the whole sign-off run and RTL freeze. The clock trunk keeps the default
-  width on M5 to M7 with double spacing, because the kit's width rules there forbid double width
-  (run R14).
-* CI takes about 45 minutes, over the 20-minute aim, most of it synthesis.
+* The clock trunk keeps the default width on M5 to M7 with double spacing, because the kit's width
+  rules there forbid double width (run R14), and 1.5% of its wire lies on M2 to M4.
+* A short `rst_n` pulse can go unseen by the bus side (DR-19).
+* CI takes about 43 minutes, over the 20-minute aim, most of it synthesis.
 
 ## Running
 
@@ -69,10 +84,10 @@ in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, OpenROAD, KLayout's Pytho
 3.11. Nothing else is installed. `build/` holds every result and is never committed.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model self-test, checks that the
-committed cases equal freshly generated ones, runs `signoff` on lock, design, bench and mutants,
-and, beside that, the flow through global placement with the floorplan and scan-chain check (and
-its rejections of bad databases), then `signoff run --early` on the placed database. It passed in
-45 minutes on a clean clone of 250ce84 (run R13), most of it synthesis and global placement, over
+committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
+coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
+check (and its rejections of bad databases), then `signoff run --early` on the placed database. It
+passed in 43 minutes on a clean clone of 0fb8550, most of it synthesis and global placement, over
 the 20-minute aim.
 
 | target | what it does |
