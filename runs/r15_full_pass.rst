@@ -98,14 +98,24 @@ tree at ac3292e (RTL of 6577931). Its lines, shortened:
    FAIL  macros       11 of 12 items passed, 6032 s   (stale pending row only)
    FAIL  ir           2 of 3 items passed, 6665 s     (stale pending row only)
            note: static, with ideal supplies: VDD over its 65 pin shapes on M9
-   (routing: still running when this record was written, after about an hour; it had reported
-   markers tile by tile, 76 in one tile of the engine area, shorts on M2 among them)
+   OPEN  routing      3 of 27 items passed, 8246 s
+           fail rules/Lef58EolKeepOut/M2: 285 ..., fail rules/Short/M3: 187, Metal_Spacing/M3: 82,
+           Metal_Spacing/M6: 70, Short/M2: 71 and 19 more rules
+           fail shorts: 248 shorts: engines[0].engine/cores[0].core/net8358 to ...
+           (opens: 0 of 196942 signal nets open; top_layer: 0 nets above M7)
+   PASS  goals        3 of 3 items passed, 0 s
+   FAIL  record       0 of 1 items passed, 0 s   (stale pending row only)
+           note: 18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL lilyturf_fec (not signed off): 9 passed; failed: gatesim, equiv, structure,
+   crossings, placement, macros, grid, antenna, power, ir, corners, parasitics, clocks, record; open:
+   size, rtl, routing, drc, lvs, slack, electrical; not applicable: frozen, rebuilt, levels, faults
 
 Each FAIL marked "stale pending row only" is the run's rule that a pending row under which nothing
 fails must be removed: the check passed on its own items, since the pending list was written before
 any routed database existed. The pending list now holds only what failed on its figures. The static
-IR drop was 1.90% on VDD and 1.89% on VSS at 0.115 W (ideal supplies at the 65 M9 pin shapes of
-each net).
+IR drop was 1.90% on VDD and 1.89% on VSS at 114.9 mW on the workload (ideal supplies at the 65 M9
+pin shapes of each net). The whole run took 8,246 s on eight jobs, most of it in the routing check,
+and wrote its figures to runs/signoff.csv.
 
 Our own checks (``make own-checks``) and the route check on the same database:
 

@@ -18,8 +18,9 @@ in the east third), light grey buffers.
 
 The design is **not signed off**. The RTL is frozen at 6577931 (doc/spec.rst, "RTL freeze"). The
 reference model, the testbench and the RTL are complete at full size, and the bench passes every run.
-The frozen RTL went through the whole flow to a GDS and a whole `signoff` run (run R15), whose
-routing check was still running when this was written. Equivalence, crossings, structure and the
+The frozen RTL went through the whole flow to a GDS and a whole `signoff` run (run R15). Its verdict
+is FAIL, and every failed check there failed only on a pending row that the routed figures made stale
+(the pending list now follows the figures). Equivalence, crossings, structure and the
 gate-level runs pass on the routed netlist. The comparison with the RTL, timing, slew, size, DRC and
 LVS are open, as the table and signoff/pending give.
 
@@ -37,7 +38,7 @@ LVS are open, as the table and signoff/pending give.
 | hold slack | at least 0 ps | -11.0 ps at FF, 88 endpoints | whole run R15, ac3292e |
 | slew | at most 0.32 ns | 4,989 pins over at SS | whole run R15, ac3292e |
 | detailed routing | no violation | 891 after four iterations (bounded) | R15 |
-| DRC, LVS | clean | 73 judged markers, 71 shorts | whole run R15, ac3292e |
+| routing, DRC, LVS | clean | 866 rule violations and 248 shorts, 73 judged DRC markers, 71 LVS shorts | whole run R15, ac3292e |
 | utilization at placement | 52 +/- 0.5% | 52.06% | own check, R15 |
 | outline | 2:1, long side east-west | 339.66 x 169.83 um | R15, frozen in flow/config.mk |
 | SLVT share | at most 32% of cells | 13.12% | own Vt check, R15 |
