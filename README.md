@@ -45,7 +45,7 @@ LVS are open, as the table and signoff/pending give.
 | clock trunk on M5 to M7 | 100% | 98.46% | own manufacturability report, R15 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R15 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
-| CI | green, aim 20 minutes | green in 43 minutes | clean clone of 0fb8550 |
+| CI | green, aim 20 minutes | green in 42 minutes | clean clones of 0fb8550 and 85b5595 |
 
 What is closed:
 
