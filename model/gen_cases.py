@@ -34,6 +34,7 @@ EVENT_BUS_RESET = 4
 EVENT_SNAP = 6
 
 POWER_ON_RESET = 16
+RESET_LOW_MINIMUM = 4
 STREAM_START = 160
 CTRL_LEAD = 100
 STATUS_DELAY = 48
@@ -77,6 +78,7 @@ class Case:
         self.events = []
         self.streams = []
         self.falling_edges = []
+        self.released = None
         self.scan_ranges = []
         self.snap_cycles = []
         self.quiet_snaps = []
@@ -142,9 +144,16 @@ class Case:
     def decode_start(self, stream, n):
         return self.block_start(stream, n) - 8
 
-    def core_reset(self, low_cycles):
+    def falling_edge(self, low_cycles):
+        require(low_cycles >= RESET_LOW_MINIMUM,
+                f"rst_n low for {low_cycles} cycles, the interface asks for {RESET_LOW_MINIMUM} or more")
         falling = len(self.pins)
         self.falling_edges.append(falling)
+        self.released = falling + low_cycles
+        return falling
+
+    def core_reset(self, low_cycles):
+        falling = self.falling_edge(low_cycles)
         for index in range(low_cycles):
             start = 1 if index in (5, low_cycles // 2) else 0
             self.pins.append((0, start, self.random.getrandbits(64), self.random.getrandbits(64)))
@@ -156,8 +165,7 @@ class Case:
     # The pin then reaches the core at the next edge, so an rx_start in the last low line is ignored and one
     # in the first high line is accepted.
     def core_reset_scan(self, low_cycles):
-        falling = len(self.pins)
-        self.falling_edges.append(falling)
+        falling = self.falling_edge(low_cycles)
         for index in range(low_cycles):
             start = 1 if index in (5, low_cycles // 2, low_cycles - 1) else 0
             self.pins.append((0, start, self.random.getrandbits(64), self.random.getrandbits(64)))
@@ -176,6 +184,12 @@ class Case:
         self.event(self.decode_start(stream, n) - lead, EVENT_WRITE, ADDRESS_CTRL, value)
         stream["schedule"][n] = value
 
+    # The bus side sends CTRL again 8 to 11 cycles after the core leaves reset (three hclk edges and the core's
+    # synchronizer). A stream that starts at once is running by then, so the value takes effect at block 2.
+    def resend_ctrl(self, stream, value):
+        require(stream["start"] - self.released <= 2, "the stream does not start right after the reset")
+        stream["schedule"][2] = value
+
     def status(self, stream, n, delay=STATUS_DELAY):
         self.event(self.decode_start(stream, n) + delay, EVENT_READ_BLOCK, ADDRESS_STATUS, n << 16)
 
@@ -183,6 +197,11 @@ class Case:
 
     def run_model(self, num_cores, trace=None, probes=None):
         controls = [(stream["initial"], stream["schedule"]) for stream in self.streams]
+        self.probed = {}
+        self.model, self.expected, self.counter_values = self.simulate(num_cores, controls, trace, probes or {})
+        return self.model
+
+    def simulate(self, num_cores, controls, trace=None, probes=None):
         model = Slice(num_cores=num_cores, controls=controls, trace=trace)
         expected = []
         reset_lines = set()
@@ -190,7 +209,6 @@ class Case:
             reset_lines.update(range(edge, edge + 3))
         counter_values = []
         probes = probes or {}
-        self.probed = {}
         for cycle, pin in enumerate(self.pins):
             if cycle in probes:
                 self.probed[cycle] = probes[cycle](model)
@@ -198,10 +216,7 @@ class Case:
             check = 0 if cycle in reset_lines else 1
             expected.append((check << 66) | (valid << 65) | (start << 64) | data)
             counter_values.append(dict(model.counters))
-        self.model = model
-        self.expected = expected
-        self.counter_values = counter_values
-        return model
+        return model, expected, counter_values
 
     # END OF CASE
 
@@ -424,6 +439,10 @@ def check_first_set(case, stream_index):
     return wrong
 
 
+SHORT_RESET_CTRL = 0x2D
+SHORT_RESET_BEATS = 90
+
+
 def build_reset_core():
     case = Case("reset_core", 202)
     case.idle_until(STREAM_START)
@@ -441,7 +460,7 @@ def build_reset_core():
     case.event(second["start"], EVENT_SNAP, ADDRESS_SNAP, 0)
     case.event(second["start"] + 20, EVENT_READ, 0x028, 0)
     case.event(second["start"] + 40, EVENT_READ, 0x010, 0)
-    second["schedule"][2] = 0x3F
+    case.resend_ctrl(second, 0x3F)
     case.status(second, 2)
     case.event(case.decode_start(second, 2) + 80, EVENT_READ, ADDRESS_CTRL, 0x3F)
     channel = Channel(24, 0.005, 0.5, 0.003)
@@ -464,7 +483,7 @@ def build_reset_core():
     case.event(third["start"], EVENT_SNAP, ADDRESS_SNAP, 0)
     case.event(third["start"] + 20, EVENT_READ, 0x028, 0)
     case.event(third["start"] + 40, EVENT_READ, 0x010, 0)
-    third["schedule"][2] = 0x4F
+    case.resend_ctrl(third, 0x4F)
     case.status(third, 2)
     case.event(case.decode_start(third, 2) + 80, EVENT_READ, ADDRESS_CTRL, 0x4F)
     channel = Channel(26, 0.005, 0.5, 0.003)
@@ -472,10 +491,31 @@ def build_reset_core():
     noisy_blocks(case, third, scan_data, channel)
     case.flush_to(third, scan_data + 8)
     case.finish_with_counters(third, scan_data + 7)
+
+    # SHORTEST RESET
+    # Trials are off when rst_n falls for the shortest time allowed. They are off again after the reset only if
+    # the bus side saw the core in reset and sent CTRL again, because the core itself returns to 0x2F.
+    case.ctrl(third, 14, SHORT_RESET_CTRL)
+    case.status(third, 14)
+    case.flush_to(third, 14)
+    sent = case.flush_block(third)
+    case.send_partial(third, sent, [0] * 128, SHORT_RESET_BEATS)
+    short_falling = case.core_reset(RESET_LOW_MINIMUM)
+    fourth = case.start_stream(transmitter=third["transmitter"])
+    case.resend_ctrl(fourth, SHORT_RESET_CTRL)
+    case.status(fourth, 2)
+    channel = Channel(28, 0.005, 0.5, 0.003)
+    short_data = 4
+    noisy_blocks(case, fourth, short_data, channel)
+    case.flush_to(fourth, short_data + 8)
+    case.finish_with_counters(fourth, short_data + 7)
+
     case.data_blocks = data
     case.scan_data_blocks = scan_data
+    case.short_data_blocks = short_data
     case.falling = falling
     case.scan_falling = scan_falling
+    case.short_falling = short_falling
     return case
 
 
@@ -491,20 +531,51 @@ def check_reset_core(case):
     counters = case.snap_values_list[0]
     require(counters["CORR_BITS"] > 0, "no corrections counted after the reset")
     third = case.streams[2]
-    require(case.model.streams_started == 3, "the model did not start the stream after the scan-mode reset")
+    require(case.model.streams_started == 4, "the model did not start a stream after every reset")
     require(third["start"] == case.scan_falling + 80, "rx_start is not in the first cycle after the scan-mode reset")
     require(case.scan_at(case.scan_falling) and not case.scan_at(len(case.pins) - 1), "scan mode not where intended")
     controls = [item for item in case.model.events if item["kind"] == "control" and item["stream"] == 3]
-    require([(item["block"], item["value"]) for item in controls] == [(2, 0x4F)], "controls after the scan-mode reset")
+    require([(item["block"], item["value"]) for item in controls] == [(2, 0x4F), (14, SHORT_RESET_CTRL)],
+            "controls after the scan-mode reset")
     second_out = sum(1 for item in case.model.events if item["kind"] == "decision" and item["stream"] == 2)
     require(second_out > 0, "no decision in the second stream")
     scan_residual = sum(case.residual_errors(3, block) for block in range(1, case.scan_data_blocks + 1))
     scan_counters = case.snap_values_list[1]
     require(scan_counters["CORR_BITS"] > 0, "no corrections counted after the scan-mode reset")
-    wrong = [check_first_set(case, index) for index in (2, 3)]
+
+    # SHORTEST RESET
+    fourth = case.streams[3]
+    require(fourth["start"] == case.short_falling + RESET_LOW_MINIMUM + 2,
+            "rx_start is not in the first cycle after the shortest reset")
+    require(not case.scan_at(case.short_falling), "the shortest reset is in scan mode")
+    controls = [item for item in case.model.events if item["kind"] == "control" and item["stream"] == 4]
+    require([(item["block"], item["value"]) for item in controls] == [(2, SHORT_RESET_CTRL)],
+            "controls after the shortest reset")
+    trials = [item for item in case.decisions(stream_index=4) if item["outcome"] == "accepted"
+              and item["attempt"] != "base"]
+    require(not trials, f"{len(trials)} trials accepted with TRIAL_EN at 0")
+
+    # The same pins with the core left at the reset value, as when the bus side misses the reset.
+    controls = [(stream["initial"], stream["schedule"]) for stream in case.streams]
+    controls[3] = (CTRL_RESET, {})
+    missed, missed_expected, missed_counters = case.simulate(case.num_cores, controls)
+    missed_trials = [item for item in missed.events if item["kind"] == "decision" and item["stream"] == 4
+                     and item["outcome"] == "accepted" and item["attempt"] != "base"]
+    require(missed_trials, "the reset value would accept no trial after the shortest reset")
+    differing = [cycle for cycle in range(fourth["start"], len(case.pins))
+                 if missed_expected[cycle] != case.expected[cycle]]
+    require(differing, "the output after the shortest reset does not depend on the resent CTRL")
+    snap = case.snap_cycles[-1]
+    require(missed_counters[snap]["CORR_BITS"] != case.counter_values[snap]["CORR_BITS"],
+            "CORR_BITS after the shortest reset does not depend on the resent CTRL")
+    short_residual = sum(case.residual_errors(4, block) for block in range(1, case.short_data_blocks + 1))
+
+    wrong = [check_first_set(case, index) for index in (2, 3, 4)]
     return (f"after the reset: {residual} errors left, counters {counters}; after the scan-mode reset: "
-            f"{scan_residual} errors left, counters {scan_counters}; K(1) never decoded, against a zero "
-            f"block it would flip {wrong} right bits of B(1)")
+            f"{scan_residual} errors left, counters {scan_counters}; after the shortest reset: "
+            f"{short_residual} errors left with trials off, {len(missed_trials)} trials and {len(differing)} "
+            f"output cycles apart had CTRL not been sent again; K(1) never decoded, against a zero block it would "
+            f"flip {wrong} right bits of B(1)")
 
 
 # RESET OF THE AHB SIDE
