@@ -6,7 +6,8 @@ three directions: ordinary operation, limits and mode changes, and budgets. Each
 the failing case, its severity, the fix in the specification and the test or run that covers it. A
 finding stays open until its test or run has passed, and the last column says where it stands.
 
-DR-19 was found while the crossing entries of the sign-off configuration were written, and is open.
+DR-19 was found while the crossing entries of the sign-off configuration were written. It is fixed by
+a minimum low time of ``rst_n`` in the specification, with the RTL unchanged.
 
 DR-14 to DR-18 come from a second review of the plan, made once the RTL was written. One of them
 held (DR-17) and was fixed. The other four describe failures that rules of the plan already prevent.
@@ -174,8 +175,11 @@ checked that each fails once its rule is taken out of the reference model.
        so the core reset state never reaches the bus side. The core's controls return to their reset
        value while ``CTRL`` is not sent again, against the interface's rule for ``rst_n`` rising.
      - serious
-     - Not fixed yet. Either the specification gives ``rst_n`` a minimum low time of at least four
-       ``clk`` cycles, or the core stretches its reset state until the bus side has seen it.
-     - none; every bench run holds ``rst_n`` low for 16 cycles, and the sign-off crossing check does
-       not judge pulse width
-     - open
+     - ``rst_n`` must be held low for at least four ``clk`` cycles (specification, "Clocks, resets
+       and domains", and the interface's "Resets"). The core then stays in reset for at least three
+       cycles (2.73 ns), longer than an ``hclk`` period plus the synchronizer flop's window.
+     - bench run ``reset_core``, whose last reset is a four-cycle pulse in mid-traffic after a CTRL
+       write of ``TRIAL_EN`` 0, checked by the STATUS read of block 2 and the output
+     - fixed; passed on c6f3b99. With a pulse of one or two cycles the run fails on the STATUS read
+       and the output at each phase tried where the core reset lies between two ``hclk`` edges
+       (testbench notes, "Short ``rst_n`` pulses")

@@ -8,11 +8,11 @@ seen at the ports and registers. The decoding itself is in the specification (do
 Ports
 -----
 
-=================  =====  =====  ======  ================================================
+=================  =====  =====  ======  ================================================================
 port               dir    width  clock   function
-=================  =====  =====  ======  ================================================
+=================  =====  =====  ======  ================================================================
 ``clk``            in     1      .       core clock, 1.1 GHz
-``rst_n``          in     1      async   core reset, active low
+``rst_n``          in     1      async   core reset, active low, held low for four ``clk`` cycles or more
 ``rx_data``        in     64     clk     hard bits, one beat per cycle
 ``rx_mark``        in     64     clk     low-reliability marks, same layout as ``rx_data``
 ``rx_start``       in     1      clk     1 on beat 0 of row 0 of a block
@@ -35,7 +35,7 @@ port               dir    width  clock   function
 ``scan_mode``      in     1      .       scan mode, 0 in function
 ``scan_in``        in     16     clk     scan chain inputs, chain 15 on ``hclk``
 ``scan_out``       out    16     clk     scan chain outputs, chain 15 on ``hclk``
-=================  =====  =====  ======  ================================================
+=================  =====  =====  ======  ================================================================
 
 Every input is registered at the pins or goes to a synchronizer, and every ``tx_`` output comes
 straight from a register.
@@ -129,6 +129,11 @@ to know.
 
 Resets
 ------
+
+``rst_n`` must be held low for at least four ``clk`` cycles. A shorter pulse can reset the core while
+the AHB side never sees ``CORE_RESET``, and the core then runs with the reset value of CTRL, which is
+not sent again. The specification derives the minimum from the clock periods ("Clocks, resets and
+domains").
 
 ============================  ==================================================================
 event                         outcome

@@ -481,6 +481,12 @@ shift  both      10 ns    mode shift
 * ``rst_n`` is asynchronous at its pin and passes a two-flop synchronizer. The synchronized reset then
   resets the core flops synchronously, because ASAP7 scan flops have no asynchronous reset.
   ``scan_mode`` selects ``rst_n`` directly.
+* ``rst_n`` must be held low for at least four ``clk`` cycles (3.64 ns). Because the pin is
+  asynchronous, the core synchronizer can lose one of these cycles, so the core stays in reset for at
+  least three cycles (2.73 ns). That is one ``hclk`` period plus 227 ps, so the first flop of the
+  synchronizer that takes the core reset state into ``hclk`` samples it at least once clear of its
+  setup and hold window (under 60 ps at SS) and of a metastable sample at either edge. Three cycles low
+  would guarantee only 1.82 ns, which can fall between two ``hclk`` edges.
 * ``rx_start`` is accepted when sampled at the third rising edge of ``clk`` after ``rst_n`` rises, or
   later. After the first accepted ``rx_start`` the slice runs on its own count; a later ``rx_start``
   that does not fall on T_n is counted in ``SYNC_ERR`` and otherwise ignored.
@@ -493,8 +499,8 @@ shift  both      10 ns    mode shift
 * The core reset state is synchronized into ``hclk``. While the core is in reset, the AHB side
   answers core registers at once with zero, and holds control values to send.
 * After a core reset the core's controls are the reset values until the AHB side sends every control
-  value again, which it does when the core leaves reset. After ``hresetn`` the AHB registers return to
-  their reset values and are sent to the core.
+  value again, which it does when it sees the core leave reset. After ``hresetn`` the AHB registers
+  return to their reset values and are sent to the core.
 
 Clock gates (``clock_gate``, an ICG cell with ``scan_en`` on its test enable) sit on the column
 syndrome and column mark buffers, the veto flag groups of each bank and the AHB registers.

@@ -129,7 +129,9 @@ run                  what it covers
 ===================  ==============================================================
 workload             sustained traffic, the steady window and its throughput
 reset_core           ``rst_n`` alone in mid-traffic, ``rx_start`` and a bus access in
-                     the first cycle after it, once with ``scan_mode`` at 0 and once at 1
+                     the first cycle after it, once with ``scan_mode`` at 0 and once at 1,
+                     then ``rst_n`` low for the four-cycle minimum with ``TRIAL_EN`` at 0,
+                     which stays 0 after the reset only if CTRL is sent again
 reset_ahb            ``hresetn`` alone in mid-traffic, a bus access in the first cycle
                      after it
 controls             threshold and enable changes in mid-traffic, ``STATUS`` checked
@@ -149,7 +151,7 @@ marks_anchors        exact conflict counts against ``THRESH`` 2, 3 and 5, and ev
 Results
 -------
 
-``make bench`` on commit 6061048 (NUM_CORES 1) ran ``signoff run --only lock,design,bench`` on the
+``make bench`` on commit c6f3b99 (NUM_CORES 1) ran ``signoff run --only lock,design,bench`` on the
 RTL, macro models and cases of that commit. It builds the bench with Verilator (``--x-initial
 unique``, ``--x-assign unique``, ``+verilator+seed+1``) and runs every case at ``+period_ns=0.909``.
 Every run passed.
@@ -157,25 +159,26 @@ Every run passed.
 ===================  ======  ========  =====  ======  =======  ======
 run                  cycles  compared  valid  blocks  latency  cpu s
 ===================  ======  ========  =====  ======  =======  ======
-workload             7328    7325      5624   22      1544     0.67
-reset_core           9735    9726      4781   20      1544     0.92
-reset_ahb            5280    5277      3576   14      1544     0.40
-controls             6304    6301      4600   18      1544     0.57
-queue_fill           6048    6045      4344   17      1544     0.56
-dr1_build_route      3744    3741      2040   8       1544     0.28
-dr2_retired_anchor   3744    3741      2040   8       1544     0.30
-dr5_reversal_word    3488    3485      1784   7       1544     0.29
-dr6_stale            4000    3997      2296   9       1544     0.31
-dr7_edge_rows        5792    5789      4088   16      1544     0.47
-heavy_reset          5778    5772      2488   10      1544     0.49
-marks_anchors        20640   20637     18936  74      1544     1.58
+workload             7328    7325      5624   22      1544     0.64
+reset_core           13415   13403     6911   29      1544     0.88
+reset_ahb            5280    5277      3576   14      1544     0.36
+controls             6304    6301      4600   18      1544     0.48
+queue_fill           6048    6045      4344   17      1544     0.51
+dr1_build_route      3744    3741      2040   8       1544     0.27
+dr2_retired_anchor   3744    3741      2040   8       1544     0.34
+dr5_reversal_word    3488    3485      1784   7       1544     0.31
+dr6_stale            4000    3997      2296   9       1544     0.33
+dr7_edge_rows        5792    5789      4088   16      1544     0.45
+heavy_reset          5778    5772      2488   10      1544     0.48
+marks_anchors        20640   20637     18936  74      1544     1.34
 ===================  ======  ========  =====  ======  =======  ======
 
 Compared counts the cycles with the check bit at 1, valid those of them with ``tx_valid`` expected at
 1, blocks the blocks that left with ``tx_start``, and latency is the same for every block of the run.
 The error probe ran in every run. The workload run printed ``FIGURE bits_per_cycle 64.000`` over a
-steady window from 1548.9 ns to 6661.2 ns. Sign-off reported 6.8 s of simulation for the twelve
-runs together, on a shared machine.
+steady window from 1548.9 ns to 6661.2 ns. Sign-off reported 6.4 s of simulation for the twelve
+runs together, on a shared machine. Only reset_core changed from the run on commit 6061048, by its
+fourth stream.
 
 Bench on bad input
 ~~~~~~~~~~~~~~~~~~
@@ -197,6 +200,42 @@ dr5_reversal_word, expected.hex one line short          refused before the run, 
 dr7_edge_rows, first accepted ``rx_start`` removed      output late from cycle 1704, stopped after
                                                         five mismatches, BENCH FAIL
 ======================================================  ===============================================
+
+Short ``rst_n`` pulses
+~~~~~~~~~~~~~~~~~~~~~~
+
+The last reset of reset_core holds ``rst_n`` low for the four-cycle minimum, with ``TRIAL_EN`` at 0
+before it. To show that the run catches a reset that the AHB side misses, we generated reset_core
+outside the repository with that pulse shortened, moved it one cycle at a time against ``hclk``, and
+ran the bench build of c6f3b99 on each copy.
+
+==============================  ======  ==================================================================
+pulse                           phases  what the bench printed
+==============================  ======  ==================================================================
+1 cycle, ``rx_start`` one       4       BENCH FAIL at the 2 phases where no ``hclk`` edge falls in the
+cycle later than in the case            one cycle of core reset. The STATUS read of block 2 returned
+                                        0x000e0000 (the block of the write before the reset), and the
+                                        output stopped at five ``MISMATCH`` lines from cycle 11892, each
+                                        equal to the model's output with CTRL left at its reset value.
+                                        BENCH PASS at the other 2 phases
+1 cycle, as in the case         5       BENCH FAIL at every phase. The same two failures at the 3 phases
+                                        that ``hclk`` misses, and at all 5 a latency of 1288 for the
+                                        blocks after the reset (see below)
+2 cycles                        13      BENCH FAIL at 3 phases, with the same STATUS read and mismatches,
+                                        BENCH PASS at 10
+3 cycles                        13      BENCH PASS at every phase
+==============================  ======  ==================================================================
+
+The phases that failed are those where the one or two cycles of core reset lie between two ``hclk``
+edges, as the clock edges of the bench give them. Three cycles low always passed, because the
+bench drives ``rst_n`` in step with ``clk`` and the simulation has no setup window. The fourth cycle of
+the minimum covers the asynchronous pin and the window of a real flop.
+
+With a one-cycle pulse and ``rx_start`` on the third line after it, the bench takes that start as
+block 1 and then empties its queue of block starts, which it does three cycles after ``rst_n`` falls.
+Each block that leaves after the reset then pairs with the start of the block after it and reads a
+latency of 1288. Pulses of
+two cycles or more put the first start after the emptying, so the minimum low time rules this out.
 
 Before the RTL existed we also ran the bench against two stand-ins of our own: one with all outputs at
 0, which failed every check that reads an output, and a 1544-cycle delay line with a small register
