@@ -247,9 +247,11 @@ Mutant check
 
 ``signoff run --only mutants -j 3`` on the RTL and cases of commit 6061048 caught 26 of the 30
 mutants drawn over the whole design (86.7 %, bar 85 %) and 19 of the 20 in control logic (95 %, bar
-70 %) in 958 s on three jobs, the same figures as the CI run on commit f7eec49. Each draw follows the
-RTL text, so it moves as the RTL changes. The patterns added for the survivors of earlier draws
-(at NUM_CORES 2 on commit 55c6fea, with the same result) catch these mutants, each checked on its own:
+70 %) in 958 s on three jobs, the same figures as the CI run on commit f7eec49. On commit c7d194d, with
+the fourth stream of reset_core, ``signoff run --only mutants -j 4`` gave the same figures and the
+same five survivors in 778 s. Each draw follows the RTL text, so it moves as the RTL changes. The
+patterns added for the survivors of earlier draws (at NUM_CORES 2 on commit 55c6fea, with the same
+result) catch these mutants, each checked on its own:
 
 * reset_core, scan-mode reset: the pin path of ``reset_sync`` in scan mode.
 * marks_anchors: the ``THRESH`` compare and the count increment of single flag entries, and bits,
