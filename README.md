@@ -49,7 +49,8 @@ LVS are open, as the table and signoff/pending give.
 
 What is closed:
 
-* Specification, interface and design review table, DR-1 to DR-19 (doc/). DR-19 is open.
+* Specification, interface and design review table, DR-1 to DR-19 (doc/). DR-19 is fixed by a minimum
+  `rst_n` low time of four `clk` cycles, which the `reset_core` run covers.
 * Bit-exact reference model, encoder and channel, with a case generator (model/, tests/cases/).
 * RTL of every unit at full size, NUM_CORES = 1 (rtl/), own macro models (models/), frozen.
 * Self-checking testbench with twelve runs (tb/), run by `signoff` as bench.
@@ -75,7 +76,6 @@ What is open is listed with its figure in signoff/pending. The largest items:
   plan fixes (two column buffers of 8,448 flops, 3,840 veto flags, eight queues).
 * The clock trunk keeps the default width on M5 to M7 with double spacing, because the kit's width
   rules there forbid double width (run R14), and 1.5% of its wire lies on M2 to M4.
-* A short `rst_n` pulse can go unseen by the bus side (DR-19).
 * CI takes about 43 minutes, over the 20-minute aim, most of it synthesis.
 
 ## Running
