@@ -97,6 +97,27 @@ signoff: gds
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
+# HAND-OFF VIEWS
+# Abstract LEF, GDS, netlist, SPEF and SDC of the final database, and one timing model per mode and
+# corner, each written in an OpenROAD session of its own (flow/views.tcl).
+VIEWS_DIR ?= $(CURDIR)/build/views
+VIEW_MODES   = func shift
+VIEW_CORNERS = slow fast
+
+.PHONY: views do-views
+
+views: gds
+	$(MAKE) --no-print-directory do-views
+
+do-views:
+	mkdir -p $(VIEWS_DIR)
+	set -e; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$${mode}_$${corner} \
+	        VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR); \
+	    test -s $(VIEWS_DIR)/lilyturf_fec_$${mode}_$${corner}.lib; \
+	done; done
+	for view in lef gds v spef sdc; do test -s $(VIEWS_DIR)/lilyturf_fec.$$view; done
+
 # VERIFICATION
 SIGNOFF = signoff run signoff/lilyturf_fec.toml
 

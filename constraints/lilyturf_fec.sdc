@@ -55,18 +55,26 @@ if {!$scan_free} {
     set_case_analysis $scan_level [get_ports scan_mode]
 }
 
-# ON-CHIP VARIATION
-set_timing_derate -early 0.95
-set_timing_derate -late 1.05
+# The hand-off timing models are written with SDC_VIEW set: the top applies its own derate to their
+# arcs, and a driving cell on the clock port would enter every arc.
+set sdc_view [expr {[info exists ::env(SDC_VIEW)] && $::env(SDC_VIEW) eq "1"}]
 
-# The SRAM macros have a typical view only, so their cells carry twice the derate.
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
-set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+# ON-CHIP VARIATION
+if {!$sdc_view} {
+    set_timing_derate -early 0.95
+    set_timing_derate -late 1.05
+
+    # The SRAM macros have a typical view only, so their cells carry twice the derate.
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+    set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeregfile_128x64]
+    set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeregfile_128x64]
+}
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+if {!$sdc_view} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # PORT BUDGETS

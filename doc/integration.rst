@@ -1,0 +1,87 @@
+Integration notes
+=================
+
+The DSP top places the slice eight times. These notes give what the top needs to place, connect,
+time and check it. The ports and registers themselves are in the interface document.
+
+Status
+------
+
+The slice is not signed off. The views below come from the routed database of run R15 (RTL of the
+freeze, 6577931), which misses setup at every corner and still has routing violations, as the README
+and the pending list give. The views have the final outline and pins, so floorplanning and
+power planning at the top can start from them, while the timing models will change as the
+slice closes.
+
+Views
+-----
+
+``make views`` writes every view into ``build/views/`` from the flow's final database
+(``flow/views.tcl``). ``make do-views`` writes them from the databases at hand, without rebuilding.
+
+=============================  =============================================================
+file                           contents
+=============================  =============================================================
+``lilyturf_fec.lef``           abstract: outline, pins, supply pins on M9, obstructions
+``lilyturf_fec.gds``           layout (the macros have no layout of their own)
+``lilyturf_fec.v``             routed netlist, without fill and taps
+``lilyturf_fec.spef``          parasitics of the routed database
+``lilyturf_fec.sdc``           constraints of both modes (``SIGNOFF_MODE`` func or shift)
+``lilyturf_fec_MODE_CORNER``   timing model for mode func or shift at corner slow (SS) or
+``.lib``                       fast (FF), with a ``.checks`` file of its worst paths
+=============================  =============================================================
+
+Each timing model is written in an OpenROAD session of its own, with only its corner's libraries
+loaded. With several corners in one session, the fast model would get the slow clock-to-output,
+which hides hold misses at the top. The models are written with propagated clocks and no source
+latency, so each arc holds the insertion delay from the clock port. They carry no on-chip variation
+and assume no driving cell on the inputs, because the top applies its own derate to their arcs and
+a driving cell on the clock port would enter every arc. ``scan_en`` and ``scan_mode`` are held at 0
+in the func models and at 1 in the shift models.
+
+Placement
+---------
+
+* The outline is 339.660 x 169.830 um, with the long side east-west. Demapper inputs are on the west
+  edge, deframer outputs on the east edge, the AHB port, ``clk``, ``hclk`` and the resets on the
+  north edge, and the scan ports on the south edge.
+* Place the slice R0 or MX. Both keep the data flow from west to east. MX moves the AHB and clock pins
+  to the south edge and the scan pins to the north.
+* M7 tracks lie at x = 0.016 + 0.064 k um from the slice's west edge, and every fourth one
+  (x = 0.208 + 0.256 j um) is reserved for the chip's nets over the slice. The abstract leaves those
+  tracks open on M7 and blocks the rest of M7. Put the slice's west edge on a multiple of 0.256 um
+  from the top's M7 track origin, so that the reserved tracks land on the top's own tracks.
+* Every other layer from M1 to M9 is blocked over the whole slice. Signals inside the slice use M1 to
+  M7.
+
+Power
+-----
+
+* The supply pins are the M9 straps, 0.160 um wide over the core height, VSS centred at
+  x = 4.176 + 5.12 k um and VDD at x = 6.736 + 5.12 k um. The top's bumps or M9 grid must land on
+  them. For a placement in MX the x positions stay the same.
+* The slice draws 114.9 mW on the bench workload at TT (run R15, sign-off power check), of which the
+  three hard-bit macros are given 4 mW each and the five state banks 2 mW each.
+* The slice's own static drop was 1.90% on VDD and 1.89% on VSS with ideal supplies on its M9 pins
+  (run R15). The 2% limit per rail covers the slice and the top together, since their drops add, so
+  the top's grid has about 0.1% left at each slice. We expect to bring the slice's share down as it
+  closes, and the top should plan its bumps over the slice accordingly.
+
+Clocks and resets
+-----------------
+
+* ``clk`` (0.909 ns) and ``hclk`` (2.5 ns) are asynchronous. Every crossing inside the slice is
+  synchronized, so the top needs no timing between them.
+* The clock trees are built inside the slice from the ``clk`` and ``hclk`` pins. Their insertion
+  delay is part of every arc of the timing models.
+* ``rst_n`` must be held low for at least four ``clk`` cycles, and ``hresetn`` follows the AHB rules.
+  Both are asynchronous at the pins.
+
+Scan
+----
+
+Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 14 on ``clk`` and chain 15
+on ``hclk``. ``scan_en`` selects shift and ``scan_mode`` holds the test setting of the clock gates and
+the core reset. The chains are made of ``SDFHx1`` cells, whose only output is ``QN``, so a bit is
+inverted at every flop it passes, and a pattern reaches ``scan_out`` inverted once for each flop of
+its chain. The shift clocks run at 100 MHz in mode shift.

@@ -62,6 +62,9 @@ What is closed:
 * The project's own sign-off scripts: manufacturability report, Vt mix, utilization, four-state run
   and scan shift simulation (scripts/, `make own-checks`), each seen to fail on a bad input
   (`make own-checks-rejects`).
+* Hand-off views (`make views`): the abstract keeps the reserved M7 tracks open, and each timing
+  model is written in a session of its own corner. They were written from R15's routed database, so
+  their timing is that of a design that misses setup (doc/integration.rst).
 
 What is open is listed with its figure in signoff/pending. The largest items:
 
@@ -100,6 +103,7 @@ the 20-minute aim.
 | `make cts`, `make route`, `make gds` | clock tree, routing, finishing and GDS, restartable |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make own-checks`, `make own-checks-rejects` | the project's own sign-off scripts, and their failures on bad inputs |
+| `make views` | hand-off views: abstract LEF, GDS, netlist, SPEF, SDC and a timing model per mode and corner |
 | `make signoff` | the flow to GDS, `signoff`, the route check and the own checks |
 | `make ci` | the CI run |
 
@@ -116,5 +120,5 @@ the 20-minute aim.
 | flow/ | ORFS configuration and hook scripts |
 | scripts/ | CI, floorplan and route checks, own sign-off scripts, layout picture |
 | signoff/ | sign-off configuration, locked limits, pending list |
-| doc/ | specification, interface, design review, flow, verification, testbench |
+| doc/ | specification, interface, design review, flow, verification, testbench, integration notes |
 | runs/ | table and records of the runs |
