@@ -456,8 +456,8 @@ module veto_unit
   logic [POSITIONS-1:0][2:0] held_upper_bank;
   logic [POSITIONS-1:0][2:0] held_lower_slot;
   logic [POSITIONS-1:0][2:0] held_own_slot;
-  logic [16:0]               held_lower_delta;    // h(128 + j)
-  logic [16:0]               held_upper_delta;    // h(j)
+  logic [15:0]               held_lower_delta;    // h(128 + j) below its parity bit
+  logic [15:0]               held_upper_delta;    // h(j) below its parity bit
   logic                      held_strobe;
 
   // The bank index and the reversal's bank fields below are reset, because the push enables of every
@@ -483,8 +483,8 @@ module veto_unit
       held_upper_bank <= upper_bank;
       held_lower_slot <= lower_slot;
       held_own_slot <= own_slot;
-      held_lower_delta <= check_column({1'b1, batch_entry});
-      held_upper_delta <= check_column({1'b0, batch_entry});
+      held_lower_delta <= 16'(check_column({1'b1, batch_entry}));
+      held_upper_delta <= 16'(check_column({1'b0, batch_entry}));
       for (int p = 0; p < POSITIONS; p++) begin
         held[p].effective <= effective[p];
         held[p].stale <= stale[p];
@@ -648,8 +648,8 @@ module veto_unit
   logic [2:0] reversal_own_slot;
   logic       reversal_lower_dead;
   logic       reversal_upper_builder;
-  logic [16:0] reversal_lower_delta;   // h(128 + t)
-  logic [16:0] reversal_upper_delta;   // h(t)
+  logic [15:0] reversal_lower_delta;   // h(128 + t) below its parity bit
+  logic [15:0] reversal_upper_delta;   // h(t) below its parity bit
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -682,8 +682,8 @@ module veto_unit
       reversal_bank <= target_bank;
       reversal_lower_slot <= target_lower_slot;
       reversal_own_slot <= target_own_slot;
-      reversal_lower_delta <= check_column({1'b1, target_entry});
-      reversal_upper_delta <= check_column({1'b0, target_entry});
+      reversal_lower_delta <= 16'(check_column({1'b1, target_entry}));
+      reversal_upper_delta <= 16'(check_column({1'b0, target_entry}));
     end
   end
 
@@ -757,7 +757,7 @@ module veto_unit
         end
         for (int g = 0; g < 2; g++) begin
           if (g == 0 ? first_group : second_group) begin
-            state_group_data[b][2 * g] = {20'd0, 1'b0, upper_half ? held_upper_delta : held_lower_delta,
+            state_group_data[b][2 * g] = {20'd0, 1'b0, 1'b1, upper_half ? held_upper_delta : held_lower_delta,
                                           upper_half ? held_own_set[p] + 4'd1 : held_own_set[p] - 4'd1};
             for (int k = 0; k < FLIPS; k++) begin
               state_push_valid[b][5 * g + k] = accepted[p] && held[p].flip_live[k] && held[p].flip_position[k][7] == upper_half;
@@ -783,8 +783,8 @@ module veto_unit
       state_push_valid[reversal_bank][4] = 1'b1;
       state_push_entry[reversal_bank][4] = reversal_entry;
       state_group_data[reversal_bank][1] = {20'd0, 1'b1, undo_delta, reversal_set};
-      state_group_data[reversal_upper_bank][0] = {20'd0, 1'b0, reversal_upper_delta, reversal_set + 4'd1};
-      state_group_data[reversal_lower_bank][0] = {20'd0, 1'b0, reversal_lower_delta, reversal_set - 4'd1};
+      state_group_data[reversal_upper_bank][0] = {20'd0, 1'b0, 1'b1, reversal_upper_delta, reversal_set + 4'd1};
+      state_group_data[reversal_lower_bank][0] = {20'd0, 1'b0, 1'b1, reversal_lower_delta, reversal_set - 4'd1};
       correction_group_data[0] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
       for (int k = 0; k < 4; k++) begin
         logic [1:0] macro;
