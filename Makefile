@@ -23,6 +23,13 @@ floorplan: synth
 
 place: floorplan
 	$(ORFS) place
+	$(MAKE) --no-print-directory do-place-repair
+
+# Setup repair after placement (flow/place_repair.tcl), in an OpenROAD session of its own, from
+# 3_5_place_dp.odb. Its result replaces 3_place.odb, from which the clock tree starts.
+do-place-repair:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_repair.tcl RUN_LOG_NAME_STEM=3_6_place_repair
+	cp $(FLOW_RESULTS)/3_6_place_repair.odb $(FLOW_RESULTS)/3_place.odb
 
 cts: place
 	$(ORFS) cts
@@ -104,7 +111,7 @@ VIEWS_DIR ?= $(CURDIR)/build/views
 VIEW_MODES   = func shift
 VIEW_CORNERS = slow fast
 
-.PHONY: views do-views
+.PHONY: views do-views do-place-repair
 
 views: gds
 	$(MAKE) --no-print-directory do-views

@@ -20,6 +20,8 @@ global placement    ``padding.tcl``, ``global_place.tcl``        ``3_3_place_gp.
                     ``placement_check.tcl``)
 resizing                                                         ``3_4_place_resized.odb``
 detailed placement  ``padding.tcl``                              ``3_5_place_dp.odb``
+setup repair        ``place_repair.tcl``, ``padding.tcl``        ``3_6_place_repair.odb``,
+                                                                 copied to ``3_place.odb``
 clock tree          ``cts_prepare.tcl``, ``post_cts.tcl``        ``4_1_cts.odb``
 global route        ``global_route.tcl``,                        ``5_1_grt.odb``
                     ``global_route_repair.tcl``
@@ -27,6 +29,7 @@ detailed route      ``padding.tcl``                              ``5_2_route.odb
 filler cells        platform script                              ``5_3_fillcell.odb``
 final report        ``final_report.tcl``                         ``6_final.odb``
 GDS                 platform script                              ``6_final.gds``
+views               ``views.tcl``                                ``build/views/``
 ==================  ===========================================  =============================
 
 Each stage writes its own database, so ``make place``, ``make cts``, ``make route`` and ``make gds``
@@ -259,6 +262,15 @@ resizing stays virtual (``GPL_KEEP_OVERFLOW=0``), so the cell area at the end of
 still the one the outline was sized on. The resizer stage then buffers and sizes, and detailed
 placement legalizes.
 
+After detailed placement, ``place_repair.tcl`` repairs setup on the placed netlist: sizing, Vt swaps,
+pin swaps and buffering on the worst endpoint, with gate cloning off, for a fixed 3,000 moves
+(``PLACE_REPAIR_ITERATIONS``), and then legalizes again with padding. The fixed count bounds the
+step's time and makes it repeat. The flow's own repair at this point works on total slack and clones
+gates, and it had not finished its first pass after 40 minutes (run R17). The step runs in an
+OpenROAD session of its own from ``3_5_place_dp.odb`` (``make do-place-repair``), and its result
+replaces ``3_place.odb``. Run as a hook after the placement stage's own legalization, in the same
+session, the repair made no move in 15 minutes.
+
 Scan stitching
 --------------
 
@@ -324,13 +336,14 @@ a rule of its own. Timing repair in the stage is off (``SKIP_CTS_REPAIR_TIMING=1
   wire it lands on. With double spacing the tracks beside a trunk wire stay empty.
 * ``::clock_tree_built`` is set and the SDC is read again, so that the port budgets move with the
   tree (``at_mean_arrival``), before any repair.
+* Setup repair on the worst endpoint for a fixed 1,500 moves (``CTS_REPAIR_ITERATIONS``), with gate
+  cloning off, as after placement. The flow's own setup repair had no working bound here: with
+  31,891 failing endpoints it went past 560 iterations in 40 minutes, beyond
+  ``-max_iterations 300``, and was stopped.
 * Hold repair at both corners (``CORNERS=slow fast``) with a margin of 10 ps and at most
-  ``HOLD_REPAIR_BUFFER_PERCENT`` (5%) of the instances as buffers. When it reaches that bound, the
-  resizer stops with RSZ-0060, and the stage goes on with the buffers inserted so far.
-* Setup repair runs only with ``SETUP_REPAIR=1``. On the present logic (31,891 failing endpoints,
-  WNS -2,475 ps after the tree) it had no working bound: it went past 560 iterations in 40 minutes,
-  beyond ``-max_iterations 300``, with WNS at -1,797 ps, and was stopped. It stays off until the
-  logic comes close to the clock.
+  ``HOLD_REPAIR_BUFFER_PERCENT`` (8%) of the instances as buffers. When it reaches that bound, the
+  resizer stops with RSZ-0060, and the stage goes on with the buffers inserted so far. At 5% it
+  stopped in run R15 with 88 shift paths of the scan chains still short of hold at FF.
 * Padding, detailed placement and ``check_placement``.
 
 The global router keeps every clock net that drives no register clock pin on the clock layers
@@ -353,6 +366,8 @@ Routing
   ``global_route_repair.tcl`` repairs slew, capacitance and fanout alone on the global-route
   parasitics, legalizes the new buffers with padding and routes the changed nets again. In run R15
   it inserted 948 buffers for 447 slew misses.
+* Detailed routing stops at its fifteenth iteration (``DETAILED_ROUTE_END_ITERATION=15``), or earlier
+  once no violation is left.
 * Filler cells follow detailed routing. The platform has no metal fill rules for ASAP7.
 
 Finishing and GDS

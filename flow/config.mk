@@ -80,6 +80,9 @@ export PRE_DETAIL_PLACE_TCL               = $(FLOW_SCRIPTS)/padding.tcl
 # so it stays off.
 export ENABLE_DPO                         = 0
 export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(FLOW_SCRIPTS)/padding.tcl
+# Setup repair on the worst endpoint after detailed placement, bounded by its number of moves. It runs
+# as a step of its own after the stage (place_repair.tcl, from the Makefile).
+export PLACE_REPAIR_ITERATIONS            = 3000
 
 # CLOCK TREE
 # The tree is built of LVT BUFx12 with the clock wires estimated on M5. Its own non-default rule is off,
@@ -91,9 +94,12 @@ export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets -a
 export SKIP_CTS_REPAIR_TIMING    = 1
 export POST_CTS_TCL              = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN         = 10
-# Setup repair after the tree is off while the logic misses the clock by far (see post_cts.tcl).
-export SETUP_REPAIR              = 0
-export HOLD_REPAIR_BUFFER_PERCENT = 5
+# Setup repair after the tree is bounded by its number of moves (see post_cts.tcl). Hold repair on the
+# shift paths of the scan chains reached the cap of 5% of the instances in run R15 with 88 endpoints
+# still short, so the cap is 8%.
+export SETUP_REPAIR              = 1
+export CTS_REPAIR_ITERATIONS     = 1500
+export HOLD_REPAIR_BUFFER_PERCENT = 8
 
 # ROUTING
 # Signals route on M2 to M7, and M1 serves the cell pins only. Clock trunk nets keep to M5 to M7.
@@ -108,6 +114,9 @@ export POST_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/global_route_repair.tcl
 export PRE_DETAIL_ROUTE_TCL      = $(FLOW_SCRIPTS)/padding.tcl
 # Each antenna round after detailed routing reruns the router, so there is one.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Detailed routing stops at its fifteenth iteration. The fourth iteration of run R15 took 891 violations
+# down from 19,498, and each later one works on what is left.
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL      = $(FLOW_SCRIPTS)/final_report.tcl

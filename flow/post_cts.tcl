@@ -116,10 +116,11 @@ estimate_parasitics -placement
 report_tns
 report_wns
 
-# Setup repair has no working bound here: with 31,891 failing endpoints it went past 560 iterations in
-# 40 minutes, well beyond -max_iterations 300, and was stopped. It runs only with SETUP_REPAIR = 1.
+# Setup repair works on the worst endpoint with gate cloning off and a fixed number of moves, as after
+# placement. The flow's own call, which repairs total slack and clones gates, went past 560 iterations
+# in 40 minutes with 31,891 failing endpoints, well beyond its -max_iterations of 300.
 if {$::env(SETUP_REPAIR)} {
-    repair_timing_helper -setup
+    repair_timing -setup -repair_tns 0 -skip_gate_cloning -max_iterations $::env(CTS_REPAIR_ITERATIONS)
 }
 
 # Hold repair stops at HOLD_REPAIR_BUFFER_PERCENT of the instances. Reaching that bound is an error of
