@@ -652,3 +652,16 @@ utilization at the start of placement        52.06% (DR-11 count)
 ===========================================  ==============================
 
 The outline is fixed in the flow configuration, as the flow notes describe (section "Outline").
+
+Changes since the freeze:
+
+========================================  ==========================================================
+change                                    reason
+========================================  ==========================================================
+The syndrome deltas of the veto           The rtl check of run R15 found 40 queue registers that
+(``held_*_delta`` and                     differ from the RTL, because synthesis made bit 16 of the
+``reversal_*_delta``) hold bits 15        unreset reversal deltas a constant 1. Bit 16 of every
+to 0 of the check column, and each        check column is 1.
+push puts bit 16 back as 1.
+========================================  ==========================================================
+

@@ -407,7 +407,10 @@ that bit of ``veto.reversal_lower_delta`` and ``veto.reversal_upper_delta``, whi
 a constant. The check reports both as registers of the RTL with no partner, and we take this to be
 the cause: started at 0, they give a reversal push that differs in that bit, a state that the RTL
 never reaches because both are loaded two cycles before every push. A ``[[retimed]]`` entry for the
-two registers left the result unchanged (1647 s).
+two registers left the result unchanged (1647 s). The deltas now hold bits 15 to 0, and each push
+puts bit 16 back as 1 (specification, "RTL freeze"). On the synthesized netlist of that RTL the rtl
+check passed all 7 items in 1700 s, with 91 of 63,543 compare points resting on random cycles (bits
+of ``stream_in.high_syndrome``). The routed netlist of that RTL has not been checked yet.
 
 Own checks
 ----------
