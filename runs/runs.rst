@@ -24,9 +24,11 @@ R13    CI run, scan ports          7563876  global place  .       .            .
 R14    first full pass, 1 core     73cf5e3  global route  -2,609  -19,655 ns   -7.5    0         .      .
 R15    full pass, whole sign-off   ac3292e  sign-off      -2,953  -17,320 ns   -11.0   0         891    25,974
 R16    veto restructure on main    3c115a3  detail place  -2,268  -8,955 ns    .       .         .      .
+R17    setup repair, placement     af4d50a  place repair  -1,169  -7,726 ns    .       .         .      .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
-R01 to R03 ran on the working tree after the commit named, with the edits of that hour. Area is
+R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R17 started
+from R15's detailed placement (RTL of 6577931) with the flow of af4d50a. Area is
 standard-cell area without the macros' own 5,504 um2 of Liberty area (their placed outlines take 5,618 um2). At floorplan and later the area is the outline script's,
 with synthesis buffers removed and every flop counted as SDFHx1. R15's figures are the sign-off run's
 (setup at SS, hold at FF, routed parasitics), its DRC count is the detailed router's, and its area
@@ -50,3 +52,5 @@ Records:
 * ``r15_full_pass.rst``: R15, the frozen RTL through routing and the GDS, and the whole sign-off run.
 * ``r16_veto_restructure_on_main.rst``: R16, the veto restructure merged into main's RTL, its timing
   and the mutant draw that keeps it off main.
+* ``r17_placement_repair.rst``: R17, bounded setup repair after placement, the trials that led to
+  it and what it leaves.
