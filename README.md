@@ -16,9 +16,9 @@ in the east third), light grey buffers.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at 6577931 (doc/spec.rst, "RTL freeze"). The
-reference model, the testbench and the RTL are complete at full size, and the bench passes every run.
-The frozen RTL went through the whole flow to a GDS and a whole `signoff` run (run R15). Its verdict
+The design is **not signed off**. The RTL was frozen at 6577931 and has had one change since, for
+the rtl check (doc/spec.rst, "RTL freeze"). The reference model, the testbench and the RTL are
+complete at full size, and the bench passes every run. The frozen RTL went through the whole flow to a GDS and a whole `signoff` run (run R15). Its verdict
 is FAIL, and every failed check there failed only on a pending row that the routed figures made stale
 (the pending list now follows the figures). Equivalence, crossings, structure and the
 gate-level runs pass on the routed netlist. The comparison with the RTL, timing, slew, size, DRC and
@@ -32,9 +32,10 @@ LVS are open, as the table and signoff/pending give.
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | whole run R15, ac3292e |
 | coverage | 90% lines and branches | 98.5%, 97.3% | whole run R15, ac3292e |
 | equivalence, crossings, structure | pass | pass | whole run R15, ac3292e |
-| routed netlist against the RTL (rtl) | pass | 40 of 20,883 registers differ | whole run R15, ac3292e |
+| routed netlist against the RTL (rtl) | pass | 40 of 20,883 registers differ; the synthesized netlist of the fixed RTL passes | whole run R15, ac3292e; rtl check, e94fe26 |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 | whole run R15, ac3292e |
 | setup slack, func | at least 0 ps | -2,953 ps at SS, -1,871 at TT, -1,301 at FF | whole run R15, ac3292e |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -1,169 ps after the placement repair | R17, af4d50a |
 | hold slack | at least 0 ps | -11.0 ps at FF, 88 endpoints | whole run R15, ac3292e |
 | slew | at most 0.32 ns | 4,989 pins over at SS | whole run R15, ac3292e |
 | detailed routing | no violation | 891 after four iterations (bounded) | R15 |
@@ -45,7 +46,7 @@ LVS are open, as the table and signoff/pending give.
 | clock trunk on M5 to M7 | 100% | 98.46% | own manufacturability report, R15 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R15 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
-| CI | green, aim 20 minutes | green in 42 minutes | clean clones of 0fb8550 and 85b5595 |
+| CI | green, aim 20 minutes | green in 42 minutes | clean clone of 6a685fd |
 
 What is closed:
 
@@ -69,12 +70,15 @@ What is closed:
 What is open is listed with its figure in signoff/pending. The largest items:
 
 * Timing. The state and correction queue pushes behind the veto's V2 chain and the reversal undo
-  miss by 2.95 ns at SS. A restructure of the veto unit gains 480 ps after placement but is kept off
-  main, because its mutant draw falls below the bar (runs R12 and R16).
+  miss by 2.95 ns at SS in R15. A bounded setup repair after placement now takes the placed design
+  to -1,169 ps (R17), and what is left is the logic depth of the V2 chain. A restructure of the veto
+  unit gains 480 ps after placement but is kept off main, because its mutant draw falls below the
+  bar and it adds 6% of area at the frozen outline (runs R12 and R16).
 * Routing was bounded at four detailed-route iterations to leave time for the sign-off run, so 891
   violations remain, which the LVS shorts and most DRC markers follow. The M8 grid leaves short
   pieces at the hard-bit macros.
-* The rtl check misses bit 16 of two unreset veto registers, which synthesis makes constant.
+* The rtl check missed bit 16 of two unreset veto registers, which synthesis made constant. The RTL
+  is fixed and the check passes on its synthesized netlist; no routed netlist of it exists yet.
 * Size: the design is about four times the planned 51,000 instances. Most of it is storage that the
   plan fixes (two column buffers of 8,448 flops, 3,840 veto flags, eight queues).
 * The clock trunk keeps the default width on M5 to M7 with double spacing, because the kit's width
@@ -91,7 +95,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model self-tes
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. It
-passed in 43 minutes on a clean clone of 0fb8550, most of it synthesis and global placement, over
+passed in 42 minutes on a clean clone of 6a685fd, most of it synthesis and global placement, over
 the 20-minute aim.
 
 | target | what it does |
