@@ -266,10 +266,9 @@ After detailed placement, ``place_repair.tcl`` repairs setup on the placed netli
 pin swaps and buffering on the worst endpoint, with gate cloning off, for a fixed 3,000 moves
 (``PLACE_REPAIR_ITERATIONS``), and then legalizes again with padding. The fixed count bounds the
 step's time and makes it repeat. The flow's own repair at this point works on total slack and clones
-gates, and it had not finished its first pass after 40 minutes (run R17). The step runs in an
-OpenROAD session of its own from ``3_5_place_dp.odb`` (``make do-place-repair``), and its result
-replaces ``3_place.odb``. Run as a hook after the placement stage's own legalization, in the same
-session, the repair made no move in 15 minutes.
+gates, and it showed no progress in 40 minutes (run R17). The step runs in an OpenROAD session of its
+own from ``3_5_place_dp.odb`` (``make do-place-repair``) and saves ``3_6_place_repair.odb``, so it
+can be run again without the placement stage. Its result replaces ``3_place.odb``.
 
 Scan stitching
 --------------

@@ -3,9 +3,9 @@
 # swaps and buffering on the critical paths here give the tree and global routing a netlist that is
 # closer to the clock. The repair works on the worst endpoint and stops after a fixed number of moves,
 # so the step keeps a bounded run time and repeats at a fixed thread count. Gate cloning stays off,
-# because with it the flow's own repair had not finished its first pass after 40 minutes (run R17).
-# The step runs in a session of its own: after the placement stage's own legalization in the same
-# session, the repair made no move in 15 minutes.
+# because with it the flow's own repair showed no progress in 40 minutes (run R17). The step loads the
+# placement stage's database in a session of its own and saves its own, so that it can be run again
+# without the stage.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 3_5_place_dp.odb 2_floorplan.sdc
 

@@ -16,14 +16,14 @@ Trials
 ======================================================  ==========  ==============================
 repair                                                  time        result
 ======================================================  ==========  ==============================
-ORFS ``3_6_place_repair_timing``: total slack of        40 min      no move finished, stopped
-548 endpoints (5%), gate cloning on                                 after its first line
+ORFS ``3_6_place_repair_timing``: total slack of        40 min      stopped, no progress row
+548 endpoints (5%), gate cloning on                                 after the first
 ``repair_timing -setup -repair_tns 0``                  3.5 min     WNS -1,746 ps after
 ``-skip_gate_cloning -max_iterations 300``                          legalization
 the same with ``-max_iterations 3000``                  16 min      WNS -1,177 ps after
                                                                     legalization
-the same as a hook after the placement stage's own      15 min      no move finished, stopped
-legalization, in the same session                                   (tried twice)
+the same as a hook after the placement stage's own      15 min      stopped, no progress row
+legalization, in the same session                                   after the first (twice)
 ``make do-place-repair`` at af4d50a, both corners       44 min      WNS -1,169 ps, TNS -7,726 ns
 loaded, 3,000 moves                                                 after legalization
 ======================================================  ==========  ==============================
@@ -36,10 +36,10 @@ The resizer's own lines at the end of the 3,000-move trial::
    [INFO RSZ-0051] Resized 4727 instances: 1203 up, 0 up match, 0 down, 3524 VT
    [WARNING RSZ-0062] Unable to repair all setup violations.
 
-Legalization with padding then cost 15 ps (WNS -1,177 ps, TNS -7,805 ns). The same repair in a
-separate session that loads the stage's database moved at the same rate, with two corners loaded as
-well as with one, and with either SDC, so the stall comes from repairing in the session that has just
-legalized. We did not look further into it.
+Legalization with padding then cost 15 ps (WNS -1,177 ps, TNS -7,805 ns). Without ``-verbose`` the
+resizer prints its table rows only now and then, so the runs that we stopped after their first row
+may have been moving. In separate sessions that load the stage's database, 50 moves took about two
+minutes with one corner or two and with either SDC, and 3,000 moves took 16 minutes with one corner.
 
 The flow step took 44 minutes where the one-corner trial took 16, with a CI run sharing the machine.
 Its result, ``3_6_place_repair.odb``, is the start of run R18.
