@@ -82,6 +82,12 @@ and its result replaces ``3_place.odb``. ``post_cts.tcl`` runs the same repair f
 the tree. Placement repair cannot close the remaining 1.2 ns. By our reading of the path, the V2 chain must
 lose about half its depth, which takes both the restructure of R12 and R16 (the fits found in V1 for
 every outcome of the earlier positions, 480 ps better after placement) and a push stage after V2, so
-that the queue slot choice has a cycle of its own. A push stage changes when a pushed update can
-first drain, which the reference model and the specification's schedule would have to follow. Neither
-has been tried on this RTL yet.
+that the queue slot choice has a cycle of its own. Neither has been tried on this RTL yet. A push
+stage would change the schedule that the reference model follows:
+
+* Updates would enter their queues at R+11, an odd cycle, after that cycle's drains, so they could
+  first drain two cycles later, and the reversal's updates would land at u+3.
+* The lead S is tight today (266 <= 258 + S with S = 8, specification "Lead S"). One more cycle
+  needs S = 9, and the even and odd slots make that S = 10. The latency does not depend on S.
+* During the push cycle the held V1 registers still hold the batch, so the push stage needs only
+  the registered outcomes of V2.
