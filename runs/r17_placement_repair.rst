@@ -73,6 +73,25 @@ four positions in turn, the accept and the push enables) and 650 ps in the queue
 entry multiplexers. Repair on the worst endpoint alone leaves the groups off the chain where they
 were, such as the ingress column buffers, which a repair of total slack would reach.
 
+The same 3,000-move trial on R16's detailed placement of the veto restructure (merge 3c115a3, its own
+outline of 349.92 x 174.96 um, not the frozen one) went from -2,268 to -819 ps after legalization
+(TNS -5,540 ns). There the groups stand closer together, and the worst path runs from the reversal's
+priority bank register through the selection of the state bank's read word (about 600 ps of
+buffers), the undo list and the correction queue of hard-bit bank 0:
+
+=======================================  ===============  ===============
+group                                    main, R15 start  restructure, R16
+=======================================  ===============  ===============
+state and correction queues              -1,177 / 2,565   -819 / 2,514
+veto flags, held decisions, reversal     -1,170 / 4,251   -817 / 4,797
+ingress held-update port                 -744 / 93        -799 / 93
+state bank read address                  -332 / 75        -717 / 168
+state bank merge of engine reads         -453 / 85        -678 / 85
+other state bank port registers          -512 / 230       -553 / 230
+hard-bit macro read-modify-write         -396 / 432       -502 / 452
+ingress column buffers                   -327 / 5,445     -456 / 6,927
+=======================================  ===============  ===============
+
 Fix
 ---
 
