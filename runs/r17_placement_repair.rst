@@ -80,7 +80,7 @@ priority bank register through the selection of the state bank's read word (abou
 buffers), the undo list and the correction queue of hard-bit bank 0:
 
 =======================================  ===============  ===============
-group                                    main, R15 start  restructure, R16
+group                                    main, repaired   veto, repaired
 =======================================  ===============  ===============
 state and correction queues              -1,177 / 2,565   -819 / 2,514
 veto flags, held decisions, reversal     -1,170 / 4,251   -817 / 4,797
