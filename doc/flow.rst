@@ -339,7 +339,7 @@ a rule of its own. Timing repair in the stage is off (``SKIP_CTS_REPAIR_TIMING=1
   cloning off, as after placement, only with ``SETUP_REPAIR=1``, which is off. The flow's own setup
   repair had no working bound here: with 31,891 failing endpoints it went past 560 iterations in
   40 minutes, beyond ``-max_iterations 300``, and was stopped. The bounded repair, with propagated
-  clocks, spent 40 minutes on six threads in the timer's arrival search without finishing (a stack
+  clocks, spent 35 minutes on six threads in the timer's arrival search without finishing (a stack
   sample of run R18), and was stopped too.
 * Hold repair at both corners (``CORNERS=slow fast``) with a margin of 10 ps and at most
   ``HOLD_REPAIR_BUFFER_PERCENT`` (8%) of the instances as buffers. When it reaches that bound, the

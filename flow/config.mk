@@ -94,7 +94,7 @@ export CTS_ARGS                  = -sink_clustering_enable -repair_clock_nets -a
 export SKIP_CTS_REPAIR_TIMING    = 1
 export POST_CTS_TCL              = $(FLOW_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN         = 10
-# Setup repair after the tree stays off: with propagated clocks the bounded repair spent 40 minutes in
+# Setup repair after the tree stays off: with propagated clocks the bounded repair spent 35 minutes in
 # the timer's arrival search without finishing (run R18), while after placement it makes 3,000 moves in
 # 16 to 44 minutes. Hold repair on the shift paths of the scan chains reached the cap of 5% of the
 # instances in run R15 with 88 endpoints still short, so the cap is 8%.
