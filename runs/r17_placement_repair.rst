@@ -71,7 +71,11 @@ flag groups all end within 30 ps of -1,170 ps. What is left there is logic depth
 the worst path still passes 48 cells, about 2,000 ps in the veto unit (queue occupancy, the fits of
 four positions in turn, the accept and the push enables) and 650 ps in the queue's slot choice and
 entry multiplexers. Repair on the worst endpoint alone leaves the groups off the chain where they
-were, such as the ingress column buffers, which a repair of total slack would reach.
+were, such as the ingress column buffers, which a repair of total slack would reach. The worst paths
+into the ingress held-update port (-744 ps), the state bank merge (-453 ps) and the read address
+(-332 ps) all start at a state queue's ``head_index`` and pass two or three ``BUFx2`` with fanouts
+of 16 to 32 (about 100 ps each) before the head entry is selected. A one-hot or replicated head
+index would shorten them.
 
 The same 3,000-move trial on R16's detailed placement of the veto restructure (merge 3c115a3, its own
 outline of 349.92 x 174.96 um, not the frozen one) went from -2,268 to -819 ps after legalization

@@ -72,8 +72,10 @@ What is open is listed with its figure in signoff/pending. The largest items:
 * Timing. The state and correction queue pushes behind the veto's V2 chain and the reversal undo
   miss by 2.95 ns at SS in R15. A bounded setup repair after placement now takes the placed design
   to -1,169 ps (R17), and what is left is the logic depth of the V2 chain. A restructure of the veto
-  unit gains 480 ps after placement but is kept off main, because its mutant draw falls below the
-  bar and it adds 6% of area at the frozen outline (runs R12 and R16).
+  unit reaches -819 ps with the same repair but is kept off main, because its mutant draw falls
+  below the bar and it adds 6% of area at the frozen outline (runs R12, R16 and R17). The R17
+  record gives the next steps: the restructure, a push stage after V2, and the fanout of the queue
+  head index.
 * Routing was bounded at four detailed-route iterations to leave time for the sign-off run, so 891
   violations remain, which the LVS shorts and most DRC markers follow. The M8 grid leaves short
   pieces at the hard-bit macros.
@@ -83,7 +85,7 @@ What is open is listed with its figure in signoff/pending. The largest items:
   plan fixes (two column buffers of 8,448 flops, 3,840 veto flags, eight queues).
 * The clock trunk keeps the default width on M5 to M7 with double spacing, because the kit's width
   rules there forbid double width (run R14), and 1.5% of its wire lies on M2 to M4.
-* CI takes about 43 minutes, over the 20-minute aim, most of it synthesis.
+* CI takes about 42 minutes, over the 20-minute aim, most of it synthesis.
 
 ## Running
 
