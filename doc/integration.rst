@@ -63,7 +63,8 @@ Power
 * The slice draws 114.9 mW on the bench workload at TT (run R15, sign-off power check), of which the
   three hard-bit macros are given 4 mW each and the five state banks 2 mW each.
 * The slice's own static drop was 1.90% on VDD and 1.89% on VSS with ideal supplies on its M9 pins
-  (run R15). The 2% limit per rail covers the slice and the top together, since their drops add, so
+  (run R15), which holds every M9 strap at the supply over its full length. Bumps that feed the
+  straps at points add the drop along the straps to that. The 2% limit per rail covers the slice and the top together, since their drops add, so
   the top's grid has about 0.1% left at each slice. We expect to bring the slice's share down as it
   closes, and the top should plan its bumps over the slice accordingly.
 
