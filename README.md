@@ -46,7 +46,7 @@ LVS are open, as the table and signoff/pending give.
 | clock trunk on M5 to M7 | 100% | 98.46% | own manufacturability report, R15 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R15 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
-| CI | green, aim 20 minutes | green in 42 minutes | clean clone of 6a685fd |
+| CI | green, aim 20 minutes | green in 39 minutes | clean clone of 3802192 |
 
 What is closed:
 
@@ -71,7 +71,8 @@ What is open is listed with its figure in signoff/pending. The largest items:
 
 * Timing. The state and correction queue pushes behind the veto's V2 chain and the reversal undo
   miss by 2.95 ns at SS in R15. A bounded setup repair after placement now takes the placed design
-  to -1,169 ps (R17), and what is left is the logic depth of the V2 chain. A restructure of the veto
+  to -1,169 ps (R17), and -1,369 ps after the tree and global routing (R18), and what is left is the
+  logic depth of the V2 chain. A restructure of the veto
   unit reaches -819 ps with the same repair but is kept off main, because its mutant draw falls
   below the bar and it adds 6% of area at the frozen outline (runs R12, R16 and R17). The R17
   record gives the next steps: the restructure, a push stage after V2, and the fanout of the queue
@@ -85,7 +86,7 @@ What is open is listed with its figure in signoff/pending. The largest items:
   plan fixes (two column buffers of 8,448 flops, 3,840 veto flags, eight queues).
 * The clock trunk keeps the default width on M5 to M7 with double spacing, because the kit's width
   rules there forbid double width (run R14), and 1.5% of its wire lies on M2 to M4.
-* CI takes about 42 minutes, over the 20-minute aim, most of it synthesis.
+* CI takes about 40 minutes, over the 20-minute aim, most of it synthesis.
 
 ## Running
 
@@ -97,8 +98,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model self-tes
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. It
-passed in 42 minutes on a clean clone of 6a685fd, most of it synthesis and global placement, over
-the 20-minute aim.
+passed in 39 minutes on a clean clone of 3802192, most of it synthesis and global placement, over
+the 20-minute aim. Later commits change documents and flow settings after placement only.
 
 | target | what it does |
 |---|---|
