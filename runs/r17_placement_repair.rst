@@ -61,6 +61,11 @@ ingress column buffers                   -324 / 5,430     -327 / 5,445
 engines                                  -165 / 160       -167 / 128
 =======================================  ===============  ===============
 
+A repair of total slack (``-repair_tns 100``, gate cloning off) from the 3,000-move result made 2,060
+more moves in 25 minutes and was stopped. It still worked on the worst endpoints' cones: WNS
+went from -1,177 to between -1,070 and -1,086 ps, TNS from -7,805 to -7,266 ns before legalization,
+and 10,925 endpoints still failed, as at its start.
+
 Diagnosis
 ---------
 
