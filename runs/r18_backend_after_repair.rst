@@ -54,4 +54,5 @@ engines                                  -288 / 1,384
 
 The count of failing endpoints rises from about 13,500 after the placement repair (R17's trial) to
 37,520 with propagated clocks and global-route parasitics, most of them in the ingress column buffers and the veto flags, which the worst-endpoint
-repair never touches. A repair of total slack after placement is the next flow step for those.
+repair never touches. The repair of total slack tried in R17 stayed on the worst endpoints' cones as
+well, so these groups need fixes of their own.
