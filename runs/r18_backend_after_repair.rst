@@ -1,8 +1,8 @@
-R18 clock tree and global route after the placement repair
-==========================================================
+R18 clock tree and routing after the placement repair
+=====================================================
 
 R18 takes R17's repaired placement (``3_6_place_repair.odb``, RTL of 6577931) through the clock
-tree and global routing with the flow of a9eb133: setup repair after the tree off, hold repair capped
+tree, global and detailed routing with the flow of a9eb133: setup repair after the tree off, hold repair capped
 at 8% of the instances, and ``SKIP_REPORT_METRICS=1``. Timing is at SS with the flow SDC
 (``scan_en`` and ``scan_mode`` free), propagated clocks, and the global-route parasitics, read by
 ``report_checks`` in a session of its own after the stage.
@@ -30,8 +30,24 @@ sample showed it inside the timer's arrival search, so it was stopped and the re
 (a9eb133). The tree costs 103 ps of setup against ideal clocks here, and cost 42 ps in R15.
 
 Global routing keeps M7 almost free (0.64% used), with M2 and M3 at 52% and 53%. The 394 slew
-misses come back as 754 once the repair's buffers are routed. Detailed routing was started at the end of the session and did
-not finish, so no routed figures come from this run.
+misses come back as 754 once the repair's buffers are routed.
+
+Detailed routing (``DETAILED_ROUTE_END_ITERATION=15``, twelve threads) converged to no violation in
+nine iterations and 98 minutes, at a peak of 31.0 GB. R15 had stopped after four iterations at 891::
+
+   [INFO DRT-0199]   Number of violations = 91421.
+   [INFO DRT-0199]   Number of violations = 21715.
+   [INFO DRT-0199]   Number of violations = 19709.
+   [INFO DRT-0199]   Number of violations = 950.
+   [INFO DRT-0199]   Number of violations = 40.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The routed design has 1.46 m of wire (M7 3.8 mm) and 2.47 million vias, none on M1, M8 or M9.
+Filler cells followed. The final report, the GDS and a sign-off run of this database did not finish
+in the session, so it has no sign-off figures yet.
 
 By endpoint group after global routing (worst slack in ps and failing endpoints):
 

@@ -25,12 +25,13 @@ R14    first full pass, 1 core     73cf5e3  global route  -2,609  -19,655 ns   -
 R15    full pass, whole sign-off   ac3292e  sign-off      -2,953  -17,320 ns   -11.0   0         891    25,974
 R16    veto restructure on main    3c115a3  detail place  -2,268  -8,955 ns    .       .         .      .
 R17    setup repair, placement     af4d50a  place repair  -1,169  -7,726 ns    .       .         .      .
-R18    tree and global route       a9eb133  global route  -1,369  -12,862 ns   -5.6    0         .      .
+R18    tree and routing            a9eb133  detail route  -1,369  -12,862 ns   -5.6    0         0      .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R17 started
 from R15's detailed placement (RTL of 6577931) with the flow of af4d50a, and R18 from R17's result.
-R18's hold figure is the flow's, with both corners loaded. Area is
+R18's slack and hold figures are from global routing (the flow's, with both corners loaded), and
+its DRC count is the detailed router's. Area is
 standard-cell area without the macros' own 5,504 um2 of Liberty area (their placed outlines take 5,618 um2). At floorplan and later the area is the outline script's,
 with synthesis buffers removed and every flop counted as SDFHx1. R15's figures are the sign-off run's
 (setup at SS, hold at FF, routed parasitics), its DRC count is the detailed router's, and its area
@@ -56,4 +57,4 @@ Records:
   and the mutant draw that keeps it off main.
 * ``r17_placement_repair.rst``: R17, bounded setup repair after placement, the trials that led to
   it and what it leaves.
-* ``r18_backend_after_repair.rst``: R18, R17's placement through the clock tree and global routing.
+* ``r18_backend_after_repair.rst``: R18, R17's placement through the clock tree and routing.

@@ -38,7 +38,7 @@ LVS are open, as the table and signoff/pending give.
 | setup slack after placement, func, SS | at least -45 ps (5% of the period) | -1,169 ps after the placement repair | R17, af4d50a |
 | hold slack | at least 0 ps | -11.0 ps at FF, 88 endpoints | whole run R15, ac3292e |
 | slew | at most 0.32 ns | 4,989 pins over at SS | whole run R15, ac3292e |
-| detailed routing | no violation | 891 after four iterations (bounded) | R15 |
+| detailed routing | no violation | 891 after four iterations in R15; 0 after nine in R18, not yet through sign-off | R15; R18, a9eb133 |
 | routing, DRC, LVS | clean | 866 rule violations and 248 shorts, 73 judged DRC markers, 71 LVS shorts | whole run R15, ac3292e |
 | utilization at placement | 52 +/- 0.5% | 52.06% | own check, R15 |
 | outline | 2:1, long side east-west | 339.66 x 169.83 um | R15, frozen in flow/config.mk |
@@ -77,8 +77,9 @@ What is open is listed with its figure in signoff/pending. The largest items:
   below the bar and it adds 6% of area at the frozen outline (runs R12, R16 and R17). The R17
   record gives the next steps: the restructure, a push stage after V2, and the fanout of the queue
   head index.
-* Routing was bounded at four detailed-route iterations to leave time for the sign-off run, so 891
-  violations remain, which the LVS shorts and most DRC markers follow. The M8 grid leaves short
+* Routing was bounded at four detailed-route iterations in R15 to leave time for the sign-off run, so
+  891 violations remain there, which the LVS shorts and most DRC markers follow. R18 routed to no
+  violation in nine iterations, and its sign-off run is still to come. The M8 grid leaves short
   pieces at the hard-bit macros.
 * The rtl check missed bit 16 of two unreset veto registers, which synthesis made constant. The RTL
   is fixed and the check passes on its synthesized netlist; no routed netlist of it exists yet.
