@@ -46,8 +46,8 @@ nine iterations and 98 minutes, at a peak of 31.0 GB. R15 had stopped after four
    [INFO DRT-0199]   Number of violations = 0.
 
 The routed design has 1.46 m of wire (M7 3.8 mm) and 2.47 million vias, none on M1, M8 or M9.
-Filler cells followed. The final report, the GDS and a sign-off run of this database did not finish
-in the session, so it has no sign-off figures yet.
+Filler cells, the final database and the GDS followed (stage ``finish`` 14 minutes, GDS 1 minute).
+No sign-off run of this database fitted in the session, so it has no sign-off figures yet.
 
 By endpoint group after global routing (worst slack in ps and failing endpoints):
 

@@ -38,7 +38,7 @@ LVS are open, as the table and signoff/pending give.
 | setup slack after placement, func, SS | at least -45 ps (5% of the period) | -1,169 ps after the placement repair | R17, af4d50a |
 | hold slack | at least 0 ps | -11.0 ps at FF, 88 endpoints | whole run R15, ac3292e |
 | slew | at most 0.32 ns | 4,989 pins over at SS | whole run R15, ac3292e |
-| detailed routing | no violation | 891 after four iterations in R15; 0 after nine in R18, not yet through sign-off | R15; R18, a9eb133 |
+| detailed routing | no violation | 891 after four iterations in R15; 0 after nine in R18, GDS written, not yet through sign-off | R15; R18, a9eb133 |
 | routing, DRC, LVS | clean | 866 rule violations and 248 shorts, 73 judged DRC markers, 71 LVS shorts | whole run R15, ac3292e |
 | utilization at placement | 52 +/- 0.5% | 52.06% | own check, R15 |
 | outline | 2:1, long side east-west | 339.66 x 169.83 um | R15, frozen in flow/config.mk |
