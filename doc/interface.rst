@@ -102,7 +102,8 @@ bits   field         reset  function
 =====  ============  =====  ================================================
 
 The counters are 32 bits and wrap. They count in the core and are cleared by a core reset. A read
-returns the copy taken by the last write to SNAP, or 0 after ``hresetn``.
+returns the copy taken by the last write to SNAP. After ``hresetn`` or a core reset it returns 0 until
+the next write to SNAP has completed.
 
 Bus protocol
 ~~~~~~~~~~~~

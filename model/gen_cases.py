@@ -268,10 +268,18 @@ class Case:
             self.snap_values_list.append(values)
         filled = []
         addresses = {address: name for name, address in COUNTER_ADDRESSES}
+        resets = [cycle for cycle, pin in enumerate(self.pins) if pin[0] == 0]
+        resets += [cycle for cycle, kind, _, _ in self.events if kind == EVENT_BUS_RESET]
         for cycle, kind, address, data in self.events:
             if kind == EVENT_READ and data is None:
                 snap = max(index for index, snap in enumerate(self.snap_cycles) if snap < cycle)
                 data = self.snap_values_list[snap][addresses[address]] & 0xFFFFFFFF
+
+                # Either reset clears the bus side's copy until the next SNAP.
+                between = [reset for reset in resets if self.snap_cycles[snap] < reset < cycle]
+                if between:
+                    require(cycle - max(between) >= 100, f"counter read at {cycle} too near a reset")
+                    data = 0
             filled.append((cycle, kind, address, data))
         self.events = filled
         self.snap_values = self.snap_values_list[-1]
