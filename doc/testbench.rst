@@ -269,10 +269,14 @@ No input can bring the five survivors to a pin or to a register read:
      - why no run sees it
    * - decode_engine.sv:105, bit 5 of one input of the key merge in the one-core trial step of
        position 3
-     - The merged value is used only where the second pair's key lands in a slot that an earlier key
-       already took, which needs an unsorted pair. Marks are kept in increasing order with valid marks
-       first, and so are decoded positions, so no input gets there. This is a reading of the code, not
-       a proof.
+     - The mutated OR forms slot 1 of the merge from the key of mark 1 and the first decoded
+       position, and its result is used only when both keys rank 1. That needs mark 2 below mark 1,
+       or a second decoded position below the first. We checked the rank logic over all 33,153 sorted
+       key pairs on each side (1.1e9 combinations), and no two keys share a slot. A sweep of
+       ``bdd_core`` over all 131,072 syndromes gave 32,897 decodes, each with its positions in
+       increasing order and never the second alone. The marks keep the builder's order, because no
+       merge or update writes bits 34:17 of an entry, and the engine's assertion on that order held in
+       every run.
    * - clock_gate.sv, ``clk`` inverted in the flag gate of bank 0
      - The flags of bank 0 then load at the falling edge, with the same next state. They change only
        in even cycles (V2, read clear, undo) and at the bank clear in T_n + 3, and V1 reads them
@@ -281,9 +285,14 @@ No input can bring the five survivors to a pin or to a register read:
    * - sync_cell.sv, reset value 1 of the second stage of the snapshot request
      - The core then copies zero counters during a core reset and raises its acknowledge for one cycle
        after it. The bus side takes the copy only while a SNAP waits, which cannot start before it
-       sees the core out of reset, and the counters are still zero then, as a fresh copy gives. At
-       most a SNAP that starts in that ``hclk`` cycle waits one cycle more, and the interface leaves
-       the SNAP wait open.
+       sees the core out of reset, and the counters are still zero then, as a fresh copy gives. A
+       counter read after a core reset with no new SNAP returns 0 on the design and on the mutant
+       alike, because the bus side drops its copy when it sees the core in reset. What is left is a
+       SNAP whose address phase falls in the first ``hclk`` cycle without ``CORE_RESET``. It
+       completes 5 ns later, with the same data. In cases generated outside the repository, with 60
+       core resets and a SNAP 8 to 19 cycles after each fall, this happened twice and the bench's
+       longest wait went from 4 to 5 ``hclk`` cycles. Two SNAPs in a row make the design itself wait
+       6, and the interface leaves the SNAP wait open.
    * - veto_unit.sv, ``own_mark_dirty`` inverted
      - Whether a decision sets dirty on its own entry at R+10 never matters. The next engine read of
        that entry at R+256 clears the flag before its next V1, and a V1 reads the flags of its own
