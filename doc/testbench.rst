@@ -249,9 +249,9 @@ Mutant check
 mutants drawn over the whole design (86.7 %, bar 85 %) and 19 of the 20 in control logic (95 %, bar
 70 %) in 958 s on three jobs, the same figures as the CI run on commit f7eec49. On commit c7d194d, with
 the fourth stream of reset_core, ``signoff run --only mutants -j 4`` gave the same figures and the
-same five survivors in 778 s. Each draw follows the RTL text, so it moves as the RTL changes. The
-patterns added for the survivors of earlier draws (at NUM_CORES 2 on commit 55c6fea, with the same
-result) catch these mutants, each checked on its own:
+same five survivors in 778 s, and so did it on commit d6d82a9 in 824 s. Each draw follows the RTL
+text, so it moves as the RTL changes. The patterns added for the survivors of earlier draws (at
+NUM_CORES 2 on commit 55c6fea, with the same result) catch these mutants, each checked on its own:
 
 * reset_core, scan-mode reset: the pin path of ``reset_sync`` in scan mode.
 * marks_anchors: the ``THRESH`` compare and the count increment of single flag entries, and bits,
@@ -304,9 +304,9 @@ No input can bring the five survivors to a pin or to a register read:
        zero change, which changes no syndrome. The ingress assertion on that port's cycles would
        fire, but mutants run without assertions.
 
-``signoff run --only coverage`` on commit a8a7a35 found 98.4 % of the RTL's lines and 97.3 % of its
-branches covered by the twelve runs together (bar 90 % each). The gate-level runs of sign-off have not
-been run yet.
+``signoff run --only coverage`` on commit d6d82a9 found 98.5 % of the RTL's lines (1,399 of 1,421)
+and 97.3 % of its branches (466 of 479) covered by the twelve runs together (bar 90 % each). The
+gate-level runs of sign-off have not been run yet.
 
 Running by hand
 ---------------
