@@ -249,9 +249,9 @@ Mutant check
 mutants drawn over the whole design (86.7 %, bar 85 %) and 19 of the 20 in control logic (95 %, bar
 70 %) in 958 s on three jobs, the same figures as the CI run on commit f7eec49. On commit c7d194d, with
 the fourth stream of reset_core, ``signoff run --only mutants -j 4`` gave the same figures and the
-same five survivors in 778 s. Each draw follows the RTL text, so it moves as the RTL changes. The
-patterns added for the survivors of earlier draws (at NUM_CORES 2 on commit 55c6fea, with the same
-result) catch these mutants, each checked on its own:
+same five survivors in 778 s, and so did it on commit d6d82a9 in 824 s. Each draw follows the RTL
+text, so it moves as the RTL changes. The patterns added for the survivors of earlier draws (at
+NUM_CORES 2 on commit 55c6fea, with the same result) catch these mutants, each checked on its own:
 
 * reset_core, scan-mode reset: the pin path of ``reset_sync`` in scan mode.
 * marks_anchors: the ``THRESH`` compare and the count increment of single flag entries, and bits,
@@ -269,10 +269,14 @@ No input can bring the five survivors to a pin or to a register read:
      - why no run sees it
    * - decode_engine.sv:105, bit 5 of one input of the key merge in the one-core trial step of
        position 3
-     - The merged value is used only where the second pair's key lands in a slot that an earlier key
-       already took, which needs an unsorted pair. Marks are kept in increasing order with valid marks
-       first, and so are decoded positions, so no input gets there. This is a reading of the code, not
-       a proof.
+     - The mutated OR forms slot 1 of the merge from the key of mark 1 and the first decoded
+       position, and its result is used only when both keys rank 1. That needs mark 2 below mark 1,
+       or a second decoded position below the first. We checked the rank logic over all 33,153 sorted
+       key pairs on each side (1.1e9 combinations), and no two keys share a slot. A sweep of
+       ``bdd_core`` over all 131,072 syndromes gave 32,897 decodes, each with its positions in
+       increasing order and never the second alone. The marks keep the builder's order, because no
+       merge or update writes bits 34:17 of an entry, and the engine's assertion on that order held in
+       every run.
    * - clock_gate.sv, ``clk`` inverted in the flag gate of bank 0
      - The flags of bank 0 then load at the falling edge, with the same next state. They change only
        in even cycles (V2, read clear, undo) and at the bank clear in T_n + 3, and V1 reads them
@@ -281,9 +285,14 @@ No input can bring the five survivors to a pin or to a register read:
    * - sync_cell.sv, reset value 1 of the second stage of the snapshot request
      - The core then copies zero counters during a core reset and raises its acknowledge for one cycle
        after it. The bus side takes the copy only while a SNAP waits, which cannot start before it
-       sees the core out of reset, and the counters are still zero then, as a fresh copy gives. At
-       most a SNAP that starts in that ``hclk`` cycle waits one cycle more, and the interface leaves
-       the SNAP wait open.
+       sees the core out of reset, and the counters are still zero then, as a fresh copy gives. A
+       counter read after a core reset with no new SNAP returns 0 on the design and on the mutant
+       alike, because the bus side drops its copy when it sees the core in reset. What is left is a
+       SNAP whose address phase falls in the first ``hclk`` cycle without ``CORE_RESET``. It
+       completes 5 ns later, with the same data. In cases generated outside the repository, with 60
+       core resets and a SNAP 8 to 19 cycles after each fall, this happened twice and the bench's
+       longest wait went from 4 to 5 ``hclk`` cycles. Two SNAPs in a row make the design itself wait
+       6, and the interface leaves the SNAP wait open.
    * - veto_unit.sv, ``own_mark_dirty`` inverted
      - Whether a decision sets dirty on its own entry at R+10 never matters. The next engine read of
        that entry at R+256 clears the flag before its next V1, and a V1 reads the flags of its own
@@ -295,9 +304,9 @@ No input can bring the five survivors to a pin or to a register read:
        zero change, which changes no syndrome. The ingress assertion on that port's cycles would
        fire, but mutants run without assertions.
 
-``signoff run --only coverage`` on commit a8a7a35 found 98.4 % of the RTL's lines and 97.3 % of its
-branches covered by the twelve runs together (bar 90 % each). The gate-level runs of sign-off have not
-been run yet.
+``signoff run --only coverage`` on commit d6d82a9 found 98.5 % of the RTL's lines (1,399 of 1,421)
+and 97.3 % of its branches (466 of 479) covered by the twelve runs together (bar 90 % each). The
+gate-level runs of sign-off have not been run yet.
 
 Running by hand
 ---------------
