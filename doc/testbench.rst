@@ -306,7 +306,7 @@ No input can bring the five survivors to a pin or to a register read:
 
 ``signoff run --only coverage`` on commit d6d82a9 found 98.5 % of the RTL's lines (1,399 of 1,421)
 and 97.3 % of its branches (466 of 479) covered by the twelve runs together (bar 90 % each). The
-gate-level runs of sign-off have not been run yet.
+gate-level runs of sign-off passed on both netlists of run R15.
 
 Running by hand
 ---------------
