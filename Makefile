@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD  ?= openroad
+PYTHON    ?= python3
 
 # FLOW
 # The platform sets DONT_USE_CELLS with '=', so it is given on make's command line. DFFHQx4 and DFFLQx4
