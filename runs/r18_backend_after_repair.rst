@@ -47,7 +47,6 @@ nine iterations and 98 minutes, at a peak of 31.0 GB. R15 had stopped after four
 
 The routed design has 1.46 m of wire (M7 3.8 mm) and 2.47 million vias, none on M1, M8 or M9.
 Filler cells, the final database and the GDS followed (stage ``finish`` 14 minutes, GDS 1 minute).
-No sign-off run of this database fitted in the session, so it has no sign-off figures yet.
 
 By endpoint group after global routing (worst slack in ps and failing endpoints):
 
@@ -72,3 +71,54 @@ The count of failing endpoints rises from about 13,500 after the placement repai
 37,520 with propagated clocks and global-route parasitics, most of them in the ingress column buffers and the veto flags, which the worst-endpoint
 repair never touches. The repair of total slack tried in R17 stayed on the worst endpoints' cones as
 well, so these groups need fixes of their own.
+
+Whole sign-off run
+------------------
+
+``signoff run -j 8 --record`` on the final database and GDS, from a work tree at abe771e with a copy of
+the configuration whose ``[files]`` name this run's databases (synthesized netlist of R15). The copy
+has its own name, so the run did not read the pending list and reports its four open checks as
+failures. It took 7,681 s, with a largest process of 25.5 GB. Its lines, shortened:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed
+   FAIL  size         1 of 2 items passed
+           fail cells: 1.7294e+05 cells (at most 1.53e+05), buffers and ties aside
+   PASS  structure, coverage, equiv, gatesim (24 of 24), mutants
+   PASS  rtl          7 of 7 items passed
+   PASS  grid, crossings, placement, macros, parasitics, corners, power, ir
+   PASS  lvs          7 of 7 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 4333 pins over; worst state_banks[1].port/queue/_5057_/A2 0.8085 ns (at most 0.32)
+           fail slew/func/TT: 510 pins over;  fail slew/func/FF: 432 pins over (and the same in shift)
+   FAIL  slack        24 of 36 items passed
+           fail setup/func/SS: -1.4009 ns, veto/held_batch_bank[2]$_SDFF_PP0_/QN to veto/held[578]$_DFFE_PP_/D;
+                12456 of 42118 endpoints miss
+           fail setup/func/TT: -0.80884 ns;  fail setup/func/FF: -0.52628 ns
+           fail hold/func/FF: -0.007262 ns, rx_data[41] to stream_in/data_in[41]$_DFF_P_/D; 12 of 41889
+                endpoints miss (1 at SS and TT, -6 ps)
+           fail setup/shift/SS: -0.69457 ns, rst_n to
+                stream_in/buffers[0].halves[1].columns[17].marks[15]$_SDFFE_PP0P_/D
+   FAIL  drc          3 of 4 items passed
+           fail rule/M8.L.1: 61 of 'Minimum feature length of M8 : 40nm' at (296.10, 86.92) and 58 more
+           note: the deck ran on 116 of the die's 578 windows
+   PASS  routing      5 of 5 items passed
+   PASS  exceptions, constrained, clocks, sdc, goals
+   SIGNOFF FAIL r18 (not signed off): 24 passed; failed: size, drc, slack, electrical
+
+Against R15, the routing, LVS and rtl checks now pass. The router's convergence removed the shorts and
+spacing markers, and the rtl check passes because the fixed RTL (bit 16 of the check column pushed as
+1) describes what synthesis had made of the old one. Setup at SS improved from -2.953 to -1.401 ns with
+the placement repair, and the slew misses fell from 4,989 to 4,333. The remaining items:
+
+* Setup. The worst paths are the veto's decision chain and its flag writes, as at global route.
+* Hold at the input ports. ``rx_data[41]`` misses by 6 to 7 ps at every corner, and 12 endpoints
+  miss at FF. The flow's hold repair left them, and a delay cell on each port's net is the fix.
+* Shift mode. ``rst_n`` reaches about 20,000 flops through the scan-mode reset path in one cycle of
+  the shift clock, 0.69 ns short at SS. A reset tree of its own, or a multicycle path with its proof,
+  is the fix.
+* Slew. The misses sit on the state queue's nets of high fanout and need a repair after detailed
+  routing.
+* M8.L.1. The short M8 pieces at the north edge of the hard-bit macros are unchanged from R15 and
+  need a change in ``flow/pdn.tcl``.
