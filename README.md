@@ -18,28 +18,28 @@ in the east third), light grey buffers.
 
 The design is **not signed off**. The RTL was frozen at 6577931 and has had one change since, for
 the rtl check (doc/spec.rst, "RTL freeze"). The reference model, the testbench and the RTL are
-complete at full size, and the bench passes every run. The frozen RTL went through the whole flow to a GDS and a whole `signoff` run (run R15). Its verdict
-is FAIL, and every failed check there failed only on a pending row that the routed figures made stale
-(the pending list now follows the figures). Equivalence, crossings, structure and the
-gate-level runs pass on the routed netlist. The comparison with the RTL, timing, slew, size, DRC and
-LVS are open, as the table and signoff/pending give.
+complete at full size, and the bench passes every run. The frozen RTL went through the whole flow to
+a GDS twice. The second pass (run R18) routed to no violation, and its whole `signoff` run passed 24
+checks, among them routing, LVS, the comparison with the RTL, equivalence, crossings and the
+gate-level runs. Setup timing, slew, size and one DRC rule of the power grid are open, as the table
+and signoff/pending give.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | whole run R15, ac3292e |
 | throughput | 64 bits per cycle | 64.000 (workload run) | whole run R15, ac3292e |
-| bench runs, RTL and both gate-level netlists | all pass | 12 of 12, and gatesim 24 of 24 | whole run R15, ac3292e |
+| bench runs, RTL and both gate-level netlists | all pass | 12 of 12, and gatesim 24 of 24 | whole run R18, abe771e |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | whole run R15, ac3292e |
 | coverage | 90% lines and branches | 98.5%, 97.3% | whole run R15, ac3292e |
 | equivalence, crossings, structure | pass | pass | whole run R15, ac3292e |
-| routed netlist against the RTL (rtl) | pass | 40 of 20,883 registers differ; the synthesized netlist of the fixed RTL passes | whole run R15, ac3292e; rtl check, e94fe26 |
+| routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 | whole run R15, ac3292e |
-| setup slack, func | at least 0 ps | -2,953 ps at SS, -1,871 at TT, -1,301 at FF | whole run R15, ac3292e |
+| setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
 | setup slack after placement, func, SS | at least -45 ps (5% of the period) | -1,169 ps after the placement repair | R17, af4d50a |
-| hold slack | at least 0 ps | -11.0 ps at FF, 88 endpoints | whole run R15, ac3292e |
-| slew | at most 0.32 ns | 4,989 pins over at SS | whole run R15, ac3292e |
-| detailed routing | no violation | 891 after four iterations in R15; 0 after nine in R18, GDS written, not yet through sign-off | R15; R18, a9eb133 |
-| routing, DRC, LVS | clean | 866 rule violations and 248 shorts, 73 judged DRC markers, 71 LVS shorts | whole run R15, ac3292e |
+| hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
+| slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
+| detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
+| routing, DRC, LVS | clean | routing and LVS pass; 61 DRC markers of M8.L.1 | whole run R18, abe771e |
 | utilization at placement | 52 +/- 0.5% | 52.06% | own check, R15 |
 | outline | 2:1, long side east-west | 339.66 x 169.83 um | R15, frozen in flow/config.mk |
 | SLVT share | at most 32% of cells | 13.12% | own Vt check, R15 |
@@ -59,7 +59,8 @@ What is closed:
   with our floorplan, power grid, padding, reserved M7 tracks, scan swap and stitching, clock tree and
   routing hooks (flow/).
 * The sign-off configuration with its crossing and structure entries. Equivalence, crossings,
-  structure, gate-level simulation, the bench, mutants and coverage pass on the routed design.
+  structure, gate-level simulation, the bench, mutants, coverage, routing, LVS and the comparison
+  with the RTL pass on the routed design of R18.
 * The project's own sign-off scripts: manufacturability report, Vt mix, utilization, four-state run
   and scan shift simulation (scripts/, `make own-checks`), each seen to fail on a bad input
   (`make own-checks-rejects`).
@@ -70,19 +71,17 @@ What is closed:
 What is open is listed with its figure in signoff/pending. The largest items:
 
 * Timing. The state and correction queue pushes behind the veto's V2 chain and the reversal undo
-  miss by 2.95 ns at SS in R15. A bounded setup repair after placement now takes the placed design
-  to -1,169 ps (R17), and -1,369 ps after the tree and global routing (R18), and what is left is the
-  logic depth of the V2 chain. A restructure of the veto
+  missed by 2.95 ns at SS in R15. A bounded setup repair after placement takes the placed design
+  to -1,169 ps (R17), and the routed design of R18 misses by 1.40 ns at SS in sign-off. What is
+  left is the logic depth of the V2 chain. A restructure of the veto
   unit reaches -819 ps with the same repair but is kept off main, because its mutant draw falls
   below the bar and it adds 6% of area at the frozen outline (runs R12, R16 and R17). The R17
   record gives the next steps: the restructure, a push stage after V2, and the fanout of the queue
   head index.
-* Routing was bounded at four detailed-route iterations in R15 to leave time for the sign-off run, so
-  891 violations remain there, which the LVS shorts and most DRC markers follow. R18 routed to no
-  violation in nine iterations, and its sign-off run is still to come. The M8 grid leaves short
-  pieces at the hard-bit macros.
-* The rtl check missed bit 16 of two unreset veto registers, which synthesis made constant. The RTL
-  is fixed and the check passes on its synthesized netlist; no routed netlist of it exists yet.
+* Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
+  routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
+  the bound of asynchronous inputs), and 61 short M8 pieces of the power grid at the hard-bit macros
+  (M8.L.1).
 * Size: the design is about four times the planned 51,000 instances. Most of it is storage that the
   plan fixes (two column buffers of 8,448 flops, 3,840 veto flags, eight queues).
 * The clock trunk keeps the default width on M5 to M7 with double spacing, because the kit's width
