@@ -122,3 +122,17 @@ the placement repair, and the slew misses fell from 4,989 to 4,333. The remainin
   routing.
 * M8.L.1. The short M8 pieces at the north edge of the hard-bit macros are unchanged from R15 and
   need a change in ``flow/pdn.tcl``.
+
+Our own checks on the same database (``make own-manufacturability own-vt-mix own-scan-shift`` with
+this run's results):
+
+.. code-block:: text
+
+   FAIL clock trunk: 98.58% of 13341.515 um of trunk wire on M5 to M7 (100% required)
+   PASS padding: 0 of 59967 padded cells lack a free site beside them (zero required)
+   PASS reserved tracks: 0 signal shapes on 1326 reserved M7 tracks (4943 M7 shapes checked, zero required)
+   PASS vt_mix: SLVT 14.61% of 198913 cells (limit 32%)
+   PASS scan_shift: 16 of 16 chains flushed, 20644 flops, 1423 cycles of 10 ns
+
+The trunk wire below M5 is 151 um on M4, 25 um on M3 and 13 um on M2, beyond the 838 um of pin access
+that the report leaves out.
