@@ -42,9 +42,9 @@ and signoff/pending give.
 | routing, DRC, LVS | clean | routing and LVS pass; 61 DRC markers of M8.L.1 | whole run R18, abe771e |
 | utilization at placement | 52 +/- 0.5% | 52.06% | own check, R15 |
 | outline | 2:1, long side east-west | 339.66 x 169.83 um | R15, frozen in flow/config.mk |
-| SLVT share | at most 32% of cells | 13.12% | own Vt check, R15 |
-| clock trunk on M5 to M7 | 100% | 98.46% | own manufacturability report, R15 |
-| scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R15 |
+| SLVT share | at most 32% of cells | 14.61% | own Vt check, R18 |
+| clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
+| scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
 | CI | green, aim 20 minutes | green in 39 minutes | clean clone of 3802192 |
 
