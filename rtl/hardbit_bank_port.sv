@@ -25,8 +25,9 @@ module hardbit_bank_port #(
   // {slot of B(m - 1), slot of B(m), entry j}
   input  logic [PUSHES-1:0]         push_valid,
   input  logic [PUSHES-1:0][7:0]    push_data,
+  input  logic [3:0]                group_enable,     // one per position
   input  logic [3:0][12:0]          group_data,
-  output logic [3:0]                occupancy,
+  output logic [7:0]                room,              // bit j: j + 1 entries fit after this cycle's drain
   input  logic                      drain_slot,
 
   // Macro port
@@ -101,7 +102,6 @@ module hardbit_bank_port #(
   logic [2:0]                    head_slot;
   logic [6:0]                    head_row;
   logic [6:0]                    head_column;
-  logic [3:0]                    queue_count;
   logic [2:0]                    head_index;
   logic [DEPTH-1:0]              lookup_match;
   logic [DEPTH-1:0]              unused_match;
@@ -117,19 +117,20 @@ module hardbit_bank_port #(
     .GROUP_WIDTH (13),
     .PUSHES      (PUSHES),
     .KEY_WIDTH   (1),
-    .DEPTH       (DEPTH)
+    .DEPTH       (DEPTH),
+    .PUSH_GROUP  (source_groups())
   ) queue (
     .clk          (clk),
     .rst          (rst),
     .push_valid   (push_valid),
     .push_data    (push_data),
-    .push_group   (source_groups()),
+    .group_enable (group_enable),
     .group_data   (group_data),
     .pop          (pop),
     .head_valid   (head_valid),
     .head_live    (head_live),
     .head_data    (head),
-    .count        (queue_count),
+    .room         (room),
     .head_index   (head_index),
     .lookup_key   (1'b0),
     .lookup_match (unused_match),
@@ -150,8 +151,6 @@ module hardbit_bank_port #(
       lookup_match[k] = live[k] && slot_k == egress_slot && row_k == egress_row;
     end
   end
-
-  assign occupancy = queue_count;
 
   // FRAME
   // The drain slots come from the stream count: this macro reads corrections while egress and
@@ -279,7 +278,7 @@ module hardbit_bank_port #(
         logic [6:0] pushed_row;
         logic [2:0] pushed_slot;
         {pushed_column, pushed_row, pushed_slot} = locate({group_data[i / 4], push_data[i]});
-        assert (!(push_valid[i] && block_open && pushed_slot == current_slot && pushed_row <= current_row))
+        assert (!(push_valid[i] && group_enable[i / 4] && block_open && pushed_slot == current_slot && pushed_row <= current_row))
           else $error("correction for slot %0d row %0d after egress read it", pushed_slot, pushed_row);
       end
     end

@@ -249,14 +249,16 @@ module lilyturf_fec (
   end
 
   // VETO UNIT
-  logic [BANKS-1:0][3:0]            state_occupancy;
-  logic [MACROS-1:0][3:0]           correction_occupancy;
+  logic [BANKS-1:0][7:0]            state_room;
+  logic [MACROS-1:0][7:0]           correction_room;
   logic [BANKS-1:0][8:0]            state_push_valid;
   logic [BANKS-1:0][8:0][6:0]       state_push_entry;
   logic [BANKS-1:0][2:0][41:0]      state_group_data;
+  logic [BANKS-1:0][2:0]            state_group_enable;
   logic [MACROS-1:0][15:0]          correction_push_valid;
   logic [MACROS-1:0][15:0][7:0]     correction_push_data;
   logic [3:0][12:0]                 correction_group_data;
+  logic [MACROS-1:0][3:0]           correction_group_enable;
   logic                             priority_read;
   logic [2:0]                       priority_bank;
   logic [3:0]                       priority_set;
@@ -292,14 +294,16 @@ module lilyturf_fec (
     .decision_trial           (decision_trial),
     .decision_veto_enable     (decision_veto_enable),
     .decision_reversal_enable (decision_reversal_enable),
-    .state_occupancy          (state_occupancy),
-    .correction_occupancy     (correction_occupancy),
+    .state_room               (state_room),
+    .correction_room          (correction_room),
     .state_push_valid         (state_push_valid),
     .state_push_entry         (state_push_entry),
     .state_group_data         (state_group_data),
+    .state_group_enable       (state_group_enable),
     .correction_push_valid    (correction_push_valid),
     .correction_push_data     (correction_push_data),
     .correction_group_data    (correction_group_data),
+    .correction_group_enable  (correction_group_enable),
     .priority_read            (priority_read),
     .priority_bank            (priority_bank),
     .priority_set             (priority_set),
@@ -345,7 +349,8 @@ module lilyturf_fec (
       .push_valid         (state_push_valid[b]),
       .push_entry         (state_push_entry[b]),
       .group_data         (state_group_data[b]),
-      .occupancy          (state_occupancy[b]),
+      .group_enable       (state_group_enable[b]),
+      .room               (state_room[b]),
       .held_update_valid  (bank_held_valid[b]),
       .held_update_column (bank_held_column[b]),
       .held_update_delta  (bank_held_delta[b]),
@@ -479,7 +484,8 @@ module lilyturf_fec (
       .push_valid       (correction_push_valid[m]),
       .push_data        (correction_push_data[m]),
       .group_data       (correction_group_data),
-      .occupancy        (correction_occupancy[m]),
+      .group_enable     (correction_group_enable[m]),
+      .room             (correction_room[m]),
       .drain_slot       (correction_drain && drain_macro == 2'(m)),
       .macro_enable     (macro_enable),
       .macro_write      (macro_write),

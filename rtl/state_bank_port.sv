@@ -21,11 +21,12 @@ module state_bank_port #(
   output logic [63:0]               merged_word,
 
   // Updates from the veto unit: entries of the first crossing group, the own update and the
-  // second crossing group, each group with one shared {fields, own, delta, set}
+  // second crossing group, each group with one shared {fields, own, delta, set} and one enable
   input  logic [PUSHES-1:0]         push_valid,
   input  logic [PUSHES-1:0][6:0]    push_entry,
+  input  logic [2:0]                group_enable,
   input  logic [2:0][41:0]          group_data,
-  output logic [3:0]                occupancy,
+  output logic [7:0]                room,              // bit j: j + 1 entries fit after this cycle's drain
 
   // Drains into the column buffers
   output logic                      held_update_valid,
@@ -70,7 +71,6 @@ module state_bank_port #(
   logic                          head_valid;
   logic                          head_live;
   update_t                       head;
-  logic [3:0]                    queue_count;
   logic [2:0]                    head_index;
   logic [KEY_WIDTH-1:0]          lookup_key;
   logic [DEPTH-1:0]              lookup_match;
@@ -83,19 +83,20 @@ module state_bank_port #(
     .GROUP_WIDTH (42),
     .PUSHES      (PUSHES),
     .KEY_WIDTH   (KEY_WIDTH),
-    .DEPTH       (DEPTH)
+    .DEPTH       (DEPTH),
+    .PUSH_GROUP  (source_groups())
   ) queue (
     .clk          (clk),
     .rst          (rst),
     .push_valid   (push_valid),
     .push_data    (push_entry),
-    .push_group   (source_groups()),
+    .group_enable (group_enable),
     .group_data   (group_data),
     .pop          (pop),
     .head_valid   (head_valid),
     .head_live    (head_live),
     .head_data    (head),
-    .count        (queue_count),
+    .room         (room),
     .head_index   (head_index),
     .lookup_key   (lookup_key),
     .lookup_match (lookup_match),
@@ -104,35 +105,33 @@ module state_bank_port #(
     .clear_mask   ('0)
   );
 
-  assign occupancy = queue_count;
-
   // DRAIN ROUTING
-  logic [3:0] distance;
-  logic       route_next;
-  logic       route_held;
-  logic       route_bank;
+  // The route of every slot is found in parallel and the head's is then picked, so that the head
+  // select does not sit in front of the set compare.
+  logic [DEPTH-1:0] slot_next;
+  logic [DEPTH-1:0] slot_held;
+  logic [DEPTH-1:0] slot_bank;
+  logic             route_next;
+  logic             route_held;
+  logic             route_bank;
 
   assign pop = update_slot && !priority_read;
-  assign distance = head.set - build_set;
 
   always_comb begin
-    route_next = 1'b0;
-    route_held = 1'b0;
-    route_bank = 1'b0;
-    if (pop && head_valid) begin
-      if (distance == 4'd1) begin
-        route_next = 1'b1;
-      end else if (distance == 4'd0) begin
-        if ({1'b0, head.entry} < build_limit) begin
-          route_bank = 1'b1;
-        end else begin
-          route_held = 1'b1;
-        end
-      end else if (distance >= 4'd12 && bank_valid) begin
-        route_bank = 1'b1;
-      end
+    for (int k = 0; k < DEPTH; k++) begin
+      update_t    entry_k;
+      logic [3:0] distance;
+      entry_k = entries[k];
+      distance = entry_k.set - build_set;
+      slot_next[k] = distance == 4'd1;
+      slot_held[k] = distance == 4'd0 && {1'b0, entry_k.entry} >= build_limit;
+      slot_bank[k] = (distance == 4'd0 && {1'b0, entry_k.entry} < build_limit) || (distance >= 4'd12 && bank_valid);
     end
   end
+
+  assign route_next = pop && head_valid && slot_next[head_index];
+  assign route_held = pop && head_valid && slot_held[head_index];
+  assign route_bank = pop && head_valid && slot_bank[head_index];
 
   assign held_update_valid = route_held;
   assign held_update_column = head.entry;
@@ -193,26 +192,19 @@ module state_bank_port #(
   assign update_data = write_word;
 
   // WRITE FORWARDING
-  // A write in the cycle of a read leaves the macro output undefined, so its word is taken instead.
-  // Writes come only in odd cycles, so the write register still holds that word a cycle later.
-  logic [6:0]  read_entry;
+  // A write in the cycle of a read leaves the macro output undefined, so its word is taken instead,
+  // and so is the word of a write in the cycle after the read. Writes come only in odd cycles, so the
+  // write register still holds that word a cycle later. Both cases are found in the read cycle.
   logic        forward_valid;
   logic [63:0] base_word;
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      read_entry <= read_address;
-      forward_valid <= write_valid && write_entry == read_address;
+      forward_valid <= (write_valid && write_entry == read_address) || (change_valid && change.entry == read_address);
     end
   end
 
-  always_comb begin
-    if (forward_valid || (write_valid && write_entry == read_entry)) begin
-      base_word = write_word;
-    end else begin
-      base_word = read_data;
-    end
-  end
+  assign base_word = forward_valid ? write_word : read_data;
 
   always_comb begin
     changed_word = base_word;

@@ -6,23 +6,24 @@ module update_queue #(
   parameter int PUSHES = 9,
   parameter int KEY_WIDTH = 11,
   parameter int DEPTH = 8,
-  localparam int ENTRY_WIDTH = GROUP_WIDTH + WIDTH,
-  localparam int GROUP_INDEX_WIDTH = (GROUPS > 1) ? $clog2(GROUPS) : 1
+  parameter logic [PUSHES-1:0][1:0] PUSH_GROUP = '0,   // nondecreasing, at most four groups
+  localparam int ENTRY_WIDTH = GROUP_WIDTH + WIDTH
 ) (
   input  logic                                        clk,
   input  logic                                        rst,
 
-  // Each push carries its own part, and names the group whose shared part completes the entry.
+  // A push enters when it is valid and its group is enabled. It carries its own part, and its group's
+  // shared part completes the entry.
   input  logic [PUSHES-1:0]                           push_valid,
   input  logic [PUSHES-1:0][WIDTH-1:0]                push_data,
-  input  logic [PUSHES-1:0][GROUP_INDEX_WIDTH-1:0]    push_group,
+  input  logic [GROUPS-1:0]                           group_enable,
   input  logic [GROUPS-1:0][GROUP_WIDTH-1:0]          group_data,
 
   input  logic                                        pop,
   output logic                                        head_valid,
   output logic                                        head_live,
   output logic [ENTRY_WIDTH-1:0]                      head_data,
-  output logic [$clog2(DEPTH):0]                      count,
+  output logic [DEPTH-1:0]                            room,            // bit j: j + 1 entries fit after this cycle's pop
   output logic [$clog2(DEPTH)-1:0]                    head_index,
 
   input  logic [KEY_WIDTH-1:0]                        lookup_key,
@@ -35,7 +36,6 @@ module update_queue #(
 
   localparam int INDEX_WIDTH = $clog2(DEPTH);
   localparam int COUNT_WIDTH = INDEX_WIDTH + 1;
-  localparam int RANK_WIDTH = $clog2(PUSHES + 1);
 
   // STORAGE
   // An entry is {group part, push part}, keyed by its low bits.
@@ -44,6 +44,8 @@ module update_queue #(
   logic [INDEX_WIDTH-1:0]            head;
   logic [COUNT_WIDTH-1:0]            occupancy;
   logic [DEPTH-1:0]                  occupied;
+  logic                              popping;
+  logic [COUNT_WIDTH-1:0]            next_count;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
@@ -56,7 +58,6 @@ module update_queue #(
   assign head_valid = occupancy != '0;
   assign head_live = head_valid && !slot_cleared[head];
   assign head_data = slot_data[head];
-  assign count = occupancy;
   assign head_index = head;
   assign entries = slot_data;
   assign live = occupied & ~slot_cleared;
@@ -69,57 +70,127 @@ module update_queue #(
   end
 
   // PUSH PLACEMENT
-  // Push i goes to slot tail + rank(i), its rank being the number of valid pushes before it.
-  logic [PUSHES-1:0][RANK_WIDTH-1:0]  rank;
-  logic [RANK_WIDTH-1:0]              push_total;
-  logic [INDEX_WIDTH-1:0]             tail;
-  logic [DEPTH-1:0]                   slot_write;
-  logic [DEPTH-1:0][ENTRY_WIDTH-1:0]  slot_write_data;
+  // Push i goes to slot tail + the sizes of the enabled groups below its own + the valid pushes before
+  // it in its group. The group enables come late in the cycle, so the slot of every push is found for
+  // each combination of the enables below its group, and the enables only select. Slots are added as
+  // one-hot vectors, so that synthesis cannot share one adder behind the select.
+  localparam int COMBINATIONS = 1 << GROUPS;
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] slots, input logic [DEPTH-1:0] amount);
+    logic [DEPTH-1:0] result;
+    result = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      result = result | ({DEPTH{amount[j]}} & ((slots << j) | (slots >> (DEPTH - j))));
+    end
+    return result;
+  endfunction
+
+  // Sum of two small counts, written out bit by bit for the same reason.
+  function automatic logic [COUNT_WIDTH-1:0] add_count(input logic [COUNT_WIDTH-1:0] a, input logic [COUNT_WIDTH-1:0] b);
+    logic [COUNT_WIDTH-1:0] sum;
+    logic                   carry;
+    carry = 1'b0;
+    for (int i = 0; i < COUNT_WIDTH; i++) begin
+      sum[i] = a[i] ^ b[i] ^ carry;
+      carry = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
+    end
+    return sum;
+  endfunction
+
+  logic [GROUPS-1:0][DEPTH-1:0]                        group_size;    // one-hot, mod DEPTH
+  logic [GROUPS-1:0][COUNT_WIDTH-1:0]                  group_count;
+  logic [PUSHES-1:0][DEPTH-1:0]                        group_rank;    // one-hot
+  logic [DEPTH-1:0]                                    tail_slot;
+  logic [PUSHES-1:0][COMBINATIONS-1:0][DEPTH-1:0]      candidate;
+  logic [PUSHES-1:0][DEPTH-1:0]                        landing;
+  logic [COMBINATIONS-1:0][COUNT_WIDTH-1:0]            occupancy_after;
+  logic [DEPTH-1:0]                                    slot_write;
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0]                   slot_write_data;
+
+  assign tail_slot = DEPTH'(1) << INDEX_WIDTH'(head + occupancy[INDEX_WIDTH-1:0]);
 
   always_comb begin
-    logic [RANK_WIDTH-1:0] running;
-    running = '0;
+    group_size = {GROUPS{DEPTH'(1)}};
+    group_count = '0;
     for (int i = 0; i < PUSHES; i++) begin
-      rank[i] = running;
-      running = running + RANK_WIDTH'(push_valid[i]);
+      group_rank[i] = group_size[PUSH_GROUP[i]];
+      if (push_valid[i]) begin
+        group_size[PUSH_GROUP[i]] = rotate(group_size[PUSH_GROUP[i]], DEPTH'(2));
+      end
+      group_count[PUSH_GROUP[i]] = group_count[PUSH_GROUP[i]] + COUNT_WIDTH'(push_valid[i]);
     end
-    push_total = running;
   end
 
-  assign tail = head + occupancy[INDEX_WIDTH-1:0];
+  always_comb begin
+    candidate = '0;
+    for (int i = 0; i < PUSHES; i++) begin
+      for (int c = 0; c < (1 << PUSH_GROUP[i]); c++) begin
+        logic [DEPTH-1:0] start;
+        start = tail_slot;
+        for (int g = 0; g < PUSH_GROUP[i]; g++) begin
+          if ((c >> g) % 2 == 1) begin
+            start = rotate(start, group_size[g]);
+          end
+        end
+        candidate[i][c] = rotate(start, group_rank[i]);
+      end
+    end
+  end
 
   always_comb begin
+    for (int i = 0; i < PUSHES; i++) begin
+      landing[i] = '0;
+      for (int c = 0; c < (1 << PUSH_GROUP[i]); c++) begin
+        if (group_enable % (1 << PUSH_GROUP[i]) == GROUPS'(c)) begin
+          landing[i] = candidate[i][c];
+        end
+      end
+      landing[i] = landing[i] & {DEPTH{push_valid[i] && group_enable[PUSH_GROUP[i]]}};
+    end
+  end
+
+  // Free slots take whatever lands on them, nothing included, so the write enable needs no push.
+  always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      logic [INDEX_WIDTH-1:0]  offset;
-      logic [PUSHES-1:0]       select;
       logic [GROUPS-1:0]       group_select;
       logic [WIDTH-1:0]        own_part;
       logic [GROUP_WIDTH-1:0]  shared_part;
-      offset = INDEX_WIDTH'(k) - tail;
       own_part = '0;
       shared_part = '0;
       group_select = '0;
       for (int i = 0; i < PUSHES; i++) begin
-        select[i] = push_valid[i] && rank[i] == RANK_WIDTH'(offset);
-        own_part = own_part | ({WIDTH{select[i]}} & push_data[i]);
-        for (int g = 0; g < GROUPS; g++) begin
-          if (push_group[i] == GROUP_INDEX_WIDTH'(g)) begin
-            group_select[g] = group_select[g] | select[i];
-          end
-        end
+        own_part = own_part | ({WIDTH{landing[i][k]}} & push_data[i]);
+        group_select[PUSH_GROUP[i]] = group_select[PUSH_GROUP[i]] | landing[i][k];
       end
       for (int g = 0; g < GROUPS; g++) begin
         shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & group_data[g]);
       end
-      slot_write[k] = |select;
+      slot_write[k] = !occupied[k];
       slot_write_data[k] = {shared_part, own_part};
     end
   end
 
-  // STATE
-  logic popping;
+  // Occupancy after the pushes, for every combination of enables.
+  always_comb begin
+    for (int c = 0; c < COMBINATIONS; c++) begin
+      occupancy_after[c] = next_count;
+      for (int g = 0; g < GROUPS; g++) begin
+        if ((c >> g) % 2 == 1) begin
+          occupancy_after[c] = add_count(occupancy_after[c], group_count[g]);
+        end
+      end
+    end
+  end
 
+  // STATE
   assign popping = pop && head_valid;
+  assign next_count = occupancy - COUNT_WIDTH'(popping);
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      room[j] = 32'(occupancy) + j + 1 <= DEPTH + 32'(popping);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -127,7 +198,7 @@ module update_queue #(
       occupancy <= '0;
     end else begin
       head <= head + INDEX_WIDTH'(popping);
-      occupancy <= occupancy + COUNT_WIDTH'(push_total) - COUNT_WIDTH'(popping);
+      occupancy <= occupancy_after[group_enable];
     end
   end
 
@@ -157,8 +228,13 @@ module update_queue #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (32'(occupancy) + 32'(push_total) <= DEPTH)
-        else $error("update_queue overflow: %0d entries and %0d pushes", occupancy, push_total);
+      int pushes;
+      pushes = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        pushes += group_enable[g] ? int'(group_count[g]) : 0;
+      end
+      assert (int'(occupancy) + pushes <= DEPTH)
+        else $error("update_queue overflow: %0d entries and %0d pushes", occupancy, pushes);
     end
   end
 

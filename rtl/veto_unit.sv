@@ -32,14 +32,16 @@ module veto_unit
   input  logic [3:0]                  decision_reversal_enable,
 
   // Queues
-  input  logic [4:0][3:0]             state_occupancy,
-  input  logic [2:0][3:0]             correction_occupancy,
+  input  logic [4:0][7:0]             state_room,          // bit j: j + 1 entries fit after this cycle's drain
+  input  logic [2:0][7:0]             correction_room,
   output logic [4:0][8:0]             state_push_valid,
   output logic [4:0][8:0][6:0]        state_push_entry,
   output logic [4:0][2:0][41:0]       state_group_data,
+  output logic [4:0][2:0]             state_group_enable,
   output logic [2:0][15:0]            correction_push_valid,
   output logic [2:0][15:0][7:0]       correction_push_data,
   output logic [3:0][12:0]            correction_group_data,
+  output logic [2:0][3:0]             correction_group_enable,
 
   // Reversal read of T's word
   output logic                        priority_read,
@@ -83,9 +85,6 @@ module veto_unit
     logic [3:0][1:0]        flip_macro;
     logic [16:0]            syndrome;
     logic [19:0]            fields;
-    logic [4:0][2:0]        state_add;
-    logic [2:0][2:0]        correction_add;
-    logic [4:0][2:0]        state_reserve;
   } decision_t;
 
   // FUNCTIONS
@@ -124,6 +123,23 @@ module veto_unit
     return RESIDUE[2*(2*int'(slot) + int'(row)) +: 2];
   endfunction
 
+  // The same as a one-hot residue, summed from the bit pairs of the row, for the room check at V1.
+  function automatic logic [2:0] residue_add(input logic [2:0] a, input logic [2:0] b);
+    return {a[0] & b[2] | a[1] & b[1] | a[2] & b[0], a[0] & b[1] | a[1] & b[0] | a[2] & b[2], a[0] & b[0] | a[1] & b[2] | a[2] & b[1]};
+  endfunction
+
+  function automatic logic [2:0] macro_select(input logic [2:0] slot, input logic [6:0] row);
+    logic [3:0][2:0] pair;
+    logic [2:0]      slot_part;
+    for (int i = 0; i < 4; i++) begin
+      logic [1:0] bits;
+      bits = (i == 3) ? {1'b0, row[6]} : row[2*i +: 2];
+      pair[i] = (bits == 2'd3) ? 3'b001 : 3'b001 << bits;
+    end
+    slot_part = 3'b001 << RESIDUE[2*(2*int'(slot)) +: 2];
+    return residue_add(residue_add(pair[0], pair[1]), residue_add(residue_add(pair[2], pair[3]), slot_part));
+  endfunction
+
   // One-hot masks of up to four entries, from two predecoded halves of each entry.
   function automatic logic [127:0] entry_mask(input logic [3:0] valid, input logic [3:0][6:0] entry);
     logic [127:0] mask;
@@ -142,30 +158,11 @@ module veto_unit
     return mask;
   endfunction
 
-  // Lowest set bit of a 128-bit vector, as a tree of groups of eight.
-  function automatic logic [7:0] first_one(input logic [127:0] vector);
-    logic [15:0]      group_any;
-    logic [15:0][2:0] group_index;
-    logic [3:0]       group;
-    logic             found;
-    for (int g = 0; g < 16; g++) begin
-      group_any[g] = vector[8*g +: 8] != '0;
-      group_index[g] = '0;
-      for (int i = 7; i >= 0; i--) begin
-        if (vector[8*g + i]) begin
-          group_index[g] = 3'(i);
-        end
-      end
-    end
-    group = '0;
-    found = 1'b0;
-    for (int g = 15; g >= 0; g--) begin
-      if (group_any[g]) begin
-        group = 4'(g);
-        found = 1'b1;
-      end
-    end
-    return {found, group, group_index[group]};
+  // One flag of a bank, read at an entry.
+  function automatic logic flag_at(input logic [127:0] flags, input logic [6:0] entry);
+    logic [7:0] block;
+    block = flags[8*entry[6:3] +: 8];
+    return block[entry[2:0]];
   endfunction
 
   // FLAGS
@@ -296,8 +293,10 @@ module veto_unit
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [ENTRIES-1:0] trusted_live;
-      logic [ENTRIES-1:0] reach_live;
+      logic [ENTRIES-1:0]       trusted_live;
+      logic [ENTRIES-1:0]       reach_live;
+      logic [1:0][3:0]          read_valid;
+      logic [1:0][3:0][6:0]     read_entry;
       bank_position[b] = bank_offset(3'(b), batch_bank);
       entry_frozen[b] = frozen[b][batch_entry] && !bank_cleared[b];
       entry_dirty[b] = dirty[b][batch_entry] && !bank_cleared[b];
@@ -317,9 +316,35 @@ module veto_unit
       reach_live = reach[b] & {ENTRIES{!bank_cleared[b]}};
       group_conflict[b][0] = group_anchor[b][0] && (first_mask[b] & trusted_live) != '0;
       group_conflict[b][1] = group_anchor[b][1] && (second_mask[b] & trusted_live) != '0;
-      {group_found[b][0], group_target[b][0]} = first_one(first_mask[b] & reach_live);
-      {group_found[b][1], group_target[b][1]} = first_one(second_mask[b] & reach_live);
-      group_found[b] = group_found[b] & group_anchor[b];
+
+      // The flips of a group are in increasing entry order, so the first flip whose crossing reaches
+      // the threshold is the lowest such entry. Each flip reads its own flag to avoid a search of the
+      // whole bank.
+      read_valid = '0;
+      read_entry = '0;
+      for (int p = 0; p < POSITIONS; p++) begin
+        if ((bank_position[b] == 3'd0 && p == 0) || (bank_position[b] != 3'd0 && bank_position[b] == 3'(p + 2))) begin
+          read_valid[0] = flip_flags[p] & (bank_position[b] == 3'd0 ? ~flip_upper[p] : flip_upper[p]);
+          read_entry[0] = flip_entry[p];
+        end
+        if ((bank_position[b] == 3'd0 && p == POSITIONS - 1) || (bank_position[b] != 3'd0 && bank_position[b] == 3'(p))) begin
+          read_valid[1] = flip_flags[p] & (bank_position[b] == 3'd0 ? flip_upper[p] : ~flip_upper[p]);
+          read_entry[1] = flip_entry[p];
+        end
+      end
+      for (int g = 0; g < 2; g++) begin
+        logic [3:0] hit;
+        for (int k = 0; k < FLIPS; k++) begin
+          hit[k] = read_valid[g][k] && flag_at(reach_live, read_entry[g][k]);
+        end
+        group_found[b][g] = group_anchor[b][g] && hit != '0;
+        group_target[b][g] = '0;
+        for (int k = FLIPS - 1; k >= 0; k--) begin
+          if (hit[k]) begin
+            group_target[b][g] = read_entry[g][k];
+          end
+        end
+      end
     end
   end
 
@@ -398,50 +423,145 @@ module veto_unit
   end
 
   // V1: QUEUE NEEDS
-  logic [POSITIONS-1:0][4:0][2:0]  state_add;
-  logic [POSITIONS-1:0][2:0][2:0]  correction_add;
-  logic [POSITIONS-1:0][4:0][2:0]  state_reserve;
+  // Needs are one-hot counts (bit c for c entries). State queues are counted by window offset from
+  // the batch bank: offset p takes the lower crossings of position p, p + 1 its own update and p + 2
+  // its upper crossings (mod 5).
   logic [POSITIONS-1:0]            has_flips;
   logic [POSITIONS-1:0][2:0]       flip_count;
+  logic [POSITIONS-1:0][4:0][4:0]  offset_need;
+  logic [POSITIONS-1:0][2:0][4:0]  correction_need;
+
+  function automatic logic [4:0] count_ones(input logic [3:0] bits);
+    return 5'd1 << (3'(bits[0]) + 3'(bits[1]) + 3'(bits[2]) + 3'(bits[3]));
+  endfunction
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
+      logic [3:0]      lower_live_flips;
+      logic [3:0]      upper_live_flips;
+      logic [2:0][3:0] macro_flips;
       has_flips[p] = |flip_valid[p];
       flip_count[p] = 3'(flip_valid[p][0]) + 3'(flip_valid[p][1]) + 3'(flip_valid[p][2]) + 3'(flip_valid[p][3]);
-      for (int b = 0; b < BANKS; b++) begin
-        state_add[p][b] = '0;
-        state_reserve[p][b] = '0;
-        if (own_bank[p] == 3'(b) && has_flips[p]) begin
-          state_add[p][b] = state_add[p][b] + 3'd1;
-        end
-        for (int k = 0; k < FLIPS; k++) begin
-          if (flip_live[p][k] && (flip_upper[p][k] ? upper_bank[p] : lower_bank[p]) == 3'(b)) begin
-            state_add[p][b] = state_add[p][b] + 3'd1;
-          end
-        end
-        if (target_upper_flip[p]) begin
-          if (upper_bank[p] == 3'(b)) begin
-            state_reserve[p][b] = 3'd1;
-          end
-          if (own_bank[p] == 3'(b) || above_upper_bank[p] == 3'(b)) begin
-            state_reserve[p][b] = 3'd4;
-          end
-        end else begin
-          if (lower_bank[p] == 3'(b)) begin
-            state_reserve[p][b] = 3'd1;
-          end
-          if (below_lower_bank[p] == 3'(b) || own_bank[p] == 3'(b)) begin
-            state_reserve[p][b] = 3'd4;
-          end
+      for (int k = 0; k < FLIPS; k++) begin
+        logic [2:0] macro;
+        lower_live_flips[k] = flip_live[p][k] && !flip_upper[p][k];
+        upper_live_flips[k] = flip_live[p][k] && flip_upper[p][k];
+        macro = flip_upper[p][k] ? macro_select(own_slot[p], batch_entry) : macro_select(lower_slot[p], flip_entry[p][k]);
+        for (int m = 0; m < MACROS; m++) begin
+          macro_flips[m][k] = flip_valid[p][k] && macro[m];
         end
       end
+      for (int o = 0; o < 5; o++) begin
+        offset_need[p][o] = 5'b00001;
+      end
+      offset_need[p][p] = count_ones(lower_live_flips);
+      offset_need[p][p + 1] = has_flips[p] ? 5'b00010 : 5'b00001;
+      offset_need[p][(p + 2) % 5] = count_ones(upper_live_flips);
       for (int m = 0; m < MACROS; m++) begin
-        correction_add[p][m] = '0;
-        for (int k = 0; k < FLIPS; k++) begin
-          if (flip_valid[p][k] && flip_macro[p][k] == 2'(m)) begin
-            correction_add[p][m] = correction_add[p][m] + 3'd1;
+        correction_need[p][m] = count_ones(macro_flips[m]);
+      end
+    end
+  end
+
+  // V1: ROOM BY EARLIER OUTCOMES
+  // The room at V2 is the room after the drain of this cycle, because pushes come only in even
+  // cycles. The fit of each decision is found here for every outcome of the earlier positions, two
+  // bits each (none, accepted, reversal of a lower target, reversal of an upper target), so that V2
+  // only selects. Outcomes with two reversals never happen and fit nowhere. Totals are one-hot, and
+  // the room of a queue comes in last, because it is the latest input.
+  localparam int HISTORIES = 64;
+
+  // Reservation of a reversal for position q in the state queue at offset o: T's own queue takes one
+  // entry and the queues of T's two crossing sets four each.
+  function automatic logic [4:0] reserve_need(input int q, input int o, input logic upper);
+    int target;
+    target = upper ? (q + 2) % 5 : q;
+    if (o == target) begin
+      return 5'b00010;
+    end
+    if (o == (target + 1) % 5 || o == (target + 4) % 5) begin
+      return 5'b10000;
+    end
+    return 5'b00001;
+  endfunction
+
+  function automatic logic [16:0] total_add(input logic [16:0] total, input logic [4:0] need);
+    logic [16:0] sum;
+    sum = '0;
+    for (int c = 0; c < 5; c++) begin
+      sum = sum | ({17{need[c]}} & (total << c));
+    end
+    return sum;
+  endfunction
+
+  // A need fits when it is zero or when the total with it is within the room.
+  function automatic logic fits_room(input logic [4:0] need, input logic [16:0] total, input logic [7:0] room);
+    return need[0] || (total[8:1] & room) != '0;
+  endfunction
+
+  logic [4:0][7:0]                      offset_room;
+  logic [POSITIONS-1:0][HISTORIES-1:0]  add_fit;
+  logic [POSITIONS-1:0][HISTORIES-1:0]  lower_reserve_fit;
+  logic [POSITIONS-1:0][HISTORIES-1:0]  upper_reserve_fit;
+
+  always_comb begin
+    for (int o = 0; o < 5; o++) begin
+      offset_room[o] = state_room[bank_step(batch_bank, o)];
+    end
+  end
+
+  always_comb begin
+    add_fit = '0;
+    lower_reserve_fit = '0;
+    upper_reserve_fit = '0;
+    for (int p = 0; p < POSITIONS; p++) begin
+      for (int h = 0; h < (1 << (2 * p)); h++) begin
+        logic [4:0][16:0] state_total;
+        logic [2:0][16:0] correction_total;
+        int               reversals;
+        logic             fits;
+        logic             lower_fits;
+        logic             upper_fits;
+        reversals = 0;
+        state_total = {5{17'd1}};
+        correction_total = {3{17'd1}};
+        for (int q = 0; q < p; q++) begin
+          int outcome;
+          outcome = (h >> (2 * q)) % 4;
+          if (outcome == 1) begin
+            for (int o = 0; o < 5; o++) begin
+              state_total[o] = total_add(state_total[o], offset_need[q][o]);
+            end
+            for (int m = 0; m < MACROS; m++) begin
+              correction_total[m] = total_add(correction_total[m], correction_need[q][m]);
+            end
+          end
+          if (outcome >= 2) begin
+            reversals++;
+            for (int o = 0; o < 5; o++) begin
+              state_total[o] = total_add(state_total[o], reserve_need(q, o, outcome == 3));
+            end
+            for (int m = 0; m < MACROS; m++) begin
+              correction_total[m] = total_add(correction_total[m], 5'b10000);
+            end
           end
         end
+        fits = 1'b1;
+        lower_fits = 1'b1;
+        upper_fits = 1'b1;
+        for (int o = 0; o < 5; o++) begin
+          fits = fits && fits_room(offset_need[p][o], total_add(state_total[o], offset_need[p][o]), offset_room[o]);
+          lower_fits = lower_fits && fits_room(reserve_need(p, o, 1'b0), total_add(state_total[o], reserve_need(p, o, 1'b0)), offset_room[o]);
+          upper_fits = upper_fits && fits_room(reserve_need(p, o, 1'b1), total_add(state_total[o], reserve_need(p, o, 1'b1)), offset_room[o]);
+        end
+        for (int m = 0; m < MACROS; m++) begin
+          fits = fits && fits_room(correction_need[p][m], total_add(correction_total[m], correction_need[p][m]), correction_room[m]);
+          lower_fits = lower_fits && fits_room(5'b10000, total_add(correction_total[m], 5'b10000), correction_room[m]);
+          upper_fits = upper_fits && fits_room(5'b10000, total_add(correction_total[m], 5'b10000), correction_room[m]);
+        end
+        add_fit[p][h] = reversals <= 1 && fits;
+        lower_reserve_fit[p][h] = reversals == 0 && lower_fits;
+        upper_reserve_fit[p][h] = reversals == 0 && upper_fits;
       end
     end
   end
@@ -459,6 +579,9 @@ module veto_unit
   logic [16:0]               held_lower_delta;    // h(128 + j)
   logic [16:0]               held_upper_delta;    // h(j)
   logic                      held_strobe;
+  logic [POSITIONS-1:0][HISTORIES-1:0] held_add_fit;
+  logic [POSITIONS-1:0][HISTORIES-1:0] held_lower_reserve_fit;
+  logic [POSITIONS-1:0][HISTORIES-1:0] held_upper_reserve_fit;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -480,6 +603,9 @@ module veto_unit
       held_own_slot <= own_slot;
       held_lower_delta <= check_column({1'b1, batch_entry});
       held_upper_delta <= check_column({1'b0, batch_entry});
+      held_add_fit <= add_fit;
+      held_lower_reserve_fit <= lower_reserve_fit;
+      held_upper_reserve_fit <= upper_reserve_fit;
       for (int p = 0; p < POSITIONS; p++) begin
         held[p].effective <= effective[p];
         held[p].stale <= stale[p];
@@ -498,15 +624,14 @@ module veto_unit
         held[p].flip_macro <= flip_macro[p];
         held[p].syndrome <= decision_syndrome[p];
         held[p].fields <= {decision_trial[p], decision_correction[p]};
-        held[p].state_add <= state_add[p];
-        held[p].correction_add <= correction_add[p];
-        held[p].state_reserve <= state_reserve[p];
       end
     end
   end
 
   // V2: DECISION CHAIN
-  // Decisions are taken in position order against the queue occupancy at the start of the cycle.
+  // Decisions are taken in position order. The outcome of each is first found from registers alone
+  // for every outcome of the earlier positions, and each decision then narrows the tables of the
+  // later ones by its own outcome, so that the chain costs one select per position.
   logic [POSITIONS-1:0] accepted;
   logic [POSITIONS-1:0] room_rejected;
   logic [POSITIONS-1:0] conflict_rejected;
@@ -514,59 +639,38 @@ module veto_unit
   logic [POSITIONS-1:0] reversal_refused;
 
   always_comb begin
-    logic [4:0][3:0] state_used;
-    logic [2:0][3:0] correction_used;
-    logic            reversal_taken;
-    for (int b = 0; b < BANKS; b++) begin
-      state_used[b] = state_occupancy[b];
-    end
-    for (int m = 0; m < MACROS; m++) begin
-      correction_used[m] = correction_occupancy[m];
-    end
-    reversal_taken = 1'b0;
+    logic [POSITIONS-1:0][HISTORIES-1:0] accept_table;
+    logic [POSITIONS-1:0][HISTORIES-1:0] reverse_table;
     for (int p = 0; p < POSITIONS; p++) begin
-      logic fits_add;
-      logic fits_reserve;
-      fits_add = 1'b1;
-      fits_reserve = 1'b1;
-      for (int b = 0; b < BANKS; b++) begin
-        if (held[p].state_add[b] != '0 && 5'(state_used[b]) + 5'(held[p].state_add[b]) > 5'(CAPACITY)) begin
-          fits_add = 1'b0;
-        end
-        if (held[p].state_reserve[b] != '0 && 5'(state_used[b]) + 5'(held[p].state_reserve[b]) > 5'(CAPACITY)) begin
-          fits_reserve = 1'b0;
+      logic deciding;
+      deciding = held_strobe && held[p].effective;
+      for (int h = 0; h < HISTORIES; h++) begin
+        logic fits_reserve;
+        fits_reserve = held[p].target_upper ? held_upper_reserve_fit[p][h] : held_lower_reserve_fit[p][h];
+        accept_table[p][h] = deciding && !held[p].conflict && held_add_fit[p][h];
+        reverse_table[p][h] = deciding && held[p].reversal_request && fits_reserve;
+      end
+    end
+
+    for (int q = 0; q < POSITIONS; q++) begin
+      logic [1:0] outcome;
+      accepted[q] = accept_table[q][0];
+      reversal_admitted[q] = reverse_table[q][0];
+      outcome = reversal_admitted[q] ? {1'b1, held[q].target_upper} : {1'b0, accepted[q]};
+      for (int p = q + 1; p < POSITIONS; p++) begin
+        for (int h = 0; h < HISTORIES / 4; h++) begin
+          accept_table[p][h] = accept_table[p][4*h + int'(outcome)];
+          reverse_table[p][h] = reverse_table[p][4*h + int'(outcome)];
         end
       end
-      for (int m = 0; m < MACROS; m++) begin
-        if (held[p].correction_add[m] != '0 && 5'(correction_used[m]) + 5'(held[p].correction_add[m]) > 5'(CAPACITY)) begin
-          fits_add = 1'b0;
-        end
-        if (5'(correction_used[m]) + 5'd4 > 5'(CAPACITY)) begin
-          fits_reserve = 1'b0;
-        end
-      end
-      accepted[p] = held_strobe && held[p].effective && !held[p].conflict && fits_add;
-      room_rejected[p] = held_strobe && held[p].effective && !held[p].conflict && !fits_add;
-      reversal_admitted[p] = held_strobe && held[p].effective && held[p].reversal_request && fits_reserve && !reversal_taken;
-      reversal_refused[p] = held_strobe && held[p].effective && held[p].reversal_request && !reversal_admitted[p];
-      conflict_rejected[p] = held_strobe && held[p].effective && held[p].conflict && !held[p].reversal_request;
-      if (accepted[p]) begin
-        for (int b = 0; b < BANKS; b++) begin
-          state_used[b] = state_used[b] + 4'(held[p].state_add[b]);
-        end
-        for (int m = 0; m < MACROS; m++) begin
-          correction_used[m] = correction_used[m] + 4'(held[p].correction_add[m]);
-        end
-      end
-      if (reversal_admitted[p]) begin
-        reversal_taken = 1'b1;
-        for (int b = 0; b < BANKS; b++) begin
-          state_used[b] = state_used[b] + 4'(held[p].state_reserve[b]);
-        end
-        for (int m = 0; m < MACROS; m++) begin
-          correction_used[m] = correction_used[m] + 4'd4;
-        end
-      end
+    end
+
+    for (int p = 0; p < POSITIONS; p++) begin
+      logic deciding;
+      deciding = held_strobe && held[p].effective;
+      room_rejected[p] = deciding && !held[p].conflict && !accepted[p];
+      reversal_refused[p] = deciding && held[p].reversal_request && !reversal_admitted[p];
+      conflict_rejected[p] = deciding && held[p].conflict && !held[p].reversal_request;
     end
   end
 
@@ -710,14 +814,17 @@ module veto_unit
   // PUSHES
   // A state queue takes per bank the crossings of the earlier position, the own update and the
   // crossings of the later position, each group with one shared {fields, own, delta, set}. A
-  // correction queue takes the flips of the four positions with a shared part per position.
+  // correction queue takes the flips of the four positions with a shared part per position. Push
+  // masks come from the V1 registers, and the decisions only enable whole groups.
   always_comb begin
     state_push_valid = '0;
     state_push_entry = '0;
     state_group_data = '0;
+    state_group_enable = '0;
     correction_push_valid = '0;
     correction_push_data = '0;
     correction_group_data = '0;
+    correction_group_enable = '0;
 
     for (int b = 0; b < BANKS; b++) begin
       int position;
@@ -736,16 +843,18 @@ module veto_unit
           upper_half = position == p + 2;
         end
         if (position == p + 1) begin
-          state_push_valid[b][4] = accepted[p] && held[p].has_flips;
+          state_push_valid[b][4] = held[p].has_flips;
           state_push_entry[b][4] = held_entry;
           state_group_data[b][1] = {held[p].fields, 1'b1, held[p].syndrome, held_own_set[p]};
+          state_group_enable[b][1] = accepted[p];
         end
         for (int g = 0; g < 2; g++) begin
           if (g == 0 ? first_group : second_group) begin
             state_group_data[b][2 * g] = {20'd0, 1'b0, upper_half ? held_upper_delta : held_lower_delta,
                                           upper_half ? held_own_set[p] + 4'd1 : held_own_set[p] - 4'd1};
+            state_group_enable[b][2 * g] = accepted[p];
             for (int k = 0; k < FLIPS; k++) begin
-              state_push_valid[b][5 * g + k] = accepted[p] && held[p].flip_live[k] && held[p].flip_position[k][7] == upper_half;
+              state_push_valid[b][5 * g + k] = held[p].flip_live[k] && held[p].flip_position[k][7] == upper_half;
               state_push_entry[b][5 * g + k] = held[p].flip_position[k][6:0];
             end
           end
@@ -756,36 +865,45 @@ module veto_unit
     for (int p = 0; p < POSITIONS; p++) begin
       correction_group_data[p] = {held_lower_slot[p], held_own_slot[p], held_entry};
       for (int m = 0; m < MACROS; m++) begin
+        correction_group_enable[m][p] = accepted[p];
         for (int k = 0; k < FLIPS; k++) begin
-          correction_push_valid[m][4*p + k] = accepted[p] && held[p].flip_valid[k] && held[p].flip_macro[k] == 2'(m);
+          correction_push_valid[m][4*p + k] = held[p].flip_valid[k] && held[p].flip_macro[k] == 2'(m);
           correction_push_data[m][4*p + k] = held[p].flip_position[k];
         end
       end
     end
 
-    // Reversal undo at u + 2, alone in its cycle because the batch then is stale.
+    // Reversal undo at u + 2, alone in its cycle because the batch then is stale. In a correction
+    // queue undone position k takes the first push of group k, so that the late word only enables
+    // groups.
     if (undo_stage) begin
+      state_group_enable = '0;
+      correction_push_valid = '0;
+      correction_group_enable = '0;
       state_push_valid[reversal_bank][4] = 1'b1;
       state_push_entry[reversal_bank][4] = reversal_entry;
       state_group_data[reversal_bank][1] = {20'd0, 1'b1, undo_delta, reversal_set};
+      state_group_enable[reversal_bank][1] = 1'b1;
       state_group_data[reversal_upper_bank][0] = {20'd0, 1'b0, reversal_upper_delta, reversal_set + 4'd1};
+      state_group_enable[reversal_upper_bank][0] = 1'b1;
       state_group_data[reversal_lower_bank][0] = {20'd0, 1'b0, reversal_lower_delta, reversal_set - 4'd1};
-      correction_group_data[0] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
+      state_group_enable[reversal_lower_bank][0] = 1'b1;
       for (int k = 0; k < 4; k++) begin
         logic [1:0] macro;
-        macro = '0;
+        state_push_valid[reversal_upper_bank][k] = undo_valid[k] && undo_position[k][7] && undo_upper_live;
+        state_push_entry[reversal_upper_bank][k] = undo_position[k][6:0];
+        state_push_valid[reversal_lower_bank][k] = undo_valid[k] && !undo_position[k][7] && undo_lower_live;
+        state_push_entry[reversal_lower_bank][k] = undo_position[k][6:0];
         if (undo_position[k][7]) begin
-          state_push_valid[reversal_upper_bank][k] = undo_valid[k] && undo_upper_live;
-          state_push_entry[reversal_upper_bank][k] = undo_position[k][6:0];
           macro = macro_of(reversal_own_slot, reversal_entry);
         end else begin
-          state_push_valid[reversal_lower_bank][k] = undo_valid[k] && undo_lower_live;
-          state_push_entry[reversal_lower_bank][k] = undo_position[k][6:0];
           macro = macro_of(reversal_lower_slot, undo_position[k][6:0]);
         end
+        correction_group_data[k] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
         for (int m = 0; m < MACROS; m++) begin
-          correction_push_valid[m][k] = undo_valid[k] && macro == 2'(m);
-          correction_push_data[m][k] = undo_position[k];
+          correction_push_valid[m][4*k] = 1'b1;
+          correction_push_data[m][4*k] = undo_position[k];
+          correction_group_enable[m][k] = undo_valid[k] && macro == 2'(m);
         end
       end
     end
