@@ -121,18 +121,21 @@ module update_queue #(
     end
   end
 
-  always_comb begin
-    candidate = '0;
-    for (int i = 0; i < PUSHES; i++) begin
-      for (int c = 0; c < (1 << PUSH_GROUP[i]); c++) begin
-        logic [DEPTH-1:0] start;
-        start = tail_slot;
-        for (int g = 0; g < PUSH_GROUP[i]; g++) begin
-          if ((c >> g) % 2 == 1) begin
-            start = rotate(start, group_size[g]);
+  for (genvar i = 0; i < PUSHES; i++) begin : pushes
+    for (genvar c = 0; c < COMBINATIONS; c++) begin : combinations
+      if (c >= (1 << PUSH_GROUP[i])) begin : unused
+        assign candidate[i][c] = '0;
+      end else begin : used
+        always_comb begin
+          logic [DEPTH-1:0] start;
+          start = tail_slot;
+          for (int g = 0; g < PUSH_GROUP[i]; g++) begin
+            if ((c >> g) % 2 == 1) begin
+              start = rotate(start, group_size[g]);
+            end
           end
+          candidate[i][c] = rotate(start, group_rank[i]);
         end
-        candidate[i][c] = rotate(start, group_rank[i]);
       end
     end
   end

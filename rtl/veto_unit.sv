@@ -277,8 +277,8 @@ module veto_unit
   // Bank b takes the crossings of two groups of flips: the first group is the upper crossings of the
   // position whose set is b's set minus one, the second the lower crossings of the position above.
   // In the bank of set P the first group is the (dead) lower crossings of position 1 and the second
-  // the upper crossings of position 4. One decoder per slot serves the V1 read in odd cycles, the V2
-  // write and the reversal undo in even cycles.
+  // the upper crossings of position 4. One decoder per slot serves the V1 read in odd cycles and the V2
+  // write in even cycles.
   logic [BANKS-1:0][ENTRIES-1:0]  first_mask;
   logic [BANKS-1:0][ENTRIES-1:0]  second_mask;
 
@@ -510,58 +510,61 @@ module veto_unit
     end
   end
 
-  always_comb begin
-    add_fit = '0;
-    lower_reserve_fit = '0;
-    upper_reserve_fit = '0;
-    for (int p = 0; p < POSITIONS; p++) begin
-      for (int h = 0; h < (1 << (2 * p)); h++) begin
-        logic [4:0][16:0] state_total;
-        logic [2:0][16:0] correction_total;
-        int               reversals;
-        logic             fits;
-        logic             lower_fits;
-        logic             upper_fits;
-        reversals = 0;
-        state_total = {5{17'd1}};
-        correction_total = {3{17'd1}};
-        for (int q = 0; q < p; q++) begin
-          int outcome;
-          outcome = (h >> (2 * q)) % 4;
-          if (outcome == 1) begin
-            for (int o = 0; o < 5; o++) begin
-              state_total[o] = total_add(state_total[o], offset_need[q][o]);
+  for (genvar p = 0; p < POSITIONS; p++) begin : room_positions
+    for (genvar h = 0; h < HISTORIES; h++) begin : histories
+      if (h >= (1 << (2 * p))) begin : unused
+        assign add_fit[p][h] = 1'b0;
+        assign lower_reserve_fit[p][h] = 1'b0;
+        assign upper_reserve_fit[p][h] = 1'b0;
+      end else begin : used
+        always_comb begin
+          logic [4:0][16:0] state_total;
+          logic [2:0][16:0] correction_total;
+          int               reversals;
+          logic             fits;
+          logic             lower_fits;
+          logic             upper_fits;
+          reversals = 0;
+          state_total = {5{17'd1}};
+          correction_total = {3{17'd1}};
+          for (int q = 0; q < p; q++) begin
+            int outcome;
+            outcome = (h >> (2 * q)) % 4;
+            if (outcome == 1) begin
+              for (int o = 0; o < 5; o++) begin
+                state_total[o] = total_add(state_total[o], offset_need[q][o]);
+              end
+              for (int m = 0; m < MACROS; m++) begin
+                correction_total[m] = total_add(correction_total[m], correction_need[q][m]);
+              end
             end
-            for (int m = 0; m < MACROS; m++) begin
-              correction_total[m] = total_add(correction_total[m], correction_need[q][m]);
+            if (outcome >= 2) begin
+              reversals++;
+              for (int o = 0; o < 5; o++) begin
+                state_total[o] = total_add(state_total[o], reserve_need(q, o, outcome == 3));
+              end
+              for (int m = 0; m < MACROS; m++) begin
+                correction_total[m] = total_add(correction_total[m], 5'b10000);
+              end
             end
           end
-          if (outcome >= 2) begin
-            reversals++;
-            for (int o = 0; o < 5; o++) begin
-              state_total[o] = total_add(state_total[o], reserve_need(q, o, outcome == 3));
-            end
-            for (int m = 0; m < MACROS; m++) begin
-              correction_total[m] = total_add(correction_total[m], 5'b10000);
-            end
+          fits = 1'b1;
+          lower_fits = 1'b1;
+          upper_fits = 1'b1;
+          for (int o = 0; o < 5; o++) begin
+            fits = fits && fits_room(offset_need[p][o], total_add(state_total[o], offset_need[p][o]), offset_room[o]);
+            lower_fits = lower_fits && fits_room(reserve_need(p, o, 1'b0), total_add(state_total[o], reserve_need(p, o, 1'b0)), offset_room[o]);
+            upper_fits = upper_fits && fits_room(reserve_need(p, o, 1'b1), total_add(state_total[o], reserve_need(p, o, 1'b1)), offset_room[o]);
           end
+          for (int m = 0; m < MACROS; m++) begin
+            fits = fits && fits_room(correction_need[p][m], total_add(correction_total[m], correction_need[p][m]), correction_room[m]);
+            lower_fits = lower_fits && fits_room(5'b10000, total_add(correction_total[m], 5'b10000), correction_room[m]);
+            upper_fits = upper_fits && fits_room(5'b10000, total_add(correction_total[m], 5'b10000), correction_room[m]);
+          end
+          add_fit[p][h] = reversals <= 1 && fits;
+          lower_reserve_fit[p][h] = reversals == 0 && lower_fits;
+          upper_reserve_fit[p][h] = reversals == 0 && upper_fits;
         end
-        fits = 1'b1;
-        lower_fits = 1'b1;
-        upper_fits = 1'b1;
-        for (int o = 0; o < 5; o++) begin
-          fits = fits && fits_room(offset_need[p][o], total_add(state_total[o], offset_need[p][o]), offset_room[o]);
-          lower_fits = lower_fits && fits_room(reserve_need(p, o, 1'b0), total_add(state_total[o], reserve_need(p, o, 1'b0)), offset_room[o]);
-          upper_fits = upper_fits && fits_room(reserve_need(p, o, 1'b1), total_add(state_total[o], reserve_need(p, o, 1'b1)), offset_room[o]);
-        end
-        for (int m = 0; m < MACROS; m++) begin
-          fits = fits && fits_room(correction_need[p][m], total_add(correction_total[m], correction_need[p][m]), correction_room[m]);
-          lower_fits = lower_fits && fits_room(5'b10000, total_add(correction_total[m], 5'b10000), correction_room[m]);
-          upper_fits = upper_fits && fits_room(5'b10000, total_add(correction_total[m], 5'b10000), correction_room[m]);
-        end
-        add_fit[p][h] = reversals <= 1 && fits;
-        lower_reserve_fit[p][h] = reversals == 0 && lower_fits;
-        upper_reserve_fit[p][h] = reversals == 0 && upper_fits;
       end
     end
   end
@@ -910,7 +913,7 @@ module veto_unit
   end
 
   // GROUP SLOTS
-  // Odd cycles decode the arriving batch, even cycles the held batch, or the undo at u + 2.
+  // Odd cycles decode the arriving batch, even cycles the held batch.
   logic [2:0]                       slot_base_bank;
   logic [POSITIONS-1:0][FLIPS-1:0]  slot_flip_valid;
   logic [POSITIONS-1:0][FLIPS-1:0]  slot_flip_upper;
@@ -955,33 +958,41 @@ module veto_unit
           second_entry = slot_flip_entry[p];
         end
       end
-      if (undo_stage) begin
-        first_valid = '0;
-        second_valid = '0;
-        if (reversal_bank == 3'(b)) begin
-          first_valid[0] = 1'b1;
-          first_entry[0] = reversal_entry;
-        end
-        if (reversal_upper_bank == 3'(b)) begin
-          for (int k = 0; k < 4; k++) begin
-            first_valid[k] = undo_valid[k] && undo_position[k][7] && undo_upper_flags;
-            first_entry[k] = undo_position[k][6:0];
-          end
-        end
-        if (reversal_lower_bank == 3'(b)) begin
-          for (int k = 0; k < 4; k++) begin
-            second_valid[k] = undo_valid[k] && !undo_position[k][7] && undo_lower_live;
-            second_entry[k] = undo_position[k][6:0];
-          end
-        end
-      end
       first_mask[b] = entry_mask(first_valid, first_entry);
       second_mask[b] = entry_mask(second_valid, second_entry);
     end
   end
 
+  // UNDO MASKS
+  // The undo at u + 2 has decoders of its own, so that T's word, which arrives late, stays out of the
+  // V1 read.
+  logic [BANKS-1:0][ENTRIES-1:0] undo_mask;
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      logic [3:0]      valid;
+      logic [3:0][6:0] entry;
+      valid = '0;
+      for (int k = 0; k < 4; k++) begin
+        entry[k] = undo_position[k][6:0];
+        if (reversal_upper_bank == 3'(b)) begin
+          valid[k] = undo_valid[k] && undo_position[k][7] && undo_upper_flags;
+        end
+        if (reversal_lower_bank == 3'(b)) begin
+          valid[k] = undo_valid[k] && !undo_position[k][7] && undo_lower_live;
+        end
+      end
+      if (reversal_bank == 3'(b)) begin
+        valid = 4'b0001;
+        entry[0] = reversal_entry;
+      end
+      undo_mask[b] = entry_mask(valid & {4{undo_stage}}, entry);
+    end
+  end
+
   // FLAG ACTIONS
-  // Every flag write comes from the group masks, the entry of the batch or the reversal target.
+  // Every flag write comes from the group masks, the undo masks, the entry of the batch or the reversal
+  // target.
   logic [BANKS-1:0]     own_trust;
   logic [BANKS-1:0]     own_mark_dirty;
   logic [BANKS-1:0]     own_freeze;
@@ -1027,9 +1038,6 @@ module veto_unit
           group_accept[b][1] = accepted[p];
         end
       end
-      if (undo_stage) begin
-        group_accept[b] = 2'b11;
-      end
       target_here[b] = reversal_any && target_bank == 3'(b);
       read_here[b] = engine_read && engine_idle_bank != 3'(b);
       bank_touched[b] = rst || bank_cleared[b] || read_here[b] || held_strobe || undo_stage;
@@ -1054,7 +1062,7 @@ module veto_unit
     assign dirty[b] = bank_dirty;
     assign count[b] = bank_count;
 
-    assign accept_hit = (first_mask[b] & {ENTRIES{group_accept[b][0]}}) | (second_mask[b] & {ENTRIES{group_accept[b][1]}});
+    assign accept_hit = (first_mask[b] & {ENTRIES{group_accept[b][0]}}) | (second_mask[b] & {ENTRIES{group_accept[b][1]}}) | undo_mask[b];
     assign count_hit = (first_mask[b] & {ENTRIES{group_count[b][0]}}) | (second_mask[b] & {ENTRIES{group_count[b][1]}});
     assign target_hit = target_select & {ENTRIES{target_here[b]}};
     assign own_hit = own_select & {ENTRIES{held_strobe}};
