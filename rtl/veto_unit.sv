@@ -123,7 +123,8 @@ module veto_unit
     return RESIDUE[2*(2*int'(slot) + int'(row)) +: 2];
   endfunction
 
-  // The same as a one-hot residue, summed from the bit pairs of the row, for the room check at V1.
+  // The same as a one-hot residue, summed from the bit pairs of the row, for the paths that are short
+  // of time.
   function automatic logic [2:0] residue_add(input logic [2:0] a, input logic [2:0] b);
     return {a[0] & b[2] | a[1] & b[1] | a[2] & b[0], a[0] & b[1] | a[1] & b[0] | a[2] & b[2], a[0] & b[0] | a[1] & b[2] | a[2] & b[1]};
   endfunction
@@ -876,10 +877,11 @@ module veto_unit
       end
     end
 
-    // Reversal undo at u + 2, alone in its cycle because the batch then is stale. In a correction
-    // queue undone position k takes the first push of group k, so that the late word only enables
-    // groups.
+    // Reversal undo at u + 2, alone in its cycle because the batch then is stale. T's word arrives late,
+    // so its undone positions enable groups wherever they can: in a crossing state queue position k
+    // takes push 0, 4, 5 or 6 (groups 0, 1, 2, 2), and in a correction queue the first push of group k.
     if (undo_stage) begin
+      state_push_valid = '0;
       state_group_enable = '0;
       correction_push_valid = '0;
       correction_group_enable = '0;
@@ -887,26 +889,41 @@ module veto_unit
       state_push_entry[reversal_bank][4] = reversal_entry;
       state_group_data[reversal_bank][1] = {20'd0, 1'b1, undo_delta, reversal_set};
       state_group_enable[reversal_bank][1] = 1'b1;
-      state_group_data[reversal_upper_bank][0] = {20'd0, 1'b0, reversal_upper_delta, reversal_set + 4'd1};
-      state_group_enable[reversal_upper_bank][0] = 1'b1;
-      state_group_data[reversal_lower_bank][0] = {20'd0, 1'b0, reversal_lower_delta, reversal_set - 4'd1};
-      state_group_enable[reversal_lower_bank][0] = 1'b1;
+      for (int half = 0; half < 2; half++) begin
+        logic [2:0]  bank;
+        logic [3:0]  undone;
+        logic [41:0] crossing;
+        bank = half == 1 ? reversal_upper_bank : reversal_lower_bank;
+        crossing = half == 1 ? {20'd0, 1'b0, reversal_upper_delta, reversal_set + 4'd1}
+                             : {20'd0, 1'b0, reversal_lower_delta, reversal_set - 4'd1};
+        for (int k = 0; k < 4; k++) begin
+          undone[k] = undo_valid[k] && undo_position[k][7] == half[0] && (half == 1 ? undo_upper_live : undo_lower_live);
+        end
+        state_group_data[bank] = {3{crossing}};
+        state_push_valid[bank][0] = 1'b1;
+        state_push_entry[bank][0] = undo_position[0][6:0];
+        state_group_enable[bank][0] = undone[0];
+        state_push_valid[bank][4] = 1'b1;
+        state_push_entry[bank][4] = undo_position[1][6:0];
+        state_group_enable[bank][1] = undone[1];
+        state_push_valid[bank][5] = undone[2];
+        state_push_entry[bank][5] = undo_position[2][6:0];
+        state_push_valid[bank][6] = undone[3];
+        state_push_entry[bank][6] = undo_position[3][6:0];
+        state_group_enable[bank][2] = 1'b1;
+      end
       for (int k = 0; k < 4; k++) begin
-        logic [1:0] macro;
-        state_push_valid[reversal_upper_bank][k] = undo_valid[k] && undo_position[k][7] && undo_upper_live;
-        state_push_entry[reversal_upper_bank][k] = undo_position[k][6:0];
-        state_push_valid[reversal_lower_bank][k] = undo_valid[k] && !undo_position[k][7] && undo_lower_live;
-        state_push_entry[reversal_lower_bank][k] = undo_position[k][6:0];
+        logic [2:0] macro;
         if (undo_position[k][7]) begin
-          macro = macro_of(reversal_own_slot, reversal_entry);
+          macro = macro_select(reversal_own_slot, reversal_entry);
         end else begin
-          macro = macro_of(reversal_lower_slot, undo_position[k][6:0]);
+          macro = macro_select(reversal_lower_slot, undo_position[k][6:0]);
         end
         correction_group_data[k] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
         for (int m = 0; m < MACROS; m++) begin
           correction_push_valid[m][4*k] = 1'b1;
           correction_push_data[m][4*k] = undo_position[k];
-          correction_group_enable[m][k] = undo_valid[k] && macro == 2'(m);
+          correction_group_enable[m][k] = undo_valid[k] && macro[m];
         end
       end
     end
