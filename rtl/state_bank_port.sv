@@ -106,11 +106,13 @@ module state_bank_port #(
   );
 
   // DRAIN ROUTING
-  // The route of every slot is found in parallel and the head's is then picked, so that the head
-  // select does not sit in front of the set compare.
+  // The set distance of every slot is found in parallel and the head's is then picked, so that the head
+  // select does not sit in front of the set compare. The build pointer arrives late, so it is compared
+  // with the head entry alone.
   logic [DEPTH-1:0] slot_next;
-  logic [DEPTH-1:0] slot_held;
-  logic [DEPTH-1:0] slot_bank;
+  logic [DEPTH-1:0] slot_same;
+  logic [DEPTH-1:0] slot_window;
+  logic             head_built;
   logic             route_next;
   logic             route_held;
   logic             route_bank;
@@ -124,14 +126,15 @@ module state_bank_port #(
       entry_k = entries[k];
       distance = entry_k.set - build_set;
       slot_next[k] = distance == 4'd1;
-      slot_held[k] = distance == 4'd0 && {1'b0, entry_k.entry} >= build_limit;
-      slot_bank[k] = (distance == 4'd0 && {1'b0, entry_k.entry} < build_limit) || (distance >= 4'd12 && bank_valid);
+      slot_same[k] = distance == 4'd0;
+      slot_window[k] = distance >= 4'd12;
     end
   end
 
+  assign head_built = {1'b0, head.entry} < build_limit;
   assign route_next = pop && head_valid && slot_next[head_index];
-  assign route_held = pop && head_valid && slot_held[head_index];
-  assign route_bank = pop && head_valid && slot_bank[head_index];
+  assign route_held = pop && head_valid && slot_same[head_index] && !head_built;
+  assign route_bank = pop && head_valid && ((slot_same[head_index] && head_built) || (slot_window[head_index] && bank_valid));
 
   assign held_update_valid = route_held;
   assign held_update_column = head.entry;

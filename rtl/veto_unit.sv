@@ -930,24 +930,25 @@ module veto_unit
   end
 
   // GROUP SLOTS
-  // Odd cycles decode the arriving batch, even cycles the held batch.
+  // V1 cycles decode the arriving batch, V2 cycles the held batch. The select is the V2 register, not
+  // the batch strobe, which comes late from the stream count; in other cycles the masks are unused.
   logic [2:0]                       slot_base_bank;
   logic [POSITIONS-1:0][FLIPS-1:0]  slot_flip_valid;
   logic [POSITIONS-1:0][FLIPS-1:0]  slot_flip_upper;
   logic [POSITIONS-1:0][FLIPS-1:0][6:0] slot_flip_entry;
 
   always_comb begin
-    slot_base_bank = batch_strobe ? batch_bank : held_batch_bank;
+    slot_base_bank = held_strobe ? held_batch_bank : batch_bank;
     for (int p = 0; p < POSITIONS; p++) begin
       for (int k = 0; k < FLIPS; k++) begin
-        if (batch_strobe) begin
-          slot_flip_valid[p][k] = flip_flags[p][k];
-          slot_flip_entry[p][k] = flip_entry[p][k];
-          slot_flip_upper[p][k] = flip_upper[p][k];
-        end else begin
+        if (held_strobe) begin
           slot_flip_valid[p][k] = held[p].flip_flags[k];
           slot_flip_entry[p][k] = held[p].flip_position[k][6:0];
           slot_flip_upper[p][k] = held[p].flip_position[k][7];
+        end else begin
+          slot_flip_valid[p][k] = flip_flags[p][k];
+          slot_flip_entry[p][k] = flip_entry[p][k];
+          slot_flip_upper[p][k] = flip_upper[p][k];
         end
       end
     end
