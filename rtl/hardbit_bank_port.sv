@@ -102,7 +102,6 @@ module hardbit_bank_port #(
   logic [2:0]                    head_slot;
   logic [6:0]                    head_row;
   logic [6:0]                    head_column;
-  logic [2:0]                    head_index;
   logic [DEPTH-1:0]              lookup_match;
   logic [DEPTH-1:0]              unused_match;
   logic [DEPTH-1:0][WIDTH-1:0]   entries;
@@ -131,7 +130,6 @@ module hardbit_bank_port #(
     .head_live    (head_live),
     .head_data    (head),
     .room         (room),
-    .head_index   (head_index),
     .lookup_key   (1'b0),
     .lookup_match (unused_match),
     .entries      (entries),
@@ -273,6 +271,8 @@ module hardbit_bank_port #(
         else $error("hard-bit macro %0d read and written by the stream together", MACRO);
       assert (!(correction_read && write_valid))
         else $error("hard-bit macro %0d correction read and write together", MACRO);
+      assert (!(egress_here && pop && head_valid))
+        else $error("hard-bit macro %0d queue popped in an egress read", MACRO);
       for (int i = 0; i < PUSHES; i++) begin
         logic [6:0] pushed_column;
         logic [6:0] pushed_row;

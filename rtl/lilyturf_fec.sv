@@ -185,6 +185,8 @@ module lilyturf_fec (
   logic [POSITIONS-1:0][2:0]        position_bank;
   logic [POSITIONS-1:0][3:0]        position_set;
   logic [BANKS-1:0][63:0]           bank_merged_word;
+  logic [BANKS-1:0][63:0]           bank_priority_word;
+  logic [63:0]                      priority_word;
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
@@ -332,7 +334,7 @@ module lilyturf_fec (
     .priority_bank            (priority_bank),
     .priority_set             (priority_set),
     .priority_entry           (priority_entry),
-    .priority_word            (bank_merged_word[priority_bank]),
+    .priority_word            (priority_word),
     .corr_bits_add            (corr_bits_add),
     .conflicts_add            (conflicts_add),
     .stale_add                (stale_add),
@@ -370,6 +372,7 @@ module lilyturf_fec (
       .priority_set       (priority_set),
       .priority_entry     (priority_entry),
       .merged_word        (bank_merged_word[b]),
+      .priority_word      (bank_priority_word[b]),
       .push_valid         (state_push_valid[b]),
       .push_entry         (state_push_entry[b]),
       .group_data         (state_group_data[b]),
@@ -401,6 +404,13 @@ module lilyturf_fec (
       .update_address (update_address),
       .update_data    (update_data)
     );
+  end
+
+  always_comb begin
+    priority_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      priority_word = priority_word | bank_priority_word[b];
+    end
   end
 
   // Only the bank of set N drains into the held buffer, and only the bank of set N + 1 into the next.

@@ -19,6 +19,7 @@ module state_bank_port #(
   input  logic [3:0]                priority_set,
   input  logic [6:0]                priority_entry,
   output logic [63:0]               merged_word,
+  output logic [63:0]               priority_word,      // merged word of this bank's reversal read, else 0
 
   // Updates from the veto unit: entries of the first crossing group, the own update and the
   // second crossing group, each group with one shared {fields, own, delta, set} and one enable
@@ -71,7 +72,6 @@ module state_bank_port #(
   logic                          head_valid;
   logic                          head_live;
   update_t                       head;
-  logic [2:0]                    head_index;
   logic [KEY_WIDTH-1:0]          lookup_key;
   logic [DEPTH-1:0]              lookup_match;
   logic [DEPTH-1:0][WIDTH-1:0]   entries;
@@ -97,7 +97,6 @@ module state_bank_port #(
     .head_live    (head_live),
     .head_data    (head),
     .room         (room),
-    .head_index   (head_index),
     .lookup_key   (lookup_key),
     .lookup_match (lookup_match),
     .entries      (entries),
@@ -106,35 +105,25 @@ module state_bank_port #(
   );
 
   // DRAIN ROUTING
-  // The set distance of every slot is found in parallel and the head's is then picked, so that the head
-  // select does not sit in front of the set compare. The build pointer arrives late, so it is compared
-  // with the head entry alone.
-  logic [DEPTH-1:0] slot_next;
-  logic [DEPTH-1:0] slot_same;
-  logic [DEPTH-1:0] slot_window;
-  logic             head_built;
-  logic             route_next;
-  logic             route_held;
-  logic             route_bank;
+  logic [3:0] head_distance;
+  logic       head_next;
+  logic       head_same;
+  logic       head_window;
+  logic       head_built;
+  logic       route_next;
+  logic       route_held;
+  logic       route_bank;
 
   assign pop = update_slot && !priority_read;
 
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      update_t    entry_k;
-      logic [3:0] distance;
-      entry_k = entries[k];
-      distance = entry_k.set - build_set;
-      slot_next[k] = distance == 4'd1;
-      slot_same[k] = distance == 4'd0;
-      slot_window[k] = distance >= 4'd12;
-    end
-  end
-
+  assign head_distance = head.set - build_set;
+  assign head_next = head_distance == 4'd1;
+  assign head_same = head_distance == 4'd0;
+  assign head_window = head_distance >= 4'd12;
   assign head_built = {1'b0, head.entry} < build_limit;
-  assign route_next = pop && head_valid && slot_next[head_index];
-  assign route_held = pop && head_valid && slot_same[head_index] && !head_built;
-  assign route_bank = pop && head_valid && ((slot_same[head_index] && head_built) || (slot_window[head_index] && bank_valid));
+  assign route_next = pop && head_valid && head_next;
+  assign route_held = pop && head_valid && head_same && !head_built;
+  assign route_bank = pop && head_valid && ((head_same && head_built) || (head_window && bank_valid));
 
   assign held_update_valid = route_held;
   assign held_update_column = head.entry;
@@ -218,7 +207,8 @@ module state_bank_port #(
   end
 
   // QUEUE MERGE
-  // Matches are taken in the read cycle, before that cycle's pushes, and applied a cycle later.
+  // Matches are taken in the read cycle, before that cycle's pushes, and applied a cycle later. Reads
+  // come only in cycles without a pop, so the entries keep their slots until the merge.
   logic [DEPTH-1:0] merge_match;
   logic [DEPTH-1:0] merge_newest_own;
   logic [DEPTH-1:0] newest_own;
@@ -226,21 +216,31 @@ module state_bank_port #(
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       update_t entry_k;
-      logic [2:0] age_k;
       entry_k = entries[k];
-      age_k = 3'(k) - head_index;
       newest_own[k] = lookup_match[k] && entry_k.own;
-      for (int j = 0; j < DEPTH; j++) begin
+      for (int j = k + 1; j < DEPTH; j++) begin
         update_t entry_j;
-        logic [2:0] age_j;
         entry_j = entries[j];
-        age_j = 3'(j) - head_index;
-        if (lookup_match[j] && entry_j.own && age_j > age_k) begin
+        if (lookup_match[j] && entry_j.own) begin
           newest_own[k] = 1'b0;
         end
       end
     end
   end
+
+  // The reversal's word leaves through an AND-OR select with a flag of its own bank, so that no bank
+  // index drives all 64 bits of a five-way select.
+  logic priority_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      priority_taken <= 1'b0;
+    end else begin
+      priority_taken <= priority_read;
+    end
+  end
+
+  assign priority_word = merged_word & {64{priority_taken}};
 
   always_ff @(posedge clk) begin
     if (read_enable) begin

@@ -24,7 +24,6 @@ module update_queue #(
   output logic                                        head_live,
   output logic [ENTRY_WIDTH-1:0]                      head_data,
   output logic [DEPTH-1:0]                            room,            // bit j: j + 1 entries fit after this cycle's pop
-  output logic [$clog2(DEPTH)-1:0]                    head_index,
 
   input  logic [KEY_WIDTH-1:0]                        lookup_key,
   output logic [DEPTH-1:0]                            lookup_match,
@@ -38,27 +37,26 @@ module update_queue #(
   localparam int COUNT_WIDTH = INDEX_WIDTH + 1;
 
   // STORAGE
-  // An entry is {group part, push part}, keyed by its low bits.
+  // The head is always slot 0 and the entries move down on a pop, so that reading the head needs no
+  // select. An entry is {group part, push part}, keyed by its low bits.
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] slot_data;
   logic [DEPTH-1:0]                  slot_cleared;
-  logic [INDEX_WIDTH-1:0]            head;
   logic [COUNT_WIDTH-1:0]            occupancy;
   logic [DEPTH-1:0]                  occupied;
+  logic [DEPTH-1:0]                  staying;
   logic                              popping;
   logic [COUNT_WIDTH-1:0]            next_count;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      logic [INDEX_WIDTH-1:0] age;
-      age = INDEX_WIDTH'(k) - head;
-      occupied[k] = COUNT_WIDTH'(age) < occupancy;
+      occupied[k] = COUNT_WIDTH'(k) < occupancy;
+      staying[k] = COUNT_WIDTH'(k) < next_count;
     end
   end
 
   assign head_valid = occupancy != '0;
-  assign head_live = head_valid && !slot_cleared[head];
-  assign head_data = slot_data[head];
-  assign head_index = head;
+  assign head_live = head_valid && !slot_cleared[0];
+  assign head_data = slot_data[0];
   assign entries = slot_data;
   assign live = occupied & ~slot_cleared;
 
@@ -70,7 +68,7 @@ module update_queue #(
   end
 
   // PUSH PLACEMENT
-  // Push i goes to slot tail + the sizes of the enabled groups below its own + the valid pushes before
+  // Push i goes to slot next_count + the sizes of the enabled groups below its own + the valid pushes before
   // it in its group. The group enables come late in the cycle, so the slot of every push is found for
   // each combination of the enables below its group, and the enables only select. Slots are added as
   // one-hot vectors, so that synthesis cannot share one adder behind the select.
@@ -107,7 +105,7 @@ module update_queue #(
   logic [DEPTH-1:0]                                    slot_write;
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0]                   slot_write_data;
 
-  assign tail_slot = DEPTH'(1) << INDEX_WIDTH'(head + occupancy[INDEX_WIDTH-1:0]);
+  assign tail_slot = DEPTH'(1) << next_count;
 
   always_comb begin
     group_size = {GROUPS{DEPTH'(1)}};
@@ -168,7 +166,7 @@ module update_queue #(
       for (int g = 0; g < GROUPS; g++) begin
         shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & group_data[g]);
       end
-      slot_write[k] = !occupied[k];
+      slot_write[k] = !staying[k];
       slot_write_data[k] = {shared_part, own_part};
     end
   end
@@ -197,10 +195,8 @@ module update_queue #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
       occupancy <= '0;
     end else begin
-      head <= head + INDEX_WIDTH'(popping);
       occupancy <= occupancy_after[group_enable];
     end
   end
@@ -209,6 +205,8 @@ module update_queue #(
     for (int k = 0; k < DEPTH; k++) begin
       if (slot_write[k]) begin
         slot_data[k] <= slot_write_data[k];
+      end else if (popping) begin
+        slot_data[k] <= slot_data[(k + 1) % DEPTH];
       end
     end
   end
@@ -219,10 +217,12 @@ module update_queue #(
       slot_cleared <= '0;
     end else begin
       for (int k = 0; k < DEPTH; k++) begin
+        int from;
+        from = popping ? (k + 1) % DEPTH : k;
         if (slot_write[k]) begin
           slot_cleared[k] <= 1'b0;
-        end else if (clear_mask[k] && occupied[k]) begin
-          slot_cleared[k] <= 1'b1;
+        end else begin
+          slot_cleared[k] <= slot_cleared[from] || (clear_mask[from] && occupied[from]);
         end
       end
     end
