@@ -43,35 +43,61 @@ module update_queue #(
   logic [DEPTH-1:0]                  slot_cleared;
   logic [COUNT_WIDTH-1:0]            occupancy;
   logic [DEPTH-1:0]                  occupied;
-  logic [DEPTH-1:0]                  staying;
   logic                              popping;
   logic [COUNT_WIDTH-1:0]            next_count;
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       occupied[k] = COUNT_WIDTH'(k) < occupancy;
-      staying[k] = COUNT_WIDTH'(k) < next_count;
     end
   end
 
+  // PENDING PUSHES
+  // Pushes are counted in their own cycle and written into the slots a cycle later, so that the late
+  // group enables end in a register and not in the slot multiplexers. Until then the slots are read
+  // through an overlay of the arriving entries.
+  logic [PUSHES-1:0]                  pending_valid;
+  logic [PUSHES-1:0][WIDTH-1:0]       pending_data;
+  logic [GROUPS-1:0]                  pending_enable;
+  logic [GROUPS-1:0][GROUP_WIDTH-1:0] pending_group_data;
+  logic [COUNT_WIDTH-1:0]             pending_base;
+  logic [DEPTH-1:0]                   arriving;
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0]  view;
+  logic [DEPTH-1:0]                   view_cleared;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_enable <= '0;
+    end else begin
+      pending_enable <= group_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_valid <= push_valid;
+    pending_data <= push_data;
+    pending_group_data <= group_data;
+    pending_base <= next_count;
+  end
+
   assign head_valid = occupancy != '0;
-  assign head_live = head_valid && !slot_cleared[0];
-  assign head_data = slot_data[0];
-  assign entries = slot_data;
-  assign live = occupied & ~slot_cleared;
+  assign head_live = head_valid && !view_cleared[0];
+  assign head_data = view[0];
+  assign entries = view;
+  assign live = occupied & ~view_cleared;
 
   // LOOKUP
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      lookup_match[k] = live[k] && slot_data[k][KEY_WIDTH-1:0] == lookup_key;
+      lookup_match[k] = live[k] && view[k][KEY_WIDTH-1:0] == lookup_key;
     end
   end
 
   // PUSH PLACEMENT
-  // Push i goes to slot next_count + the sizes of the enabled groups below its own + the valid pushes before
-  // it in its group. The group enables come late in the cycle, so the slot of every push is found for
-  // each combination of the enables below its group, and the enables only select. Slots are added as
-  // one-hot vectors, so that synthesis cannot share one adder behind the select.
+  // Pending push i goes to slot pending_base + the sizes of the enabled groups below its own + the valid
+  // pushes before it in its group. The slot of every push is found for each combination of the enables
+  // below its group, and the enables only select. Slots are added as one-hot vectors, so that synthesis
+  // cannot share one adder behind the select.
   localparam int COMBINATIONS = 1 << GROUPS;
 
   function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] slots, input logic [DEPTH-1:0] amount);
@@ -102,17 +128,15 @@ module update_queue #(
   logic [PUSHES-1:0][COMBINATIONS-1:0][DEPTH-1:0]      candidate;
   logic [PUSHES-1:0][DEPTH-1:0]                        landing;
   logic [COMBINATIONS-1:0][COUNT_WIDTH-1:0]            occupancy_after;
-  logic [DEPTH-1:0]                                    slot_write;
-  logic [DEPTH-1:0][ENTRY_WIDTH-1:0]                   slot_write_data;
 
-  assign tail_slot = DEPTH'(1) << next_count;
+  assign tail_slot = DEPTH'(1) << pending_base;
 
   always_comb begin
     group_size = {GROUPS{DEPTH'(1)}};
     group_count = '0;
     for (int i = 0; i < PUSHES; i++) begin
       group_rank[i] = group_size[PUSH_GROUP[i]];
-      if (push_valid[i]) begin
+      if (pending_valid[i]) begin
         group_size[PUSH_GROUP[i]] = rotate(group_size[PUSH_GROUP[i]], DEPTH'(2));
       end
       group_count[PUSH_GROUP[i]] = group_count[PUSH_GROUP[i]] + COUNT_WIDTH'(push_valid[i]);
@@ -142,15 +166,14 @@ module update_queue #(
     for (int i = 0; i < PUSHES; i++) begin
       landing[i] = '0;
       for (int c = 0; c < (1 << PUSH_GROUP[i]); c++) begin
-        if (group_enable % (1 << PUSH_GROUP[i]) == GROUPS'(c)) begin
+        if (pending_enable % (1 << PUSH_GROUP[i]) == GROUPS'(c)) begin
           landing[i] = candidate[i][c];
         end
       end
-      landing[i] = landing[i] & {DEPTH{push_valid[i] && group_enable[PUSH_GROUP[i]]}};
+      landing[i] = landing[i] & {DEPTH{pending_valid[i] && pending_enable[PUSH_GROUP[i]]}};
     end
   end
 
-  // Free slots take whatever lands on them, nothing included, so the write enable needs no push.
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       logic [GROUPS-1:0]       group_select;
@@ -160,14 +183,15 @@ module update_queue #(
       shared_part = '0;
       group_select = '0;
       for (int i = 0; i < PUSHES; i++) begin
-        own_part = own_part | ({WIDTH{landing[i][k]}} & push_data[i]);
+        own_part = own_part | ({WIDTH{landing[i][k]}} & pending_data[i]);
         group_select[PUSH_GROUP[i]] = group_select[PUSH_GROUP[i]] | landing[i][k];
       end
       for (int g = 0; g < GROUPS; g++) begin
-        shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & group_data[g]);
+        shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & pending_group_data[g]);
       end
-      slot_write[k] = !staying[k];
-      slot_write_data[k] = {shared_part, own_part};
+      arriving[k] = group_select != '0;
+      view[k] = arriving[k] ? {shared_part, own_part} : slot_data[k];
+      view_cleared[k] = !arriving[k] && slot_cleared[k];
     end
   end
 
@@ -203,10 +227,10 @@ module update_queue #(
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin
-      if (slot_write[k]) begin
-        slot_data[k] <= slot_write_data[k];
-      end else if (popping) begin
-        slot_data[k] <= slot_data[(k + 1) % DEPTH];
+      if (popping) begin
+        slot_data[k] <= view[(k + 1) % DEPTH];
+      end else if (arriving[k]) begin
+        slot_data[k] <= view[k];
       end
     end
   end
@@ -219,11 +243,7 @@ module update_queue #(
       for (int k = 0; k < DEPTH; k++) begin
         int from;
         from = popping ? (k + 1) % DEPTH : k;
-        if (slot_write[k]) begin
-          slot_cleared[k] <= 1'b0;
-        end else begin
-          slot_cleared[k] <= slot_cleared[from] || (clear_mask[from] && occupied[from]);
-        end
+        slot_cleared[k] <= view_cleared[from] || (clear_mask[from] && occupied[from]);
       end
     end
   end
