@@ -285,8 +285,7 @@ module lilyturf_fec (
   logic [MACROS-1:0][15:0][7:0]     correction_push_data;
   logic [3:0][12:0]                 correction_group_data;
   logic [MACROS-1:0][3:0]           correction_group_enable;
-  logic                             priority_read;
-  logic [2:0]                       priority_bank;
+  logic [BANKS-1:0]                 priority_read;
   logic [3:0]                       priority_set;
   logic [6:0]                       priority_entry;
   logic [4:0]                       corr_bits_add;
@@ -331,7 +330,6 @@ module lilyturf_fec (
     .correction_group_data    (correction_group_data),
     .correction_group_enable  (correction_group_enable),
     .priority_read            (priority_read),
-    .priority_bank            (priority_bank),
     .priority_set             (priority_set),
     .priority_entry           (priority_entry),
     .priority_word            (priority_word),
@@ -368,7 +366,7 @@ module lilyturf_fec (
       .engine_read        (bank_engine_read[b]),
       .engine_set         (bank_engine_set[b]),
       .engine_entry       (read_entry),
-      .priority_read      (priority_read && priority_bank == 3'(b)),
+      .priority_read      (priority_read[b]),
       .priority_set       (priority_set),
       .priority_entry     (priority_entry),
       .merged_word        (bank_merged_word[b]),

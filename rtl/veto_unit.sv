@@ -44,8 +44,7 @@ module veto_unit
   output logic [2:0][3:0]             correction_group_enable,
 
   // Reversal read of T's word
-  output logic                        priority_read,
-  output logic [2:0]                  priority_bank,
+  output logic [4:0]                  priority_read,       // one bit a bank
   output logic [3:0]                  priority_set,
   output logic [6:0]                  priority_entry,
   input  logic [63:0]                 priority_word,
@@ -795,8 +794,18 @@ module veto_unit
     end
   end
 
-  assign priority_read = read_stage;
-  assign priority_bank = reversal_bank;
+  // The read request is decoded by bank before its register, because it also stops the drain of that
+  // bank's queue and so reaches the room of every fit.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      priority_read <= '0;
+    end else begin
+      for (int b = 0; b < BANKS; b++) begin
+        priority_read[b] <= reversal_any && target_bank == 3'(b);
+      end
+    end
+  end
+
   assign priority_set = reversal_set;
   assign priority_entry = reversal_entry;
 
