@@ -33,24 +33,16 @@ module update_queue #(
   input  logic [DEPTH-1:0]                            clear_mask
 );
 
-  localparam int INDEX_WIDTH = $clog2(DEPTH);
-  localparam int COUNT_WIDTH = INDEX_WIDTH + 1;
+  localparam int COUNT_WIDTH = $clog2(DEPTH) + 1;
 
   // STORAGE
   // The head is always slot 0 and the entries move down on a pop, so that reading the head needs no
   // select. An entry is {group part, push part}, keyed by its low bits.
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] slot_data;
   logic [DEPTH-1:0]                  slot_cleared;
-  logic [COUNT_WIDTH-1:0]            occupancy;
-  logic [DEPTH-1:0]                  occupied;
+  logic [DEPTH-1:0]                  occupied;         // thermometer: slots 0 to count - 1
   logic                              popping;
-  logic [COUNT_WIDTH-1:0]            next_count;
-
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      occupied[k] = COUNT_WIDTH'(k) < occupancy;
-    end
-  end
+  logic [DEPTH-1:0]                  staying;          // thermometer after this cycle's pop
 
   // PENDING PUSHES
   // Pushes are counted in their own cycle and written into the slots a cycle later, so that the late
@@ -60,7 +52,7 @@ module update_queue #(
   logic [PUSHES-1:0][WIDTH-1:0]       pending_data;
   logic [GROUPS-1:0]                  pending_enable;
   logic [GROUPS-1:0][GROUP_WIDTH-1:0] pending_group_data;
-  logic [COUNT_WIDTH-1:0]             pending_base;
+  logic [DEPTH-1:0]                   pending_tail;     // one-hot, first free slot after the pop
   logic [DEPTH-1:0]                   arriving;
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0]  view;
   logic [DEPTH-1:0]                   view_cleared;
@@ -77,10 +69,10 @@ module update_queue #(
     pending_valid <= push_valid;
     pending_data <= push_data;
     pending_group_data <= group_data;
-    pending_base <= next_count;
+    pending_tail <= {staying[DEPTH-2:0], 1'b1} & ~staying;
   end
 
-  assign head_valid = occupancy != '0;
+  assign head_valid = occupied[0];
   assign head_live = head_valid && !view_cleared[0];
   assign head_data = view[0];
   assign entries = view;
@@ -94,7 +86,7 @@ module update_queue #(
   end
 
   // PUSH PLACEMENT
-  // Pending push i goes to slot pending_base + the sizes of the enabled groups below its own + the valid
+  // Pending push i goes to slot pending_tail + the sizes of the enabled groups below its own + the valid
   // pushes before it in its group. The slot of every push is found for each combination of the enables
   // below its group, and the enables only select. Slots are added as one-hot vectors, so that synthesis
   // cannot share one adder behind the select.
@@ -109,27 +101,15 @@ module update_queue #(
     return result;
   endfunction
 
-  // Sum of two small counts, written out bit by bit for the same reason.
-  function automatic logic [COUNT_WIDTH-1:0] add_count(input logic [COUNT_WIDTH-1:0] a, input logic [COUNT_WIDTH-1:0] b);
-    logic [COUNT_WIDTH-1:0] sum;
-    logic                   carry;
-    carry = 1'b0;
-    for (int i = 0; i < COUNT_WIDTH; i++) begin
-      sum[i] = a[i] ^ b[i] ^ carry;
-      carry = (a[i] & b[i]) | (carry & (a[i] ^ b[i]));
-    end
-    return sum;
-  endfunction
-
   logic [GROUPS-1:0][DEPTH-1:0]                        group_size;    // one-hot, mod DEPTH
   logic [GROUPS-1:0][COUNT_WIDTH-1:0]                  group_count;
   logic [PUSHES-1:0][DEPTH-1:0]                        group_rank;    // one-hot
   logic [DEPTH-1:0]                                    tail_slot;
   logic [PUSHES-1:0][COMBINATIONS-1:0][DEPTH-1:0]      candidate;
   logic [PUSHES-1:0][DEPTH-1:0]                        landing;
-  logic [COMBINATIONS-1:0][COUNT_WIDTH-1:0]            occupancy_after;
+  logic [COMBINATIONS-1:0][DEPTH-1:0]                  occupied_after;
 
-  assign tail_slot = DEPTH'(1) << pending_base;
+  assign tail_slot = pending_tail;
 
   always_comb begin
     group_size = {GROUPS{DEPTH'(1)}};
@@ -195,33 +175,36 @@ module update_queue #(
     end
   end
 
-  // Occupancy after the pushes, for every combination of enables.
+  // Occupancy after the pushes, for every combination of enables: each enabled group shifts its count
+  // of ones into the thermometer.
   always_comb begin
     for (int c = 0; c < COMBINATIONS; c++) begin
-      occupancy_after[c] = next_count;
+      occupied_after[c] = staying;
       for (int g = 0; g < GROUPS; g++) begin
         if ((c >> g) % 2 == 1) begin
-          occupancy_after[c] = add_count(occupancy_after[c], group_count[g]);
+          occupied_after[c] = (occupied_after[c] << group_count[g]) | ~({DEPTH{1'b1}} << group_count[g]);
         end
       end
     end
   end
 
   // STATE
+  // The count is kept as a thermometer, so that the room of every size and the occupied slots come
+  // straight from its bits, with no compare.
   assign popping = pop && head_valid;
-  assign next_count = occupancy - COUNT_WIDTH'(popping);
+  assign staying = popping ? {1'b0, occupied[DEPTH-1:1]} : occupied;
 
   always_comb begin
     for (int j = 0; j < DEPTH; j++) begin
-      room[j] = 32'(occupancy) + j + 1 <= DEPTH + 32'(popping);
+      room[j] = !staying[DEPTH-1-j];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      occupancy <= '0;
+      occupied <= '0;
     end else begin
-      occupancy <= occupancy_after[group_enable];
+      occupied <= occupied_after[group_enable];
     end
   end
 
@@ -256,8 +239,8 @@ module update_queue #(
       for (int g = 0; g < GROUPS; g++) begin
         pushes += group_enable[g] ? int'(group_count[g]) : 0;
       end
-      assert (int'(occupancy) + pushes <= DEPTH)
-        else $error("update_queue overflow: %0d entries and %0d pushes", occupancy, pushes);
+      assert ($countones(occupied) + pushes <= DEPTH)
+        else $error("update_queue overflow: %0d entries and %0d pushes", $countones(occupied), pushes);
     end
   end
 
