@@ -67,7 +67,6 @@ module veto_unit
   // TYPES
   // One decision as registered at the end of V1.
   typedef struct packed {
-    logic                   effective;
     logic                   stale;
     logic                   conflict;
     logic                   reversal_request;
@@ -582,6 +581,7 @@ module veto_unit
   logic [15:0]               held_lower_delta;    // h(128 + j) below its parity bit
   logic [15:0]               held_upper_delta;    // h(j) below its parity bit
   logic                      held_strobe;
+  logic [POSITIONS-1:0]      held_effective;      // loaded every cycle, so it is 0 outside V2
   logic [POSITIONS-1:0][HISTORIES-1:0] held_add_fit;
   logic [POSITIONS-1:0][HISTORIES-1:0] held_lower_reserve_fit;
   logic [POSITIONS-1:0][HISTORIES-1:0] held_upper_reserve_fit;
@@ -591,9 +591,11 @@ module veto_unit
   always_ff @(posedge clk) begin
     if (rst) begin
       held_strobe <= 1'b0;
+      held_effective <= '0;
       held_batch_bank <= 3'd0;
     end else begin
       held_strobe <= batch_strobe;
+      held_effective <= effective;
       if (batch_strobe) begin
         held_batch_bank <= batch_bank;
       end
@@ -615,7 +617,6 @@ module veto_unit
       held_lower_reserve_fit <= lower_reserve_fit;
       held_upper_reserve_fit <= upper_reserve_fit;
       for (int p = 0; p < POSITIONS; p++) begin
-        held[p].effective <= effective[p];
         held[p].stale <= stale[p];
         held[p].conflict <= conflict[p];
         held[p].reversal_request <= reversal_request[p];
@@ -651,7 +652,7 @@ module veto_unit
     logic [POSITIONS-1:0][HISTORIES-1:0] reverse_table;
     for (int p = 0; p < POSITIONS; p++) begin
       logic deciding;
-      deciding = held_strobe && held[p].effective;
+      deciding = held_effective[p];
       for (int h = 0; h < HISTORIES; h++) begin
         logic fits_reserve;
         fits_reserve = held[p].target_upper ? held_upper_reserve_fit[p][h] : held_lower_reserve_fit[p][h];
@@ -675,7 +676,7 @@ module veto_unit
 
     for (int p = 0; p < POSITIONS; p++) begin
       logic deciding;
-      deciding = held_strobe && held[p].effective;
+      deciding = held_effective[p];
       room_rejected[p] = deciding && !held[p].conflict && !accepted[p];
       reversal_refused[p] = deciding && held[p].reversal_request && !reversal_admitted[p];
       conflict_rejected[p] = deciding && held[p].conflict && !held[p].reversal_request;
