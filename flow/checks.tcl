@@ -20,6 +20,10 @@ proc check_constraints {sdc_file} {
     set text [string trim [utl::redirectStringEnd]]
     if {$text ne ""} {
         puts $text
+        utl::redirectStringBegin
+        check_setup -verbose
+        set details [split [string trim [utl::redirectStringEnd]] \n]
+        puts [join [lrange $details 0 40] \n]
         utl::error FLW 942 "check_setup is not clean: [lindex [split $text \n] 0]"
     }
     utl::info FLW 943 "Constraints from $sdc_file match their objects, and check_setup is clean"

@@ -278,10 +278,26 @@ module hardbit_bank_port #(
         logic [6:0] pushed_row;
         logic [2:0] pushed_slot;
         {pushed_column, pushed_row, pushed_slot} = locate({group_data[i / 4], push_data[i]});
-        assert (!(push_valid[i] && group_enable[i / 4] && block_open && pushed_slot == current_slot && pushed_row <= current_row))
+        assert (!(pushed[i] && pushed_open && pushed_slot == pushed_current_slot && pushed_row <= pushed_current_row))
           else $error("correction for slot %0d row %0d after egress read it", pushed_slot, pushed_row);
       end
     end
+  end
+
+  // The data of a push come a cycle after it, so the check above holds them against the egress
+  // progress of the push cycle.
+  logic [PUSHES-1:0] pushed;
+  logic              pushed_open;
+  logic [2:0]        pushed_current_slot;
+  logic [6:0]        pushed_current_row;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PUSHES; i++) begin
+      pushed[i] <= !rst && push_valid[i] && group_enable[i / 4];
+    end
+    pushed_open <= block_open;
+    pushed_current_slot <= current_slot;
+    pushed_current_row <= current_row;
   end
 
 endmodule

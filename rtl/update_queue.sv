@@ -13,7 +13,8 @@ module update_queue #(
   input  logic                                        rst,
 
   // A push enters when it is valid and its group is enabled. It carries its own part, and its group's
-  // shared part completes the entry.
+  // shared part completes the entry. Both parts are taken in the cycle after the push, and the sender
+  // must hold them until then.
   input  logic [PUSHES-1:0]                           push_valid,
   input  logic [PUSHES-1:0][WIDTH-1:0]                push_data,
   input  logic [GROUPS-1:0]                           group_enable,
@@ -49,9 +50,7 @@ module update_queue #(
   // group enables end in a register and not in the slot multiplexers. Until then the slots are read
   // through an overlay of the arriving entries.
   logic [PUSHES-1:0]                  pending_valid;
-  logic [PUSHES-1:0][WIDTH-1:0]       pending_data;
   logic [GROUPS-1:0]                  pending_enable;
-  logic [GROUPS-1:0][GROUP_WIDTH-1:0] pending_group_data;
   logic [DEPTH-1:0]                   pending_tail;     // one-hot, first free slot after the pop
   logic [DEPTH-1:0]                   arriving;
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0]  view;
@@ -67,8 +66,6 @@ module update_queue #(
 
   always_ff @(posedge clk) begin
     pending_valid <= push_valid;
-    pending_data <= push_data;
-    pending_group_data <= group_data;
     pending_tail <= {staying[DEPTH-2:0], 1'b1} & ~staying;
   end
 
@@ -163,11 +160,11 @@ module update_queue #(
       shared_part = '0;
       group_select = '0;
       for (int i = 0; i < PUSHES; i++) begin
-        own_part = own_part | ({WIDTH{landing[i][k]}} & pending_data[i]);
+        own_part = own_part | ({WIDTH{landing[i][k]}} & push_data[i]);
         group_select[PUSH_GROUP[i]] = group_select[PUSH_GROUP[i]] | landing[i][k];
       end
       for (int g = 0; g < GROUPS; g++) begin
-        shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & pending_group_data[g]);
+        shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & group_data[g]);
       end
       arriving[k] = group_select != '0;
       view[k] = arriving[k] ? {shared_part, own_part} : slot_data[k];

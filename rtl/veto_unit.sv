@@ -747,6 +747,7 @@ module veto_unit
   // T's word is read with priority at u + 1, and the undo is pushed at u + 2.
   logic       read_stage;
   logic       undo_stage;
+  logic       undo_written;      // u + 3, when the queues write the undo's entries
   logic [6:0] reversal_entry;
   logic [3:0] reversal_set;
   logic [2:0] reversal_bank;
@@ -763,9 +764,11 @@ module veto_unit
     if (rst) begin
       read_stage <= 1'b0;
       undo_stage <= 1'b0;
+      undo_written <= 1'b0;
     end else begin
       read_stage <= reversal_any;
       undo_stage <= read_stage;
+      undo_written <= undo_stage;
     end
   end
 
@@ -820,15 +823,26 @@ module veto_unit
   logic            undo_lower_live;
   logic            undo_upper_live;
   logic            undo_upper_flags;
-  logic [16:0]     undo_delta;
+  logic [3:0]      written_valid;
+  logic [3:0][7:0] written_position;
+  logic [16:0]     written_delta;
+
+  assign undo_valid = {priority_word[54], priority_word[53], priority_word[52], priority_word[43]};
+  assign undo_position = {priority_word[33:26], priority_word[24:17], priority_word[51:44], priority_word[42:35]};
+
+  // The queues count the undo's pushes at u + 2 and take their data at u + 3, from this register.
+  always_ff @(posedge clk) begin
+    if (undo_stage) begin
+      written_valid <= undo_valid;
+      written_position <= undo_position;
+    end
+  end
 
   always_comb begin
-    undo_valid = {priority_word[54], priority_word[53], priority_word[52], priority_word[43]};
-    undo_position = {priority_word[33:26], priority_word[24:17], priority_word[51:44], priority_word[42:35]};
-    undo_delta = '0;
+    written_delta = '0;
     for (int k = 0; k < 4; k++) begin
-      if (undo_valid[k]) begin
-        undo_delta = undo_delta ^ check_column(undo_position[k]);
+      if (written_valid[k]) begin
+        written_delta = written_delta ^ check_column(written_position[k]);
       end
     end
   end
@@ -905,36 +919,27 @@ module veto_unit
     // Reversal undo at u + 2, alone in its cycle because the batch then is stale. T's word arrives late,
     // so its undone positions enable groups wherever they can: in a crossing state queue position k
     // takes push 0, 4, 5 or 6 (groups 0, 1, 2, 2), and in a correction queue the first push of group k.
+    // The data of these pushes follow at u + 3.
     if (undo_stage) begin
       state_push_valid = '0;
       state_group_enable = '0;
       correction_push_valid = '0;
       correction_group_enable = '0;
       state_push_valid[reversal_bank][4] = 1'b1;
-      state_push_entry[reversal_bank][4] = reversal_entry;
-      state_group_data[reversal_bank][1] = {20'd0, 1'b1, undo_delta, reversal_set};
       state_group_enable[reversal_bank][1] = 1'b1;
       for (int half = 0; half < 2; half++) begin
-        logic [2:0]  bank;
-        logic [3:0]  undone;
-        logic [41:0] crossing;
+        logic [2:0] bank;
+        logic [3:0] undone;
         bank = half == 1 ? reversal_upper_bank : reversal_lower_bank;
-        crossing = half == 1 ? {20'd0, 1'b0, 1'b1, reversal_upper_delta, reversal_set + 4'd1}
-                             : {20'd0, 1'b0, 1'b1, reversal_lower_delta, reversal_set - 4'd1};
         for (int k = 0; k < 4; k++) begin
           undone[k] = undo_valid[k] && undo_position[k][7] == half[0] && (half == 1 ? undo_upper_live : undo_lower_live);
         end
-        state_group_data[bank] = {3{crossing}};
         state_push_valid[bank][0] = 1'b1;
-        state_push_entry[bank][0] = undo_position[0][6:0];
         state_group_enable[bank][0] = undone[0];
         state_push_valid[bank][4] = 1'b1;
-        state_push_entry[bank][4] = undo_position[1][6:0];
         state_group_enable[bank][1] = undone[1];
         state_push_valid[bank][5] = undone[2];
-        state_push_entry[bank][5] = undo_position[2][6:0];
         state_push_valid[bank][6] = undone[3];
-        state_push_entry[bank][6] = undo_position[3][6:0];
         state_group_enable[bank][2] = 1'b1;
       end
       for (int k = 0; k < 4; k++) begin
@@ -944,11 +949,32 @@ module veto_unit
         end else begin
           macro = macro_select(reversal_lower_slot, undo_position[k][6:0]);
         end
-        correction_group_data[k] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
         for (int m = 0; m < MACROS; m++) begin
           correction_push_valid[m][4*k] = 1'b1;
-          correction_push_data[m][4*k] = undo_position[k];
           correction_group_enable[m][k] = undo_valid[k] && macro[m];
+        end
+      end
+    end
+
+    if (undo_written) begin
+      state_push_entry[reversal_bank][4] = reversal_entry;
+      state_group_data[reversal_bank][1] = {20'd0, 1'b1, written_delta, reversal_set};
+      for (int half = 0; half < 2; half++) begin
+        logic [2:0]  bank;
+        logic [41:0] crossing;
+        bank = half == 1 ? reversal_upper_bank : reversal_lower_bank;
+        crossing = half == 1 ? {20'd0, 1'b0, 1'b1, reversal_upper_delta, reversal_set + 4'd1}
+                             : {20'd0, 1'b0, 1'b1, reversal_lower_delta, reversal_set - 4'd1};
+        state_group_data[bank] = {3{crossing}};
+        state_push_entry[bank][0] = written_position[0][6:0];
+        state_push_entry[bank][4] = written_position[1][6:0];
+        state_push_entry[bank][5] = written_position[2][6:0];
+        state_push_entry[bank][6] = written_position[3][6:0];
+      end
+      for (int k = 0; k < 4; k++) begin
+        correction_group_data[k] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
+        for (int m = 0; m < MACROS; m++) begin
+          correction_push_data[m][4*k] = written_position[k];
         end
       end
     end
