@@ -276,8 +276,42 @@ module veto_unit
   // Bank b takes the crossings of two groups of flips: the first group is the upper crossings of the
   // position whose set is b's set minus one, the second the lower crossings of the position above.
   // In the bank of set P the first group is the (dead) lower crossings of position 1 and the second
-  // the upper crossings of position 4. One decoder per slot serves the V1 read in odd cycles and the V2
-  // write in even cycles.
+  // the upper crossings of position 4. The V1 read and the V2 write have decoders of their own, so that
+  // neither waits for a select between the arriving and the held batch.
+  function automatic logic [1:0][BANKS-1:0][ENTRIES-1:0] group_masks(
+    input logic [2:0]                           base_bank,
+    input logic [POSITIONS-1:0][FLIPS-1:0]      valid,
+    input logic [POSITIONS-1:0][FLIPS-1:0]      upper,
+    input logic [POSITIONS-1:0][FLIPS-1:0][6:0] entry
+  );
+    logic [1:0][BANKS-1:0][ENTRIES-1:0] masks;
+    for (int b = 0; b < BANKS; b++) begin
+      logic [3:0]      first_valid;
+      logic [3:0]      second_valid;
+      logic [3:0][6:0] first_entry;
+      logic [3:0][6:0] second_entry;
+      int              position;
+      position = int'(bank_offset(3'(b), base_bank));
+      first_valid = '0;
+      second_valid = '0;
+      first_entry = '0;
+      second_entry = '0;
+      for (int p = 0; p < POSITIONS; p++) begin
+        if ((position == 0 && p == 0) || (position != 0 && position == p + 2)) begin
+          first_valid = valid[p] & (position == 0 ? ~upper[p] : upper[p]);
+          first_entry = entry[p];
+        end
+        if ((position == 0 && p == POSITIONS - 1) || (position != 0 && position == p)) begin
+          second_valid = valid[p] & (position == 0 ? upper[p] : ~upper[p]);
+          second_entry = entry[p];
+        end
+      end
+      masks[0][b] = entry_mask(first_valid, first_entry);
+      masks[1][b] = entry_mask(second_valid, second_entry);
+    end
+    return masks;
+  endfunction
+
   logic [BANKS-1:0][ENTRIES-1:0]  first_mask;
   logic [BANKS-1:0][ENTRIES-1:0]  second_mask;
 
@@ -981,55 +1015,22 @@ module veto_unit
   end
 
   // GROUP SLOTS
-  // V1 cycles decode the arriving batch, V2 cycles the held batch. The select is the V2 register, not
-  // the batch strobe, which comes late from the stream count; in other cycles the masks are unused.
-  logic [2:0]                       slot_base_bank;
-  logic [POSITIONS-1:0][FLIPS-1:0]  slot_flip_valid;
-  logic [POSITIONS-1:0][FLIPS-1:0]  slot_flip_upper;
-  logic [POSITIONS-1:0][FLIPS-1:0][6:0] slot_flip_entry;
+  logic [BANKS-1:0][ENTRIES-1:0]        write_first_mask;
+  logic [BANKS-1:0][ENTRIES-1:0]        write_second_mask;
+  logic [POSITIONS-1:0][FLIPS-1:0]      write_flip_valid;
+  logic [POSITIONS-1:0][FLIPS-1:0]      write_flip_upper;
+  logic [POSITIONS-1:0][FLIPS-1:0][6:0] write_flip_entry;
 
   always_comb begin
-    slot_base_bank = held_strobe ? held_batch_bank : batch_bank;
     for (int p = 0; p < POSITIONS; p++) begin
       for (int k = 0; k < FLIPS; k++) begin
-        if (held_strobe) begin
-          slot_flip_valid[p][k] = held[p].flip_flags[k];
-          slot_flip_entry[p][k] = held[p].flip_position[k][6:0];
-          slot_flip_upper[p][k] = held[p].flip_position[k][7];
-        end else begin
-          slot_flip_valid[p][k] = flip_flags[p][k];
-          slot_flip_entry[p][k] = flip_entry[p][k];
-          slot_flip_upper[p][k] = flip_upper[p][k];
-        end
+        write_flip_valid[p][k] = held[p].flip_flags[k];
+        write_flip_entry[p][k] = held[p].flip_position[k][6:0];
+        write_flip_upper[p][k] = held[p].flip_position[k][7];
       end
     end
-  end
-
-  always_comb begin
-    for (int b = 0; b < BANKS; b++) begin
-      logic [3:0]      first_valid;
-      logic [3:0]      second_valid;
-      logic [3:0][6:0] first_entry;
-      logic [3:0][6:0] second_entry;
-      int              position;
-      position = int'(bank_offset(3'(b), slot_base_bank));
-      first_valid = '0;
-      second_valid = '0;
-      first_entry = '0;
-      second_entry = '0;
-      for (int p = 0; p < POSITIONS; p++) begin
-        if ((position == 0 && p == 0) || (position != 0 && position == p + 2)) begin
-          first_valid = slot_flip_valid[p] & (position == 0 ? ~slot_flip_upper[p] : slot_flip_upper[p]);
-          first_entry = slot_flip_entry[p];
-        end
-        if ((position == 0 && p == POSITIONS - 1) || (position != 0 && position == p)) begin
-          second_valid = slot_flip_valid[p] & (position == 0 ? slot_flip_upper[p] : ~slot_flip_upper[p]);
-          second_entry = slot_flip_entry[p];
-        end
-      end
-      first_mask[b] = entry_mask(first_valid, first_entry);
-      second_mask[b] = entry_mask(second_valid, second_entry);
-    end
+    {second_mask, first_mask} = group_masks(batch_bank, flip_flags, flip_upper, flip_entry);
+    {write_second_mask, write_first_mask} = group_masks(held_batch_bank, write_flip_valid, write_flip_upper, write_flip_entry);
   end
 
   // UNDO MASKS
@@ -1131,8 +1132,8 @@ module veto_unit
     assign dirty[b] = bank_dirty;
     assign count[b] = bank_count;
 
-    assign accept_hit = (first_mask[b] & {ENTRIES{group_accept[b][0]}}) | (second_mask[b] & {ENTRIES{group_accept[b][1]}}) | undo_mask[b];
-    assign count_hit = (first_mask[b] & {ENTRIES{group_count[b][0]}}) | (second_mask[b] & {ENTRIES{group_count[b][1]}});
+    assign accept_hit = (write_first_mask[b] & {ENTRIES{group_accept[b][0]}}) | (write_second_mask[b] & {ENTRIES{group_accept[b][1]}}) | undo_mask[b];
+    assign count_hit = (write_first_mask[b] & {ENTRIES{group_count[b][0]}}) | (write_second_mask[b] & {ENTRIES{group_count[b][1]}});
     assign target_hit = target_select & {ENTRIES{target_here[b]}};
     assign own_hit = own_select & {ENTRIES{held_strobe}};
 
