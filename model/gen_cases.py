@@ -339,6 +339,15 @@ class Case:
             errors += bin((word & MASK64) ^ ((sent[row] >> (64 * half)) & MASK64)).count("1")
         return errors
 
+    def output_rows(self, stream_index, block):
+        stream = self.streams[stream_index - 1]
+        start = self.block_start(stream, block) + LATENCY
+        rows = [0] * 128
+        for offset in range(256):
+            row, half = divmod(offset, 2)
+            rows[row] |= (self.expected[start + offset] & MASK64) << (64 * half)
+        return rows
+
     def channel_errors(self, stream_index, block):
         stream = self.streams[stream_index - 1]
         return sum(bin(a ^ b).count("1") for a, b in zip(stream["sent"][block - 1], stream["received"][block - 1]))
@@ -839,6 +848,26 @@ def plan_double_anchors():
     return errors, patterns
 
 
+# A reverted word whose own update still waits at the head of its queue. In period P the row
+# K(P - 1)[x] corrects its one error (x, column) of B(P - 1) and becomes trusted. The row K(P - 2)[x]
+# decides first in the same batch and puts one crossing ahead of the own update in the queue of
+# K(P - 1). In the next batch the row K(P - 2)[x + 1] miscorrects (x + 1, x) of B(P - 2) and reverts
+# K(P - 1)[x], whose own update is then at the head, so the bank still holds the builder's fields.
+# DEC_EN is 0 in the periods before and after P, so the undone bit leaves as it was received.
+# Every bank merges its own queue, and the two periods put the word in banks 3 and 1.
+HEAD_REVERSALS = [(14, 40, 21), (22, 70, 100)]
+
+
+def plan_head_reversals():
+    errors = {}
+    for period, x, column in HEAD_REVERSALS:
+        found = find_five(128 + x, [128 + c for c in range(x + 8, 128)])
+        require(found is not None, f"no five-error pattern for the reverting row of period {period}")
+        errors[period - 2] = [(x, x + 6)] + [(x + 1, position - 128) for position in found]
+        errors[period - 1] = [(x, column)]
+    return errors
+
+
 def build_dr5_reversal_word():
     case = Case("dr5_reversal_word", 707)
     t, g, columns = find_dr5()
@@ -848,7 +877,8 @@ def build_dr5_reversal_word():
     case.idle_until(STREAM_START)
     stream = case.start_stream(initial=0x1F, seed=71)
     errors = {2: [(t, c) for c in columns], 4: double_errors}
-    data = 5
+    errors.update(plan_head_reversals())
+    data = max(errors)
     for block in range(1, data + 1):
         received, marks = place_errors(case.data_block(stream), errors.get(block, ()))
         case.send(stream, received, marks)
@@ -856,6 +886,14 @@ def build_dr5_reversal_word():
     # DEC_EN 0 from period 7 on, so that no later decision can repair a bit that period 6 left wrong.
     case.ctrl(stream, 7, 0x1E)
     case.status(stream, 7)
+    case.counters_at(case.block_start(stream, 12) + SNAP_OFFSET)
+
+    # HEAD OF THE QUEUE
+    for period, _, _ in HEAD_REVERSALS:
+        case.ctrl(stream, period, 0x1F)
+        case.status(stream, period)
+        case.ctrl(stream, period + 1, 0x1E)
+        case.status(stream, period + 1)
     case.flush_to(stream, data + 8)
     case.finish_with_counters(stream, data + 7)
     case.data_blocks = data
@@ -900,9 +938,40 @@ def check_dr5_reversal_word(case):
             require(repair and repair[0]["outcome"] == "accepted" and repair[0]["flips"] == (a,),
                     f"K(5)[{column}] did not repair row {a}")
     require(case.residual_errors(1, 4) == 0, "block 4 keeps errors")
+
+    # HEAD OF THE QUEUE
+    require({(period - 1) % 5 for period, _, _ in HEAD_REVERSALS} == {1, 3},
+            "the reverted words are not in banks 1 and 3")
+    for period, x, column in HEAD_REVERSALS:
+        target = f"K({period - 1})[{x}]"
+        own = [item for item in case.decisions(set=period - 1, entry=x) if item["outcome"] == "accepted"
+               and item["flips"]]
+        require(len(own) == 1 and own[0]["period"] == period and own[0]["attempt"] == "base"
+                and own[0]["flips"] == (128 + column,), f"{target} did not correct ({x}, {column}) once")
+        ahead = case.decisions(position=3, set=period - 2, entry=x, period=period)
+        require(ahead and ahead[0]["outcome"] == "accepted" and ahead[0]["flips"] == (128 + x + 6,),
+                f"no crossing ahead of the own update of {target} in its batch")
+        reversal = case.model_events("reversal", set=period - 1, entry=x)
+        require(len(reversal) == 1 and reversal[0]["by"] == (3, period - 2, x + 1) and reversal[0]["period"] == period,
+                f"{target} reversals {reversal}")
+        require(reversal[0]["own_waiting"] and reversal[0]["own_depth"] == 0,
+                f"the own update of {target} was not at the head of its queue at the reversal read")
+        corrections, trial = reversal[0]["fields"]
+        require(corrections == (128 + column,) and not any(trial) and reversal[0]["undone"] == corrections,
+                f"the reversal of {target} undid {reversal[0]['undone']}")
+
+        # Correction 1 with bit 3 of its position inverted must name a bit that the reversal leaves alone.
+        require(corrections[0] ^ 8 not in reversal[0]["undone"], f"bit 3 of the correction of {target} is not seen")
+        sent = case.streams[0]["sent"][period - 2]
+        rows = case.output_rows(1, period - 1)
+        wrong = [(row, c) for row in range(128) for c in range(128) if (rows[row] ^ sent[row]) >> c & 1]
+        require(wrong == [(x, column)], f"block {period - 1} leaves with errors {wrong}")
+        require(case.residual_errors(1, period - 2) == 0, f"block {period - 2} keeps errors")
     return (f"anchor K(2)[{t}] reverted {len(reversals)} times, block 2 corrected; anchors K(4)"
             f"{[pattern[0] for pattern in case.double_patterns]} reverted with their second bit stale after the "
-            f"reversal and while dirty, block 4 corrected, counters {case.snap_values}")
+            f"reversal and while dirty, block 4 corrected; "
+            f"{', '.join(f'K({period - 1})[{x}]' for period, x, _ in HEAD_REVERSALS)} reverted with their own "
+            f"update at the head of the queue; counters {case.snap_values}")
 
 
 # DR-6: STALE DECISIONS

@@ -865,8 +865,11 @@ class Slice:
             undone.append(entry.marks[1])
         reversal["undone"] = tuple(sorted(undone))
         target = (reversal["set"], reversal["entry"])
-        reversal["own_waiting"] = any(update.own and (update.target, update.entry) == target
-                                      for update in self.state_queues[reversal["set"] % 5])
+        waiting = [depth for depth, update in enumerate(self.state_queues[reversal["set"] % 5])
+                   if update.own and (update.target, update.entry) == target]
+        reversal["own_waiting"] = bool(waiting)
+        reversal["own_depth"] = waiting[-1] if waiting else None
+        reversal["fields"] = (entry.corrections, entry.trial)
         self.log(f"REVREAD K({reversal['set']})[{reversal['entry']}] syn 0x{entry.syndrome:05x} "
                  f"undo {list(reversal['undone'])}")
 
@@ -908,7 +911,8 @@ class Slice:
         self.record("reversal", set=set_number, entry=e, undone=reversal["undone"], admitted=reversal["admitted"],
                     syndrome=entry.syndrome ^ delta,
                     by=(reversal["by"].position, reversal["by"].set, reversal["by"].entry),
-                    own_waiting=reversal["own_waiting"],
+                    own_waiting=reversal["own_waiting"], own_depth=reversal["own_depth"],
+                    fields=reversal["fields"],
                     period=(reversal["by"].read_cycle + LEAD) // 256 + 1)
         self._pending_reversal_check = (set_number, e)
         return entries
