@@ -139,7 +139,9 @@ queue_fill           error patterns that fill the queues and force late reversal
                      sweep of two state queues through every level with merged reads
 dr1_build_route      updates into the set being built, also in the first decoded period
 dr2_retired_anchor   veto state of a retired set
-dr5_reversal_word    the reverted component's own word, and anchors with two wrong bits
+dr5_reversal_word    the reverted component's own word, anchors with two wrong bits,
+                     and words of banks 3 and 1 reverted while their own update
+                     waits at the head of the state queue
 dr6_stale            stale decisions, and a lone diagonal error whose two components decide
                      in one batch
 dr7_edge_rows        errors in the first and last rows, builder and engine writes
@@ -179,6 +181,10 @@ The error probe ran in every run. The workload run printed ``FIGURE bits_per_cyc
 steady window from 1548.9 ns to 6661.2 ns. Sign-off reported 6.4 s of simulation for the twelve
 runs together, on a shared machine. Only reset_core changed from the run on commit 6061048, by its
 fourth stream.
+
+On commit 0041e26 dr5_reversal_word has grown to 7584 cycles (7581 compared, 5880 valid, 23 blocks
+at 1544) and took 0.85 s of CPU. The other eleven runs are unchanged, every run passed, and sign-off
+reported 9.6 s of simulation for the twelve runs.
 
 Bench on bad input
 ~~~~~~~~~~~~~~~~~~
@@ -245,21 +251,23 @@ a ``tx_valid`` gap each failed with the matching error.
 Mutant check
 ~~~~~~~~~~~~
 
-``signoff run --only mutants -j 3`` on the RTL and cases of commit 6061048 caught 26 of the 30
-mutants drawn over the whole design (86.7 %, bar 85 %) and 19 of the 20 in control logic (95 %, bar
-70 %) in 958 s on three jobs, the same figures as the CI run on commit f7eec49. On commit c7d194d, with
-the fourth stream of reset_core, ``signoff run --only mutants -j 4`` gave the same figures and the
-same five survivors in 778 s. Each draw follows the RTL text, so it moves as the RTL changes. The
-patterns added for the survivors of earlier draws (at NUM_CORES 2 on commit 55c6fea, with the same
-result) catch these mutants, each checked on its own:
+``signoff run --only mutants -j 4`` on the RTL and cases of commit 0041e26 caught 24 of the 30
+mutants drawn over the whole design (80 %, bar 85 %) and 19 of the 20 in control logic (95 %, bar
+70 %) in 1016 s on four jobs, so the check fails. Two more mutants were proved equivalent and one was
+set aside and redrawn. The runs on commits 6061048, f7eec49 and c7d194d gave 26 of 30 and 19 of 20.
+Each draw follows the RTL text, so it moves as the RTL changes. The patterns added for the survivors
+of earlier draws catch these mutants, each checked on its own:
 
 * reset_core, scan-mode reset: the pin path of ``reset_sync`` in scan mode.
 * marks_anchors: the ``THRESH`` compare and the count increment of single flag entries, and bits,
   write conditions and the builder read of single column-mark registers.
 * queue_fill, second burst: the occupancy compare of one queue place, the room sum of one position,
-  the cleared flag of one queue place, and the own-field merge of a reversal read.
+  the cleared flag of one queue place, and the own-field merge of a reversal read in bank 0.
+* dr5_reversal_word, head of the queue: the own-field merge of a reversal read in bank 1, and bit 3
+  of correction 1's position in the head slot of the state queue of bank 3.
 
-No input can bring the five survivors to a pin or to a register read:
+No input can bring four of the six survivors of the full draw, and the one of control logic, to a
+pin or to a register read:
 
 .. list-table::
    :header-rows: 1
@@ -295,9 +303,54 @@ No input can bring the five survivors to a pin or to a register read:
        zero change, which changes no syndrome. The ingress assertion on that port's cycles would
        fire, but mutants run without assertions.
 
-``signoff run --only coverage`` on commit a8a7a35 found 98.4 % of the RTL's lines and 97.3 % of its
-branches covered by the twelve runs together (bar 90 % each). The gate-level runs of sign-off have not
-been run yet.
+Two survivors are new in the draw of commit 0041e26, and legal input can reach both. They need
+tests. This is a reading of the RTL, and no case has been tried on them yet:
+
+* lilyturf_pkg.sv:240, position 255 given the check column of position 0 in the delta of the
+  reversal's own update (``written_delta``). No run reverts a component whose correction is the
+  parity position, which the model confirms, so the extra 0x00101 never reaches a later decode of T.
+* veto_unit.sv:154, bit 7 of the low entry decode stuck at 1 in the write mask of the first crossing
+  group (``write_first_mask``). A flag write through that group then also sets dirty, clears frozen
+  and counts on entry 8g + 7 of the same group of eight. A frozen component at such an entry that
+  decides again, or a read at it that turns stale, would show it.
+
+``signoff run --only coverage`` on commit 0041e26 found 98.7 % of the RTL's lines (1505 of 1525) and
+97.5 % of its branches (467 of 479) covered by the twelve runs together (bar 90 % each). The
+gate-level runs of sign-off have not been run yet.
+
+Head of the queue
+~~~~~~~~~~~~~~~~~
+
+An earlier draw, on the RTL of the timing work on the queues, left two mutants that only a
+reversal with a waiting own update can show. In the first, the merge takes an own update as the
+newest one only in slot 7 of bank 1's queue, so a reversal read with T's own update in a lower slot
+gets the bank's older correction and trial fields. In the second, bit 32 of slot 0 of bank 3's queue
+(bit 3 of correction 1's position) reads inverted. Until then the only reversal of any run that
+found its target's own update still waiting was the one of queue_fill, in bank 0 and five entries
+deep.
+
+dr5_reversal_word now reverts K(13)[40] in period 14 and K(21)[70] in period 22, with ``DEC_EN`` at 0
+in the periods around them. Each target corrects one error of its row with the base decode, so its
+own update carries a valid correction 1. The row of the set below with the same index decides first
+in that batch and puts one crossing ahead of it in the queue, and the next row miscorrects onto the
+target. At the reversal read the own update is at the head, and the bank still holds the builder's
+fields. The undone bit then leaves as it was received. The generator asserts each step, the banks,
+and that bit 3 of correction 1 names a bit the reversal does not undo.
+
+With the bench build of that draw and the cases of commit 0041e26, ``+test=dr5_reversal_word``
+printed:
+
+==============================  =================================================================
+mutant                          what the run printed
+==============================  =================================================================
+newest own update, bank 1       ``MISMATCH cycle 6965`` with diff 0000001000000000, bit (70, 100)
+                                of B(21) left corrected, BENCH FAIL
+slot 0 bit 32, bank 3           ``MISMATCH cycle 4856`` with diff 0000000020200000, bit (40, 21)
+                                of B(13) left corrected and bit (40, 29) flipped, BENCH FAIL
+==============================  =================================================================
+
+In the draw of commit 0041e26 the same two mutants (numbers 10 and 31) were caught by this run. The
+twelve runs also pass on the RTL of commit f1a3cd9 with these cases.
 
 Running by hand
 ---------------
