@@ -105,6 +105,7 @@ module hardbit_bank_port #(
   logic [DEPTH-1:0]              lookup_match;
   logic [DEPTH-1:0]              unused_match;
   logic [DEPTH-1:0][WIDTH-1:0]   entries;
+  logic [DEPTH-1:0][WIDTH-1:0]   stored;
   logic [DEPTH-1:0]              live;
   logic                          egress_here;
 
@@ -133,6 +134,7 @@ module hardbit_bank_port #(
     .lookup_key   (1'b0),
     .lookup_match (unused_match),
     .entries      (entries),
+    .stored       (stored),
     .live         (live),
     .clear_mask   (lookup_match & {DEPTH{egress_here}})
   );
@@ -219,6 +221,8 @@ module hardbit_bank_port #(
   end
 
   // EGRESS LOOKUP
+  // The flips are taken a cycle after the lookup from the stored slots. No pop comes in an egress read,
+  // and an entry that was still arriving at the lookup has its slot written by then.
   logic [DEPTH-1:0] lookup_taken;
 
   always_ff @(posedge clk) begin
@@ -234,7 +238,7 @@ module hardbit_bank_port #(
       logic [6:0] row_k;
       logic [2:0] slot_k;
       flip_valid[k] = lookup_taken[k];
-      {flip_column[k], row_k, slot_k} = locate(entries[k]);
+      {flip_column[k], row_k, slot_k} = locate(stored[k]);
     end
   end
 

@@ -75,6 +75,7 @@ module state_bank_port #(
   logic [KEY_WIDTH-1:0]          lookup_key;
   logic [DEPTH-1:0]              lookup_match;
   logic [DEPTH-1:0][WIDTH-1:0]   entries;
+  logic [DEPTH-1:0][WIDTH-1:0]   stored;
   logic [DEPTH-1:0]              live;
 
   update_queue #(
@@ -100,6 +101,7 @@ module state_bank_port #(
     .lookup_key   (lookup_key),
     .lookup_match (lookup_match),
     .entries      (entries),
+    .stored       (stored),
     .live         (live),
     .clear_mask   ('0)
   );
@@ -207,8 +209,9 @@ module state_bank_port #(
   end
 
   // QUEUE MERGE
-  // Matches are taken in the read cycle, before that cycle's pushes, and applied a cycle later. Reads
-  // come only in cycles without a pop, so the entries keep their slots until the merge.
+  // Matches are taken in the read cycle, before that cycle's pushes, and applied a cycle later from the
+  // stored slots. Reads come only in cycles without a pop, and an entry that was still arriving at the
+  // read has its slot written by then.
   logic [DEPTH-1:0] merge_match;
   logic [DEPTH-1:0] merge_newest_own;
   logic [DEPTH-1:0] newest_own;
@@ -256,7 +259,7 @@ module state_bank_port #(
     own_fields = '0;
     for (int k = 0; k < DEPTH; k++) begin
       update_t entry_k;
-      entry_k = entries[k];
+      entry_k = stored[k];
       delta_sum = delta_sum ^ ({17{merge_match[k]}} & entry_k.delta);
       own_fields = own_fields | ({20{merge_newest_own[k]}} & entry_k.fields);
     end

@@ -29,6 +29,7 @@ module update_queue #(
   input  logic [KEY_WIDTH-1:0]                        lookup_key,
   output logic [DEPTH-1:0]                            lookup_match,
   output logic [DEPTH-1:0][ENTRY_WIDTH-1:0]           entries,
+  output logic [DEPTH-1:0][ENTRY_WIDTH-1:0]           stored,          // the slots without the arriving entries
   output logic [DEPTH-1:0]                            live,
 
   input  logic [DEPTH-1:0]                            clear_mask
@@ -73,6 +74,7 @@ module update_queue #(
   assign head_live = head_valid && !view_cleared[0];
   assign head_data = view[0];
   assign entries = view;
+  assign stored = slot_data;
   assign live = occupied & ~view_cleared;
 
   // LOOKUP
