@@ -868,6 +868,29 @@ def plan_head_reversals():
     return errors
 
 
+# A reverted trial whose mark 2 is the parity position. Row x of B(P - 1) carries errors in columns a, b
+# and 127, with marks on a and 127, so K(P - 1)[x] decodes only by the trial of both marks. The row
+# K(P - 2)[x + 1] reverts it in the next batch, as above, and in period P + 1 the restored word takes the
+# same trial again. Two errors in row 127 of B(P) give the column K(P)[127] three errors unless that
+# trial corrects bit (x, 127) first. Two correct bits above row x in column 127 are marked, so that the
+# column's trial cannot take bit (x, 127) either. DEC_EN is 0 before P and after P + 1.
+PARITY_MARK_REVERSAL = (27, 30, 60, 90, (10, 50))
+
+
+def plan_parity_mark_reversal():
+    period, x, a, b, row_columns = PARITY_MARK_REVERSAL
+    found = find_five(128 + x, [128 + c for c in range(x + 8, 128)])
+    require(found is not None, f"no five-error pattern for the reverting row of period {period}")
+    column_errors = (x,) + tuple(128 + column for column in row_columns)
+    column_marks = next((pair for pair in itertools.combinations(range(x), 2) if fails(column_errors, pair)), None)
+    require(column_marks is not None, "no marks that keep the column K(P)[127] from decoding")
+    errors = {period - 2: [(x + 1, position - 128) for position in found],
+              period - 1: [(x, a), (x, b), (x, 127)],
+              period: [(127, column) for column in row_columns]}
+    marks = {period - 1: [(x, a), (x, 127)] + [(row, 127) for row in column_marks]}
+    return errors, marks, column_marks
+
+
 def build_dr5_reversal_word():
     case = Case("dr5_reversal_word", 707)
     t, g, columns = find_dr5()
@@ -878,10 +901,13 @@ def build_dr5_reversal_word():
     stream = case.start_stream(initial=0x1F, seed=71)
     errors = {2: [(t, c) for c in columns], 4: double_errors}
     errors.update(plan_head_reversals())
+    parity_errors, marks, case.column_marks = plan_parity_mark_reversal()
+    require(not set(parity_errors) & set(errors), "two plans share a block")
+    errors.update(parity_errors)
     data = max(errors)
     for block in range(1, data + 1):
-        received, marks = place_errors(case.data_block(stream), errors.get(block, ()))
-        case.send(stream, received, marks)
+        received, block_marks = place_errors(case.data_block(stream), errors.get(block, ()), marks.get(block, ()))
+        case.send(stream, received, block_marks)
 
     # DEC_EN 0 from period 7 on, so that no later decision can repair a bit that period 6 left wrong.
     case.ctrl(stream, 7, 0x1E)
@@ -894,6 +920,12 @@ def build_dr5_reversal_word():
         case.status(stream, period)
         case.ctrl(stream, period + 1, 0x1E)
         case.status(stream, period + 1)
+
+    # PARITY MARK
+    period = PARITY_MARK_REVERSAL[0]
+    for n, value in ((period, 0x1F), (period + 2, 0x1E)):
+        case.ctrl(stream, n, value)
+        case.status(stream, n)
     case.flush_to(stream, data + 8)
     case.finish_with_counters(stream, data + 7)
     case.data_blocks = data
@@ -967,11 +999,41 @@ def check_dr5_reversal_word(case):
         wrong = [(row, c) for row in range(128) for c in range(128) if (rows[row] ^ sent[row]) >> c & 1]
         require(wrong == [(x, column)], f"block {period - 1} leaves with errors {wrong}")
         require(case.residual_errors(1, period - 2) == 0, f"block {period - 2} keeps errors")
+
+    # PARITY MARK
+    period, x, a, b, row_columns = PARITY_MARK_REVERSAL
+    target = f"K({period - 1})[{x}]"
+    both_marks = "m1m2" if case.num_cores == 2 else "marks"
+    flips = (128 + a, 128 + b, 255)
+    own = case.decisions(set=period - 1, entry=x, outcome="accepted")
+    require([(item["period"], item["attempt"], item["flips"]) for item in own]
+            == [(period, both_marks, flips), (period + 1, both_marks, flips)],
+            f"{target} did not take the trial of both marks in periods {period} and {period + 1}")
+    reversal = case.model_events("reversal", set=period - 1, entry=x)
+    require(len(reversal) == 1 and reversal[0]["by"] == (3, period - 2, x + 1) and reversal[0]["period"] == period,
+            f"{target} reversals {reversal}")
+    require(reversal[0]["marks"] == (128 + a, 255) and reversal[0]["fields"] == ((128 + b,), (True, True))
+            and reversal[0]["undone"] == flips, f"the reversal of {target} did not undo mark 2 at position 255")
+    restored = syndrome_of(flips)
+    require(reversal[0]["syndrome"] == restored, f"the reverted word of {target} does not hold its three errors")
+
+    # With h(0) in place of h(255) the word would fail, and the column K(P)[127] keep three errors.
+    require(choose_candidate(restored ^ COLUMN[255] ^ COLUMN[0], (128 + a, 255), case.num_cores, True) is None
+            and fails((x,) + tuple(128 + column for column in row_columns), case.column_marks),
+            f"h(255) of {target} is not seen")
+    last_column = case.decisions(set=period, entry=127, period=period + 1)
+    require(last_column and last_column[0]["outcome"] == "accepted"
+            and last_column[0]["flips"] == tuple(128 + c for c in row_columns),
+            f"K({period})[127] did not correct its row")
+    for block in range(period - 2, period + 1):
+        require(case.residual_errors(1, block) == 0, f"block {block} keeps errors")
+
     return (f"anchor K(2)[{t}] reverted {len(reversals)} times, block 2 corrected; anchors K(4)"
             f"{[pattern[0] for pattern in case.double_patterns]} reverted with their second bit stale after the "
             f"reversal and while dirty, block 4 corrected; "
             f"{', '.join(f'K({period - 1})[{x}]' for period, x, _ in HEAD_REVERSALS)} reverted with their own "
-            f"update at the head of the queue; counters {case.snap_values}")
+            f"update at the head of the queue; K({period - 1})[{x}] reverted with mark 2 at 255 and decided again; "
+            f"counters {case.snap_values}")
 
 
 # DR-6: STALE DECISIONS

@@ -870,6 +870,7 @@ class Slice:
         reversal["own_waiting"] = bool(waiting)
         reversal["own_depth"] = waiting[-1] if waiting else None
         reversal["fields"] = (entry.corrections, entry.trial)
+        reversal["marks"] = entry.marks
         self.log(f"REVREAD K({reversal['set']})[{reversal['entry']}] syn 0x{entry.syndrome:05x} "
                  f"undo {list(reversal['undone'])}")
 
@@ -912,7 +913,7 @@ class Slice:
                     syndrome=entry.syndrome ^ delta,
                     by=(reversal["by"].position, reversal["by"].set, reversal["by"].entry),
                     own_waiting=reversal["own_waiting"], own_depth=reversal["own_depth"],
-                    fields=reversal["fields"],
+                    fields=reversal["fields"], marks=reversal["marks"],
                     period=(reversal["by"].read_cycle + LEAD) // 256 + 1)
         self._pending_reversal_check = (set_number, e)
         return entries
