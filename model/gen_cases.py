@@ -891,6 +891,21 @@ def plan_parity_mark_reversal():
     return errors, marks, column_marks
 
 
+# A trial of K(m)[19] at position 3 flips its marked bits in columns 20 and 21 of B(m) and corrects
+# column 22, so its third flip crosses into entry 22 of K(m + 1), in bank 4 and in the group of entries
+# 16 to 23. Entry 23 of K(m + 1) corrects (23, column) of B(m + 1) in the same period. It is read before
+# the trial's flag write and decides after it. DEC_EN is 1 in period m + 2 alone.
+GROUP_TRIAL = (33, 19, 60)
+
+
+def plan_group_trial():
+    m, j, column = GROUP_TRIAL
+    require((m + 1) % 5 == 4, f"K({m + 1}) is not in bank 4")
+    errors = {m: [(j, j + 1), (j, j + 2), (j, j + 3)], m + 1: [(j + 4, column)]}
+    marks = {m: [(j, j + 1), (j, j + 2)]}
+    return errors, marks
+
+
 def build_dr5_reversal_word():
     case = Case("dr5_reversal_word", 707)
     t, g, columns = find_dr5()
@@ -901,9 +916,13 @@ def build_dr5_reversal_word():
     stream = case.start_stream(initial=0x1F, seed=71)
     errors = {2: [(t, c) for c in columns], 4: double_errors}
     errors.update(plan_head_reversals())
-    parity_errors, marks, case.column_marks = plan_parity_mark_reversal()
-    require(not set(parity_errors) & set(errors), "two plans share a block")
-    errors.update(parity_errors)
+    parity_errors, parity_marks, case.column_marks = plan_parity_mark_reversal()
+    group_errors, group_marks = plan_group_trial()
+    marks = dict(parity_marks)
+    marks.update(group_marks)
+    for plan_errors in (parity_errors, group_errors):
+        require(not set(plan_errors) & set(errors), "two plans share a block")
+        errors.update(plan_errors)
     data = max(errors)
     for block in range(1, data + 1):
         received, block_marks = place_errors(case.data_block(stream), errors.get(block, ()), marks.get(block, ()))
@@ -921,9 +940,9 @@ def build_dr5_reversal_word():
         case.ctrl(stream, period + 1, 0x1E)
         case.status(stream, period + 1)
 
-    # PARITY MARK
+    # PARITY MARK AND GROUP MASK
     period = PARITY_MARK_REVERSAL[0]
-    for n, value in ((period, 0x1F), (period + 2, 0x1E)):
+    for n, value in ((period, 0x1F), (period + 2, 0x1E), (GROUP_TRIAL[0] + 2, 0x1F), (GROUP_TRIAL[0] + 3, 0x1E)):
         case.ctrl(stream, n, value)
         case.status(stream, n)
     case.flush_to(stream, data + 8)
@@ -1028,12 +1047,31 @@ def check_dr5_reversal_word(case):
     for block in range(period - 2, period + 1):
         require(case.residual_errors(1, block) == 0, f"block {block} keeps errors")
 
+    # GROUP MASK
+    m, j, column = GROUP_TRIAL
+    trial = case.decisions(set=m, entry=j, outcome="accepted")
+    require(len(trial) == 1 and trial[0]["period"] == m + 2 and trial[0]["position"] == 3
+            and trial[0]["attempt"] == both_marks and trial[0]["flips"] == (128 + j + 1, 128 + j + 2, 128 + j + 3),
+            f"K({m})[{j}] did not take the trial at position 3 in period {m + 2}")
+    require((j + 3) // 8 == (j + 4) // 8 == 2 and (j + 4) % 8 == 7,
+            "the third flip and the row are not in entries 16 to 23")
+    for entry in range(j + 1, j + 4):
+        crossing = case.decisions(set=m + 1, entry=entry, period=m + 2)
+        require(crossing and crossing[0]["outcome"] == "stale" and crossing[0]["detail"] == "dirty",
+                f"K({m + 1})[{entry}] was not stale by its dirty flag")
+    row = case.decisions(set=m + 1, entry=j + 4, outcome="accepted")
+    require(len(row) == 1 and row[0]["period"] == m + 2 and row[0]["flips"] == (128 + column,),
+            f"K({m + 1})[{j + 4}] did not correct its row in period {m + 2}")
+    require(not case.decisions(set=m + 2, entry=column, outcome="accepted"), f"K({m + 2})[{column}] decided")
+    for block in (m, m + 1):
+        require(case.residual_errors(1, block) == 0, f"block {block} keeps errors")
+
     return (f"anchor K(2)[{t}] reverted {len(reversals)} times, block 2 corrected; anchors K(4)"
             f"{[pattern[0] for pattern in case.double_patterns]} reverted with their second bit stale after the "
             f"reversal and while dirty, block 4 corrected; "
             f"{', '.join(f'K({period - 1})[{x}]' for period, x, _ in HEAD_REVERSALS)} reverted with their own "
             f"update at the head of the queue; K({period - 1})[{x}] reverted with mark 2 at 255 and decided again; "
-            f"counters {case.snap_values}")
+            f"K({m})[{j}] crossed into group 2 of bank 4 with its third flip; counters {case.snap_values}")
 
 
 # DR-6: STALE DECISIONS
