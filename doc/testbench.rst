@@ -140,8 +140,10 @@ queue_fill           error patterns that fill the queues and force late reversal
 dr1_build_route      updates into the set being built, also in the first decoded period
 dr2_retired_anchor   veto state of a retired set
 dr5_reversal_word    the reverted component's own word, anchors with two wrong bits,
-                     and words of banks 3 and 1 reverted while their own update
-                     waits at the head of the state queue
+                     words of banks 3 and 1 reverted while their own update
+                     waits at the head of the state queue, a reverted trial whose
+                     mark 2 is position 255, and a trial whose third flip marks a
+                     row of bank 4 dirty just after its read
 dr6_stale            stale decisions, and a lone diagonal error whose two components decide
                      in one batch
 dr7_edge_rows        errors in the first and last rows, builder and engine writes
@@ -185,6 +187,11 @@ fourth stream.
 On commit 0041e26 dr5_reversal_word has grown to 7584 cycles (7581 compared, 5880 valid, 23 blocks
 at 1544) and took 0.85 s of CPU. The other eleven runs are unchanged, every run passed, and sign-off
 reported 9.6 s of simulation for the twelve runs.
+
+On commit 2495013 (the RTL of commit f1a3cd9) dr5_reversal_word has 10912 cycles (10909 compared,
+9208 valid, 36 blocks at 1544) and took 1.17 s of CPU. The other eleven runs are unchanged. Every run
+passed and printed ``FIGURE latency_cycles 1544``, the workload printed ``FIGURE bits_per_cycle
+64.000``, and sign-off reported 8.2 s of simulation for the twelve runs.
 
 Bench on bad input
 ~~~~~~~~~~~~~~~~~~
@@ -251,12 +258,13 @@ a ``tx_valid`` gap each failed with the matching error.
 Mutant check
 ~~~~~~~~~~~~
 
-``signoff run --only mutants -j 4`` on the RTL and cases of commit 0041e26 caught 24 of the 30
-mutants drawn over the whole design (80 %, bar 85 %) and 19 of the 20 in control logic (95 %, bar
-70 %) in 1016 s on four jobs, so the check fails. Two more mutants were proved equivalent and one was
-set aside and redrawn. The runs on commits 6061048, f7eec49 and c7d194d gave 26 of 30 and 19 of 20.
-Each draw follows the RTL text, so it moves as the RTL changes. The patterns added for the survivors
-of earlier draws catch these mutants, each checked on its own:
+``signoff run --only mutants -j 4`` on commit 2495013 (the RTL of commit f1a3cd9) caught 26 of the
+30 mutants drawn over the whole design (86.7 %, bar 85 %) and 19 of the 20 in control logic (95 %,
+bar 70 %) in 1030 s on four jobs, so the check passes. Two more mutants were proved equivalent and
+one was set aside and redrawn. The run on commit 0041e26 gave 24 of 30 and 19 of 20, and the runs on
+commits 6061048, f7eec49 and c7d194d gave 26 of 30 and 19 of 20. Each draw follows the RTL text, so
+it moves as the RTL changes. The patterns added for the survivors of earlier draws catch these
+mutants, each checked on its own:
 
 * reset_core, scan-mode reset: the pin path of ``reset_sync`` in scan mode.
 * marks_anchors: the ``THRESH`` compare and the count increment of single flag entries, and bits,
@@ -265,9 +273,11 @@ of earlier draws catch these mutants, each checked on its own:
   the cleared flag of one queue place, and the own-field merge of a reversal read in bank 0.
 * dr5_reversal_word, head of the queue: the own-field merge of a reversal read in bank 1, and bit 3
   of correction 1's position in the head slot of the state queue of bank 3.
+* dr5_reversal_word, parity mark and group mask: the check column of an undone mark 2 at position
+  255, and one entry of bank 4's crossing write mask.
 
-No input can bring four of the six survivors of the full draw, and the one of control logic, to a
-pin or to a register read:
+No input can bring the four survivors of the full draw, and the one of control logic, to a pin or
+to a register read:
 
 .. list-table::
    :header-rows: 1
@@ -303,19 +313,11 @@ pin or to a register read:
        zero change, which changes no syndrome. The ingress assertion on that port's cycles would
        fire, but mutants run without assertions.
 
-Two survivors are new in the draw of commit 0041e26, and legal input can reach both. They need
-tests. This is a reading of the RTL, and no case has been tried on them yet:
+Two survivors were new in the draw of commit 0041e26, and legal input reaches both. The cases of
+"Parity mark and group mask" below now catch them (numbers 4 and 23, caught by dr5_reversal_word).
 
-* lilyturf_pkg.sv:240, position 255 given the check column of position 0 in the delta of the
-  reversal's own update (``written_delta``). No run reverts a component whose correction is the
-  parity position, which the model confirms, so the extra 0x00101 never reaches a later decode of T.
-* veto_unit.sv:154, bit 7 of the low entry decode stuck at 1 in the write mask of the first crossing
-  group (``write_first_mask``). A flag write through that group then also sets dirty, clears frozen
-  and counts on entry 8g + 7 of the same group of eight. A frozen component at such an entry that
-  decides again, or a read at it that turns stale, would show it.
-
-``signoff run --only coverage`` on commit 0041e26 found 98.7 % of the RTL's lines (1505 of 1525) and
-97.5 % of its branches (467 of 479) covered by the twelve runs together (bar 90 % each). The
+``signoff run --only coverage`` on commits 0041e26 and 2495013 found 98.7 % of the RTL's lines (1505
+of 1525) and 97.5 % of its branches (467 of 479) covered by the twelve runs together (bar 90 % each). The
 gate-level runs of sign-off have not been run yet.
 
 Head of the queue
@@ -351,6 +353,56 @@ slot 0 bit 32, bank 3           ``MISMATCH cycle 4856`` with diff 00000000202000
 
 In the draw of commit 0041e26 the same two mutants (numbers 10 and 31) were caught by this run. The
 twelve runs also pass on the RTL of commit f1a3cd9 with these cases.
+
+Parity mark and group mask
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draws of commits 0041e26 and f1a3cd9 both kept two mutants of the veto unit that no run
+reached (numbers 4 and 23 in each). Each sits in one copy of an unrolled loop, which narrows the
+input that shows it:
+
+* Mutant 4 drops the compare with 255 in the check column of the fourth undone position of the
+  reversal's own delta (``written_delta``), which is mark 2 when T's last trial flipped it. The
+  power tables hold 1 at index 255, so h(255) becomes 0x10101, the column of position 0. Only a
+  reverted trial with mark 2 on the parity position, decided again afterwards, can show it.
+* Mutant 23 holds bit 7 of the low decode at 1 in one AND of bank 4's write mask for the upper
+  crossings of the position below (``write_first_mask``). It serves the third flip of a decision
+  and the group of entries 16 to 23. Such a flip also sets dirty and clears frozen on entry 23. This
+  needs a decision of three or more flips, that is a trial, at position 1 to 3 of a set whose next set
+  is in bank 4.
+
+dr5_reversal_word now has two more parts, in periods 27 and 28 and in period 35. These are the only
+periods after period 22 with ``DEC_EN`` at 1.
+
+* Row 30 of B(26) has errors in columns 60, 90 and 127, with marks on 60 and 127. K(26)[30] decodes
+  only by the trial of both marks, so mark 2 is position 255. In the next batch K(25)[31] miscorrects
+  bit (31, 30) of B(25), which crosses K(26)[30], and reverts it, as in "Head of the queue". In
+  period 28 the restored word takes the same trial again. Row 127 of B(27) carries two errors, so
+  K(27)[127] decodes only after that trial has corrected bit (30, 127). Rows 1 and 3 of column 127 of B(26) are marked and correct, so the trial of
+  K(27)[127] cannot take that bit either.
+* K(33)[19] decides at position 3 in period 35 by the trial of its marks in columns 20 and 21 of
+  B(33), so its third flip is column 22. K(34)[23] is read four entries later, before that flag write,
+  and corrects its one error in column 60 of row 23 of B(34).
+
+The generator asserts each decision, the undone fields and marks of the reversal, that the word would
+fail every attempt with h(0) in place of h(255), and that the blocks leave clean. With the bench
+build of the draw of commit f1a3cd9 (the mutant's command file run from this worktree) and the
+cases of commit 2495013, ``+test=dr5_reversal_word`` printed:
+
+==========  ========================================================================================
+mutant      what the run printed
+==========  ========================================================================================
+none        no mismatch, 36 blocks at 1544, BENCH PASS
+4           ``MISMATCH cycle 8165`` with diff 8000000000000000, bit (30, 127) of B(26) left wrong,
+            ``MISMATCH cycle 8614`` with diff 0004000000000400, bits (127, 10) and (127, 50) of
+            B(27) left wrong, ``CORR_BITS`` read 0x2f against 0x32, BENCH FAIL
+23          ``MISMATCH cycle 10198`` with diff 1000000000000000, bit (23, 60) of B(34) left wrong,
+            ``CORR_BITS`` read 0x31 against 0x32 and ``STALE`` 0x1f against 0x1e, BENCH FAIL
+==========  ========================================================================================
+
+Our first version of the parity part marked only the two bits of row 30. Mutant 4 then passed,
+because the mark on bit (30, 127) let K(27)[127] decode its three errors by a trial of its own. We
+found this with a debug build outside the repository that printed the undo and the decisions.
 
 Running by hand
 ---------------
