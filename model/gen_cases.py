@@ -347,6 +347,15 @@ class Case:
             errors += bin((word & MASK64) ^ ((sent[row] >> (64 * half)) & MASK64)).count("1")
         return errors
 
+    def output_rows(self, stream_index, block):
+        stream = self.streams[stream_index - 1]
+        start = self.block_start(stream, block) + LATENCY
+        rows = [0] * 128
+        for offset in range(256):
+            row, half = divmod(offset, 2)
+            rows[row] |= (self.expected[start + offset] & MASK64) << (64 * half)
+        return rows
+
     def channel_errors(self, stream_index, block):
         stream = self.streams[stream_index - 1]
         return sum(bin(a ^ b).count("1") for a, b in zip(stream["sent"][block - 1], stream["received"][block - 1]))
@@ -847,6 +856,64 @@ def plan_double_anchors():
     return errors, patterns
 
 
+# A reverted word whose own update still waits at the head of its queue. In period P the row
+# K(P - 1)[x] corrects its one error (x, column) of B(P - 1) and becomes trusted. The row K(P - 2)[x]
+# decides first in the same batch and puts one crossing ahead of the own update in the queue of
+# K(P - 1). In the next batch the row K(P - 2)[x + 1] miscorrects (x + 1, x) of B(P - 2) and reverts
+# K(P - 1)[x], whose own update is then at the head, so the bank still holds the builder's fields.
+# DEC_EN is 0 in the periods before and after P, so the undone bit leaves as it was received.
+# Every bank merges its own queue, and the two periods put the word in banks 3 and 1.
+HEAD_REVERSALS = [(14, 40, 21), (22, 70, 100)]
+
+
+def plan_head_reversals():
+    errors = {}
+    for period, x, column in HEAD_REVERSALS:
+        found = find_five(128 + x, [128 + c for c in range(x + 8, 128)])
+        require(found is not None, f"no five-error pattern for the reverting row of period {period}")
+        errors[period - 2] = [(x, x + 6)] + [(x + 1, position - 128) for position in found]
+        errors[period - 1] = [(x, column)]
+    return errors
+
+
+# A reverted trial whose mark 2 is the parity position. Row x of B(P - 1) carries errors in columns a, b
+# and 127, with marks on a and 127, so K(P - 1)[x] decodes only by the trial of both marks. The row
+# K(P - 2)[x + 1] reverts it in the next batch, as above, and in period P + 1 the restored word takes the
+# same trial again. Two errors in row 127 of B(P) give the column K(P)[127] three errors unless that
+# trial corrects bit (x, 127) first. Two correct bits above row x in column 127 are marked, so that the
+# column's trial cannot take bit (x, 127) either. DEC_EN is 0 before P and after P + 1.
+PARITY_MARK_REVERSAL = (27, 30, 60, 90, (10, 50))
+
+
+def plan_parity_mark_reversal():
+    period, x, a, b, row_columns = PARITY_MARK_REVERSAL
+    found = find_five(128 + x, [128 + c for c in range(x + 8, 128)])
+    require(found is not None, f"no five-error pattern for the reverting row of period {period}")
+    column_errors = (x,) + tuple(128 + column for column in row_columns)
+    column_marks = next((pair for pair in itertools.combinations(range(x), 2) if fails(column_errors, pair)), None)
+    require(column_marks is not None, "no marks that keep the column K(P)[127] from decoding")
+    errors = {period - 2: [(x + 1, position - 128) for position in found],
+              period - 1: [(x, a), (x, b), (x, 127)],
+              period: [(127, column) for column in row_columns]}
+    marks = {period - 1: [(x, a), (x, 127)] + [(row, 127) for row in column_marks]}
+    return errors, marks, column_marks
+
+
+# A trial of K(m)[19] at position 3 flips its marked bits in columns 20 and 21 of B(m) and corrects
+# column 22, so its third flip crosses into entry 22 of K(m + 1), in bank 4 and in the group of entries
+# 16 to 23. Entry 23 of K(m + 1) corrects (23, column) of B(m + 1) in the same period. It is read before
+# the trial's flag write and decides after it. DEC_EN is 1 in period m + 2 alone.
+GROUP_TRIAL = (33, 19, 60)
+
+
+def plan_group_trial():
+    m, j, column = GROUP_TRIAL
+    require((m + 1) % 5 == 4, f"K({m + 1}) is not in bank 4")
+    errors = {m: [(j, j + 1), (j, j + 2), (j, j + 3)], m + 1: [(j + 4, column)]}
+    marks = {m: [(j, j + 1), (j, j + 2)]}
+    return errors, marks
+
+
 def build_dr5_reversal_word():
     case = Case("dr5_reversal_word", 707)
     t, g, columns = find_dr5()
@@ -856,14 +923,36 @@ def build_dr5_reversal_word():
     case.idle_until(STREAM_START)
     stream = case.start_stream(initial=0x1F, seed=71)
     errors = {2: [(t, c) for c in columns], 4: double_errors}
-    data = 5
+    errors.update(plan_head_reversals())
+    parity_errors, parity_marks, case.column_marks = plan_parity_mark_reversal()
+    group_errors, group_marks = plan_group_trial()
+    marks = dict(parity_marks)
+    marks.update(group_marks)
+    for plan_errors in (parity_errors, group_errors):
+        require(not set(plan_errors) & set(errors), "two plans share a block")
+        errors.update(plan_errors)
+    data = max(errors)
     for block in range(1, data + 1):
-        received, marks = place_errors(case.data_block(stream), errors.get(block, ()))
-        case.send(stream, received, marks)
+        received, block_marks = place_errors(case.data_block(stream), errors.get(block, ()), marks.get(block, ()))
+        case.send(stream, received, block_marks)
 
     # DEC_EN 0 from period 7 on, so that no later decision can repair a bit that period 6 left wrong.
     case.ctrl(stream, 7, 0x1E)
     case.status(stream, 7)
+    case.counters_at(case.block_start(stream, 12) + SNAP_OFFSET)
+
+    # HEAD OF THE QUEUE
+    for period, _, _ in HEAD_REVERSALS:
+        case.ctrl(stream, period, 0x1F)
+        case.status(stream, period)
+        case.ctrl(stream, period + 1, 0x1E)
+        case.status(stream, period + 1)
+
+    # PARITY MARK AND GROUP MASK
+    period = PARITY_MARK_REVERSAL[0]
+    for n, value in ((period, 0x1F), (period + 2, 0x1E), (GROUP_TRIAL[0] + 2, 0x1F), (GROUP_TRIAL[0] + 3, 0x1E)):
+        case.ctrl(stream, n, value)
+        case.status(stream, n)
     case.flush_to(stream, data + 8)
     case.finish_with_counters(stream, data + 7)
     case.data_blocks = data
@@ -908,9 +997,89 @@ def check_dr5_reversal_word(case):
             require(repair and repair[0]["outcome"] == "accepted" and repair[0]["flips"] == (a,),
                     f"K(5)[{column}] did not repair row {a}")
     require(case.residual_errors(1, 4) == 0, "block 4 keeps errors")
+
+    # HEAD OF THE QUEUE
+    require({(period - 1) % 5 for period, _, _ in HEAD_REVERSALS} == {1, 3},
+            "the reverted words are not in banks 1 and 3")
+    for period, x, column in HEAD_REVERSALS:
+        target = f"K({period - 1})[{x}]"
+        own = [item for item in case.decisions(set=period - 1, entry=x) if item["outcome"] == "accepted"
+               and item["flips"]]
+        require(len(own) == 1 and own[0]["period"] == period and own[0]["attempt"] == "base"
+                and own[0]["flips"] == (128 + column,), f"{target} did not correct ({x}, {column}) once")
+        ahead = case.decisions(position=3, set=period - 2, entry=x, period=period)
+        require(ahead and ahead[0]["outcome"] == "accepted" and ahead[0]["flips"] == (128 + x + 6,),
+                f"no crossing ahead of the own update of {target} in its batch")
+        reversal = case.model_events("reversal", set=period - 1, entry=x)
+        require(len(reversal) == 1 and reversal[0]["by"] == (3, period - 2, x + 1) and reversal[0]["period"] == period,
+                f"{target} reversals {reversal}")
+        require(reversal[0]["own_waiting"] and reversal[0]["own_depth"] == 0,
+                f"the own update of {target} was not at the head of its queue at the reversal read")
+        corrections, trial = reversal[0]["fields"]
+        require(corrections == (128 + column,) and not any(trial) and reversal[0]["undone"] == corrections,
+                f"the reversal of {target} undid {reversal[0]['undone']}")
+
+        # Correction 1 with bit 3 of its position inverted must name a bit that the reversal leaves alone.
+        require(corrections[0] ^ 8 not in reversal[0]["undone"], f"bit 3 of the correction of {target} is not seen")
+        sent = case.streams[0]["sent"][period - 2]
+        rows = case.output_rows(1, period - 1)
+        wrong = [(row, c) for row in range(128) for c in range(128) if (rows[row] ^ sent[row]) >> c & 1]
+        require(wrong == [(x, column)], f"block {period - 1} leaves with errors {wrong}")
+        require(case.residual_errors(1, period - 2) == 0, f"block {period - 2} keeps errors")
+
+    # PARITY MARK
+    period, x, a, b, row_columns = PARITY_MARK_REVERSAL
+    target = f"K({period - 1})[{x}]"
+    both_marks = "m1m2" if case.num_cores == 2 else "marks"
+    flips = (128 + a, 128 + b, 255)
+    own = case.decisions(set=period - 1, entry=x, outcome="accepted")
+    require([(item["period"], item["attempt"], item["flips"]) for item in own]
+            == [(period, both_marks, flips), (period + 1, both_marks, flips)],
+            f"{target} did not take the trial of both marks in periods {period} and {period + 1}")
+    reversal = case.model_events("reversal", set=period - 1, entry=x)
+    require(len(reversal) == 1 and reversal[0]["by"] == (3, period - 2, x + 1) and reversal[0]["period"] == period,
+            f"{target} reversals {reversal}")
+    require(reversal[0]["marks"] == (128 + a, 255) and reversal[0]["fields"] == ((128 + b,), (True, True))
+            and reversal[0]["undone"] == flips, f"the reversal of {target} did not undo mark 2 at position 255")
+    restored = syndrome_of(flips)
+    require(reversal[0]["syndrome"] == restored, f"the reverted word of {target} does not hold its three errors")
+
+    # With h(0) in place of h(255) the word would fail, and the column K(P)[127] keep three errors.
+    require(choose_candidate(restored ^ COLUMN[255] ^ COLUMN[0], (128 + a, 255), case.num_cores, True) is None
+            and fails((x,) + tuple(128 + column for column in row_columns), case.column_marks),
+            f"h(255) of {target} is not seen")
+    last_column = case.decisions(set=period, entry=127, period=period + 1)
+    require(last_column and last_column[0]["outcome"] == "accepted"
+            and last_column[0]["flips"] == tuple(128 + c for c in row_columns),
+            f"K({period})[127] did not correct its row")
+    for block in range(period - 2, period + 1):
+        require(case.residual_errors(1, block) == 0, f"block {block} keeps errors")
+
+    # GROUP MASK
+    m, j, column = GROUP_TRIAL
+    trial = case.decisions(set=m, entry=j, outcome="accepted")
+    require(len(trial) == 1 and trial[0]["period"] == m + 2 and trial[0]["position"] == 3
+            and trial[0]["attempt"] == both_marks and trial[0]["flips"] == (128 + j + 1, 128 + j + 2, 128 + j + 3),
+            f"K({m})[{j}] did not take the trial at position 3 in period {m + 2}")
+    require((j + 3) // 8 == (j + 4) // 8 == 2 and (j + 4) % 8 == 7,
+            "the third flip and the row are not in entries 16 to 23")
+    for entry in range(j + 1, j + 4):
+        crossing = case.decisions(set=m + 1, entry=entry, period=m + 2)
+        require(crossing and crossing[0]["outcome"] == "stale" and crossing[0]["detail"] == "dirty",
+                f"K({m + 1})[{entry}] was not stale by its dirty flag")
+    row = case.decisions(set=m + 1, entry=j + 4, outcome="accepted")
+    require(len(row) == 1 and row[0]["period"] == m + 2 and row[0]["flips"] == (128 + column,),
+            f"K({m + 1})[{j + 4}] did not correct its row in period {m + 2}")
+    require(not case.decisions(set=m + 2, entry=column, outcome="accepted"), f"K({m + 2})[{column}] decided")
+    for block in (m, m + 1):
+        require(case.residual_errors(1, block) == 0, f"block {block} keeps errors")
+
     return (f"anchor K(2)[{t}] reverted {len(reversals)} times, block 2 corrected; anchors K(4)"
             f"{[pattern[0] for pattern in case.double_patterns]} reverted with their second bit stale after the "
-            f"reversal and while dirty, block 4 corrected, counters {case.snap_values}")
+            f"reversal and while dirty, block 4 corrected; "
+            f"{', '.join(f'K({period - 1})[{x}]' for period, x, _ in HEAD_REVERSALS)} reverted with their own "
+            f"update at the head of the queue; K({period - 1})[{x}] reverted with mark 2 at 255 and decided again; "
+            f"K({m})[{j}] crossed into group 2 of bank 4 with its third flip; counters {case.snap_values}")
 
 
 # DR-6: STALE DECISIONS

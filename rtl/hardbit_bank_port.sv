@@ -25,8 +25,9 @@ module hardbit_bank_port #(
   // {slot of B(m - 1), slot of B(m), entry j}
   input  logic [PUSHES-1:0]         push_valid,
   input  logic [PUSHES-1:0][7:0]    push_data,
+  input  logic [3:0]                group_enable,     // one per position
   input  logic [3:0][12:0]          group_data,
-  output logic [3:0]                occupancy,
+  output logic [7:0]                room,              // bit j: j + 1 entries fit after this cycle's drain
   input  logic                      drain_slot,
 
   // Macro port
@@ -101,11 +102,10 @@ module hardbit_bank_port #(
   logic [2:0]                    head_slot;
   logic [6:0]                    head_row;
   logic [6:0]                    head_column;
-  logic [3:0]                    queue_count;
-  logic [2:0]                    head_index;
   logic [DEPTH-1:0]              lookup_match;
   logic [DEPTH-1:0]              unused_match;
   logic [DEPTH-1:0][WIDTH-1:0]   entries;
+  logic [DEPTH-1:0][WIDTH-1:0]   stored;
   logic [DEPTH-1:0]              live;
   logic                          egress_here;
 
@@ -117,23 +117,24 @@ module hardbit_bank_port #(
     .GROUP_WIDTH (13),
     .PUSHES      (PUSHES),
     .KEY_WIDTH   (1),
-    .DEPTH       (DEPTH)
+    .DEPTH       (DEPTH),
+    .PUSH_GROUP  (source_groups())
   ) queue (
     .clk          (clk),
     .rst          (rst),
     .push_valid   (push_valid),
     .push_data    (push_data),
-    .push_group   (source_groups()),
+    .group_enable (group_enable),
     .group_data   (group_data),
     .pop          (pop),
     .head_valid   (head_valid),
     .head_live    (head_live),
     .head_data    (head),
-    .count        (queue_count),
-    .head_index   (head_index),
+    .room         (room),
     .lookup_key   (1'b0),
     .lookup_match (unused_match),
     .entries      (entries),
+    .stored       (stored),
     .live         (live),
     .clear_mask   (lookup_match & {DEPTH{egress_here}})
   );
@@ -150,8 +151,6 @@ module hardbit_bank_port #(
       lookup_match[k] = live[k] && slot_k == egress_slot && row_k == egress_row;
     end
   end
-
-  assign occupancy = queue_count;
 
   // FRAME
   // The drain slots come from the stream count: this macro reads corrections while egress and
@@ -222,6 +221,8 @@ module hardbit_bank_port #(
   end
 
   // EGRESS LOOKUP
+  // The flips are taken a cycle after the lookup from the stored slots. No pop comes in an egress read,
+  // and an entry that was still arriving at the lookup has its slot written by then.
   logic [DEPTH-1:0] lookup_taken;
 
   always_ff @(posedge clk) begin
@@ -237,7 +238,7 @@ module hardbit_bank_port #(
       logic [6:0] row_k;
       logic [2:0] slot_k;
       flip_valid[k] = lookup_taken[k];
-      {flip_column[k], row_k, slot_k} = locate(entries[k]);
+      {flip_column[k], row_k, slot_k} = locate(stored[k]);
     end
   end
 
@@ -274,15 +275,33 @@ module hardbit_bank_port #(
         else $error("hard-bit macro %0d read and written by the stream together", MACRO);
       assert (!(correction_read && write_valid))
         else $error("hard-bit macro %0d correction read and write together", MACRO);
+      assert (!(egress_here && pop && head_valid))
+        else $error("hard-bit macro %0d queue popped in an egress read", MACRO);
       for (int i = 0; i < PUSHES; i++) begin
         logic [6:0] pushed_column;
         logic [6:0] pushed_row;
         logic [2:0] pushed_slot;
         {pushed_column, pushed_row, pushed_slot} = locate({group_data[i / 4], push_data[i]});
-        assert (!(push_valid[i] && block_open && pushed_slot == current_slot && pushed_row <= current_row))
+        assert (!(pushed[i] && pushed_open && pushed_slot == pushed_current_slot && pushed_row <= pushed_current_row))
           else $error("correction for slot %0d row %0d after egress read it", pushed_slot, pushed_row);
       end
     end
+  end
+
+  // The data of a push come a cycle after it, so the check above holds them against the egress
+  // progress of the push cycle.
+  logic [PUSHES-1:0] pushed;
+  logic              pushed_open;
+  logic [2:0]        pushed_current_slot;
+  logic [6:0]        pushed_current_row;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PUSHES; i++) begin
+      pushed[i] <= !rst && push_valid[i] && group_enable[i / 4];
+    end
+    pushed_open <= block_open;
+    pushed_current_slot <= current_slot;
+    pushed_current_row <= current_row;
   end
 
 endmodule

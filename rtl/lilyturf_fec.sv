@@ -185,6 +185,8 @@ module lilyturf_fec (
   logic [POSITIONS-1:0][2:0]        position_bank;
   logic [POSITIONS-1:0][3:0]        position_set;
   logic [BANKS-1:0][63:0]           bank_merged_word;
+  logic [BANKS-1:0][63:0]           bank_priority_word;
+  logic [63:0]                      priority_word;
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
@@ -273,16 +275,17 @@ module lilyturf_fec (
   end
 
   // VETO UNIT
-  logic [BANKS-1:0][3:0]            state_occupancy;
-  logic [MACROS-1:0][3:0]           correction_occupancy;
+  logic [BANKS-1:0][7:0]            state_room;
+  logic [MACROS-1:0][7:0]           correction_room;
   logic [BANKS-1:0][8:0]            state_push_valid;
   logic [BANKS-1:0][8:0][6:0]       state_push_entry;
   logic [BANKS-1:0][2:0][41:0]      state_group_data;
+  logic [BANKS-1:0][2:0]            state_group_enable;
   logic [MACROS-1:0][15:0]          correction_push_valid;
   logic [MACROS-1:0][15:0][7:0]     correction_push_data;
   logic [3:0][12:0]                 correction_group_data;
-  logic                             priority_read;
-  logic [2:0]                       priority_bank;
+  logic [MACROS-1:0][3:0]           correction_group_enable;
+  logic [BANKS-1:0]                 priority_read;
   logic [3:0]                       priority_set;
   logic [6:0]                       priority_entry;
   logic [4:0]                       corr_bits_add;
@@ -316,19 +319,20 @@ module lilyturf_fec (
     .decision_trial           (decision_trial),
     .decision_veto_enable     (decision_veto_enable),
     .decision_reversal_enable (decision_reversal_enable),
-    .state_occupancy          (state_occupancy),
-    .correction_occupancy     (correction_occupancy),
+    .state_room               (state_room),
+    .correction_room          (correction_room),
     .state_push_valid         (state_push_valid),
     .state_push_entry         (state_push_entry),
     .state_group_data         (state_group_data),
+    .state_group_enable       (state_group_enable),
     .correction_push_valid    (correction_push_valid),
     .correction_push_data     (correction_push_data),
     .correction_group_data    (correction_group_data),
+    .correction_group_enable  (correction_group_enable),
     .priority_read            (priority_read),
-    .priority_bank            (priority_bank),
     .priority_set             (priority_set),
     .priority_entry           (priority_entry),
-    .priority_word            (bank_merged_word[priority_bank]),
+    .priority_word            (priority_word),
     .corr_bits_add            (corr_bits_add),
     .conflicts_add            (conflicts_add),
     .stale_add                (stale_add),
@@ -362,14 +366,16 @@ module lilyturf_fec (
       .engine_read        (bank_engine_read[b]),
       .engine_set         (bank_engine_set[b]),
       .engine_entry       (read_entry),
-      .priority_read      (priority_read && priority_bank == 3'(b)),
+      .priority_read      (priority_read[b]),
       .priority_set       (priority_set),
       .priority_entry     (priority_entry),
       .merged_word        (bank_merged_word[b]),
+      .priority_word      (bank_priority_word[b]),
       .push_valid         (state_push_valid[b]),
       .push_entry         (state_push_entry[b]),
       .group_data         (state_group_data[b]),
-      .occupancy          (state_occupancy[b]),
+      .group_enable       (state_group_enable[b]),
+      .room               (state_room[b]),
       .held_update_valid  (bank_held_valid[b]),
       .held_update_column (bank_held_column[b]),
       .held_update_delta  (bank_held_delta[b]),
@@ -396,6 +402,13 @@ module lilyturf_fec (
       .update_address (update_address),
       .update_data    (update_data)
     );
+  end
+
+  always_comb begin
+    priority_word = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      priority_word = priority_word | bank_priority_word[b];
+    end
   end
 
   // Only the bank of set N drains into the held buffer, and only the bank of set N + 1 into the next.
@@ -503,7 +516,8 @@ module lilyturf_fec (
       .push_valid       (correction_push_valid[m]),
       .push_data        (correction_push_data[m]),
       .group_data       (correction_group_data),
-      .occupancy        (correction_occupancy[m]),
+      .group_enable     (correction_group_enable[m]),
+      .room             (correction_room[m]),
       .drain_slot       (correction_drain && drain_macro == 2'(m)),
       .macro_enable     (macro_enable),
       .macro_write      (macro_write),

@@ -19,13 +19,15 @@ module state_bank_port #(
   input  logic [3:0]                priority_set,
   input  logic [6:0]                priority_entry,
   output logic [63:0]               merged_word,
+  output logic [63:0]               priority_word,      // merged word of this bank's reversal read, else 0
 
   // Updates from the veto unit: entries of the first crossing group, the own update and the
-  // second crossing group, each group with one shared {fields, own, delta, set}
+  // second crossing group, each group with one shared {fields, own, delta, set} and one enable
   input  logic [PUSHES-1:0]         push_valid,
   input  logic [PUSHES-1:0][6:0]    push_entry,
+  input  logic [2:0]                group_enable,
   input  logic [2:0][41:0]          group_data,
-  output logic [3:0]                occupancy,
+  output logic [7:0]                room,              // bit j: j + 1 entries fit after this cycle's drain
 
   // Drains into the column buffers
   output logic                      held_update_valid,
@@ -70,11 +72,10 @@ module state_bank_port #(
   logic                          head_valid;
   logic                          head_live;
   update_t                       head;
-  logic [3:0]                    queue_count;
-  logic [2:0]                    head_index;
   logic [KEY_WIDTH-1:0]          lookup_key;
   logic [DEPTH-1:0]              lookup_match;
   logic [DEPTH-1:0][WIDTH-1:0]   entries;
+  logic [DEPTH-1:0][WIDTH-1:0]   stored;
   logic [DEPTH-1:0]              live;
 
   update_queue #(
@@ -83,56 +84,48 @@ module state_bank_port #(
     .GROUP_WIDTH (42),
     .PUSHES      (PUSHES),
     .KEY_WIDTH   (KEY_WIDTH),
-    .DEPTH       (DEPTH)
+    .DEPTH       (DEPTH),
+    .PUSH_GROUP  (source_groups())
   ) queue (
     .clk          (clk),
     .rst          (rst),
     .push_valid   (push_valid),
     .push_data    (push_entry),
-    .push_group   (source_groups()),
+    .group_enable (group_enable),
     .group_data   (group_data),
     .pop          (pop),
     .head_valid   (head_valid),
     .head_live    (head_live),
     .head_data    (head),
-    .count        (queue_count),
-    .head_index   (head_index),
+    .room         (room),
     .lookup_key   (lookup_key),
     .lookup_match (lookup_match),
     .entries      (entries),
+    .stored       (stored),
     .live         (live),
     .clear_mask   ('0)
   );
 
-  assign occupancy = queue_count;
-
   // DRAIN ROUTING
-  logic [3:0] distance;
+  logic [3:0] head_distance;
+  logic       head_next;
+  logic       head_same;
+  logic       head_window;
+  logic       head_built;
   logic       route_next;
   logic       route_held;
   logic       route_bank;
 
   assign pop = update_slot && !priority_read;
-  assign distance = head.set - build_set;
 
-  always_comb begin
-    route_next = 1'b0;
-    route_held = 1'b0;
-    route_bank = 1'b0;
-    if (pop && head_valid) begin
-      if (distance == 4'd1) begin
-        route_next = 1'b1;
-      end else if (distance == 4'd0) begin
-        if ({1'b0, head.entry} < build_limit) begin
-          route_bank = 1'b1;
-        end else begin
-          route_held = 1'b1;
-        end
-      end else if (distance >= 4'd12 && bank_valid) begin
-        route_bank = 1'b1;
-      end
-    end
-  end
+  assign head_distance = head.set - build_set;
+  assign head_next = head_distance == 4'd1;
+  assign head_same = head_distance == 4'd0;
+  assign head_window = head_distance >= 4'd12;
+  assign head_built = {1'b0, head.entry} < build_limit;
+  assign route_next = pop && head_valid && head_next;
+  assign route_held = pop && head_valid && head_same && !head_built;
+  assign route_bank = pop && head_valid && ((head_same && head_built) || (head_window && bank_valid));
 
   assign held_update_valid = route_held;
   assign held_update_column = head.entry;
@@ -193,26 +186,19 @@ module state_bank_port #(
   assign update_data = write_word;
 
   // WRITE FORWARDING
-  // A write in the cycle of a read leaves the macro output undefined, so its word is taken instead.
-  // Writes come only in odd cycles, so the write register still holds that word a cycle later.
-  logic [6:0]  read_entry;
+  // A write in the cycle of a read leaves the macro output undefined, so its word is taken instead,
+  // and so is the word of a write in the cycle after the read. Writes come only in odd cycles, so the
+  // write register still holds that word a cycle later. Both cases are found in the read cycle.
   logic        forward_valid;
   logic [63:0] base_word;
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
-      read_entry <= read_address;
-      forward_valid <= write_valid && write_entry == read_address;
+      forward_valid <= (write_valid && write_entry == read_address) || (change_valid && change.entry == read_address);
     end
   end
 
-  always_comb begin
-    if (forward_valid || (write_valid && write_entry == read_entry)) begin
-      base_word = write_word;
-    end else begin
-      base_word = read_data;
-    end
-  end
+  assign base_word = forward_valid ? write_word : read_data;
 
   always_comb begin
     changed_word = base_word;
@@ -223,7 +209,9 @@ module state_bank_port #(
   end
 
   // QUEUE MERGE
-  // Matches are taken in the read cycle, before that cycle's pushes, and applied a cycle later.
+  // Matches are taken in the read cycle, before that cycle's pushes, and applied a cycle later from the
+  // stored slots. Reads come only in cycles without a pop, and an entry that was still arriving at the
+  // read has its slot written by then.
   logic [DEPTH-1:0] merge_match;
   logic [DEPTH-1:0] merge_newest_own;
   logic [DEPTH-1:0] newest_own;
@@ -231,21 +219,31 @@ module state_bank_port #(
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
       update_t entry_k;
-      logic [2:0] age_k;
       entry_k = entries[k];
-      age_k = 3'(k) - head_index;
       newest_own[k] = lookup_match[k] && entry_k.own;
-      for (int j = 0; j < DEPTH; j++) begin
+      for (int j = k + 1; j < DEPTH; j++) begin
         update_t entry_j;
-        logic [2:0] age_j;
         entry_j = entries[j];
-        age_j = 3'(j) - head_index;
-        if (lookup_match[j] && entry_j.own && age_j > age_k) begin
+        if (lookup_match[j] && entry_j.own) begin
           newest_own[k] = 1'b0;
         end
       end
     end
   end
+
+  // The reversal's word leaves through an AND-OR select with a flag of its own bank, so that no bank
+  // index drives all 64 bits of a five-way select.
+  logic priority_taken;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      priority_taken <= 1'b0;
+    end else begin
+      priority_taken <= priority_read;
+    end
+  end
+
+  assign priority_word = merged_word & {64{priority_taken}};
 
   always_ff @(posedge clk) begin
     if (read_enable) begin
@@ -261,7 +259,7 @@ module state_bank_port #(
     own_fields = '0;
     for (int k = 0; k < DEPTH; k++) begin
       update_t entry_k;
-      entry_k = entries[k];
+      entry_k = stored[k];
       delta_sum = delta_sum ^ ({17{merge_match[k]}} & entry_k.delta);
       own_fields = own_fields | ({20{merge_newest_own[k]}} & entry_k.fields);
     end

@@ -6,135 +6,213 @@ module update_queue #(
   parameter int PUSHES = 9,
   parameter int KEY_WIDTH = 11,
   parameter int DEPTH = 8,
-  localparam int ENTRY_WIDTH = GROUP_WIDTH + WIDTH,
-  localparam int GROUP_INDEX_WIDTH = (GROUPS > 1) ? $clog2(GROUPS) : 1
+  parameter logic [PUSHES-1:0][1:0] PUSH_GROUP = '0,   // nondecreasing, at most four groups
+  localparam int ENTRY_WIDTH = GROUP_WIDTH + WIDTH
 ) (
   input  logic                                        clk,
   input  logic                                        rst,
 
-  // Each push carries its own part, and names the group whose shared part completes the entry.
+  // A push enters when it is valid and its group is enabled. It carries its own part, and its group's
+  // shared part completes the entry. Both parts are taken in the cycle after the push, and the sender
+  // must hold them until then.
   input  logic [PUSHES-1:0]                           push_valid,
   input  logic [PUSHES-1:0][WIDTH-1:0]                push_data,
-  input  logic [PUSHES-1:0][GROUP_INDEX_WIDTH-1:0]    push_group,
+  input  logic [GROUPS-1:0]                           group_enable,
   input  logic [GROUPS-1:0][GROUP_WIDTH-1:0]          group_data,
 
   input  logic                                        pop,
   output logic                                        head_valid,
   output logic                                        head_live,
   output logic [ENTRY_WIDTH-1:0]                      head_data,
-  output logic [$clog2(DEPTH):0]                      count,
-  output logic [$clog2(DEPTH)-1:0]                    head_index,
+  output logic [DEPTH-1:0]                            room,            // bit j: j + 1 entries fit after this cycle's pop
 
   input  logic [KEY_WIDTH-1:0]                        lookup_key,
   output logic [DEPTH-1:0]                            lookup_match,
   output logic [DEPTH-1:0][ENTRY_WIDTH-1:0]           entries,
+  output logic [DEPTH-1:0][ENTRY_WIDTH-1:0]           stored,          // the slots without the arriving entries
   output logic [DEPTH-1:0]                            live,
 
   input  logic [DEPTH-1:0]                            clear_mask
 );
 
-  localparam int INDEX_WIDTH = $clog2(DEPTH);
-  localparam int COUNT_WIDTH = INDEX_WIDTH + 1;
-  localparam int RANK_WIDTH = $clog2(PUSHES + 1);
+  localparam int COUNT_WIDTH = $clog2(DEPTH) + 1;
 
   // STORAGE
-  // An entry is {group part, push part}, keyed by its low bits.
+  // The head is always slot 0 and the entries move down on a pop, so that reading the head needs no
+  // select. An entry is {group part, push part}, keyed by its low bits.
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] slot_data;
   logic [DEPTH-1:0]                  slot_cleared;
-  logic [INDEX_WIDTH-1:0]            head;
-  logic [COUNT_WIDTH-1:0]            occupancy;
-  logic [DEPTH-1:0]                  occupied;
+  logic [DEPTH-1:0]                  occupied;         // thermometer: slots 0 to count - 1
+  logic                              popping;
+  logic [DEPTH-1:0]                  staying;          // thermometer after this cycle's pop
 
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      logic [INDEX_WIDTH-1:0] age;
-      age = INDEX_WIDTH'(k) - head;
-      occupied[k] = COUNT_WIDTH'(age) < occupancy;
+  // PENDING PUSHES
+  // Pushes are counted in their own cycle and written into the slots a cycle later, so that the late
+  // group enables end in a register and not in the slot multiplexers. Until then the slots are read
+  // through an overlay of the arriving entries.
+  logic [PUSHES-1:0]                  pending_valid;
+  logic [GROUPS-1:0]                  pending_enable;
+  logic [DEPTH-1:0]                   pending_tail;     // one-hot, first free slot after the pop
+  logic [DEPTH-1:0]                   arriving;
+  logic [DEPTH-1:0][ENTRY_WIDTH-1:0]  view;
+  logic [DEPTH-1:0]                   view_cleared;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_enable <= '0;
+    end else begin
+      pending_enable <= group_enable;
     end
   end
 
-  assign head_valid = occupancy != '0;
-  assign head_live = head_valid && !slot_cleared[head];
-  assign head_data = slot_data[head];
-  assign count = occupancy;
-  assign head_index = head;
-  assign entries = slot_data;
-  assign live = occupied & ~slot_cleared;
+  always_ff @(posedge clk) begin
+    pending_valid <= push_valid;
+    pending_tail <= {staying[DEPTH-2:0], 1'b1} & ~staying;
+  end
+
+  assign head_valid = occupied[0];
+  assign head_live = head_valid && !view_cleared[0];
+  assign head_data = view[0];
+  assign entries = view;
+  assign stored = slot_data;
+  assign live = occupied & ~view_cleared;
 
   // LOOKUP
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      lookup_match[k] = live[k] && slot_data[k][KEY_WIDTH-1:0] == lookup_key;
+      lookup_match[k] = live[k] && view[k][KEY_WIDTH-1:0] == lookup_key;
     end
   end
 
   // PUSH PLACEMENT
-  // Push i goes to slot tail + rank(i), its rank being the number of valid pushes before it.
-  logic [PUSHES-1:0][RANK_WIDTH-1:0]  rank;
-  logic [RANK_WIDTH-1:0]              push_total;
-  logic [INDEX_WIDTH-1:0]             tail;
-  logic [DEPTH-1:0]                   slot_write;
-  logic [DEPTH-1:0][ENTRY_WIDTH-1:0]  slot_write_data;
+  // Pending push i goes to slot pending_tail + the sizes of the enabled groups below its own + the valid
+  // pushes before it in its group. The slot of every push is found for each combination of the enables
+  // below its group, and the enables only select. Slots are added as one-hot vectors, so that synthesis
+  // cannot share one adder behind the select.
+  localparam int COMBINATIONS = 1 << GROUPS;
+
+  function automatic logic [DEPTH-1:0] rotate(input logic [DEPTH-1:0] slots, input logic [DEPTH-1:0] amount);
+    logic [DEPTH-1:0] result;
+    result = '0;
+    for (int j = 0; j < DEPTH; j++) begin
+      result = result | ({DEPTH{amount[j]}} & ((slots << j) | (slots >> (DEPTH - j))));
+    end
+    return result;
+  endfunction
+
+  logic [GROUPS-1:0][DEPTH-1:0]                        group_size;    // one-hot, mod DEPTH
+  logic [GROUPS-1:0][COUNT_WIDTH-1:0]                  group_count;
+  logic [PUSHES-1:0][DEPTH-1:0]                        group_rank;    // one-hot
+  logic [DEPTH-1:0]                                    tail_slot;
+  logic [PUSHES-1:0][COMBINATIONS-1:0][DEPTH-1:0]      candidate;
+  logic [PUSHES-1:0][DEPTH-1:0]                        landing;
+  logic [COMBINATIONS-1:0][DEPTH-1:0]                  occupied_after;
+
+  assign tail_slot = pending_tail;
 
   always_comb begin
-    logic [RANK_WIDTH-1:0] running;
-    running = '0;
+    group_size = {GROUPS{DEPTH'(1)}};
+    group_count = '0;
     for (int i = 0; i < PUSHES; i++) begin
-      rank[i] = running;
-      running = running + RANK_WIDTH'(push_valid[i]);
+      group_rank[i] = group_size[PUSH_GROUP[i]];
+      if (pending_valid[i]) begin
+        group_size[PUSH_GROUP[i]] = rotate(group_size[PUSH_GROUP[i]], DEPTH'(2));
+      end
+      group_count[PUSH_GROUP[i]] = group_count[PUSH_GROUP[i]] + COUNT_WIDTH'(push_valid[i]);
     end
-    push_total = running;
   end
 
-  assign tail = head + occupancy[INDEX_WIDTH-1:0];
+  for (genvar i = 0; i < PUSHES; i++) begin : pushes
+    for (genvar c = 0; c < COMBINATIONS; c++) begin : combinations
+      if (c >= (1 << PUSH_GROUP[i])) begin : unused
+        assign candidate[i][c] = '0;
+      end else begin : used
+        always_comb begin
+          logic [DEPTH-1:0] start;
+          start = tail_slot;
+          for (int g = 0; g < PUSH_GROUP[i]; g++) begin
+            if ((c >> g) % 2 == 1) begin
+              start = rotate(start, group_size[g]);
+            end
+          end
+          candidate[i][c] = rotate(start, group_rank[i]);
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int i = 0; i < PUSHES; i++) begin
+      landing[i] = '0;
+      for (int c = 0; c < (1 << PUSH_GROUP[i]); c++) begin
+        if (pending_enable % (1 << PUSH_GROUP[i]) == GROUPS'(c)) begin
+          landing[i] = candidate[i][c];
+        end
+      end
+      landing[i] = landing[i] & {DEPTH{pending_valid[i] && pending_enable[PUSH_GROUP[i]]}};
+    end
+  end
 
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      logic [INDEX_WIDTH-1:0]  offset;
-      logic [PUSHES-1:0]       select;
       logic [GROUPS-1:0]       group_select;
       logic [WIDTH-1:0]        own_part;
       logic [GROUP_WIDTH-1:0]  shared_part;
-      offset = INDEX_WIDTH'(k) - tail;
       own_part = '0;
       shared_part = '0;
       group_select = '0;
       for (int i = 0; i < PUSHES; i++) begin
-        select[i] = push_valid[i] && rank[i] == RANK_WIDTH'(offset);
-        own_part = own_part | ({WIDTH{select[i]}} & push_data[i]);
-        for (int g = 0; g < GROUPS; g++) begin
-          if (push_group[i] == GROUP_INDEX_WIDTH'(g)) begin
-            group_select[g] = group_select[g] | select[i];
-          end
-        end
+        own_part = own_part | ({WIDTH{landing[i][k]}} & push_data[i]);
+        group_select[PUSH_GROUP[i]] = group_select[PUSH_GROUP[i]] | landing[i][k];
       end
       for (int g = 0; g < GROUPS; g++) begin
         shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & group_data[g]);
       end
-      slot_write[k] = |select;
-      slot_write_data[k] = {shared_part, own_part};
+      arriving[k] = group_select != '0;
+      view[k] = arriving[k] ? {shared_part, own_part} : slot_data[k];
+      view_cleared[k] = !arriving[k] && slot_cleared[k];
+    end
+  end
+
+  // Occupancy after the pushes, for every combination of enables: each enabled group shifts its count
+  // of ones into the thermometer.
+  always_comb begin
+    for (int c = 0; c < COMBINATIONS; c++) begin
+      occupied_after[c] = staying;
+      for (int g = 0; g < GROUPS; g++) begin
+        if ((c >> g) % 2 == 1) begin
+          occupied_after[c] = (occupied_after[c] << group_count[g]) | ~({DEPTH{1'b1}} << group_count[g]);
+        end
+      end
     end
   end
 
   // STATE
-  logic popping;
-
+  // The count is kept as a thermometer, so that the room of every size and the occupied slots come
+  // straight from its bits, with no compare.
   assign popping = pop && head_valid;
+  assign staying = popping ? {1'b0, occupied[DEPTH-1:1]} : occupied;
+
+  always_comb begin
+    for (int j = 0; j < DEPTH; j++) begin
+      room[j] = !staying[DEPTH-1-j];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      head <= '0;
-      occupancy <= '0;
+      occupied <= '0;
     end else begin
-      head <= head + INDEX_WIDTH'(popping);
-      occupancy <= occupancy + COUNT_WIDTH'(push_total) - COUNT_WIDTH'(popping);
+      occupied <= occupied_after[group_enable];
     end
   end
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin
-      if (slot_write[k]) begin
-        slot_data[k] <= slot_write_data[k];
+      if (popping) begin
+        slot_data[k] <= view[(k + 1) % DEPTH];
+      end else if (arriving[k]) begin
+        slot_data[k] <= view[k];
       end
     end
   end
@@ -145,11 +223,9 @@ module update_queue #(
       slot_cleared <= '0;
     end else begin
       for (int k = 0; k < DEPTH; k++) begin
-        if (slot_write[k]) begin
-          slot_cleared[k] <= 1'b0;
-        end else if (clear_mask[k] && occupied[k]) begin
-          slot_cleared[k] <= 1'b1;
-        end
+        int from;
+        from = popping ? (k + 1) % DEPTH : k;
+        slot_cleared[k] <= view_cleared[from] || (clear_mask[from] && occupied[from]);
       end
     end
   end
@@ -157,8 +233,13 @@ module update_queue #(
   // CHECKS
   always_ff @(posedge clk) begin
     if (!rst) begin
-      assert (32'(occupancy) + 32'(push_total) <= DEPTH)
-        else $error("update_queue overflow: %0d entries and %0d pushes", occupancy, push_total);
+      int pushes;
+      pushes = 0;
+      for (int g = 0; g < GROUPS; g++) begin
+        pushes += group_enable[g] ? int'(group_count[g]) : 0;
+      end
+      assert ($countones(occupied) + pushes <= DEPTH)
+        else $error("update_queue overflow: %0d entries and %0d pushes", $countones(occupied), pushes);
     end
   end
 
