@@ -25,13 +25,14 @@ R14    first full pass, 1 core     73cf5e3  global route  -2,609  -19,655 ns   -
 R15    full pass, whole sign-off   ac3292e  sign-off      -2,953  -17,320 ns   -11.0   0         891    25,974
 R16    veto restructure on main    3c115a3  detail place  -2,268  -8,955 ns    .       .         .      .
 R17    setup repair, placement     af4d50a  place repair  -1,169  -7,726 ns    .       .         .      .
-R18    tree and routing            a9eb133  detail route  -1,369  -12,862 ns   -5.6    0         0      .
+R18    tree, routing, sign-off     a9eb133  sign-off      -1,401  -9,171 ns    -7.3    0         61     25,867
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R17 started
 from R15's detailed placement (RTL of 6577931) with the flow of af4d50a, and R18 from R17's result.
-R18's slack and hold figures are from global routing (the flow's, with both corners loaded), and
-its DRC count is the detailed router's. Area is
+R18's figures are its whole sign-off run's (setup at SS, hold at FF, judged DRC markers, final
+standard-cell area); at global routing it had -1,369 ps and -12,862 ns, and the detailed router ended
+with no violation. Area is
 standard-cell area without the macros' own 5,504 um2 of Liberty area (their placed outlines take 5,618 um2). At floorplan and later the area is the outline script's,
 with synthesis buffers removed and every flop counted as SDFHx1. R15's figures are the sign-off run's
 (setup at SS, hold at FF, routed parasitics), its DRC count is the detailed router's, and its area
