@@ -888,6 +888,34 @@ module veto_unit
     undo_upper_flags = reversal_upper_builder ? build_set == reversal_set + 4'd1 : undo_upper_live;
   end
 
+  // PUSH DATA
+  // The queues take the data of a push in the cycle after it. A decision's data are registered at V2,
+  // so that they leave the veto from flops, and the undo's come from the register of T's word.
+  logic [BANKS-1:0][8:0][6:0]          decided_state_entry;
+  logic [BANKS-1:0][2:0][41:0]         decided_state_group;
+  logic [MACROS-1:0][15:0][7:0]        decided_correction_data;
+  logic [POSITIONS-1:0][12:0]          decided_correction_group;
+  logic [BANKS-1:0][8:0][6:0]          undone_state_entry;
+  logic [BANKS-1:0][2:0][41:0]         undone_state_group;
+  logic [MACROS-1:0][15:0][7:0]        undone_correction_data;
+  logic [POSITIONS-1:0][12:0]          undone_correction_group;
+  logic [BANKS-1:0][8:0][6:0]          decided_state_entry_held;
+  logic [BANKS-1:0][2:0][41:0]         decided_state_group_held;
+  logic [MACROS-1:0][15:0][7:0]        decided_correction_data_held;
+  logic [POSITIONS-1:0][12:0]          decided_correction_group_held;
+
+  always_ff @(posedge clk) begin
+    decided_state_entry_held <= decided_state_entry;
+    decided_state_group_held <= decided_state_group;
+    decided_correction_data_held <= decided_correction_data;
+    decided_correction_group_held <= decided_correction_group;
+  end
+
+  assign state_push_entry = undo_written ? undone_state_entry : decided_state_entry_held;
+  assign state_group_data = undo_written ? undone_state_group : decided_state_group_held;
+  assign correction_push_data = undo_written ? undone_correction_data : decided_correction_data_held;
+  assign correction_group_data = undo_written ? undone_correction_group : decided_correction_group_held;
+
   // PUSHES
   // A state queue takes per bank the crossings of the earlier position, the own update and the
   // crossings of the later position, each group with one shared {fields, own, delta, set}. A
@@ -895,12 +923,16 @@ module veto_unit
   // masks come from the V1 registers, and the decisions only enable whole groups.
   always_comb begin
     state_push_valid = '0;
-    state_push_entry = '0;
-    state_group_data = '0;
+    decided_state_entry = '0;
+    undone_state_entry = '0;
+    decided_state_group = '0;
+    undone_state_group = '0;
     state_group_enable = '0;
     correction_push_valid = '0;
-    correction_push_data = '0;
-    correction_group_data = '0;
+    decided_correction_data = '0;
+    undone_correction_data = '0;
+    decided_correction_group = '0;
+    undone_correction_group = '0;
     correction_group_enable = '0;
 
     for (int b = 0; b < BANKS; b++) begin
@@ -921,18 +953,18 @@ module veto_unit
         end
         if (position == p + 1) begin
           state_push_valid[b][4] = held[p].has_flips;
-          state_push_entry[b][4] = held_entry;
-          state_group_data[b][1] = {held[p].fields, 1'b1, held[p].syndrome, held_own_set[p]};
+          decided_state_entry[b][4] = held_entry;
+          decided_state_group[b][1] = {held[p].fields, 1'b1, held[p].syndrome, held_own_set[p]};
           state_group_enable[b][1] = accepted[p];
         end
         for (int g = 0; g < 2; g++) begin
           if (g == 0 ? first_group : second_group) begin
-            state_group_data[b][2 * g] = {20'd0, 1'b0, 1'b1, upper_half ? held_upper_delta : held_lower_delta,
+            decided_state_group[b][2 * g] = {20'd0, 1'b0, 1'b1, upper_half ? held_upper_delta : held_lower_delta,
                                           upper_half ? held_own_set[p] + 4'd1 : held_own_set[p] - 4'd1};
             state_group_enable[b][2 * g] = accepted[p];
             for (int k = 0; k < FLIPS; k++) begin
               state_push_valid[b][5 * g + k] = held[p].flip_live[k] && held[p].flip_position[k][7] == upper_half;
-              state_push_entry[b][5 * g + k] = held[p].flip_position[k][6:0];
+              decided_state_entry[b][5 * g + k] = held[p].flip_position[k][6:0];
             end
           end
         end
@@ -940,12 +972,12 @@ module veto_unit
     end
 
     for (int p = 0; p < POSITIONS; p++) begin
-      correction_group_data[p] = {held_lower_slot[p], held_own_slot[p], held_entry};
+      decided_correction_group[p] = {held_lower_slot[p], held_own_slot[p], held_entry};
       for (int m = 0; m < MACROS; m++) begin
         correction_group_enable[m][p] = accepted[p];
         for (int k = 0; k < FLIPS; k++) begin
           correction_push_valid[m][4*p + k] = held[p].flip_valid[k] && held[p].flip_macro[k] == 2'(m);
-          correction_push_data[m][4*p + k] = held[p].flip_position[k];
+          decided_correction_data[m][4*p + k] = held[p].flip_position[k];
         end
       end
     end
@@ -991,24 +1023,24 @@ module veto_unit
     end
 
     if (undo_written) begin
-      state_push_entry[reversal_bank][4] = reversal_entry;
-      state_group_data[reversal_bank][1] = {20'd0, 1'b1, written_delta, reversal_set};
+      undone_state_entry[reversal_bank][4] = reversal_entry;
+      undone_state_group[reversal_bank][1] = {20'd0, 1'b1, written_delta, reversal_set};
       for (int half = 0; half < 2; half++) begin
         logic [2:0]  bank;
         logic [41:0] crossing;
         bank = half == 1 ? reversal_upper_bank : reversal_lower_bank;
         crossing = half == 1 ? {20'd0, 1'b0, 1'b1, reversal_upper_delta, reversal_set + 4'd1}
                              : {20'd0, 1'b0, 1'b1, reversal_lower_delta, reversal_set - 4'd1};
-        state_group_data[bank] = {3{crossing}};
-        state_push_entry[bank][0] = written_position[0][6:0];
-        state_push_entry[bank][4] = written_position[1][6:0];
-        state_push_entry[bank][5] = written_position[2][6:0];
-        state_push_entry[bank][6] = written_position[3][6:0];
+        undone_state_group[bank] = {3{crossing}};
+        undone_state_entry[bank][0] = written_position[0][6:0];
+        undone_state_entry[bank][4] = written_position[1][6:0];
+        undone_state_entry[bank][5] = written_position[2][6:0];
+        undone_state_entry[bank][6] = written_position[3][6:0];
       end
       for (int k = 0; k < 4; k++) begin
-        correction_group_data[k] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
+        undone_correction_group[k] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
         for (int m = 0; m < MACROS; m++) begin
-          correction_push_data[m][4*k] = written_position[k];
+          undone_correction_data[m][4*k] = written_position[k];
         end
       end
     end
