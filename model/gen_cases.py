@@ -12,8 +12,8 @@ import time
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from channel import Channel, StaircaseTransmitter, place_errors
-from lilyturf_model import (COLUMN, CTRL_RESET, LATENCY, LEAD, MASK64, QUEUE_DEPTH, ModelError, Slice, choose_candidate,
-                            decode_syndrome, row_syndrome)
+from lilyturf_model import (COLUMN, CTRL_RESET, LATENCY, LEAD, MASK64, QUEUE_DEPTH, ModelError, Slice, block_slot_macro,
+                            choose_candidate, corrected_bit, decode_syndrome, row_syndrome)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES_FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -915,6 +915,40 @@ def failing_row(columns):
 
 
 DIAGONAL = 30
+LATE_BLOCK = 3
+LATE_ROW = 8
+
+
+# K(3)[LATE_ROW] first decodes with four flips at position 2 in period 6, through a trial of its two
+# marks. Row LATE_ROW of B(3) carries four errors, the middle two marked, and a fifth in column
+# `extra`, so the component fails at positions 4 and 3. K(4)[extra] repairs the fifth in period 5, after
+# the position-3 read. The other four columns of K(4) carry two or three more errors in their rows of
+# B(4), so they fail in period 5, and single-error columns of K(5) below them repair those in period 6.
+# The last flip is at an even column, so bit 0 of its position is a 0 that the correction must keep.
+def plan_late_trial():
+    row = [128 + c for c in range(128)]
+    for columns in itertools.combinations(range(100, 128), 4):
+        marks = (row[columns[1]], row[columns[2]])
+        if columns[3] % 2 or not fails([row[c] for c in columns]):
+            continue
+        extra = next((c for c in range(LATE_ROW + 6, 100) if fails([row[c] for c in columns + (c,)], marks)), None)
+        if extra is not None:
+            break
+    else:
+        raise CaseError("no pattern for the late trial")
+    pool = [c for c in range(20, 96) if c not in (5, 10, 22, 40, 60, 90, DIAGONAL, extra)]
+    errors = {LATE_BLOCK: [(LATE_ROW, c) for c in columns + (extra,)], LATE_BLOCK + 1: []}
+    for c in columns:
+        count = 3 if row[c] in marks else 2
+        for chosen in itertools.combinations(pool, count):
+            lower = [LATE_ROW] + [row[a] for a in chosen]
+            if fails(lower, (LATE_ROW,) if row[c] in marks else ()):
+                break
+        else:
+            raise CaseError(f"no repair columns for K({LATE_BLOCK + 1})[{c}]")
+        pool = [a for a in pool if a not in chosen]
+        errors[LATE_BLOCK + 1] += [(c, a) for a in chosen]
+    return errors, [(LATE_ROW, c) for c in columns[1:3]], columns, extra
 
 
 def build_dr6_stale():
@@ -923,9 +957,13 @@ def build_dr6_stale():
     case.idle_until(STREAM_START)
     stream = case.start_stream(seed=81)
     errors = {2: [(20, 22), (20, 5), (20, 40)], 4: [(60, 60), (60, 10), (60, 90)], 7: [(DIAGONAL, DIAGONAL)]}
+    late_errors, late_marks, case.late_columns, case.late_extra = plan_late_trial()
+    for block, placed in late_errors.items():
+        errors[block] = errors.get(block, []) + placed
     data = 7
     for block in range(1, data + 1):
-        received, marks = place_errors(case.data_block(stream), errors.get(block, ()))
+        received, marks = place_errors(case.data_block(stream), errors.get(block, ()),
+                                       late_marks if block == LATE_BLOCK else ())
         case.send(stream, received, marks)
 
     # The lone diagonal error of B(7) waits out period 8, so that both its components first decide in one
@@ -959,11 +997,28 @@ def check_dr6_stale(case):
             and column[0]["flips"] == (DIAGONAL,), f"column component K(8)[{DIAGONAL}] was not stale in its batch")
     require(not case.decisions(set=7, entry=DIAGONAL, period=8, outcome="accepted"), "the diagonal decided early")
     require(not case.decisions(outcome="frozen") and not case.decisions(outcome="conflict"), "a conflict or freeze")
+
+    # LATE TRIAL
+    m = LATE_BLOCK
+    earlier = case.decisions(set=m, entry=LATE_ROW, position=4) + case.decisions(set=m, entry=LATE_ROW, position=3)
+    require(len(earlier) == 2 and all(item["detail"] == "failed" for item in earlier),
+            f"K({m})[{LATE_ROW}] does not fail at positions 4 and 3")
+    extra = case.decisions(position=4, set=m + 1, entry=case.late_extra, period=m + 2)
+    require(extra and extra[0]["outcome"] == "accepted" and extra[0]["flips"] == (LATE_ROW,),
+            f"K({m + 1})[{case.late_extra}] did not repair the fifth error")
+    late = case.decisions(position=2, set=m, entry=LATE_ROW, period=m + 3)
+    flips = tuple(128 + c for c in case.late_columns)
+    require(late and late[0]["outcome"] == "accepted" and late[0]["attempt"] != "base" and late[0]["flips"] == flips,
+            f"K({m})[{LATE_ROW}] did not take its four flips at position 2")
+    block, row, _ = corrected_bit(m, LATE_ROW, flips[3])
+    require(flips[3] % 2 == 0 and block_slot_macro(block, row) == 2,
+            f"the fourth flip {flips[3]} is odd or its row is not in macro 2")
     counters = case.snap_values
     require(counters["CONFLICTS"] == 0 and counters["STALE"] == 3, f"counters {counters}")
     residual = sum(case.residual_errors(1, block) for block in range(1, case.data_blocks + 1))
     require(residual == 0, f"{residual} errors left")
-    return f"both stale kinds seen, the lone diagonal error flipped once, no conflict, counters {counters}"
+    return (f"both stale kinds seen, the lone diagonal error flipped once, no conflict, K({m})[{LATE_ROW}] flips "
+            f"{list(flips)} at position 2, counters {counters}")
 
 
 # DR-7: EDGE ROWS
