@@ -140,8 +140,8 @@ queue_fill           error patterns that fill the queues and force late reversal
 dr1_build_route      updates into the set being built, also in the first decoded period
 dr2_retired_anchor   veto state of a retired set
 dr5_reversal_word    the reverted component's own word, and anchors with two wrong bits
-dr6_stale            stale decisions, and a lone diagonal error whose two components decide
-                     in one batch
+dr6_stale            stale decisions, a lone diagonal error whose two components decide
+                     in one batch, and a four-flip trial first taken at position 2
 dr7_edge_rows        errors in the first and last rows, builder and engine writes
 heavy_reset          a core reset after heavy errors, the transmitter running through it
 marks_anchors        exact conflict counts against ``THRESH`` 2, 3 and 5, and every
@@ -295,8 +295,27 @@ No input can bring the five survivors to a pin or to a register read:
        zero change, which changes no syndrome. The ingress assertion on that port's cycles would
        fire, but mutants run without assertions.
 
+The draw on commit 7f0ce0e left a survivor in the correction data that the veto registers at V2 for
+its pushes: bit 0 of the fourth flip of position 2 toward hard-bit macro 2, stuck at 1. Only a trial
+of both marks with two decoded errors gives four flips, and no run had such a decision at position 2
+that the mutant changed. dr6_stale now has one:
+
+* Row 8 of B(3) carries five errors, at columns 100, 101, 102, 106 and 14, with marks on 101 and 102.
+  K(3)[8] fails at positions 4 and 3, and K(4)[14] repairs column 14 in period 5 after that read.
+* Columns 100, 101, 102 and 106 of K(4) carry two or three more errors in their rows of B(4), so
+  they fail in period 5. Single-error columns of K(5) repair those in period 6.
+* K(3)[8] then decodes at position 2 in period 6 with the flips 228, 229, 230 and 234. Row 8 of slot
+  3 is global row 392, in macro 2.
+
+The generator asserts this decision. On the mutant the run printed one ``MISMATCH`` at cycle 2233
+(expected ``40624da359c55761``, got ``406241a359c55761``, columns 106 and 107 of row 8) and BENCH FAIL,
+and without it BENCH PASS. The case before this change passed on the mutant. ``signoff run --only
+lock,design,bench`` on commit d858c7d passed every run, with 8.3 s of simulation for the twelve.
+
 ``signoff run --only coverage`` on commit a8a7a35 found 98.4 % of the RTL's lines and 97.3 % of its
-branches covered by the twelve runs together (bar 90 % each). The gate-level runs of sign-off have not
+branches covered by the twelve runs together (bar 90 % each). On commit d858c7d, with the late trial
+of dr6_stale, it found 98.7 % of the lines (1518 of 1538) and 97.5 % of the branches (475 of 487). The
+gate-level runs of sign-off have not
 been run yet.
 
 Running by hand
