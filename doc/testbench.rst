@@ -312,6 +312,13 @@ The generator asserts this decision. On the mutant the run printed one ``MISMATC
 and without it BENCH PASS. The case before this change passed on the mutant. ``signoff run --only
 lock,design,bench`` on commit d858c7d passed every run, with 8.3 s of simulation for the twelve.
 
+``signoff run --only mutants -j 4`` on commit cd47ba5 then caught 22 of the 30 mutants drawn over the
+whole design (73.3 %, under the 85 % bar) and 19 of the 20 in control logic (95 %), in 1127 s. Mutant 21
+is the only verdict that changed from the draw on 7f0ce0e (21 of 30). Four survivors of that draw are
+not covered above and remain open: lilyturf_pkg.sv:240 (the position-255 test of the check column in
+``written_delta``), state_bank_port.sv:227 (``newest_own``), veto_unit.sv:154 (one bit of
+``write_first_mask``) and update_queue.sv:210 (bit 32 of one slot of the bank-3 queue).
+
 ``signoff run --only coverage`` on commit a8a7a35 found 98.4 % of the RTL's lines and 97.3 % of its
 branches covered by the twelve runs together (bar 90 % each). On commit d858c7d, with the late trial
 of dr6_stale, it found 98.7 % of the lines (1518 of 1538) and 97.5 % of the branches (475 of 487). The
