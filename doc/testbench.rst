@@ -144,8 +144,8 @@ dr5_reversal_word    the reverted component's own word, anchors with two wrong b
                      waits at the head of the state queue, a reverted trial whose
                      mark 2 is position 255, and a trial whose third flip marks a
                      row of bank 4 dirty just after its read
-dr6_stale            stale decisions, and a lone diagonal error whose two components decide
-                     in one batch
+dr6_stale            stale decisions, a lone diagonal error whose two components decide
+                     in one batch, and a four-flip trial first taken at position 2
 dr7_edge_rows        errors in the first and last rows, builder and engine writes
 heavy_reset          a core reset after heavy errors, the transmitter running through it
 marks_anchors        exact conflict counts against ``THRESH`` 2, 3 and 5, and every
@@ -325,11 +325,6 @@ to a register read:
 Two survivors were new in the draw of commit 0041e26, and legal input reaches both. The cases of
 "Parity mark and group mask" below now catch them (numbers 4 and 23, caught by dr5_reversal_word).
 
-``signoff run --only coverage`` on commits 0041e26 and 2495013 found 98.7 % of the RTL's lines (1505
-of 1525) and 97.5 % of its branches (467 of 479) covered by the twelve runs together (bar 90 % each). Sign-off's
-gate-level runs passed on both netlists of run R18, whose RTL is that of commit 6577931, and have not
-been run on the RTL of commit f1a3cd9.
-
 Head of the queue
 ~~~~~~~~~~~~~~~~~
 
@@ -413,6 +408,28 @@ none        no mismatch, 36 blocks at 1544, BENCH PASS
 Our first version of the parity part marked only the two bits of row 30. Mutant 4 then passed,
 because the mark on bit (30, 127) let K(27)[127] decode its three errors by a trial of its own. We
 found this with a debug build outside the repository that printed the undo and the decisions.
+
+Four flips at position 2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draw on commit 7f0ce0e left a survivor in the correction data that the veto registers at V2 for
+its pushes: bit 0 of the fourth flip of position 2 toward hard-bit macro 2, stuck at 1. Only a trial
+of both marks with two decoded errors gives four flips, and no run had such a decision at position 2
+that the mutant changed. dr6_stale now has one:
+
+* Row 8 of B(3) carries five errors, at columns 100, 101, 102, 106 and 14, with marks on 101 and 102.
+  K(3)[8] fails at positions 4 and 3, and K(4)[14] repairs column 14 in period 5 after that read.
+* Columns 100, 101, 102 and 106 of K(4) carry two or three more errors in their rows of B(4), so
+  they fail in period 5. Single-error columns of K(5) repair those in period 6.
+* K(3)[8] then decodes at position 2 in period 6 with the flips 228, 229, 230 and 234. Row 8 of slot
+  3 is global row 392, in macro 2.
+
+The generator asserts this decision. On the mutant the run printed one ``MISMATCH`` at cycle 2233
+(expected ``40624da359c55761``, got ``406241a359c55761``, columns 106 and 107 of row 8) and BENCH FAIL,
+and without it BENCH PASS. The case before this change passed on the mutant. ``signoff run --only
+lock,design,bench`` on commit d858c7d passed every run, with 8.3 s of simulation for the twelve.
+
+
 
 Running by hand
 ---------------
