@@ -9,9 +9,10 @@ Status
 
 The slice is not signed off. The views below come from the routed database of run R15 (RTL of the
 freeze, 6577931), which misses setup at every corner and still has routing violations, as the README
-and the pending list give. The views have the final outline and pins, so floorplanning and
-power planning at the top can start from them, while the timing models will change as the
-slice closes.
+and the pending list give. The RTL has since changed for timing and its outline has grown, so the
+outline, pin positions and strap positions below are those of R15's views. The top can plan with
+them, but they will move with the next routed pass, and the timing models will change as the slice
+closes.
 
 Views
 -----
@@ -42,7 +43,8 @@ in the func models and at 1 in the shift models.
 Placement
 ---------
 
-* The outline is 339.660 x 169.830 um, with the long side east-west. Demapper inputs are on the west
+* The outline of the views of run R15 is 339.660 x 169.830 um, with the long side east-west. The
+  current RTL has an outline of 356.940 x 178.470 um, and its views are still to be written. Demapper inputs are on the west
   edge, deframer outputs on the east edge, the AHB port, ``clk``, ``hclk`` and the resets on the
   north edge, and the scan ports on the south edge.
 * Place the slice R0 or MX. Both keep the data flow from west to east. MX moves the AHB and clock pins

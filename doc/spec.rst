@@ -653,15 +653,43 @@ utilization at the start of placement        52.06% (DR-11 count)
 
 The outline is fixed in the flow configuration, as the flow notes describe (section "Outline").
 
-Changes since the freeze:
+Changes since the freeze, each with its reason:
 
-========================================  ==========================================================
-change                                    reason
-========================================  ==========================================================
-The syndrome deltas of the veto           The rtl check of run R15 found 40 queue registers that
-(``held_*_delta`` and                     differ from the RTL, because synthesis made bit 16 of the
-``reversal_*_delta``) hold bits 15        unreset reversal deltas a constant 1. Bit 16 of every
-to 0 of the check column, and each        check column is 1.
-push puts bit 16 back as 1.
-========================================  ==========================================================
+* The syndrome deltas of the veto (``held_*_delta`` and ``reversal_*_delta``) hold bits 15 to 0 of
+  the check column, and each push puts bit 16 back as 1. The rtl check of run R15 found 40 queue
+  registers that differ from the RTL, because synthesis made bit 16 of the unreset reversal deltas a
+  constant 1. Bit 16 of every check column is 1.
+* V1 finds the room fits of every decision for every outcome of the earlier positions, and V2 only
+  selects. The pushes of a decision are enabled by group. The worst placed paths of runs R09, R11
+  and R17 ran through the room checks of the four decisions in turn at V2 (2.75 ns short after
+  placement, 1.17 ns after the placement repair).
+* The queues keep their head in slot 0 and move the entries down on a pop, and keep their count as a
+  thermometer. R17's paths into the ingress held-update port, the merge and the read address started
+  at the head index and its buffer trees (744, 453 and 332 ps short).
+* A push is counted in its own cycle and written into its slot one cycle later, and the slots are
+  read through an overlay of the arriving entries until then. The undo's data come at u + 3 from a
+  register of T's word, and a decision's data from registers loaded at V2. In run R19 the late
+  decisions and T's word ran through the slot multiplexers of every queue (813 ps short after the
+  repair).
+* T's word leaves each state bank through a flag of its own bank, and the reversal's read request is
+  decoded by bank before its register. After the repair of the restructure (run R17) the worst path
+  ran through the five-way select of the word by bank index, about 600 ps of buffers.
+* The V1 read and the V2 write of the flags decode their group masks separately, and the effective
+  bits of a batch are 0 outside V2. In R19 the worst path started at the V2 strobe that selected the
+  shared decoders' inputs (816 ps short).
+* Merges and egress flips read the stored slots, not the overlay, which an entry they matched never
+  needs. In R19 a structural path ran from the V1 registers through the overlay into T's word.
+
+None of these changes what the pins show, so the model, the cases and the rest of this
+specification are unchanged by them. They added about 7% of cell area, and the outline grew with
+it, as the flow derives it for 52% (commit 7f0ce0e):
+
+===========================================  ==============================
+item                                         value
+===========================================  ==============================
+die                                          356.940 x 178.470 um
+core                                         352.512 x 171.990 um at (2.160, 3.240)
+core area                                    60,628.5 um2
+utilization at the start of placement        52.07% (DR-11 count)
+===========================================  ==============================
 
