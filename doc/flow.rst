@@ -150,7 +150,7 @@ and strips (see below) plus the ingress rows at the west end.
 Since the RTL freeze, ``DIE_AREA`` and ``CORE_AREA`` in the configuration hold the outline that
 the script derived for the RTL in force, and the script only reports the utilization (FLW-0904).
 For the frozen RTL that was a die of 339.660 x 169.830 um. The timing changes listed in the
-specification (section "RTL freeze") added about 7% of cell area, and the outline derived for
+specification (section "RTL freeze") added about 13% of cell area, and the outline derived for
 their RTL (commit 7f0ce0e) is a die of 356.940 x 178.470 um with a core of 352.512 x 171.990 um at
 (2.160, 3.240), at 52.07%.
 

@@ -681,7 +681,7 @@ Changes since the freeze, each with its reason:
   needs. In R19 a structural path ran from the V1 registers through the overlay into T's word.
 
 None of these changes what the pins show, so the model, the cases and the rest of this
-specification are unchanged by them. They added about 7% of cell area, and the outline grew with
+specification are unchanged by them. They added about 13% of cell area, and the outline grew with
 it, as the flow derives it for 52% (commit 7f0ce0e):
 
 ===========================================  ==============================

@@ -155,43 +155,34 @@ marks_anchors        exact conflict counts against ``THRESH`` 2, 3 and 5, and ev
 Results
 -------
 
-``make bench`` on commit c6f3b99 (NUM_CORES 1) ran ``signoff run --only lock,design,bench`` on the
-RTL, macro models and cases of that commit. It builds the bench with Verilator (``--x-initial
+``signoff run --only lock,design,bench`` on commit 868cb25 (NUM_CORES 1, the RTL of commit 7f0ce0e)
+ran the RTL, macro models and cases of that commit. It builds the bench with Verilator (``--x-initial
 unique``, ``--x-assign unique``, ``+verilator+seed+1``) and runs every case at ``+period_ns=0.909``.
 Every run passed.
 
 ===================  ======  ========  =====  ======  =======  ======
 run                  cycles  compared  valid  blocks  latency  cpu s
 ===================  ======  ========  =====  ======  =======  ======
-workload             7328    7325      5624   22      1544     0.64
-reset_core           13415   13403     6911   29      1544     0.88
-reset_ahb            5280    5277      3576   14      1544     0.36
-controls             6304    6301      4600   18      1544     0.48
-queue_fill           6048    6045      4344   17      1544     0.51
-dr1_build_route      3744    3741      2040   8       1544     0.27
-dr2_retired_anchor   3744    3741      2040   8       1544     0.34
-dr5_reversal_word    3488    3485      1784   7       1544     0.31
-dr6_stale            4000    3997      2296   9       1544     0.33
-dr7_edge_rows        5792    5789      4088   16      1544     0.45
-heavy_reset          5778    5772      2488   10      1544     0.48
-marks_anchors        20640   20637     18936  74      1544     1.34
+workload             7328    7325      5624   22      1544     0.79
+reset_core           13415   13403     6911   29      1544     1.29
+reset_ahb            5280    5277      3576   14      1544     0.62
+controls             6304    6301      4600   18      1544     0.67
+queue_fill           6048    6045      4344   17      1544     0.64
+dr1_build_route      3744    3741      2040   8       1544     0.40
+dr2_retired_anchor   3744    3741      2040   8       1544     0.37
+dr5_reversal_word    10912   10909     9208   36      1544     0.75
+dr6_stale            4000    3997      2296   9       1544     0.36
+dr7_edge_rows        5792    5789      4088   16      1544     0.53
+heavy_reset          5778    5772      2488   10      1544     0.55
+marks_anchors        20640   20637     18936  74      1544     2.15
 ===================  ======  ========  =====  ======  =======  ======
 
 Compared counts the cycles with the check bit at 1, valid those of them with ``tx_valid`` expected at
 1, blocks the blocks that left with ``tx_start``, and latency is the same for every block of the run.
 The error probe ran in every run. The workload run printed ``FIGURE bits_per_cycle 64.000`` over a
-steady window from 1548.9 ns to 6661.2 ns. Sign-off reported 6.4 s of simulation for the twelve
-runs together, on a shared machine. Only reset_core changed from the run on commit 6061048, by its
-fourth stream.
-
-On commit 0041e26 dr5_reversal_word has grown to 7584 cycles (7581 compared, 5880 valid, 23 blocks
-at 1544) and took 0.85 s of CPU. The other eleven runs are unchanged, every run passed, and sign-off
-reported 9.6 s of simulation for the twelve runs.
-
-On commit 2495013 (the RTL of commit f1a3cd9) dr5_reversal_word has 10912 cycles (10909 compared,
-9208 valid, 36 blocks at 1544) and took 1.17 s of CPU. The other eleven runs are unchanged. Every run
-passed and printed ``FIGURE latency_cycles 1544``, the workload printed ``FIGURE bits_per_cycle
-64.000``, and sign-off reported 8.2 s of simulation for the twelve runs.
+steady window from 1548.9 ns to 6661.2 ns. The twelve runs took 9.1 s of CPU together, on a shared
+machine. Against commit 6061048, reset_core has its fourth stream, dr5_reversal_word its directed
+reversals (3,488 cycles before) and dr6_stale its four-flip trial in the same 4,000 cycles.
 
 Bench on bad input
 ~~~~~~~~~~~~~~~~~~
@@ -429,7 +420,13 @@ The generator asserts this decision. On the mutant the run printed one ``MISMATC
 and without it BENCH PASS. The case before this change passed on the mutant. ``signoff run --only
 lock,design,bench`` on commit d858c7d passed every run, with 8.3 s of simulation for the twelve.
 
-
+With both parts, ``signoff run --only lock,design,bench,coverage,mutants -j 4`` on commit 868cb25
+(the RTL of commit 7f0ce0e) caught 26 of the 30 mutants drawn over the whole design (86.7 %, bar
+85 %) and 19 of the 20 in control logic (95 %) in 1025 s, so the check passes. The survivors are the
+four of the table above that no input reaches and the control one. Coverage was 98.7 % of the lines
+(1518 of 1538) and 97.5 % of the branches (475 of 487). Sign-off's gate-level runs passed on both
+netlists of run R18, whose RTL is that of commit 6577931, and have not been run on the RTL of commit
+7f0ce0e.
 
 Running by hand
 ---------------

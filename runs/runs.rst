@@ -26,9 +26,11 @@ R15    full pass, whole sign-off   ac3292e  sign-off      -2,953  -17,320 ns   -
 R16    veto restructure on main    3c115a3  detail place  -2,268  -8,955 ns    .       .         .      .
 R17    setup repair, placement     af4d50a  place repair  -1,169  -7,726 ns    .       .         .      .
 R18    tree, routing, sign-off     a9eb133  sign-off      -1,401  -9,171 ns    -7.3    0         61     25,867
+R19    timing changes in the RTL   7f0ce0e  place repair  -620    -3,452 ns    .       .         .      25,952
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
-R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R17 started
+R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R19's row is
+its last trial, and its area is the outline script's count at the floorplan. R17 started
 from R15's detailed placement (RTL of 6577931) with the flow of af4d50a, and R18 from R17's result.
 R18's figures are its whole sign-off run's (setup at SS, hold at FF, judged DRC markers, final
 standard-cell area); at global routing it had -1,369 ps and -12,862 ns, and the detailed router ended
@@ -58,4 +60,7 @@ Records:
   and the mutant draw that keeps it off main.
 * ``r17_placement_repair.rst``: R17, bounded setup repair after placement, the trials that led to
   it and what it leaves.
-* ``r18_backend_after_repair.rst``: R18, R17's placement through the clock tree and routing.
+* ``r18_backend_after_repair.rst``: R18, R17's placement through the clock tree and routing, and
+  its whole sign-off run.
+* ``r19_timing_restructure.rst``: R19, timing changes inside the RTL after the freeze, tried one
+  after another through placement and the repair, and the mutant draws they brought.

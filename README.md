@@ -16,32 +16,33 @@ in the east third), light grey buffers.
 
 ## Status
 
-The design is **not signed off**. The RTL was frozen at 6577931 and has had one change since, for
-the rtl check (doc/spec.rst, "RTL freeze"). The reference model, the testbench and the RTL are
-complete at full size, and the bench passes every run. The frozen RTL went through the whole flow to
-a GDS twice. The second pass (run R18) routed to no violation, and its whole `signoff` run passed 24
-checks, among them routing, LVS, the comparison with the RTL, equivalence, crossings and the
-gate-level runs. Setup timing, slew, size and one DRC rule of the power grid are open, as the table
-and signoff/pending give.
+The design is **not signed off**. The RTL was frozen at 6577931. Since then it has had one change for
+the rtl check and a set of timing changes that the pins do not see (doc/spec.rst, "RTL freeze"), so
+the RTL of main is that of 7f0ce0e. The reference model, the testbench and the RTL are complete at
+full size, and the bench passes every run. The frozen RTL went through the whole flow to a GDS twice.
+The second pass (run R18) routed to no violation, and its whole `signoff` run passed 24 checks, among
+them routing, LVS, the comparison with the RTL, equivalence, crossings and the gate-level runs. The
+RTL of 7f0ce0e has been placed (run R19) but not yet routed. Setup timing, slew, size and one DRC
+rule of the power grid are open, as the table and signoff/pending give.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | whole run R15, ac3292e |
 | throughput | 64 bits per cycle | 64.000 (workload run) | whole run R15, ac3292e |
 | bench runs, RTL and both gate-level netlists | all pass | 12 of 12, and gatesim 24 of 24 | whole run R18, abe771e |
-| mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | whole run R15, ac3292e |
-| coverage | 90% lines and branches | 98.5%, 97.3% | whole run R15, ac3292e |
+| mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | signoff on 868cb25 (RTL of 7f0ce0e) |
+| coverage | 90% lines and branches | 98.7%, 97.5% | signoff on 868cb25 (RTL of 7f0ce0e) |
 | equivalence, crossings, structure | pass | pass | whole run R15, ac3292e |
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 | whole run R15, ac3292e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -1,169 ps after the placement repair | R17, af4d50a |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -620 ps after the placement repair (-1,169 for the RTL of 6577931, R17) | R19, 7f0ce0e |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
 | routing, DRC, LVS | clean | routing and LVS pass; 61 DRC markers of M8.L.1 | whole run R18, abe771e |
-| utilization at placement | 52 +/- 0.5% | 52.06% | own check, R15 |
-| outline | 2:1, long side east-west | 339.66 x 169.83 um | R15, frozen in flow/config.mk |
+| utilization at placement | 52 +/- 0.5% | 52.07% (RTL of 7f0ce0e); 52.06% for the routed design of R15 and R18 | outline script, R19; own check, R15 |
+| outline | 2:1, long side east-west | 356.94 x 178.47 um (RTL of 7f0ce0e); 339.66 x 169.83 um for R15 and R18 | R19, in flow/config.mk |
 | SLVT share | at most 32% of cells | 14.61% | own Vt check, R18 |
 | clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
@@ -70,14 +71,13 @@ What is closed:
 
 What is open is listed with its figure in signoff/pending. The largest items:
 
-* Timing. The state and correction queue pushes behind the veto's V2 chain and the reversal undo
-  missed by 2.95 ns at SS in R15. A bounded setup repair after placement takes the placed design
-  to -1,169 ps (R17), and the routed design of R18 misses by 1.40 ns at SS in sign-off. What is
-  left is the logic depth of the V2 chain. A restructure of the veto
-  unit reaches -819 ps with the same repair but is kept off main, because its mutant draw falls
-  below the bar and it adds 6% of area at the frozen outline (runs R12, R16 and R17). The R17
-  record gives the next steps: the restructure, a push stage after V2, and the fanout of the queue
-  head index.
+* Timing. The routed design of R18 (RTL of 6577931) misses setup by 1.40 ns at SS in sign-off. The
+  timing changes since (the veto restructure, queue heads in slot 0, pushes written a cycle later,
+  the undo's data from a register, separate decoders for the flag read and write) take the placed
+  design from -1,169 to -620 ps after the placement repair, and TNS from -7,726 to -3,452 ns (run
+  R19). What is left is the veto's flag writes at the end of the decision chain, the ingress
+  held-update port behind the queue heads, and the hard-bit macro ports. The new RTL is not yet
+  through the clock tree and routing.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
   routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
   the bound of asynchronous inputs), and 61 short M8 pieces of the power grid at the hard-bit macros
