@@ -31,6 +31,15 @@ f6545c3             separate V1 and V2 decoders of the group masks       -2,570 
 Slack in ps. The R16 row is R17's trial on R16's placement. The die grows with the cell area, since
 the outline is derived for 52% each time (13% more cell area from 6577931 to 7f0ce0e, 22,967 against 25,952 um2 as the outline script counts it).
 
+The placement of 7f0ce0e after the repair, coloured by unit as in the README's picture (made by
+``scripts/layout_boxes.py`` and ``scripts/layout_image.py`` from its database):
+
+.. image:: ../doc/img/placement_r19.png
+
+The veto unit (red) takes the middle of the north half, between the ingress (blue) in the west and
+the hard-bit ports (brown) in the east, and the state bank ports (purple) sit around the state
+bank macros on the south edge.
+
 What each step found
 --------------------
 
