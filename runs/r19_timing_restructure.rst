@@ -24,11 +24,12 @@ fc46bc9             pushes written a cycle later through an overlay,     -2,167 
                     thermometer count, read request decoded by bank,
                     effective bits 0 outside V2, undo data at u + 3
 f6545c3             separate V1 and V2 decoders of the group masks       -2,570      -898        -4,652 ns    10,244     353.16 x 176.58
-7f0ce0e             merges read the stored slots, a decision's push      -1,483      -620        -3,452 ns    11,899     356.94 x 178.47
+7f0ce0e             merges read the stored slots, a decision's push      -1,483      -621        -3,454 ns    11,899     356.94 x 178.47
                     data registered at V2
 ==================  ===================================================  ==========  ==========  ===========  =========  ===================
 
-Slack in ps. The R16 row is R17's trial on R16's placement. The die grows with the cell area, since
+Slack in ps after the legalization that follows the repair, and failing endpoints as the resizer
+counts them at its end. The R16 row is R17's trial on R16's placement. The die grows with the cell area, since
 the outline is derived for 52% each time (13% more cell area from 6577931 to 7f0ce0e, 22,967 against 25,952 um2 as the outline script counts it).
 
 The placement of 7f0ce0e after the repair, coloured by unit as in the README's picture (made by

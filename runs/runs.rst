@@ -26,7 +26,7 @@ R15    full pass, whole sign-off   ac3292e  sign-off      -2,953  -17,320 ns   -
 R16    veto restructure on main    3c115a3  detail place  -2,268  -8,955 ns    .       .         .      .
 R17    setup repair, placement     af4d50a  place repair  -1,169  -7,726 ns    .       .         .      .
 R18    tree, routing, sign-off     a9eb133  sign-off      -1,401  -9,171 ns    -7.3    0         61     25,867
-R19    timing changes in the RTL   7f0ce0e  place repair  -620    -3,452 ns    .       .         .      25,952
+R19    timing changes in the RTL   7f0ce0e  place repair  -621    -3,454 ns    .       .         .      25,952
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R19's row is

@@ -36,7 +36,7 @@ rule of the power grid are open, as the table and signoff/pending give.
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 | whole run R15, ac3292e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -620 ps after the placement repair (-1,169 for the RTL of 6577931, R17) | R19, 7f0ce0e |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -621 ps after the placement repair (-1,169 for the RTL of 6577931, R17) | R19, 7f0ce0e |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
@@ -74,7 +74,7 @@ What is open is listed with its figure in signoff/pending. The largest items:
 * Timing. The routed design of R18 (RTL of 6577931) misses setup by 1.40 ns at SS in sign-off. The
   timing changes since (the veto restructure, queue heads in slot 0, pushes written a cycle later,
   the undo's data from a register, separate decoders for the flag read and write) take the placed
-  design from -1,169 to -620 ps after the placement repair, and TNS from -7,726 to -3,452 ns (run
+  design from -1,169 to -621 ps after the placement repair, and TNS from -7,726 to -3,454 ns (run
   R19). What is left is the veto's flag writes at the end of the decision chain, the ingress
   held-update port behind the queue heads, and the hard-bit macro ports. The new RTL is not yet
   through the clock tree and routing.
