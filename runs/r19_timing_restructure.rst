@@ -63,7 +63,22 @@ What each step found
   veto flags (count, trusted, dirty), written from the end of the decision chain at V2.
 
 The repair levels every group it works on to about the same slack and stops at its 3,000 moves, so
-the slack after the repair moves less than the figures before it.
+the slack after the repair moves less than the figures before it. On 7f0ce0e's repaired placement
+(report_checks at SS with placement parasitics, worst slack in ps and failing endpoints; our timer
+counts 18,352 failing endpoints where the resizer counted 11,899):
+
+=======================================  ===============
+group                                    7f0ce0e
+=======================================  ===============
+hard-bit macro address and data pins     -621 / 408
+veto fits and held decisions             -613 / 179
+veto flags (count, trusted, dirty)       -603 / 5,963
+egress output register                   -603 / 128
+queue counts and cleared flags           -612 / 96
+ingress held-update port                 -585 / 44
+state bank change and merge registers    -546 / 265
+=======================================  ===============
+
 
 The mutant draw
 ---------------
