@@ -27,6 +27,7 @@ R16    veto restructure on main    3c115a3  detail place  -2,268  -8,955 ns    .
 R17    setup repair, placement     af4d50a  place repair  -1,169  -7,726 ns    .       .         .      .
 R18    tree, routing, sign-off     a9eb133  sign-off      -1,401  -9,171 ns    -7.3    0         61     25,867
 R19    timing changes in the RTL   7f0ce0e  place repair  -621    -3,454 ns    .       .         .      25,952
+R20    tree and global route       5e5f1cc  global route  -822    -9,519 ns    -12.4   0         .      .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R19's row is
@@ -64,3 +65,4 @@ Records:
   its whole sign-off run.
 * ``r19_timing_restructure.rst``: R19, timing changes inside the RTL after the freeze, tried one
   after another through placement and the repair, and the mutant draws they brought.
+* ``r20_tree_and_global_route.rst``: R20, R19's placement through the clock tree and global routing.

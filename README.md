@@ -75,9 +75,9 @@ What is open is listed with its figure in signoff/pending. The largest items:
   timing changes since (the veto restructure, queue heads in slot 0, pushes written a cycle later,
   the undo's data from a register, separate decoders for the flag read and write) take the placed
   design from -1,169 to -621 ps after the placement repair, and TNS from -7,726 to -3,454 ns (run
-  R19). What is left is the veto's flag writes at the end of the decision chain, the ingress
-  held-update port behind the queue heads, and the hard-bit macro ports. The new RTL is not yet
-  through the clock tree and routing.
+  R19). After the tree and global routing the new RTL stands at -822 ps, against -1,369 ps for the
+  old (runs R18 and R20), with the egress output register, the veto's flag clock gates and fits and
+  the ingress column buffers worst. The new RTL is not yet through detailed routing and sign-off.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
   routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
   the bound of asynchronous inputs), and 61 short M8 pieces of the power grid at the hard-bit macros
