@@ -48,5 +48,32 @@ the placement repair) and the ingress column buffers. The 38 hold misses all sit
 the new push-data registers of the veto, which the hold repair with its 10 ps margin left at up to
 12 ps.
 
+The worst paths of the first three groups are not in the veto or the egress logic. They run through
+the core reset, from ``core_reset`` to about 20,000 flops over a buffer tree of a dozen levels, some
+of them ``BUFx2`` at fanout 32:
+
+.. code-block:: text
+
+   Startpoint: scan_mode (input port clocked by clk)
+   Endpoint: stream_out/tx_data[58]$_SDFF_PP0_
+        core_reset/_5_/Y (OA21x2_ASAP7_75t_SL)     571.61
+        ... 15 buffers ...
+        stream_out/_1852_/Y (NOR2x1_ASAP7_75t_L)  1649.26
+        -821.52   slack (VIOLATED)
+   Startpoint: core_reset/synchronizer/q$_SDFF_PP0_
+   Endpoint: stream_out/tx_data[58]$_SDFF_PP0_
+        -438.32   slack (VIOLATED)
+   Startpoint: core_reset/synchronizer/q$_SDFF_PP0_
+   Endpoint: veto/flag_banks[4].gate/gate_cell
+        -573.35   slack (VIOLATED)
+
+The path from ``scan_mode`` exists only because the flow's SDC leaves the scan enables free, with the
+0.909 ns bound of asynchronous inputs; in sign-off, case analysis holds ``scan_mode`` in mode func,
+and the same tree is the shift-mode miss of R18 (``rst_n``, -0.69 ns). The path from the reset
+synchronizer is a real one in mode func: its synchronous reset reaches the egress output register,
+the clock gates of the veto flags and the ingress column buffers 438 to 573 ps late. The reset
+therefore needs a tree of its own, built for its 20,000 loads like a clock tree, before the slack of
+the logic can be read from these groups.
+
 Not done: detailed routing, the final database and a sign-off run of this RTL, which did not fit in
 the session.
