@@ -76,8 +76,10 @@ What is open is listed with its figure in signoff/pending. The largest items:
   the undo's data from a register, separate decoders for the flag read and write) take the placed
   design from -1,169 to -621 ps after the placement repair, and TNS from -7,726 to -3,454 ns (run
   R19). After the tree and global routing the new RTL stands at -822 ps, against -1,369 ps for the
-  old (runs R18 and R20), with the egress output register, the veto's flag clock gates and fits and
-  the ingress column buffers worst. The new RTL is not yet through detailed routing and sign-off.
+  old (runs R18 and R20). The worst paths there are the core reset's buffer tree to about 20,000
+  flops (438 to 573 ps late from the reset synchronizer, and the same tree is the shift-mode miss),
+  which needs a tree of its own, and then the veto's fits and flag writes. The new RTL is not yet
+  through detailed routing and sign-off.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
   routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
   the bound of asynchronous inputs), and 61 short M8 pieces of the power grid at the hard-bit macros
