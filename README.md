@@ -27,9 +27,9 @@ rule of the power grid are open, as the table and signoff/pending give.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | whole run R15, ac3292e |
-| throughput | 64 bits per cycle | 64.000 (workload run) | whole run R15, ac3292e |
-| bench runs, RTL and both gate-level netlists | all pass | 12 of 12, and gatesim 24 of 24 | whole run R18, abe771e |
+| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | signoff on 868cb25 (RTL of 7f0ce0e) |
+| throughput | 64 bits per cycle | 64.000 (workload run) | signoff on 868cb25 (RTL of 7f0ce0e) |
+| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of 7f0ce0e; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | signoff on 868cb25; whole run R18, abe771e |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | signoff on 868cb25 (RTL of 7f0ce0e) |
 | coverage | 90% lines and branches | 98.7%, 97.5% | signoff on 868cb25 (RTL of 7f0ce0e) |
 | equivalence, crossings, structure | pass | pass | whole run R15, ac3292e |
@@ -54,7 +54,8 @@ What is closed:
 * Specification, interface and design review table, DR-1 to DR-19 (doc/). DR-19 is fixed by a minimum
   `rst_n` low time of four `clk` cycles, which the `reset_core` run covers.
 * Bit-exact reference model, encoder and channel, with a case generator (model/, tests/cases/).
-* RTL of every unit at full size, NUM_CORES = 1 (rtl/), own macro models (models/), frozen.
+* RTL of every unit at full size, NUM_CORES = 1 (rtl/), own macro models (models/), frozen at
+  6577931, with the changes since listed in the specification.
 * Self-checking testbench with twelve runs (tb/), run by `signoff` as bench.
 * Constraints for modes `func` and `shift` (constraints/), and the flow from synthesis to the GDS
   with our floorplan, power grid, padding, reserved M7 tracks, scan swap and stitching, clock tree and
@@ -67,7 +68,8 @@ What is closed:
   (`make own-checks-rejects`).
 * Hand-off views (`make views`): the abstract keeps the reserved M7 tracks open, and each timing
   model is written in a session of its own corner. They were written from R15's routed database, so
-  their timing is that of a design that misses setup (doc/integration.rst).
+  they have the outline from before the timing changes and the timing of a design that misses setup
+  (doc/integration.rst).
 
 What is open is listed with its figure in signoff/pending. The largest items:
 
