@@ -32,9 +32,9 @@ rule of the power grid are open, as the table and signoff/pending give.
 | bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of 7f0ce0e; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | signoff on 868cb25; whole run R18, abe771e |
 | mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | signoff on 868cb25 (RTL of 7f0ce0e) |
 | coverage | 90% lines and branches | 98.7%, 97.5% | signoff on 868cb25 (RTL of 7f0ce0e) |
-| equivalence, crossings, structure | pass | pass | whole run R15, ac3292e |
+| equivalence, crossings, structure | pass | pass | whole run R18, abe771e |
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
-| cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 | whole run R15, ac3292e |
+| cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
 | setup slack after placement, func, SS | at least -45 ps (5% of the period) | -621 ps after the placement repair (-1,169 for the RTL of 6577931, R17) | R19, 7f0ce0e |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
