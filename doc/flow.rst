@@ -18,7 +18,7 @@ power grid          ``pdn.tcl``, ``floorplan_check.tcl``         ``2_4_floorplan
 global placement    ``padding.tcl``, ``global_place.tcl``        ``3_3_place_gp.odb``
                     (``scan_stitch.tcl``,
                     ``placement_check.tcl``)
-resizing                                                         ``3_4_place_resized.odb``
+resizing            ``fanout_trees.tcl``                         ``3_4_place_resized.odb``
 detailed placement  ``padding.tcl``                              ``3_5_place_dp.odb``
 setup repair        ``place_repair.tcl``, ``padding.tcl``        ``3_6_place_repair.odb``,
                                                                  copied to ``3_place.odb``
@@ -264,6 +264,16 @@ Global placement is timing and routability driven at a target density of 0.60. I
 resizing stays virtual (``GPL_KEEP_OVERFLOW=0``), so the cell area at the end of global placement is
 still the one the outline was sized on. The resizer stage then buffers and sizes, and detailed
 placement legalizes.
+
+Before the resizer runs, ``fanout_trees.tcl`` gives every signal net of more than 24 loads a buffer
+tree by location. The resizer alone repairs such a net by splitting off loads a buffer at a time,
+which strung the core reset, the bank and batch selects of the veto and the queues' pending pushes
+through chains of up to a dozen buffers (runs R19 and R20). The step cuts the loads into groups of
+at most 24 nearby pins, halving the longer side of their bounding box each time, puts a
+``BUFx6f`` at the centre of each group, and groups the buffers of each level the same way until the
+driver sees 24 loads or fewer. On the RTL of 7f0ce0e it built trees on 1,997 nets with 9,786 buffers
+and at most three levels, and the resizer then sized them and added 4,730 buffers of its own. Clock
+nets and tie nets are left alone.
 
 After detailed placement, ``place_repair.tcl`` repairs setup on the placed netlist: sizing, Vt swaps,
 pin swaps and buffering on the worst endpoint, with gate cloning off, for a fixed 3,000 moves

@@ -76,6 +76,11 @@ export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 0
 export PRE_GLOBAL_PLACE_TCL               = $(FLOW_SCRIPTS)/padding.tcl
 export POST_GLOBAL_PLACE_TCL              = $(FLOW_SCRIPTS)/global_place.tcl
 export PRE_DETAIL_PLACE_TCL               = $(FLOW_SCRIPTS)/padding.tcl
+# Nets of more than 24 loads get buffer trees by location before the resizer stage, which would chain
+# their buffers (fanout_trees.tcl, run R21).
+export PRE_RESIZE_TCL                     = $(FLOW_SCRIPTS)/fanout_trees.tcl
+export FANOUT_TREE_MAX_LOADS              = 24
+export FANOUT_TREE_BUFFER                 = BUFx6f_ASAP7_75t_L
 # The placement improver after legalization moved a padded cell into its neighbour's padding (DPL-0011),
 # so it stays off.
 export ENABLE_DPO                         = 0
