@@ -130,7 +130,7 @@ proc fanout_trees::run { } {
       set deepest $levels
     }
   }
-  utl::info FLW 970 "Buffer trees on [llength $nets] nets of more than $max_loads loads:\
+  utl::info FLW 990 "Buffer trees on [llength $nets] nets of more than $max_loads loads:\
     [expr { $count - $before }] buffers, at most $deepest levels."
 }
 
