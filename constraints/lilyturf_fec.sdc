@@ -101,8 +101,10 @@ set_output_delay {*}$fabric -max 1250 $ahb_outputs
 set_output_delay {*}$fabric -min 0 $ahb_outputs
 
 # Core reset
-set_input_delay {*}$core -max 0 [get_ports rst_n]
-set_input_delay {*}$core -min 0 [get_ports rst_n]
+# rst_n has no clock of its own, so its delay counts from the pin. The mean arrival at the registers,
+# which the clocked ports add, would eat into the bound below although that ignores clock latency.
+set_input_delay -clock clk -max 0 [get_ports rst_n]
+set_input_delay -clock clk -min 0 [get_ports rst_n]
 # rst_n is asynchronous at its pin and meets only the reset synchronizer and the scan_mode reset mux,
 # so it gets the crossing bound of one core period.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
@@ -125,8 +127,8 @@ set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
 
 # Scan enables in the flow
 if {$scan_free} {
-    set_input_delay {*}$core -max 0 [get_ports {scan_en scan_mode}]
-    set_input_delay {*}$core -min 0 [get_ports {scan_en scan_mode}]
+    set_input_delay -clock clk -max 0 [get_ports {scan_en scan_mode}]
+    set_input_delay -clock clk -min 0 [get_ports {scan_en scan_mode}]
     # The enables are free in the flow only so that clocks pass the clock gates and shift paths get hold
     # repair. They change only between shift and capture, so like rst_n they get one core period from the
     # pin, to registers of both clocks.

@@ -67,7 +67,11 @@ corner, by 10%. Every input is driven by ``BUFx4_ASAP7_75t_L`` and every output 
 Port budgets count from the mean clock arrival at the registers (``at_mean_arrival`` of
 ``/opt/signoff/sdc.tcl``). Before the clock tree that is the ideal clock edge. After it, the flow
 reads the SDC again with ``::clock_tree_built`` set (``post_cts.tcl``), so that the budgets move
-with the tree before the timing repair.
+with the tree before the timing repair. ``rst_n``, and in the flow ``scan_en`` and ``scan_mode``, have
+no clock of their own, so their input delay of 0 counts from the ideal edge without that offset.
+Their bound of one core period ignores clock latency, but the mean arrival, once added (417 ps at
+global routing in run R21), took that much off the path from the pin. It is part of the shift-mode
+miss of run R18 (-0.695 ns).
 
 =================================  =======  ================  ================
 ports                              clock    input (ps)        output (ps)
