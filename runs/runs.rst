@@ -28,9 +28,12 @@ R17    setup repair, placement     af4d50a  place repair  -1,169  -7,726 ns    .
 R18    tree, routing, sign-off     a9eb133  sign-off      -1,401  -9,171 ns    -7.3    0         61     25,867
 R19    timing changes in the RTL   7f0ce0e  place repair  -621    -3,454 ns    .       .         .      25,952
 R20    tree and global route       5e5f1cc  global route  -822    -9,519 ns    -12.4   0         .      .
+R21    buffer trees, placement     338e803  place repair  -420    -1,609 ns    .       .         .      25,952
+R21    buffer trees, global route  338e803  global route  -563    -3,398 ns    -10.0   0         .      .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
-R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R19's row is
+R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R21 ran the flow of 338e803 on
+the RTL of 7f0ce0e from R19's global placement, and its area is R19's. R19's row is
 its last trial, and its area is the outline script's count at the floorplan. R17 started
 from R15's detailed placement (RTL of 6577931) with the flow of af4d50a, and R18 from R17's result.
 R18's figures are its whole sign-off run's (setup at SS, hold at FF, judged DRC markers, final
@@ -66,3 +69,5 @@ Records:
 * ``r19_timing_restructure.rst``: R19, timing changes inside the RTL after the freeze, tried one
   after another through placement and the repair, and the mutant draws they brought.
 * ``r20_tree_and_global_route.rst``: R20, R19's placement through the clock tree and global routing.
+* ``r21_buffer_trees.rst``: R21, buffer trees by location on the high-fanout nets, through placement,
+  the clock tree and global routing, and the trials that were not kept.
