@@ -142,8 +142,9 @@ dr2_retired_anchor   veto state of a retired set
 dr5_reversal_word    the reverted component's own word, anchors with two wrong bits,
                      words of banks 3 and 1 reverted while their own update
                      waits at the head of the state queue, a reverted trial whose
-                     mark 2 is position 255, and a trial whose third flip marks a
-                     row of bank 4 dirty just after its read
+                     mark 2 is position 255, a trial whose third flip marks a
+                     row of bank 4 dirty just after its read, and an undo and a
+                     flip whose data arrive in the egress read of their row
 dr6_stale            stale decisions, a lone diagonal error whose two components decide
                      in one batch, and a four-flip trial first taken at position 2
 dr7_edge_rows        errors in the first and last rows, builder and engine writes
@@ -266,6 +267,8 @@ mutants, each checked on its own:
   of correction 1's position in the head slot of the state queue of bank 3.
 * dr5_reversal_word, parity mark and group mask: the check column of an undone mark 2 at position
   255, and one entry of bank 4's crossing write mask.
+* dr5_reversal_word, arriving corrections: the slot compare of push 9 in the egress match of
+  hard-bit macro 0.
 
 No input can bring the four survivors of the full draw, and the one of control logic, to a pin or
 to a register read:
@@ -427,6 +430,75 @@ four of the table above that no input reaches and the control one. Coverage was 
 (1518 of 1538) and 97.5 % of the branches (475 of 487). Sign-off's gate-level runs passed on both
 netlists of run R18, whose RTL is that of commit 6577931, and have not been run on the RTL of commit
 7f0ce0e.
+
+Corrections arriving with the egress read
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The data of a correction reach its hard-bit queue one cycle after the push, and egress reads row r of
+B(n-6) one cycle after the V2 of batch r - 1. The egress match therefore takes such an entry through
+its push (``push_egress_row``). The draw on the RTL of commit 7f2b517 left a survivor there: the slot
+compare inverted for push 9 of macro 0, which is flip 1 of position 3. On the cases before this
+change it passed all twelve runs.
+
+A correction can arrive in the read cycle of its own row number in two ways. We counted both in every
+run with a probe of the model, kept outside the repository:
+
+* Same slot. Only the undo of a reversal admitted in the last batch of a period lands in the cycle
+  before egress reads row 0 of B(n-6). The runs had one, in queue_fill, in macro 1.
+* Slot s + 3, the only other slot whose row r lies in the same macro. Upper flips of position 2
+  (bits of row r of B(n-3)) and a flip of position 3 at (r, r) of B(n-3) enter in the V2 of batch r.
+  The runs had about 3,000 such arrivals, nearly all of them flips 0 and 1 of position 2 (pushes 4
+  and 5), and none of push 9 in macro 0.
+
+dr5_reversal_word now has a part in period 11, the only period from 7 to 13 with ``DEC_EN`` at 1:
+
+* K(7)[40] corrects bit (0, 40) of B(6) at position 1 and becomes trusted. K(8)[127] decides last,
+  at position 2, and miscorrects bit (40, 127) of B(7) through five errors in column 127, in rows 2,
+  4, 10, 18 and 33. With ``THRESH`` at 1 it reverts K(7)[40]. The undo enters at T_12 + 2, and egress
+  reads row 0 of B(6), in macro 0, at T_12 + 3. It must send the bit as received and drop the entry.
+* The five rows carry two more errors each, in columns 41 to 50, so that their components fail.
+  K(8) repairs those columns after the rows' own reads.
+* K(9)[86] corrects bits (80, 86) and (86, 86) of B(8) at position 3. Its second flip is push 9, and
+  it enters one cycle before egress reads row 86 of B(5), in macro 0. The entry must stay queued.
+  Rows 80 and 86 carry two more errors each in columns 100 to 112, so that K(8)[80] and K(8)[86] fail
+  first.
+
+B(6) leaves with bit (0, 40) as received, and B(7) with its five errors in column 127, which no later
+decision reaches. The first part's counter SNAP moved from period 12 to period 9, because the
+decisions of period 11 count until T_12. The generator asserts each decision, the reversal and its
+undone field, that the undo and the flip enter one cycle before the egress read of their row in
+macro 0, and the output of B(5), B(6) and B(8).
+
+We built the bench from copies of the RTL, kept outside the repository, with one change each, and ran
+``+test=dr5_reversal_word`` on the new cases:
+
+==================================  ===============================================================
+RTL                                 what the run printed
+==================================  ===============================================================
+unchanged                           no mismatch, 36 blocks at 1544, BENCH PASS
+slot compare of push 9 inverted     ``MISMATCH cycle 2901`` with diff 0000000000400000, bit
+in macro 0 (the survivor)           (86, 86) of B(5) flipped, and ``MISMATCH cycle 3669``, the same
+                                    bit of B(8) left wrong, BENCH FAIL
+slot compare inverted for all 16    the two above, ``MISMATCH cycle 2984`` with diff
+pushes of macro 0                   0000010000000000, bit (0, 40) of B(6) left corrected, and
+                                    ``MISMATCH cycle 4520``, the same bit of B(12), which ingress
+                                    wrote into that macro word after the read, BENCH FAIL
+==================================  ===============================================================
+
+The slot compare inverted for every push of all three macros (line 157 of hardbit_bank_port.sv) fails
+every run but dr1_build_route and dr2_retired_anchor, and the runs other than dr5_reversal_word did so
+before this change, through position 2. Its twin in the match of stored entries (line 201), inverted
+for every entry of all three macros, fails workload, controls, queue_fill, heavy_reset and
+marks_anchors. dr5_reversal_word passes on it, because its new part matches no stored entry.
+
+``signoff run --only lock,design,bench`` with the RTL of commit 7f2b517 and these cases passed every
+run, with 10.6 s of simulation for the twelve (1.4 s for dr5_reversal_word).
+
+Some arrivals still meet no read in any run, so mutants of their compares would survive too. In
+macro 0 these are pushes 8, 10 and 11 of position 3, the undo pushes at slot s + 3, and an undo of
+mark 1 at position 0 (push 8) in the same slot. Macro 2 sees no undo and no flip of position 3
+arriving with its read. Pushes 1 to 3 and 13 to 15 can never arrive with it, because positions 1 and
+4 correct neither B(n-6) nor B(n-3).
 
 Running by hand
 ---------------

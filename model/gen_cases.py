@@ -914,6 +914,37 @@ def plan_group_trial():
     return errors, marks
 
 
+# Corrections that enter a hard-bit queue in the cycle before egress reads their row, so that their
+# data arrive with the read. All come from period P, the only period from 7 to 13 with DEC_EN at 1.
+# * K(P - 4)[q] corrects bit (0, q) of B(P - 5) at position 1 and becomes trusted. K(P - 3)[127]
+#   decides last, at position 2, and miscorrects bit (q, 127) of B(P - 4) through five errors in its
+#   column. It reverts K(P - 4)[q], whose undo enters at T_{P+1} + 2, and egress reads row 0 of
+#   B(P - 5), in macro 0, at T_{P+1} + 3. The five rows carry two more errors each, in columns that
+#   K(P - 3) repairs after the rows' own reads, so that no row decodes its error in column 127.
+# * K(P - 2)[e] corrects bits (d, e) and (e, e) of B(P - 3) at position 3 in batch e. Its second flip
+#   enters one cycle before egress reads row e of B(P - 6), three slots away in the same macro.
+#   Rows d and e carry two more errors each in columns above e, so that their own components fail
+#   first and the columns are repaired later in the period.
+ARRIVING = (11, 80, 86)
+
+
+def plan_arriving():
+    period, row, diagonal = ARRIVING
+    lower = period - 5
+    reverted, proposer_rows = next((q, found) for q in range(40, 60)
+                                   if (found := find_five(q, list(range(2, 36)))) is not None)
+    spare = iter(column for column in range(40, row) if column != reverted)
+    errors = {lower: [(0, reverted)], lower + 1: [], period - 3: [(row, diagonal), (diagonal, diagonal)]}
+    for proposer_row in proposer_rows:
+        errors[lower + 1] += [(proposer_row, 127), (proposer_row, next(spare)), (proposer_row, next(spare))]
+    errors[period - 3] += [(diagonal, 100), (diagonal, 104), (row, 108), (row, 112)]
+    return errors, (reverted, proposer_rows)
+
+
+def egress_row_at(T):
+    return (T - 3) // 256 + 1 - 6, ((T - 3) % 256) // 2
+
+
 def build_dr5_reversal_word():
     case = Case("dr5_reversal_word", 707)
     t, g, columns = find_dr5()
@@ -926,9 +957,10 @@ def build_dr5_reversal_word():
     errors.update(plan_head_reversals())
     parity_errors, parity_marks, case.column_marks = plan_parity_mark_reversal()
     group_errors, group_marks = plan_group_trial()
+    arriving_errors, case.arriving = plan_arriving()
     marks = dict(parity_marks)
     marks.update(group_marks)
-    for plan_errors in (parity_errors, group_errors):
+    for plan_errors in (parity_errors, group_errors, arriving_errors):
         require(not set(plan_errors) & set(errors), "two plans share a block")
         errors.update(plan_errors)
     data = max(errors)
@@ -937,9 +969,15 @@ def build_dr5_reversal_word():
         case.send(stream, received, block_marks)
 
     # DEC_EN 0 from period 7 on, so that no later decision can repair a bit that period 6 left wrong.
+    # The counts of these periods are read in period 9, before the decisions of period 11.
     case.ctrl(stream, 7, 0x1E)
     case.status(stream, 7)
-    case.counters_at(case.block_start(stream, 12) + SNAP_OFFSET)
+    case.counters_at(case.block_start(stream, 9) + SNAP_OFFSET)
+
+    # ARRIVING CORRECTIONS
+    for n, value in ((ARRIVING[0], 0x1F), (ARRIVING[0] + 1, 0x1E)):
+        case.ctrl(stream, n, value)
+        case.status(stream, n)
 
     # HEAD OF THE QUEUE
     for period, _, _ in HEAD_REVERSALS:
@@ -1074,12 +1112,57 @@ def check_dr5_reversal_word(case):
     for block in (m, m + 1):
         require(case.residual_errors(1, block) == 0, f"block {block} keeps errors")
 
+    # ARRIVING CORRECTIONS
+    arrival, row, diagonal = ARRIVING
+    reverted, proposer_rows = case.arriving
+    lower = arrival - 5
+    target = f"K({lower + 1})[{reverted}]"
+    own = [item for item in case.decisions(set=lower + 1, entry=reverted, outcome="accepted") if item["flips"]]
+    require([(item["period"], item["position"], item["flips"]) for item in own] == [(arrival, 1, (0,))],
+            f"{target} did not correct bit (0, {reverted}) of B({lower}) once at position 1")
+    proposer = case.decisions(set=lower + 2, entry=127, period=arrival)
+    require(proposer and proposer[0]["position"] == 2 and proposer[0]["outcome"] == "reversal"
+            and proposer[0]["flips"] == (reverted,) and proposer[0]["detail"] == target,
+            f"K({lower + 2})[127] did not revert {target}")
+    for proposer_row in proposer_rows:
+        failed = case.decisions(set=lower + 1, entry=proposer_row, period=arrival)
+        require(failed and failed[0]["detail"] == "failed", f"K({lower + 1})[{proposer_row}] did not fail")
+    reversal = case.model_events("reversal", set=lower + 1, entry=reverted)
+    require(len(reversal) == 1 and reversal[0]["fields"] == ((0,), (False, False))
+            and reversal[0]["undone"] == (0,), f"{target} reversals {reversal}")
+    landing = reversal[0]["T"]
+    require(reversal[0]["admitted"] == Slice.period_start(arrival + 1) and landing == reversal[0]["admitted"] + 2,
+            f"the reversal of {target} was not admitted in the last batch of period {arrival}")
+    require(egress_row_at(landing + 1) == (lower, 0) and block_slot_macro(lower, 0) == 0,
+            f"the undo of {target} does not arrive with the egress read of row 0 of B({lower}) in macro 0")
+    sent = case.streams[0]["sent"][lower - 1]
+    rows = case.output_rows(1, lower)
+    wrong = [(r, c) for r in range(128) for c in range(128) if (rows[r] ^ sent[r]) >> c & 1]
+    require(wrong == [(0, reverted)], f"block {lower} leaves with errors {wrong}")
+
+    decision = case.decisions(position=3, set=arrival - 2, entry=diagonal, period=arrival)
+    require(decision and decision[0]["outcome"] == "accepted" and decision[0]["flips"] == (row, diagonal)
+            and row < diagonal, f"K({arrival - 2})[{diagonal}] did not correct ({row}, {diagonal}) and the diagonal")
+    block, bit_row, _ = corrected_bit(arrival - 2, diagonal, diagonal)
+    read_block, read_row = egress_row_at(decision[0]["T"] + 1)
+    require(read_row == bit_row == diagonal and read_block == block - 3
+            and block_slot_macro(block, bit_row) == block_slot_macro(read_block, read_row) == 0,
+            f"the second flip of K({arrival - 2})[{diagonal}] does not arrive with the read of row {diagonal} "
+            f"of B({block - 3}) in macro 0")
+    for own_row in (row, diagonal):
+        failed = case.decisions(set=arrival - 3, entry=own_row, period=arrival)
+        require(failed and failed[0]["detail"] == "failed", f"K({arrival - 3})[{own_row}] did not fail")
+    for clean in (arrival - 6, arrival - 3):
+        require(case.residual_errors(1, clean) == 0, f"block {clean} keeps errors")
+
     return (f"anchor K(2)[{t}] reverted {len(reversals)} times, block 2 corrected; anchors K(4)"
             f"{[pattern[0] for pattern in case.double_patterns]} reverted with their second bit stale after the "
             f"reversal and while dirty, block 4 corrected; "
             f"{', '.join(f'K({period - 1})[{x}]' for period, x, _ in HEAD_REVERSALS)} reverted with their own "
             f"update at the head of the queue; K({period - 1})[{x}] reverted with mark 2 at 255 and decided again; "
-            f"K({m})[{j}] crossed into group 2 of bank 4 with its third flip; counters {case.snap_values}")
+            f"K({m})[{j}] crossed into group 2 of bank 4 with its third flip; undo of {target} at T = "
+            f"{landing + 1} and flip ({diagonal}, {diagonal}) of B({block}) at T = {decision[0]['T'] + 1} "
+            f"arrive with the egress read of their row; counters {case.snap_values}")
 
 
 # DR-6: STALE DECISIONS
