@@ -267,8 +267,6 @@ mutants, each checked on its own:
   of correction 1's position in the head slot of the state queue of bank 3.
 * dr5_reversal_word, parity mark and group mask: the check column of an undone mark 2 at position
   255, and one entry of bank 4's crossing write mask.
-* dr5_reversal_word, arriving corrections: the slot compare of push 9 in the egress match of
-  hard-bit macro 0.
 
 No input can bring the four survivors of the full draw, and the one of control logic, to a pin or
 to a register read:
@@ -435,10 +433,13 @@ Corrections arriving with the egress read
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The data of a correction reach its hard-bit queue one cycle after the push, and egress reads row r of
-B(n-6) one cycle after the V2 of batch r - 1. The egress match therefore takes such an entry through
-its push (``push_egress_row``). The draw on the RTL of commit 7f2b517 left a survivor there: the slot
-compare inverted for push 9 of macro 0, which is flip 1 of position 3. On the cases before this
-change it passed all twelve runs.
+B(n-6) one cycle after the V2 of batch r - 1, so the egress match must take entries that are still
+arriving. On main's RTL it reads them through the queue's overlay of arriving entries. The
+queue-head timing change of run R22 (commit 7f2b517, not merged) matches each push on its own
+(``push_egress_row``), and the mutant draw on that RTL left a survivor there: the slot compare
+inverted for push 9 of macro 0, which is flip 1 of position 3. On the cases before this part it
+passed all twelve runs. The part stays on main because the situation is one the specification
+defines and no run reached before.
 
 A correction can arrive in the read cycle of its own row number in two ways. We counted both in every
 run with a probe of the model, kept outside the repository:
@@ -473,7 +474,7 @@ We built the bench from copies of the RTL, kept outside the repository, with one
 ``+test=dr5_reversal_word`` on the new cases:
 
 ==================================  ===============================================================
-RTL                                 what the run printed
+RTL of 7f2b517                      what the run printed
 ==================================  ===============================================================
 unchanged                           no mismatch, 36 blocks at 1544, BENCH PASS
 slot compare of push 9 inverted     ``MISMATCH cycle 2901`` with diff 0000000000400000, bit
@@ -485,14 +486,15 @@ pushes of macro 0                   0000010000000000, bit (0, 40) of B(6) left c
                                     wrote into that macro word after the read, BENCH FAIL
 ==================================  ===============================================================
 
-The slot compare inverted for every push of all three macros (line 157 of hardbit_bank_port.sv) fails
+The slot compare inverted for every push of all three macros (line 157 of hardbit_bank_port.sv in 7f2b517) fails
 every run but dr1_build_route and dr2_retired_anchor, and the runs other than dr5_reversal_word did so
 before this change, through position 2. Its twin in the match of stored entries (line 201), inverted
 for every entry of all three macros, fails workload, controls, queue_fill, heavy_reset and
 marks_anchors. dr5_reversal_word passes on it, because its new part matches no stored entry.
 
-``signoff run --only lock,design,bench`` with the RTL of commit 7f2b517 and these cases passed every
-run, with 10.6 s of simulation for the twelve (1.4 s for dr5_reversal_word).
+``signoff run --only lock,design,bench`` with these cases passed every run on the RTL of commit
+7f2b517, with 10.6 s of simulation for the twelve (1.4 s for dr5_reversal_word), and on main's RTL
+(bench 48 s).
 
 Some arrivals still meet no read in any run, so mutants of their compares would survive too. In
 macro 0 these are pushes 8, 10 and 11 of position 3, the undo pushes at slot s + 3, and an undo of
