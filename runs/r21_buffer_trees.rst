@@ -31,6 +31,11 @@ hold after global route        -12.4 ps, 38 endpoints           -10.0 ps, 21 end
 slew misses after the repair   329                              274
 =============================  ===============================  ===============================
 
+With the flow's own timing-driven global placement, which the runs since R17 left off for speed,
+the same stages from R19's I/O placement gave -1,009 ps before the repair and -404 ps and -1,513 ns
+after it (global placement 30 minutes against 7, the repair on four threads). That is the figure of
+the flow as committed.
+
 Slack at SS in mode func with the flow's SDC, placement parasitics and ideal clocks after placement,
 and our report on ``5_1_grt.odb`` after global routing (both corners loaded, the SDC read again after
 the tree, propagated clocks, global-route parasitics), as in R20. The repair ran on four threads in

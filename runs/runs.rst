@@ -29,6 +29,7 @@ R18    tree, routing, sign-off     a9eb133  sign-off      -1,401  -9,171 ns    -
 R19    timing changes in the RTL   7f0ce0e  place repair  -621    -3,454 ns    .       .         .      25,952
 R20    tree and global route       5e5f1cc  global route  -822    -9,519 ns    -12.4   0         .      .
 R21    buffer trees, placement     338e803  place repair  -420    -1,609 ns    .       .         .      25,952
+R21    trees, timing-driven GP     338e803  place repair  -404    -1,513 ns    .       .         .      25,952
 R21    buffer trees, global route  338e803  global route  -563    -3,398 ns    -10.0   0         .      .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 

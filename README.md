@@ -36,7 +36,7 @@ rule of the power grid are open, as the table and signoff/pending give.
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -420 ps after the placement repair with buffer trees (-621 without them, R19; -1,169 for the RTL of 6577931, R17) | R21, flow of 338e803 on the RTL of 7f0ce0e |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -404 ps after the placement repair with buffer trees (-420 without timing-driven global placement, -621 without the trees, R19; -1,169 for the RTL of 6577931, R17) | R21, flow of 338e803 on the RTL of 7f0ce0e |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
@@ -78,7 +78,8 @@ What is open is listed with its figure in signoff/pending. The largest items:
   the undo's data from a register, separate decoders for the flag read and write) take the placed
   design from -1,169 to -621 ps after the placement repair, and TNS from -7,726 to -3,454 ns (run
   R19). Buffer trees by location on every net of more than 24 loads, in place of the resizer's
-  chains, take it to -420 ps and -1,609 ns, and to -563 ps at global routing, against -822 ps
+  chains, take it to -404 ps and -1,513 ns with the flow as committed (-420 ps without timing-driven
+  global placement), and to -563 ps at global routing, against -822 ps
   without them (runs R20 and R21). The core reset no longer limits there: its path from the
   synchronizer has +190 ps, and from the pin +234 ps once the asynchronous inputs' budgets count
   from the pin (2c26f60). The worst paths are now the veto's fits and flag writes, the hard-bit
