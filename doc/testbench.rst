@@ -486,9 +486,9 @@ pushes of macro 0                   0000010000000000, bit (0, 40) of B(6) left c
                                     wrote into that macro word after the read, BENCH FAIL
 ==================================  ===============================================================
 
-The slot compare inverted for every push of all three macros (line 157 of hardbit_bank_port.sv in 7f2b517) fails
-every run but dr1_build_route and dr2_retired_anchor, and the runs other than dr5_reversal_word did so
-before this change, through position 2. Its twin in the match of stored entries (line 201), inverted
+The slot compare inverted for every push of all three macros (line 157 of hardbit_bank_port.sv in
+7f2b517) fails every run but dr1_build_route and dr2_retired_anchor, and the runs other than
+dr5_reversal_word did so before this change, through position 2. Its twin in the match of stored entries (line 201), inverted
 for every entry of all three macros, fails workload, controls, queue_fill, heavy_reset and
 marks_anchors. dr5_reversal_word passes on it, because its new part matches no stored entry.
 
