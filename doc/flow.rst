@@ -381,9 +381,12 @@ Routing
   detailed router.
 * The flow's own repair after global routing (``SKIP_INCREMENTAL_REPAIR=1``) is off, because it
   includes timing repair, which has no working bound while timing is far from closed.
-  ``global_route_repair.tcl`` repairs slew, capacitance and fanout alone on the global-route
-  parasitics, legalizes the new buffers with padding and routes the changed nets again. In run R15
-  it inserted 948 buffers for 447 slew misses.
+  ``global_route_repair.tcl`` repairs slew, capacitance and fanout on the global-route parasitics,
+  and then hold with the margin and buffer cap of the tree stage, because the global routes left scan
+  inputs and macro data pins up to 12 ps short (runs R20 and R21). It legalizes the new buffers with
+  padding and routes the changed nets again. In run R15 it inserted 948 buffers for 447 slew misses.
+  On R21's tree the hold pass added 765 buffers and took the worst hold slack from -10.0 to +6.7 ps,
+  with setup unchanged.
 * Detailed routing stops at its fifteenth iteration (``DETAILED_ROUTE_END_ITERATION=15``), or earlier
   once no violation is left.
 * Filler cells follow detailed routing. The platform has no metal fill rules for ASAP7.

@@ -82,6 +82,24 @@ The 21 hold misses sit on scan inputs and macro data pins, the worst (-10.0 ps) 
 selected syndrome. The clock gates of the veto flags are late from the reset synchronizer (-288 ps
 with 2c26f60) and from the decision chain: their enable takes the core reset besides the strobes.
 
+Hold repair on global routes
+----------------------------
+
+The hold misses above come from the global-route parasitics, after the hold repair of the tree
+stage. ``global_route_repair.tcl`` now repairs hold there too, with the tree stage's
+margin of 10 ps and buffer cap of 8%. Run again on R21's tree, on four threads (46 minutes for the
+stage against 23 on eight), it found 694 endpoints under the margin and inserted 765 buffers:
+
+=============================  ===============  ==================
+figure at global routing       R21              R21, hold repair
+=============================  ===============  ==================
+worst hold slack               -10.0 ps         +6.7 ps
+hold misses                    21               0
+WNS                            -563 ps          -563 ps
+TNS (SDC of 2c26f60)           -2,288 ns        -2,288 ns
+slew misses                    274              289
+=============================  ===============  ==================
+
 Trials that were not kept
 -------------------------
 
