@@ -4,8 +4,8 @@ R22 queue heads and delayed flag writes (branches, not merged)
 After R21 the placed paths are levelled by the repair near -410 ps across the veto's fits and flag
 writes, the hard-bit macro address, the queue counts and the ingress held-update port. R22 tries two
 RTL changes against them, each on a branch of its own, both invisible at the pins and passing the
-twelve bench runs. Neither is on main: the first is worse after placement, and the second was not
-through the mutant check in time.
+twelve bench runs. Neither is on main: the first is worse after placement, and the second leaves
+three new mutant survivors.
 
 Queue heads (branch qheads, 7f2b517)
 -------------------------------------
@@ -88,5 +88,26 @@ synthesis there is no path left from the decision chain to the flags (flag group
 +116..+302 ps), but the V1 fits got worse (held decisions from +11 to -73 ps), part of which is the
 spread of synthesis. Cell area grows 2.8% and synthesis takes 41 minutes against 17.
 
-Not done: the mutant draw on the branch. The frozen bypass fires in no bench run, so mutants there
-would survive.
+The mutant draw on the branch with the cases of main caught 23 of 30. Besides the four that no input
+reaches, three new survivors sit in the count storage: the bank clear inverted or stuck at 0 in the
+next count of banks 4 and 0, and one trusted flag stuck at 1 in the count's increment. The frozen
+bypass fires in no bench run. These need directed parts before the change can go on main.
+
+Directed parts for the survivors (branch vftest, 173b7c7) add three parts to the first phase of
+marks_anchors: two anchors that each meet two proposers, an untrusted crossing that must not count,
+a frozen proposer repaired in the batch before its own (which reaches the frozen view of the pending
+write), and a count read one batch after its conflict. In copies of the RTL of 13628c0 with one fault
+each they catch the three survivors, and the bench passes 12 of 12. The mutant check on 173b7c7 drew a
+set of its own and caught 25 of 30 (83.3%, against 85%) and 19 of 20 in control logic, so it failed.
+Mutants 18, 19 and 31 were drawn again and caught. A new survivor holds bit 0 of the count of entry 69
+of bank 4 at 1, so that count reads 1 before any conflict; an anchor for it, K(4)[69] meeting one
+proposer, is written on the branch but has not been run against that mutant, and the mutant check has
+not been run again.
+
+Both changes together (branch integ3, e34ecaf, four threads, the outline derived again for 52%:
+370.44 x 185.22 um) were placed with the flow of its merge base 2c26f60, whose placement stages are
+those of main. Before the
+repair the flag groups improved from about -1,000 to -676 and -651 ps, but the held decisions of V1
+set the worst slack at -1,163 ps (TNS -2,538 ns), against -1,009 ps for main's RTL with the same flow.
+The repair of that placement did not finish: the machine that held it was replaced, and its
+databases were lost with it.

@@ -31,6 +31,7 @@ R20    tree and global route       5e5f1cc  global route  -822    -9,519 ns    -
 R21    buffer trees, placement     338e803  place repair  -420    -1,609 ns    .       .         .      25,952
 R21    trees, timing-driven GP     338e803  place repair  -404    -1,513 ns    .       .         .      25,952
 R21    buffer trees, global route  338e803  global route  -563    -3,398 ns    -10.0   0         .      .
+R22    queue heads (branch)        7f2b517  place repair  -498    -2,113 ns    .       .         .      .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R21 ran the flow of 338e803 on
@@ -72,3 +73,5 @@ Records:
 * ``r20_tree_and_global_route.rst``: R20, R19's placement through the clock tree and global routing.
 * ``r21_buffer_trees.rst``: R21, buffer trees by location on the high-fanout nets, through placement,
   the clock tree and global routing, and the trials that were not kept.
+* ``r22_queue_heads_and_flag_writes.rst``: R22, the queue heads and the delayed flag writes, each on a
+  branch of its own, with their synthesis and placement figures and mutant draws; neither is on main.
