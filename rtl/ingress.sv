@@ -17,6 +17,9 @@ module ingress
   output logic          sync_error,
   output logic          build_start,
   output logic [15:0]   build_set,
+  output logic          build_start_next,    // next state of build_start, build_set and build_bank
+  output logic [15:0]   build_set_next,
+  output logic [2:0]    build_bank_next,
   output logic          build_write,
   output logic [2:0]    build_bank,
   output logic [6:0]    build_entry,
@@ -275,12 +278,13 @@ module ingress
     end
   end
 
+  // The pending register loads every cycle from the buffer of the beat, because only that buffer's
+  // update can wait, and its value is used only in the cycle after a wait. This keeps the wait compare
+  // out of its enable.
   always_ff @(posedge clk) begin
-    if (|update_waits) begin
-      pending_buffer <= update_waits[1];
-      pending_column <= update_waits[1] ? routed_column[1] : routed_column[0];
-      pending_delta <= update_waits[1] ? routed_delta[1] : routed_delta[0];
-    end
+    pending_buffer <= beat_parity;
+    pending_column <= routed_column[beat_parity];
+    pending_delta <= routed_delta[beat_parity];
     for (int b = 0; b < 2; b++) begin
       if (pending_valid && pending_buffer == 1'(b)) begin
         apply_column[b] <= pending_column;
@@ -544,18 +548,25 @@ module ingress
   end
 
   // BUILDER OUTPUTS
+  // The next state of the start, set and bank is an output as well, for the copies that the veto keeps.
+  always_comb begin
+    build_start_next = 1'b0;
+    build_set_next = 16'd0;
+    build_bank_next = 3'd0;
+    if (!rst) begin
+      build_start_next = beat_valid & (beat_index == 8'd1);
+      build_set_next = build_start_next ? beat_block : build_set;
+      build_bank_next = build_start_next ? beat_bank : build_bank;
+    end
+  end
+
   always_ff @(posedge clk) begin
+    build_start <= build_start_next;
+    build_set <= build_set_next;
+    build_bank <= build_bank_next;
     if (rst) begin
-      build_start <= 1'b0;
-      build_set <= 16'd0;
-      build_bank <= 3'd0;
       build_write <= 1'b0;
     end else begin
-      build_start <= beat_valid & (beat_index == 8'd1);
-      if (beat_valid & (beat_index == 8'd1)) begin
-        build_set <= beat_block;
-        build_bank <= beat_bank;
-      end
       build_write <= row_ready;
     end
   end

@@ -57,6 +57,9 @@ module lilyturf_fec (
   logic         sync_error;
   logic         build_start;
   logic [15:0]  build_set;
+  logic         build_start_next;
+  logic [15:0]  build_set_next;
+  logic [2:0]   build_bank_next;
   logic         build_write;
   logic [2:0]   build_bank;
   logic [6:0]   build_entry;
@@ -88,6 +91,9 @@ module lilyturf_fec (
     .sync_error         (sync_error),
     .build_start        (build_start),
     .build_set          (build_set),
+    .build_start_next   (build_start_next),
+    .build_set_next     (build_set_next),
+    .build_bank_next    (build_bank_next),
     .build_write        (build_write),
     .build_bank         (build_bank),
     .build_entry        (build_entry),
@@ -125,9 +131,19 @@ module lilyturf_fec (
   logic [7:0]  decode_cycle_next;
   logic [2:0]  block_bank_next;
   logic [2:0]  block_slot_next;
+  logic        update_slot_next;
+  logic        engine_read_next;
+  logic [6:0]  read_entry_next;
+  logic [6:0]  batch_entry_next;
+  logic [2:0]  decode_bank_next;
 
   assign turn_next = cycle_next >= 8'd248;
   assign decode_cycle_next = cycle_next + 8'd8;
+  assign update_slot_next = running_next && cycle_next[0];
+  assign engine_read_next = running_next && !cycle_next[0];
+  assign read_entry_next = decode_cycle_next[7:1];
+  assign batch_entry_next = cycle_next[7:1];
+  assign decode_bank_next = (turn_next && block_bank_next == 3'd4) ? 3'd0 : block_bank_next + 3'(turn_next);
 
   always_comb begin
     block_bank_next = block_bank;
@@ -145,28 +161,37 @@ module lilyturf_fec (
     block_bank <= block_bank_next;
     block_slot <= block_slot_next;
     odd_cycle <= cycle_next[0];
-    update_slot <= running_next && cycle_next[0];
-    read_entry <= decode_cycle_next[7:1];
-    batch_entry <= cycle_next[7:1];
-    engine_read <= running_next && !cycle_next[0];
+    update_slot <= update_slot_next;
+    read_entry <= read_entry_next;
+    batch_entry <= batch_entry_next;
+    engine_read <= engine_read_next;
     decode_start <= running_next && cycle_next == 8'd248;
     decode_block <= block_next + 16'd1;
     decode_set <= block_next[3:0] + 4'(turn_next);
-    decode_bank <= (turn_next && block_bank_next == 3'd4) ? 3'd0 : block_bank_next + 3'(turn_next);
+    decode_bank <= decode_bank_next;
     build_limit <= (cycle_next - 8'd3) >> 1;
   end
 
   // BANK VALID FLAGS
   // K(1) never becomes valid, because the block below it was sent before the reset and never received.
   logic [BANKS-1:0] bank_valid;
+  logic [BANKS-1:0] bank_valid_next;
   logic             first_set_started;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    bank_valid_next = bank_valid;
     if (rst) begin
-      bank_valid <= '0;
+      bank_valid_next = '0;
+    end else if (build_start) begin
+      bank_valid_next[build_bank] = first_set_started;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    bank_valid <= bank_valid_next;
+    if (rst) begin
       first_set_started <= 1'b0;
     end else if (build_start) begin
-      bank_valid[build_bank] <= first_set_started;
       first_set_started <= 1'b1;
     end
   end
@@ -298,18 +323,18 @@ module lilyturf_fec (
     .clk                      (clk),
     .rst                      (rst),
     .scan_en                  (scan_en),
-    .batch_strobe             (update_slot),
-    .batch_bank               (block_bank),
-    .batch_set                (block[3:0]),
-    .batch_slot               (block_slot),
-    .batch_entry              (batch_entry),
-    .build_set                (build_set[3:0]),
-    .bank_valid               (bank_valid),
-    .build_start              (build_start),
-    .build_bank               (build_bank),
-    .engine_read              (engine_read),
-    .engine_entry             (read_entry),
-    .engine_idle_bank         (decode_bank),
+    .batch_strobe_next        (update_slot_next),
+    .batch_bank_next          (block_bank_next),
+    .batch_set_next           (block_next[3:0]),
+    .batch_slot_next          (block_slot_next),
+    .batch_entry_next         (batch_entry_next),
+    .build_set_next           (build_set_next[3:0]),
+    .bank_valid_next          (bank_valid_next),
+    .build_start_next         (build_start_next),
+    .build_bank_next          (build_bank_next),
+    .engine_read_next         (engine_read_next),
+    .engine_entry_next        (read_entry_next),
+    .engine_idle_bank_next    (decode_bank_next),
     .read_threshold           (threshold),
     .decision_valid           (decision_valid),
     .decision_flip_valid      (decision_flip_valid),

@@ -6,19 +6,19 @@ module veto_unit
   input  logic                        rst,
   input  logic                        scan_en,
 
-  // Schedule
-  input  logic                        batch_strobe,        // V1 cycle of a batch
-  input  logic [2:0]                  batch_bank,          // P mod 5 for the batch read in period P
-  input  logic [3:0]                  batch_set,           // P mod 16
-  input  logic [2:0]                  batch_slot,          // P mod 6
-  input  logic [6:0]                  batch_entry,
-  input  logic [3:0]                  build_set,           // N mod 16
-  input  logic [4:0]                  bank_valid,
-  input  logic                        build_start,
-  input  logic [2:0]                  build_bank,
-  input  logic                        engine_read,
-  input  logic [6:0]                  engine_entry,
-  input  logic [2:0]                  engine_idle_bank,    // the bank no engine reads
+  // Schedule, each as the next state of its register: the veto registers its own copies
+  input  logic                        batch_strobe_next,   // V1 cycle of a batch
+  input  logic [2:0]                  batch_bank_next,     // P mod 5 for the batch read in period P
+  input  logic [3:0]                  batch_set_next,      // P mod 16
+  input  logic [2:0]                  batch_slot_next,     // P mod 6
+  input  logic [6:0]                  batch_entry_next,
+  input  logic [3:0]                  build_set_next,      // N mod 16
+  input  logic [4:0]                  bank_valid_next,
+  input  logic                        build_start_next,
+  input  logic [2:0]                  build_bank_next,
+  input  logic                        engine_read_next,
+  input  logic [6:0]                  engine_entry_next,
+  input  logic [2:0]                  engine_idle_bank_next, // the bank no engine reads
   input  logic [2:0]                  read_threshold,      // control in force at the read, in R + 1
 
   // Decisions of positions 1 to 4, in V1
@@ -127,16 +127,23 @@ module veto_unit
     return {a[0] & b[2] | a[1] & b[1] | a[2] & b[0], a[0] & b[1] | a[1] & b[0] | a[2] & b[2], a[0] & b[0] | a[1] & b[2] | a[2] & b[1]};
   endfunction
 
-  function automatic logic [2:0] macro_select(input logic [2:0] slot, input logic [6:0] row);
+  function automatic logic [2:0] slot_residue(input logic [2:0] slot);
+    return 3'b001 << RESIDUE[2*(2*int'(slot)) +: 2];
+  endfunction
+
+  // The slot's part is given one-hot, so that a registered copy can stand for it.
+  function automatic logic [2:0] macro_select_part(input logic [2:0] slot_part, input logic [6:0] row);
     logic [3:0][2:0] pair;
-    logic [2:0]      slot_part;
     for (int i = 0; i < 4; i++) begin
       logic [1:0] bits;
       bits = (i == 3) ? {1'b0, row[6]} : row[2*i +: 2];
       pair[i] = (bits == 2'd3) ? 3'b001 : 3'b001 << bits;
     end
-    slot_part = 3'b001 << RESIDUE[2*(2*int'(slot)) +: 2];
     return residue_add(residue_add(pair[0], pair[1]), residue_add(residue_add(pair[2], pair[3]), slot_part));
+  endfunction
+
+  function automatic logic [2:0] macro_select(input logic [2:0] slot, input logic [6:0] row);
+    return macro_select_part(slot_residue(slot), row);
   endfunction
 
   // One-hot masks of up to four entries, from two predecoded halves of each entry.
@@ -191,52 +198,114 @@ module veto_unit
     end
   end
 
-  // V1: POSITION GEOMETRY
+  // SCHEDULE COPIES AND V1 GEOMETRY
+  // The schedule's strobes and indices arrive as the next state of the top's registers, and the veto
+  // registers its own copies beside its logic. Everything V1 derives from them alone (banks, slots,
+  // liveness, the batch entry decoded, the upper flips' macro and the batch's check columns) is found
+  // from the next state and registered with them. Every copy loads in every cycle, so it equals the
+  // value derived from the top's registers in every cycle.
+  logic                      batch_strobe;
+  logic [2:0]                batch_bank;
+  logic [3:0]                batch_set;
+  logic [6:0]                batch_entry;
+  logic [3:0]                build_set;
+  logic [4:0]                bank_valid;
+
+  always_ff @(posedge clk) begin
+    batch_strobe <= batch_strobe_next;
+    batch_bank <= batch_bank_next;
+    batch_set <= batch_set_next;
+    batch_entry <= batch_entry_next;
+    build_set <= build_set_next;
+    bank_valid <= bank_valid_next;
+  end
+
   logic [POSITIONS-1:0][3:0] own_set;
   logic [POSITIONS-1:0][2:0] own_bank;
   logic [POSITIONS-1:0][2:0] lower_bank;
   logic [POSITIONS-1:0][2:0] upper_bank;
-  logic [POSITIONS-1:0][2:0] below_lower_bank;
-  logic [POSITIONS-1:0][2:0] above_upper_bank;
   logic [POSITIONS-1:0][2:0] lower_slot;       // block m - 1
   logic [POSITIONS-1:0][2:0] own_slot;         // block m
+  logic [POSITIONS-1:0][2:0] lower_slot_part;  // one-hot residue of the lower block's first row
+  logic [POSITIONS-1:0][1:0] upper_macro;      // macro of the batch entry's row in block m
+  logic [POSITIONS-1:0][2:0] upper_macro_select;
   logic [POSITIONS-1:0]      lower_live;
   logic [POSITIONS-1:0]      upper_live;
   logic [POSITIONS-1:0]      upper_flags;
   logic [POSITIONS-1:0]      upper_anchor;
   logic [BANKS-1:0]          bank_cleared;
-  logic                      builder_on_batch;   // the builder already makes set P
+  logic [BANKS-1:0][2:0]     bank_position;    // position of the bank's set in the batch, 0 for set P
+  logic [BANKS-1:0][1:0]     group_anchor;
+  logic [4:0][BANKS-1:0]     offset_bank;      // one-hot bank of window offset o
+  logic [ENTRIES-1:0]        batch_select;     // the batch entry, one-hot
+  logic [ENTRIES-1:0]        read_select;      // the engines' read entry, one-hot
+  logic [BANKS-1:0]          read_here;
+  logic [15:0]               batch_lower_delta; // h(128 + j) below its parity bit
+  logic [15:0]               batch_upper_delta; // h(j) below its parity bit
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
-      bank_cleared[b] = build_start && build_bank == 3'(b);
+      bank_cleared[b] <= build_start_next && build_bank_next == 3'(b);
+      bank_position[b] <= bank_offset(3'(b), batch_bank_next);
+      read_here[b] <= engine_read_next && engine_idle_bank_next != 3'(b);
+    end
+    for (int o = 0; o < 5; o++) begin
+      offset_bank[o] <= BANKS'(1) << bank_step(batch_bank_next, o);
     end
     for (int p = 0; p < POSITIONS; p++) begin
-      own_set[p] = batch_set + 4'(p) - 4'd4;
-      own_bank[p] = bank_step(batch_bank, p + 1);
-      lower_bank[p] = bank_step(batch_bank, p);
-      upper_bank[p] = bank_step(batch_bank, p + 2);
-      below_lower_bank[p] = bank_step(batch_bank, p - 1);
-      above_upper_bank[p] = bank_step(batch_bank, p + 3);
-      lower_slot[p] = slot_step(batch_slot, p + 1);
-      own_slot[p] = slot_step(batch_slot, p + 2);
+      own_set[p] <= batch_set_next + 4'(p) - 4'd4;
+      own_bank[p] <= bank_step(batch_bank_next, p + 1);
+      lower_bank[p] <= bank_step(batch_bank_next, p);
+      upper_bank[p] <= bank_step(batch_bank_next, p + 2);
+      lower_slot[p] <= slot_step(batch_slot_next, p + 1);
+      own_slot[p] <= slot_step(batch_slot_next, p + 2);
+      lower_slot_part[p] <= slot_residue(slot_step(batch_slot_next, p + 1));
+      upper_macro[p] <= macro_of(slot_step(batch_slot_next, p + 2), batch_entry_next);
+      upper_macro_select[p] <= macro_select(slot_step(batch_slot_next, p + 2), batch_entry_next);
     end
+    batch_select <= entry_mask(4'b0001, {21'd0, batch_entry_next});
+    read_select <= entry_mask(4'b0001, {21'd0, engine_entry_next});
+    batch_lower_delta <= 16'(check_column({1'b1, batch_entry_next}));
+    batch_upper_delta <= 16'(check_column({1'b0, batch_entry_next}));
+  end
 
-    // Liveness by window position: the lower crossings of position 1 lie in P - 5, which has left
-    // the window, and the upper crossings of position 4 lie in P, which the builder makes and which
-    // holds no anchor. Its flags change only once the builder has started it.
-    builder_on_batch = build_set == batch_set;
+  // Liveness by window position: the lower crossings of position 1 lie in P - 5, which has left
+  // the window, and the upper crossings of position 4 lie in P, which the builder makes and which
+  // holds no anchor. Its flags change only once the builder has started it.
+  always_ff @(posedge clk) begin
+    logic [POSITIONS-1:0] next_lower_live;
+    logic [POSITIONS-1:0] next_upper_anchor;
     for (int p = 0; p < POSITIONS; p++) begin
-      lower_live[p] = p != 0 && bank_valid[lower_bank[p]];
+      next_lower_live[p] = p != 0 && bank_valid_next[bank_step(batch_bank_next, p)];
       if (p == POSITIONS - 1) begin
-        upper_live[p] = 1'b1;
-        upper_flags[p] = builder_on_batch;
-        upper_anchor[p] = 1'b0;
+        upper_live[p] <= 1'b1;
+        upper_flags[p] <= build_set_next == batch_set_next;
+        next_upper_anchor[p] = 1'b0;
       end else begin
-        upper_live[p] = bank_valid[upper_bank[p]];
-        upper_flags[p] = upper_live[p];
-        upper_anchor[p] = upper_live[p];
+        upper_live[p] <= bank_valid_next[bank_step(batch_bank_next, p + 2)];
+        upper_flags[p] <= bank_valid_next[bank_step(batch_bank_next, p + 2)];
+        next_upper_anchor[p] = bank_valid_next[bank_step(batch_bank_next, p + 2)];
       end
+    end
+    lower_live <= next_lower_live;
+    upper_anchor <= next_upper_anchor;
+    for (int b = 0; b < BANKS; b++) begin
+      logic [2:0] position;
+      logic [1:0] anchor;
+      position = bank_offset(3'(b), batch_bank_next);
+      anchor = '0;
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (position == 3'(p + 2)) begin
+          anchor[0] = next_upper_anchor[p];
+        end
+        if (position == 3'(p)) begin
+          anchor[1] = p == 0 ? 1'b0 : next_lower_live[p];
+        end
+      end
+      if (position == 3'd0) begin
+        anchor = '0;
+      end
+      group_anchor[b] <= anchor;
     end
   end
 
@@ -264,7 +333,7 @@ module veto_unit
           flip_flags[p][k] = flip_valid[p][k] && lower_live[p];
         end
         if (flip_upper[p][k]) begin
-          flip_macro[p][k] = macro_of(own_slot[p], batch_entry);
+          flip_macro[p][k] = upper_macro[p];
         end else begin
           flip_macro[p][k] = macro_of(lower_slot[p], flip_entry[p][k]);
         end
@@ -279,7 +348,7 @@ module veto_unit
   // the upper crossings of position 4. The V1 read and the V2 write have decoders of their own, so that
   // neither waits for a select between the arriving and the held batch.
   function automatic logic [1:0][BANKS-1:0][ENTRIES-1:0] group_masks(
-    input logic [2:0]                           base_bank,
+    input logic [BANKS-1:0][2:0]                positions,
     input logic [POSITIONS-1:0][FLIPS-1:0]      valid,
     input logic [POSITIONS-1:0][FLIPS-1:0]      upper,
     input logic [POSITIONS-1:0][FLIPS-1:0][6:0] entry
@@ -291,7 +360,7 @@ module veto_unit
       logic [3:0][6:0] first_entry;
       logic [3:0][6:0] second_entry;
       int              position;
-      position = int'(bank_offset(3'(b), base_bank));
+      position = int'(positions[b]);
       first_valid = '0;
       second_valid = '0;
       first_entry = '0;
@@ -316,10 +385,8 @@ module veto_unit
   logic [BANKS-1:0][ENTRIES-1:0]  second_mask;
 
   // V1: FLAG READS
-  logic [BANKS-1:0][2:0]  bank_position;       // position of the bank's set in the batch, 0 for set P
   logic [BANKS-1:0]       entry_frozen;
   logic [BANKS-1:0]       entry_dirty;
-  logic [BANKS-1:0][1:0]  group_anchor;
   logic [BANKS-1:0][1:0]  group_conflict;
   logic [BANKS-1:0][1:0]  group_found;
   logic [BANKS-1:0][1:0][6:0] group_target;
@@ -330,21 +397,8 @@ module veto_unit
       logic [ENTRIES-1:0]       reach_live;
       logic [1:0][3:0]          read_valid;
       logic [1:0][3:0][6:0]     read_entry;
-      bank_position[b] = bank_offset(3'(b), batch_bank);
-      entry_frozen[b] = frozen[b][batch_entry] && !bank_cleared[b];
-      entry_dirty[b] = dirty[b][batch_entry] && !bank_cleared[b];
-      group_anchor[b] = '0;
-      for (int p = 0; p < POSITIONS; p++) begin
-        if (bank_position[b] == 3'(p + 2)) begin
-          group_anchor[b][0] = upper_anchor[p];
-        end
-        if (bank_position[b] == 3'(p)) begin
-          group_anchor[b][1] = p == 0 ? 1'b0 : lower_live[p];
-        end
-      end
-      if (bank_position[b] == 3'd0) begin
-        group_anchor[b] = '0;
-      end
+      entry_frozen[b] = (frozen[b] & batch_select) != '0 && !bank_cleared[b];
+      entry_dirty[b] = (dirty[b] & batch_select) != '0 && !bank_cleared[b];
       trusted_live = trusted[b] & {ENTRIES{!bank_cleared[b]}};
       reach_live = reach[b] & {ENTRIES{!bank_cleared[b]}};
       group_conflict[b][0] = group_anchor[b][0] && (first_mask[b] & trusted_live) != '0;
@@ -479,7 +533,7 @@ module veto_unit
         logic [2:0] macro;
         lower_live_flips[k] = flip_live[p][k] && !flip_upper[p][k];
         upper_live_flips[k] = flip_live[p][k] && flip_upper[p][k];
-        macro = flip_upper[p][k] ? macro_select(own_slot[p], batch_entry) : macro_select(lower_slot[p], flip_entry[p][k]);
+        macro = flip_upper[p][k] ? upper_macro_select[p] : macro_select_part(lower_slot_part[p], flip_entry[p][k]);
         for (int m = 0; m < MACROS; m++) begin
           macro_flips[m][k] = flip_valid[p][k] && macro[m];
         end
@@ -539,7 +593,10 @@ module veto_unit
 
   always_comb begin
     for (int o = 0; o < 5; o++) begin
-      offset_room[o] = state_room[bank_step(batch_bank, o)];
+      offset_room[o] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        offset_room[o] = offset_room[o] | ({8{offset_bank[o][b]}} & state_room[b]);
+      end
     end
   end
 
@@ -645,8 +702,8 @@ module veto_unit
       held_upper_bank <= upper_bank;
       held_lower_slot <= lower_slot;
       held_own_slot <= own_slot;
-      held_lower_delta <= 16'(check_column({1'b1, batch_entry}));
-      held_upper_delta <= 16'(check_column({1'b0, batch_entry}));
+      held_lower_delta <= batch_lower_delta;
+      held_upper_delta <= batch_upper_delta;
       held_add_fit <= add_fit;
       held_lower_reserve_fit <= lower_reserve_fit;
       held_upper_reserve_fit <= upper_reserve_fit;
@@ -1052,6 +1109,7 @@ module veto_unit
   logic [POSITIONS-1:0][FLIPS-1:0]      write_flip_valid;
   logic [POSITIONS-1:0][FLIPS-1:0]      write_flip_upper;
   logic [POSITIONS-1:0][FLIPS-1:0][6:0] write_flip_entry;
+  logic [BANKS-1:0][2:0]                held_bank_position;
 
   always_comb begin
     for (int p = 0; p < POSITIONS; p++) begin
@@ -1061,8 +1119,11 @@ module veto_unit
         write_flip_upper[p][k] = held[p].flip_position[k][7];
       end
     end
-    {second_mask, first_mask} = group_masks(batch_bank, flip_flags, flip_upper, flip_entry);
-    {write_second_mask, write_first_mask} = group_masks(held_batch_bank, write_flip_valid, write_flip_upper, write_flip_entry);
+    for (int b = 0; b < BANKS; b++) begin
+      held_bank_position[b] = bank_offset(3'(b), held_batch_bank);
+    end
+    {second_mask, first_mask} = group_masks(bank_position, flip_flags, flip_upper, flip_entry);
+    {write_second_mask, write_first_mask} = group_masks(held_bank_position, write_flip_valid, write_flip_upper, write_flip_entry);
   end
 
   // UNDO MASKS
@@ -1101,15 +1162,12 @@ module veto_unit
   logic [BANKS-1:0][1:0] group_accept;    // dirty set, frozen cleared
   logic [BANKS-1:0][1:0] group_count;     // count + 1 where trusted
   logic [BANKS-1:0]     target_here;
-  logic [BANKS-1:0]     read_here;
   logic [BANKS-1:0]     bank_touched;
   logic [ENTRIES-1:0]   own_select;
   logic [ENTRIES-1:0]   target_select;
-  logic [ENTRIES-1:0]   read_select;
 
   assign own_select = entry_mask(4'b0001, {21'd0, held_entry});
   assign target_select = entry_mask(4'b0001, {21'd0, target_entry});
-  assign read_select = entry_mask(4'b0001, {21'd0, engine_entry});
 
   always_comb begin
     own_trust = '0;
@@ -1141,7 +1199,6 @@ module veto_unit
         end
       end
       target_here[b] = reversal_any && target_bank == 3'(b);
-      read_here[b] = engine_read && engine_idle_bank != 3'(b);
       bank_touched[b] = rst || bank_cleared[b] || read_here[b] || held_strobe || undo_stage;
     end
   end
