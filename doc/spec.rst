@@ -682,11 +682,12 @@ Changes since the freeze, each with its reason:
 * The veto takes the schedule's strobes and indices as the next state of the top's registers and
   keeps registered copies of its own, with everything V1 derives from the schedule alone found
   before the register: the banks, slots and liveness of each position, the batch entry and the
-  engines' read entry one-hot, the macro of the upper flips, the batch's check columns and the
-  bank clears. Each copy loads in every cycle from the same next state as the register it copies,
-  so the two are equal in every cycle. The ingress gives the builder's next start, set and bank for
-  this. At synthesis of 4352132 the worst V1 paths began at the builder's set and at the batch entry,
-  with 120 to 240 ps of buffering before the veto's own logic.
+  engines' read entry one-hot, the macro of the upper flips (one-hot, from the bit pairs of the
+  entry), the batch's check columns and the bank clears. Each copy loads in every cycle from the
+  same next state as the register it copies, so the two are equal in every cycle. The ingress gives
+  the builder's next start, set and bank for this. At synthesis of 4352132 the worst V1 paths began
+  at the builder's set and at the batch entry, with 120 to 240 ps of buffering before the veto's own
+  logic.
 * The ingress pending register loads in every cycle from the buffer of the beat, because only that
   buffer's update can wait and its value is used only in the cycle after a wait. This takes the wait
   compare out of its enable (at synthesis of 4352132, -254 ps on that register).

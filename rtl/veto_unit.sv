@@ -227,8 +227,7 @@ module veto_unit
   logic [POSITIONS-1:0][2:0] lower_slot;       // block m - 1
   logic [POSITIONS-1:0][2:0] own_slot;         // block m
   logic [POSITIONS-1:0][2:0] lower_slot_part;  // one-hot residue of the lower block's first row
-  logic [POSITIONS-1:0][1:0] upper_macro;      // macro of the batch entry's row in block m
-  logic [POSITIONS-1:0][2:0] upper_macro_select;
+  logic [POSITIONS-1:0][2:0] upper_macro_select; // macro of the batch entry's row in block m, one-hot
   logic [POSITIONS-1:0]      lower_live;
   logic [POSITIONS-1:0]      upper_live;
   logic [POSITIONS-1:0]      upper_flags;
@@ -260,7 +259,6 @@ module veto_unit
       lower_slot[p] <= slot_step(batch_slot_next, p + 1);
       own_slot[p] <= slot_step(batch_slot_next, p + 2);
       lower_slot_part[p] <= slot_residue(slot_step(batch_slot_next, p + 1));
-      upper_macro[p] <= macro_of(slot_step(batch_slot_next, p + 2), batch_entry_next);
       upper_macro_select[p] <= macro_select(slot_step(batch_slot_next, p + 2), batch_entry_next);
     end
     batch_select <= entry_mask(4'b0001, {21'd0, batch_entry_next});
@@ -333,7 +331,7 @@ module veto_unit
           flip_flags[p][k] = flip_valid[p][k] && lower_live[p];
         end
         if (flip_upper[p][k]) begin
-          flip_macro[p][k] = upper_macro[p];
+          flip_macro[p][k] = {upper_macro_select[p][2], upper_macro_select[p][1]};
         end else begin
           flip_macro[p][k] = macro_of(lower_slot[p], flip_entry[p][k]);
         end
