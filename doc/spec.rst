@@ -688,6 +688,12 @@ Changes since the freeze, each with its reason:
   the builder's next start, set and bank for this. At synthesis of 4352132 the worst V1 paths began
   at the builder's set and at the batch entry, with 120 to 240 ps of buffering before the veto's own
   logic.
+* The veto's V2 decision chain is a module of its own (veto_decide) with two instances on the same
+  registers: one drives the flag actions, the other the pushes, the reversal and the counters. A
+  batch admits at most one reversal, so the flags find T's entry for each position and the admitted
+  one selects it. In the placement of 4352132 before the repair, the worst path ran from the chain
+  through a gate placed 140 um west among the queues' loads and back east to the count flags (-1,009
+  ps).
 * The ingress pending register loads in every cycle from the buffer of the beat, because only that
   buffer's update can wait and its value is used only in the cycle after a wait. This takes the wait
   compare out of its enable (at synthesis of 4352132, -254 ps on that register).

@@ -727,50 +727,66 @@ module veto_unit
   end
 
   // V2: DECISION CHAIN
-  // Decisions are taken in position order. The outcome of each is first found from registers alone
-  // for every outcome of the earlier positions, and each decision then narrows the tables of the
-  // later ones by its own outcome, so that the chain costs one select per position.
+  // Two copies of the chain take the same registers: one drives the flag actions, the other the
+  // pushes, the reversal and the counters. They are module instances, which synthesis keeps apart,
+  // so that each copy is placed beside its own loads.
+  logic [POSITIONS-1:0] held_conflict;
+  logic [POSITIONS-1:0] held_reversal_request;
+  logic [POSITIONS-1:0] held_target_upper;
   logic [POSITIONS-1:0] accepted;
   logic [POSITIONS-1:0] room_rejected;
   logic [POSITIONS-1:0] conflict_rejected;
   logic [POSITIONS-1:0] reversal_admitted;
   logic [POSITIONS-1:0] reversal_refused;
+  logic [POSITIONS-1:0] flag_accepted;
+  logic [POSITIONS-1:0] flag_room_rejected;
+  logic [POSITIONS-1:0] flag_conflict_rejected;
+  logic [POSITIONS-1:0] flag_reversal_admitted;
+  logic [POSITIONS-1:0] flag_reversal_refused;
 
   always_comb begin
-    logic [POSITIONS-1:0][HISTORIES-1:0] accept_table;
-    logic [POSITIONS-1:0][HISTORIES-1:0] reverse_table;
     for (int p = 0; p < POSITIONS; p++) begin
-      logic deciding;
-      deciding = held_effective[p];
-      for (int h = 0; h < HISTORIES; h++) begin
-        logic fits_reserve;
-        fits_reserve = held[p].target_upper ? held_upper_reserve_fit[p][h] : held_lower_reserve_fit[p][h];
-        accept_table[p][h] = deciding && !held[p].conflict && held_add_fit[p][h];
-        reverse_table[p][h] = deciding && held[p].reversal_request && fits_reserve;
-      end
-    end
-
-    for (int q = 0; q < POSITIONS; q++) begin
-      logic [1:0] outcome;
-      accepted[q] = accept_table[q][0];
-      reversal_admitted[q] = reverse_table[q][0];
-      outcome = reversal_admitted[q] ? {1'b1, held[q].target_upper} : {1'b0, accepted[q]};
-      for (int p = q + 1; p < POSITIONS; p++) begin
-        for (int h = 0; h < HISTORIES / 4; h++) begin
-          accept_table[p][h] = accept_table[p][4*h + int'(outcome)];
-          reverse_table[p][h] = reverse_table[p][4*h + int'(outcome)];
-        end
-      end
-    end
-
-    for (int p = 0; p < POSITIONS; p++) begin
-      logic deciding;
-      deciding = held_effective[p];
-      room_rejected[p] = deciding && !held[p].conflict && !accepted[p];
-      reversal_refused[p] = deciding && held[p].reversal_request && !reversal_admitted[p];
-      conflict_rejected[p] = deciding && held[p].conflict && !held[p].reversal_request;
+      held_conflict[p] = held[p].conflict;
+      held_reversal_request[p] = held[p].reversal_request;
+      held_target_upper[p] = held[p].target_upper;
     end
   end
+
+  veto_decide #(
+    .POSITIONS (POSITIONS),
+    .HISTORIES (HISTORIES)
+  ) decide_queues (
+    .effective         (held_effective),
+    .conflict          (held_conflict),
+    .reversal_request  (held_reversal_request),
+    .target_upper      (held_target_upper),
+    .add_fit           (held_add_fit),
+    .lower_reserve_fit (held_lower_reserve_fit),
+    .upper_reserve_fit (held_upper_reserve_fit),
+    .accepted          (accepted),
+    .room_rejected     (room_rejected),
+    .conflict_rejected (conflict_rejected),
+    .reversal_admitted (reversal_admitted),
+    .reversal_refused  (reversal_refused)
+  );
+
+  veto_decide #(
+    .POSITIONS (POSITIONS),
+    .HISTORIES (HISTORIES)
+  ) decide_flags (
+    .effective         (held_effective),
+    .conflict          (held_conflict),
+    .reversal_request  (held_reversal_request),
+    .target_upper      (held_target_upper),
+    .add_fit           (held_add_fit),
+    .lower_reserve_fit (held_lower_reserve_fit),
+    .upper_reserve_fit (held_upper_reserve_fit),
+    .accepted          (flag_accepted),
+    .room_rejected     (flag_room_rejected),
+    .conflict_rejected (flag_conflict_rejected),
+    .reversal_admitted (flag_reversal_admitted),
+    .reversal_refused  (flag_reversal_refused)
+  );
 
   // V2: REVERSAL START
   logic       reversal_any;
@@ -1153,19 +1169,25 @@ module veto_unit
 
   // FLAG ACTIONS
   // Every flag write comes from the group masks, the undo masks, the entry of the batch or the reversal
-  // target.
+  // target, and every outcome from the flags' own copy of the decision chain. A batch admits at most one
+  // reversal, so T's entry is found for each position and the admitted one selects it.
   logic [BANKS-1:0]     own_trust;
   logic [BANKS-1:0]     own_mark_dirty;
   logic [BANKS-1:0]     own_freeze;
   logic [BANKS-1:0][1:0] group_accept;    // dirty set, frozen cleared
   logic [BANKS-1:0][1:0] group_count;     // count + 1 where trusted
-  logic [BANKS-1:0]     target_here;
+  logic [BANKS-1:0][ENTRIES-1:0] target_mask;
   logic [BANKS-1:0]     bank_touched;
   logic [ENTRIES-1:0]   own_select;
-  logic [ENTRIES-1:0]   target_select;
+  logic [POSITIONS-1:0][ENTRIES-1:0] position_target_select;
 
   assign own_select = entry_mask(4'b0001, {21'd0, held_entry});
-  assign target_select = entry_mask(4'b0001, {21'd0, target_entry});
+
+  always_comb begin
+    for (int p = 0; p < POSITIONS; p++) begin
+      position_target_select[p] = entry_mask(4'b0001, {21'd0, held[p].target_entry});
+    end
+  end
 
   always_comb begin
     own_trust = '0;
@@ -1173,30 +1195,33 @@ module veto_unit
     own_freeze = '0;
     group_accept = '0;
     group_count = '0;
+    target_mask = '0;
     for (int b = 0; b < BANKS; b++) begin
       int position;
       position = int'(bank_offset(3'(b), held_batch_bank));
       for (int p = 0; p < POSITIONS; p++) begin
         logic counted;
-        counted = conflict_rejected[p] || reversal_admitted[p];
+        logic target_bank_here;
+        counted = flag_conflict_rejected[p] || flag_reversal_admitted[p];
         if (position == p + 1) begin
-          own_trust[b] = accepted[p] && held[p].veto_enable;
-          own_mark_dirty[b] = accepted[p] && held[p].has_flips;
-          own_freeze[b] = conflict_rejected[p] || reversal_refused[p];
+          own_trust[b] = flag_accepted[p] && held[p].veto_enable;
+          own_mark_dirty[b] = flag_accepted[p] && held[p].has_flips;
+          own_freeze[b] = flag_conflict_rejected[p] || flag_reversal_refused[p];
         end
         if (position != 0 && position == p + 2) begin
-          group_accept[b][0] = accepted[p];
+          group_accept[b][0] = flag_accepted[p];
           group_count[b][0] = counted && held[p].group_anchor[1];
         end
         if (position != 0 && position == p) begin
-          group_accept[b][1] = accepted[p];
+          group_accept[b][1] = flag_accepted[p];
           group_count[b][1] = counted && held[p].group_anchor[0];
         end
         if (position == 0 && p == POSITIONS - 1) begin
-          group_accept[b][1] = accepted[p];
+          group_accept[b][1] = flag_accepted[p];
         end
+        target_bank_here = (held[p].target_upper ? held_upper_bank[p] : held_lower_bank[p]) == 3'(b);
+        target_mask[b] = target_mask[b] | (position_target_select[p] & {ENTRIES{flag_reversal_admitted[p] && target_bank_here}});
       end
-      target_here[b] = reversal_any && target_bank == 3'(b);
       bank_touched[b] = rst || bank_cleared[b] || read_here[b] || held_strobe || undo_stage;
     end
   end
@@ -1221,7 +1246,7 @@ module veto_unit
 
     assign accept_hit = (write_first_mask[b] & {ENTRIES{group_accept[b][0]}}) | (write_second_mask[b] & {ENTRIES{group_accept[b][1]}}) | undo_mask[b];
     assign count_hit = (write_first_mask[b] & {ENTRIES{group_count[b][0]}}) | (write_second_mask[b] & {ENTRIES{group_count[b][1]}});
-    assign target_hit = target_select & {ENTRIES{target_here[b]}};
+    assign target_hit = target_mask[b];
     assign own_hit = own_select & {ENTRIES{held_strobe}};
 
     clock_gate gate (
