@@ -156,7 +156,8 @@ the script derived for the RTL in force, and the script only reports the utiliza
 For the frozen RTL that was a die of 339.660 x 169.830 um. The timing changes listed in the
 specification (section "RTL freeze") added about 13% of cell area, and the outline derived for
 their RTL (commit 7f0ce0e) is a die of 356.940 x 178.470 um with a core of 352.512 x 171.990 um at
-(2.160, 3.240), at 52.07%.
+(2.160, 3.240), at 52.07%. The veto's schedule copies and second decision chain (commit d0f025a)
+keep that die with a core of 352.512 x 174.150 um at (2.160, 2.160), at 51.92%.
 
 Macros
 ------

@@ -711,3 +711,15 @@ core area                                    60,628.5 um2
 utilization at the start of placement        52.07% (DR-11 count)
 ===========================================  ==============================
 
+The veto's schedule copies and its second decision chain (commit d0f025a) added 304 um2 of cells
+(about 1% of cell area) and 433 flops. The outline script then keeps the die and derives a taller core:
+
+===========================================  ==============================
+item                                         value
+===========================================  ==============================
+die                                          356.940 x 178.470 um
+core                                         352.512 x 174.150 um at (2.160, 2.160)
+core area                                    61,390.0 um2
+utilization at the start of placement        51.92% (DR-11 count)
+===========================================  ==============================
+
