@@ -32,19 +32,23 @@ R21    buffer trees, placement     338e803  place repair  -420    -1,609 ns    .
 R21    trees, timing-driven GP     338e803  place repair  -404    -1,513 ns    .       .         .      25,952
 R21    buffer trees, global route  338e803  global route  -563    -3,398 ns    -10.0   0         .      .
 R22    queue heads (branch)        7f2b517  place repair  -498    -2,113 ns    .       .         .      .
+R23    flow as committed           4352132  place repair  -404    -1,513 ns    .       .         .      25,952
+R24    schedule copies in veto     9233202  place resize  -953    -3,933 ns    .       .         .      26,232
+R24    second decision chain       d0f025a  place resize  -944    -3,508 ns    .       .         .      26,255
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
-R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R21 ran the flow of 338e803 on
-the RTL of 7f0ce0e from R19's global placement, and its area is R19's. R19's row is
-its last trial, and its area is the outline script's count at the floorplan. R17 started
-from R15's detailed placement (RTL of 6577931) with the flow of af4d50a, and R18 from R17's result.
-R18's figures are its whole sign-off run's (setup at SS, hold at FF, judged DRC markers, final
-standard-cell area); at global routing it had -1,369 ps and -12,862 ns, and the detailed router ended
-with no violation. Area is
-standard-cell area without the macros' own 5,504 um2 of Liberty area (their placed outlines take 5,618 um2). At floorplan and later the area is the outline script's,
-with synthesis buffers removed and every flop counted as SDFHx1. R15's figures are the sign-off run's
-(setup at SS, hold at FF, routed parasitics), its DRC count is the detailed router's, and its area
-is the final standard-cell area without fill.
+R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R24's rows
+are before the placement repair, after the resizer stage, on the outline of 7f0ce0e. R21 ran the
+flow of 338e803 on the RTL of 7f0ce0e from R19's global placement, and its area is R19's. R19's row
+is its last trial, and its area is the outline script's count at the floorplan. R17 started from
+R15's detailed placement (RTL of 6577931) with the flow of af4d50a, and R18 from R17's result. R18's
+figures are its whole sign-off run's (setup at SS, hold at FF, judged DRC markers, final
+standard-cell area); at global routing it had -1,369 ps and -12,862 ns, and the detailed router
+ended with no violation. Area is standard-cell area without the macros' own 5,504 um2 of Liberty
+area (their placed outlines take 5,618 um2). At floorplan and later the area is the outline
+script's, with synthesis buffers removed and every flop counted as SDFHx1. R15's figures are the
+sign-off run's (setup at SS, hold at FF, routed parasitics), its DRC count is the detailed router's,
+and its area is the final standard-cell area without fill.
 
 Records:
 
@@ -75,3 +79,7 @@ Records:
   the clock tree and global routing, and the trials that were not kept.
 * ``r22_queue_heads_and_flag_writes.rst``: R22, the queue heads and the delayed flag writes, each on a
   branch of its own, with their synthesis and placement figures and mutant draws; neither is on main.
+* ``r23_committed_flow_new_machine.rst``: R23, the committed flow from synthesis through the placement
+  repair on a new machine, its paths and the placement picture.
+* ``r24_schedule_copies_and_decision_copies.rst``: R24, the veto's schedule copies and its second
+  decision chain, at synthesis and before the placement repair, and the checks on that RTL.
