@@ -254,8 +254,10 @@ Mutant check
 30 mutants drawn over the whole design (86.7 %, bar 85 %) and 19 of the 20 in control logic (95 %,
 bar 70 %) in 1030 s on four jobs, so the check passes. Two more mutants were proved equivalent and
 one was set aside and redrawn. The run on commit 0041e26 gave 24 of 30 and 19 of 20, and the runs on
-commits 6061048, f7eec49 and c7d194d gave 26 of 30 and 19 of 20. Each draw follows the RTL text, so
-it moves as the RTL changes. The patterns added for the survivors of earlier draws catch these
+commits 6061048, f7eec49 and c7d194d gave 26 of 30 and 19 of 20. The draw of CI on a clean clone of
+583b79a (the RTL of d0f025a, with the veto's schedule copies and second decision chain) caught 27 of
+30 and 19 of 20, and each of its four survivors is in the table below. Each draw follows the RTL
+text, so it moves as the RTL changes. The patterns added for the survivors of earlier draws catch these
 mutants, each checked on its own:
 
 * reset_core, scan-mode reset: the pin path of ``reset_sync`` in scan mode.
@@ -493,8 +495,8 @@ for every entry of all three macros, fails workload, controls, queue_fill, heavy
 marks_anchors. dr5_reversal_word passes on it, because its new part matches no stored entry.
 
 ``signoff run --only lock,design,bench`` with these cases passed every run on the RTL of commit
-7f2b517, with 10.6 s of simulation for the twelve (1.4 s for dr5_reversal_word), and on main's RTL
-(bench 48 s).
+7f2b517, with 10.6 s of simulation for the twelve (1.4 s for dr5_reversal_word), and on the RTL of
+7f0ce0e (bench 48 s).
 
 Some arrivals still meet no read in any run, so mutants of their compares would survive too. In
 macro 0 these are pushes 8, 10 and 11 of position 3, the undo pushes at slot s + 3, and an undo of

@@ -18,31 +18,33 @@ in the east third), light grey buffers.
 
 The design is **not signed off**. The RTL was frozen at 6577931. Since then it has had one change for
 the rtl check and a set of timing changes that the pins do not see (doc/spec.rst, "RTL freeze"), so
-the RTL of main is that of 7f0ce0e. The reference model, the testbench and the RTL are complete at
+the RTL of main is that of d0f025a. The reference model, the testbench and the RTL are complete at
 full size, and the bench passes every run. The frozen RTL went through the whole flow to a GDS twice.
 The second pass (run R18) routed to no violation, and its whole `signoff` run passed 24 checks, among
 them routing, LVS, the comparison with the RTL, equivalence, crossings and the gate-level runs. The
-RTL of 7f0ce0e has been placed (run R19) but not yet routed. Setup timing, slew, size and one DRC
-rule of the power grid are open, as the table and signoff/pending give.
+RTL of 7f0ce0e has been placed (runs R19 to R23) but not routed, and the RTL of main has been
+placed up to the placement repair (runs R24 and R25). Setup timing, slew, size and one DRC rule of
+the power grid are open, as the table and signoff/pending give. The placement of run R23 is in
+doc/img/placement_r23.png, with the colours of the picture above.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | signoff on 868cb25 (RTL of 7f0ce0e) |
-| throughput | 64 bits per cycle | 64.000 (workload run) | signoff on 868cb25 (RTL of 7f0ce0e) |
-| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of 7f0ce0e; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | signoff on 868cb25; whole run R18, abe771e |
-| mutants caught | 85% of 30, 70% of 20 | 86.7%, 95% | signoff on 868cb25 (RTL of 7f0ce0e) |
-| coverage | 90% lines and branches | 98.7%, 97.5% | signoff on 868cb25 (RTL of 7f0ce0e) |
+| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of 583b79a (RTL of d0f025a) |
+| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of 583b79a (RTL of d0f025a) |
+| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of d0f025a; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of 583b79a; whole run R18, abe771e |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of 583b79a (RTL of d0f025a) |
+| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of 583b79a (RTL of d0f025a) |
 | equivalence, crossings, structure | pass | pass | whole run R18, abe771e |
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -404 ps after the placement repair with buffer trees (-420 without timing-driven global placement, -621 without the trees, R19; -1,169 for the RTL of 6577931, R17) | R21, flow of 338e803 on the RTL of 7f0ce0e |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 7f0ce0e: -404 ps after the placement repair with buffer trees (-420 without timing-driven global placement, R21; -621 without the trees, R19; -1,169 for the RTL of 6577931, R17). RTL of d0f025a: -944 ps before the repair, against -1,009 for 7f0ce0e, on 7f0ce0e's outline (R24) | R23, flow of 4352132 on the RTL of 7f0ce0e; R24, d0f025a |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
 | routing, DRC, LVS | clean | routing and LVS pass; 61 DRC markers of M8.L.1 | whole run R18, abe771e |
-| utilization at placement | 52 +/- 0.5% | 52.07% (RTL of 7f0ce0e); 52.06% for the routed design of R15 and R18 | outline script, R19; own check, R15 |
-| outline | 2:1, long side east-west | 356.94 x 178.47 um (RTL of 7f0ce0e); 339.66 x 169.83 um for R15 and R18 | R19, in flow/config.mk |
+| utilization at placement | 52 +/- 0.5% | 51.92% (RTL of d0f025a); 52.07% for the RTL of 7f0ce0e; 52.06% for the routed design of R15 and R18 | outline script, R25 and R19; own check, R15 |
+| outline | 2:1, long side east-west | 356.94 x 178.47 um (RTL of 7f0ce0e and d0f025a, with cores of their own); 339.66 x 169.83 um for R15 and R18 | R19 and R25, in flow/config.mk |
 | SLVT share | at most 32% of cells | 14.61% | own Vt check, R18 |
 | clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
@@ -80,11 +82,14 @@ What is open is listed with its figure in signoff/pending. The largest items:
   R19). Buffer trees by location on every net of more than 24 loads, in place of the resizer's
   chains, take it to -404 ps and -1,513 ns with the flow as committed (-420 ps without timing-driven
   global placement), and to -563 ps at global routing, against -822 ps
-  without them (runs R20 and R21). The core reset no longer limits there: its path from the
+  without them (runs R20 and R21; R23 repeated -404 ps on a new machine). The core reset no longer limits there: its path from the
   synchronizer has +190 ps, and from the pin +234 ps once the asynchronous inputs' budgets count
-  from the pin (2c26f60). The worst paths are now the veto's fits and flag writes, the hard-bit
-  queues and the state queue counts, all within 75 ps of each other. The new RTL is not yet through
-  detailed routing and sign-off.
+  from the pin (2c26f60). After the repair the veto's fits and flag writes, the hard-bit queues and
+  the state queue counts stand within 35 ps of each other (R23). The veto's own copies of the
+  schedule and a second copy of its decision chain (d0f025a) take the placement before the repair
+  from -1,009 to -944 ps and TNS from -4,172 to -3,508 ns (R24). Its worst endpoints are then the
+  reversal's check columns, the hard-bit macro address, the ingress build word and the state queue
+  counts. The RTL of main is not yet through the clock tree, routing and sign-off.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
   routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
   the bound of asynchronous inputs, before the buffer trees and the budget from the pin), and 61
