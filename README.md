@@ -49,7 +49,7 @@ doc/img/placement_r23.png, with the colours of the picture above.
 | clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
-| CI | green, aim 20 minutes | green in 51 minutes, with placement runs sharing the machine | clean clone of 7215bbb |
+| CI | green, aim 20 minutes | green in 64 minutes, with two placement runs sharing the machine (51 on 7215bbb) | clean clone of 583b79a |
 
 What is closed:
 
@@ -98,7 +98,7 @@ What is open is listed with its figure in signoff/pending. The largest items:
   plan fixes (two column buffers of 8,448 flops, 3,840 veto flags, eight queues).
 * The clock trunk keeps the default width on M5 to M7 with double spacing, because the kit's width
   rules there forbid double width (run R14), and 1.5% of its wire lies on M2 to M4.
-* CI takes about 50 minutes, over the 20-minute aim, most of it synthesis.
+* CI takes 50 to 65 minutes, over the 20-minute aim, most of it synthesis and global placement.
 
 ## Running
 
