@@ -75,6 +75,12 @@ their logic; we have not measured how much of that is the spread of placement be
 The repair of 9233202's placement was stopped after its first row (-947.9 ps after detailed
 placement) to give the machine to R25. The repair of d0f025a's is recorded below when it ends.
 
+R25 placed main at 583b79a, the same RTL on its own outline (51.92%), with eight threads, from the
+synthesis of d0f025a (the same netlist). Before the repair it stands at -946 ps and -3,378 ns, the
+worst endpoint in the hard-bit macro address (the reversal's check columns follow at -889 ps). Its
+repair had not ended when these records were written, and neither had that of d0f025a on the old
+outline.
+
 Checks on the new RTL
 ---------------------
 

@@ -38,7 +38,7 @@ doc/img/placement_r23.png, with the colours of the picture above.
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 7f0ce0e: -404 ps after the placement repair with buffer trees (-420 without timing-driven global placement, R21; -621 without the trees, R19; -1,169 for the RTL of 6577931, R17). RTL of d0f025a: -944 ps before the repair, against -1,009 for 7f0ce0e, on 7f0ce0e's outline (R24) | R23, flow of 4352132 on the RTL of 7f0ce0e; R24, d0f025a |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 7f0ce0e: -404 ps after the placement repair with buffer trees (-420 without timing-driven global placement, R21; -621 without the trees, R19; -1,169 for the RTL of 6577931, R17). RTL of d0f025a: -946 ps before the repair on its own outline (R25), -944 on 7f0ce0e's (R24), against -1,009 for 7f0ce0e; not yet measured after the repair | R23, flow of 4352132 on the RTL of 7f0ce0e; R24, d0f025a; R25, 583b79a |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
@@ -87,7 +87,8 @@ What is open is listed with its figure in signoff/pending. The largest items:
   from the pin (2c26f60). After the repair the veto's fits and flag writes, the hard-bit queues and
   the state queue counts stand within 35 ps of each other (R23). The veto's own copies of the
   schedule and a second copy of its decision chain (d0f025a) take the placement before the repair
-  from -1,009 to -944 ps and TNS from -4,172 to -3,508 ns (R24). Its worst endpoints are then the
+  from -1,009 to -944 ps and TNS from -4,172 to -3,508 ns (R24), and on its own outline it has
+  -946 ps and -3,378 ns (R25). Its worst endpoints are then the
   reversal's check columns, the hard-bit macro address, the ingress build word and the state queue
   counts. The RTL of main is not yet through the clock tree, routing and sign-off.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
