@@ -660,7 +660,6 @@ module veto_unit
   // V1 TO V2 REGISTERS
   decision_t [POSITIONS-1:0] held;
   logic [6:0]                held_entry;
-  logic [2:0]                held_batch_bank;
   logic [POSITIONS-1:0][3:0] held_own_set;
   logic [POSITIONS-1:0][2:0] held_own_bank;
   logic [POSITIONS-1:0][2:0] held_lower_bank;
@@ -674,19 +673,26 @@ module veto_unit
   logic [POSITIONS-1:0][HISTORIES-1:0] held_add_fit;
   logic [POSITIONS-1:0][HISTORIES-1:0] held_lower_reserve_fit;
   logic [POSITIONS-1:0][HISTORIES-1:0] held_upper_reserve_fit;
+  logic [BANKS-1:0][2:0]     held_bank_position;  // position of each bank's set in the held batch
+  logic [BANKS-1:0][ENTRIES-1:0] held_first_mask;  // the V1 group masks, written at V2
+  logic [BANKS-1:0][ENTRIES-1:0] held_second_mask;
 
-  // The bank index and the reversal's bank fields below are reset, because the push enables of every
-  // queue decode them, and a netlist run from unknown flops would otherwise carry X into the queues.
+  // The banks' positions and the reversal's bank fields below are reset, because the push enables of
+  // every queue decode them, and a netlist run from unknown flops would otherwise carry X into the
+  // queues. The positions are the V1 copies registered with the batch, so that the bank index is not
+  // decoded again at V2.
   always_ff @(posedge clk) begin
     if (rst) begin
       held_strobe <= 1'b0;
       held_effective <= '0;
-      held_batch_bank <= 3'd0;
+      for (int b = 0; b < BANKS; b++) begin
+        held_bank_position[b] <= bank_offset(3'(b), 3'd0);
+      end
     end else begin
       held_strobe <= batch_strobe;
       held_effective <= effective;
       if (batch_strobe) begin
-        held_batch_bank <= batch_bank;
+        held_bank_position <= bank_position;
       end
     end
   end
@@ -705,6 +711,8 @@ module veto_unit
       held_add_fit <= add_fit;
       held_lower_reserve_fit <= lower_reserve_fit;
       held_upper_reserve_fit <= upper_reserve_fit;
+      held_first_mask <= first_mask;
+      held_second_mask <= second_mask;
       for (int p = 0; p < POSITIONS; p++) begin
         held[p].stale <= stale[p];
         held[p].conflict <= conflict[p];
@@ -852,7 +860,6 @@ module veto_unit
   // T's word is read with priority at u + 1, and the undo is pushed at u + 2.
   logic       read_stage;
   logic       undo_stage;
-  logic       undo_written;      // u + 3, when the queues write the undo's entries
   logic [6:0] reversal_entry;
   logic [3:0] reversal_set;
   logic [2:0] reversal_bank;
@@ -869,11 +876,9 @@ module veto_unit
     if (rst) begin
       read_stage <= 1'b0;
       undo_stage <= 1'b0;
-      undo_written <= 1'b0;
     end else begin
       read_stage <= reversal_any;
       undo_stage <= read_stage;
-      undo_written <= undo_stage;
     end
   end
 
@@ -960,32 +965,77 @@ module veto_unit
   end
 
   // PUSH DATA
-  // The queues take the data of a push in the cycle after it. A decision's data are registered at V2,
-  // so that they leave the veto from flops, and the undo's come from the register of T's word.
+  // The queues take the data of a push in the cycle after it, from flops. A decision's data are
+  // registered at V2. The undo's data are registered at u + 2 as far as they come from the reversal's
+  // registers, and T's positions, which arrive too late for that, join at u + 3 through OR gates
+  // enabled by flags of their own destinations, so that no select drives every push's data.
   logic [BANKS-1:0][8:0][6:0]          decided_state_entry;
   logic [BANKS-1:0][2:0][41:0]         decided_state_group;
   logic [MACROS-1:0][15:0][7:0]        decided_correction_data;
   logic [POSITIONS-1:0][12:0]          decided_correction_group;
   logic [BANKS-1:0][8:0][6:0]          undone_state_entry;
   logic [BANKS-1:0][2:0][41:0]         undone_state_group;
-  logic [MACROS-1:0][15:0][7:0]        undone_correction_data;
   logic [POSITIONS-1:0][12:0]          undone_correction_group;
-  logic [BANKS-1:0][8:0][6:0]          decided_state_entry_held;
-  logic [BANKS-1:0][2:0][41:0]         decided_state_group_held;
-  logic [MACROS-1:0][15:0][7:0]        decided_correction_data_held;
-  logic [POSITIONS-1:0][12:0]          decided_correction_group_held;
+  logic [BANKS-1:0][8:0][6:0]          push_state_entry;
+  logic [BANKS-1:0][2:0][41:0]         push_state_group;
+  logic [MACROS-1:0][15:0][7:0]        push_correction_data;
+  logic [POSITIONS-1:0][12:0]          push_correction_group;
+  logic                                undo_load;
+  logic [BANKS-1:0]                    written_crossing;   // u + 3 in a crossing bank of T
+  logic [BANKS-1:0]                    written_own;        // u + 3 in T's bank
+  logic                                written_correction; // u + 3
+
+  assign undo_load = undo_stage && !rst;
 
   always_ff @(posedge clk) begin
-    decided_state_entry_held <= decided_state_entry;
-    decided_state_group_held <= decided_state_group;
-    decided_correction_data_held <= decided_correction_data;
-    decided_correction_group_held <= decided_correction_group;
+    if (undo_load) begin
+      push_state_entry <= undone_state_entry;
+      push_state_group <= undone_state_group;
+      push_correction_data <= '0;
+      push_correction_group <= undone_correction_group;
+    end else begin
+      push_state_entry <= decided_state_entry;
+      push_state_group <= decided_state_group;
+      push_correction_data <= decided_correction_data;
+      push_correction_group <= decided_correction_group;
+    end
   end
 
-  assign state_push_entry = undo_written ? undone_state_entry : decided_state_entry_held;
-  assign state_group_data = undo_written ? undone_state_group : decided_state_group_held;
-  assign correction_push_data = undo_written ? undone_correction_data : decided_correction_data_held;
-  assign correction_group_data = undo_written ? undone_correction_group : decided_correction_group_held;
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      written_crossing[b] <= undo_load && (reversal_lower_bank == 3'(b) || reversal_upper_bank == 3'(b));
+      written_own[b] <= undo_load && reversal_bank == 3'(b);
+    end
+    written_correction <= undo_load;
+  end
+
+  always_comb begin
+    state_push_entry = push_state_entry;
+    state_group_data = push_state_group;
+    correction_push_data = push_correction_data;
+    correction_group_data = push_correction_group;
+    for (int b = 0; b < BANKS; b++) begin
+      state_push_entry[b][0] = push_state_entry[b][0] | (written_position[0][6:0] & {7{written_crossing[b]}});
+      state_push_entry[b][4] = push_state_entry[b][4] | (written_position[1][6:0] & {7{written_crossing[b]}});
+      state_push_entry[b][5] = push_state_entry[b][5] | (written_position[2][6:0] & {7{written_crossing[b]}});
+      state_push_entry[b][6] = push_state_entry[b][6] | (written_position[3][6:0] & {7{written_crossing[b]}});
+      state_group_data[b][1][20:4] = push_state_group[b][1][20:4] | (written_delta & {17{written_own[b]}});
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      for (int k = 0; k < 4; k++) begin
+        correction_push_data[m][4*k] = push_correction_data[m][4*k] | (written_position[k] & {8{written_correction}});
+      end
+    end
+  end
+
+  // The undo's data at u + 3 take the reversal's registers as they were at u + 2, so no reversal may
+  // start in the undo's cycle. The batch of that cycle is stale, because it follows the reversal.
+  always_ff @(posedge clk) begin
+    if (!rst) begin
+      assert (!(undo_stage && reversal_any))
+        else $error("veto: reversal started in the cycle of an undo");
+    end
+  end
 
   // PUSHES
   // A state queue takes per bank the crossings of the earlier position, the own update and the
@@ -1001,14 +1051,13 @@ module veto_unit
     state_group_enable = '0;
     correction_push_valid = '0;
     decided_correction_data = '0;
-    undone_correction_data = '0;
     decided_correction_group = '0;
     undone_correction_group = '0;
     correction_group_enable = '0;
 
     for (int b = 0; b < BANKS; b++) begin
       int position;
-      position = int'(bank_offset(3'(b), held_batch_bank));
+      position = int'(held_bank_position[b]);
       for (int p = 0; p < POSITIONS; p++) begin
         logic first_group;
         logic second_group;
@@ -1093,9 +1142,11 @@ module veto_unit
       end
     end
 
-    if (undo_written) begin
+    // The undo's parts that come from the reversal's registers, at u + 2. T's positions and their
+    // delta join at u + 3 (PUSH DATA). The reversal's registers do not change between u + 1 and u + 4.
+    if (undo_stage) begin
       undone_state_entry[reversal_bank][4] = reversal_entry;
-      undone_state_group[reversal_bank][1] = {20'd0, 1'b1, written_delta, reversal_set};
+      undone_state_group[reversal_bank][1] = {20'd0, 1'b1, 17'd0, reversal_set};
       for (int half = 0; half < 2; half++) begin
         logic [2:0]  bank;
         logic [41:0] crossing;
@@ -1103,42 +1154,26 @@ module veto_unit
         crossing = half == 1 ? {20'd0, 1'b0, 1'b1, reversal_upper_delta, reversal_set + 4'd1}
                              : {20'd0, 1'b0, 1'b1, reversal_lower_delta, reversal_set - 4'd1};
         undone_state_group[bank] = {3{crossing}};
-        undone_state_entry[bank][0] = written_position[0][6:0];
-        undone_state_entry[bank][4] = written_position[1][6:0];
-        undone_state_entry[bank][5] = written_position[2][6:0];
-        undone_state_entry[bank][6] = written_position[3][6:0];
       end
       for (int k = 0; k < 4; k++) begin
         undone_correction_group[k] = {reversal_lower_slot, reversal_own_slot, reversal_entry};
-        for (int m = 0; m < MACROS; m++) begin
-          undone_correction_data[m][4*k] = written_position[k];
-        end
       end
     end
   end
 
   // GROUP SLOTS
-  logic [BANKS-1:0][ENTRIES-1:0]        write_first_mask;
-  logic [BANKS-1:0][ENTRIES-1:0]        write_second_mask;
-  logic [POSITIONS-1:0][FLIPS-1:0]      write_flip_valid;
-  logic [POSITIONS-1:0][FLIPS-1:0]      write_flip_upper;
-  logic [POSITIONS-1:0][FLIPS-1:0][6:0] write_flip_entry;
-  logic [BANKS-1:0][2:0]                held_bank_position;
+  // The V1 read and the V2 write take the same masks: the batch's flips with its bank positions. The
+  // write takes them from registers loaded with the batch, so that no mask decoder follows the held
+  // flips and the bank index at V2.
+  logic [BANKS-1:0][ENTRIES-1:0] write_first_mask;
+  logic [BANKS-1:0][ENTRIES-1:0] write_second_mask;
 
   always_comb begin
-    for (int p = 0; p < POSITIONS; p++) begin
-      for (int k = 0; k < FLIPS; k++) begin
-        write_flip_valid[p][k] = held[p].flip_flags[k];
-        write_flip_entry[p][k] = held[p].flip_position[k][6:0];
-        write_flip_upper[p][k] = held[p].flip_position[k][7];
-      end
-    end
-    for (int b = 0; b < BANKS; b++) begin
-      held_bank_position[b] = bank_offset(3'(b), held_batch_bank);
-    end
     {second_mask, first_mask} = group_masks(bank_position, flip_flags, flip_upper, flip_entry);
-    {write_second_mask, write_first_mask} = group_masks(held_bank_position, write_flip_valid, write_flip_upper, write_flip_entry);
   end
+
+  assign write_first_mask = held_first_mask;
+  assign write_second_mask = held_second_mask;
 
   // UNDO MASKS
   // The undo at u + 2 has decoders of its own, so that T's word, which arrives late, stays out of the
@@ -1198,7 +1233,7 @@ module veto_unit
     target_mask = '0;
     for (int b = 0; b < BANKS; b++) begin
       int position;
-      position = int'(bank_offset(3'(b), held_batch_bank));
+      position = int'(held_bank_position[b]);
       for (int p = 0; p < POSITIONS; p++) begin
         logic counted;
         logic target_bank_here;
