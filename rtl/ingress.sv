@@ -11,15 +11,15 @@ module ingress
   output logic          running,
   output logic [7:0]    cycle,
   output logic [15:0]   block,
-  output logic          running_next,
-  output logic [7:0]    cycle_next,
-  output logic [15:0]   block_next,
+  output logic          running_step,        // next state of running, cycle and block before the reset
+  output logic [7:0]    cycle_step,
+  output logic [15:0]   block_step,
   output logic          sync_error,
   output logic          build_start,
   output logic [15:0]   build_set,
-  output logic          build_start_next,    // next state of build_start, build_set and build_bank
-  output logic [15:0]   build_set_next,
-  output logic [2:0]    build_bank_next,
+  output logic          build_start_step,    // next state of build_start, build_set and build_bank before the reset
+  output logic [15:0]   build_set_step,
+  output logic [2:0]    build_bank_step,
   output logic          build_write,
   output logic [2:0]    build_bank,
   output logic [6:0]    build_entry,
@@ -123,31 +123,35 @@ module ingress
 
   assign accept = start_in & ~running;
 
-  // The next state leaves the unit too, so that the top registers its strobes from it.
+  // The next state leaves the unit too, so that the top registers its strobes from it. It leaves
+  // before the reset, which every register that copies it applies itself, so that the reset's tree
+  // ends at those registers and does not lead the paths across the die.
   always_comb begin
-    running_next = running;
-    cycle_next = cycle;
-    block_next = block;
-    if (rst) begin
-      running_next = 1'b0;
-      cycle_next = 8'd0;
-      block_next = 16'd0;
-    end else if (accept) begin
-      running_next = 1'b1;
-      cycle_next = 8'd2;
-      block_next = 16'd1;
+    running_step = running;
+    cycle_step = cycle;
+    block_step = block;
+    if (accept) begin
+      running_step = 1'b1;
+      cycle_step = 8'd2;
+      block_step = 16'd1;
     end else if (running) begin
-      cycle_next = cycle + 8'd1;
+      cycle_step = cycle + 8'd1;
       if (cycle == 8'd255) begin
-        block_next = block + 16'd1;
+        block_step = block + 16'd1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    running <= running_next;
-    cycle <= cycle_next;
-    block <= block_next;
+    if (rst) begin
+      running <= 1'b0;
+      cycle <= 8'd0;
+      block <= 16'd0;
+    end else begin
+      running <= running_step;
+      cycle <= cycle_step;
+      block <= block_step;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -548,22 +552,24 @@ module ingress
   end
 
   // BUILDER OUTPUTS
-  // The next state of the start, set and bank is an output as well, for the copies that the veto keeps.
+  // The next state of the start, set and bank is an output as well, for the copies that the veto keeps,
+  // before the reset like the stream count's.
   always_comb begin
-    build_start_next = 1'b0;
-    build_set_next = 16'd0;
-    build_bank_next = 3'd0;
-    if (!rst) begin
-      build_start_next = beat_valid & (beat_index == 8'd1);
-      build_set_next = build_start_next ? beat_block : build_set;
-      build_bank_next = build_start_next ? beat_bank : build_bank;
-    end
+    build_start_step = beat_valid & (beat_index == 8'd1);
+    build_set_step = build_start_step ? beat_block : build_set;
+    build_bank_step = build_start_step ? beat_bank : build_bank;
   end
 
   always_ff @(posedge clk) begin
-    build_start <= build_start_next;
-    build_set <= build_set_next;
-    build_bank <= build_bank_next;
+    if (rst) begin
+      build_start <= 1'b0;
+      build_set <= 16'd0;
+      build_bank <= 3'd0;
+    end else begin
+      build_start <= build_start_step;
+      build_set <= build_set_step;
+      build_bank <= build_bank_step;
+    end
     if (rst) begin
       build_write <= 1'b0;
     end else begin

@@ -51,15 +51,15 @@ module lilyturf_fec (
   logic         running;
   logic [7:0]   cycle;
   logic [15:0]  block;
-  logic         running_next;
-  logic [7:0]   cycle_next;
-  logic [15:0]  block_next;
+  logic         running_step;
+  logic [7:0]   cycle_step;
+  logic [15:0]  block_step;
   logic         sync_error;
   logic         build_start;
   logic [15:0]  build_set;
-  logic         build_start_next;
-  logic [15:0]  build_set_next;
-  logic [2:0]   build_bank_next;
+  logic         build_start_step;
+  logic [15:0]  build_set_step;
+  logic [2:0]   build_bank_step;
   logic         build_write;
   logic [2:0]   build_bank;
   logic [6:0]   build_entry;
@@ -85,15 +85,15 @@ module lilyturf_fec (
     .running            (running),
     .cycle              (cycle),
     .block              (block),
-    .running_next       (running_next),
-    .cycle_next         (cycle_next),
-    .block_next         (block_next),
+    .running_step       (running_step),
+    .cycle_step         (cycle_step),
+    .block_step         (block_step),
     .sync_error         (sync_error),
     .build_start        (build_start),
     .build_set          (build_set),
-    .build_start_next   (build_start_next),
-    .build_set_next     (build_set_next),
-    .build_bank_next    (build_bank_next),
+    .build_start_step   (build_start_step),
+    .build_set_step     (build_set_step),
+    .build_bank_step    (build_bank_step),
     .build_write        (build_write),
     .build_bank         (build_bank),
     .build_entry        (build_entry),
@@ -113,7 +113,9 @@ module lilyturf_fec (
   // SCHEDULE
   // The decode period leads the ingress period by eight cycles, so it turns over at cycle 248. Every
   // strobe and index here is registered from the stream count's next state, so that its paths across
-  // the die start at a flop and not behind the count's decoders.
+  // the die start at a flop and not behind the count's decoders. The next state comes before the reset
+  // (the *_step signals), and each register here and in the veto takes the reset itself, with the value
+  // that the count's reset state gives, so that the reset tree ends at the registers.
   logic        odd_cycle;
   logic        update_slot;      // odd cycle of a running stream: queue drains and veto reads
   logic [2:0]  block_bank;       // block mod 5
@@ -127,68 +129,86 @@ module lilyturf_fec (
   logic [15:0] decode_block;
   logic [7:0]  build_limit;      // entries below it of the set being built are in the bank
 
-  logic        turn_next;
-  logic [7:0]  decode_cycle_next;
-  logic [2:0]  block_bank_next;
-  logic [2:0]  block_slot_next;
-  logic        update_slot_next;
-  logic        engine_read_next;
-  logic [6:0]  read_entry_next;
-  logic [6:0]  batch_entry_next;
-  logic [2:0]  decode_bank_next;
+  logic        turn_step;
+  logic [7:0]  decode_cycle_step;
+  logic [2:0]  block_bank_step;
+  logic [2:0]  block_slot_step;
+  logic        update_slot_step;
+  logic        engine_read_step;
+  logic [6:0]  read_entry_step;
+  logic [6:0]  batch_entry_step;
+  logic [2:0]  decode_bank_step;
 
-  assign turn_next = cycle_next >= 8'd248;
-  assign decode_cycle_next = cycle_next + 8'd8;
-  assign update_slot_next = running_next && cycle_next[0];
-  assign engine_read_next = running_next && !cycle_next[0];
-  assign read_entry_next = decode_cycle_next[7:1];
-  assign batch_entry_next = cycle_next[7:1];
-  assign decode_bank_next = (turn_next && block_bank_next == 3'd4) ? 3'd0 : block_bank_next + 3'(turn_next);
+  assign turn_step = cycle_step >= 8'd248;
+  assign decode_cycle_step = cycle_step + 8'd8;
+  assign update_slot_step = running_step && cycle_step[0];
+  assign engine_read_step = running_step && !cycle_step[0];
+  assign read_entry_step = decode_cycle_step[7:1];
+  assign batch_entry_step = cycle_step[7:1];
+  assign decode_bank_step = (turn_step && block_bank_step == 3'd4) ? 3'd0 : block_bank_step + 3'(turn_step);
 
   always_comb begin
-    block_bank_next = block_bank;
-    block_slot_next = block_slot;
-    if (rst || !running) begin
-      block_bank_next = 3'd1;
-      block_slot_next = 3'd1;
+    block_bank_step = block_bank;
+    block_slot_step = block_slot;
+    if (!running) begin
+      block_bank_step = 3'd1;
+      block_slot_step = 3'd1;
     end else if (cycle == 8'd255) begin
-      block_bank_next = (block_bank == 3'd4) ? 3'd0 : block_bank + 3'd1;
-      block_slot_next = (block_slot == 3'd5) ? 3'd0 : block_slot + 3'd1;
+      block_bank_step = (block_bank == 3'd4) ? 3'd0 : block_bank + 3'd1;
+      block_slot_step = (block_slot == 3'd5) ? 3'd0 : block_slot + 3'd1;
     end
   end
 
   always_ff @(posedge clk) begin
-    block_bank <= block_bank_next;
-    block_slot <= block_slot_next;
-    odd_cycle <= cycle_next[0];
-    update_slot <= update_slot_next;
-    read_entry <= read_entry_next;
-    batch_entry <= batch_entry_next;
-    engine_read <= engine_read_next;
-    decode_start <= running_next && cycle_next == 8'd248;
-    decode_block <= block_next + 16'd1;
-    decode_set <= block_next[3:0] + 4'(turn_next);
-    decode_bank <= decode_bank_next;
-    build_limit <= (cycle_next - 8'd3) >> 1;
+    if (rst) begin
+      // The count's reset state: not running, cycle 0, block 0, so banks and slots at 1.
+      block_bank <= 3'd1;
+      block_slot <= 3'd1;
+      odd_cycle <= 1'b0;
+      update_slot <= 1'b0;
+      read_entry <= 7'd4;
+      batch_entry <= 7'd0;
+      engine_read <= 1'b0;
+      decode_start <= 1'b0;
+      decode_block <= 16'd1;
+      decode_set <= 4'd0;
+      decode_bank <= 3'd1;
+      build_limit <= 8'd126;
+    end else begin
+      block_bank <= block_bank_step;
+      block_slot <= block_slot_step;
+      odd_cycle <= cycle_step[0];
+      update_slot <= update_slot_step;
+      read_entry <= read_entry_step;
+      batch_entry <= batch_entry_step;
+      engine_read <= engine_read_step;
+      decode_start <= running_step && cycle_step == 8'd248;
+      decode_block <= block_step + 16'd1;
+      decode_set <= block_step[3:0] + 4'(turn_step);
+      decode_bank <= decode_bank_step;
+      build_limit <= (cycle_step - 8'd3) >> 1;
+    end
   end
 
   // BANK VALID FLAGS
   // K(1) never becomes valid, because the block below it was sent before the reset and never received.
   logic [BANKS-1:0] bank_valid;
-  logic [BANKS-1:0] bank_valid_next;
+  logic [BANKS-1:0] bank_valid_step;
   logic             first_set_started;
 
   always_comb begin
-    bank_valid_next = bank_valid;
-    if (rst) begin
-      bank_valid_next = '0;
-    end else if (build_start) begin
-      bank_valid_next[build_bank] = first_set_started;
+    bank_valid_step = bank_valid;
+    if (build_start) begin
+      bank_valid_step[build_bank] = first_set_started;
     end
   end
 
   always_ff @(posedge clk) begin
-    bank_valid <= bank_valid_next;
+    if (rst) begin
+      bank_valid <= '0;
+    end else begin
+      bank_valid <= bank_valid_step;
+    end
     if (rst) begin
       first_set_started <= 1'b0;
     end else if (build_start) begin
@@ -323,18 +343,18 @@ module lilyturf_fec (
     .clk                      (clk),
     .rst                      (rst),
     .scan_en                  (scan_en),
-    .batch_strobe_next        (update_slot_next),
-    .batch_bank_next          (block_bank_next),
-    .batch_set_next           (block_next[3:0]),
-    .batch_slot_next          (block_slot_next),
-    .batch_entry_next         (batch_entry_next),
-    .build_set_next           (build_set_next[3:0]),
-    .bank_valid_next          (bank_valid_next),
-    .build_start_next         (build_start_next),
-    .build_bank_next          (build_bank_next),
-    .engine_read_next         (engine_read_next),
-    .engine_entry_next        (read_entry_next),
-    .engine_idle_bank_next    (decode_bank_next),
+    .batch_strobe_step        (update_slot_step),
+    .batch_bank_step          (block_bank_step),
+    .batch_set_step           (block_step[3:0]),
+    .batch_slot_step          (block_slot_step),
+    .batch_entry_step         (batch_entry_step),
+    .build_set_step           (build_set_step[3:0]),
+    .bank_valid_step          (bank_valid_step),
+    .build_start_step         (build_start_step),
+    .build_bank_step          (build_bank_step),
+    .engine_read_step         (engine_read_step),
+    .engine_entry_step        (read_entry_step),
+    .engine_idle_bank_step    (decode_bank_step),
     .read_threshold           (threshold),
     .decision_valid           (decision_valid),
     .decision_flip_valid      (decision_flip_valid),

@@ -6,19 +6,20 @@ module veto_unit
   input  logic                        rst,
   input  logic                        scan_en,
 
-  // Schedule, each as the next state of its register: the veto registers its own copies
-  input  logic                        batch_strobe_next,   // V1 cycle of a batch
-  input  logic [2:0]                  batch_bank_next,     // P mod 5 for the batch read in period P
-  input  logic [3:0]                  batch_set_next,      // P mod 16
-  input  logic [2:0]                  batch_slot_next,     // P mod 6
-  input  logic [6:0]                  batch_entry_next,
-  input  logic [3:0]                  build_set_next,      // N mod 16
-  input  logic [4:0]                  bank_valid_next,
-  input  logic                        build_start_next,
-  input  logic [2:0]                  build_bank_next,
-  input  logic                        engine_read_next,
-  input  logic [6:0]                  engine_entry_next,
-  input  logic [2:0]                  engine_idle_bank_next, // the bank no engine reads
+  // Schedule, each as the next state of its register before the reset: the veto registers its own
+  // copies and applies the reset to them
+  input  logic                        batch_strobe_step,   // V1 cycle of a batch
+  input  logic [2:0]                  batch_bank_step,     // P mod 5 for the batch read in period P
+  input  logic [3:0]                  batch_set_step,      // P mod 16
+  input  logic [2:0]                  batch_slot_step,     // P mod 6
+  input  logic [6:0]                  batch_entry_step,
+  input  logic [3:0]                  build_set_step,      // N mod 16
+  input  logic [4:0]                  bank_valid_step,
+  input  logic                        build_start_step,
+  input  logic [2:0]                  build_bank_step,
+  input  logic                        engine_read_step,
+  input  logic [6:0]                  engine_entry_step,
+  input  logic [2:0]                  engine_idle_bank_step, // the bank no engine reads
   input  logic [2:0]                  read_threshold,      // control in force at the read, in R + 1
 
   // Decisions of positions 1 to 4, in V1
@@ -203,23 +204,142 @@ module veto_unit
   // registers its own copies beside its logic. Everything V1 derives from them alone (banks, slots,
   // liveness, the batch entry decoded, the upper flips' macro and the batch's check columns) is found
   // from the next state and registered with them. Every copy loads in every cycle, so it equals the
-  // value derived from the top's registers in every cycle.
+  // value derived from the top's registers in every cycle. The next state comes before the reset, so
+  // the copies take the reset themselves: in reset they load what the same derivation gives for the
+  // count's reset state, found once as a constant.
+  typedef struct packed {
+    logic                      batch_strobe;
+    logic [2:0]                batch_bank;
+    logic [3:0]                batch_set;
+    logic [6:0]                batch_entry;
+    logic [3:0]                build_set;
+    logic [4:0]                bank_valid;
+    logic [POSITIONS-1:0][3:0] own_set;
+    logic [POSITIONS-1:0][2:0] own_bank;
+    logic [POSITIONS-1:0][2:0] lower_bank;
+    logic [POSITIONS-1:0][2:0] upper_bank;
+    logic [POSITIONS-1:0][2:0] lower_slot;
+    logic [POSITIONS-1:0][2:0] own_slot;
+    logic [POSITIONS-1:0][2:0] lower_slot_part;
+    logic [POSITIONS-1:0][2:0] upper_macro_select;
+    logic [POSITIONS-1:0]      lower_live;
+    logic [POSITIONS-1:0]      upper_live;
+    logic [POSITIONS-1:0]      upper_flags;
+    logic [POSITIONS-1:0]      upper_anchor;
+    logic [BANKS-1:0]          bank_cleared;
+    logic [BANKS-1:0][2:0]     bank_position;
+    logic [BANKS-1:0][1:0]     group_anchor;
+    logic [4:0][BANKS-1:0]     offset_bank;
+    logic [ENTRIES-1:0]        batch_select;
+    logic [ENTRIES-1:0]        read_select;
+    logic [BANKS-1:0]          read_here;
+    logic [15:0]               batch_lower_delta;
+    logic [15:0]               batch_upper_delta;
+  } schedule_t;
+
+  function automatic schedule_t schedule_copies(
+    input logic       batch_strobe_next,
+    input logic [2:0] batch_bank_next,
+    input logic [3:0] batch_set_next,
+    input logic [2:0] batch_slot_next,
+    input logic [6:0] batch_entry_next,
+    input logic [3:0] build_set_next,
+    input logic [4:0] bank_valid_next,
+    input logic       build_start_next,
+    input logic [2:0] build_bank_next,
+    input logic       engine_read_next,
+    input logic [6:0] engine_entry_next,
+    input logic [2:0] engine_idle_bank_next
+  );
+    schedule_t c;
+    c.batch_strobe = batch_strobe_next;
+    c.batch_bank = batch_bank_next;
+    c.batch_set = batch_set_next;
+    c.batch_entry = batch_entry_next;
+    c.build_set = build_set_next;
+    c.bank_valid = bank_valid_next;
+    for (int b = 0; b < BANKS; b++) begin
+      c.bank_cleared[b] = build_start_next && build_bank_next == 3'(b);
+      c.bank_position[b] = bank_offset(3'(b), batch_bank_next);
+      c.read_here[b] = engine_read_next && engine_idle_bank_next != 3'(b);
+    end
+    for (int o = 0; o < 5; o++) begin
+      c.offset_bank[o] = BANKS'(1) << bank_step(batch_bank_next, o);
+    end
+    for (int p = 0; p < POSITIONS; p++) begin
+      c.own_set[p] = batch_set_next + 4'(p) - 4'd4;
+      c.own_bank[p] = bank_step(batch_bank_next, p + 1);
+      c.lower_bank[p] = bank_step(batch_bank_next, p);
+      c.upper_bank[p] = bank_step(batch_bank_next, p + 2);
+      c.lower_slot[p] = slot_step(batch_slot_next, p + 1);
+      c.own_slot[p] = slot_step(batch_slot_next, p + 2);
+      c.lower_slot_part[p] = slot_residue(slot_step(batch_slot_next, p + 1));
+      c.upper_macro_select[p] = macro_select(slot_step(batch_slot_next, p + 2), batch_entry_next);
+    end
+    c.batch_select = entry_mask(4'b0001, {21'd0, batch_entry_next});
+    c.read_select = entry_mask(4'b0001, {21'd0, engine_entry_next});
+    c.batch_lower_delta = 16'(check_column({1'b1, batch_entry_next}));
+    c.batch_upper_delta = 16'(check_column({1'b0, batch_entry_next}));
+
+    // Liveness by window position: the lower crossings of position 1 lie in P - 5, which has left
+    // the window, and the upper crossings of position 4 lie in P, which the builder makes and which
+    // holds no anchor. Its flags change only once the builder has started it.
+    for (int p = 0; p < POSITIONS; p++) begin
+      c.lower_live[p] = p != 0 && bank_valid_next[bank_step(batch_bank_next, p)];
+      if (p == POSITIONS - 1) begin
+        c.upper_live[p] = 1'b1;
+        c.upper_flags[p] = build_set_next == batch_set_next;
+        c.upper_anchor[p] = 1'b0;
+      end else begin
+        c.upper_live[p] = bank_valid_next[bank_step(batch_bank_next, p + 2)];
+        c.upper_flags[p] = bank_valid_next[bank_step(batch_bank_next, p + 2)];
+        c.upper_anchor[p] = bank_valid_next[bank_step(batch_bank_next, p + 2)];
+      end
+    end
+    for (int b = 0; b < BANKS; b++) begin
+      logic [2:0] position;
+      logic [1:0] anchor;
+      position = bank_offset(3'(b), batch_bank_next);
+      anchor = '0;
+      for (int p = 0; p < POSITIONS; p++) begin
+        if (position == 3'(p + 2)) begin
+          anchor[0] = c.upper_anchor[p];
+        end
+        if (position == 3'(p)) begin
+          anchor[1] = p == 0 ? 1'b0 : c.lower_live[p];
+        end
+      end
+      if (position == 3'd0) begin
+        anchor = '0;
+      end
+      c.group_anchor[b] = anchor;
+    end
+    return c;
+  endfunction
+
+  // The count's reset state: not running, cycle 0, block 0, bank and slot 1, no valid bank; the engines'
+  // read entry is then 4 and their idle bank 1.
+  localparam schedule_t SCHEDULE_RESET = schedule_copies(1'b0, 3'd1, 4'd0, 3'd1, 7'd0, 4'd0, 5'd0, 1'b0, 3'd0,
+                                                         1'b0, 7'd4, 3'd1);
+
+  schedule_t schedule;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      schedule <= SCHEDULE_RESET;
+    end else begin
+      schedule <= schedule_copies(batch_strobe_step, batch_bank_step, batch_set_step, batch_slot_step,
+                                  batch_entry_step, build_set_step, bank_valid_step, build_start_step,
+                                  build_bank_step, engine_read_step, engine_entry_step, engine_idle_bank_step);
+    end
+  end
+
   logic                      batch_strobe;
   logic [2:0]                batch_bank;
   logic [3:0]                batch_set;
   logic [6:0]                batch_entry;
   logic [3:0]                build_set;
   logic [4:0]                bank_valid;
-
-  always_ff @(posedge clk) begin
-    batch_strobe <= batch_strobe_next;
-    batch_bank <= batch_bank_next;
-    batch_set <= batch_set_next;
-    batch_entry <= batch_entry_next;
-    build_set <= build_set_next;
-    bank_valid <= bank_valid_next;
-  end
-
   logic [POSITIONS-1:0][3:0] own_set;
   logic [POSITIONS-1:0][2:0] own_bank;
   logic [POSITIONS-1:0][2:0] lower_bank;
@@ -242,70 +362,33 @@ module veto_unit
   logic [15:0]               batch_lower_delta; // h(128 + j) below its parity bit
   logic [15:0]               batch_upper_delta; // h(j) below its parity bit
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      bank_cleared[b] <= build_start_next && build_bank_next == 3'(b);
-      bank_position[b] <= bank_offset(3'(b), batch_bank_next);
-      read_here[b] <= engine_read_next && engine_idle_bank_next != 3'(b);
-    end
-    for (int o = 0; o < 5; o++) begin
-      offset_bank[o] <= BANKS'(1) << bank_step(batch_bank_next, o);
-    end
-    for (int p = 0; p < POSITIONS; p++) begin
-      own_set[p] <= batch_set_next + 4'(p) - 4'd4;
-      own_bank[p] <= bank_step(batch_bank_next, p + 1);
-      lower_bank[p] <= bank_step(batch_bank_next, p);
-      upper_bank[p] <= bank_step(batch_bank_next, p + 2);
-      lower_slot[p] <= slot_step(batch_slot_next, p + 1);
-      own_slot[p] <= slot_step(batch_slot_next, p + 2);
-      lower_slot_part[p] <= slot_residue(slot_step(batch_slot_next, p + 1));
-      upper_macro_select[p] <= macro_select(slot_step(batch_slot_next, p + 2), batch_entry_next);
-    end
-    batch_select <= entry_mask(4'b0001, {21'd0, batch_entry_next});
-    read_select <= entry_mask(4'b0001, {21'd0, engine_entry_next});
-    batch_lower_delta <= 16'(check_column({1'b1, batch_entry_next}));
-    batch_upper_delta <= 16'(check_column({1'b0, batch_entry_next}));
-  end
-
-  // Liveness by window position: the lower crossings of position 1 lie in P - 5, which has left
-  // the window, and the upper crossings of position 4 lie in P, which the builder makes and which
-  // holds no anchor. Its flags change only once the builder has started it.
-  always_ff @(posedge clk) begin
-    logic [POSITIONS-1:0] next_lower_live;
-    logic [POSITIONS-1:0] next_upper_anchor;
-    for (int p = 0; p < POSITIONS; p++) begin
-      next_lower_live[p] = p != 0 && bank_valid_next[bank_step(batch_bank_next, p)];
-      if (p == POSITIONS - 1) begin
-        upper_live[p] <= 1'b1;
-        upper_flags[p] <= build_set_next == batch_set_next;
-        next_upper_anchor[p] = 1'b0;
-      end else begin
-        upper_live[p] <= bank_valid_next[bank_step(batch_bank_next, p + 2)];
-        upper_flags[p] <= bank_valid_next[bank_step(batch_bank_next, p + 2)];
-        next_upper_anchor[p] = bank_valid_next[bank_step(batch_bank_next, p + 2)];
-      end
-    end
-    lower_live <= next_lower_live;
-    upper_anchor <= next_upper_anchor;
-    for (int b = 0; b < BANKS; b++) begin
-      logic [2:0] position;
-      logic [1:0] anchor;
-      position = bank_offset(3'(b), batch_bank_next);
-      anchor = '0;
-      for (int p = 0; p < POSITIONS; p++) begin
-        if (position == 3'(p + 2)) begin
-          anchor[0] = next_upper_anchor[p];
-        end
-        if (position == 3'(p)) begin
-          anchor[1] = p == 0 ? 1'b0 : next_lower_live[p];
-        end
-      end
-      if (position == 3'd0) begin
-        anchor = '0;
-      end
-      group_anchor[b] <= anchor;
-    end
-  end
+  assign batch_strobe = schedule.batch_strobe;
+  assign batch_bank = schedule.batch_bank;
+  assign batch_set = schedule.batch_set;
+  assign batch_entry = schedule.batch_entry;
+  assign build_set = schedule.build_set;
+  assign bank_valid = schedule.bank_valid;
+  assign own_set = schedule.own_set;
+  assign own_bank = schedule.own_bank;
+  assign lower_bank = schedule.lower_bank;
+  assign upper_bank = schedule.upper_bank;
+  assign lower_slot = schedule.lower_slot;
+  assign own_slot = schedule.own_slot;
+  assign lower_slot_part = schedule.lower_slot_part;
+  assign upper_macro_select = schedule.upper_macro_select;
+  assign lower_live = schedule.lower_live;
+  assign upper_live = schedule.upper_live;
+  assign upper_flags = schedule.upper_flags;
+  assign upper_anchor = schedule.upper_anchor;
+  assign bank_cleared = schedule.bank_cleared;
+  assign bank_position = schedule.bank_position;
+  assign group_anchor = schedule.group_anchor;
+  assign offset_bank = schedule.offset_bank;
+  assign batch_select = schedule.batch_select;
+  assign read_select = schedule.read_select;
+  assign read_here = schedule.read_here;
+  assign batch_lower_delta = schedule.batch_lower_delta;
+  assign batch_upper_delta = schedule.batch_upper_delta;
 
   // V1: FLIPS
   logic [POSITIONS-1:0][FLIPS-1:0]       flip_valid;
