@@ -262,7 +262,11 @@ mutants, each checked on its own:
 
 * reset_core, scan-mode reset: the pin path of ``reset_sync`` in scan mode.
 * marks_anchors: the ``THRESH`` compare and the count increment of single flag entries, and bits,
-  write conditions and the builder read of single column-mark registers.
+  write conditions and the builder read of single column-mark registers. Two anchors at the
+  threshold's edge were added for the draw on fbef9e6, whose threshold is a copy per flag bank: entry
+  91 of K(6) (bank 1) with two proposers at ``THRESH`` 2, and entry 56 of K(14) (bank 4) with four
+  at ``THRESH`` 5. That draw left bit 0 of the threshold inverted in the compares of those two entries,
+  and each is caught by marks_anchors, checked on its own in a copy of the RTL.
 * queue_fill, second burst: the occupancy compare of one queue place, the room sum of one position,
   the cleared flag of one queue place, and the own-field merge of a reversal read in bank 0.
 * dr5_reversal_word, head of the queue: the own-field merge of a reversal read in bank 1, and bit 3
