@@ -157,7 +157,9 @@ For the frozen RTL that was a die of 339.660 x 169.830 um. The timing changes li
 specification (section "RTL freeze") added about 13% of cell area, and the outline derived for
 their RTL (commit 7f0ce0e) is a die of 356.940 x 178.470 um with a core of 352.512 x 171.990 um at
 (2.160, 3.240), at 52.07%. The veto's schedule copies and second decision chain (commit d0f025a)
-keep that die with a core of 352.512 x 174.150 um at (2.160, 2.160), at 51.92%.
+keep that die with a core of 352.512 x 174.150 um at (2.160, 2.160), at 51.92%. The registers of
+commits c0144ee and 41b6d8e (run R27) bring a die of 359.640 x 179.820 um with a core of 352.512 x
+175.500 um at (3.564, 2.160), at 52.05%.
 
 Macros
 ------

@@ -550,8 +550,8 @@ port                                   dir    function
 clk, rst, scan_en                      in
 rx_data[64], rx_mark[64], rx_start     in     straight from the pins
 running, cycle[8], block[16]           out    stream count
-running_next, cycle_next[8],           out    the stream count's next state, from which the top
-block_next[16]                                registers its schedule strobes
+running_step, cycle_step[8],           out    the stream count's next state before the reset, from
+block_step[16]                                which the top registers its schedule strobes
 sync_error                             out    one-cycle pulse per misaligned ``rx_start``
 build_start                            out    in T_n + 3: clear the flags of ``build_bank``, set it valid
 build_set[16]                          out    N, the builder's set
@@ -697,6 +697,23 @@ Changes since the freeze, each with its reason:
 * The ingress pending register loads in every cycle from the buffer of the beat, because only that
   buffer's update can wait and its value is used only in the cycle after a wait. This takes the wait
   compare out of its enable (at synthesis of 4352132, -254 ps on that register).
+* At V2 the flag writes and the push enables take each bank's position in the held batch, and the
+  group masks, from registers loaded with the batch: copies of the V1 positions and of the V1 masks,
+  which are the same values. After the placement repair of the RTL of d0f025a (R24), 2,540 of the
+  5,542 endpoints more than 100 ps short had their worst path from the held bank index, through its
+  decoders and 600 ps of buffer trees (count flags -427 ps, state queue counts -413 ps).
+* The push data leave the veto from flops. A decision's data and the undo's parts that come from the
+  reversal's registers are registered in the cycle before the queues take them; T's positions and
+  their delta, which arrive too late for that, join at u + 3 through OR gates enabled by a flag of
+  each destination bank and of the correction queues. After the repair of R24, the one flop that
+  selected the undo's data for every push began the worst paths into the hard-bit macro address
+  (-443 ps), the ingress build word (-422 ps) and 384 endpoints in all.
+* The stream count, the builder's start, set and bank, and the bank flags leave as their next state
+  before the reset, and every register that copies them, in the top and in the veto, applies the
+  reset itself; the veto's copies are one register loaded from a function, and in reset with what
+  that function gives for the count's reset state. After the repair of R24, 403 endpoints more than
+  100 ps short had their worst path from the reset, whose 400 ps buffer tree led into the count's
+  next state (the batch's check columns -426 ps).
 
 None of these changes what the pins show, so the model, the cases and the rest of this
 specification are unchanged by them. They added about 13% of cell area, and the outline grew with
@@ -721,5 +738,18 @@ die                                          356.940 x 178.470 um
 core                                         352.512 x 174.150 um at (2.160, 2.160)
 core area                                    61,390.0 um2
 utilization at the start of placement        51.92% (DR-11 count)
+===========================================  ==============================
+
+The V2 registers, the push data from flops and the reset at the schedule copies (commits c0144ee
+and 41b6d8e) added 250 um2 of cells (about 0.8%) and 1,303 flops, and the outline script derives a
+larger die (run R27):
+
+===========================================  ==============================
+item                                         value
+===========================================  ==============================
+die                                          359.640 x 179.820 um
+core                                         352.512 x 175.500 um at (3.564, 2.160)
+core area                                    61,865.9 um2
+utilization at the start of placement        52.05% (DR-11 count)
 ===========================================  ==============================
 

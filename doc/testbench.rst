@@ -256,7 +256,10 @@ bar 70 %) in 1030 s on four jobs, so the check passes. Two more mutants were pro
 one was set aside and redrawn. The run on commit 0041e26 gave 24 of 30 and 19 of 20, and the runs on
 commits 6061048, f7eec49 and c7d194d gave 26 of 30 and 19 of 20. The draw of CI on a clean clone of
 583b79a (the RTL of d0f025a, with the veto's schedule copies and second decision chain) caught 27 of
-30 and 19 of 20, and each of its four survivors is in the table below. Each draw follows the RTL
+30 and 19 of 20, and so did the draw of CI on a clean clone of 0d3f6c3 (the RTL of 41b6d8e, with
+the V2 registers and the reset at the schedule copies); each of their four survivors is in the table
+below. The draw on the branch commit fbef9e6 caught 25 of 30 before the two anchors below were added
+to marks_anchors, and 27 of 30 and 19 of 20 after. Each draw follows the RTL
 text, so it moves as the RTL changes. The patterns added for the survivors of earlier draws catch these
 mutants, each checked on its own:
 

@@ -73,13 +73,20 @@ was. The ingress build word and the state queue counts come out 30 to 120 ps wor
 their logic; we have not measured how much of that is the spread of placement between netlists.
 
 The repair of 9233202's placement was stopped after its first row (-947.9 ps after detailed
-placement) to give the machine to R25. The repair of d0f025a's is recorded below when it ends.
+placement) to give the machine to R25. The repair of d0f025a's placement ended at -442.84 ps and
+-1,675.0 ns with 6,280 endpoints short (from -946.5 ps and 8,473), after resizing 4,753 cells, most of
+them to SLVT, and inserting 311 buffers; it stopped on the hard-bit macro address. That is 39 ps worse
+than R23's repair of 7f0ce0e (-403.66 ps), although this RTL started 65 ps better. The endpoints it
+left short are the subject of R26.
 
 R25 placed main at 583b79a, the same RTL on its own outline (51.92%), with eight threads, from the
 synthesis of d0f025a (the same netlist). Before the repair it stands at -946 ps and -3,378 ns, the
 worst endpoint in the hard-bit macro address (the reversal's check columns follow at -889 ps). Its
-repair had not ended when these records were written, and neither had that of d0f025a on the old
-outline.
+repair was stopped with the machine, and its detailed placement and repair were run again later from
+its saved resized placement, with four threads. After the repair it stands at -392.73 ps and
+-1,474.4 ns with 6,140 endpoints short: the repair made its 3,000 moves (5,907 cells resized, 4,871 of
+them to SLVT, 508 buffers inserted) and ended on the hard-bit macro address. That is the figure of
+main's RTL, 11 ps better than R23's for 7f0ce0e.
 
 Checks on the new RTL
 ---------------------

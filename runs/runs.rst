@@ -35,12 +35,18 @@ R22    queue heads (branch)        7f2b517  place repair  -498    -2,113 ns    .
 R23    flow as committed           4352132  place repair  -404    -1,513 ns    .       .         .      25,952
 R24    schedule copies in veto     9233202  place resize  -953    -3,933 ns    .       .         .      26,232
 R24    second decision chain       d0f025a  place resize  -944    -3,508 ns    .       .         .      26,255
+R24    second decision chain       d0f025a  place repair  -443    -1,675 ns    .       .         .      26,255
 R25    main, own outline           583b79a  place resize  -946    -3,378 ns    .       .         .      26,255
+R25    main, own outline           583b79a  place repair  -393    -1,474 ns    .       .         .      26,255
+R26    V2 registers (branch)       c0144ee  synthesis     .       .            .       .         .      26,804
+R27    reset at the copies         41b6d8e  place resize  -919    -2,872 ns    .       .         .      26,583
+R27    reset at the copies         41b6d8e  place repair  -356    -1,243 ns    .       .         .      26,583
+R28    landing, thresholds         fbef9e6  place resize  -972    -3,103 ns    .       .         .      26,937
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R24's rows
-are before the placement repair, after the resizer stage, on the outline of 7f0ce0e, and R25's
-on its own outline. R21 ran the
+are on the outline of 7f0ce0e, and R25's on its own outline; the place resize rows are before the
+placement repair. R21 ran the
 flow of 338e803 on the RTL of 7f0ce0e from R19's global placement, and its area is R19's. R19's row
 is its last trial, and its area is the outline script's count at the floorplan. R17 started from
 R15's detailed placement (RTL of 6577931) with the flow of af4d50a, and R18 from R17's result. R18's
@@ -85,3 +91,6 @@ Records:
   repair on a new machine, its paths and the placement picture.
 * ``r24_schedule_copies_and_decision_copies.rst``: R24, the veto's schedule copies and its second
   decision chain, at synthesis and before the placement repair, and the checks on that RTL.
+* ``r26_registers_after_the_repair.rst``: R26 to R28, the endpoints that the placement repair of
+  main's RTL leaves, grouped by startpoint, and the register changes made against them, through
+  synthesis, placement and the repair.

@@ -18,38 +18,39 @@ in the east third), light grey buffers.
 
 The design is **not signed off**. The RTL was frozen at 6577931. Since then it has had one change for
 the rtl check and a set of timing changes that the pins do not see (doc/spec.rst, "RTL freeze"), so
-the RTL of main is that of d0f025a. The reference model, the testbench and the RTL are complete at
+the RTL of main is that of 41b6d8e. The reference model, the testbench and the RTL are complete at
 full size, and the bench passes every run. The frozen RTL went through the whole flow to a GDS twice.
 The second pass (run R18) routed to no violation, and its whole `signoff` run passed 24 checks, among
 them routing, LVS, the comparison with the RTL, equivalence, crossings and the gate-level runs. The
 RTL of 7f0ce0e has been placed (runs R19 to R23) but not routed, and the RTL of main has been
-placed up to the placement repair (runs R24 and R25). Setup timing, slew, size and one DRC rule of
-the power grid are open, as the table and signoff/pending give. The placement of run R23 is in
-doc/img/placement_r23.png, with the colours of the picture above.
+placed up to the placement repair (run R27). Setup timing, slew, size and one DRC rule of
+the power grid are open, as the table and signoff/pending give. The placement of run R27 (the RTL of
+main after the placement repair) is in doc/img/placement_r27.png, with the colours of the picture
+above, and that of R23 in doc/img/placement_r23.png.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of 583b79a (RTL of d0f025a) |
-| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of 583b79a (RTL of d0f025a) |
-| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of d0f025a; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of 583b79a; whole run R18, abe771e |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of 583b79a (RTL of d0f025a) |
-| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of 583b79a (RTL of d0f025a) |
+| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of 0d3f6c3 (RTL of 41b6d8e) |
+| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of 0d3f6c3 (RTL of 41b6d8e) |
+| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of 41b6d8e; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of 0d3f6c3; whole run R18, abe771e |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of 0d3f6c3 (RTL of 41b6d8e) |
+| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of 0d3f6c3 (RTL of 41b6d8e) |
 | equivalence, crossings, structure | pass | pass | whole run R18, abe771e |
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 7f0ce0e: -404 ps after the placement repair with buffer trees (-420 without timing-driven global placement, R21; -621 without the trees, R19; -1,169 for the RTL of 6577931, R17). RTL of d0f025a: -946 ps before the repair on its own outline (R25), -944 on 7f0ce0e's (R24), against -1,009 for 7f0ce0e; not yet measured after the repair | R23, flow of 4352132 on the RTL of 7f0ce0e; R24, d0f025a; R25, 583b79a |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 41b6d8e: -356 ps and -1,243 ns after the placement repair (-919 ps before it). RTL of d0f025a: -393 ps (R25; -443 on 7f0ce0e's outline, R24). RTL of 7f0ce0e: -404 ps (R23; -420 without timing-driven global placement, R21; -621 without the buffer trees, R19; -1,169 for the RTL of 6577931, R17) | R27, 0d3f6c3's flow and RTL; R25, 583b79a; R23, 4352132 |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
 | routing, DRC, LVS | clean | routing and LVS pass; 61 DRC markers of M8.L.1 | whole run R18, abe771e |
-| utilization at placement | 52 +/- 0.5% | 51.92% (RTL of d0f025a); 52.07% for the RTL of 7f0ce0e; 52.06% for the routed design of R15 and R18 | outline script, R25 and R19; own check, R15 |
-| outline | 2:1, long side east-west | 356.94 x 178.47 um (RTL of 7f0ce0e and d0f025a, with cores of their own); 339.66 x 169.83 um for R15 and R18 | R19 and R25, in flow/config.mk |
+| utilization at placement | 52 +/- 0.5% | 52.05% (RTL of 41b6d8e); 51.92% for d0f025a; 52.07% for 7f0ce0e; 52.06% for the routed design of R15 and R18 | outline script, R27, R25 and R19; own check, R15 |
+| outline | 2:1, long side east-west | 359.64 x 179.82 um (RTL of 41b6d8e); 356.94 x 178.47 um for 7f0ce0e and d0f025a; 339.66 x 169.83 um for R15 and R18 | R27, in flow/config.mk; R19 and R25 |
 | SLVT share | at most 32% of cells | 14.61% | own Vt check, R18 |
 | clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
-| CI | green, aim 20 minutes | green in 64 minutes, with two placement runs sharing the machine (51 on 7215bbb) | clean clone of 583b79a |
+| CI | green, aim 20 minutes | green in 69 minutes, with two placement runs and a second CI run sharing the machine (64 on 583b79a, 51 on 7215bbb) | clean clone of 0d3f6c3 |
 
 What is closed:
 
@@ -87,10 +88,18 @@ What is open is listed with its figure in signoff/pending. The largest items:
   from the pin (2c26f60). After the repair the veto's fits and flag writes, the hard-bit queues and
   the state queue counts stand within 35 ps of each other (R23). The veto's own copies of the
   schedule and a second copy of its decision chain (d0f025a) take the placement before the repair
-  from -1,009 to -944 ps and TNS from -4,172 to -3,508 ns (R24), and on its own outline it has
-  -946 ps and -3,378 ns (R25). Its worst endpoints are then the
-  reversal's check columns, the hard-bit macro address, the ingress build word and the state queue
-  counts. The RTL of main is not yet through the clock tree, routing and sign-off.
+  from -1,009 to -944 ps and TNS from -4,172 to -3,508 ns (R24), and to -393 ps and -1,474 ns
+  after the repair on its own outline (R25). The endpoints that repair left were grouped by the
+  startpoint of their worst paths (runs/r26_registers_after_the_repair.rst): the held bank index,
+  the undo's data select, the reset as the schedule's data and the threshold flop each started
+  whole groups. The V2 registers, the push data from flops and the reset at the schedule copies
+  (41b6d8e) take the placement to -919 ps and -2,872 ns before the repair and to -356 ps and
+  -1,243 ns after it (R27). Its worst endpoints are then the state queues' push placement into the
+  ingress build word, the hard-bit macro address and the reversal's check columns. Further changes
+  on a branch (thrcopy: per-position check columns, threshold copies, the correction queues' push
+  placement in the push's cycle) move the groups they were made for by 190 to 310 ps but end worse
+  before the repair (-972 ps, R28). The RTL of main is not yet through the clock tree, routing and
+  sign-off.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
   routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
   the bound of asynchronous inputs, before the buffer trees and the budget from the pin), and 61
@@ -99,7 +108,7 @@ What is open is listed with its figure in signoff/pending. The largest items:
   plan fixes (two column buffers of 8,448 flops, 3,840 veto flags, eight queues).
 * The clock trunk keeps the default width on M5 to M7 with double spacing, because the kit's width
   rules there forbid double width (run R14), and 1.5% of its wire lies on M2 to M4.
-* CI takes 50 to 65 minutes, over the 20-minute aim, most of it synthesis and global placement.
+* CI takes 50 to 75 minutes, over the 20-minute aim, most of it synthesis and global placement.
 
 ## Running
 
@@ -111,8 +120,9 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model self-tes
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. It
-passed in 45 minutes on a clean clone of f8f13e0, most of it synthesis and global placement, over
-the 20-minute aim. Later commits change documents, run records and pictures only.
+passed in 69 minutes on a clean clone of 0d3f6c3 with other runs sharing the machine (45 on
+f8f13e0 alone), most of it synthesis and global placement, over the 20-minute aim. Later commits
+change documents, run records and pictures only.
 
 | target | what it does |
 |---|---|
