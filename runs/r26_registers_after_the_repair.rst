@@ -111,3 +111,36 @@ move elsewhere:
   group mask registers (875 against 88) and 705 are the correction queues' new candidate registers,
   whose inputs, the push valids from the veto, arrive later than the push's own cycle leaves room
   for. We have not measured how much of the first two is the spread of placement between netlists.
+
+After the repair
+----------------
+
+R27's repair made its 3,000 moves (4,998 cells resized, 4,001 of them to SLVT, 664 buffers
+inserted) and ended at -356.34 ps and -1,242.6 ns with 5,874 endpoints short, against -392.73 ps and
+-1,474.4 ns for main's RTL before it (R25). That RTL (41b6d8e) is now main's, with its outline in
+the flow configuration. Its placement is in doc/img/placement_r27.png. The groups after the repair
+(summary report on the repaired database, placement parasitics), in ps:
+
+=====================================  ========  =================================================
+group                                  worst     startpoint of most worst paths
+=====================================  ========  =================================================
+hard-bit macro address                 -356      hard-bit queue ``pending_tail`` (push placement)
+held decisions                         -345      an engine's decision flip positions
+hard-bit queue counts                  -341      state macro read data (T's word)
+state merge of the newest own update   -340      ``engine_read``
+hard-bit queue cleared flags           -338      hard-bit queue ``pending_tail``
+ingress build word                     -333      state queue ``pending_tail`` (push placement)
+frozen flags                           -331      ``held_upper_reserve_fit``
+state queue counts                     -330      state macro read data (T's word)
+reversal check columns                 -326      ``veto/held`` through the decision chain
+count, dirty and trusted flags         -322      ``held_effective`` through the decision chain
+schedule copies                        -317      the stream count
+=====================================  ========  =================================================
+
+Of the 4,863 endpoints more than 100 ps short, 3,031 have their worst path from ``held_effective``
+and 809 from the reserve fits, both through the flags' copy of the decision chain; the held bank
+index, the undo select and the reset no longer start any. The repair again levels a dozen groups
+within 40 ps, so each of them needs a change of its own before the worst slack moves much. Two of
+them are bounded by the schedule rather than by the logic: T's word reaches the veto about 800 ps
+into its cycle, and the correction and state queue counts that the undo's enables select follow it
+in the same cycle.
