@@ -144,3 +144,10 @@ within 40 ps, so each of them needs a change of its own before the worst slack m
 them are bounded by the schedule rather than by the logic: T's word reaches the veto about 800 ps
 into its cycle, and the correction and state queue counts that the undo's enables select follow it
 in the same cycle.
+
+R28's repair (eight threads) also made its 3,000 moves and ended at -454.41 ps and -1,916.3 ns with
+8,813 endpoints short, 98 ps worse than R27: it spent its moves on the V1 group mask registers that
+R28's placement put 180 um west of their logic (``veto/_151491_`` and its neighbours at the 3,000th
+move). The branch thrcopy stays off main. Its three changes each gained on their own groups before
+the repair; they would need a placement that keeps the mask registers beside the V1 logic, or to be
+placed one at a time, to show what each is worth after it.

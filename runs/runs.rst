@@ -42,6 +42,7 @@ R26    V2 registers (branch)       c0144ee  synthesis     .       .            .
 R27    reset at the copies         41b6d8e  place resize  -919    -2,872 ns    .       .         .      26,583
 R27    reset at the copies         41b6d8e  place repair  -356    -1,243 ns    .       .         .      26,583
 R28    landing, thresholds         fbef9e6  place resize  -972    -3,103 ns    .       .         .      26,937
+R28    landing, thresholds         fbef9e6  place repair  -454    -1,916 ns    .       .         .      26,937
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R24's rows

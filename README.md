@@ -98,7 +98,7 @@ What is open is listed with its figure in signoff/pending. The largest items:
   ingress build word, the hard-bit macro address and the reversal's check columns. Further changes
   on a branch (thrcopy: per-position check columns, threshold copies, the correction queues' push
   placement in the push's cycle) move the groups they were made for by 190 to 310 ps but end worse
-  before the repair (-972 ps, R28). The RTL of main is not yet through the clock tree, routing and
+  before the repair (-972 ps) and after it (-454 ps, R28). The RTL of main is not yet through the clock tree, routing and
   sign-off.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
   routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
