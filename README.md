@@ -50,7 +50,7 @@ above, and that of R23 in doc/img/placement_r23.png.
 | clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
-| CI | green, aim 20 minutes | green in 69 minutes, with two placement runs and a second CI run sharing the machine (64 on 583b79a, 51 on 7215bbb) | clean clone of 0d3f6c3 |
+| CI | green, aim 20 minutes | green in 65 minutes with a placement run and a mutant check sharing the machine (69 on 0d3f6c3 with more beside it, 51 on 7215bbb) | clean clone of 44d9c72 |
 
 What is closed:
 
@@ -120,9 +120,10 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model self-tes
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. It
-passed in 69 minutes on a clean clone of 0d3f6c3 with other runs sharing the machine (45 on
-f8f13e0 alone), most of it synthesis and global placement, over the 20-minute aim. Later commits
-change documents, run records and pictures only.
+passed in 65 minutes on a clean clone of 44d9c72 with other runs sharing the machine (45 on
+f8f13e0 alone), most of it synthesis and global placement, over the 20-minute aim, with the same
+bench, mutant and coverage figures as on 0d3f6c3. Later commits change documents, run records and
+pictures only.
 
 | target | what it does |
 |---|---|
