@@ -151,3 +151,14 @@ R28's placement put 180 um west of their logic (``veto/_151491_`` and its neighb
 move). The branch thrcopy stays off main. Its three changes each gained on their own groups before
 the repair; they would need a placement that keeps the mask registers beside the V1 logic, or to be
 placed one at a time, to show what each is worth after it.
+
+R29 placed branch qland (55d486f, on main's RTL): both the correction and the state queues place
+their pushes in the push's own cycle, and an undo's pushes 5 and 6, valid only with T's word, move
+the later pushes of their group a cycle after (update_queue ``LATE_PUSHES``; an assertion holds late
+pushes to the last group and fails when push 0 is marked late). The bench passes its twelve runs,
+nine of which fail with the late move left out; the mutant draw caught 27 of 30 and 19 of 20 with
+the known survivors. Synthesis adds 1,648 flops to main's, and the outline script derives 361.260 x
+180.630 um at 52.04%. With eight threads and its own outline it stands at -946.27 ps and -3,112.7
+ns with 10,094 endpoints short before the placement repair, worst at the reversal's check columns,
+against -919 ps, -2,872 ns and 7,849 for main (R27). Its groups and its repair were not measured
+before these records were written; the branch stays off main.

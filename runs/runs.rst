@@ -43,6 +43,7 @@ R27    reset at the copies         41b6d8e  place resize  -919    -2,872 ns    .
 R27    reset at the copies         41b6d8e  place repair  -356    -1,243 ns    .       .         .      26,583
 R28    landing, thresholds         fbef9e6  place resize  -972    -3,103 ns    .       .         .      26,937
 R28    landing, thresholds         fbef9e6  place repair  -454    -1,916 ns    .       .         .      26,937
+R29    both queues' landing        55d486f  place resize  -946    -3,113 ns    .       .         .      26,724
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R24's rows
