@@ -54,6 +54,10 @@ R34    trees cut at the middle     9613e33  place resize  -924    -2,866 ns    .
 R34    trees cut at the middle     9613e33  place repair  -349    -1,177 ns    .       .         .      26,583
 R35    main's RTL and flow         0ee46e9  place resize  -798    -2,041 ns    .       .         .      26,811
 R35    main's RTL and flow         0ee46e9  place repair  -262    -944 ns      .       .         .      26,811
+R36    R35 rebuilt, new machine    0043560  place resize  -798    -2,041 ns    .       .         .      26,811
+R36    R35 rebuilt, new machine    0043560  place repair  -262    -944 ns      .       .         .      26,811
+R37    placement density 0.70      0043560  place resize  -781    -1,879 ns    .       .         .      26,811
+R37    placement density 0.70      0043560  place repair  -296    -1,060 ns    .       .         .      26,811
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R27c ran the placement repair again on R27's repaired database. R33 and R34 started from R27's
@@ -112,3 +116,5 @@ Records:
 * ``r30_placement_loss_and_flow_trials.rst``: R29 after the repair, R27c, the loss between synthesis
   and placement, R30 to R34 (ABC's map script, net weights, buffer trees cut at the middle, the
   decision chain by carry select) and R35.
+* ``r36_rebuild_and_density.rst``: R36, R35 rebuilt on a new machine with equal figures, the
+  endpoint groups that the placement repair leaves, and R37, a placement density of 0.70.
