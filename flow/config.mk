@@ -88,6 +88,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL   = $(FLOW_SCRIPTS)/padding.tcl
 # Setup repair on the worst endpoint after detailed placement, bounded by its number of moves. It runs
 # as a step of its own after the stage (place_repair.tcl, from the Makefile).
 export PLACE_REPAIR_ITERATIONS            = 3000
+# The repair runs in passes with legalization between them, until a pass gains less than 1 ps, at most
+# four (place_repair.tcl, run R41).
+export PLACE_REPAIR_PASSES                = 4
+export PLACE_REPAIR_MIN_GAIN              = 1.0
 
 # CLOCK TREE
 # The tree is built of LVT BUFx12 with the clock wires estimated on M5. Its own non-default rule is off,
