@@ -58,9 +58,19 @@ R36    R35 rebuilt, new machine    0043560  place resize  -798    -2,041 ns    .
 R36    R35 rebuilt, new machine    0043560  place repair  -262    -944 ns      .       .         .      26,811
 R37    placement density 0.70      0043560  place resize  -781    -1,879 ns    .       .         .      26,811
 R37    placement density 0.70      0043560  place repair  -296    -1,060 ns    .       .         .      26,811
+R38    main rebuilt, new machine   3c2e8da  place resize  -798    -2,041 ns    .       .         .      26,811
+R38    main rebuilt, new machine   3c2e8da  place repair  -262    -944 ns      .       .         .      26,811
+R39    repair phases, C            68fa9e1  place repair  -262    -802 ns      .       .         .      26,811
+R40    no routability passes       68fa9e1  place resize  -778    -2,317 ns    .       .         .      26,811
+R40    no routability passes       68fa9e1  place repair  -282    -1,236 ns    .       .         .      26,811
+R41    second repair pass, F       68fa9e1  place repair  -245    -523 ns      .       .         .      26,811
+R41    third repair pass, E        68fa9e1  place repair  -245    -329 ns      .       .         .      26,811
+R42    repair in passes            68fa9e1  place repair  -245    -329 ns      .       .         .      26,811
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
-R27c ran the placement repair again on R27's repaired database. R33 and R34 started from R27's
+R39, R41 and R42 start from R38's detailed placement, R40 from its floorplan at six threads. R39 to
+R41 ran the working tree that became 68fa9e1; R41's variants D and E let gate cloning on through a
+setting that was not kept, and D equals F. R27c ran the placement repair again on R27's repaired database. R33 and R34 started from R27's
 floorplan and global placement, with the RTL of 41b6d8e, and R33's global placement came out
 identical to R27's. R31 and R32 were synthesized with ABC's map script, so only their difference
 counts. R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R24's rows
@@ -118,3 +128,6 @@ Records:
   decision chain by carry select) and R35.
 * ``r36_rebuild_and_density.rst``: R36, R35 rebuilt on a new machine with equal figures, the
   endpoint groups that the placement repair leaves, and R37, a placement density of 0.70.
+* ``r38_repair_passes.rst``: R38, main rebuilt again with equal figures; R39, the repair's phases
+  (one of them stops the tool); R40, global placement without the routability passes; R41 and R42,
+  the repair run in passes, and the endpoint groups and worst paths that it leaves.

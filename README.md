@@ -23,10 +23,10 @@ full size, and the bench passes every run. The frozen RTL went through the whole
 The second pass (run R18) routed to no violation, and its whole `signoff` run passed 24 checks, among
 them routing, LVS, the comparison with the RTL, equivalence, crossings and the gate-level runs. The
 RTL of 7f0ce0e has been placed (runs R19 to R23) but not routed, and the RTL of main has been
-placed up to the placement repair (run R35). Setup timing, slew, size and one DRC rule of
-the power grid are open, as the table and signoff/pending give. The placement of run R27 (the RTL of
-41b6d8e after the placement repair) is in doc/img/placement_r27.png, with the colours of the picture
-above, and that of R23 in doc/img/placement_r23.png.
+placed up to the placement repair (runs R35 to R42). Setup timing, slew, size and one DRC rule of
+the power grid are open, as the table and signoff/pending give. The placement of run R42 (main's RTL
+and flow, 68fa9e1, after the placement repair) is in doc/img/placement_r42.png, with the colours of
+the picture above; those of R27 and R23 are in doc/img/placement_r27.png and placement_r23.png.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -39,7 +39,7 @@ above, and that of R23 in doc/img/placement_r23.png.
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 81131ac: -261.52 ps and -943.8 ns after the placement repair (-797.91 ps before it, R35); rebuilt on a new machine with equal figures, R36; a placement density of 0.70 gave -295.63 ps, R37, not taken). RTL of 55d486f: -320 ps and -1,250 ns (R29). RTL of 41b6d8e: -356 ps and -1,243 ns (R27). RTL of d0f025a: -393 ps (R25). RTL of 7f0ce0e: -404 ps (R23; -621 without the buffer trees, R19; -1,169 for the RTL of 6577931, R17) | R35, d4cb3c5's flow and RTL; R29, 55d486f; R27, 0d3f6c3 |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 81131ac: -244.72 ps and -328.7 ns after the placement repair in passes (R42; -797.91 ps before it). With one repair pass -261.52 ps and -943.8 ns (R35, repeated as R36 and R38); a placement density of 0.70 gave -295.63 ps (R37) and global placement without the routability passes -281.73 ps (R40), neither taken. RTL of 55d486f: -320 ps and -1,250 ns (R29). RTL of 41b6d8e: -356 ps and -1,243 ns (R27). RTL of d0f025a: -393 ps (R25). RTL of 7f0ce0e: -404 ps (R23; -621 without the buffer trees, R19; -1,169 for the RTL of 6577931, R17) | R42, 68fa9e1; R35, d4cb3c5's flow and RTL; R29, 55d486f; R27, 0d3f6c3 |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
@@ -105,7 +105,7 @@ What is open is listed with its figure in signoff/pending. The largest items:
   (runs/r30_placement_loss_and_flow_trials.rst). ABC's map script and heavier net weights in global
   placement did not help (R30, R33). The decision chain by carry select gains 140 to 230 ps on every
   group behind it before the repair (R31 against R32), and with the threshold copies and buffer
-  trees cut at the middle it is main's RTL and flow: -261.52 ps and -943.8 ns after the repair (R35). The RTL of main is not yet through the
+  trees cut at the middle it is main's RTL and flow: -261.52 ps and -943.8 ns after the repair (R35). The repair now runs in passes with legalization between them: a second pass takes main to -244.72 ps and -328.7 ns (R42), and a third gains nothing on the worst endpoint. Its worst groups are then two paths of about 30 logic levels in one cycle (the reversal's bank word into the hard-bit queue counts, and the hard-bit queue's drain choice into the macro address) and one of about 400 ps of wire across the veto (runs/r38_repair_passes.rst); no placement or repair setting tried removes them (R37, R39, R40). The RTL of main is not yet through the
   clock tree, routing and sign-off.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
   routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
