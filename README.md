@@ -30,11 +30,11 @@ the picture above; those of R27 and R23 are in doc/img/placement_r27.png and pla
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of d4cb3c5 (RTL of 81131ac) |
-| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of d4cb3c5 (RTL of 81131ac) |
-| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of 81131ac; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of d4cb3c5; whole run R18, abe771e |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of d4cb3c5 (RTL of 81131ac) |
-| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of d4cb3c5 (RTL of 81131ac) |
+| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of 68fa9e1 (RTL of 81131ac) |
+| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of 68fa9e1 (RTL of 81131ac) |
+| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of 81131ac; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of 68fa9e1; whole run R18, abe771e |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of 68fa9e1 (RTL of 81131ac) |
+| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of 68fa9e1 (RTL of 81131ac) |
 | equivalence, crossings, structure | pass | pass | whole run R18, abe771e |
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
@@ -50,7 +50,7 @@ the picture above; those of R27 and R23 are in doc/img/placement_r27.png and pla
 | clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
-| CI | green, aim 20 minutes | green in 84 minutes with placement runs sharing the machine (97 on cb98e11, 65 on 44d9c72) | clean clone of d4cb3c5 |
+| CI | green, aim 20 minutes | green in 35 minutes with placement runs sharing the machine (84 on d4cb3c5, 97 on cb98e11) | clean clone of 68fa9e1 |
 
 What is closed:
 
@@ -115,7 +115,7 @@ What is open is listed with its figure in signoff/pending. The largest items:
   plan fixes (two column buffers of 8,448 flops, 3,840 veto flags, eight queues).
 * The clock trunk keeps the default width on M5 to M7 with double spacing, because the kit's width
   rules there forbid double width (run R14), and 1.5% of its wire lies on M2 to M4.
-* CI takes 50 to 75 minutes, over the 20-minute aim, most of it synthesis and global placement.
+* CI takes 35 to 97 minutes, over the 20-minute aim, most of it synthesis and global placement.
 
 ## Running
 
@@ -127,8 +127,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model self-tes
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. It
-passed in 84 minutes on a clean clone of d4cb3c5 with placement runs sharing the machine (45
-on f8f13e0 alone), most of it synthesis and global placement, over the 20-minute aim: bench 12 of
+passed in 35 minutes on a clean clone of 68fa9e1 with placement runs sharing the machine (84 on
+d4cb3c5, 45 on f8f13e0 alone), most of it synthesis and global placement, over the 20-minute aim: bench 12 of
 12 (latency 1544, 64 bits per cycle), mutants 27 of 30 and 19 of 20 with the four known survivors,
 coverage 99.0% of lines and 98.6% of branches. Later commits change documents, run records and
 pictures only.
