@@ -136,3 +136,20 @@ The three worst paths, read point by point:
 
 Two of the three are logic depth inside one cycle of the schedule, which no placement or repair
 setting removes; the third is wire across the veto, which R37 and R40 did not shorten.
+
+R43: R42 through the clock tree and global routing
+--------------------------------------------------
+
+R42's placement was taken through the clock tree (``do-cts``) and global routing (``do-grt``) at four
+threads, with the flow of 68fa9e1, to see what the clock tree and routing add to main's RTL, which had
+not been past placement. After the tree, with propagated clocks: -322.05 ps and -581.0 ns, against
+-244.72 ps and -328.7 ns at placement with ideal clocks; the flow makes no setup repair after the tree
+(``SETUP_REPAIR = 0``). The hold repair after the tree inserted 13,353 buffers and left -3.42 ps
+(hold margin 10 ps). Global routing ended with no overflow (40.9% of the routing resources used,
+2,560,162 um of wire). On the global routes, hold was -93.04 ps on 2,120 endpoints, the worst at the
+scan inputs of the veto's flag flops (shift paths between flops behind the flag groups' clock gates,
+which the flow's SDC times with ``scan_en`` free); the hold repair ran 61 minutes, inserted 85
+buffers and left -33.88 ps, with 340 slew misses after it. The stage took 101 minutes. The flow
+reports no setup slack at this stage, and none was measured here, so R43 has no setup figure on the
+global routes. Detailed routing was not started.
+

@@ -66,26 +66,28 @@ R40    no routability passes       68fa9e1  place repair  -282    -1,236 ns    .
 R41    second repair pass, F       68fa9e1  place repair  -245    -523 ns      .       .         .      26,811
 R41    third repair pass, E        68fa9e1  place repair  -245    -329 ns      .       .         .      26,811
 R42    repair in passes            68fa9e1  place repair  -245    -329 ns      .       .         .      26,811
+R43    R42 through tree, routes    68fa9e1  clock tree    -322    -579 ns      -3.4    .         .      26,811
+R43    R42 through tree, routes    68fa9e1  global route  .       .            -33.9   0         .      26,811
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
-R39, R41 and R42 start from R38's detailed placement, R40 from its floorplan at six threads. R39 to
-R41 ran the working tree that became 68fa9e1; R41's variants D and E let gate cloning on through a
-setting that was not kept, and D equals F. R27c ran the placement repair again on R27's repaired database. R33 and R34 started from R27's
-floorplan and global placement, with the RTL of 41b6d8e, and R33's global placement came out
-identical to R27's. R31 and R32 were synthesized with ABC's map script, so only their difference
-counts. R01 to R03 ran on the working tree after the commit named, with the edits of that hour. R24's rows
-are on the outline of 7f0ce0e, and R25's on its own outline; the place resize rows are before the
-placement repair. R21 ran the
-flow of 338e803 on the RTL of 7f0ce0e from R19's global placement, and its area is R19's. R19's row
-is its last trial, and its area is the outline script's count at the floorplan. R17 started from
-R15's detailed placement (RTL of 6577931) with the flow of af4d50a, and R18 from R17's result. R18's
-figures are its whole sign-off run's (setup at SS, hold at FF, judged DRC markers, final
-standard-cell area); at global routing it had -1,369 ps and -12,862 ns, and the detailed router
-ended with no violation. Area is standard-cell area without the macros' own 5,504 um2 of Liberty
-area (their placed outlines take 5,618 um2). At floorplan and later the area is the outline
-script's, with synthesis buffers removed and every flop counted as SDFHx1. R15's figures are the
-sign-off run's (setup at SS, hold at FF, routed parasitics), its DRC count is the detailed router's,
-and its area is the final standard-cell area without fill.
+R39, R41 and R42 start from R38's detailed placement, R43 from R42's, R40 from its floorplan at six
+threads. R39 to R41 ran the working tree that became 68fa9e1; R41's variants D and E let gate
+cloning on through a setting that was not kept, and D equals F. R27c ran the placement repair again
+on R27's repaired database. R33 and R34 started from R27's floorplan and global placement, with the
+RTL of 41b6d8e, and R33's global placement came out identical to R27's. R31 and R32 were synthesized
+with ABC's map script, so only their difference counts. R01 to R03 ran on the working tree after the
+commit named, with the edits of that hour. R24's rows are on the outline of 7f0ce0e, and R25's on
+its own outline; the place resize rows are before the placement repair. R21 ran the flow of 338e803
+on the RTL of 7f0ce0e from R19's global placement, and its area is R19's. R19's row is its last
+trial, and its area is the outline script's count at the floorplan. R17 started from R15's detailed
+placement (RTL of 6577931) with the flow of af4d50a, and R18 from R17's result. R18's figures are
+its whole sign-off run's (setup at SS, hold at FF, judged DRC markers, final standard-cell area); at
+global routing it had -1,369 ps and -12,862 ns, and the detailed router ended with no violation.
+Area is standard-cell area without the macros' own 5,504 um2 of Liberty area (their placed outlines
+take 5,618 um2). At floorplan and later the area is the outline script's, with synthesis buffers
+removed and every flop counted as SDFHx1. R15's figures are the sign-off run's (setup at SS, hold at
+FF, routed parasitics), its DRC count is the detailed router's, and its area is the final
+standard-cell area without fill.
 
 Records:
 
@@ -130,4 +132,5 @@ Records:
   endpoint groups that the placement repair leaves, and R37, a placement density of 0.70.
 * ``r38_repair_passes.rst``: R38, main rebuilt again with equal figures; R39, the repair's phases
   (one of them stops the tool); R40, global placement without the routability passes; R41 and R42,
-  the repair run in passes, and the endpoint groups and worst paths that it leaves.
+  the repair run in passes, and the endpoint groups and worst paths that it leaves; R43, R42 through
+  the clock tree and global routing.

@@ -105,8 +105,10 @@ What is open is listed with its figure in signoff/pending. The largest items:
   (runs/r30_placement_loss_and_flow_trials.rst). ABC's map script and heavier net weights in global
   placement did not help (R30, R33). The decision chain by carry select gains 140 to 230 ps on every
   group behind it before the repair (R31 against R32), and with the threshold copies and buffer
-  trees cut at the middle it is main's RTL and flow: -261.52 ps and -943.8 ns after the repair (R35). The repair now runs in passes with legalization between them: a second pass takes main to -244.72 ps and -328.7 ns (R42), and a third gains nothing on the worst endpoint. Its worst groups are then two paths of about 30 logic levels in one cycle (the reversal's bank word into the hard-bit queue counts, and the hard-bit queue's drain choice into the macro address) and one of about 400 ps of wire across the veto (runs/r38_repair_passes.rst); no placement or repair setting tried removes them (R37, R39, R40). The RTL of main is not yet through the
-  clock tree, routing and sign-off.
+  trees cut at the middle it is main's RTL and flow: -261.52 ps and -943.8 ns after the repair (R35). The repair now runs in passes with legalization between them: a second pass takes main to -244.72 ps and -328.7 ns (R42), and a third gains nothing on the worst endpoint. Its worst groups are then two paths of about 30 logic levels in one cycle (the reversal's bank word into the hard-bit queue counts, and the hard-bit queue's drain choice into the macro address) and one of about 400 ps of wire across the veto (runs/r38_repair_passes.rst); no placement or repair setting tried removes them (R37, R39, R40). Taken through the clock tree and global routing
+  (R43), main's RTL stands at -322 ps with propagated clocks, routes with no overflow, and keeps
+  -33.9 ps of hold on the scan inputs of the veto's flag flops; it has not been routed in detail or
+  signed off.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
   routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
   the bound of asynchronous inputs, before the buffer trees and the budget from the pin), and 61
