@@ -434,7 +434,9 @@ Drain
   at u + 2 with the head's change alone applied. Entries still waiting behind it are not written with
   it, so no update is applied twice.
 * Correction queue: at each of its macro's two correction reads per frame the head leaves and is
-  read, flipped and written back.
+  read, flipped and written back, if it entered before the last cycle. An entry that entered at the
+  end of cycle u is first drained at u + 2, because the head is read from the queue's slots, which
+  the entry reaches at the end of u + 1.
 * Egress clears every correction for the row it reads, at the end of the read cycle. A cleared entry
   keeps its place until it reaches the head, and its drain slot is then unused.
 

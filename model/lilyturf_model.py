@@ -269,7 +269,7 @@ class StateUpdate:
 
 
 class Correction:
-    __slots__ = ("block", "row", "column", "cleared", "origin")
+    __slots__ = ("block", "row", "column", "cleared", "origin", "entered")
 
     def __init__(self, block, row, column, origin):
         self.block = block
@@ -277,6 +277,7 @@ class Correction:
         self.column = column
         self.cleared = False
         self.origin = origin
+        self.entered = None
 
 
 class Decision:
@@ -939,6 +940,7 @@ class Slice:
                 self.log(f"SQIN b{queue} K({item.target})[{item.entry}] delta 0x{item.delta:05x}"
                          f"{' own' if item.own else ''} from {item.origin} depth {len(self.state_queues[queue])}")
             else:
+                item.entered = T
                 queue = block_slot_macro(item.block, item.row)
                 self.correction_queues[queue].append(item)
                 if (item.block, item.row) in self.egress_read:
@@ -1021,6 +1023,11 @@ class Slice:
             return
         queue = ((T - 3) // 2 + 1) % 3
         if not self.correction_queues[queue]:
+            return
+        # The head is read from the queue's slots, which an entry reaches at the end of the cycle after it
+        # entered, so an entry that entered at the end of T - 1 waits.
+        if self.correction_queues[queue][0].entered >= T - 1:
+            self.log(f"CQWAIT m{queue}")
             return
         correction = self.correction_queues[queue].pop(0)
         state = "cleared" if correction.cleared else "written"

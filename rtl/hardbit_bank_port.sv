@@ -119,7 +119,8 @@ module hardbit_bank_port #(
     .KEY_WIDTH     (1),
     .DEPTH         (DEPTH),
     .PUSH_GROUP    (source_groups()),
-    .EARLY_LANDING (1'b1)
+    .EARLY_LANDING (1'b1),
+    .STORED_HEAD   (1'b1)
   ) queue (
     .clk          (clk),
     .rst          (rst),

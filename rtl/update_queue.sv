@@ -9,6 +9,7 @@ module update_queue #(
   parameter logic [PUSHES-1:0][1:0] PUSH_GROUP = '0,   // nondecreasing, at most four groups
   parameter bit EARLY_LANDING = 1'b0,                   // push_valid settles early enough to place the pushes in their own cycle
   parameter logic [PUSHES-1:0] LATE_PUSHES = '0,        // pushes of the last group whose valid may settle late
+  parameter bit STORED_HEAD = 1'b0,                     // the head comes from the slots only: an entry is drained two cycles after its push at the earliest
   localparam int ENTRY_WIDTH = GROUP_WIDTH + WIDTH
 ) (
   input  logic                                        clk,
@@ -44,7 +45,7 @@ module update_queue #(
   // select. An entry is {group part, push part}, keyed by its low bits.
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0] slot_data;
   logic [DEPTH-1:0]                  slot_cleared;
-  logic [DEPTH-1:0]                  occupied;         // thermometer: slots 0 to count - 1
+  logic [DEPTH-1:0]                  occupied;         // thermometer: slots 0 to count - 1, arriving entries included
   logic                              popping;
   logic [DEPTH-1:0]                  staying;          // thermometer after this cycle's pop
 
@@ -72,9 +73,30 @@ module update_queue #(
     pending_tail <= {staying[DEPTH-2:0], 1'b1} & ~staying;
   end
 
-  assign head_valid = occupied[0];
-  assign head_live = head_valid && !view_cleared[0];
-  assign head_data = view[0];
+  // HEAD
+  // With STORED_HEAD the head is slot 0 as the last edge wrote it, so that the drain and the address it
+  // reads follow registers only. Slot 0 holds an entry when one stayed after the last cycle's pop; the
+  // entries arriving now are not in it yet.
+  if (STORED_HEAD) begin : stored_head
+    logic head_stored;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_stored <= 1'b0;
+      end else begin
+        head_stored <= staying[0];
+      end
+    end
+
+    assign head_valid = head_stored;
+    assign head_live = head_stored && !slot_cleared[0];
+    assign head_data = slot_data[0];
+  end else begin : view_head
+    assign head_valid = occupied[0];
+    assign head_live = head_valid && !view_cleared[0];
+    assign head_data = view[0];
+  end
+
   assign entries = view;
   assign stored = slot_data;
   assign live = occupied & ~view_cleared;
@@ -108,6 +130,7 @@ module update_queue #(
 
   logic [GROUPS-1:0][DEPTH-1:0]                        group_size;    // one-hot, mod DEPTH
   logic [GROUPS-1:0][COUNT_WIDTH-1:0]                  group_count;
+  logic [GROUPS-1:0][COUNT_WIDTH-1:0]                  early_count;   // group_count without the late pushes
   logic [PUSHES-1:0][DEPTH-1:0]                        group_rank;    // one-hot
   logic [DEPTH-1:0]                                    tail_slot;
   logic [PUSHES-1:0]                                   placed_valid;  // the pushes that the candidates place
@@ -158,12 +181,14 @@ module update_queue #(
   always_comb begin
     group_size = {GROUPS{DEPTH'(1)}};
     group_count = '0;
+    early_count = '0;
     for (int i = 0; i < PUSHES; i++) begin
       group_rank[i] = group_size[PUSH_GROUP[i]];
       if (placed_valid[i]) begin
         group_size[PUSH_GROUP[i]] = rotate(group_size[PUSH_GROUP[i]], DEPTH'(2));
       end
       group_count[PUSH_GROUP[i]] = group_count[PUSH_GROUP[i]] + COUNT_WIDTH'(push_valid[i]);
+      early_count[PUSH_GROUP[i]] = early_count[PUSH_GROUP[i]] + COUNT_WIDTH'(push_valid[i] && !LATE_PUSHES[i]);
     end
   end
 
@@ -220,13 +245,13 @@ module update_queue #(
   end
 
   // Occupancy after the pushes, for every combination of enables: each enabled group shifts its count
-  // of ones into the thermometer.
+  // of ones into the thermometer. The late pushes are left out here and shifted in a cycle later.
   always_comb begin
     for (int c = 0; c < COMBINATIONS; c++) begin
       occupied_after[c] = staying;
       for (int g = 0; g < GROUPS; g++) begin
         if ((c >> g) % 2 == 1) begin
-          occupied_after[c] = (occupied_after[c] << group_count[g]) | ~({DEPTH{1'b1}} << group_count[g]);
+          occupied_after[c] = (occupied_after[c] << early_count[g]) | ~({DEPTH{1'b1}} << early_count[g]);
         end
       end
     end
@@ -244,13 +269,30 @@ module update_queue #(
     end
   end
 
+  // The occupancy of every combination of enables is registered, and the enables select a cycle later,
+  // so that the late enables end in pending_enable and not in the count. The late pushes of the last
+  // group, valid in pending_valid, then shift in behind the selected thermometer, as they would last.
+  logic [COMBINATIONS-1:0][DEPTH-1:0] pending_occupied;
+  logic [COUNT_WIDTH-1:0]             late_total;
+  logic [DEPTH-1:0]                   selected_occupied;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      occupied <= '0;
+      pending_occupied <= '0;
     end else begin
-      occupied <= occupied_after[group_enable];
+      pending_occupied <= occupied_after;
     end
   end
+
+  always_comb begin
+    late_total = '0;
+    for (int i = 0; i < PUSHES; i++) begin
+      late_total = late_total + COUNT_WIDTH'(pending_valid[i] && LATE_PUSHES[i]);
+    end
+  end
+
+  assign selected_occupied = pending_occupied[pending_enable];
+  assign occupied = pending_enable[GROUPS-1] ? (selected_occupied << late_total) | ~({DEPTH{1'b1}} << late_total) : selected_occupied;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin
