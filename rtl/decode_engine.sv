@@ -23,6 +23,7 @@ module decode_engine
   output logic [6:0]  decision_entry,
   output logic [3:0]  decision_flip_valid,
   output logic [31:0] decision_flip_position,
+  output logic [35:0] decision_flips_next,          // next state of {decision_flip_valid, decision_flip_position}
   output logic [16:0] decision_syndrome,
   output logic [17:0] decision_correction,
   output logic [1:0]  decision_trial,
@@ -369,6 +370,8 @@ module decode_engine
       decision_trial <= second_choice.trial;
     end
   end
+
+  assign decision_flips_next = stage_valid[8] ? {second_choice.flip_valid, second_choice.flip_position} : {decision_flip_valid, decision_flip_position};
 
   // CHECKS
   always_ff @(posedge clk) begin

@@ -282,6 +282,7 @@ module lilyturf_fec (
   logic [POSITIONS-1:0][6:0]   decision_entry;
   logic [POSITIONS-1:0][3:0]   decision_flip_valid;
   logic [POSITIONS-1:0][31:0]  decision_flip_position;
+  logic [POSITIONS-1:0][35:0]  decision_flips_next;
   logic [POSITIONS-1:0][16:0]  decision_syndrome;
   logic [POSITIONS-1:0][17:0]  decision_correction;
   logic [POSITIONS-1:0][1:0]   decision_trial;
@@ -310,6 +311,7 @@ module lilyturf_fec (
       .decision_entry           (decision_entry[p]),
       .decision_flip_valid      (decision_flip_valid[p]),
       .decision_flip_position   (decision_flip_position[p]),
+      .decision_flips_next      (decision_flips_next[p]),
       .decision_syndrome        (decision_syndrome[p]),
       .decision_correction      (decision_correction[p]),
       .decision_trial           (decision_trial[p]),
@@ -359,6 +361,7 @@ module lilyturf_fec (
     .decision_valid           (decision_valid),
     .decision_flip_valid      (decision_flip_valid),
     .decision_flip_position   (decision_flip_position),
+    .decision_flips_next      (decision_flips_next),
     .decision_syndrome        (decision_syndrome),
     .decision_correction      (decision_correction),
     .decision_trial           (decision_trial),

@@ -26,6 +26,7 @@ module veto_unit
   input  logic [3:0]                  decision_valid,
   input  logic [3:0][3:0]             decision_flip_valid,
   input  logic [3:0][31:0]            decision_flip_position,
+  input  logic [3:0][35:0]            decision_flips_next,  // next state of {flip valid, flip position}
   input  logic [3:0][16:0]            decision_syndrome,
   input  logic [3:0][17:0]            decision_correction,
   input  logic [3:0][1:0]             decision_trial,
@@ -484,6 +485,43 @@ module veto_unit
   logic [BANKS-1:0][ENTRIES-1:0]  first_mask;
   logic [BANKS-1:0][ENTRIES-1:0]  second_mask;
 
+  // BANK COPIES OF THE FLIPS
+  // Every bank reads its flags and decodes its masks from a copy of the engines' flip registers of its
+  // own, loaded from the same next state, so that each copy is placed beside its bank's flags. The flips
+  // of one register spread over all five banks ran through 400 ps of wire.
+  logic [BANKS-1:0][POSITIONS-1:0][35:0]           flips_copy;
+  logic [BANKS-1:0][POSITIONS-1:0][FLIPS-1:0]      copy_upper;
+  logic [BANKS-1:0][POSITIONS-1:0][FLIPS-1:0][6:0] copy_entry;
+  logic [BANKS-1:0][POSITIONS-1:0][FLIPS-1:0]      copy_flags;
+
+  for (genvar b = 0; b < BANKS; b++) begin : flip_banks
+    copy_register #(
+      .WIDTH (POSITIONS * 36)
+    ) copy (
+      .clk (clk),
+      .d   (decision_flips_next),
+      .q   (flips_copy[b])
+    );
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      for (int p = 0; p < POSITIONS; p++) begin
+        for (int k = 0; k < FLIPS; k++) begin
+          logic valid;
+          valid = flips_copy[b][p][32 + k];
+          copy_upper[b][p][k] = flips_copy[b][p][8*k + 7];
+          copy_entry[b][p][k] = flips_copy[b][p][8*k +: 7];
+          if (copy_upper[b][p][k]) begin
+            copy_flags[b][p][k] = valid && upper_flags[p];
+          end else begin
+            copy_flags[b][p][k] = valid && lower_live[p];
+          end
+        end
+      end
+    end
+  end
+
   // V1: FLAG READS
   logic [BANKS-1:0]       entry_frozen;
   logic [BANKS-1:0]       entry_dirty;
@@ -511,12 +549,12 @@ module veto_unit
       read_entry = '0;
       for (int p = 0; p < POSITIONS; p++) begin
         if ((bank_position[b] == 3'd0 && p == 0) || (bank_position[b] != 3'd0 && bank_position[b] == 3'(p + 2))) begin
-          read_valid[0] = flip_flags[p] & (bank_position[b] == 3'd0 ? ~flip_upper[p] : flip_upper[p]);
-          read_entry[0] = flip_entry[p];
+          read_valid[0] = copy_flags[b][p] & (bank_position[b] == 3'd0 ? ~copy_upper[b][p] : copy_upper[b][p]);
+          read_entry[0] = copy_entry[b][p];
         end
         if ((bank_position[b] == 3'd0 && p == POSITIONS - 1) || (bank_position[b] != 3'd0 && bank_position[b] == 3'(p))) begin
-          read_valid[1] = flip_flags[p] & (bank_position[b] == 3'd0 ? flip_upper[p] : ~flip_upper[p]);
-          read_entry[1] = flip_entry[p];
+          read_valid[1] = copy_flags[b][p] & (bank_position[b] == 3'd0 ? copy_upper[b][p] : ~copy_upper[b][p]);
+          read_entry[1] = copy_entry[b][p];
         end
       end
       for (int g = 0; g < 2; g++) begin
@@ -1271,7 +1309,12 @@ module veto_unit
   logic [BANKS-1:0][ENTRIES-1:0] write_second_mask;
 
   always_comb begin
-    {second_mask, first_mask} = group_masks(bank_position, flip_flags, flip_upper, flip_entry);
+    for (int b = 0; b < BANKS; b++) begin
+      logic [1:0][BANKS-1:0][ENTRIES-1:0] masks;
+      masks = group_masks(bank_position, copy_flags[b], copy_upper[b], copy_entry[b]);
+      first_mask[b] = masks[0][b];
+      second_mask[b] = masks[1][b];
+    end
   end
 
   assign write_first_mask = held_first_mask;
