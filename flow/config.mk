@@ -50,9 +50,9 @@ export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export UTILIZATION_TARGET  = 0.52
-# Outline of the current RTL (flow notes, Outline), as outline.tcl derived it for 52.10% (run R35).
-export DIE_AREA            = 0 0 361.800 180.900
-export CORE_AREA           = 4.644 2.160 357.156 178.740
+# Outline of the current RTL (flow notes, Outline), as outline.tcl derived it for 51.94% (run R45).
+export DIE_AREA            = 0 0 363.960 181.980
+export CORE_AREA           = 2.268 2.160 361.692 179.820
 export REMOVE_ABC_BUFFERS  = 1
 
 # MACROS AND TAPS
