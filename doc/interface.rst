@@ -172,6 +172,8 @@ two reversal requests in one batch          the first in position order is admit
 egress read and a queued correction         egress applies it and clears it; it is never written back
 of that row
 correction for a row egress has read        cannot happen by the schedule; asserted
+correction queue drain slot in the cycle    the slot is unused when the head entered in the cycle
+after a push                                before; an entry is first drained two cycles after it entered
 egress read and ingress write of one row    egress reads first, ingress writes one cycle later
 CTRL write while a transfer is in flight    register updated at once, newest value sent after the first
 CTRL write and core reset                   value held and sent after the reset

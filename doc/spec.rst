@@ -732,9 +732,24 @@ Changes since the freeze, each with its reason:
   selects last, so that no outcome drives the tables of every later position. In R27 after the
   repair the chain took about 590 ps of the flag, count and reversal paths, most of it in buffering
   the outcomes. A SAT miter proves the chain equal to the ripple form for every input.
+* The queues register their occupancy for every combination of group enables, and the enables,
+  registered with the push, select a cycle later. The late pushes of an undo into a state queue shift
+  in behind the selected count. After the repair of R42 the undo, found from T's word about 30 logic
+  levels behind the bank read, ended in the counts of the hard-bit and state queues (-244.8 and
+  -218.2 ps).
+* The correction queues take their head from the slots only, so that the drain and its address follow
+  registers, and an entry is drained from u + 2 at the earliest (section Drain). After the repair of
+  R42 the choice between an arriving entry and the stored head, with the address multiplexer behind
+  it, began the paths into the hard-bit macro address (-240.7 ps) and the correction read address
+  (-201.9 ps).
+* Each state bank reads its veto flags and decodes its group masks from a copy of the engines' flip
+  registers of its own, loaded from the same next state. After the repair of R42 the flips of one
+  engine register ran to all five banks through about 400 ps of wire and buffers before the held
+  decisions (-244.7 ps).
 
 None of these changes what the pins show, so the model, the cases and the rest of this
-specification are unchanged by them. They added about 13% of cell area, and the outline grew with
+specification are unchanged by them, except for the drain of the correction queues. The model follows
+that rule, and the committed cases come out the same under both rules, so no case tells them apart. They added about 13% of cell area, and the outline grew with
 it, as the flow derives it for 52% (commit 7f0ce0e):
 
 ===========================================  ==============================

@@ -30,7 +30,8 @@ What the model covers
   with the V1 and V2 timing, batches in position order, staleness and liveness.
 * All eight queues with exact occupancy: entries at the start of the cycle, open reservations and the
   batch's own entries. State queues drain on odd cycles except in a reversal's priority read slot.
-  Correction queues drain in the two correction reads of their macro's six-cycle frame. Egress
+  Correction queues drain in the two correction reads of their macro's six-cycle frame, an entry
+  from the second cycle after it entered. Egress
   clears entries of the row it reads, and a cleared entry keeps its place.
 * Reversals: priority read at u + 1, reservation, entries at u + 2, the batch after is stale.
 * Egress, the output pipeline with a latency of 1544 cycles, ``tx_valid`` and ``tx_start``.
@@ -136,9 +137,11 @@ that value, now 1, and stops when the package does not hold exactly one value of
      - finding
    * - workload
      - 7328
-     - 20 data blocks at p = 0.006, q = 0.5, r = 0.003, then flush. Every block carries errors.
+     - 20 data blocks at p = 0.007, q = 0.5, r = 0.003, then flush. Every block carries errors.
        Asserts trials accepted, conflicts, reversals and stale decisions, and fewer than 5% of the
-       errors left.
+       errors left. The channel seed gives one decision that the correction queues' drain rule turns
+       into a room outcome: ROOM reads 1 at the end, and 0 if an entry drained in the cycle after it
+       entered.
      - sustained traffic, activity
    * - reset_core
      - 9735

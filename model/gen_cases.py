@@ -410,7 +410,9 @@ def build_workload():
     case = Case("workload", 101)
     case.idle_until(STREAM_START)
     stream = case.start_stream(seed=11)
-    channel = Channel(12, 0.006, 0.5, 0.003)
+    # The channel seed and rate give one decision that the correction queues' drain rule turns into a
+    # room outcome, so the final counters tell the rule from a drain one cycle after the push.
+    channel = Channel(210, 0.007, 0.5, 0.003)
     data = 20
     noisy_blocks(case, stream, data, channel)
     case.flush_to(stream, data + 8)
