@@ -1043,8 +1043,16 @@ module veto_unit
       reversal_bank <= target_bank;
       reversal_lower_slot <= target_lower_slot;
       reversal_own_slot <= target_own_slot;
-      reversal_lower_delta <= 16'(check_column({1'b1, target_entry}));
-      reversal_upper_delta <= 16'(check_column({1'b0, target_entry}));
+    end
+  end
+
+  // The crossing deltas are first used at u + 2, so they are looked up at u + 1 from the registered
+  // entry rather than behind the decision chain. The batch at u + 2 is stale, so no reversal loads
+  // the entry again before the undo.
+  always_ff @(posedge clk) begin
+    if (read_stage) begin
+      reversal_lower_delta <= 16'(check_column({1'b1, reversal_entry}));
+      reversal_upper_delta <= 16'(check_column({1'b0, reversal_entry}));
     end
   end
 
@@ -1174,6 +1182,8 @@ module veto_unit
     if (!rst) begin
       assert (!(undo_stage && reversal_any))
         else $error("veto: reversal started in the cycle of an undo");
+      assert (!(read_stage && reversal_any))
+        else $error("veto: reversal started in the cycle of a priority read");
     end
   end
 
