@@ -92,7 +92,27 @@ module update_queue #(
     assign head_live = head_stored && !slot_cleared[0];
     assign head_data = slot_data[0];
   end else begin : view_head
-    assign head_valid = occupied[0];
+    // The head is present when an entry stayed after the last pop or any push was enabled, which is
+    // bit 0 of the selected count, found here without the count.
+    logic head_present;
+    logic pushed;
+
+    always_comb begin
+      pushed = 1'b0;
+      for (int i = 0; i < PUSHES; i++) begin
+        pushed = pushed || (push_valid[i] && group_enable[PUSH_GROUP[i]]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        head_present <= 1'b0;
+      end else begin
+        head_present <= staying[0] || pushed;
+      end
+    end
+
+    assign head_valid = head_present;
     assign head_live = head_valid && !view_cleared[0];
     assign head_data = view[0];
   end
@@ -329,6 +349,8 @@ module update_queue #(
         else $error("update_queue overflow: %0d entries and %0d pushes", $countones(occupied), pushes);
       assert (LATE_IN_LAST_GROUP)
         else $error("update_queue: a late push is not in the last group");
+      assert (head_valid == occupied[0] || STORED_HEAD)
+        else $error("update_queue: head valid %0b with count bit 0 at %0b", head_valid, occupied[0]);
     end
   end
 
