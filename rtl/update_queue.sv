@@ -293,8 +293,19 @@ module update_queue #(
   // so that the late enables end in pending_enable and not in the count. The late pushes of the last
   // group, valid in pending_valid, then shift in behind the selected thermometer, as they would last.
   logic [COMBINATIONS-1:0][DEPTH-1:0] pending_occupied;
+  logic [GROUPS-1:0]                  count_enable;     // pending_enable, a copy for the count alone
   logic [COUNT_WIDTH-1:0]             late_total;
   logic [DEPTH-1:0]                   selected_occupied;
+
+  // The count's select has a register of its own, so that it is not behind the buffer trees of the
+  // pending enables, which reach every slot.
+  copy_register #(
+    .WIDTH (GROUPS)
+  ) count_enable_copy (
+    .clk (clk),
+    .d   (rst ? GROUPS'(0) : group_enable),
+    .q   (count_enable)
+  );
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -311,8 +322,8 @@ module update_queue #(
     end
   end
 
-  assign selected_occupied = pending_occupied[pending_enable];
-  assign occupied = pending_enable[GROUPS-1] ? (selected_occupied << late_total) | ~({DEPTH{1'b1}} << late_total) : selected_occupied;
+  assign selected_occupied = pending_occupied[count_enable];
+  assign occupied = count_enable[GROUPS-1] ? (selected_occupied << late_total) | ~({DEPTH{1'b1}} << late_total) : selected_occupied;
 
   always_ff @(posedge clk) begin
     for (int k = 0; k < DEPTH; k++) begin
