@@ -163,7 +163,10 @@ commits c0144ee and 41b6d8e (run R27) bring a die of 359.640 x 179.820 um with a
 bdeb821 and 55d486f, run R29) brings a die of 361.260 x 180.630 um with a core of 352.512 x 176.310
 um at (4.320, 2.160), at 52.04%, and with the threshold copies and the decision chain by carry
 select (run R35) a die of 361.800 x 180.900 um with a core of 352.512 x 176.580 um at (4.644,
-2.160), at 52.10%.
+2.160), at 52.10%. The registered queue counts and the bank copies of the engines' flips (commits
+4234408 and 547db0a, run R45) bring a die of 363.960 x 181.980 um with a core of 359.424 x 177.660
+um at (2.268, 2.160), at 51.94%, and the registers of commits 159b894 to 549d126 keep it, at 51.93%
+(run R46).
 
 Macros
 ------

@@ -44,7 +44,7 @@ Placement
 ---------
 
 * The outline of the views of run R15 is 339.660 x 169.830 um, with the long side east-west. The
-  current RTL has an outline of 361.800 x 180.900 um, and its views are still to be written.
+  current RTL has an outline of 363.960 x 181.980 um, and its views are still to be written.
   Demapper inputs are on the west edge, deframer outputs on the east edge, the AHB port, ``clk``,
   ``hclk`` and the resets on the north edge, and the scan ports on the south edge.
 * Place the slice R0 or MX. Both keep the data flow from west to east. MX moves the AHB and clock pins

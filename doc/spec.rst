@@ -799,3 +799,18 @@ core area                                    62,246.6 um2
 utilization at the start of placement        52.10% (DR-11 count)
 ===========================================  ==============================
 
+The queue counts for every combination of enables, the correction queues' head from the slots and
+the bank copies of the engines' flips (commits 4234408 and 547db0a) added 739 um2 of cells and
+1,360 flops, and the outline script derives (run R45):
+
+===========================================  ==============================
+item                                         value
+===========================================  ==============================
+die                                          363.960 x 181.980 um
+core                                         359.424 x 177.660 um at (2.268, 2.160)
+core area                                    63,855.3 um2
+utilization at the start of placement        51.94% (DR-11 count)
+===========================================  ==============================
+
+The registers of commits 159b894, bdf62c2 and 549d126 keep this outline at 51.93% (run R46).
+

@@ -68,9 +68,16 @@ R41    third repair pass, E        68fa9e1  place repair  -245    -329 ns      .
 R42    repair in passes            68fa9e1  place repair  -245    -329 ns      .       .         .      26,811
 R43    R42 through tree, routes    68fa9e1  clock tree    -322    -579 ns      -3.4    .         .      26,811
 R43    R42 through tree, routes    68fa9e1  global route  .       .            -33.9   0         .      26,811
+R44    queue counts and head       4234408  place resize  -757    -2,210 ns    .       .         .      27,057
+R44    queue counts and head       4234408  place repair  -258    .            .       .         .      27,057
+R45    R44 and bank flip copies    a7e1b3c  place resize  -886    -1,915 ns    .       .         .      27,550
+R45    R44 and bank flip copies    a7e1b3c  place repair  -114    -96 ns       .       .         .      27,550
+R46    R45 and three registers     549d126  place resize  -715    -1,906 ns    .       .         .      27,543
+R46    R45 and three registers     549d126  place repair  -104    -44 ns       .       .         .      27,543
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
-R39, R41 and R42 start from R38's detailed placement, R43 from R42's, R40 from its floorplan at six
+R44 was stopped in its second repair pass, and its repair row is the first pass; R45 ran at seven
+threads. R39, R41 and R42 start from R38's detailed placement, R43 from R42's, R40 from its floorplan at six
 threads. R39 to R41 ran the working tree that became 68fa9e1; R41's variants D and E let gate
 cloning on through a setting that was not kept, and D equals F. R27c ran the placement repair again
 on R27's repaired database. R33 and R34 started from R27's floorplan and global placement, with the
@@ -134,3 +141,7 @@ Records:
   (one of them stops the tool); R40, global placement without the routability passes; R41 and R42,
   the repair run in passes, and the endpoint groups and worst paths that it leaves; R43, R42 through
   the clock tree and global routing.
+* ``r44_queue_counts_and_flip_copies.rst``: R44 to R46, the queue counts for every combination of
+  enables, the correction queues' head from the slots, the bank copies of the engines' flips and
+  three registers after them, through synthesis and the placement repair, with the test that tells
+  the new drain rule from the old one.

@@ -18,39 +18,41 @@ in the east third), light grey buffers.
 
 The design is **not signed off**. The RTL was frozen at 6577931. Since then it has had one change for
 the rtl check and a set of timing changes that the pins do not see (doc/spec.rst, "RTL freeze"), so
-the RTL of main is that of 81131ac. The reference model, the testbench and the RTL are complete at
+the RTL of main is that of 549d126. One of those changes moves the correction queues' drain by a
+cycle, which the specification and the model follow. The reference model, the testbench and the RTL are complete at
 full size, and the bench passes every run. The frozen RTL went through the whole flow to a GDS twice.
 The second pass (run R18) routed to no violation, and its whole `signoff` run passed 24 checks, among
 them routing, LVS, the comparison with the RTL, equivalence, crossings and the gate-level runs. The
 RTL of 7f0ce0e has been placed (runs R19 to R23) but not routed, and the RTL of main has been
-placed up to the placement repair (runs R35 to R42). Setup timing, slew, size and one DRC rule of
-the power grid are open, as the table and signoff/pending give. The placement of run R42 (main's RTL
-and flow, 68fa9e1, after the placement repair) is in doc/img/placement_r42.png, with the colours of
-the picture above; those of R27 and R23 are in doc/img/placement_r27.png and placement_r23.png.
+placed up to the placement repair (run R46). Setup timing, slew, size and one DRC rule of
+the power grid are open, as the table and signoff/pending give. The placement of run R46 (main's RTL
+and flow, 549d126, after the placement repair) is in doc/img/placement_r46.png, with the colours of
+the picture above; those of R42, R27 and R23 are in doc/img/placement_r42.png, placement_r27.png and
+placement_r23.png.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of 68fa9e1 (RTL of 81131ac) |
-| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of 68fa9e1 (RTL of 81131ac) |
-| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of 81131ac; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of 68fa9e1; whole run R18, abe771e |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of 68fa9e1 (RTL of 81131ac) |
-| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of 68fa9e1 (RTL of 81131ac) |
+| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of 549d126 |
+| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of 549d126 |
+| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of 549d126; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of 549d126; whole run R18, abe771e |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of 549d126 |
+| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of 549d126 |
 | equivalence, crossings, structure | pass | pass | whole run R18, abe771e |
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 81131ac: -244.72 ps and -328.7 ns after the placement repair in passes (R42; -797.91 ps before it). With one repair pass -261.52 ps and -943.8 ns (R35, repeated as R36 and R38); a placement density of 0.70 gave -295.63 ps (R37) and global placement without the routability passes -281.73 ps (R40), neither taken. RTL of 55d486f: -320 ps and -1,250 ns (R29). RTL of 41b6d8e: -356 ps and -1,243 ns (R27). RTL of d0f025a: -393 ps (R25). RTL of 7f0ce0e: -404 ps (R23; -621 without the buffer trees, R19; -1,169 for the RTL of 6577931, R17) | R42, 68fa9e1; R35, d4cb3c5's flow and RTL; R29, 55d486f; R27, 0d3f6c3 |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 549d126: -104.41 ps and -43.7 ns after the placement repair in passes (R46; -714.93 ps before it). RTL of a7e1b3c (without its last three registers): -113.83 ps and -95.8 ns (R45). RTL of 81131ac: -244.72 ps and -328.7 ns after the placement repair in passes (R42; -797.91 ps before it). With one repair pass -261.52 ps and -943.8 ns (R35, repeated as R36 and R38); a placement density of 0.70 gave -295.63 ps (R37) and global placement without the routability passes -281.73 ps (R40), neither taken. RTL of 55d486f: -320 ps and -1,250 ns (R29). RTL of 41b6d8e: -356 ps and -1,243 ns (R27). RTL of d0f025a: -393 ps (R25). RTL of 7f0ce0e: -404 ps (R23; -621 without the buffer trees, R19; -1,169 for the RTL of 6577931, R17) | R46, 549d126; R45, a7e1b3c; R42, 68fa9e1; R35, d4cb3c5's flow and RTL; R29, 55d486f; R27, 0d3f6c3 |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
 | routing, DRC, LVS | clean | routing and LVS pass; 61 DRC markers of M8.L.1 | whole run R18, abe771e |
-| utilization at placement | 52 +/- 0.5% | 52.10% (RTL of 81131ac); 52.05% for 41b6d8e; 51.92% for d0f025a; 52.07% for 7f0ce0e; 52.06% for the routed design of R15 and R18 | outline script, R35, R27, R25 and R19; own check, R15 |
-| outline | 2:1, long side east-west | 361.80 x 180.90 um (RTL of 81131ac); 359.64 x 179.82 um for 41b6d8e; 356.94 x 178.47 um for 7f0ce0e and d0f025a; 339.66 x 169.83 um for R15 and R18 | R35, in flow/config.mk; R27, R19 and R25 |
+| utilization at placement | 52 +/- 0.5% | 51.93% (RTL of 549d126); 51.94% for a7e1b3c; 52.10% for 81131ac; 52.05% for 41b6d8e; 51.92% for d0f025a; 52.07% for 7f0ce0e; 52.06% for the routed design of R15 and R18 | outline script, R46, R45, R35, R27, R25 and R19; own check, R15 |
+| outline | 2:1, long side east-west | 363.96 x 181.98 um (RTL of 549d126 and a7e1b3c); 361.80 x 180.90 um for 81131ac; 359.64 x 179.82 um for 41b6d8e; 356.94 x 178.47 um for 7f0ce0e and d0f025a; 339.66 x 169.83 um for R15 and R18 | R45, in flow/config.mk; R35, R27, R19 and R25 |
 | SLVT share | at most 32% of cells | 14.61% | own Vt check, R18 |
 | clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
-| CI | green, aim 20 minutes | green in 35 minutes with placement runs sharing the machine (84 on d4cb3c5, 97 on cb98e11) | clean clone of 68fa9e1 |
+| CI | green, aim 20 minutes | green in 25 minutes with placement runs sharing the machine (35 on 68fa9e1, 84 on d4cb3c5, 97 on cb98e11) | clean clone of 549d126 |
 
 What is closed:
 
@@ -105,10 +107,18 @@ What is open is listed with its figure in signoff/pending. The largest items:
   (runs/r30_placement_loss_and_flow_trials.rst). ABC's map script and heavier net weights in global
   placement did not help (R30, R33). The decision chain by carry select gains 140 to 230 ps on every
   group behind it before the repair (R31 against R32), and with the threshold copies and buffer
-  trees cut at the middle it is main's RTL and flow: -261.52 ps and -943.8 ns after the repair (R35). The repair now runs in passes with legalization between them: a second pass takes main to -244.72 ps and -328.7 ns (R42), and a third gains nothing on the worst endpoint. Its worst groups are then two paths of about 30 logic levels in one cycle (the reversal's bank word into the hard-bit queue counts, and the hard-bit queue's drain choice into the macro address) and one of about 400 ps of wire across the veto (runs/r38_repair_passes.rst); no placement or repair setting tried removes them (R37, R39, R40). Taken through the clock tree and global routing
-  (R43), main's RTL stands at -322 ps with propagated clocks, routes with no overflow, and keeps
-  -33.9 ps of hold on the scan inputs of the veto's flag flops; it has not been routed in detail or
-  signed off.
+  trees cut at the middle it was main's RTL and flow: -261.52 ps and -943.8 ns after the repair (R35). The repair now runs in passes with legalization between them: a second pass took it to -244.72 ps and -328.7 ns (R42), and a third gains nothing on the worst endpoint. Its worst groups are then two paths of about 30 logic levels in one cycle (the reversal's bank word into the hard-bit queue counts, and the hard-bit queue's drain choice into the macro address) and one of about 400 ps of wire across the veto (runs/r38_repair_passes.rst); no placement or repair setting tried removes them (R37, R39, R40). Taken through the clock tree and global routing
+  (R43), the RTL of 81131ac stood at -322 ps with propagated clocks, routed with no overflow, and kept
+  -33.9 ps of hold on the scan inputs of the veto's flag flops. Against those three groups the queues
+  now register their count for every combination of enables, the correction queues drain their head
+  from the slots (an entry from u + 2), and each state bank reads its flags from its own copy of the
+  engines' flip registers; with three more registers after that (the reversal's crossing deltas at
+  u + 1, a head-valid flag, a copy of the count's select) main's RTL stands at -104.41 ps and
+  -43.7 ns after the repair (R46, runs/r44_queue_counts_and_flip_copies.rst), 59 ps from the item.
+  Its worst groups are the held decisions behind the banks' position index (-104.4 ps), and the
+  ingress build word, the merge and the write forwarding of the state banks behind the state queues'
+  pending enables (-100.7 to -90.5 ps); 2,147 endpoints fail. It has not been through
+  the clock tree, routed or signed off.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
   routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
   the bound of asynchronous inputs, before the buffer trees and the budget from the pin), and 61
@@ -117,7 +127,7 @@ What is open is listed with its figure in signoff/pending. The largest items:
   plan fixes (two column buffers of 8,448 flops, 3,840 veto flags, eight queues).
 * The clock trunk keeps the default width on M5 to M7 with double spacing, because the kit's width
   rules there forbid double width (run R14), and 1.5% of its wire lies on M2 to M4.
-* CI takes 35 to 97 minutes, over the 20-minute aim, most of it synthesis and global placement.
+* CI takes 25 to 97 minutes, over the 20-minute aim, most of it synthesis and global placement.
 
 ## Running
 
@@ -129,8 +139,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model self-tes
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. It
-passed in 35 minutes on a clean clone of 68fa9e1 with placement runs sharing the machine (84 on
-d4cb3c5, 45 on f8f13e0 alone), most of it synthesis and global placement, over the 20-minute aim: bench 12 of
+passed in 25 minutes on a clean clone of 549d126 with placement runs sharing the machine (35 on
+68fa9e1, 84 on d4cb3c5, 45 on f8f13e0 alone), most of it synthesis and global placement, over the 20-minute aim: bench 12 of
 12 (latency 1544, 64 bits per cycle), mutants 27 of 30 and 19 of 20 with the four known survivors,
 coverage 99.0% of lines and 98.6% of branches. Later commits change documents, run records and
 pictures only.
