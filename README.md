@@ -52,7 +52,7 @@ placement_r23.png.
 | clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
-| CI | green, aim 20 minutes | green in 25 minutes with placement runs sharing the machine (35 on 68fa9e1, 84 on d4cb3c5, 97 on cb98e11) | clean clone of 549d126 |
+| CI | green, aim 20 minutes | green in 25 minutes with placement runs sharing the machine, 37 on ea60894 alone (35 on 68fa9e1, 84 on d4cb3c5, 97 on cb98e11) | clean clones of 549d126 and ea60894 |
 
 What is closed:
 
@@ -139,7 +139,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model self-tes
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. It
-passed in 25 minutes on a clean clone of 549d126 with placement runs sharing the machine (35 on
+passed in 25 minutes on a clean clone of 549d126 with placement runs sharing the machine, and in 37
+minutes on a clean clone of ea60894 with nothing beside it, 34 of them in global placement (35 on
 68fa9e1, 84 on d4cb3c5, 45 on f8f13e0 alone), most of it synthesis and global placement, over the 20-minute aim: bench 12 of
 12 (latency 1544, 64 bits per cycle), mutants 27 of 30 and 19 of 20 with the four known survivors,
 coverage 99.0% of lines and 98.6% of branches. Later commits change documents, run records and
