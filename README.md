@@ -140,7 +140,7 @@ committed cases equal freshly generated ones, runs `signoff` on lock, design, be
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. It
 passed in 25 minutes on a clean clone of 549d126 with placement runs sharing the machine, and in 37
-minutes on a clean clone of ea60894 with nothing beside it, 34 of them in global placement (35 on
+minutes on a clean clone of ea60894 with nothing beside it, 34 of them in the flow through global placement (35 on
 68fa9e1, 84 on d4cb3c5, 45 on f8f13e0 alone), most of it synthesis and global placement, over the 20-minute aim: bench 12 of
 12 (latency 1544, 64 bits per cycle), mutants 27 of 30 and 19 of 20 with the four known survivors,
 coverage 99.0% of lines and 98.6% of branches. Later commits change documents, run records and
