@@ -343,15 +343,20 @@ module veto_unit
                                                          1'b0, 7'd4, 3'd1);
 
   schedule_t schedule;
+  schedule_t schedule_next;  // the register's next state with the reset applied; the bank copies load it too
+
+  always_comb begin
+    if (rst) begin
+      schedule_next = SCHEDULE_RESET;
+    end else begin
+      schedule_next = schedule_copies(batch_strobe_step, batch_bank_step, batch_set_step, batch_slot_step,
+                                      batch_entry_step, build_set_step, bank_valid_step, build_start_step,
+                                      build_bank_step, engine_read_step, engine_entry_step, engine_idle_bank_step);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      schedule <= SCHEDULE_RESET;
-    end else begin
-      schedule <= schedule_copies(batch_strobe_step, batch_bank_step, batch_set_step, batch_slot_step,
-                                  batch_entry_step, build_set_step, bank_valid_step, build_start_step,
-                                  build_bank_step, engine_read_step, engine_entry_step, engine_idle_bank_step);
-    end
+    schedule <= schedule_next;
   end
 
   logic                      batch_strobe;
@@ -448,38 +453,52 @@ module veto_unit
   // In the bank of set P the first group is the (dead) lower crossings of position 1 and the second
   // the upper crossings of position 4. The V1 read and the V2 write have decoders of their own, so that
   // neither waits for a select between the arriving and the held batch.
-  function automatic logic [1:0][BANKS-1:0][ENTRIES-1:0] group_masks(
-    input logic [BANKS-1:0][2:0]                positions,
-    input logic [POSITIONS-1:0][FLIPS-1:0]      valid,
-    input logic [POSITIONS-1:0][FLIPS-1:0]      upper,
-    input logic [POSITIONS-1:0][FLIPS-1:0][6:0] entry
+
+  // The selects of one bank's two groups, one-hot by position and kind of flip (0 lower, 1 upper),
+  // with the position's liveness in them: a flip of a selected position and kind reads and marks the
+  // bank's flags when it is valid.
+  function automatic logic [1:0][1:0][POSITIONS-1:0] group_selects(
+    input logic [2:0]           position,
+    input logic [POSITIONS-1:0] upper_flags_of,
+    input logic [POSITIONS-1:0] lower_live_of
   );
-    logic [1:0][BANKS-1:0][ENTRIES-1:0] masks;
-    for (int b = 0; b < BANKS; b++) begin
-      logic [3:0]      first_valid;
-      logic [3:0]      second_valid;
-      logic [3:0][6:0] first_entry;
-      logic [3:0][6:0] second_entry;
-      int              position;
-      position = int'(positions[b]);
-      first_valid = '0;
-      second_valid = '0;
-      first_entry = '0;
-      second_entry = '0;
-      for (int p = 0; p < POSITIONS; p++) begin
-        if ((position == 0 && p == 0) || (position != 0 && position == p + 2)) begin
-          first_valid = valid[p] & (position == 0 ? ~upper[p] : upper[p]);
-          first_entry = entry[p];
-        end
-        if ((position == 0 && p == POSITIONS - 1) || (position != 0 && position == p)) begin
-          second_valid = valid[p] & (position == 0 ? upper[p] : ~upper[p]);
-          second_entry = entry[p];
-        end
+    logic [1:0][1:0][POSITIONS-1:0] select;
+    select = '0;
+    for (int p = 0; p < POSITIONS; p++) begin
+      if (position == 3'd0 && p == 0) begin
+        select[0][0][p] = lower_live_of[p];
       end
-      masks[0][b] = entry_mask(first_valid, first_entry);
-      masks[1][b] = entry_mask(second_valid, second_entry);
+      if (position != 3'd0 && position == 3'(p + 2)) begin
+        select[0][1][p] = upper_flags_of[p];
+      end
+      if (position == 3'd0 && p == POSITIONS - 1) begin
+        select[1][1][p] = upper_flags_of[p];
+      end
+      if (position != 3'd0 && position == 3'(p)) begin
+        select[1][0][p] = lower_live_of[p];
+      end
     end
-    return masks;
+    return select;
+  endfunction
+
+  // The flips of one group of a bank, as an AND-OR over the positions with the registered selects.
+  function automatic logic [3:0][7:0] group_flips(
+    input logic [1:0][POSITIONS-1:0]             select,
+    input logic [POSITIONS-1:0][FLIPS-1:0]       valid,
+    input logic [POSITIONS-1:0][FLIPS-1:0]       upper,
+    input logic [POSITIONS-1:0][FLIPS-1:0][6:0]  entry
+  );
+    logic [3:0][7:0] flips;
+    flips = '0;
+    for (int p = 0; p < POSITIONS; p++) begin
+      for (int k = 0; k < FLIPS; k++) begin
+        logic picked;
+        picked = select[0][p] || select[1][p];
+        flips[k][7] = flips[k][7] | (valid[p][k] & ((select[0][p] & ~upper[p][k]) | (select[1][p] & upper[p][k])));
+        flips[k][6:0] = flips[k][6:0] | ({7{picked}} & entry[p][k]);
+      end
+    end
+    return flips;
   endfunction
 
   logic [BANKS-1:0][ENTRIES-1:0]  first_mask;
@@ -490,9 +509,39 @@ module veto_unit
   // own, loaded from the same next state, so that each copy is placed beside its bank's flags. The flips
   // of one register spread over all five banks ran through 400 ps of wire.
   logic [BANKS-1:0][POSITIONS-1:0][35:0]           flips_copy;
+  logic [BANKS-1:0][POSITIONS-1:0][FLIPS-1:0]      copy_valid;
   logic [BANKS-1:0][POSITIONS-1:0][FLIPS-1:0]      copy_upper;
   logic [BANKS-1:0][POSITIONS-1:0][FLIPS-1:0][6:0] copy_entry;
-  logic [BANKS-1:0][POSITIONS-1:0][FLIPS-1:0]      copy_flags;
+
+  // BANK COPIES OF THE SELECTS
+  // Each bank also registers its group selects, decoded from the next state of the schedule, with its
+  // clear and its group anchors: one copy for the flag read and one for the mask decoders. A select
+  // decoded from the bank's position index after the clock ran through a buffer tree over both and
+  // through wire between them.
+  logic [BANKS-1:0][1:0][1:0][POSITIONS-1:0] read_select_copy;
+  logic [BANKS-1:0][1:0][1:0][POSITIONS-1:0] mask_select_copy;
+  logic [BANKS-1:0]                          cleared_copy;
+  logic [BANKS-1:0][1:0]                     anchor_copy;
+
+  for (genvar b = 0; b < BANKS; b++) begin : select_banks
+    logic [1:0][1:0][POSITIONS-1:0] select_next;
+    assign select_next = group_selects(schedule_next.bank_position[b], schedule_next.upper_flags,
+                                       schedule_next.lower_live);
+    copy_register #(
+      .WIDTH (4 * POSITIONS + 3)
+    ) read_copy (
+      .clk (clk),
+      .d   ({schedule_next.bank_cleared[b], schedule_next.group_anchor[b], select_next}),
+      .q   ({cleared_copy[b], anchor_copy[b], read_select_copy[b]})
+    );
+    copy_register #(
+      .WIDTH (4 * POSITIONS)
+    ) mask_copy (
+      .clk (clk),
+      .d   (select_next),
+      .q   (mask_select_copy[b])
+    );
+  end
 
   for (genvar b = 0; b < BANKS; b++) begin : flip_banks
     copy_register #(
@@ -508,15 +557,9 @@ module veto_unit
     for (int b = 0; b < BANKS; b++) begin
       for (int p = 0; p < POSITIONS; p++) begin
         for (int k = 0; k < FLIPS; k++) begin
-          logic valid;
-          valid = flips_copy[b][p][32 + k];
+          copy_valid[b][p][k] = flips_copy[b][p][32 + k];
           copy_upper[b][p][k] = flips_copy[b][p][8*k + 7];
           copy_entry[b][p][k] = flips_copy[b][p][8*k +: 7];
-          if (copy_upper[b][p][k]) begin
-            copy_flags[b][p][k] = valid && upper_flags[p];
-          end else begin
-            copy_flags[b][p][k] = valid && lower_live[p];
-          end
         end
       end
     end
@@ -529,44 +572,30 @@ module veto_unit
   logic [BANKS-1:0][1:0]  group_found;
   logic [BANKS-1:0][1:0][6:0] group_target;
 
+  // A cleared bank holds no flags in this cycle: the clear is applied after each flag is read, so
+  // that it does not drive every flag of the bank.
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [ENTRIES-1:0]       trusted_live;
-      logic [ENTRIES-1:0]       reach_live;
-      logic [1:0][3:0]          read_valid;
-      logic [1:0][3:0][6:0]     read_entry;
-      entry_frozen[b] = (frozen[b] & batch_select) != '0 && !bank_cleared[b];
-      entry_dirty[b] = (dirty[b] & batch_select) != '0 && !bank_cleared[b];
-      trusted_live = trusted[b] & {ENTRIES{!bank_cleared[b]}};
-      reach_live = reach[b] & {ENTRIES{!bank_cleared[b]}};
-      group_conflict[b][0] = group_anchor[b][0] && (first_mask[b] & trusted_live) != '0;
-      group_conflict[b][1] = group_anchor[b][1] && (second_mask[b] & trusted_live) != '0;
+      logic [1:0][3:0][7:0] read_flips;
+      entry_frozen[b] = (frozen[b] & batch_select) != '0 && !cleared_copy[b];
+      entry_dirty[b] = (dirty[b] & batch_select) != '0 && !cleared_copy[b];
+      group_conflict[b][0] = anchor_copy[b][0] && !cleared_copy[b] && (first_mask[b] & trusted[b]) != '0;
+      group_conflict[b][1] = anchor_copy[b][1] && !cleared_copy[b] && (second_mask[b] & trusted[b]) != '0;
 
       // The flips of a group are in increasing entry order, so the first flip whose crossing reaches
       // the threshold is the lowest such entry. Each flip reads its own flag to avoid a search of the
       // whole bank.
-      read_valid = '0;
-      read_entry = '0;
-      for (int p = 0; p < POSITIONS; p++) begin
-        if ((bank_position[b] == 3'd0 && p == 0) || (bank_position[b] != 3'd0 && bank_position[b] == 3'(p + 2))) begin
-          read_valid[0] = copy_flags[b][p] & (bank_position[b] == 3'd0 ? ~copy_upper[b][p] : copy_upper[b][p]);
-          read_entry[0] = copy_entry[b][p];
-        end
-        if ((bank_position[b] == 3'd0 && p == POSITIONS - 1) || (bank_position[b] != 3'd0 && bank_position[b] == 3'(p))) begin
-          read_valid[1] = copy_flags[b][p] & (bank_position[b] == 3'd0 ? copy_upper[b][p] : ~copy_upper[b][p]);
-          read_entry[1] = copy_entry[b][p];
-        end
-      end
       for (int g = 0; g < 2; g++) begin
         logic [3:0] hit;
+        read_flips[g] = group_flips(read_select_copy[b][g], copy_valid[b], copy_upper[b], copy_entry[b]);
         for (int k = 0; k < FLIPS; k++) begin
-          hit[k] = read_valid[g][k] && flag_at(reach_live, read_entry[g][k]);
+          hit[k] = read_flips[g][k][7] && flag_at(reach[b], read_flips[g][k][6:0]);
         end
-        group_found[b][g] = group_anchor[b][g] && hit != '0;
+        group_found[b][g] = anchor_copy[b][g] && !cleared_copy[b] && hit != '0;
         group_target[b][g] = '0;
         for (int k = FLIPS - 1; k >= 0; k--) begin
           if (hit[k]) begin
-            group_target[b][g] = read_entry[g][k];
+            group_target[b][g] = read_flips[g][k][6:0];
           end
         end
       end
@@ -1320,10 +1349,18 @@ module veto_unit
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      logic [1:0][BANKS-1:0][ENTRIES-1:0] masks;
-      masks = group_masks(bank_position, copy_flags[b], copy_upper[b], copy_entry[b]);
-      first_mask[b] = masks[0][b];
-      second_mask[b] = masks[1][b];
+      logic [1:0][3:0][7:0] mask_flips;
+      logic [1:0][3:0]      mask_valid;
+      logic [1:0][3:0][6:0] mask_entry;
+      for (int g = 0; g < 2; g++) begin
+        mask_flips[g] = group_flips(mask_select_copy[b][g], copy_valid[b], copy_upper[b], copy_entry[b]);
+        for (int k = 0; k < FLIPS; k++) begin
+          mask_valid[g][k] = mask_flips[g][k][7];
+          mask_entry[g][k] = mask_flips[g][k][6:0];
+        end
+      end
+      first_mask[b] = entry_mask(mask_valid[0], mask_entry[0]);
+      second_mask[b] = entry_mask(mask_valid[1], mask_entry[1]);
     end
   end
 
