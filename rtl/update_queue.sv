@@ -60,6 +60,15 @@ module update_queue #(
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0]  view;
   logic [DEPTH-1:0]                   view_cleared;
 
+  // The overlays below, one for each use (see OVERLAYS).
+  localparam int VIEWS = 3;
+
+  logic [VIEWS-1:0][GROUPS-1:0]                view_enable;
+  logic [VIEWS-1:0][PUSHES-1:0][DEPTH-1:0]     landing;
+  logic [VIEWS-1:0][DEPTH-1:0]                 view_arriving;
+  logic [VIEWS-1:0][DEPTH-1:0][ENTRY_WIDTH-1:0] view_data;
+  logic [VIEWS-1:0][DEPTH-1:0]                 view_data_cleared;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_enable <= '0;
@@ -113,18 +122,18 @@ module update_queue #(
     end
 
     assign head_valid = head_present;
-    assign head_live = head_valid && !view_cleared[0];
-    assign head_data = view[0];
+    assign head_live = head_valid && !view_data_cleared[2][0];
+    assign head_data = view_data[2][0];
   end
 
-  assign entries = view;
+  assign entries = view_data[1];
   assign stored = slot_data;
-  assign live = occupied & ~view_cleared;
+  assign live = occupied & ~view_data_cleared[1];
 
   // LOOKUP
   always_comb begin
     for (int k = 0; k < DEPTH; k++) begin
-      lookup_match[k] = live[k] && view[k][KEY_WIDTH-1:0] == lookup_key;
+      lookup_match[k] = live[k] && entries[k][KEY_WIDTH-1:0] == lookup_key;
     end
   end
 
@@ -156,7 +165,6 @@ module update_queue #(
   logic [PUSHES-1:0]                                   placed_valid;  // the pushes that the candidates place
   logic [PUSHES-1:0][COMBINATIONS-1:0][DEPTH-1:0]      candidate;
   logic [PUSHES-1:0][COMBINATIONS-1:0][DEPTH-1:0]      pending_candidate;
-  logic [PUSHES-1:0][DEPTH-1:0]                        landing;
   logic [PUSHES-1:0][DEPTH-1:0]                        late_before;   // one-hot
   logic [COMBINATIONS-1:0][DEPTH-1:0]                  occupied_after;
 
@@ -231,38 +239,71 @@ module update_queue #(
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < PUSHES; i++) begin
-      landing[i] = '0;
-      for (int c = 0; c < (1 << PUSH_GROUP[i]); c++) begin
-        if (pending_enable % (1 << PUSH_GROUP[i]) == GROUPS'(c)) begin
-          landing[i] = rotate(pending_candidate[i][c], late_before[i]);
+  // OVERLAYS
+  // The arriving entries are laid over the slots three times, each selected by its own register of
+  // the pending enables: view 0 for the slot writes, view 1 for the lookup and the entries output,
+  // view 2 for the head of a queue that drains from the overlay. Each copy of the enables then drives
+  // one overlay only, and the lookup and the head need only some bits of theirs.
+  assign view_enable[0] = pending_enable;
+
+  copy_register #(
+    .WIDTH (GROUPS)
+  ) lookup_enable_copy (
+    .clk (clk),
+    .d   (rst ? GROUPS'(0) : group_enable),
+    .q   (view_enable[1])
+  );
+
+  if (STORED_HEAD) begin : no_head_enable
+    assign view_enable[2] = pending_enable;
+  end else begin : head_enable
+    copy_register #(
+      .WIDTH (GROUPS)
+    ) head_enable_copy (
+      .clk (clk),
+      .d   (rst ? GROUPS'(0) : group_enable),
+      .q   (view_enable[2])
+    );
+  end
+
+  for (genvar v = 0; v < VIEWS; v++) begin : views
+    always_comb begin
+      for (int i = 0; i < PUSHES; i++) begin
+        landing[v][i] = '0;
+        for (int c = 0; c < (1 << PUSH_GROUP[i]); c++) begin
+          if (view_enable[v] % (1 << PUSH_GROUP[i]) == GROUPS'(c)) begin
+            landing[v][i] = rotate(pending_candidate[i][c], late_before[i]);
+          end
         end
+        landing[v][i] = landing[v][i] & {DEPTH{pending_valid[i] && view_enable[v][PUSH_GROUP[i]]}};
       end
-      landing[i] = landing[i] & {DEPTH{pending_valid[i] && pending_enable[PUSH_GROUP[i]]}};
+    end
+
+    always_comb begin
+      for (int k = 0; k < DEPTH; k++) begin
+        logic [GROUPS-1:0]       group_select;
+        logic [WIDTH-1:0]        own_part;
+        logic [GROUP_WIDTH-1:0]  shared_part;
+        own_part = '0;
+        shared_part = '0;
+        group_select = '0;
+        for (int i = 0; i < PUSHES; i++) begin
+          own_part = own_part | ({WIDTH{landing[v][i][k]}} & push_data[i]);
+          group_select[PUSH_GROUP[i]] = group_select[PUSH_GROUP[i]] | landing[v][i][k];
+        end
+        for (int g = 0; g < GROUPS; g++) begin
+          shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & group_data[g]);
+        end
+        view_arriving[v][k] = group_select != '0;
+        view_data[v][k] = view_arriving[v][k] ? {shared_part, own_part} : slot_data[k];
+        view_data_cleared[v][k] = !view_arriving[v][k] && slot_cleared[k];
+      end
     end
   end
 
-  always_comb begin
-    for (int k = 0; k < DEPTH; k++) begin
-      logic [GROUPS-1:0]       group_select;
-      logic [WIDTH-1:0]        own_part;
-      logic [GROUP_WIDTH-1:0]  shared_part;
-      own_part = '0;
-      shared_part = '0;
-      group_select = '0;
-      for (int i = 0; i < PUSHES; i++) begin
-        own_part = own_part | ({WIDTH{landing[i][k]}} & push_data[i]);
-        group_select[PUSH_GROUP[i]] = group_select[PUSH_GROUP[i]] | landing[i][k];
-      end
-      for (int g = 0; g < GROUPS; g++) begin
-        shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & group_data[g]);
-      end
-      arriving[k] = group_select != '0;
-      view[k] = arriving[k] ? {shared_part, own_part} : slot_data[k];
-      view_cleared[k] = !arriving[k] && slot_cleared[k];
-    end
-  end
+  assign arriving = view_arriving[0];
+  assign view = view_data[0];
+  assign view_cleared = view_data_cleared[0];
 
   // Occupancy after the pushes, for every combination of enables: each enabled group shifts its count
   // of ones into the thermometer. The late pushes are left out here and shifted in a cycle later.
@@ -362,6 +403,10 @@ module update_queue #(
         else $error("update_queue: a late push is not in the last group");
       assert (head_valid == occupied[0] || STORED_HEAD)
         else $error("update_queue: head valid %0b with count bit 0 at %0b", head_valid, occupied[0]);
+      for (int v = 1; v < VIEWS; v++) begin
+        assert (view_enable[v] == pending_enable)
+          else $error("update_queue: enables of view %0d at %b, pending enables at %b", v, view_enable[v], pending_enable);
+      end
     end
   end
 
