@@ -117,7 +117,6 @@ module lilyturf_fec (
   // (the *_step signals), and each register here and in the veto takes the reset itself, with the value
   // that the count's reset state gives, so that the reset tree ends at the registers.
   logic        odd_cycle;
-  logic        update_slot;      // odd cycle of a running stream: queue drains and veto reads
   logic [2:0]  block_bank;       // block mod 5
   logic [2:0]  block_slot;       // block mod 6
   logic [2:0]  decode_bank;      // decode period mod 5, the bank no engine reads
@@ -165,7 +164,6 @@ module lilyturf_fec (
       block_bank <= 3'd1;
       block_slot <= 3'd1;
       odd_cycle <= 1'b0;
-      update_slot <= 1'b0;
       read_entry <= 7'd4;
       batch_entry <= 7'd0;
       engine_read <= 1'b0;
@@ -178,7 +176,6 @@ module lilyturf_fec (
       block_bank <= block_bank_step;
       block_slot <= block_slot_step;
       odd_cycle <= cycle_step[0];
-      update_slot <= update_slot_step;
       read_entry <= read_entry_step;
       batch_entry <= batch_entry_step;
       engine_read <= engine_read_step;
@@ -397,12 +394,23 @@ module lilyturf_fec (
   logic [BANKS-1:0][16:0]  bank_next_delta;
 
   for (genvar b = 0; b < BANKS; b++) begin : state_banks
+    logic        update_slot;      // odd cycle of a running stream: queue drains and veto reads
     logic        read_enable;
     logic [6:0]  read_address;
     logic [63:0] read_data;
     logic        update_write;
     logic [6:0]  update_address;
     logic [63:0] update_data;
+
+    // Each port takes the odd-cycle strobe from a register of its own, so that the strobe is placed
+    // beside its queue's pop and not behind one buffer tree for all five.
+    copy_register #(
+      .WIDTH (1)
+    ) update_slot_copy (
+      .clk (clk),
+      .d   (rst ? 1'b0 : update_slot_step),
+      .q   (update_slot)
+    );
 
     state_bank_port port (
       .clk                (clk),

@@ -1164,8 +1164,32 @@ module veto_unit
 
   assign undo_load = undo_stage && !rst;
 
+  // The data registers select the undo by a copy of undo_stage of their own, without the reset: in a
+  // reset cycle the queues' enables are reset, so no entry takes these data in the cycle after.
+  logic undo_data;
+
+  copy_register #(
+    .WIDTH (1)
+  ) undo_data_copy (
+    .clk (clk),
+    .d   (rst ? 1'b0 : read_stage),
+    .q   (undo_data)
+  );
+
+  // The push valids and enables select the undo by a copy of undo_stage of their own, so that the
+  // queues' candidate slots are not behind the buffer tree of the undo's data select.
+  logic undo_push;
+
+  copy_register #(
+    .WIDTH (1)
+  ) undo_push_copy (
+    .clk (clk),
+    .d   (rst ? 1'b0 : read_stage),
+    .q   (undo_push)
+  );
+
   always_ff @(posedge clk) begin
-    if (undo_load) begin
+    if (undo_data) begin
       push_state_entry <= undone_state_entry;
       push_state_group <= undone_state_group;
       push_correction_data <= '0;
@@ -1211,6 +1235,8 @@ module veto_unit
     if (!rst) begin
       assert (!(undo_stage && reversal_any))
         else $error("veto: reversal started in the cycle of an undo");
+      assert (undo_data == undo_stage && undo_push == undo_stage)
+        else $error("veto: copies of the undo stage at %0b and %0b, undo stage at %0b", undo_data, undo_push, undo_stage);
       assert (!(read_stage && reversal_any))
         else $error("veto: reversal started in the cycle of a priority read");
     end
@@ -1285,7 +1311,7 @@ module veto_unit
     // so its undone positions enable groups wherever they can: in a crossing state queue position k
     // takes push 0, 4, 5 or 6 (groups 0, 1, 2, 2), and in a correction queue the first push of group k.
     // The data of these pushes follow at u + 3.
-    if (undo_stage) begin
+    if (undo_push) begin
       state_push_valid = '0;
       state_group_enable = '0;
       correction_push_valid = '0;
