@@ -481,6 +481,25 @@ module veto_unit
     return select;
   endfunction
 
+  // Seven of the sixteen selects can be set: the first group's upper flips of positions 1 to 3 (bank
+  // positions 2 to 4), the second group's upper flips of position 4 (bank position 0) and its lower
+  // flips of positions 2 to 4 (bank positions 1 to 3); the lower flips of position 1 are never live.
+  // Only these are registered.
+  localparam int SELECTS = 7;
+
+  function automatic logic [SELECTS-1:0] pack_selects(input logic [1:0][1:0][POSITIONS-1:0] select);
+    return {select[1][0][3:1], select[1][1][3], select[0][1][2:0]};
+  endfunction
+
+  function automatic logic [1:0][1:0][POSITIONS-1:0] unpack_selects(input logic [SELECTS-1:0] packed_select);
+    logic [1:0][1:0][POSITIONS-1:0] select;
+    select = '0;
+    select[0][1][2:0] = packed_select[2:0];
+    select[1][1][3] = packed_select[3];
+    select[1][0][3:1] = packed_select[6:4];
+    return select;
+  endfunction
+
   // The flips of one group of a bank, as an AND-OR over the positions with the registered selects.
   function automatic logic [3:0][7:0] group_flips(
     input logic [1:0][POSITIONS-1:0]             select,
@@ -525,22 +544,35 @@ module veto_unit
 
   for (genvar b = 0; b < BANKS; b++) begin : select_banks
     logic [1:0][1:0][POSITIONS-1:0] select_next;
+    logic [SELECTS-1:0]             read_packed;
+    logic [SELECTS-1:0]             mask_packed;
+
     assign select_next = group_selects(schedule_next.bank_position[b], schedule_next.upper_flags,
                                        schedule_next.lower_live);
+
     copy_register #(
-      .WIDTH (4 * POSITIONS + 3)
+      .WIDTH (SELECTS + 3)
     ) read_copy (
       .clk (clk),
-      .d   ({schedule_next.bank_cleared[b], schedule_next.group_anchor[b], select_next}),
-      .q   ({cleared_copy[b], anchor_copy[b], read_select_copy[b]})
+      .d   ({schedule_next.bank_cleared[b], schedule_next.group_anchor[b], pack_selects(select_next)}),
+      .q   ({cleared_copy[b], anchor_copy[b], read_packed})
     );
+
     copy_register #(
-      .WIDTH (4 * POSITIONS)
+      .WIDTH (SELECTS)
     ) mask_copy (
       .clk (clk),
-      .d   (select_next),
-      .q   (mask_select_copy[b])
+      .d   (pack_selects(select_next)),
+      .q   (mask_packed)
     );
+
+    assign read_select_copy[b] = unpack_selects(read_packed);
+    assign mask_select_copy[b] = unpack_selects(mask_packed);
+
+    always_ff @(posedge clk) begin
+      assert (unpack_selects(pack_selects(select_next)) == select_next)
+        else $error("veto: bank %0d selects %b outside the registered ones", b, select_next);
+    end
   end
 
   for (genvar b = 0; b < BANKS; b++) begin : flip_banks
