@@ -59,8 +59,6 @@ module update_queue #(
   logic [DEPTH-1:0]                   arriving;
   logic [DEPTH-1:0][ENTRY_WIDTH-1:0]  view;
   logic [DEPTH-1:0]                   view_cleared;
-  logic                               head_arriving;    // an entry arrives in slot 0 (queues that drain from the overlay)
-  logic [ENTRY_WIDTH-1:0]             head_arrival;     // that entry
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -115,8 +113,8 @@ module update_queue #(
     end
 
     assign head_valid = head_present;
-    assign head_live = head_valid && (head_arriving || !slot_cleared[0]);
-    assign head_data = head_arriving ? head_arrival : slot_data[0];
+    assign head_live = head_valid && !view_cleared[0];
+    assign head_data = view[0];
   end
 
   assign entries = view;
@@ -263,64 +261,6 @@ module update_queue #(
       arriving[k] = group_select != '0;
       view[k] = arriving[k] ? {shared_part, own_part} : slot_data[k];
       view_cleared[k] = !arriving[k] && slot_cleared[k];
-    end
-  end
-
-  // HEAD ARRIVAL
-  // A queue that drains from the overlay finds the entry that arrives in slot 0 with a register of the
-  // pending enables of its own, which drives this select alone, so that the head does not wait for the
-  // buffer trees of the enables that reach every slot. It equals slot 0 of the overlay.
-  if (STORED_HEAD) begin : no_head_arrival
-    assign head_arriving = 1'b0;
-    assign head_arrival = '0;
-  end else begin : head_arrival_select
-    logic [GROUPS-1:0] head_enable;
-    logic [PUSHES-1:0] head_landing;
-
-    copy_register #(
-      .WIDTH (GROUPS)
-    ) head_enable_copy (
-      .clk (clk),
-      .d   (rst ? GROUPS'(0) : group_enable),
-      .q   (head_enable)
-    );
-
-    always_comb begin
-      for (int i = 0; i < PUSHES; i++) begin
-        logic [DEPTH-1:0] slots;
-        slots = '0;
-        for (int c = 0; c < (1 << PUSH_GROUP[i]); c++) begin
-          if (head_enable % (1 << PUSH_GROUP[i]) == GROUPS'(c)) begin
-            slots = rotate(pending_candidate[i][c], late_before[i]);
-          end
-        end
-        head_landing[i] = slots[0] && pending_valid[i] && head_enable[PUSH_GROUP[i]];
-      end
-    end
-
-    always_comb begin
-      logic [GROUPS-1:0]       group_select;
-      logic [WIDTH-1:0]        own_part;
-      logic [GROUP_WIDTH-1:0]  shared_part;
-      own_part = '0;
-      shared_part = '0;
-      group_select = '0;
-      for (int i = 0; i < PUSHES; i++) begin
-        own_part = own_part | ({WIDTH{head_landing[i]}} & push_data[i]);
-        group_select[PUSH_GROUP[i]] = group_select[PUSH_GROUP[i]] | head_landing[i];
-      end
-      for (int g = 0; g < GROUPS; g++) begin
-        shared_part = shared_part | ({GROUP_WIDTH{group_select[g]}} & group_data[g]);
-      end
-      head_arriving = group_select != '0;
-      head_arrival = {shared_part, own_part};
-    end
-
-    always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (head_enable == pending_enable && head_arriving == arriving[0] && (!head_arriving || head_arrival == view[0]))
-          else $error("update_queue: head arrival %0b %h, overlay slot 0 %0b %h", head_arriving, head_arrival, arriving[0], view[0]);
-      end
     end
   end
 
