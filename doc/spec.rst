@@ -746,6 +746,19 @@ Changes since the freeze, each with its reason:
   registers of its own, loaded from the same next state. After the repair of R42 the flips of one
   engine register ran to all five banks through about 400 ps of wire and buffers before the held
   decisions (-244.7 ps).
+* Each state bank also registers the selects of its two flip groups, one-hot by position and kind
+  of flip with the positions' liveness in them, decoded from the next state of the veto's schedule:
+  one copy for the flag read and one for the mask decoders, the first with the bank's clear and group
+  anchors. Only the seven selects that can be set are registered. The clear is applied after each
+  flag is read, not to every flag of the bank. After the repair of R46 the bank's position index, one
+  register for loads 100 um apart, began the worst paths into the held decisions (-104.4 ps).
+* Each state-bank port takes the odd-cycle strobe from a register of its own, and the veto selects
+  the undo for the push data and for the push valids and enables by two copies of its undo stage; the
+  data select leaves out the reset, because the queues' enables are reset in a reset cycle and no
+  queue takes those data in the cycle after. After the repair of R46 the one strobe began paths through
+  the queues' room into the veto's fits (-62.6 ps), the undo stage paths into the correction queues'
+  candidate slots (-61.2 ps), and the reset, through the data select, paths into the push data (-60.0
+  ps).
 
 None of these changes what the pins show, so the model, the cases and the rest of this
 specification are unchanged by them, except for the drain of the correction queues. The model follows
@@ -812,5 +825,6 @@ core area                                    63,855.3 um2
 utilization at the start of placement        51.94% (DR-11 count)
 ===========================================  ==============================
 
-The registers of commits 159b894, bdf62c2 and 549d126 keep this outline at 51.93% (run R46).
+The registers of commits 159b894, bdf62c2 and 549d126 keep this outline at 51.93% (run R46). The bank selects and strobe copies of commits 424d473, d4447ef and
+21a9f1d keep it at 51.79% (run R49).
 

@@ -263,7 +263,17 @@ to marks_anchors, and 27 of 30 and 19 of 20 after. The draw on commit 55d486f (t
 placement in the push's own cycle) caught 27 of 30 and 19 of 20, with the four survivors of the
 table. With the late move of an undo's pushes 5 and 6 left out of that commit, 9 of the 12 runs
 fail, and the queue's assertion that late pushes belong to the last group fired with push 0 marked
-late. Each draw follows the RTL
+late. The draw on commit 21a9f1d (the veto's bank copies of the group selects and the copies of
+the odd-cycle strobe and the undo stage) caught 27 of 30 and 19 of 20 with the four survivors of
+the table, and so did the draw on 4231c89, whose head-arrival select is not on main; two of its
+mutants were in that select, both caught. The draw on 15dd517, with three overlays of the arriving
+entries in every queue (4da7c64, kept in history only), caught 25 of 30, so the check failed there:
+two new survivors sat in the lookup overlay (bit 5 of one candidate rotation of state queue 1, and
+push 13's valid and enable of correction queue 0 stuck at 1). A bench build with a probe, kept
+outside the repository, showed that no lookup of a state queue meets a matching arriving entry in
+any run, and that egress lookups meet a matching arriving correction twice in all (slot 0 of
+queues 0 and 1). That holds for main's single overlay as well, whose arriving entries the slot writes
+check instead. Each draw follows the RTL
 text, so it moves as the RTL changes. The patterns added for the survivors of earlier draws catch these
 mutants, each checked on its own:
 

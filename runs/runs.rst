@@ -74,9 +74,16 @@ R45    R44 and bank flip copies    a7e1b3c  place resize  -886    -1,915 ns    .
 R45    R44 and bank flip copies    a7e1b3c  place repair  -114    -96 ns       .       .         .      27,550
 R46    R45 and three registers     549d126  place resize  -715    -1,906 ns    .       .         .      27,543
 R46    R45 and three registers     549d126  place repair  -104    -44 ns       .       .         .      27,543
+R47    bank selects                44bf68d  floorplan     .       .            .       .         .      .
+R48    R47, overlays, strobes      15dd517  place resize  -851    -1,772 ns    .       .         .      .
+R49    bank selects, strobes       21a9f1d  place resize  -677    -1,535 ns    .       .         .      27,454
+R49    bank selects, strobes       21a9f1d  place repair  -69     -13 ns       .       .         .      27,454
+R50    R49 and head arrival        4231c89  place resize  -757    -1,672 ns    .       .         .      27,705
+R50    R49 and head arrival        4231c89  place repair  -123    -49 ns       .       .         .      27,705
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
-R44 was stopped in its second repair pass, and its repair row is the first pass; R45 ran at seven
+R47 stopped at the floorplan's setup check (90 unconstrained endpoints); R48 was stopped in its first
+repair pass, on 53.79% of the fixed outline; R49 ran at seven threads and R50 at eight. R44 was stopped in its second repair pass, and its repair row is the first pass; R45 ran at seven
 threads. R39, R41 and R42 start from R38's detailed placement, R43 from R42's, R40 from its floorplan at six
 threads. R39 to R41 ran the working tree that became 68fa9e1; R41's variants D and E let gate
 cloning on through a setting that was not kept, and D equals F. R27c ran the placement repair again
@@ -145,3 +152,6 @@ Records:
   enables, the correction queues' head from the slots, the bank copies of the engines' flips and
   three registers after them, through synthesis and the placement repair, with the test that tells
   the new drain rule from the old one.
+* ``r47_bank_selects_and_head_arrival.rst``: R47 to R50, the veto's bank copies of the group
+  selects, copies of the odd-cycle strobe and of the undo stage, three overlays in every queue (kept
+  in history only) and a head-arrival select (taken out again), through the placement repair.

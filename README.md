@@ -18,17 +18,17 @@ in the east third), light grey buffers.
 
 The design is **not signed off**. The RTL was frozen at 6577931. Since then it has had one change for
 the rtl check and a set of timing changes that the pins do not see (doc/spec.rst, "RTL freeze"), so
-the RTL of main is that of 549d126. One of those changes moves the correction queues' drain by a
+the RTL of main is that of 21a9f1d. One of those changes moves the correction queues' drain by a
 cycle, which the specification and the model follow. The reference model, the testbench and the RTL are complete at
 full size, and the bench passes every run. The frozen RTL went through the whole flow to a GDS twice.
 The second pass (run R18) routed to no violation, and its whole `signoff` run passed 24 checks, among
 them routing, LVS, the comparison with the RTL, equivalence, crossings and the gate-level runs. The
 RTL of 7f0ce0e has been placed (runs R19 to R23) but not routed, and the RTL of main has been
-placed up to the placement repair (run R46). Setup timing, slew, size and one DRC rule of
-the power grid are open, as the table and signoff/pending give. The placement of run R46 (main's RTL
-and flow, 549d126, after the placement repair) is in doc/img/placement_r46.png, with the colours of
-the picture above; those of R42, R27 and R23 are in doc/img/placement_r42.png, placement_r27.png and
-placement_r23.png.
+placed up to the placement repair (run R49). Setup timing, slew, size and one DRC rule of
+the power grid are open, as the table and signoff/pending give. The placement of run R49 (main's RTL
+and flow, 21a9f1d, after the placement repair) is in doc/img/placement_r49.png, with the colours of
+the picture above; those of R46, R42, R27 and R23 are in doc/img/placement_r46.png, placement_r42.png,
+placement_r27.png and placement_r23.png.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -41,13 +41,13 @@ placement_r23.png.
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 549d126: -104.41 ps and -43.7 ns after the placement repair in passes (R46; -714.93 ps before it). RTL of a7e1b3c (without its last three registers): -113.83 ps and -95.8 ns (R45). RTL of 81131ac: -244.72 ps and -328.7 ns after the placement repair in passes (R42; -797.91 ps before it). With one repair pass -261.52 ps and -943.8 ns (R35, repeated as R36 and R38); a placement density of 0.70 gave -295.63 ps (R37) and global placement without the routability passes -281.73 ps (R40), neither taken. RTL of 55d486f: -320 ps and -1,250 ns (R29). RTL of 41b6d8e: -356 ps and -1,243 ns (R27). RTL of d0f025a: -393 ps (R25). RTL of 7f0ce0e: -404 ps (R23; -621 without the buffer trees, R19; -1,169 for the RTL of 6577931, R17) | R46, 549d126; R45, a7e1b3c; R42, 68fa9e1; R35, d4cb3c5's flow and RTL; R29, 55d486f; R27, 0d3f6c3 |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 21a9f1d: -68.54 ps and -12.6 ns after the placement repair in passes (R49, seven threads; -677.32 ps before it). With a head-arrival select in the state queues (4231c89, not kept): -123.41 ps and -49.0 ns (R50, eight threads). RTL of 549d126: -104.41 ps and -43.7 ns after the placement repair in passes (R46; -714.93 ps before it). RTL of a7e1b3c (without its last three registers): -113.83 ps and -95.8 ns (R45). RTL of 81131ac: -244.72 ps and -328.7 ns after the placement repair in passes (R42; -797.91 ps before it). With one repair pass -261.52 ps and -943.8 ns (R35, repeated as R36 and R38); a placement density of 0.70 gave -295.63 ps (R37) and global placement without the routability passes -281.73 ps (R40), neither taken. RTL of 55d486f: -320 ps and -1,250 ns (R29). RTL of 41b6d8e: -356 ps and -1,243 ns (R27). RTL of d0f025a: -393 ps (R25). RTL of 7f0ce0e: -404 ps (R23; -621 without the buffer trees, R19; -1,169 for the RTL of 6577931, R17) | R49, 21a9f1d; R50, 4231c89; R46, 549d126; R45, a7e1b3c; R42, 68fa9e1; R35, d4cb3c5's flow and RTL; R29, 55d486f; R27, 0d3f6c3 |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
 | routing, DRC, LVS | clean | routing and LVS pass; 61 DRC markers of M8.L.1 | whole run R18, abe771e |
-| utilization at placement | 52 +/- 0.5% | 51.93% (RTL of 549d126); 51.94% for a7e1b3c; 52.10% for 81131ac; 52.05% for 41b6d8e; 51.92% for d0f025a; 52.07% for 7f0ce0e; 52.06% for the routed design of R15 and R18 | outline script, R46, R45, R35, R27, R25 and R19; own check, R15 |
-| outline | 2:1, long side east-west | 363.96 x 181.98 um (RTL of 549d126 and a7e1b3c); 361.80 x 180.90 um for 81131ac; 359.64 x 179.82 um for 41b6d8e; 356.94 x 178.47 um for 7f0ce0e and d0f025a; 339.66 x 169.83 um for R15 and R18 | R45, in flow/config.mk; R35, R27, R19 and R25 |
+| utilization at placement | 52 +/- 0.5% | 51.79% (RTL of 21a9f1d); 51.93% for 549d126; 51.94% for a7e1b3c; 52.10% for 81131ac; 52.05% for 41b6d8e; 51.92% for d0f025a; 52.07% for 7f0ce0e; 52.06% for the routed design of R15 and R18 | outline script, R49, R46, R45, R35, R27, R25 and R19; own check, R15 |
+| outline | 2:1, long side east-west | 363.96 x 181.98 um (RTL of 21a9f1d, 549d126 and a7e1b3c); 361.80 x 180.90 um for 81131ac; 359.64 x 179.82 um for 41b6d8e; 356.94 x 178.47 um for 7f0ce0e and d0f025a; 339.66 x 169.83 um for R15 and R18 | R45, in flow/config.mk; R35, R27, R19 and R25 |
 | SLVT share | at most 32% of cells | 14.61% | own Vt check, R18 |
 | clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
@@ -114,10 +114,18 @@ What is open is listed with its figure in signoff/pending. The largest items:
   from the slots (an entry from u + 2), and each state bank reads its flags from its own copy of the
   engines' flip registers; with three more registers after that (the reversal's crossing deltas at
   u + 1, a head-valid flag, a copy of the count's select) main's RTL stands at -104.41 ps and
-  -43.7 ns after the repair (R46, runs/r44_queue_counts_and_flip_copies.rst), 59 ps from the item.
-  Its worst groups are the held decisions behind the banks' position index (-104.4 ps), and the
-  ingress build word, the merge and the write forwarding of the state banks behind the state queues'
-  pending enables (-100.7 to -90.5 ps); 2,147 endpoints fail. It has not been through
+  -43.7 ns after the repair (R46, runs/r44_queue_counts_and_flip_copies.rst). Its worst groups
+  were the held decisions behind the banks' position index (-104.4 ps), and the ingress build word,
+  the merge and the write forwarding of the state banks behind the state queues' pending enables
+  (-100.7 to -90.5 ps). Each state bank now registers its group selects, decoded from the schedule's
+  next state, and the odd-cycle strobe and the undo stage have copies beside their loads: main's RTL
+  (21a9f1d) stands at -68.54 ps and -12.6 ns after the repair (R49,
+  runs/r47_bank_selects_and_head_arrival.rst), 24 ps from the item, with 1,023 endpoints failing.
+  Its worst groups are the ingress build word behind the state queues' pending push valids
+  (-68.5 ps), the held decisions behind the threshold copies (-67.7 ps) and the hard-bit queues'
+  enables behind the reversal's word from the bank read (-67.0 ps). Three overlays in every queue
+  (4da7c64) took the core to 53.79% and left two mutants without a case, and a head-arrival select
+  in the state queues (4231c89) ended at -123.41 ps (R50); neither is on main. It has not been through
   the clock tree, routed or signed off.
 * Other sign-off items of R18: the slew limit (4,333 pins, with no slew repair after detailed
   routing), hold 7 ps short behind one input port, the scan-mode reset path in shift (0.69 ns over
