@@ -32,11 +32,11 @@ placement_r27.png and placement_r23.png.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of 549d126 |
-| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of 549d126 |
-| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of 549d126; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of 549d126; whole run R18, abe771e |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of 549d126 |
-| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of 549d126 |
+| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of c3e4f09 |
+| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of c3e4f09 |
+| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of 21a9f1d; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of c3e4f09; whole run R18, abe771e |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of c3e4f09 |
+| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of c3e4f09 |
 | equivalence, crossings, structure | pass | pass | whole run R18, abe771e |
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
@@ -52,7 +52,7 @@ placement_r27.png and placement_r23.png.
 | clock trunk on M5 to M7 | 100% | 98.58% | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist | own scan shift, R18 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 cycles (synthesized netlist) | own four-state run, R15 |
-| CI | green, aim 20 minutes | green in 25 minutes with placement runs sharing the machine, 37 on ea60894 alone (35 on 68fa9e1, 84 on d4cb3c5, 97 on cb98e11) | clean clones of 549d126 and ea60894 |
+| CI | green, aim 20 minutes | green in 27 minutes on c3e4f09 with a placement run sharing the machine, 25 on 549d126 likewise, 37 on ea60894 alone (35 on 68fa9e1, 84 on d4cb3c5, 97 on cb98e11) | clean clones of c3e4f09, 549d126 and ea60894 |
 
 What is closed:
 
@@ -147,7 +147,7 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model self-tes
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. It
-passed in 25 minutes on a clean clone of 549d126 with placement runs sharing the machine, and in 37
+passed in 27 minutes on a clean clone of c3e4f09 (RTL of 21a9f1d) with a placement run sharing the machine, in 25 on 549d126 likewise, and in 37
 minutes on a clean clone of ea60894 with nothing beside it, 34 of them in the flow through global placement (35 on
 68fa9e1, 84 on d4cb3c5, 45 on f8f13e0 alone), most of it synthesis and global placement, over the 20-minute aim: bench 12 of
 12 (latency 1544, 64 bits per cycle), mutants 27 of 30 and 19 of 20 with the four known survivors,
