@@ -119,6 +119,10 @@ decisions follow at -90.1 ps. R49 and R50 differ in the thread count as well as 
 comparison is not exact, but the two groups that the select was made for are the ones that lost, and
 main does not keep it (fdf8310).
 
+R51 ran 21a9f1d again at the configured eight threads, beside CI: -677.32 ps before the repair and
+-150.19, -86.05, -74.68 and -68.54 ps after its passes, the same as R49, so the thread count does not
+explain R50.
+
 Main's RTL is that of R49. Its placement is in ``doc/img/placement_r49.png``. The build word's worst
 path now starts at the pending push valids, not at the enables: a state queue's head is the first
 arriving entry whenever the queue was empty, so its data wait for the valids of all nine pushes and

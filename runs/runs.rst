@@ -80,10 +80,11 @@ R49    bank selects, strobes       21a9f1d  place resize  -677    -1,535 ns    .
 R49    bank selects, strobes       21a9f1d  place repair  -69     -13 ns       .       .         .      27,454
 R50    R49 and head arrival        4231c89  place resize  -757    -1,672 ns    .       .         .      27,705
 R50    R49 and head arrival        4231c89  place repair  -123    -49 ns       .       .         .      27,705
+R51    R49 at eight threads        21a9f1d  place repair  -69     -13 ns       .       .         .      27,454
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R47 stopped at the floorplan's setup check (90 unconstrained endpoints); R48 was stopped in its first
-repair pass, on 53.79% of the fixed outline; R49 ran at seven threads and R50 at eight. R44 was stopped in its second repair pass, and its repair row is the first pass; R45 ran at seven
+repair pass, on 53.79% of the fixed outline; R49 ran at seven threads and R50 and R51 at eight; R51 repeated R49 pass for pass. R44 was stopped in its second repair pass, and its repair row is the first pass; R45 ran at seven
 threads. R39, R41 and R42 start from R38's detailed placement, R43 from R42's, R40 from its floorplan at six
 threads. R39 to R41 ran the working tree that became 68fa9e1; R41's variants D and E let gate
 cloning on through a setting that was not kept, and D equals F. R27c ran the placement repair again

@@ -41,7 +41,7 @@ placement_r27.png and placement_r23.png.
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 21a9f1d: -68.54 ps and -12.6 ns after the placement repair in passes (R49, seven threads; -677.32 ps before it). With a head-arrival select in the state queues (4231c89, not kept): -123.41 ps and -49.0 ns (R50, eight threads). RTL of 549d126: -104.41 ps and -43.7 ns after the placement repair in passes (R46; -714.93 ps before it). RTL of a7e1b3c (without its last three registers): -113.83 ps and -95.8 ns (R45). RTL of 81131ac: -244.72 ps and -328.7 ns after the placement repair in passes (R42; -797.91 ps before it). With one repair pass -261.52 ps and -943.8 ns (R35, repeated as R36 and R38); a placement density of 0.70 gave -295.63 ps (R37) and global placement without the routability passes -281.73 ps (R40), neither taken. RTL of 55d486f: -320 ps and -1,250 ns (R29). RTL of 41b6d8e: -356 ps and -1,243 ns (R27). RTL of d0f025a: -393 ps (R25). RTL of 7f0ce0e: -404 ps (R23; -621 without the buffer trees, R19; -1,169 for the RTL of 6577931, R17) | R49, 21a9f1d; R50, 4231c89; R46, 549d126; R45, a7e1b3c; R42, 68fa9e1; R35, d4cb3c5's flow and RTL; R29, 55d486f; R27, 0d3f6c3 |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | RTL of 21a9f1d: -68.54 ps and -12.6 ns after the placement repair in passes (R49, seven threads; -677.32 ps before it; repeated pass for pass at eight threads, R51). With a head-arrival select in the state queues (4231c89, not kept): -123.41 ps and -49.0 ns (R50, eight threads). RTL of 549d126: -104.41 ps and -43.7 ns after the placement repair in passes (R46; -714.93 ps before it). RTL of a7e1b3c (without its last three registers): -113.83 ps and -95.8 ns (R45). RTL of 81131ac: -244.72 ps and -328.7 ns after the placement repair in passes (R42; -797.91 ps before it). With one repair pass -261.52 ps and -943.8 ns (R35, repeated as R36 and R38); a placement density of 0.70 gave -295.63 ps (R37) and global placement without the routability passes -281.73 ps (R40), neither taken. RTL of 55d486f: -320 ps and -1,250 ns (R29). RTL of 41b6d8e: -356 ps and -1,243 ns (R27). RTL of d0f025a: -393 ps (R25). RTL of 7f0ce0e: -404 ps (R23; -621 without the buffer trees, R19; -1,169 for the RTL of 6577931, R17) | R49, 21a9f1d; R50, 4231c89; R46, 549d126; R45, a7e1b3c; R42, 68fa9e1; R35, d4cb3c5's flow and RTL; R29, 55d486f; R27, 0d3f6c3 |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations | R18, a9eb133 |
