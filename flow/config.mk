@@ -50,9 +50,10 @@ export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/outline.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/pins.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/floorplan.tcl
 export UTILIZATION_TARGET  = 0.52
-# Outline of the current RTL (flow notes, Outline), as outline.tcl derived it for 51.94% (run R45).
-export DIE_AREA            = 0 0 363.960 181.980
-export CORE_AREA           = 2.268 2.160 361.692 179.820
+# The outline fixed at the RTL freeze (specification, RTL freeze): die 339.660 x 169.830 um, core
+# 331.776 x 165.510 um. outline.tcl reports the utilization on it and derives nothing.
+export DIE_AREA            = 0 0 339.660 169.830
+export CORE_AREA           = 3.888 2.160 335.664 167.670
 export REMOVE_ABC_BUFFERS  = 1
 
 # MACROS AND TAPS

@@ -136,7 +136,9 @@ module ahb_regs (
 
   // CORE SIDE CONTROLS
   // A value is applied at the start of a decode period, or at once before the stream runs, and
-  // acknowledged with the block number at which it took effect.
+  // acknowledged with the block number at which it took effect. The block number has no reset: the bus
+  // side loads it while the synchronized acknowledge is up, which a core reset ends, so it changes
+  // only when a value is applied.
   logic        control_request;        // hclk domain
   logic [6:0]  control_transfer;       // hclk domain, stable while the request is up
   logic        control_request_core;
@@ -163,7 +165,6 @@ module ahb_regs (
       reversal_enable <= CTRL_RESET[3];
       threshold <= CTRL_RESET[6:4];
       control_acknowledge <= 1'b0;
-      control_block <= 16'd0;
     end else begin
       if (control_apply) begin
         dec_enable <= control_transfer[0];
@@ -259,29 +260,40 @@ module ahb_regs (
   // CTRL AND ITS CROSSING
   // A new value waits in ctrl_pending until the crossing is idle, so the core ends with the last value
   // written. While the core is in reset the value is held and sent again once the reset has ended.
+  // The request and the transfer word have no bus reset: a request that is up when hresetn falls stays
+  // up with its word until the core acknowledges it, so the core only ever loads a whole word that is
+  // stable while it can see the request. Only a core reset, during which the core cannot see it, ends a
+  // request early. The reset value that hresetn writes to CTRL is sent once the crossing is idle.
   logic [6:0]  ctrl;
   logic        ctrl_pending;
   logic [15:0] ctrl_block;
   logic        control_idle;
+  logic        control_send;
 
   assign control_idle = ~control_request & ~control_acknowledge_bus;
+  assign control_send = hresetn & control_idle & ctrl_pending & ~core_in_reset;
+
+  always_ff @(posedge hclk) begin
+    if (control_request & control_acknowledge_bus) begin
+      control_request <= 1'b0;
+    end else if (core_in_reset) begin
+      control_request <= 1'b0;
+    end else if (control_send) begin
+      control_request <= 1'b1;
+      control_transfer <= ctrl;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       ctrl <= CTRL_RESET;
       ctrl_pending <= 1'b1;
-      control_request <= 1'b0;
-      control_transfer <= CTRL_RESET;
       ctrl_block <= 16'd0;
     end else begin
       if (control_request & control_acknowledge_bus) begin
-        control_request <= 1'b0;
         ctrl_block <= control_block;
-      end else if (control_request & core_in_reset) begin
-        control_request <= 1'b0;
-      end else if (control_idle & ctrl_pending & ~core_in_reset) begin
-        control_request <= 1'b1;
-        control_transfer <= ctrl;
+      end
+      if (control_send) begin
         ctrl_pending <= 1'b0;
       end
       if (core_in_reset) begin
@@ -296,33 +308,53 @@ module ahb_regs (
 
   // SNAP AND ITS CROSSING
   // A SNAP write waits in its data phase until the copy is loaded. During a core reset it ends at
-  // once and the counters read 0.
+  // once and the counters read 0. Like the control request, the snapshot request has no bus reset: one
+  // that is up when hresetn falls runs to its acknowledge, so the core's copy never changes while the
+  // bus side may load it. Such a request belongs to no SNAP write (snapshot_owned is 0): a write that
+  // finds it waits for it to end and then sends a request of its own, so that its copy is taken after
+  // its address phase.
   logic snapshot_start;
   logic snapshot_done;
+  logic snapshot_send;
+  logic snapshot_owned;
   logic copies_valid;
 
-  assign snapshot_start = hreadyout & transfer & legal & hwrite & (index == INDEX_SNAP);
+  assign snapshot_start = hresetn & hreadyout & transfer & legal & hwrite & (index == INDEX_SNAP);
   assign snapshot_done = snapshot_request & snapshot_acknowledge_bus;
+  assign snapshot_send = hresetn & (snapshot_start | snapshot_wait) & ~snapshot_request & ~snapshot_acknowledge_bus
+                         & ~core_in_reset;
+
+  always_ff @(posedge hclk) begin
+    if (snapshot_done | core_in_reset) begin
+      snapshot_request <= 1'b0;
+    end else if (snapshot_send) begin
+      snapshot_request <= 1'b1;
+    end
+  end
 
   always_ff @(posedge hclk) begin
     if (!hresetn) begin
       snapshot_wait <= 1'b0;
-      snapshot_request <= 1'b0;
+      snapshot_owned <= 1'b0;
       copies_valid <= 1'b0;
     end else begin
       if (core_in_reset) begin
         snapshot_wait <= 1'b0;
-        snapshot_request <= 1'b0;
+        snapshot_owned <= 1'b0;
         copies_valid <= 1'b0;
       end else if (snapshot_done) begin
-        snapshot_wait <= 1'b0;
-        snapshot_request <= 1'b0;
-        copies_valid <= 1'b1;
+        snapshot_owned <= 1'b0;
+        if (snapshot_owned) begin
+          snapshot_wait <= 1'b0;
+          copies_valid <= 1'b1;
+        end else if (snapshot_start) begin
+          snapshot_wait <= 1'b1;
+        end
+      end else if (snapshot_send) begin
+        snapshot_wait <= 1'b1;
+        snapshot_owned <= 1'b1;
       end else if (snapshot_start) begin
         snapshot_wait <= 1'b1;
-        snapshot_request <= ~snapshot_acknowledge_bus;
-      end else if (snapshot_wait & ~snapshot_request & ~snapshot_acknowledge_bus) begin
-        snapshot_request <= 1'b1;
       end
     end
   end

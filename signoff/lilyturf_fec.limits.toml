@@ -3,7 +3,7 @@ kit = "asap7"
 cells = 102000                     # twice the planned 51,000 placed instances
 
 [limits]
-ir_drop_pct = 2.0                  # static drop per rail
+ir_drop_pct = 1.0                  # the slice's share of the 2% per rail, which it shares with the DSP top's grid
 
 [power]
 macro_mw = { fakeram_256x128 = 4.0, fakeregfile_128x64 = 2.0 }
@@ -65,3 +65,14 @@ max = 0
 [[goal]]
 figure = "bench_bits_per_cycle"
 min = 64
+
+# Outline fixed at RTL freeze (6577931): die 339.660 x 169.830 um
+[[goal]]
+figure = "die_width_um"
+min = 339.655
+max = 339.665
+
+[[goal]]
+figure = "die_height_um"
+min = 169.825
+max = 169.835
