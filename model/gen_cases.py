@@ -599,6 +599,10 @@ def check_reset_core(case):
 
 # RESET OF THE AHB SIDE
 
+WAITING_CTRL = 0x5D
+LAST_CTRL = 0x6F
+
+
 def build_reset_ahb():
     case = Case("reset_ahb", 303)
     case.event(20, EVENT_WRITE, ADDRESS_CTRL, 0x3F)
@@ -616,9 +620,33 @@ def build_reset_ahb():
     case.event(reset_cycle + 60, EVENT_READ_BLOCK, ADDRESS_STATUS, 0)
     stream["schedule"][6] = CTRL_RESET
     case.status(stream, 6)
+
+    # hresetn while a CTRL value waits for its period start. The value on its way takes effect whole at
+    # that start, and the reset value that hresetn writes follows at the next one.
+    case.event(case.decode_start(stream, 8) + 100, EVENT_WRITE, ADDRESS_CTRL, WAITING_CTRL)
+    waiting_reset = case.decode_start(stream, 9) - 40
+    case.event(waiting_reset, EVENT_BUS_RESET, 0, 6)
+    case.event(waiting_reset, EVENT_READ, ADDRESS_CTRL, CTRL_RESET)
+    stream["schedule"][9] = WAITING_CTRL
+    stream["schedule"][10] = CTRL_RESET
+    case.status(stream, 9)
+    case.status(stream, 10)
     case.flush_to(stream, data + 8)
     case.finish_with_counters(stream, data + 7)
+
+    # A core reset two cycles after a CTRL value took effect, while its acknowledge is still on its way to
+    # the bus side, which loads the block number with it.
+    last = data + 10
+    case.ctrl(stream, last, LAST_CTRL)
+    case.flush_to(stream, last - 2)
+    sent = case.flush_block(stream)
+    case.send_partial(stream, sent, [0] * 128, 256 - 6)
+    case.acknowledged_reset = case.core_reset(80)
+    require(case.acknowledged_reset == case.decode_start(stream, last) + 2,
+            "the core reset is not two cycles after the last period start")
+    case.idle_until(case.acknowledged_reset + 400)
     case.data_blocks = data
+    case.last_block = last
     return case
 
 
@@ -626,7 +654,8 @@ def check_reset_ahb(case):
     counters = case.snap_values
     require(counters["SYNC_ERR"] == 1, "the misaligned rx_start was not counted")
     controls = [(item["block"], item["value"]) for item in case.model.events if item["kind"] == "control"]
-    require(controls == [(6, CTRL_RESET)], f"controls {controls}")
+    expected = [(6, CTRL_RESET), (9, WAITING_CTRL), (10, CTRL_RESET), (case.last_block, LAST_CTRL)]
+    require(controls == expected, f"controls {controls}")
     residual = sum(case.residual_errors(1, block) for block in range(1, case.data_blocks + 1))
     return f"{residual} errors left, counters {counters}"
 

@@ -373,6 +373,37 @@ module ahb_regs (
     copies <= snapshot;
   end
 
+  // CHECKS
+  // Each crossing's data must be stable while the side that samples it can see its qualifier: the
+  // transfer word while the core's synchronized control request is up, the block number while the bus
+  // side's synchronized control acknowledge is up, and the core's copy while the bus side's synchronized
+  // snapshot acknowledge is up. Each register below holds the data as the sampling side saw it at its
+  // previous edge, for the assertions only.
+  logic [6:0]                control_transfer_seen;
+  logic [15:0]               control_block_seen;
+  logic [COUNTERS-1:0][31:0] snapshot_seen;
+
+  always_ff @(posedge clk) begin
+    control_transfer_seen <= control_transfer;
+    if (!rst && control_request_core) begin
+      assert (control_transfer == control_transfer_seen)
+        else $error("ahb_regs: the CTRL transfer word changed while the core's synchronized request was up");
+    end
+  end
+
+  always_ff @(posedge hclk) begin
+    control_block_seen <= control_block;
+    snapshot_seen <= snapshot;
+    if (control_acknowledge_bus) begin
+      assert (control_block == control_block_seen)
+        else $error("ahb_regs: the core's block number changed while the bus side's synchronized acknowledge was up");
+    end
+    if (snapshot_acknowledge_bus) begin
+      assert (snapshot == snapshot_seen)
+        else $error("ahb_regs: the core's counter copy changed while the bus side's synchronized acknowledge was up");
+    end
+  end
+
   // READ DATA
   logic [31:0] status;
 
