@@ -63,7 +63,8 @@ check-floorplan:
 	$(CHECK_FLOORPLAN) --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(CURDIR)/flow/config.mk
 
 # The check must reject the placed database once one macro is turned R180, once a flop is out of its
-# scan chain, and once a chain ends on a synchronizer's first stage.
+# scan chain, once a chain ends on a synchronizer's first stage and once the die is not the outline
+# fixed at the RTL freeze, and the unchanged database once the pending list names an item that passes.
 REJECTS = $(FLOW_WORK)/rejects
 
 define reject
@@ -79,6 +80,13 @@ check-floorplan-rejects:
 	$(call reject,floorplan_macro_r180,^FAIL orientation .*: R180$$)
 	$(call reject,scan_chain_dropped,^FAIL scan membership: .*first outside)
 	$(call reject,scan_chain_synchronizer_end,^FAIL scan chain ends: 1 do)
+	$(call reject,floorplan_outline_moved,^FAIL outline: die 363.960 x 181.980 um)
+	cat signoff/pending > $(REJECTS)/pending_stale_row
+	echo "floorplan:outline   a row for an item that passes" >> $(REJECTS)/pending_stale_row
+	! $(CHECK_FLOORPLAN) --odb $(FLOW_RESULTS)/3_3_place_gp.odb --config $(CURDIR)/flow/config.mk \
+	    --pending $(REJECTS)/pending_stale_row > $(REJECTS)/pending_stale_row.log 2>&1
+	grep -E '^FAIL pending: nothing fails under the row floorplan:outline' $(REJECTS)/pending_stale_row.log
+	grep -E '^FLOORPLAN CHECK FAILED' $(REJECTS)/pending_stale_row.log
 
 # ORFS's do- targets (do-floorplan, do-place, do-3_3_place_gp and so on) run a stage on the databases at
 # hand, without rebuilding what it depends on.
@@ -106,8 +114,9 @@ signoff: gds
 	exit $$status
 
 # HAND-OFF VIEWS
-# Abstract LEF, GDS, netlist, SPEF and SDC of the final database, and one timing model per mode and
-# corner, each written in an OpenROAD session of its own (flow/views.tcl).
+# Abstract LEF, GDS, netlist and SPEF of the final database, one timing model per mode and corner, each
+# written in an OpenROAD session of its own (flow/views.tcl), and one plain SDC per mode
+# (flow/handoff_sdc.tcl: each corner's mean clock arrival in a session of its own, then the SDC).
 VIEWS_DIR ?= $(CURDIR)/build/views
 VIEW_MODES   = func shift
 VIEW_CORNERS = slow fast
@@ -124,7 +133,16 @@ do-views:
 	        VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR); \
 	    test -s $(VIEWS_DIR)/lilyturf_fec_$${mode}_$${corner}.lib; \
 	done; done
-	for view in lef gds v spef sdc; do test -s $(VIEWS_DIR)/lilyturf_fec.$$view; done
+	set -e; for mode in $(VIEW_MODES); do \
+	    for corner in $(VIEW_CORNERS); do \
+	        $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_latency_$${mode}_$${corner} \
+	            HANDOFF_STEP=latency VIEW_MODE=$$mode VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS_DIR); \
+	    done; \
+	    $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/handoff_sdc.tcl RUN_LOG_NAME_STEM=sdc_write_$${mode} \
+	        HANDOFF_STEP=write VIEW_MODE=$$mode VIEW_CORNER=slow VIEWS_DIR=$(VIEWS_DIR); \
+	    test -s $(VIEWS_DIR)/lilyturf_fec_$${mode}.sdc; \
+	done
+	for view in lef gds v spef; do test -s $(VIEWS_DIR)/lilyturf_fec.$$view; done
 
 # VERIFICATION
 SIGNOFF = signoff run signoff/lilyturf_fec.toml

@@ -78,27 +78,55 @@ if {!$sdc_view} {
 set_load 5 [all_outputs]
 
 # PORT BUDGETS
-source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set fabric [at_mean_arrival hclk]
+# Each budget counts from the mean clock arrival at the slice's registers. In the flow and in sign-off
+# at_mean_arrival names the register clock pin nearest that mean. The hand-off SDC (flow/handoff_sdc.tcl)
+# sets ::port_latency to the mean arrivals that it measured at each corner, and the budgets are then
+# written against the clock alone, with the arrival that is harder at either corner added: the slow
+# corner's to input maxima and output minima, the fast corner's to input minima and output maxima.
+set ::port_reference {}
+if {![info exists ::port_latency]} {
+    source /opt/signoff/sdc.tcl
+}
+proc port_budget {kind side clock budget ports} {
+    if {[info exists ::port_latency]} {
+        set slow [dict get $::port_latency $clock slow]
+        set fast [dict get $::port_latency $clock fast]
+        if {$kind eq "input"} {
+            set_input_delay -clock $clock -$side [expr {$budget + ($side eq "max" ? $slow : $fast)}] $ports
+        } else {
+            set_output_delay -clock $clock -$side [expr {$budget - ($side eq "max" ? $fast : $slow)}] $ports
+        }
+    } else {
+        # One reference for each clock, measured once per reading of this file.
+        if {![dict exists $::port_reference $clock]} {
+            dict set ::port_reference $clock [at_mean_arrival $clock]
+        }
+        set reference [dict get $::port_reference $clock]
+        if {$kind eq "input"} {
+            set_input_delay {*}$reference -$side $budget $ports
+        } else {
+            set_output_delay {*}$reference -$side $budget $ports
+        }
+    }
+}
 
 # Demapper, west edge
 set demapper [get_ports {rx_data[*] rx_mark[*] rx_start}]
-set_input_delay {*}$core -max 409 $demapper
-set_input_delay {*}$core -min 0 $demapper
+port_budget input max clk 409 $demapper
+port_budget input min clk 0 $demapper
 
 # Deframer, east edge
 set deframer [get_ports {tx_data[*] tx_start tx_valid}]
-set_output_delay {*}$core -max 364 $deframer
-set_output_delay {*}$core -min 0 $deframer
+port_budget output max clk 364 $deframer
+port_budget output min clk 0 $deframer
 
 # AHB-Lite, north edge
 set ahb_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready}]
-set_input_delay {*}$fabric -max 1250 $ahb_inputs
-set_input_delay {*}$fabric -min 0 $ahb_inputs
+port_budget input max hclk 1250 $ahb_inputs
+port_budget input min hclk 0 $ahb_inputs
 set ahb_outputs [get_ports {hreadyout hrdata[*] hresp}]
-set_output_delay {*}$fabric -max 1250 $ahb_outputs
-set_output_delay {*}$fabric -min 0 $ahb_outputs
+port_budget output max hclk 1250 $ahb_outputs
+port_budget output min hclk 0 $ahb_outputs
 
 # Core reset
 # rst_n has no clock of its own, so its delay counts from the pin. The mean arrival at the registers,
@@ -116,14 +144,14 @@ set scan_clk_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[
     scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set scan_clk_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]
     scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_input_delay {*}$core -max [expr {0.25 * $clk_period}] $scan_clk_in
-set_input_delay {*}$core -min 0 $scan_clk_in
-set_output_delay {*}$core -max [expr {0.25 * $clk_period}] $scan_clk_out
-set_output_delay {*}$core -min 0 $scan_clk_out
-set_input_delay {*}$fabric -max [expr {0.25 * $hclk_period}] [get_ports {scan_in[15]}]
-set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$fabric -max [expr {0.25 * $hclk_period}] [get_ports {scan_out[15]}]
-set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]
+port_budget input max clk [expr {0.25 * $clk_period}] $scan_clk_in
+port_budget input min clk 0 $scan_clk_in
+port_budget output max clk [expr {0.25 * $clk_period}] $scan_clk_out
+port_budget output min clk 0 $scan_clk_out
+port_budget input max hclk [expr {0.25 * $hclk_period}] [get_ports {scan_in[15]}]
+port_budget input min hclk 0 [get_ports {scan_in[15]}]
+port_budget output max hclk [expr {0.25 * $hclk_period}] [get_ports {scan_out[15]}]
+port_budget output min hclk 0 [get_ports {scan_out[15]}]
 
 # Scan enables in the flow
 if {$scan_free} {

@@ -77,8 +77,8 @@ Clocks and resets
   synchronized, so the top needs no timing between them.
 * The clock trees are built inside the slice from the ``clk`` and ``hclk`` pins. Their insertion
   delay is part of every arc of the timing models.
-* ``rst_n`` must be held low for at least four ``clk`` cycles, and ``hresetn`` follows the AHB rules.
-  Both are asynchronous at the pins.
+* ``rst_n`` must be held low for at least four ``clk`` cycles. It is asynchronous at its pin.
+  ``hresetn`` is taken at rising ``hclk`` edges (interface document, Resets).
 
 Scan
 ----

@@ -69,7 +69,7 @@ address  name         access  contents
 =======  ===========  ======  ==================================================
 0x000    CTRL         RW      decoder controls, sent to the core
 0x004    STATUS       RO      reset and transfer state, block of the last change
-0x008    SNAP         WO      any write copies every counter
+0x008    SNAP         WO      any write copies every counter; a read returns 0
 0x010    CORR_BITS    RO      bits flipped by accepted decisions
 0x014    CONFLICTS    RO      decisions rejected for a conflict
 0x018    STALE        RO      decisions dropped as stale
@@ -98,12 +98,15 @@ bits   field         reset  function
 =====  ============  =====  ================================================
 0      CORE_RESET    .      the core is in reset (synchronized into hclk)
 1      CTRL_BUSY     0      a CTRL value is waiting or on its way to the core
-31:16  CTRL_BLOCK    0      block number at which the last CTRL value took effect
+31:16  CTRL_BLOCK    0      block number at which the last CTRL value took effect,
+                            kept over a core reset until the resend is reported
 =====  ============  =====  ================================================
 
 The counters are 32 bits and wrap. They count in the core and are cleared by a core reset. A read
 returns the copy taken by the last write to SNAP. After ``hresetn`` or a core reset it returns 0 until
-the next write to SNAP has completed.
+the next write to SNAP has completed. A SNAP copies the counters at a cycle between its address phase
+and its completion. An event is in the counters at most four core cycles after it: a decision after
+its V2 cycle, a misaligned ``rx_start`` after it was on the pins, a block after its ``tx_start``.
 
 Bus protocol
 ~~~~~~~~~~~~
@@ -122,11 +125,13 @@ the start of the next decode period, 8 cycles before the ingress block boundary,
 block number back into ``CTRL_BLOCK``. ``CTRL_BUSY`` is 1 from the write until the report is back.
 A write while a value is on its way is kept, and sent once the first one has arrived, so the core always
 ends with the last value written. Before the first ``rx_start`` after a core reset a value takes
-effect at once and is reported as block 0.
+effect at once and is reported as block 0, if its data phase ends at least 8 core cycles before that
+``rx_start``; a write nearer to it is reported as block 0 or 2.
 
 A CTRL write whose data phase ends at least 8 core cycles before a decode period start takes effect at
-that start. A write nearer the start may take effect one period later. Software reads ``CTRL_BLOCK``
-to know.
+that start (with ``hclk`` at 400 MHz). This holds when no earlier value is on its way; a value kept
+behind another takes effect at a later start, which ``CTRL_BLOCK`` reports. A write nearer the start
+may take effect one period later. Software reads ``CTRL_BLOCK`` to know.
 
 Resets
 ------
@@ -136,18 +141,31 @@ the AHB side never sees ``CORE_RESET``, and the core then runs with the reset va
 not sent again. The specification derives the minimum from the clock periods ("Clocks, resets and
 domains").
 
+``hresetn`` acts at a rising ``hclk`` edge, so ``hclk`` must run while it is low. After power-up it
+must be low over at least two rising ``hclk`` edges before ``rst_n`` rises, and ``rst_n`` must be low
+over at least three rising ``hclk`` edges after the second rising ``clk`` edge, so that the AHB side
+sees the core in reset and drops any request it powered up with. While ``hresetn`` is high, ``hclk``
+must run whenever ``rst_n`` is low, or the AHB side misses the core reset and does not send CTRL
+again. With ``clk`` stopped the core does not reset: ``STATUS.CORE_RESET`` keeps its last value (any
+value after power-up), and a SNAP write waits until ``clk`` runs.
+
 ============================  ==================================================================
 event                         outcome
 ============================  ==================================================================
 ``rst_n`` falls               The core resets within three ``clk`` edges. Decisions, queues and
                               counters are lost, ``tx_valid`` falls. The AHB side sees
-                              ``CORE_RESET`` and answers with no wait state.
+                              ``CORE_RESET`` and answers with no wait state. Until the AHB side
+                              sees ``CORE_RESET``, up to three ``hclk`` edges after the core
+                              resets, a counter read may return the last copy and a SNAP write
+                              waits for it.
 ``rst_n`` rises               ``rx_start`` is accepted from the third rising ``clk`` edge after it.
                               The AHB side sends CTRL again once the core is out of reset.
 ``hresetn`` low               AHB registers at reset values, ``hreadyout`` 1, transfers ignored.
-                              The core keeps decoding with the controls it has.
+                              The core keeps decoding with the controls it has. A CTRL value
+                              already on its way still takes effect whole at its decode period
+                              start.
 ``hresetn`` rises             A transfer in the first cycle after it is accepted. The reset value of
-                              CTRL is sent to the core.
+                              CTRL is sent to the core, after any value that was on its way.
 ============================  ==================================================================
 
 Where requests meet
@@ -178,6 +196,7 @@ egress read and ingress write of one row    egress reads first, ingress writes o
 CTRL write while a transfer is in flight    register updated at once, newest value sent after the first
 CTRL write and core reset                   value held and sent after the reset
 SNAP write during a core reset              completes at once, counters read 0
-SNAP write and ``hresetn``                  the transfer is dropped with the reset
+SNAP write and ``hresetn``                  the transfer is dropped with the reset; a copy already on its way
+                                            completes and is not read, and the next SNAP write waits for it
 rx_start during reset                       ignored
 ==========================================  ================================================================

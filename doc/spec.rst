@@ -290,7 +290,7 @@ When a decision of decode period n is taken (or its reversal lands), the crossin
   its bank is about to be reused, so the flip updates no syndrome and meets no anchor. Its hard-bit
   correction is still made.
 * the builder's set if x = n, the upper crossing of a position-4 component. It holds no anchor in
-  period n.
+  period n. It is live: its components take updates, are touched and become dirty.
 * a window set if n - 4 <= x <= n - 1, live when its bank is valid (after reset, sets not yet built
   are not, and K(1) never is).
 
@@ -423,7 +423,8 @@ Room
 ~~~~
 
 At V2, the occupancy of a queue is the number of entries at the start of the cycle plus open
-reservations plus what earlier decisions of the batch added. A decision fits if every queue it adds
+reservations, one made earlier in the same batch included, plus what earlier decisions of the batch
+added. A decision fits if every queue it adds
 to stays at eight or less. A drain in the same cycle does not make room.
 
 Drain
@@ -492,12 +493,18 @@ shift  both      10 ns    mode shift
 * ``rx_start`` is accepted when sampled at the third rising edge of ``clk`` after ``rst_n`` rises, or
   later. After the first accepted ``rx_start`` the slice runs on its own count; a later ``rx_start``
   that does not fall on T_n is counted in ``SYNC_ERR`` and otherwise ignored.
-* ``hresetn`` is synchronous in the ``hclk`` domain and released on an ``hclk`` edge. A transfer in
-  the first cycle after it rises is accepted.
+* ``hresetn`` is taken at rising ``hclk`` edges and released on one. A transfer in the first cycle
+  after it rises is accepted.
 * Controls cross from ``hclk`` to ``clk`` by a four-phase request and acknowledge. The core
   acknowledges once the value has taken effect and returns the block number, which becomes
   ``STATUS.CTRL_BLOCK``. Before the first ``rx_start`` a value takes effect at once as block 0.
 * Counters live in the core and are copied by a snapshot handshake.
+* Neither request has a bus reset. A request that is up when ``hresetn`` falls stays up, with its
+  value, until the core acknowledges it, so the core only loads a whole value that is stable while it
+  can see the request, and the bus side only loads the core's copy and block number while they are
+  stable. Only a core reset, during which the core cannot see a request, ends one early, and the
+  core's block number keeps its value over a core reset. A SNAP write that finds a request left from
+  before ``hresetn`` waits for it and then sends its own.
 * The core reset state is synchronized into ``hclk``. While the core is in reset, the AHB side
   answers core registers at once with zero, and holds control values to send.
 * After a core reset the core's controls are the reset values until the AHB side sends every control

@@ -67,7 +67,10 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/pdn.tcl
 export POST_PDN_TCL        = $(FLOW_SCRIPTS)/floorplan_check.tcl
 
 # PLACEMENT
-export PLACE_DENSITY                      = 0.60
+# On the fixed outline the cells and macros fill 60.4% of the core and the cells about 61% of the rows
+# outside the macros, padding included, so the placer's target density is 0.72 (0.60 on the larger derived
+# outlines, about 1.2 times their cell density).
+export PLACE_DENSITY                      = 0.72
 # Timing-driven placement resizes only virtually, so the cell area at the end of global placement is
 # still the one the outline was sized on. The resizer stage buffers and sizes afterwards.
 export GPL_KEEP_OVERFLOW                  = 0

@@ -86,13 +86,12 @@ write_timing_model -library_name $::env(DESIGN_NAME)_${mode}_${corner} \
     -cell_name $::env(DESIGN_NAME) $views/$::env(DESIGN_NAME)_${mode}_${corner}.lib
 report_checks -path_delay min_max -format end -group_path_count 5 > $views/$::env(DESIGN_NAME)_${mode}_${corner}.checks
 
-# ABSTRACT, NETLIST, PARASITICS AND CONSTRAINTS
-# Written once, from the slow session of mode func.
+# ABSTRACT, NETLIST AND PARASITICS
+# Written once, from the slow session of mode func. The SDC of each mode comes from handoff_sdc.tcl.
 if {$corner eq "slow" && $mode eq "func"} {
     write_abstract_lef -bloat_occupied_layers $views/$::env(DESIGN_NAME).lef
     open_reserved_tracks $views/$::env(DESIGN_NAME).lef
     file copy -force $results/6_final.v $views/$::env(DESIGN_NAME).v
     file copy -force $results/6_final.spef $views/$::env(DESIGN_NAME).spef
     file copy -force $results/6_final.gds $views/$::env(DESIGN_NAME).gds
-    file copy -force $::env(LILYTURF_SDC) $views/$::env(DESIGN_NAME).sdc
 }

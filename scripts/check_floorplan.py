@@ -20,13 +20,45 @@ EDGES = {
 }
 
 
+# The outline fixed at the RTL freeze (specification, RTL freeze), in um.
+FROZEN_DIE_UM = (0.0, 0.0, 339.660, 169.830)
+FROZEN_CORE_UM = (3.888, 2.160, 335.664, 167.670)
+PENDING_PREFIX = "floorplan:"
+
+
+def read_pending(path):
+    """Rows of the pending list that name an item of this check, as {item: reason}."""
+    rows = {}
+    with open(path) as handle:
+        for line in handle:
+            if not line.strip() or line.startswith("#"):
+                continue
+            key, _, reason = line.strip().partition(" ")
+            if key.startswith(PENDING_PREFIX):
+                rows[key[len(PENDING_PREFIX):]] = reason.strip()
+    return rows
+
+
 class Report:
-    def __init__(self):
+    """A failed item that a pending row names is printed as OPEN and does not fail the check; a pending row
+    under which nothing fails fails it."""
+
+    def __init__(self, pending):
         self.failures = 0
+        self.pending = pending
+        self.open = set()
 
     def item(self, ok, name, text):
+        if not ok and name in self.pending:
+            print(f"OPEN {name}: {text} (pending: {self.pending[name]})")
+            self.open.add(name)
+            return
         print(f"{'PASS' if ok else 'FAIL'} {name}: {text}")
         self.failures += not ok
+
+    def stale_rows(self):
+        for name in sorted(set(self.pending) - self.open):
+            self.item(False, "pending", f"nothing fails under the row {PENDING_PREFIX}{name}: remove the row")
 
 
 def flow_settings(config, names):
@@ -102,8 +134,16 @@ def check_utilization(report, block, target_pct, um2):
 def check_outline(report, block, dbu):
     die = block.getDieArea()
     core = block.getCoreArea()
-    report.item(die.dx() == 2 * die.dy(), "outline",
-                f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, twice as wide as tall")
+    frozen_die = tuple(round(value * dbu) for value in FROZEN_DIE_UM)
+    frozen_core = tuple(round(value * dbu) for value in FROZEN_CORE_UM)
+    report.item((die.xMin(), die.yMin(), die.xMax(), die.yMax()) == frozen_die and die.dx() == 2 * die.dy(),
+                "outline", f"die {die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um at ({die.xMin() / dbu:.3f}, "
+                f"{die.yMin() / dbu:.3f}); fixed at the RTL freeze: {FROZEN_DIE_UM[2]:.3f} x {FROZEN_DIE_UM[3]:.3f} um, "
+                f"twice as wide as tall")
+    report.item((core.xMin(), core.yMin(), core.xMax(), core.yMax()) == frozen_core, "core",
+                f"({core.xMin() / dbu:.3f}, {core.yMin() / dbu:.3f}) to ({core.xMax() / dbu:.3f}, {core.yMax() / dbu:.3f}) um; "
+                f"fixed at the RTL freeze: ({FROZEN_CORE_UM[0]:.3f}, {FROZEN_CORE_UM[1]:.3f}) to "
+                f"({FROZEN_CORE_UM[2]:.3f}, {FROZEN_CORE_UM[3]:.3f}) um")
     group = 4 * block.getDataBase().getTech().findLayer("M7").getPitch()
     report.item(core.dx() % group == 0, "core width",
                 f"{core.dx() / dbu:.3f} um, {core.dx() / group:.2f} groups of four M7 tracks")
@@ -366,9 +406,13 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", required=True)
     parser.add_argument("--config", required=True)
+    parser.add_argument("--pending", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending"))
     args = parser.parse_args()
 
-    report = Report()
+    if not os.path.exists(args.pending):
+        print(f"FAIL pending: cannot read {args.pending}")
+        sys.exit(1)
+    report = Report(read_pending(args.pending))
     settings = flow_settings(os.path.abspath(args.config), ["MAX_ROUTING_LAYER", "UTILIZATION_TARGET"])
     db = odb.dbDatabase.create()
     # A missing file would abort OpenROAD itself, so it is caught first.
@@ -390,6 +434,7 @@ def main():
     check_chains(report, block)
     check_reserved_tracks(report, block, dbu)
     check_routing_layers(report, block, settings)
+    report.stale_rows()
 
     if report.failures:
         print(f"FLOORPLAN CHECK FAILED: {report.failures} items")
