@@ -32,6 +32,7 @@ EVENT_READ = 2
 EVENT_READ_BLOCK = 3
 EVENT_BUS_RESET = 4
 EVENT_SNAP = 6
+EVENT_SNAP_BUS_RESET = 7
 
 POWER_ON_RESET = 16
 RESET_LOW_MINIMUM = 4
@@ -269,7 +270,7 @@ class Case:
         filled = []
         addresses = {address: name for name, address in COUNTER_ADDRESSES}
         resets = [cycle for cycle, pin in enumerate(self.pins) if pin[0] == 0]
-        resets += [cycle for cycle, kind, _, _ in self.events if kind == EVENT_BUS_RESET]
+        resets += [cycle for cycle, kind, _, _ in self.events if kind in (EVENT_BUS_RESET, EVENT_SNAP_BUS_RESET)]
         for cycle, kind, address, data in self.events:
             if kind == EVENT_READ and data is None:
                 snap = max(index for index, snap in enumerate(self.snap_cycles) if snap < cycle)
@@ -631,6 +632,16 @@ def build_reset_ahb():
     stream["schedule"][10] = CTRL_RESET
     case.status(stream, 9)
     case.status(stream, 10)
+
+    # hresetn while a SNAP write waits for its copy. The copy on its way completes after the reset, and the
+    # counters still read 0 until the next SNAP. CTRL is at its reset value already, so the value that
+    # hresetn sends changes nothing.
+    cut_snap = case.decode_start(stream, 13) + 40
+    case.event(cut_snap, EVENT_SNAP_BUS_RESET, ADDRESS_SNAP, 1)
+    cycle = cut_snap + 120
+    for name, address in COUNTER_ADDRESSES:
+        case.event(cycle, EVENT_READ, address, 0)
+        cycle += EVENT_SPACING
     case.flush_to(stream, data + 8)
     case.finish_with_counters(stream, data + 7)
 

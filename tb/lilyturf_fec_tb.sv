@@ -29,6 +29,7 @@ module lilyturf_fec_tb;
   localparam logic [31:0] EVENT_READ_BLOCK = 32'd3;
   localparam logic [31:0] EVENT_BUS_RESET = 32'd4;
   localparam logic [31:0] EVENT_SNAPSHOT = 32'd6;
+  localparam logic [31:0] EVENT_SNAPSHOT_BUS_RESET = 32'd7;
   localparam logic [31:0] END_OF_EVENTS = 32'hFFFF_FFFF;
 
   localparam logic [11:0] ADDRESS_CTRL = 12'h000;
@@ -533,6 +534,29 @@ module lilyturf_fec_tb;
     ctrl_shadow = CTRL_RESET_VALUE;
   endtask
 
+  // A SNAP write whose data phase is cut by hresetn: the copy it asked for is on its way when hresetn
+  // falls, and must not count as a completed SNAP afterwards.
+  task automatic snapshot_bus_reset(int cycles);
+    hsel = 1'b1;
+    htrans = TRANS_NONSEQ;
+    haddr = ADDRESS_SNAP;
+    hwrite = 1'b1;
+    hsize = SIZE_WORD;
+    bus_sample();
+    if (hready !== 1'b1)
+      report_error($sformatf("bus not ready for the SNAP write before hresetn at cycle %0d", current_cycle()));
+    @(negedge hclk);
+    hsel = 1'b0;
+    htrans = TRANS_IDLE;
+    haddr = '0;
+    hwrite = 1'b0;
+    bus_sample();
+    if (hreadyout !== 1'b0)
+      report_error($sformatf("the SNAP write did not wait at cycle %0d, so hresetn cuts no SNAP", current_cycle()));
+    @(negedge hclk);
+    bus_reset(cycles);
+  endtask
+
   function automatic string response_name(int response);
     case (response)
       RESPONSE_OKAY: return "OKAY";
@@ -593,6 +617,10 @@ module lilyturf_fec_tb;
       EVENT_SNAPSHOT: begin
         bus_transfer(1'b1, ADDRESS_SNAP, SIZE_WORD, data, read_data, response);
         expect_okay(index, what, response);
+      end
+
+      EVENT_SNAPSHOT_BUS_RESET: begin
+        snapshot_bus_reset((data > 0) ? int'(data) : 1);
       end
 
       default: begin
