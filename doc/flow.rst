@@ -136,37 +136,22 @@ Utilization is counted as the design review (DR-11) defines it:
 A_cells is the standard-cell area after dead logic and the synthesis buffers are removed, with every
 flop counted as ``SDFHx1`` (0.3645 um2), since the scan swap follows the floorplan, and every load of
 a tie cell given a tie cell of its own, as the floorplan stage does. Taps, padding and fill are not in
-it. A_macros = 3 x 16.72 x 84.0 + 5 x 8.36 x 33.6 = 5617.9 um2. ``outline.tcl`` measures A_cells
-on the synthesized netlist at the start of the floorplan stage and sizes the core for U = 52%.
+it. A_macros = 3 x 16.72 x 84.0 + 5 x 8.36 x 33.6 = 5617.9 um2.
 
-The core width must be a whole number of sites (0.054 um) and of four-track M7 groups
-(4 x 0.064 = 0.256 um), so it steps by their least common multiple, 6.912 um (128 sites, 27 groups).
-The core height steps by one row (0.27 um). The die is exactly twice as wide as it is tall. The
-margin from core to die is at least 2.16 um on every side, a whole number of rows above and below,
-so that the rails stay on the M2 track pattern, and a multiple of 0.108 um on the west side (two
-sites, three M1 tracks). The east margin takes what is left. Among the outlines within 0.1 point of
-52%, the script takes the smallest die.
+The outline is fixed at the RTL freeze (specification, "RTL freeze"): a die of 339.660 x 169.830 um,
+twice as wide as tall, with a core of 331.776 x 165.510 um at (3.888, 2.160). ``DIE_AREA`` and
+``CORE_AREA`` in the configuration hold it, and ``outline.tcl`` derives none: it measures A_cells on
+the synthesized netlist at the start of the floorplan stage and reports U on the fixed core
+(FLW-0904). The floorplan check holds the die and core to the frozen values and U to 52 +/- 0.5%.
 
-The macro rows bound the outline from below. The core must be at least 84 + 2 + 14.256 = 100.3 um
-tall for rows above the hard-bit macros, and the south edge carries 199.5 um of macros, channels
-and strips (see below) plus the ingress rows at the west end.
+The core width is a whole number of sites (0.054 um) and of four-track M7 groups (4 x 0.064 =
+0.256 um): 331.776 um is 48 steps of their least common multiple, 6.912 um. The core height is a
+whole number of rows (613 of 0.27 um), and the margin from core to die is 2.160 um above and below
+and 3.888 um (36 steps of 0.108 um, two sites and three M1 tracks) on the west side.
 
-Since the RTL freeze, ``DIE_AREA`` and ``CORE_AREA`` in the configuration hold the outline that
-the script derived for the RTL in force, and the script only reports the utilization (FLW-0904).
-For the frozen RTL that was a die of 339.660 x 169.830 um. The timing changes listed in the
-specification (section "RTL freeze") added about 13% of cell area, and the outline derived for
-their RTL (commit 7f0ce0e) is a die of 356.940 x 178.470 um with a core of 352.512 x 171.990 um at
-(2.160, 3.240), at 52.07%. The veto's schedule copies and second decision chain (commit d0f025a)
-keep that die with a core of 352.512 x 174.150 um at (2.160, 2.160), at 51.92%. The registers of
-commits c0144ee and 41b6d8e (run R27) bring a die of 359.640 x 179.820 um with a core of 352.512 x
-175.500 um at (3.564, 2.160), at 52.05%. The queues' push placement in the push's own cycle (commits
-bdeb821 and 55d486f, run R29) brings a die of 361.260 x 180.630 um with a core of 352.512 x 176.310
-um at (4.320, 2.160), at 52.04%, and with the threshold copies and the decision chain by carry
-select (run R35) a die of 361.800 x 180.900 um with a core of 352.512 x 176.580 um at (4.644,
-2.160), at 52.10%. The registered queue counts and the bank copies of the engines' flips (commits
-4234408 and 547db0a, run R45) bring a die of 363.960 x 181.980 um with a core of 359.424 x 177.660
-um at (2.268, 2.160), at 51.94%, and the registers of commits 159b894 to 549d126 keep it, at 51.93%
-(run R46).
+The RTL of main fills 60.37% of that core (cells 27,534.0 um2 with 26,611 flops as ``SDFHx1``,
+run R52): the timing changes since the freeze added cells that the outline does not grow with, so
+U misses the 52% that the freeze gave (signoff/pending, ``floorplan:utilization``).
 
 Macros
 ------

@@ -27,7 +27,8 @@ file                           contents
 ``lilyturf_fec.gds``           layout (the macros have no layout of their own)
 ``lilyturf_fec.v``             routed netlist, without fill and taps
 ``lilyturf_fec.spef``          parasitics of the routed database
-``lilyturf_fec.sdc``           constraints of both modes (``SIGNOFF_MODE`` func or shift)
+``lilyturf_fec_func.sdc``      constraints of mode func, plain SDC written by ``write_sdc``
+``lilyturf_fec_shift.sdc``     constraints of mode shift, likewise
 ``lilyturf_fec_MODE_CORNER``   timing model for mode func or shift at corner slow (SS) or
 ``.lib``                       fast (FF), with a ``.checks`` file of its worst paths
 =============================  =============================================================
@@ -40,11 +41,24 @@ and assume no driving cell on the inputs, because the top applies its own derate
 a driving cell on the clock port would enter every arc. ``scan_en`` and ``scan_mode`` are held at 0
 in the func models and at 1 in the shift models.
 
+Constraints
+~~~~~~~~~~~
+
+Each mode's SDC is written by ``write_sdc`` in an OpenROAD session of that mode
+(``flow/handoff_sdc.tcl``), so it needs no environment variable and sources no file: clocks,
+uncertainty, derates, driving cells, loads, case analysis of ``scan_en`` and ``scan_mode``, the
+crossing bounds and the port budgets, every value a number in ps. The slice's own constraints count
+each port budget from the mean clock arrival at its registers. In the hand-off files that arrival is
+resolved to a number per clock, measured at each corner in a session of its own, and added where it
+is harder at either corner: the slow corner's arrival to input maxima and output minima, the fast
+corner's to input minima and output maxima. Every budget then counts from the clock at the slice's
+clock port, and no constraint names a pin inside the slice.
+
 Placement
 ---------
 
-* The outline of the views of run R15 is 339.660 x 169.830 um, with the long side east-west. The
-  current RTL has an outline of 363.960 x 181.980 um, and its views are still to be written.
+* The outline is 339.660 x 169.830 um, with the long side east-west, fixed at the RTL freeze. The
+  views of run R15 have it; those of the current RTL are still to be written.
   Demapper inputs are on the west edge, deframer outputs on the east edge, the AHB port, ``clk``,
   ``hclk`` and the resets on the north edge, and the scan ports on the south edge.
 * Place the slice R0 or MX. Both keep the data flow from west to east. MX moves the AHB and clock pins

@@ -525,7 +525,8 @@ boundary would cut. Synthesis is hierarchical for readable reports, and the layo
   edge. The three hard-bit macros stand upright in the east third, pins facing west. Egress and the
   correction queues sit west of them, and the output pipeline crosses over them to the east edge.
 * The AHB slave and its synchronizers sit at the north edge. Scan ports are on the south edge.
-* The outline and utilization are derived in the flow notes (doc/flow.rst).
+* The outline is fixed at the RTL freeze (section "RTL freeze"); the flow notes give the utilization
+  on it (section "Outline").
 
 Scan
 ----
@@ -660,7 +661,8 @@ core area                                    54,912.2 um2
 utilization at the start of placement        52.06% (DR-11 count)
 ===========================================  ==============================
 
-The outline is fixed in the flow configuration, as the flow notes describe (section "Outline").
+The outline is fixed in the flow configuration and held by the floorplan check, as the flow notes
+describe (section "Outline").
 
 Changes since the freeze, each with its reason:
 
@@ -766,72 +768,18 @@ Changes since the freeze, each with its reason:
   the queues' room into the veto's fits (-62.6 ps), the undo stage paths into the correction queues'
   candidate slots (-61.2 ps), and the reset, through the data select, paths into the push data (-60.0
   ps).
+* The control and snapshot requests, and the control value with them, have no bus reset, and the
+  core's block number has no core reset. ``hresetn`` cleared the control request and loaded the reset
+  value into the transfer word at one edge, while the core's synchronized request could still be up,
+  so a decode period start there could load a changing word; a core reset likewise changed the block
+  number while the bus side could still load it. A request now runs to its acknowledge with its value
+  (section "Clocks, resets and domains").
 
-None of these changes what the pins show, so the model, the cases and the rest of this
-specification are unchanged by them, except for the drain of the correction queues. The model follows
-that rule, and the committed cases come out the same under both rules, so no case tells them apart. They added about 13% of cell area, and the outline grew with
-it, as the flow derives it for 52% (commit 7f0ce0e):
-
-===========================================  ==============================
-item                                         value
-===========================================  ==============================
-die                                          356.940 x 178.470 um
-core                                         352.512 x 171.990 um at (2.160, 3.240)
-core area                                    60,628.5 um2
-utilization at the start of placement        52.07% (DR-11 count)
-===========================================  ==============================
-
-The veto's schedule copies and its second decision chain (commit d0f025a) added 304 um2 of cells
-(about 1% of cell area) and 433 flops. The outline script then keeps the die and derives a taller core:
-
-===========================================  ==============================
-item                                         value
-===========================================  ==============================
-die                                          356.940 x 178.470 um
-core                                         352.512 x 174.150 um at (2.160, 2.160)
-core area                                    61,390.0 um2
-utilization at the start of placement        51.92% (DR-11 count)
-===========================================  ==============================
-
-The V2 registers, the push data from flops and the reset at the schedule copies (commits c0144ee
-and 41b6d8e) added 250 um2 of cells (about 0.8%) and 1,303 flops, and the outline script derives a
-larger die (run R27):
-
-===========================================  ==============================
-item                                         value
-===========================================  ==============================
-die                                          359.640 x 179.820 um
-core                                         352.512 x 175.500 um at (3.564, 2.160)
-core area                                    61,865.9 um2
-utilization at the start of placement        52.05% (DR-11 count)
-===========================================  ==============================
-
-The queues' push placement in the push's own cycle, the threshold copies and the decision chain by
-carry select (commits bdeb821, 55d486f, fb24572 and 81131ac) added 228 um2 of cells and 1,663
-flops, and the outline script derives (run R35):
-
-===========================================  ==============================
-item                                         value
-===========================================  ==============================
-die                                          361.800 x 180.900 um
-core                                         352.512 x 176.580 um at (4.644, 2.160)
-core area                                    62,246.6 um2
-utilization at the start of placement        52.10% (DR-11 count)
-===========================================  ==============================
-
-The queue counts for every combination of enables, the correction queues' head from the slots and
-the bank copies of the engines' flips (commits 4234408 and 547db0a) added 739 um2 of cells and
-1,360 flops, and the outline script derives (run R45):
-
-===========================================  ==============================
-item                                         value
-===========================================  ==============================
-die                                          363.960 x 181.980 um
-core                                         359.424 x 177.660 um at (2.268, 2.160)
-core area                                    63,855.3 um2
-utilization at the start of placement        51.94% (DR-11 count)
-===========================================  ==============================
-
-The registers of commits 159b894, bdf62c2 and 549d126 keep this outline at 51.93% (run R46). The bank selects and strobe copies of commits 424d473, d4447ef and
-21a9f1d keep it at 51.79% (run R49).
+Apart from the last, none of these changes what the pins show, so the model, the cases and the rest
+of this specification are unchanged by them, except for the drain of the correction queues. The model
+follows that rule, and the committed cases come out the same under both rules, so no case tells them
+apart. The last changes what CTRL does at ``hresetn`` (interface document, Resets), which the bench
+run ``reset_ahb`` covers. The outline stays the one fixed at the freeze, which the changes' cells fill to 60.37% at the start of
+placement (DR-11 count, run R52), against the 52% of the freeze (signoff/pending,
+``floorplan:utilization``).
 

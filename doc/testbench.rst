@@ -44,6 +44,9 @@ is 0, and the data phase waits while ``hreadyout`` is 0.
   falling edge.
 * An event of kind 4 pulls ``hresetn`` low for the given number of ``hclk`` cycles. The next event may
   start on the edge that releases it, so a transfer lands in the first cycle after the reset.
+* An event of kind 7 is a SNAP write whose data phase is cut by ``hresetn``: after one wait cycle
+  (``hreadyout`` must be 0 then) ``hresetn`` falls for the given number of ``hclk`` cycles, while the
+  copy that the write asked for is on its way to the bus side.
 * Every transfer of the script must end with OKAY. Reads of kind 2 compare all 32 bits, reads of kind
   3 compare bits 31:16 (``STATUS.CTRL_BLOCK``).
 * During an ``hresetn`` pulse ``hreadyout`` must be 1 from the second cycle on.
@@ -133,7 +136,9 @@ reset_core           ``rst_n`` alone in mid-traffic, ``rx_start`` and a bus acce
                      then ``rst_n`` low for the four-cycle minimum with ``TRIAL_EN`` at 0,
                      which stays 0 after the reset only if CTRL is sent again
 reset_ahb            ``hresetn`` alone in mid-traffic, a bus access in the first cycle
-                     after it
+                     after it; ``hresetn`` while a CTRL value waits for its period start
+                     and while a SNAP waits for its copy; a core reset two cycles after
+                     a value took effect
 controls             threshold and enable changes in mid-traffic, ``STATUS`` checked
 queue_fill           error patterns that fill the queues and force late reversals, and a
                      sweep of two state queues through every level with merged reads

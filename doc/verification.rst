@@ -157,10 +157,18 @@ that value, now 1, and stops when the package does not hold exactly one value of
        components flip right bits of B(1).
      - DR-9, DR-17
    * - reset_ahb
-     - 5280
+     - 5930
      - CTRL 0x3F before the stream, ``hresetn`` in mid-traffic, a CTRL read in the first cycle after it
        (0x2F), counters read 0, the reset value resent and taking effect at block 6. One misaligned
-       ``rx_start`` (``SYNC_ERR`` 1).
+       ``rx_start`` (``SYNC_ERR`` 1). CTRL 0x5D written 100 cycles after the start of decode period 8
+       and ``hresetn`` 40 cycles before period 9 while it waits: 0x5D takes effect whole at block 9
+       and the reset value at block 10. A SNAP write cut by ``hresetn`` after one wait cycle, and the
+       counters read 0 after it although its copy arrives. A core reset two cycles after CTRL 0x6F
+       took effect at block 22, while the acknowledge and block number are on their way to the bus
+       side. The assertions in ``ahb_regs`` check that the transfer word, the block number and the
+       counter copy never change while the sampling side can see their qualifier. The CTRL scene and
+       the core-reset scene fail on the RTL before the mend (on the first and second assertion), and
+       the SNAP scene fails with ``snapshot_owned`` stuck at 1 (a counter read 0x38c).
      - DR-9
    * - controls
      - 6304
