@@ -42,12 +42,22 @@ add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$m9_pitch /
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
 
-# M8 STRAPS
+# M8 STRAPS AND THE MACROS' M9 STRAPS
 # pdngen looks for the rails' connection on the next strap layer of their own grid, and M8 runs parallel
-# to them, so the M8 straps form a grid of their own.
-define_pdn_grid -name upper -voltage_domains {CORE}
+# to them, so the M8 straps form a grid of their own. The same grid holds two more M9 straps of each net
+# in every 5.12 um: VDD 0.768 um and VSS 1.792 um east of each rail strap, whole numbers of 0.256 um
+# reserved-track groups, so that their stacks over the macros stay midway between reserved M7 tracks
+# too. They have no stacks to the rails, so they take no routing track below M8 outside the macros,
+# and they are supply pins like the others. Over a macro they triple the stacks into its M4 supply
+# pins: a state bank is 8.36 um wide and met one strap of each net before, and its 2 mW dropped about
+# 13 mV at its pins in our own analysis of the placed design (run R52), against 7 mV for the slice's
+# 1% share of the supply; with these straps about 4 mV.
+set m9_extra_offset [expr {$m9_offset + 3 * $group / double($dbu)}]
+define_pdn_grid -name upper -voltage_domains {CORE} -pins {M9}
 add_pdn_stripe -grid upper -layer M8 -width $m8_width -spacing [expr {$m8_pitch / 2 - $m8_width}] \
     -pitch $m8_pitch -offset $m8_offset -starts_with GROUND
+add_pdn_stripe -grid upper -layer M9 -width $m9_width -spacing [expr {4 * $group / double($dbu) - $m9_width}] \
+    -pitch [expr {$m9_pitch / 2}] -offset $m9_extra_offset -starts_with POWER
 add_pdn_connect -grid upper -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # MACROS
