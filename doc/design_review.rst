@@ -123,8 +123,10 @@ checked that each fails once its rule is taken out of the reference model.
      - The grid is designed for about 1% from the M9 pins; the integration notes state the split.
      - sign-off IR on the block
      - open: the static drop in R15 is 1.90% on VDD and 1.89% on VSS at 0.115 W, fed at the 65 M9
-       pin shapes of each supply. That is inside the 2% limit but about twice the 1% the grid was
-       designed for, which leaves little for the DSP grid
+       pin shapes of each supply, against the slice's 1% share. Our own analysis of a placement of
+       the current RTL put the worst drop at the state banks, which met one VDD strap each; the grid
+       now has three M9 straps of each net per 5.12 um (0.85% worst in that analysis, before the
+       clock tree), not yet measured by sign-off
    * - DR-14
      - Anchor A has miscorrected two bits. The column of the first bit reverts A, and the column of
        the second, read before the reversal landed, flips the second bit in the next batch or later,

@@ -213,7 +213,11 @@ Power grid
   that VSS and VDD straps alternate every 19 rows. They are joined to the M9 straps where they
   cross. pdngen looks for the rails' connection on the next strap layer of their own grid, and M8
   runs parallel to them, so the M8 straps form a grid of their own.
-* The M9 straps over each macro drop stacks onto its M4 supply pins.
+* In the same grid as the M8 straps, two more M9 straps of each net in every 5.12 um: VDD 0.768 um
+  and VSS 1.792 um east of each rail strap. They are supply pins too, join the M8 straps, and have
+  no stacks to the rails, so outside the macros they take no track below M8.
+* Every M9 strap over a macro drops stacks onto its M4 supply pins. A state bank (8.36 um wide) meets
+  three to five VDD straps, a hard-bit bank (16.72 um) ten (run R52, rebuilt with this grid).
 
 The strap positions follow the reserved tracks. Each M9 strap is centred midway between two
 reserved M7 tracks, at x_r + 0.128 um. Its stacks land on M7 with pads 0.110 um wide, so a pad keeps
@@ -223,7 +227,15 @@ neighbouring rails reach 0.0245 um, which leaves 0.270 - 0.200 - 0.0245 = 0.0455
 M8 spacing of 0.040 um. The M8 straps start 10 rows above the core edge and move up until none is
 cut at the top edge, where its vias would not line up with the stacks.
 
-The drop is estimated per rail. A VDD rail feeds 0.54 um of cell height and has a stack every
+The macros are the weak points. Our own analysis (``analyze_power_grid`` on the placement of run
+R52 after the resizer, with the activity of the sign-off workload, M8 and M9 at the extraction
+rules' resistances and each macro drawing its sign-off power) found the worst drop on VDD at the
+state banks, 13.3 mV (1.90%) at the one whose 8.36 um met a single VDD strap, and 10 to 12 mV at
+three others; the straps over the macros then were the rail straps alone. With the added straps,
+rebuilt on the same database, the state banks drop 2.8 to 4.2 mV and the worst is 5.9 mV (0.85%), at
+a clock gate whose clock net has no tree yet. Sign-off measures the drop on the routed design.
+
+Per rail the drop is estimated as follows. A VDD rail feeds 0.54 um of cell height and has a stack every
 5.12 um. With the platform's via resistances, a stack of two cuts on V2 to V4 and V8 and one cut on
 V5 to V7 has about 54 ohm. M1 and M2 rails together have about 28 ohm/um. For a current density J,
 the stack carries J x 0.54 x 5.12 um2 and the rail drops J x 0.54 x 28 x 5.12^2 / 8 midway, about

@@ -73,16 +73,17 @@ Placement
 Power
 -----
 
-* The supply pins are the M9 straps, 0.160 um wide over the core height, VSS centred at
-  x = 4.176 + 5.12 k um and VDD at x = 6.736 + 5.12 k um. The top's bumps or M9 grid must land on
-  them. For a placement in MX the x positions stay the same.
-* The slice draws 114.9 mW on the bench workload at TT (run R15, sign-off power check), of which the
-  three hard-bit macros are given 4 mW each and the five state banks 2 mW each.
-* The slice's own static drop was 1.90% on VDD and 1.89% on VSS with ideal supplies on its M9 pins
-  (run R15), which holds every M9 strap at the supply over its full length. Bumps that feed the
-  straps at points add the drop along the straps to that. The 2% limit per rail covers the slice and the top together, since their drops add, so
-  the top's grid has about 0.1% left at each slice. We expect to bring the slice's share down as it
-  closes, and the top should plan its bumps over the slice accordingly.
+* The supply pins are the M9 straps, 0.160 um wide over the core height: VSS centred at
+  x = 4.176 + 5.12 k um and 5.968 + 2.56 k um, VDD at x = 6.736 + 5.12 k um and 4.944 + 2.56 k um,
+  three of each net in every 5.12 um. The top's bumps or M9 grid must land on them. For a placement
+  in MX the x positions stay the same.
+* The slice draws 114.9 mW on the bench workload at TT (run R15, sign-off power check, RTL of the
+  freeze), of which the three hard-bit macros are given 4 mW each and the five state banks 2 mW each.
+* The slice's share of the 2% static drop per rail is 1%, since the top's drop adds to it. With the
+  grid of run R15 (one strap of each net in every 5.12 um) sign-off measured 1.90% on VDD and 1.89%
+  on VSS with ideal supplies on the M9 pins. The grid now has three straps of each net in every
+  5.12 um; sign-off has not yet measured it, and the slice's drop stays listed as open until it has.
+  Bumps that feed the straps at points add the drop along the straps to the slice's own.
 
 Clocks and resets
 -----------------
