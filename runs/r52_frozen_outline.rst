@@ -68,6 +68,39 @@ same flow but for the outline and a placement density of 0.60, ended at -68.54 p
 outline the worst endpoint is 16.8 ps better and 462 more endpoints fail, 947 of them the veto's flag
 counts within 31 ps.
 
+R53
+---
+
+R53 is R52's netlist and flow with the grid of d794a9a, from the floorplan on.
+
+==========================================  ==================  ==================
+figure                                      R52                 R53
+==========================================  ==================  ==================
+worst slack after the resizer               -739.83 ps          -736.56 ps
+repair passes                               -119.94, -75.46,    -122.63, -67.48,
+                                            -57.07, -51.73 ps   -65.31, -65.39 ps
+TNS after the repair                        -13.5 ns            -39.4 ns
+failing endpoints                           1,485               2,731
+==========================================  ==================  ==================
+
+=========================================================  =============  =============
+group (worst slack in ps, failing endpoints)               R52            R53
+=========================================================  =============  =============
+ingress build word                                         -51.7 / 17     -65.4 / 17
+hard-bit queues' pending enables                           -45.5 / 11     -62.0 / 11
+hard-bit queues' count-enable copies                       -43.2 / 10     -60.4 / 11
+veto held decisions                                        -33.7 / 32     -52.3 / 35
+veto flag counts                                           -30.2 / 947    -46.8 / 1,582
+veto held-decision fits                                    -36.8 / 27     -45.0 / 28
+=========================================================  =============  =============
+
+The two runs differ only in the supply shapes above the rows: M8 and M9 everywhere, and the stacks
+through M5 to M7 over the macros, which the routability passes of global placement see. Their global
+placements ended at overflow 0.195 and 0.194 with HPWL within 0.2%, and every group of R53 is 8 to
+19 ps worse. One pair of runs does not tell whether the grid or the placer's sensitivity to any change
+made the difference; R52 and R49 differ by 17 ps the other way for a change of outline. The placement
+of R53 is in ``doc/img/placement_r53.png``.
+
 Static drop
 -----------
 
@@ -96,3 +129,40 @@ cells beside unbuffered nets of hundreds of loads, which the resizer buffers, so
 
 These are our own estimates, not sign-off's: sign-off's IR check needs the routed design and the
 workload's power on its parasitics.
+
+R52 through the clock tree
+--------------------------
+
+R52's placement went on through the clock tree (``make do-cts``, eight threads, 15 minutes) to judge
+the next stage before R53 reached it. With propagated clocks after the tree and its hold repair:
+
+==========================================  ==================================================
+figure                                      R52 after the tree
+==========================================  ==================================================
+hold repair                                 10,903 buffers for 7,060 endpoints; worst hold
+                                            +9.11 ps (flow's report)
+setup                                       -191.10 ps and -259.8 ns (flow's report)
+mean clock arrival at the registers         clk 422.09 ps at SS, 280.45 ps at FF; hclk 214.26 and
+                                            132.81 ps (the hand-off SDC's latency step)
+setup skew, clk                             266.74 ps: source latency 462.49 ps at a veto
+                                            register against 223.01 ps at a flag bank's clock gate
+==========================================  ==================================================
+
+The worst groups after the tree (OpenSTA on ``4_1_cts.odb``, worst slack in ps, failing endpoints):
+
+=========================================================  ============
+group                                                      after tree
+=========================================================  ============
+ingress syndrome clock gates (enable)                      -196.2 / 4
+veto flag counts                                           -127.3 / 1,754
+ingress mark clock gates (enable)                          -127.3 / 2
+veto flag-bank clock gates (enable)                        -117.2 / 5
+veto flag banks' dirty flags                               -108.8 / 518
+veto flag banks' frozen flags                              -106.4 / 413
+ingress build word                                         -97.3 / 17
+=========================================================  ============
+
+The clock gates sit near the root of the tree, about 240 ps earlier than the registers they feed, so
+their enables lose that time against ideal clocks. The flag counts lost 97 ps against the
+placement (-30.2 ps there); their paths have not been read yet. 3,008 endpoints fail. Routing was not started: the tree costs 140 ps on the
+worst endpoint, and the clock gates' place in the tree has to be dealt with first.

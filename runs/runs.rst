@@ -81,6 +81,11 @@ R49    bank selects, strobes       21a9f1d  place repair  -69     -13 ns       .
 R50    R49 and head arrival        4231c89  place resize  -757    -1,672 ns    .       .         .      27,705
 R50    R49 and head arrival        4231c89  place repair  -123    -49 ns       .       .         .      27,705
 R51    R49 at eight threads        21a9f1d  place repair  -69     -13 ns       .       .         .      27,454
+R52    fixed outline, old grid     47c2287  place resize  -740    .            .       .         .      27,534
+R52    fixed outline, old grid     47c2287  place repair  -52     -14 ns       .       .         .      27,534
+R52    R52 through the tree        47c2287  clock tree    -191    -260 ns      9.1     .         .      .
+R53    fixed outline, M9 straps    d794a9a  place resize  -737    .            .       .         .      27,534
+R53    fixed outline, M9 straps    d794a9a  place repair  -65     -39 ns       .       .         .      27,534
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R47 stopped at the floorplan's setup check (90 unconstrained endpoints); R48 was stopped in its first
@@ -156,3 +161,6 @@ Records:
 * ``r47_bank_selects_and_head_arrival.rst``: R47 to R50, the veto's bank copies of the group
   selects, copies of the odd-cycle strobe and of the undo stage, three overlays in every queue (kept
   in history only) and a head-arrival select (taken out again), through the placement repair.
+* ``r52_frozen_outline.rst``: R52 and R53, the RTL of main on the outline fixed at the RTL freeze
+  with the grid of before and with two more M9 straps of each net, through the placement repair,
+  R52 also through the clock tree, and our own static drop analysis of both grids.
