@@ -162,7 +162,10 @@ veto flag banks' frozen flags                              -106.4 / 413
 ingress build word                                         -97.3 / 17
 =========================================================  ============
 
-The clock gates sit near the root of the tree, about 240 ps earlier than the registers they feed, so
-their enables lose that time against ideal clocks. The flag counts lost 97 ps against the
+The groups are the same with ``scan_en`` and ``scan_mode`` held at 0, as sign-off's func mode holds
+them. The clock gates sit near the root of the tree, 240 to 300 ps earlier than the registers they
+feed, so their enables lose that time against ideal clocks: the worst path runs from the core reset
+synchronizer (clocked at 450 ps) through the reset's buffer tree into an ingress syndrome gate's
+enable, whose clock arrives at 148 ps through four buffers. The flag counts lost 97 ps against the
 placement (-30.2 ps there); their paths have not been read yet. 3,008 endpoints fail. Routing was not started: the tree costs 140 ps on the
 worst endpoint, and the clock gates' place in the tree has to be dealt with first.

@@ -23,8 +23,7 @@ through the whole flow to a GDS twice; the second pass (run R18) routed to no vi
 `signoff` run passed 24 checks. The RTL of main has been placed on the outline fixed at the RTL freeze
 up to the placement repair, with the grid of before (run R52, then also through the clock tree) and
 with the grid of main (run R53); it has not been routed or signed off, so the hand-off views of this
-RTL are not
-written yet. The placement of run R53 is in doc/img/placement_r53.png, with the colours of the
+RTL are not written yet. The placement of run R53 is in doc/img/placement_r53.png, with the colours of the
 picture above. The figures below come from the runs and commits that the table names.
 
 | target | required | measured | run, commit |
