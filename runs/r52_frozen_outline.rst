@@ -101,6 +101,10 @@ placements ended at overflow 0.195 and 0.194 with HPWL within 0.2%, and every gr
 made the difference; R52 and R49 differ by 17 ps the other way for a change of outline. The placement
 of R53 is in ``doc/img/placement_r53.png``.
 
+R53 went on through the clock tree (``make do-cts``, eight threads, 14 minutes): hold repair
+inserted 10,813 buffers for 6,801 endpoints, worst hold +9.35 ps, and setup stands at -176.95 ps and
+-326.9 ns with propagated clocks (flow's report), against -191.10 ps and -259.8 ns for R52.
+
 Static drop
 -----------
 
@@ -126,6 +130,10 @@ whole. Each state bank is 8.36 um wide and met one VDD strap (two for bank 4), s
 through 44 stacks. The worst drop that is left sits at a clock gate that drives its whole clock net
 before the clock tree. On the global placement before the resizer the same analysis gave 47 mV at
 cells beside unbuffered nets of hundreds of loads, which the resizer buffers, so it was not used.
+
+On R53's database after the clock tree (``4_1_cts.odb``, the grid as the flow built it), the same
+analysis gives 4.24 mV (0.61%) worst on VDD, at state bank 1, and 4.23 mV (0.60%) on VSS; the cells
+draw 62.4 mW in it, where sign-off's workload gave R15 about 93 mW besides the macros.
 
 These are our own estimates, not sign-off's: sign-off's IR check needs the routed design and the
 workload's power on its parasitics.

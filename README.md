@@ -37,14 +37,14 @@ picture above. The figures below come from the runs and commits that the table n
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items (RTL of 6577931) | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF (RTL of 6577931) | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -51.73 ps and -13.5 ns after the placement repair, 1,485 endpoints failing (R52, fixed outline, grid of before); -65.39 ps and -39.4 ns, 2,731 endpoints failing, with the grid of main (R53). R52 through the clock tree: -191 ps and -260 ns with propagated clocks, hold +9.1 ps | R52, 47c2287; R53, d794a9a |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -51.73 ps and -13.5 ns after the placement repair, 1,485 endpoints failing (R52, fixed outline, grid of before); -65.39 ps and -39.4 ns, 2,731 endpoints failing, with the grid of main (R53). Through the clock tree: -191 ps and -260 ns (R52), -177 ps and -327 ns (R53) with propagated clocks, hold +9.1 and +9.4 ps | R52, 47c2287; R53, d794a9a |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port (RTL of 6577931) | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS (RTL of 6577931) | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations (RTL of 6577931) | R18, a9eb133 |
 | routing, DRC, LVS | clean | routing and LVS pass; 61 DRC markers of M8.L.1 (RTL of 6577931) | whole run R18, abe771e |
 | outline | 2:1, long side east-west, fixed at RTL freeze: 339.66 x 169.83 um | 339.66 x 169.83 um, held by the configuration and the floorplan check | R52, R53 |
 | utilization at placement | 52 +/- 0.5% | 60.37% on the fixed outline (RTL of cc73710) | floorplan of R52 and R53 |
-| static IR drop | at most 1% per rail (the slice's share of 2%) | 1.90% VDD, 1.89% VSS with the grid of R15 (sign-off, RTL of 6577931); grid of main not measured by sign-off (own estimate on a placement: 0.85% worst, against 1.90% for the grid of before) | whole run R15, ac3292e; own analysis, R52 |
+| static IR drop | at most 1% per rail (the slice's share of 2%) | 1.90% VDD, 1.89% VSS with the grid of R15 (sign-off, RTL of 6577931); grid of main not measured by sign-off; own estimate 0.61% VDD and 0.60% VSS after the clock tree of R53 (0.85% on R52's placement before the tree, against 1.90% there for the grid of before) | whole run R15, ac3292e; own analysis, R52 and R53 |
 | SLVT share | at most 32% of cells | 18.96% after the placement repair; 14.61% routed (RTL of 6577931) | own Vt check, R52; R18 |
 | clock trunk on M5 to M7 | 100% | 98.58% (RTL of 6577931) | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist (RTL of 6577931); 16 stitched on the placement of R52 | own scan shift, R18; floorplan check |
@@ -79,8 +79,9 @@ What is open is listed with its figure in signoff/pending. In short:
   repair with the grid of before (R52) and at -65.39 ps and -39.4 ns with the grid of main (R53),
   short of the -45 ps item, its worst groups the ingress build word behind the state queues'
   pending push valids and the hard-bit queues' enables behind the reversal's word from the bank read
-  (runs/r52_frozen_outline.rst). Through the clock tree R52 lost 140 ps (-191 ps, -260 ns): the clock
-  gates sit about 240 ps early in the tree, so their enables are the worst paths there. The last routed
+  (runs/r52_frozen_outline.rst). Through the clock tree R52 lost 140 ps (-191 ps, -260 ns) and R53
+  ended at -177 ps and -327 ns: the clock gates sit 240 to 300 ps early in the tree, so their
+  enables are the worst paths there. The last routed
   design (R18, RTL of 6577931) misses setup by 1.40 ns at SS; the history of the timing changes since
   is in the run records R19 to R51.
 * Utilization: 60.37% of the fixed core against 52 +/- 0.5% (`floorplan:utilization`).
