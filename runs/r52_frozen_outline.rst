@@ -105,6 +105,30 @@ R53 went on through the clock tree (``make do-cts``, eight threads, 14 minutes):
 inserted 10,813 buffers for 6,801 endpoints, worst hold +9.35 ps, and setup stands at -176.95 ps and
 -326.9 ns with propagated clocks (flow's report), against -191.10 ps and -259.8 ns for R52.
 
+R53 then went through global routing (``make do-5_1_grt``, eight threads, 45 minutes, 22 of them in
+the hold repair on global routes):
+
+==========================================  ==================================================
+figure                                      R53 after global routing
+==========================================  ==================================================
+overflow                                    0, after 10 extra iterations
+usage                                       M2 56.7%, M3 59.2%, M4 42.1%, M5 34.2%, M6 25.4%,
+                                            M7 7.5%; 41.3% in all
+wire                                        2.29 m
+repair on global routes                     587 buffers for 274 slew misses, 115 left;
+                                            1,945 hold buffers, worst hold +3.68 ps
+==========================================  ==================================================
+
+With the global routes' parasitics, propagated clocks and ``scan_en`` and ``scan_mode`` held at 0
+(OpenSTA on ``5_1_grt.odb``), setup is -307.11 ps and -437.9 ns. The worst groups (of the 3,000
+worst endpoints, all failing) are the veto's held decisions (-307.1 ps, 40), its flag banks' dirty,
+frozen and trusted flags (-245.1, -227.4 and -202.9 ps, 1,439), its flag counts (-241.5 ps, 1,278)
+and the hard-bit queues' enables (-181.5 ps): the veto's groups lose most between the tree and the
+global routes.
+
+The core at 68% of the fixed outline after the repairs (design area 37,459 um2 with macros) routes
+globally without overflow. Detailed routing was not started, since setup is far from met.
+
 Static drop
 -----------
 

@@ -87,6 +87,7 @@ R52    R52 through the tree        47c2287  clock tree    -191    -260 ns      9
 R53    fixed outline, M9 straps    d794a9a  place resize  -737    .            .       .         .      27,534
 R53    fixed outline, M9 straps    d794a9a  place repair  -65     -39 ns       .       .         .      27,534
 R53    R53 through the tree        d794a9a  clock tree    -177    -327 ns      9.4     .         .      .
+R53    R53 on global routes        d794a9a  global route  -307    -438 ns      3.7     0         .      .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R47 stopped at the floorplan's setup check (90 unconstrained endpoints); R48 was stopped in its first
