@@ -35,8 +35,18 @@ do-place-repair:
 cts: place
 	$(ORFS) cts
 
+# Global routing, then the setup repair on global routes (flow/grt_repair.tcl) in a session of its own,
+# whose result replaces 5_1_grt.odb, then detailed routing. The repair runs once for each global route:
+# it is skipped while 5_1_grt.odb is still its own result.
 route: cts
+	$(ORFS) $(FLOW_RESULTS)/5_1_grt.odb
+	cmp -s $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_1_grt_repair.odb || \
+	    $(MAKE) --no-print-directory do-grt-repair
 	$(ORFS) route
+
+do-grt-repair:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair
+	cp $(FLOW_RESULTS)/5_1_grt_repair.odb $(FLOW_RESULTS)/5_1_grt.odb
 
 gds: route
 	$(ORFS) finish
@@ -121,7 +131,7 @@ VIEWS_DIR ?= $(CURDIR)/build/views
 VIEW_MODES   = func shift
 VIEW_CORNERS = slow fast
 
-.PHONY: views do-views do-place-repair
+.PHONY: views do-views do-place-repair do-grt-repair
 
 views: gds
 	$(MAKE) --no-print-directory do-views

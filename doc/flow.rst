@@ -25,6 +25,8 @@ setup repair        ``place_repair.tcl``, ``padding.tcl``        ``3_6_place_rep
 clock tree          ``cts_prepare.tcl``, ``post_cts.tcl``        ``4_1_cts.odb``
 global route        ``global_route.tcl``,                        ``5_1_grt.odb``
                     ``global_route_repair.tcl``
+setup repair on     ``grt_repair.tcl``, ``padding.tcl``          ``5_1_grt_repair.odb``,
+global routes                                                    copied to ``5_1_grt.odb``
 detailed route      ``padding.tcl``                              ``5_2_route.odb``
 filler cells        platform script                              ``5_3_fillcell.odb``
 final report        ``final_report.tcl``                         ``6_final.odb``
@@ -392,13 +394,22 @@ Routing
   round after detailed routing (``MAX_REPAIR_ANTENNAS_ITER_DRT=1``), since each later round reruns the
   detailed router.
 * The flow's own repair after global routing (``SKIP_INCREMENTAL_REPAIR=1``) is off, because it
-  includes timing repair, which has no working bound while timing is far from closed.
+  includes timing repair without a bound on its moves.
   ``global_route_repair.tcl`` repairs slew, capacitance and fanout on the global-route parasitics,
   and then hold with the margin and buffer cap of the tree stage, because the global routes left scan
   inputs and macro data pins up to 12 ps short (runs R20 and R21). It legalizes the new buffers with
   padding and routes the changed nets again. In run R15 it inserted 948 buffers for 447 slew misses.
   On R21's tree the hold pass added 765 buffers and took the worst hold slack from -10.0 to +6.7 ps,
   with setup unchanged.
+* ``grt_repair.tcl`` then repairs setup on the global-route parasitics, in a session of its own after
+  the stage (``make do-grt-repair``), as the placement's setup repair does: on the worst endpoint,
+  without gate cloning, bounded at ``GRT_REPAIR_ITERATIONS`` moves (240), then hold again, legalization
+  with padding and incremental global routing of the changed nets. It saves ``5_1_grt_repair.odb``,
+  which is copied to ``5_1_grt.odb``; ``make route`` skips the step while ``5_1_grt.odb`` is still
+  that copy. A trial without the bound went from -307.11 ps to -153.78 ps in 248 moves and then
+  spent more than 20 minutes on a hard-bit queue's enable without printing a result, so the bound stops
+  short of that move; with it, run R54 went from -307.11 ps and -437.9 ns to -163.36 ps and -376.7 ns,
+  hold +10.0 ps, in 262 s of repair.
 * Detailed routing stops at its fifteenth iteration (``DETAILED_ROUTE_END_ITERATION=15``), or earlier
   once no violation is left.
 * Filler cells follow detailed routing. The platform has no metal fill rules for ASAP7.

@@ -121,10 +121,14 @@ export MIN_ROUTING_LAYER         = M2
 export MAX_ROUTING_LAYER         = M7
 export MIN_CLK_ROUTING_LAYER     = M5
 export PRE_GLOBAL_ROUTE_TCL      = $(FLOW_SCRIPTS)/global_route.tcl
-# The flow's repair after global routing includes timing repair, which has no working bound while timing
-# is far from closed, so it is off. global_route_repair.tcl repairs slew, capacitance and fanout alone.
+# The flow's repair after global routing includes timing repair without a bound on its moves, so it is
+# off. global_route_repair.tcl repairs slew, capacitance, fanout and hold, and grt_repair.tcl (below)
+# then repairs setup with a bound.
 export SKIP_INCREMENTAL_REPAIR   = 1
 export POST_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/global_route_repair.tcl
+# Setup repair on the worst endpoint with the global routes' parasitics, bounded by its number of moves,
+# as a step of its own after the stage (grt_repair.tcl, from the Makefile; run R54).
+export GRT_REPAIR_ITERATIONS     = 240
 export PRE_DETAIL_ROUTE_TCL      = $(FLOW_SCRIPTS)/padding.tcl
 # Each antenna round after detailed routing reruns the router, so there is one.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
