@@ -88,6 +88,7 @@ R53    fixed outline, M9 straps    d794a9a  place resize  -737    .            .
 R53    fixed outline, M9 straps    d794a9a  place repair  -65     -39 ns       .       .         .      27,534
 R53    R53 through the tree        d794a9a  clock tree    -177    -327 ns      9.4     .         .      .
 R53    R53 on global routes        d794a9a  global route  -307    -438 ns      3.7     0         .      .
+R54    R53, repair on global rts  867b5da  global route  -163    -377 ns      10.0    0         .      .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
 R47 stopped at the floorplan's setup check (90 unconstrained endpoints); R48 was stopped in its first
@@ -166,3 +167,5 @@ Records:
 * ``r52_frozen_outline.rst``: R52 and R53, the RTL of main on the outline fixed at the RTL freeze
   with the grid of before and with two more M9 straps of each net, through the placement repair,
   R52 also through the clock tree, and our own static drop analysis of both grids.
+* ``r54_repair_on_global_routes.rst``: R54, R53 with the setup repair on global routes, and its
+  detailed routing.
