@@ -82,3 +82,13 @@ iteration   violations  minutes    largest kinds
 
 R18, on the larger outline of the RTL freeze, had 19,709 violations after its first iteration and
 950 after its second. Peak memory was 36.7 GB.
+
+Clock gates in R53's tree
+-------------------------
+
+On R53's ``4_1_cts.odb`` with placement parasitics, the 13,875 registers behind no clock gate have a
+mean clock arrival of 412.7 ps. The registers behind each of the 13 clk gates arrive on average 1.7
+to 40.9 ps before that, so the tree balanced the gated branches, but the gates' own clock pins arrive
+at 207.5 to 262.9 ps, 150 to 205 ps before the registers that drive their enables. That time is lost
+on every enable path into a gate; on R54's global routes the ingress syndrome gates' enables are at
+-142.1 ps. (The two hclk gates were measured against the same clk mean and are left out here.)

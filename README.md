@@ -22,9 +22,10 @@ testbench and the RTL are complete at full size, and the bench passes every run.
 through the whole flow to a GDS twice; the second pass (run R18) routed to no violation, and its whole
 `signoff` run passed 24 checks. The RTL of main has been placed on the outline fixed at the RTL freeze
 up to the placement repair, with the grid of before (run R52, then also through the clock tree) and
-with the grid of main (run R53, then through the clock tree and global routing, with no overflow);
-it has not been routed in detail or signed off, so the hand-off views of this RTL are not written
-yet. The placement of run R53 is in doc/img/placement_r53.png, with the colours of the
+with the grid of main (run R53, then through the clock tree and global routing, with no overflow).
+Run R54 is R53 with the flow's setup repair on global routes; its detailed routing had 48,462
+violations after two iterations, and it has not been signed off, so the hand-off views of this RTL
+are not written yet. The placement of run R53 is in doc/img/placement_r53.png, with the colours of the
 picture above. The figures below come from the runs and commits that the table names.
 
 | target | required | measured | run, commit |
@@ -38,7 +39,7 @@ picture above. The figures below come from the runs and commits that the table n
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items (RTL of 6577931) | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
 | setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF (RTL of 6577931) | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -51.73 ps and -13.5 ns after the placement repair, 1,485 endpoints failing (R52, fixed outline, grid of before); -65.39 ps and -39.4 ns, 2,731 endpoints failing, with the grid of main (R53). Through the clock tree: -191 ps and -260 ns (R52), -177 ps and -327 ns (R53) with propagated clocks, hold +9.1 and +9.4 ps; R53 on global routes -307 ps and -438 ns, no overflow | R52, 47c2287; R53, d794a9a |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -51.73 ps and -13.5 ns after the placement repair, 1,485 endpoints failing (R52, fixed outline, grid of before); -65.39 ps and -39.4 ns, 2,731 endpoints failing, with the grid of main (R53). Through the clock tree: -191 ps and -260 ns (R52), -177 ps and -327 ns (R53) with propagated clocks, hold +9.1 and +9.4 ps; R53 on global routes -307 ps and -438 ns, no overflow; R54, R53 after the setup repair on global routes, -163 ps and -377 ns, hold +10.0 ps | R52, 47c2287; R53, d794a9a; R54, 867b5da |
 | hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port (RTL of 6577931) | whole run R18, abe771e |
 | slew | at most 0.32 ns | 4,333 pins over at SS (RTL of 6577931) | whole run R18, abe771e |
 | detailed routing | no violation | 0 after nine iterations (RTL of 6577931) | R18, a9eb133 |
@@ -81,9 +82,12 @@ What is open is listed with its figure in signoff/pending. In short:
   short of the -45 ps item, its worst groups the ingress build word behind the state queues'
   pending push valids and the hard-bit queues' enables behind the reversal's word from the bank read
   (runs/r52_frozen_outline.rst). Through the clock tree R52 lost 140 ps (-191 ps, -260 ns) and R53
-  ended at -177 ps and -327 ns: the clock gates sit 240 to 300 ps early in the tree, so their
-  enables are the worst paths there. On global routes R53 stands at -307 ps and -438 ns, its worst
-  groups the veto's held decisions, flag banks and flag counts. The last routed
+  ended at -177 ps and -327 ns: the clock gates' clock pins sit 240 to 300 ps (R52) and 150 to
+  205 ps (R53) before the registers' mean arrival, so their enables are among the worst paths
+  there. On global routes R53 stands at -307 ps and -438 ns, its worst
+  groups the veto's held decisions, flag banks and flag counts, whose long nets lose 50 to 80 ps
+  each; the setup repair on global routes took R54 to -163 ps and -377 ns
+  (runs/r54_repair_on_global_routes.rst). The last routed
   design (R18, RTL of 6577931) misses setup by 1.40 ns at SS; the history of the timing changes since
   is in the run records R19 to R51.
 * Utilization: 60.37% of the fixed core against 52 +/- 0.5% (`floorplan:utilization`).
