@@ -78,10 +78,16 @@ iteration   violations  minutes    largest kinds
 0           154,709     about 28   shorts on M2 (12,617) and M3 (12,694), M6 spacing (10,008)
 1           48,462      44         M2 end-of-line keep-out (12,099), M3 shorts (8,327), M6
                                    spacing (4,556), M3 spacing (3,869)
+2           44,443      34         M2 end-of-line keep-out (11,052), M3 shorts (7,778), M6
+                                   spacing (3,529), M3 spacing (3,521)
 ==========  ==========  =========  ===========================================================
 
 R18, on the larger outline of the RTL freeze, had 19,709 violations after its first iteration and
-950 after its second. Peak memory was 36.7 GB.
+950 after its second. Peak memory was 36.7 GB. At 8% fewer violations an iteration the router would
+have needed many hours, so it was stopped after the third iteration (iteration 2). Of the 44,443
+violations, 32,117 are on M2 and M3 (16,934 and 15,183, their vias aside), where
+global routing had used 57% and 59% of the tracks it counts, against 42% on M4, 34% on M5, 25% on
+M6 and 8% on M7.
 
 Clock gates in R53's tree
 -------------------------

@@ -89,9 +89,12 @@ R53    fixed outline, M9 straps    d794a9a  place repair  -65     -39 ns       .
 R53    R53 through the tree        d794a9a  clock tree    -177    -327 ns      9.4     .         .      .
 R53    R53 on global routes        d794a9a  global route  -307    -438 ns      3.7     0         .      .
 R54    R53, repair on global rts  867b5da  global route  -163    -377 ns      10.0    0         .      .
+R54    R54 routed in detail       867b5da  detail route  .       .            .       .         44,443 .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
 
-R47 stopped at the floorplan's setup check (90 unconstrained endpoints); R48 was stopped in its first
+R54 ran the setup repair on global routes at six threads from R53's global routes, and its detailed
+routing at twelve threads, stopped after its third iteration (its DRC column counts the router's
+violations then). R47 stopped at the floorplan's setup check (90 unconstrained endpoints); R48 was stopped in its first
 repair pass, on 53.79% of the fixed outline; R49 ran at seven threads and R50 and R51 at eight; R51 repeated R49 pass for pass. R44 was stopped in its second repair pass, and its repair row is the first pass; R45 ran at seven
 threads. R39, R41 and R42 start from R38's detailed placement, R43 from R42's, R40 from its floorplan at six
 threads. R39 to R41 ran the working tree that became 68fa9e1; R41's variants D and E let gate

@@ -23,9 +23,9 @@ through the whole flow to a GDS twice; the second pass (run R18) routed to no vi
 `signoff` run passed 24 checks. The RTL of main has been placed on the outline fixed at the RTL freeze
 up to the placement repair, with the grid of before (run R52, then also through the clock tree) and
 with the grid of main (run R53, then through the clock tree and global routing, with no overflow).
-Run R54 is R53 with the flow's setup repair on global routes; its detailed routing had 48,462
-violations after two iterations, and it has not been signed off, so the hand-off views of this RTL
-are not written yet. The placement of run R53 is in doc/img/placement_r53.png, with the colours of the
+Run R54 is R53 with the flow's setup repair on global routes; its detailed routing still had 44,443
+violations after three iterations, most of them on M2 and M3, and was stopped. No layout of this RTL
+has been routed in detail or signed off, so its hand-off views are not written yet. The placement of run R53 is in doc/img/placement_r53.png, with the colours of the
 picture above. The figures below come from the runs and commits that the table names.
 
 | target | required | measured | run, commit |
