@@ -5,92 +5,92 @@ One row per run that decided something. Slack is at the SS corner in mode ``func
 (``scan_en`` and ``scan_mode`` free), in ps. Area is standard-cell area without macros, in um2. A dash
 means the stage did not produce the figure.
 
-=====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
-run    what                        commit   stage         WNS     TNS          hold    overflow  DRC    area
-=====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
-R01    first synthesis, 2 cores    bd3b3bc  synthesis     .       .            .       .         .      24,847
-R02    first synthesis, 1 core     8096598  synthesis     .       .            .       .         .      23,613
-R03    first placement, 2 cores    bd3b3bc  detail place  -2,355  -19,516 ns   .       .         .      24,767
-R04    synthesis, 1 core           f7eec49  synthesis     .       .            .       .         .      23,116
-R05    synthesis, 2 cores          f7eec49  synthesis     .       .            .       .         .      24,005
-R06    CI flow, 1 core             f7eec49  floorplan     .       .            .       .         .      23,166
-R07    placement, 1 core           f7eec49  detail place  -2,462  -14,974 ns   .       .         .      24,786
-R08    CI run, 1 core              dba5f88  global place  .       .            .       0.195     .      22,999
-R09    placement, path classes     73cf5e3  detail place  -2,427  -12,894 ns   .       0.100     .      24,527
-R10    CI placement mode           73cf5e3  global place  .       .            .       0.100     .      .
-R11    registered schedule         dcefa3d  detail place  -2,690  -14,904 ns   .       0.100     .      24,521
-R12    veto restructure (branch)   cd23a11  synthesis     -482    .            .       .         .      .
-R13    CI run, scan ports          7563876  global place  .       .            .       0.099     .      22,987
-R14    first full pass, 1 core     73cf5e3  global route  -2,609  -19,655 ns   -7.5    0         .      .
-R15    full pass, whole sign-off   ac3292e  sign-off      -2,953  -17,320 ns   -11.0   0         891    25,974
-R16    veto restructure on main    3c115a3  detail place  -2,268  -8,955 ns    .       .         .      .
-R17    setup repair, placement     af4d50a  place repair  -1,169  -7,726 ns    .       .         .      .
-R18    tree, routing, sign-off     a9eb133  sign-off      -1,401  -9,171 ns    -7.3    0         61     25,867
-R19    timing changes in the RTL   7f0ce0e  place repair  -621    -3,454 ns    .       .         .      25,952
-R20    tree and global route       5e5f1cc  global route  -822    -9,519 ns    -12.4   0         .      .
-R21    buffer trees, placement     338e803  place repair  -420    -1,609 ns    .       .         .      25,952
-R21    trees, timing-driven GP     338e803  place repair  -404    -1,513 ns    .       .         .      25,952
-R21    buffer trees, global route  338e803  global route  -563    -3,398 ns    -10.0   0         .      .
-R22    queue heads (branch)        7f2b517  place repair  -498    -2,113 ns    .       .         .      .
-R23    flow as committed           4352132  place repair  -404    -1,513 ns    .       .         .      25,952
-R24    schedule copies in veto     9233202  place resize  -953    -3,933 ns    .       .         .      26,232
-R24    second decision chain       d0f025a  place resize  -944    -3,508 ns    .       .         .      26,255
-R24    second decision chain       d0f025a  place repair  -443    -1,675 ns    .       .         .      26,255
-R25    main, own outline           583b79a  place resize  -946    -3,378 ns    .       .         .      26,255
-R25    main, own outline           583b79a  place repair  -393    -1,474 ns    .       .         .      26,255
-R26    V2 registers (branch)       c0144ee  synthesis     .       .            .       .         .      26,804
-R27    reset at the copies         41b6d8e  place resize  -919    -2,872 ns    .       .         .      26,583
-R27    reset at the copies         41b6d8e  place repair  -356    -1,243 ns    .       .         .      26,583
-R28    landing, thresholds         fbef9e6  place resize  -972    -3,103 ns    .       .         .      26,937
-R28    landing, thresholds         fbef9e6  place repair  -454    -1,916 ns    .       .         .      26,937
-R29    both queues' landing        55d486f  place resize  -946    -3,113 ns    .       .         .      26,724
-R29    both queues' landing        55d486f  place repair  -320    -1,250 ns    .       .         .      26,724
-R27c   R27's repair run again      41b6d8e  place repair  -355    -813 ns      .       .         .      26,583
-R30    ABC map script              f6f1c7f  place resize  -1,202  -4,423 ns    .       .         .      27,492
-R31    landing, ABC map            f58e54c  place resize  -1,056  -3,446 ns    .       .         .      27,735
-R32    carry select, ABC map       9725f01  place resize  -831    -2,530 ns    .       .         .      27,941
-R33    net weights up to 5         c355063  place resize  -919    -2,872 ns    .       .         .      26,583
-R34    trees cut at the middle     9613e33  place resize  -924    -2,866 ns    .       .         .      26,583
-R34    trees cut at the middle     9613e33  place repair  -349    -1,177 ns    .       .         .      26,583
-R35    main's RTL and flow         0ee46e9  place resize  -798    -2,041 ns    .       .         .      26,811
-R35    main's RTL and flow         0ee46e9  place repair  -262    -944 ns      .       .         .      26,811
-R36    R35 rebuilt, new machine    0043560  place resize  -798    -2,041 ns    .       .         .      26,811
-R36    R35 rebuilt, new machine    0043560  place repair  -262    -944 ns      .       .         .      26,811
-R37    placement density 0.70      0043560  place resize  -781    -1,879 ns    .       .         .      26,811
-R37    placement density 0.70      0043560  place repair  -296    -1,060 ns    .       .         .      26,811
-R38    main rebuilt, new machine   3c2e8da  place resize  -798    -2,041 ns    .       .         .      26,811
-R38    main rebuilt, new machine   3c2e8da  place repair  -262    -944 ns      .       .         .      26,811
-R39    repair phases, C            68fa9e1  place repair  -262    -802 ns      .       .         .      26,811
-R40    no routability passes       68fa9e1  place resize  -778    -2,317 ns    .       .         .      26,811
-R40    no routability passes       68fa9e1  place repair  -282    -1,236 ns    .       .         .      26,811
-R41    second repair pass, F       68fa9e1  place repair  -245    -523 ns      .       .         .      26,811
-R41    third repair pass, E        68fa9e1  place repair  -245    -329 ns      .       .         .      26,811
-R42    repair in passes            68fa9e1  place repair  -245    -329 ns      .       .         .      26,811
-R43    R42 through tree, routes    68fa9e1  clock tree    -322    -579 ns      -3.4    .         .      26,811
-R43    R42 through tree, routes    68fa9e1  global route  .       .            -33.9   0         .      26,811
-R44    queue counts and head       4234408  place resize  -757    -2,210 ns    .       .         .      27,057
-R44    queue counts and head       4234408  place repair  -258    .            .       .         .      27,057
-R45    R44 and bank flip copies    a7e1b3c  place resize  -886    -1,915 ns    .       .         .      27,550
-R45    R44 and bank flip copies    a7e1b3c  place repair  -114    -96 ns       .       .         .      27,550
-R46    R45 and three registers     549d126  place resize  -715    -1,906 ns    .       .         .      27,543
-R46    R45 and three registers     549d126  place repair  -104    -44 ns       .       .         .      27,543
-R47    bank selects                44bf68d  floorplan     .       .            .       .         .      .
-R48    R47, overlays, strobes      15dd517  place resize  -851    -1,772 ns    .       .         .      .
-R49    bank selects, strobes       21a9f1d  place resize  -677    -1,535 ns    .       .         .      27,454
-R49    bank selects, strobes       21a9f1d  place repair  -69     -13 ns       .       .         .      27,454
-R50    R49 and head arrival        4231c89  place resize  -757    -1,672 ns    .       .         .      27,705
-R50    R49 and head arrival        4231c89  place repair  -123    -49 ns       .       .         .      27,705
-R51    R49 at eight threads        21a9f1d  place repair  -69     -13 ns       .       .         .      27,454
-R52    fixed outline, old grid     47c2287  place resize  -740    .            .       .         .      27,534
-R52    fixed outline, old grid     47c2287  place repair  -52     -14 ns       .       .         .      27,534
-R52    R52 through the tree        47c2287  clock tree    -191    -260 ns      9.1     .         .      .
-R53    fixed outline, M9 straps    d794a9a  place resize  -737    .            .       .         .      27,534
-R53    fixed outline, M9 straps    d794a9a  place repair  -65     -39 ns       .       .         .      27,534
-R53    R53 through the tree        d794a9a  clock tree    -177    -327 ns      9.4     .         .      .
-R53    R53 on global routes        d794a9a  global route  -307    -438 ns      3.7     0         .      .
-R54    R53, repair on global rts  867b5da  global route  -163    -377 ns      10.0    0         .      .
-R54    R54 routed in detail       867b5da  detail route  .       .            .       .         44,443 .
-=====  ==========================  =======  ============  ======  ===========  ======  ========  =====  ======
+=====  ==========================  =======  ============  ======  ===========  ======  ========  ======  ======
+run    what                        commit   stage         WNS     TNS          hold    overflow  DRC     area
+=====  ==========================  =======  ============  ======  ===========  ======  ========  ======  ======
+R01    first synthesis, 2 cores    bd3b3bc  synthesis     .       .            .       .         .       24,847
+R02    first synthesis, 1 core     8096598  synthesis     .       .            .       .         .       23,613
+R03    first placement, 2 cores    bd3b3bc  detail place  -2,355  -19,516 ns   .       .         .       24,767
+R04    synthesis, 1 core           f7eec49  synthesis     .       .            .       .         .       23,116
+R05    synthesis, 2 cores          f7eec49  synthesis     .       .            .       .         .       24,005
+R06    CI flow, 1 core             f7eec49  floorplan     .       .            .       .         .       23,166
+R07    placement, 1 core           f7eec49  detail place  -2,462  -14,974 ns   .       .         .       24,786
+R08    CI run, 1 core              dba5f88  global place  .       .            .       0.195     .       22,999
+R09    placement, path classes     73cf5e3  detail place  -2,427  -12,894 ns   .       0.100     .       24,527
+R10    CI placement mode           73cf5e3  global place  .       .            .       0.100     .       .
+R11    registered schedule         dcefa3d  detail place  -2,690  -14,904 ns   .       0.100     .       24,521
+R12    veto restructure (branch)   cd23a11  synthesis     -482    .            .       .         .       .
+R13    CI run, scan ports          7563876  global place  .       .            .       0.099     .       22,987
+R14    first full pass, 1 core     73cf5e3  global route  -2,609  -19,655 ns   -7.5    0         .       .
+R15    full pass, whole sign-off   ac3292e  sign-off      -2,953  -17,320 ns   -11.0   0         891     25,974
+R16    veto restructure on main    3c115a3  detail place  -2,268  -8,955 ns    .       .         .       .
+R17    setup repair, placement     af4d50a  place repair  -1,169  -7,726 ns    .       .         .       .
+R18    tree, routing, sign-off     a9eb133  sign-off      -1,401  -9,171 ns    -7.3    0         61      25,867
+R19    timing changes in the RTL   7f0ce0e  place repair  -621    -3,454 ns    .       .         .       25,952
+R20    tree and global route       5e5f1cc  global route  -822    -9,519 ns    -12.4   0         .       .
+R21    buffer trees, placement     338e803  place repair  -420    -1,609 ns    .       .         .       25,952
+R21    trees, timing-driven GP     338e803  place repair  -404    -1,513 ns    .       .         .       25,952
+R21    buffer trees, global route  338e803  global route  -563    -3,398 ns    -10.0   0         .       .
+R22    queue heads (branch)        7f2b517  place repair  -498    -2,113 ns    .       .         .       .
+R23    flow as committed           4352132  place repair  -404    -1,513 ns    .       .         .       25,952
+R24    schedule copies in veto     9233202  place resize  -953    -3,933 ns    .       .         .       26,232
+R24    second decision chain       d0f025a  place resize  -944    -3,508 ns    .       .         .       26,255
+R24    second decision chain       d0f025a  place repair  -443    -1,675 ns    .       .         .       26,255
+R25    main, own outline           583b79a  place resize  -946    -3,378 ns    .       .         .       26,255
+R25    main, own outline           583b79a  place repair  -393    -1,474 ns    .       .         .       26,255
+R26    V2 registers (branch)       c0144ee  synthesis     .       .            .       .         .       26,804
+R27    reset at the copies         41b6d8e  place resize  -919    -2,872 ns    .       .         .       26,583
+R27    reset at the copies         41b6d8e  place repair  -356    -1,243 ns    .       .         .       26,583
+R28    landing, thresholds         fbef9e6  place resize  -972    -3,103 ns    .       .         .       26,937
+R28    landing, thresholds         fbef9e6  place repair  -454    -1,916 ns    .       .         .       26,937
+R29    both queues' landing        55d486f  place resize  -946    -3,113 ns    .       .         .       26,724
+R29    both queues' landing        55d486f  place repair  -320    -1,250 ns    .       .         .       26,724
+R27c   R27's repair run again      41b6d8e  place repair  -355    -813 ns      .       .         .       26,583
+R30    ABC map script              f6f1c7f  place resize  -1,202  -4,423 ns    .       .         .       27,492
+R31    landing, ABC map            f58e54c  place resize  -1,056  -3,446 ns    .       .         .       27,735
+R32    carry select, ABC map       9725f01  place resize  -831    -2,530 ns    .       .         .       27,941
+R33    net weights up to 5         c355063  place resize  -919    -2,872 ns    .       .         .       26,583
+R34    trees cut at the middle     9613e33  place resize  -924    -2,866 ns    .       .         .       26,583
+R34    trees cut at the middle     9613e33  place repair  -349    -1,177 ns    .       .         .       26,583
+R35    main's RTL and flow         0ee46e9  place resize  -798    -2,041 ns    .       .         .       26,811
+R35    main's RTL and flow         0ee46e9  place repair  -262    -944 ns      .       .         .       26,811
+R36    R35 rebuilt, new machine    0043560  place resize  -798    -2,041 ns    .       .         .       26,811
+R36    R35 rebuilt, new machine    0043560  place repair  -262    -944 ns      .       .         .       26,811
+R37    placement density 0.70      0043560  place resize  -781    -1,879 ns    .       .         .       26,811
+R37    placement density 0.70      0043560  place repair  -296    -1,060 ns    .       .         .       26,811
+R38    main rebuilt, new machine   3c2e8da  place resize  -798    -2,041 ns    .       .         .       26,811
+R38    main rebuilt, new machine   3c2e8da  place repair  -262    -944 ns      .       .         .       26,811
+R39    repair phases, C            68fa9e1  place repair  -262    -802 ns      .       .         .       26,811
+R40    no routability passes       68fa9e1  place resize  -778    -2,317 ns    .       .         .       26,811
+R40    no routability passes       68fa9e1  place repair  -282    -1,236 ns    .       .         .       26,811
+R41    second repair pass, F       68fa9e1  place repair  -245    -523 ns      .       .         .       26,811
+R41    third repair pass, E        68fa9e1  place repair  -245    -329 ns      .       .         .       26,811
+R42    repair in passes            68fa9e1  place repair  -245    -329 ns      .       .         .       26,811
+R43    R42 through tree, routes    68fa9e1  clock tree    -322    -579 ns      -3.4    .         .       26,811
+R43    R42 through tree, routes    68fa9e1  global route  .       .            -33.9   0         .       26,811
+R44    queue counts and head       4234408  place resize  -757    -2,210 ns    .       .         .       27,057
+R44    queue counts and head       4234408  place repair  -258    .            .       .         .       27,057
+R45    R44 and bank flip copies    a7e1b3c  place resize  -886    -1,915 ns    .       .         .       27,550
+R45    R44 and bank flip copies    a7e1b3c  place repair  -114    -96 ns       .       .         .       27,550
+R46    R45 and three registers     549d126  place resize  -715    -1,906 ns    .       .         .       27,543
+R46    R45 and three registers     549d126  place repair  -104    -44 ns       .       .         .       27,543
+R47    bank selects                44bf68d  floorplan     .       .            .       .         .       .
+R48    R47, overlays, strobes      15dd517  place resize  -851    -1,772 ns    .       .         .       .
+R49    bank selects, strobes       21a9f1d  place resize  -677    -1,535 ns    .       .         .       27,454
+R49    bank selects, strobes       21a9f1d  place repair  -69     -13 ns       .       .         .       27,454
+R50    R49 and head arrival        4231c89  place resize  -757    -1,672 ns    .       .         .       27,705
+R50    R49 and head arrival        4231c89  place repair  -123    -49 ns       .       .         .       27,705
+R51    R49 at eight threads        21a9f1d  place repair  -69     -13 ns       .       .         .       27,454
+R52    fixed outline, old grid     47c2287  place resize  -740    .            .       .         .       27,534
+R52    fixed outline, old grid     47c2287  place repair  -52     -14 ns       .       .         .       27,534
+R52    R52 through the tree        47c2287  clock tree    -191    -260 ns      9.1     .         .       .
+R53    fixed outline, M9 straps    d794a9a  place resize  -737    .            .       .         .       27,534
+R53    fixed outline, M9 straps    d794a9a  place repair  -65     -39 ns       .       .         .       27,534
+R53    R53 through the tree        d794a9a  clock tree    -177    -327 ns      9.4     .         .       .
+R53    R53 on global routes        d794a9a  global route  -307    -438 ns      3.7     0         .       .
+R54    R53, repair on global rts  867b5da  global route  -163    -377 ns      10.0    0         .       .
+R54    R54 routed in detail       867b5da  detail route  .       .            .       .         44,443  .
+=====  ==========================  =======  ============  ======  ===========  ======  ========  ======  ======
 
 R54 ran the setup repair on global routes at six threads from R53's global routes, and its detailed
 routing at twelve threads, stopped after its third iteration (its DRC column counts the router's
