@@ -88,8 +88,8 @@ R53    fixed outline, M9 straps    d794a9a  place resize  -737    .            .
 R53    fixed outline, M9 straps    d794a9a  place repair  -65     -39 ns       .       .         .       27,534
 R53    R53 through the tree        d794a9a  clock tree    -177    -327 ns      9.4     .         .       .
 R53    R53 on global routes        d794a9a  global route  -307    -438 ns      3.7     0         .       .
-R54    R53, repair on global rts  867b5da  global route  -163    -377 ns      10.0    0         .       .
-R54    R54 routed in detail       867b5da  detail route  .       .            .       .         44,443  .
+R54    R53, repair on global rts   867b5da  global route  -163    -377 ns      10.0    0         .       .
+R54    R54 routed in detail        867b5da  detail route  .       .            .       .         44,443  .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  ======  ======
 
 R54 ran the setup repair on global routes at six threads from R53's global routes, and its detailed
