@@ -1,5 +1,5 @@
 R29 to R35: the repair's limit, the loss at placement, flow trials and the decision chain
-========================================================================================
+=========================================================================================
 
 Every figure here is from OpenSTA on the run's database with the flow's constraints, at the SS
 corner in mode ``func``, with placement parasitics unless a row says synthesis. Groups are endpoints
