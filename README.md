@@ -122,7 +122,7 @@ records and pictures only.
 | `make bench` | `signoff` on lock, design and bench |
 | `make mutants`, `make coverage` | the mutant and coverage checks |
 | `make synth`, `make floorplan`, `make place` | the flow by stage, restartable |
-| `make cts`, `make route`, `make gds` | clock tree, routing, finishing and GDS, restartable |
+| `make cts`, `make route`, `make gds` | clock tree, routing (global routing, then the setup repair on global routes, then detailed routing), finishing and GDS, restartable |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make own-checks`, `make own-checks-rejects` | the project's own sign-off scripts, and their failures on bad inputs |
 | `make views` | hand-off views: abstract LEF, GDS, netlist, SPEF, a timing model per mode and corner, and a plain SDC per mode |
