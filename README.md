@@ -30,11 +30,11 @@ picture above. The figures below come from the runs and commits that the table n
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of 1adb21e |
-| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of 1adb21e |
-| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of cc73710; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of d794a9a; whole run R18, abe771e |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of 1adb21e |
-| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of 1adb21e |
+| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of 452bfeb |
+| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of 452bfeb |
+| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of cc73710; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of 452bfeb; whole run R18, abe771e |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of 452bfeb |
+| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of 452bfeb |
 | equivalence, crossings, structure | pass | pass (RTL of 6577931) | whole run R18, abe771e |
 | routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items (RTL of 6577931) | whole run R18, abe771e |
 | cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
@@ -51,7 +51,7 @@ picture above. The figures below come from the runs and commits that the table n
 | clock trunk on M5 to M7 | 100% | 98.58% (RTL of 6577931) | own manufacturability report, R18 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist (RTL of 6577931); 16 stitched on the placement of R52 | own scan shift, R18; floorplan check |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 clk and 728 hclk cycles (synthesized netlist of R52, RTL of cc73710) | own four-state run on R52's netlist |
-| CI | green, aim 20 minutes | green in 31 minutes on 1adb21e with an STA session beside it at first, 26 on d794a9a with two placement runs sharing the machine | clean clones of 1adb21e and d794a9a |
+| CI | green, aim 20 minutes | green in 37 minutes on 452bfeb with a layout run's global routing beside it, 31 on 1adb21e, 26 on d794a9a with two placement runs sharing the machine | clean clones of 452bfeb, 1adb21e and d794a9a |
 
 What is closed:
 
@@ -110,8 +110,8 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model self-tes
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. On a
-clean clone of 1adb21e it passed 5 of 5 in 31 minutes (26 on d794a9a with two placement runs
-sharing the machine):
+clean clone of 452bfeb it passed 5 of 5 in 37 minutes, with a layout run's global routing beside it
+(31 on 1adb21e, 26 on d794a9a with two placement runs sharing the machine):
 bench 12 of 12 (latency 1544, 64 bits per cycle), mutants 27 of 30 and 19 of 20 with the four known
 survivors, coverage 99.0% of lines and 98.6% of branches. Later commits change documents, run
 records and pictures only.
