@@ -98,3 +98,45 @@ to 40.9 ps before that, so the tree balanced the gated branches, but the gates' 
 at 207.5 to 262.9 ps, 150 to 205 ps before the registers that drive their enables. That time is lost
 on every enable path into a gate; on R54's global routes the ingress syndrome gates' enables are at
 -142.1 ps. (The two hclk gates were measured against the same clk mean and are left out here.)
+
+R55: global routing with M2 and M3 kept freer
+---------------------------------------------
+
+Cause: R54's detailed routing left most of its violations on M2 and M3 (above), where the global
+router had used 57% and 59% of the tracks it counts, while M5 to M7 stood at 8% to 34%. The
+platform derates every layer's tracks by 0.25 for the global router. R55 is R53's clock-tree
+database through global routing with the derating set per layer in the global-route hook (the
+working tree of a595fdc with these lines added to ``global_route.tcl``)::
+
+   set_global_routing_layer_adjustment M2 0.45
+   set_global_routing_layer_adjustment M3 0.40
+   set_global_routing_layer_adjustment M4 0.25
+   set_global_routing_layer_adjustment M5-M7 0.15
+
+then the flow's repairs on global routes and the setup repair step (``make do-grt-repair``, six
+threads), all as in R54; the global-route stage ran at twelve threads with the CI run of 452bfeb
+beside it.
+
+==========================================  ==================  ==================
+figure                                      R53 / R54           R55
+==========================================  ==================  ==================
+M2 tracks counted, used                     1,286,194, 56.7%    914,916, 61.1%
+M3 tracks counted, used                     1,770,747, 59.2%    1,354,879, 63.7%
+demand on M2, M3                            728,775, 1,047,439  559,424, 863,238
+demand on M4, M5, M6, M7                    582,281, 466,108,   677,830, 655,263,
+                                            267,655, 57,711     342,797, 103,802
+overflow                                    0 after 10 extra    0 after 23 extra
+                                            iterations          iterations
+global-route wire                           2.29 m              2.34 m
+after the global-route stage                -307.11 ps,         -327.93 ps,
+                                            -437.9 ns           -631.7 ns
+after the setup repair step                 -163.36 ps,         -197.76 ps,
+                                            -376.7 ns           -565.5 ns
+worst hold after the step                   +10.00 ps           +8.81 ps
+==========================================  ==================  ==================
+
+Moving about a fifth of the M2 and M3 wire up cost every group 30 to 45 ps and the total 190 ns
+(OpenSTA on the repaired databases, same groups as above): the hard-bit queues' pending enables
+-197.8 ps, the veto's flag counts -190.4 ps on 1,705 endpoints, its held decisions -189.3 ps and
+its flag banks' trusted, dirty and frozen flags -182.1, -179.3 and -176.3 ps. The via stacks that
+the moved wires need to reach their pins are a likely cause; it was not checked path by path.
