@@ -75,7 +75,7 @@ once after the step) counted, by iteration:
 ==========  ==========  =========  ===========================================================
 iteration   violations  minutes    largest kinds
 ==========  ==========  =========  ===========================================================
-0           154,709     about 28   shorts on M2 (12,617) and M3 (12,694), M6 spacing (10,008)
+0           154,709     34         shorts on M2 (12,617) and M3 (12,694), M6 spacing (10,008)
 1           48,462      44         M2 end-of-line keep-out (12,099), M3 shorts (8,327), M6
                                    spacing (4,556), M3 spacing (3,869)
 2           44,443      34         M2 end-of-line keep-out (11,052), M3 shorts (7,778), M6
@@ -140,3 +140,15 @@ Moving about a fifth of the M2 and M3 wire up cost every group 30 to 45 ps and t
 -197.8 ps, the veto's flag counts -190.4 ps on 1,705 endpoints, its held decisions -189.3 ps and
 its flag banks' trusted, dirty and frozen flags -182.1, -179.3 and -176.3 ps. The via stacks that
 the moved wires need to reach their pins are a likely cause; it was not checked path by path.
+
+R55's detailed routing (twelve threads, as R54's) against R54's, violations by iteration and on the
+layers that carry most of them:
+
+==========================  ==================  ==================
+figure                      R54                 R55
+==========================  ==================  ==================
+iteration 0                 154,709 (34 min)    122,712 (21 min)
+  on M2                     82,342              62,649
+  on M3                     40,591              24,215
+  on M6                     11,735              15,861
+==========================  ==================  ==================
