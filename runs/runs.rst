@@ -90,9 +90,13 @@ R53    R53 through the tree        d794a9a  clock tree    -177    -327 ns      9
 R53    R53 on global routes        d794a9a  global route  -307    -438 ns      3.7     0         .       .
 R54    R53, repair on global rts   867b5da  global route  -163    -377 ns      10.0    0         .       .
 R54    R54 routed in detail        867b5da  detail route  .       .            .       .         44,443  .
+R55    R53, M2 and M3 derated      a595fdc  global route  -198    -566 ns      8.8     0         .       .
+R55    R55 routed in detail        a595fdc  detail route  .       .            .       .         33,015  .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  ======  ======
 
-R54 ran the setup repair on global routes at six threads from R53's global routes, and its detailed
+R55 ran the working tree of a595fdc with the layer adjustments of its record in the global-route
+hook, from R53's clock tree, at twelve threads, and its detailed routing was stopped after its second
+iteration. R54 ran the setup repair on global routes at six threads from R53's global routes, and its detailed
 routing at twelve threads, stopped after its third iteration (its DRC column counts the router's
 violations then). R47 stopped at the floorplan's setup check (90 unconstrained endpoints); R48 was stopped in its first
 repair pass, on 53.79% of the fixed outline; R49 ran at seven threads and R50 and R51 at eight; R51 repeated R49 pass for pass. R44 was stopped in its second repair pass, and its repair row is the first pass; R45 ran at seven
@@ -171,4 +175,4 @@ Records:
   with the grid of before and with two more M9 straps of each net, through the placement repair,
   R52 also through the clock tree, and our own static drop analysis of both grids.
 * ``r54_repair_on_global_routes.rst``: R54, R53 with the setup repair on global routes, and its
-  detailed routing.
+  detailed routing; R55, global routing with M2 and M3 kept freer, and its detailed routing.
