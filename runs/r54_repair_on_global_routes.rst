@@ -155,11 +155,12 @@ iteration 1                 48,462 (44 min)     33,015 (23 min)
   on M2                     18,860              12,303
   on M3                     16,646              8,597
   on M6                     4,928               5,967
-iteration 2                 44,443 (34 min)     see below
+iteration 2                 44,443 (34 min)     29,883 (21 min)
 ==========================  ==================  ==================
 
-With M2 and M3 freer, the router's first two iterations took 44 minutes against 78 and left 32%
-fewer violations, but M6 spacing grew with the wire that moved there, and setup was 35 ps worse
+R55's routing was stopped after its third iteration (iteration 2), 9% down on the second. With M2
+and M3 freer, the router's first two iterations took 44 minutes against 78 and left 32% fewer
+violations, but M6 spacing grew with the wire that moved there, and setup was 35 ps worse
 before routing. R18 on the larger outline had 950 violations after the same two iterations, so
 neither run is near a routed design: the cells and macros fill 60.37% of the fixed core, against
 the 52% that the outline was sized for.

@@ -91,11 +91,11 @@ R53    R53 on global routes        d794a9a  global route  -307    -438 ns      3
 R54    R53, repair on global rts   867b5da  global route  -163    -377 ns      10.0    0         .       .
 R54    R54 routed in detail        867b5da  detail route  .       .            .       .         44,443  .
 R55    R53, M2 and M3 derated      a595fdc  global route  -198    -566 ns      8.8     0         .       .
-R55    R55 routed in detail        a595fdc  detail route  .       .            .       .         33,015  .
+R55    R55 routed in detail        a595fdc  detail route  .       .            .       .         29,883  .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  ======  ======
 
 R55 ran the working tree of a595fdc with the layer adjustments of its record in the global-route
-hook, from R53's clock tree, at twelve threads, and its detailed routing was stopped after its second
+hook, from R53's clock tree, at twelve threads, and its detailed routing was stopped after its third
 iteration. R54 ran the setup repair on global routes at six threads from R53's global routes, and its detailed
 routing at twelve threads, stopped after its third iteration (its DRC column counts the router's
 violations then). R47 stopped at the floorplan's setup check (90 unconstrained endpoints); R48 was stopped in its first

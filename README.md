@@ -25,8 +25,8 @@ up to the placement repair, with the grid of before (run R52, then also through 
 with the grid of main (run R53, then through the clock tree and global routing, with no overflow).
 Run R54 is R53 with the flow's setup repair on global routes; its detailed routing still had 44,443
 violations after three iterations, most of them on M2 and M3, and was stopped. Run R55 kept M2 and
-M3 freer in global routing: 33,015 violations after two iterations against R54's 48,462, for 35 ps
-less setup slack, and it was stopped too. No layout of this RTL has been routed in detail or signed
+M3 freer in global routing: 33,015 violations after two iterations against R54's 48,462 and 29,883
+after three, for 35 ps less setup slack, and it was stopped too. No layout of this RTL has been routed in detail or signed
 off, so its hand-off views are not written yet. The placement of run R53 is in
 doc/img/placement_r53.png, with the colours of the picture above. The figures below come from the runs and commits that the table names.
 
@@ -93,7 +93,7 @@ What is open is listed with its figure in signoff/pending. In short:
   design (R18, RTL of 6577931) misses setup by 1.40 ns at SS; the history of the timing changes since
   is in the run records R19 to R51.
 * Routing. On the fixed outline the detailed router converges slowly: R54 had 154,709, 48,462 and
-  44,443 violations after its first three iterations, R55 122,712 and 33,015 after two, against
+  44,443 violations after its first three iterations, R55 122,712, 33,015 and 29,883, against
   R18's 950 after two on the larger outline (runs/r54_repair_on_global_routes.rst). No layout of
   the RTL of main is routed, so sign-off has not judged it.
 * Utilization: 60.37% of the fixed core against 52 +/- 0.5% (`floorplan:utilization`).
