@@ -130,11 +130,12 @@ export POST_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/global_route_repair.tcl
 # as a step of its own after the stage (grt_repair.tcl, from the Makefile; run R54).
 export GRT_REPAIR_ITERATIONS     = 240
 export PRE_DETAIL_ROUTE_TCL      = $(FLOW_SCRIPTS)/padding.tcl
-# Each antenna round after detailed routing reruns the router, so there is one.
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
-# Detailed routing stops at its fifteenth iteration. The fourth iteration of run R15 took 891 violations
-# down from 19,498, and each later one works on what is left.
-export DETAILED_ROUTE_END_ITERATION = 15
+# Detailed routing stops after six iterations. On the fixed outline it does not converge (R54, R55:
+# 30,000 to 45,000 violations after three iterations of 20 to 45 minutes each), and six iterations
+# leave a whole sign-off run time within the release run. The antenna round after it would rerun the
+# router on every remaining violation, so it is skipped until routing converges.
+export DETAILED_ROUTE_END_ITERATION = 6
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL      = $(FLOW_SCRIPTS)/final_report.tcl
