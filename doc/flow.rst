@@ -410,8 +410,14 @@ Routing
   spent more than 20 minutes on a hard-bit queue's enable without printing a result, so the bound stops
   short of that move; with it, run R54 went from -307.11 ps and -437.9 ns to -163.36 ps and -376.7 ns,
   hold +10.0 ps, in 262 s of repair.
-* Detailed routing stops at its fifteenth iteration (``DETAILED_ROUTE_END_ITERATION=15``), or earlier
-  once no violation is left.
+* The global router keeps more of M2 and M3 free (layer adjustments 0.45 on M2, 0.40 on M3, 0.25 on
+  M4 and 0.15 on M5 to M7, in ``global_route.tcl``), because the detailed router's violations on the
+  fixed outline lie mostly on M2 and M3. In run R55 the first two iterations then took 44 minutes
+  against 78 and left 33,015 violations against 48,462, for about 35 ps of setup slack.
+* Detailed routing stops at its twentieth iteration (``DETAILED_ROUTE_END_ITERATION=20``), or earlier
+  once no violation is left. On the fixed outline the third iteration still leaves about 30,000
+  violations and the fourth a tenth of that (run R56: 29,883, then 2,281, 203 and 52, and 23 after a
+  seventh), each iteration after the fourth taking under three minutes. R56 ran with a bound of six.
 * Filler cells follow detailed routing. The platform has no metal fill rules for ASAP7.
 
 Finishing and GDS

@@ -7,12 +7,11 @@ time and check it. The ports and registers themselves are in the interface docum
 Status
 ------
 
-The slice is not signed off. The views below come from the routed database of run R15 (RTL of the
-freeze, 6577931), which misses setup at every corner and still has routing violations, as the README
-and the pending list give. The RTL has since changed for timing and its outline has grown, so the
-outline, pin positions and strap positions below are those of R15's views. The top can plan with
-them, but they will move with the next routed pass, and the timing models will change as the slice
-closes.
+The slice is not signed off. The views below come from the routed database of run R56 (RTL of
+cc73710 on the outline fixed at the RTL freeze). It misses setup by 301 ps at SS and hold by 7 ps at
+FF, and its routing still has 23 violations with six shorts to the rails, as the README and the
+pending list give. The outline, pins and supply straps are final. The timing models will change as
+the slice closes.
 
 Views
 -----
@@ -57,8 +56,7 @@ clock port, and no constraint names a pin inside the slice.
 Placement
 ---------
 
-* The outline is 339.660 x 169.830 um, with the long side east-west, fixed at the RTL freeze. The
-  views of run R15 have it; those of the current RTL are still to be written.
+* The outline is 339.660 x 169.830 um, with the long side east-west, fixed at the RTL freeze.
   Demapper inputs are on the west edge, deframer outputs on the east edge, the AHB port, ``clk``,
   ``hclk`` and the resets on the north edge, and the scan ports on the south edge.
 * Place the slice R0 or MX. Both keep the data flow from west to east. MX moves the AHB and clock pins
@@ -77,12 +75,10 @@ Power
   x = 4.176 + 5.12 k um and 5.968 + 2.56 k um, VDD at x = 6.736 + 5.12 k um and 4.944 + 2.56 k um,
   three of each net in every 5.12 um. The top's bumps or M9 grid must land on them. For a placement
   in MX the x positions stay the same.
-* The slice draws 114.9 mW on the bench workload at TT (run R15, sign-off power check, RTL of the
-  freeze), of which the three hard-bit macros are given 4 mW each and the five state banks 2 mW each.
-* The slice's share of the 2% static drop per rail is 1%, since the top's drop adds to it. With the
-  grid of run R15 (one strap of each net in every 5.12 um) sign-off measured 1.90% on VDD and 1.89%
-  on VSS with ideal supplies on the M9 pins. The grid now has three straps of each net in every
-  5.12 um; sign-off has not yet measured it, and the slice's drop stays listed as open until it has.
+* The slice draws 138.1 mW on the bench workload at TT (run R56, sign-off power check), of which the
+  three hard-bit macros are given 4 mW each and the five state banks 2 mW each.
+* The slice's share of the 2% static drop per rail is 1%, since the top's drop adds to it. Sign-off
+  measured 0.67% on VDD and 0.76% on VSS in run R56, with ideal supplies on the M9 pins.
   Bumps that feed the straps at points add the drop along the straps to the slice's own.
 
 Clocks and resets

@@ -130,12 +130,12 @@ export POST_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/global_route_repair.tcl
 # as a step of its own after the stage (grt_repair.tcl, from the Makefile; run R54).
 export GRT_REPAIR_ITERATIONS     = 240
 export PRE_DETAIL_ROUTE_TCL      = $(FLOW_SCRIPTS)/padding.tcl
-# Detailed routing stops after six iterations. On the fixed outline it does not converge (R54, R55:
-# 30,000 to 45,000 violations after three iterations of 20 to 45 minutes each), and six iterations
-# leave a whole sign-off run time within the release run. The antenna round after it would rerun the
-# router on every remaining violation, so it is skipped until routing converges.
-export DETAILED_ROUTE_END_ITERATION = 6
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Each antenna round after detailed routing reruns the router, so there is one. R56 had no antenna
+# violation, so the round inserts no diode and the router does not run again.
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# Detailed routing stops at its twentieth iteration. In R56 the third left 29,883 violations, the fourth
+# 2,281, the sixth 52 and a seventh 23, and every iteration after the fourth took under three minutes.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # FINISHING
 export PRE_FINAL_REPORT_TCL      = $(FLOW_SCRIPTS)/final_report.tcl

@@ -164,3 +164,6 @@ violations, but M6 spacing grew with the wire that moved there, and setup was 35
 before routing. R18 on the larger outline had 950 violations after the same two iterations, so
 neither run is near a routed design: the cells and macros fill 60.37% of the fixed core, against
 the 52% that the outline was sized for.
+
+R56 ran the same routing further (its own record): the fourth iteration left 2,281 violations and
+the seventh 23, so R54 and R55 were stopped too soon and the conclusion above does not hold.

@@ -9,50 +9,50 @@ and five `fakeregfile_128x64` state banks, and an AHB-Lite slave on a 400 MHz fa
 
 ![Routed layout of the slice, coloured by unit](doc/img/layout.png)
 
-Cells of the routed database of run R15 (RTL of 6577931, the RTL freeze), made by `make picture`. Blue
-ingress, green decode engines, red veto unit, purple state-bank ports, brown hard-bit ports, pink
-egress, olive AHB slave, dark grey macros (five state banks along the south edge, three hard-bit banks
-in the east third), light grey buffers.
+Cells of the routed database of run R56 (RTL of cc73710 on the outline fixed at the RTL freeze), made
+by `make picture`. Blue ingress, green decode engines, red veto unit, purple state-bank ports, brown
+hard-bit ports, pink egress, olive AHB slave, dark grey macros (five state banks along the south edge,
+three hard-bit banks in the east third), light grey buffers.
 
 ## Status
 
 The design is **not signed off**. The RTL was frozen at 6577931; the changes since are listed in the
 specification ("RTL freeze"), and the RTL of main is that of cc73710. The reference model, the
-testbench and the RTL are complete at full size, and the bench passes every run. The frozen RTL went
-through the whole flow to a GDS twice; the second pass (run R18) routed to no violation, and its whole
-`signoff` run passed 24 checks. The RTL of main has been placed on the outline fixed at the RTL freeze
-up to the placement repair, with the grid of before (run R52, then also through the clock tree) and
-with the grid of main (run R53, then through the clock tree and global routing, with no overflow).
-Run R54 is R53 with the flow's setup repair on global routes; its detailed routing still had 44,443
-violations after three iterations, most of them on M2 and M3, and was stopped. Run R55 kept M2 and
-M3 freer in global routing: 33,015 violations after two iterations against R54's 48,462 and 29,883
-after three, for 35 ps less setup slack, and it was stopped too. No layout of this RTL has been routed in detail or signed
-off, so its hand-off views are not written yet. The placement of run R53 is in
-doc/img/placement_r53.png, with the colours of the picture above. The figures below come from the runs and commits that the table names.
+testbench and the RTL are complete at full size, and the bench passes every run. Run R56 is the
+first layout of the RTL of main routed in detail on the fixed outline (flow of ca2f5d6, from the
+global routes of R55). Its detailed routing stopped after seven iterations with 23 violations, and
+its whole `signoff` run (runs/r56_routed_fixed_outline.rst) gave SIGNOFF FAIL: 19 checks passed,
+static IR drop among them at 0.76%, and setup, hold, slew, clock port skew and slew, size, routing,
+LVS (six shorts to the rails) and DRC missed. The rtl check was killed for want of memory in that
+run, and run again alone it found two compare points of the veto unit that differ from the RTL. The hand-off views of R56 are written by `make views`. The flow on main
+now routes up to twenty iterations, which R56 did not run. The figures below come from the runs and
+commits that the table names.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | CI on a clean clone of 452bfeb |
-| throughput | 64 bits per cycle | 64.000 (workload run) | CI on a clean clone of 452bfeb |
-| bench runs, RTL and both gate-level netlists | all pass | 12 of 12 on the RTL of cc73710; gatesim 24 of 24 on R18's netlists (RTL of 6577931) | CI on a clean clone of 452bfeb; whole run R18, abe771e |
-| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | CI on a clean clone of 452bfeb |
-| coverage | 90% lines and branches | 99.0%, 98.6% | CI on a clean clone of 452bfeb |
-| equivalence, crossings, structure | pass | pass (RTL of 6577931) | whole run R18, abe771e |
-| routed netlist against the RTL (rtl) | pass | pass, 7 of 7 items (RTL of 6577931) | whole run R18, abe771e |
-| cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 172,940 (RTL of 6577931) | whole run R18, abe771e |
-| setup slack, func | at least 0 ps | -1,401 ps at SS, -809 at TT, -526 at FF (RTL of 6577931) | whole run R18, abe771e |
-| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -51.73 ps and -13.5 ns after the placement repair, 1,485 endpoints failing (R52, fixed outline, grid of before); -65.39 ps and -39.4 ns, 2,731 endpoints failing, with the grid of main (R53). Through the clock tree: -191 ps and -260 ns (R52), -177 ps and -327 ns (R53) with propagated clocks, hold +9.1 and +9.4 ps; R53 on global routes -307 ps and -438 ns, no overflow; R54, R53 after the setup repair on global routes, -163 ps and -377 ns, hold +10.0 ps | R52, 47c2287; R53, d794a9a; R54, 867b5da |
-| hold slack | at least 0 ps | -7.3 ps at FF, 12 endpoints behind one input port (RTL of 6577931) | whole run R18, abe771e |
-| slew | at most 0.32 ns | 4,333 pins over at SS (RTL of 6577931) | whole run R18, abe771e |
-| detailed routing | no violation | 0 after nine iterations (RTL of 6577931) | R18, a9eb133 |
-| routing, DRC, LVS | clean | routing and LVS pass; 61 DRC markers of M8.L.1 (RTL of 6577931) | whole run R18, abe771e |
-| outline | 2:1, long side east-west, fixed at RTL freeze: 339.66 x 169.83 um | 339.66 x 169.83 um, held by the configuration and the floorplan check | R52, R53 |
-| utilization at placement | 52 +/- 0.5% | 60.37% on the fixed outline (RTL of cc73710) | floorplan of R52 and R53 |
-| static IR drop | at most 1% per rail (the slice's share of 2%) | 1.90% VDD, 1.89% VSS with the grid of R15 (sign-off, RTL of 6577931); grid of main not measured by sign-off; own estimate 0.61% VDD and 0.60% VSS after the clock tree of R53 (0.85% on R52's placement before the tree, against 1.90% there for the grid of before) | whole run R15, ac3292e; own analysis, R52 and R53 |
-| SLVT share | at most 32% of cells | 18.96% after the placement repair; 14.61% routed (RTL of 6577931) | own Vt check, R52; R18 |
-| clock trunk on M5 to M7 | 100% | 98.58% (RTL of 6577931) | own manufacturability report, R18 |
-| scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist (RTL of 6577931); 16 stitched on the placement of R52 | own scan shift, R18; floorplan check |
-| control outputs after reset (four-state) | never unknown | none unknown in 1,960 clk and 728 hclk cycles (synthesized netlist of R52, RTL of cc73710) | own four-state run on R52's netlist |
+| latency, every bit | at most 1550 cycles, one value | 1544 in all 12 bench runs | sign-off run of R56, ca2f5d6 |
+| throughput | 64 bits per cycle | 64.000 (workload run) | sign-off run of R56, ca2f5d6 |
+| bench runs, RTL and both gate-level netlists | all pass | 16 of 16 bench items; gatesim 24 of 24 on R56's netlists | sign-off run of R56, ca2f5d6 |
+| mutants caught | 85% of 30, 70% of 20 | 90%, 95% | sign-off run of R56, ca2f5d6 |
+| coverage | 90% lines and branches | 99.05%, 98.64% | sign-off run of R56, ca2f5d6 |
+| equivalence, crossings, structure | pass | pass | sign-off run of R56, ca2f5d6 |
+| routed netlist against the RTL (rtl) | pass | 6 of 7 items: 2 of 81,580 compare points (bits 7 and 10 of the veto's correction group data) differ in random runs from random states, cause not yet found | rtl check of R56 run alone, ca2f5d6 |
+| cells, buffers and ties aside | at most 153,000 (1.5 x 102,000) | 203,154 | sign-off run of R56, ca2f5d6 |
+| setup slack, func | at least 0 ps | -300.8 ps at SS (5,417 of 54,052 endpoints, -849.7 ns), -58.2 at TT, +41.8 at FF; shift -1.1 ps at SS | sign-off run of R56, ca2f5d6 |
+| setup slack after placement, func, SS | at least -45 ps (5% of the period) | -65.39 ps and -39.4 ns after the placement repair, 2,731 endpoints failing | R53, d794a9a |
+| hold slack | at least 0 ps | -7.1 ps at FF on 38 scan inputs, +14.0 at SS | sign-off run of R56, ca2f5d6 |
+| slew, capacitance | at most 0.32 ns | 3,012 pins over at SS, 60 at TT, 37 at FF; 3 to 6 capacitance misses | sign-off run of R56, ca2f5d6 |
+| clock port skew, clock slew | 45.45 ps, 60 ps | 57.6 ps at SS (22 of 222 port registers over); 286.6 ps at TT on 14 pins | sign-off run of R56, ca2f5d6 |
+| detailed routing | no violation | 23 after seven iterations (6 shorts) | R56, ca2f5d6 |
+| routing, DRC, LVS | clean | routing and LVS fail on the router's 23 violations; 22 DRC markers (16 M8.L.1, 4 M6.S.1, 2 M6.AUX.3) | sign-off run of R56, ca2f5d6 |
+| outline | 2:1, long side east-west, fixed at RTL freeze: 339.66 x 169.83 um | 339.66 x 169.83 um | sign-off run of R56, ca2f5d6 |
+| utilization at placement | 52 +/- 0.5% | 60.37% on the fixed outline; 68.7% routed | floorplan of R53; sign-off run of R56 |
+| static IR drop | at most 1% per rail (the slice's share of 2%) | 0.67% VDD, 0.76% VSS at 138.1 mW | sign-off run of R56, ca2f5d6 |
+| SLVT share | at most 32% of cells | 17.99% of 238,917 cells | own Vt check, R56 |
+| clock trunk on M5 to M7 | 100% | 97.03% of 16,954.5 um | own manufacturability report, R56 |
+| padding, reserved M7 tracks | no miss, no signal shape | 0 of 71,768 padded cells, 0 shapes on 1,326 tracks | own manufacturability report, R56 |
+| scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist, 26,611 flops | own scan shift, R56 |
+| control outputs after reset (four-state) | never unknown | none unknown in 1,960 clk and 728 hclk cycles (synthesized netlist) | own four-state run, R56 |
 | CI | green, aim 20 minutes | green in 37 minutes on 452bfeb with a layout run's global routing beside it, 31 on 1adb21e, 26 on d794a9a with two placement runs sharing the machine | clean clones of 452bfeb, 1adb21e and d794a9a |
 
 What is closed:
@@ -74,35 +74,35 @@ What is closed:
   (`make check-floorplan-rejects`, `make own-checks-rejects`).
 * Hand-off views (`make views`): abstract LEF with the reserved M7 tracks open, GDS, netlist, SPEF,
   one timing model per mode and corner, each in a session of its own corner, and one plain SDC per
-  mode written by `write_sdc` (doc/integration.rst). The views of R15 are the last written; those
-  of the current RTL wait for its routed database.
+  mode written by `write_sdc` (doc/integration.rst), written from R56's final database.
+* Static IR drop within the slice's 1% share: 0.67% on VDD and 0.76% on VSS in R56's sign-off run,
+  with three M9 straps of each net in every 5.12 um.
 
 What is open is listed with its figure in signoff/pending. In short:
 
-* Timing. The RTL of main on the fixed outline stands at -51.73 ps and -13.5 ns after the placement
-  repair with the grid of before (R52) and at -65.39 ps and -39.4 ns with the grid of main (R53),
-  short of the -45 ps item, its worst groups the ingress build word behind the state queues'
-  pending push valids and the hard-bit queues' enables behind the reversal's word from the bank read
-  (runs/r52_frozen_outline.rst). Through the clock tree R52 lost 140 ps (-191 ps, -260 ns) and R53
-  ended at -177 ps and -327 ns: the clock gates' clock pins sit 240 to 300 ps (R52) and 150 to
-  205 ps (R53) before the registers' mean arrival, so their enables are among the worst paths
-  there. On global routes R53 stands at -307 ps and -438 ns, its worst
-  groups the veto's held decisions, flag banks and flag counts, whose long nets lose 50 to 80 ps
-  each; the setup repair on global routes took R54 to -163 ps and -377 ns
-  (runs/r54_repair_on_global_routes.rst). The last routed
-  design (R18, RTL of 6577931) misses setup by 1.40 ns at SS; the history of the timing changes since
-  is in the run records R19 to R51.
-* Routing. On the fixed outline the detailed router converges slowly: R54 had 154,709, 48,462 and
-  44,443 violations after its first three iterations, R55 122,712, 33,015 and 29,883, against
-  R18's 950 after two on the larger outline (runs/r54_repair_on_global_routes.rst). No layout of
-  the RTL of main is routed, so sign-off has not judged it.
+* Timing. R56 misses setup by 300.8 ps at SS in func (5,417 endpoints, -849.7 ns), worst from the
+  veto's held decisions into its flag counts, and by 58.2 ps at TT. On its global routes after the
+  setup repair it stood at -197.8 ps, so detailed routing cost about 100 ps. The clock gates' clock
+  pins sit 150 to 205 ps before the registers' mean arrival (R53's tree), so their enables are among
+  the worst paths. Hold misses by 7.1 ps at FF on 38 scan inputs in the veto unit, and shift setup by
+  1.1 ps on three endpoints from `rst_n`. The history of the timing changes is in the run records
+  R19 to R55.
+* The routed netlist differs from the RTL in bits 7 and 10 of the veto unit's correction group data
+  in the rtl check's random runs from random states, while the proof against the synthesized netlist
+  and the bench on both netlists pass. The cause is not yet found (`lilyturf_fec:rtl`).
+* Slew and capacitance: 3,012 pins over the limit at SS, none repaired after detailed routing.
+* Clocks: port skew on clk 57.6 ps against 45.45 ps at the east-edge `tx_data` registers, and clock
+  slew 286.6 ps at TT on 14 pins of one veto flip bank.
+* Routing. R56 stopped after seven iterations (the flow of ca2f5d6 bounded it at six optimization
+  iterations) with 23 violations, 16 of them M6 spacing between register clock nets and the grid's
+  via stacks, and six shorts to the rails, which LVS reports too. The flow now routes up to twenty
+  iterations. A repair step that routes the violating nets again on the routed database stopped
+  twice on pins without an access point and is not part of the flow (the run record of R56).
+* DRC: 22 markers in the sampled windows, 16 of them M8.L.1 on short M8 pieces of the power grid,
+  as in R15 and R18, and six at the router's M6 violations.
 * Utilization: 60.37% of the fixed core against 52 +/- 0.5% (`floorplan:utilization`).
-* Static IR drop: 1.90% in R15 against the 1% share; the grid now has three M9 straps of each net in
-  every 5.12 um, not yet measured by sign-off (`lilyturf_fec:ir`).
-* Other sign-off items of R18: slew (4,333 pins), hold 7 ps short behind one input port, and 61 short
-  M8 pieces of the power grid at the hard-bit macros (M8.L.1).
-* Size: 172,940 cells against 153,000 (R18); most of it is storage that the plan fixes.
-* The clock trunk keeps 1.4% of its wire on M2 to M4 (R18).
+* Size: 203,154 cells against 153,000 (R56); most of it is storage that the plan fixes.
+* The clock trunk keeps 3% of its wire on M2 to M4 (R56).
 * CI takes 26 minutes or more, over the 20-minute aim, most of it synthesis and global placement.
 * The bench has no state-queue lookup that meets a matching arriving entry (`bench_lookup_arrival`).
 
