@@ -10,8 +10,7 @@ Status
 The slice is not signed off. The views below come from the routed database of run R56 (RTL of
 cc73710 on the outline fixed at the RTL freeze). It misses setup by 301 ps at SS and hold by 7 ps at
 FF, and its routing still has 23 violations with six shorts to the rails, as the README and the
-pending list give. The outline, pins and supply straps are final. The timing models will change as
-the slice closes.
+pending list give. The outline is fixed. The timing models will change as the slice closes.
 
 Views
 -----

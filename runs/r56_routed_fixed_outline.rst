@@ -118,12 +118,13 @@ in the check itself) and failed 6 of 7 items::
 Both bits come from the veto's push register of correction groups, which takes either the decided or
 the undone group. The proof of the routed netlist against the synthesized one (equiv) passes, and
 the bench passes on both netlists, so the difference lies between the RTL as the check reads it and
-synthesis, in states
-that the random start gives. It was not traced further in this run; R18 (RTL of 6577931) passed.
+synthesis, in states that the random start gives. It was not traced further in this run; R18 (RTL of 6577931) passed.
 
 Hand-off views
 --------------
 
 ``make do-views`` wrote the abstract, GDS, netlist, SPEF and the four timing models from R56's final
 database, each model in a session of its own corner. Its first attempt ran beside the sign-off run
-and was stopped there; the plain SDC of each mode was written after the rtl check.
+and was stopped there; the plain SDC of each mode was written after the rtl check, with the mean
+clock arrival at the registers of 374.97 ps (clk) and 191.93 ps (hclk) at SS, 229.66 and 113.09 ps
+at FF.

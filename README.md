@@ -24,7 +24,7 @@ global routes of R55). Its detailed routing stopped after seven iterations with 
 its whole `signoff` run (runs/r56_routed_fixed_outline.rst) gave SIGNOFF FAIL: 19 checks passed,
 static IR drop among them at 0.76%, and setup, hold, slew, clock port skew and slew, size, routing,
 LVS (six shorts to the rails) and DRC missed. The rtl check was killed for want of memory in that
-run, and run again alone it found two compare points of the veto unit that differ from the RTL. The hand-off views of R56 are written by `make views`. The flow on main
+run, and run again alone it found two compare points of the veto unit that differ from the RTL. The hand-off views were written from R56's final database (`make do-views`). The flow on main
 now routes up to twenty iterations, which R56 did not run. The figures below come from the runs and
 commits that the table names.
 
