@@ -53,7 +53,7 @@ commits that the table names.
 | padding, reserved M7 tracks | no miss, no signal shape | 0 of 71,768 padded cells, 0 shapes on 1,326 tracks | own manufacturability report, R56 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist, 26,611 flops | own scan shift, R56 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 clk and 728 hclk cycles (synthesized netlist) | own four-state run, R56 |
-| CI | green, aim 20 minutes | green in 37 minutes on 452bfeb with a layout run's global routing beside it, 31 on 1adb21e, 26 on d794a9a with two placement runs sharing the machine | clean clones of 452bfeb, 1adb21e and d794a9a |
+| CI | green, aim 20 minutes | green in 26 minutes on 11cd063 with only the last hand-off SDC step beside it in its first three minutes, 37 on 452bfeb with a layout run's global routing beside it | clean clones of 11cd063 and 452bfeb |
 
 What is closed:
 
@@ -103,7 +103,7 @@ What is open is listed with its figure in signoff/pending. In short:
 * Utilization: 60.37% of the fixed core against 52 +/- 0.5% (`floorplan:utilization`).
 * Size: 203,154 cells against 153,000 (R56); most of it is storage that the plan fixes.
 * The clock trunk keeps 3% of its wire on M2 to M4 (R56).
-* CI takes 26 minutes or more, over the 20-minute aim, most of it synthesis and global placement.
+* CI takes 26 minutes, over the 20-minute aim, most of it synthesis and global placement (24 minutes).
 * The bench has no state-queue lookup that meets a matching arriving entry (`bench_lookup_arrival`).
 
 ## Running
@@ -116,11 +116,10 @@ The test command is `make ci` (what `.ci/run` calls). It runs the model self-tes
 committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
 coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
 check (and its rejections of bad databases), then `signoff run --early` on the placed database. On a
-clean clone of 452bfeb it passed 5 of 5 in 37 minutes, with a layout run's global routing beside it
-(31 on 1adb21e, 26 on d794a9a with two placement runs sharing the machine):
-bench 12 of 12 (latency 1544, 64 bits per cycle), mutants 27 of 30 and 19 of 20 with the four known
-survivors, coverage 99.0% of lines and 98.6% of branches. Later commits change documents, run
-records and pictures only.
+clean clone of 11cd063 it passed 5 of 5 in 26 minutes with only the last hand-off SDC step beside it in its first three minutes (37 on 452bfeb
+with a layout run's global routing beside it): bench 12 of 12 (latency 1544, 64 bits per cycle),
+mutants 27 of 30 and 19 of 20 with the four known survivors, coverage 99.0% of lines and 98.6% of
+branches. Later commits change documents and run records only.
 
 | target | what it does |
 |---|---|
