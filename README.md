@@ -21,11 +21,13 @@ specification ("RTL freeze"), and the RTL of main is that of cc73710. The refere
 testbench and the RTL are complete at full size, and the bench passes every run. Run R56 is the
 first layout of the RTL of main routed in detail on the fixed outline (flow of ca2f5d6, from the
 global routes of R55). Its detailed routing stopped after seven iterations with 23 violations, and
-its whole `signoff` run (runs/r56_routed_fixed_outline.rst) gave SIGNOFF FAIL: 19 checks passed,
-static IR drop among them at 0.76%, and setup, hold, slew, clock port skew and slew, size, routing,
-LVS (six shorts to the rails) and DRC missed. The rtl check was killed for want of memory in that
-run, and run again alone it found two compare points of the veto unit that differ from the RTL. The hand-off views were written from R56's final database (`make do-views`). The flow on main
-now routes up to twenty iterations, which R56 did not run. The figures below come from the runs and
+its whole `signoff` run (runs/r56_routed_fixed_outline.rst) gave SIGNOFF FAIL. 19 checks passed.
+Setup, hold, slew, clock port skew and slew, size, routing, LVS (six shorts to the rails) and DRC
+missed. Static IR drop measured 0.76%, within the 1% share, and the ir check failed only because
+its pending row was still listed. The rtl check was killed for want of memory in that run, and
+run again alone it found two compare points of the veto unit that differ from the RTL. The
+hand-off views were written from R56's final database (`make do-views`). The flow on main now
+routes up to twenty iterations, which R56 did not run. The figures below come from the runs and
 commits that the table names.
 
 | target | required | measured | run, commit |
