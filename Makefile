@@ -192,6 +192,7 @@ OWN_FLOORPLAN_ODB ?= $(FLOW_RESULTS)/2_floorplan.odb
 OWN_ROUTED_ODB    ?= $(FLOW_RESULTS)/6_final.odb
 OWN_SYNTH_NETLIST ?= $(FLOW_RESULTS)/1_2_yosys.v
 OWN_FINAL_NETLIST ?= $(FLOW_RESULTS)/6_final.v
+OWN_FINAL_GDS     ?= $(FLOW_RESULTS)/6_final.gds
 OWN_WORK          ?= $(CURDIR)/build/own_checks
 OWN_CLOCKS        ?= clk hclk
 CELL_MODELS        = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, \
@@ -200,9 +201,11 @@ CELL_MODELS        = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, 
                      asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v) \
                      $(CURDIR)/models/fakeram_256x128.sv $(CURDIR)/models/fakeregfile_128x64.sv
 ODB_PYTHON         = $(OPENROAD) -no_splash -exit -python
-OWN_CHECKS         = own-manufacturability own-vt-mix own-utilization own-four-state own-scan-shift
+KLAYOUT_PYTHON     = $${PYTHON_EXE:-python3}
+OWN_CHECKS         = own-manufacturability own-vt-mix own-utilization own-four-state own-scan-shift \
+                     own-layout-rules
 
-.PHONY: own-checks own-checks-rejects $(OWN_CHECKS)
+.PHONY: own-checks own-checks-rejects layout-rules-rejects $(OWN_CHECKS)
 
 # Every check runs even when an earlier one fails.
 own-checks:
@@ -224,6 +227,31 @@ own-four-state:
 own-scan-shift:
 	python3 scripts/scan_shift.py --netlist $(OWN_FINAL_NETLIST) --models $(CELL_MODELS) \
 	    --work $(OWN_WORK)/scan_shift --simulator icarus
+
+# Cuts inside their metals and gaps at short edges, on the whole die of the final GDS (the rules that
+# sign-off's DRC samples or leaves out; scripts/layout_rules.py says which).
+own-layout-rules:
+	$(KLAYOUT_PYTHON) scripts/layout_rules.py --gds $(OWN_FINAL_GDS) --threads 4
+
+# The layout rules must pass on a clean drawing and fail on each fault drawn beside it. No flow result
+# is needed, so CI runs this too.
+LAYOUT_REJECTS = $(OWN_WORK)/layout_rules_rejects
+
+layout-rules-rejects:
+	rm -rf $(LAYOUT_REJECTS)
+	$(KLAYOUT_PYTHON) tests/cases/layout_rules_faults.py $(LAYOUT_REJECTS)
+	$(KLAYOUT_PYTHON) scripts/layout_rules.py --gds $(LAYOUT_REJECTS)/clean.gds
+	! $(KLAYOUT_PYTHON) scripts/layout_rules.py --gds $(LAYOUT_REJECTS)/faults.gds > $(LAYOUT_REJECTS)/faults.log
+	grep -E '^FAIL V8.AUX.1: .*1 of 1 cuts outside' $(LAYOUT_REJECTS)/faults.log
+	grep -E '^FAIL M2.S.2: .*smallest 20.0 nm' $(LAYOUT_REJECTS)/faults.log
+	grep -E '^FAIL M3.S.4: .*smallest 25.0 nm' $(LAYOUT_REJECTS)/faults.log
+	grep -E '^FAIL M3.S.5: .*smallest 28.0 nm' $(LAYOUT_REJECTS)/faults.log
+	grep -E '^FAIL M8.S.2: .*smallest 30.0 nm' $(LAYOUT_REJECTS)/faults.log
+	grep -E '^FAIL M9.S.3: .*smallest 40.0 nm' $(LAYOUT_REJECTS)/faults.log
+	grep -E '^FAIL M8.L.1: .*shortest 14.0 nm' $(LAYOUT_REJECTS)/faults.log
+	grep -E '^LAYOUT RULES FAILED: 7 rules' $(LAYOUT_REJECTS)/faults.log
+	! $(KLAYOUT_PYTHON) scripts/layout_rules.py --gds $(LAYOUT_REJECTS)/missing.gds > $(LAYOUT_REJECTS)/missing.log
+	grep -E '^ERROR layout_rules: .* can.t be read' $(LAYOUT_REJECTS)/missing.log
 
 # Each check must fail on its bad input from tests/cases/, for the reason that input was made for. The
 # manufacturability faults need a routed database, so they come last.

@@ -14,7 +14,8 @@ floorplan           ``outline.tcl``, ``pins.tcl``,               ``2_1_floorplan
                     ``floorplan.tcl``, ``scan_swap.tcl``
 macro placement     ``macros.tcl``                               ``2_2_floorplan_macro.odb``
 taps                platform script                              ``2_3_floorplan_tapcell.odb``
-power grid          ``pdn.tcl``, ``floorplan_check.tcl``         ``2_4_floorplan_pdn.odb``
+power grid          ``pdn.tcl``, ``pdn_repair.tcl``,             ``2_4_floorplan_pdn.odb``
+                    ``floorplan_check.tcl``
 global placement    ``padding.tcl``, ``global_place.tcl``        ``3_3_place_gp.odb``
                     (``scan_stitch.tcl``,
                     ``placement_check.tcl``)
@@ -27,7 +28,7 @@ global route        ``global_route.tcl``,                        ``5_1_grt.odb``
                     ``global_route_repair.tcl``
 setup repair on     ``grt_repair.tcl``, ``padding.tcl``          ``5_1_grt_repair.odb``,
 global routes                                                    copied to ``5_1_grt.odb``
-detailed route      ``padding.tcl``                              ``5_2_route.odb``
+detailed route      ``route_rules.tcl``, ``padding.tcl``         ``5_2_route.odb``
 filler cells        platform script                              ``5_3_fillcell.odb``
 final report        ``final_report.tcl``                         ``6_final.odb``
 GDS                 platform script                              ``6_final.gds``
@@ -229,6 +230,25 @@ neighbouring rails reach 0.0245 um, which leaves 0.270 - 0.200 - 0.0245 = 0.0455
 M8 spacing of 0.040 um. The M8 straps start 10 rows above the core edge and move up until none is
 cut at the top edge, where its vias would not line up with the stacks.
 
+pdngen cuts the M8 straps at the macros' 2 um halos and ends them at a crossing M9 strap, and leaves
+two kinds of fault there, which ``pdn_repair.tcl`` mends after pdngen and before the floorplan checks
+(messages FLW-0973 and FLW-0974):
+
+* Where a cut end lies less than a cut's width inside a crossing M9 strap, pdngen still puts a V8
+  array into the 0.026 um of overlap, and its 0.040 um cuts stick out of the M9 strap by 0.014 um
+  (V8.AUX.1: V8 must be inside M8 and M9). Every supply via above V1 whose cuts are not inside the
+  net's metal on both of its layers is removed. On the grid of main these are four V8 arrays of
+  three cuts on VSS, at x = 149.402 um east of the second state bank's halo; the strap meets the
+  next M9 strap of its net 1.792 um further on.
+* Where a strap ends flush with a crossing M9 strap, the M8 pads of the stacks under that strap are
+  0.188 um wide against the M9 strap's 0.160 um and stick out of the strap's end by 0.014 um, which
+  leaves M8 edges of 0.014 um against the 0.040 um minimum feature length (M8.L.1). Each such strap
+  is lengthened over those pads: 59 straps on the grid of main.
+
+Both were measured on the floorplan database of main, streamed with its grid alone, with the
+project's whole-die layout check (``scripts/layout_rules.py``): before the repair 12 V8 cuts
+outside M9 and 136 M8 edges under 0.040 um, after it none.
+
 The macros are the weak points. Our own analysis (``analyze_power_grid`` on the placement of run
 R52 after the resizer, with the activity of the sign-off workload, M8 and M9 at the extraction
 rules' resistances and each macro drawing its sign-off power) found the worst drop on VDD at the
@@ -418,6 +438,16 @@ Routing
   once no violation is left. On the fixed outline the third iteration still leaves about 30,000
   violations and the fourth a tenth of that (run R56: 29,883, then 2,281, 203 and 52, and 23 after a
   seventh), each iteration after the fourth taking under three minutes. R56 ran with a bound of six.
+* Before detailed routing, ``route_rules.tcl`` sets the M2 and M3 end-of-line rules in the database
+  to the design rule manual's line-end gaps (ASAP7 design rule manual, section 3.12, M1-M3 rules S.2
+  to S.5): a line end shorter than 0.037 um keeps 0.025 um from any shape and 0.031 um from another
+  line end, with no parallel-edge condition. The platform's technology LEF asks only 0.018 um, and
+  only where a parallel edge lies beside the end, so the router left ends 0.018 to 0.024 um from a
+  side, and the M3 pads of the grid's stacks (0.034 um tall) that close to a wire's side. Sign-off's
+  deck does not judge these gaps where the side is longer than 0.036 um. Placement and global
+  routing do not read these rules. On the platform's small example design (gcd, at two threads, not
+  part of this project) the stock rules left 8 M3 tip-to-side gaps of 0.021 um in the project's
+  whole-die layout check, and these rules none, with no router violation in either.
 * Filler cells follow detailed routing. The platform has no metal fill rules for ASAP7.
 
 Finishing and GDS

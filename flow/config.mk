@@ -129,7 +129,9 @@ export POST_GLOBAL_ROUTE_TCL     = $(FLOW_SCRIPTS)/global_route_repair.tcl
 # Setup repair on the worst endpoint with the global routes' parasitics, bounded by its number of moves,
 # as a step of its own after the stage (grt_repair.tcl, from the Makefile; run R54).
 export GRT_REPAIR_ITERATIONS     = 240
-export PRE_DETAIL_ROUTE_TCL      = $(FLOW_SCRIPTS)/padding.tcl
+# Before detailed routing: the placement padding again, and the M2 and M3 line-end rules of the design
+# rule manual (route_rules.tcl).
+export PRE_DETAIL_ROUTE_TCL      = $(FLOW_SCRIPTS)/route_rules.tcl
 # Each antenna round after detailed routing reruns the router, so there is one. R56 had no antenna
 # violation, so the round inserts no diode and the router does not run again.
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1

@@ -37,6 +37,7 @@ signoff_checked() {
 function_lane() {
     step model-selftest python3 model/lilyturf_model.py --selftest
     step cases-current python3 model/gen_cases.py --check
+    step layout-rules-rejects make layout-rules-rejects
     step signoff-function signoff_checked build/ci/signoff_function --only lock,design,bench,mutants,coverage -j 4
 }
 
@@ -58,7 +59,7 @@ wait "$function_pid" "$flow_pid"
 
 passed=0
 failed=0
-for name in model-selftest cases-current signoff-function flow-place signoff-early; do
+for name in model-selftest cases-current layout-rules-rejects signoff-function flow-place signoff-early; do
     verdict=$(cat "$results/$name" 2>/dev/null || echo MISSING)
     echo "CI result $name: $verdict"
     if [ "$verdict" = PASS ]; then
