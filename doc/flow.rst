@@ -230,24 +230,24 @@ neighbouring rails reach 0.0245 um, which leaves 0.270 - 0.200 - 0.0245 = 0.0455
 M8 spacing of 0.040 um. The M8 straps start 10 rows above the core edge and move up until none is
 cut at the top edge, where its vias would not line up with the stacks.
 
-pdngen cuts the M8 straps at the macros' 2 um halos and ends them at a crossing M9 strap, and leaves
-two kinds of fault there, which ``pdn_repair.tcl`` mends after pdngen and before the floorplan checks
+pdngen cuts the M8 straps at the macros' 2 um halos and ends them at a crossing M9 strap, which
+leaves two kinds of fault that ``pdn_repair.tcl`` mends after pdngen and before the floorplan checks
 (messages FLW-0973 and FLW-0974):
 
-* Where a cut end lies less than a cut's width inside a crossing M9 strap, pdngen still puts a V8
-  array into the 0.026 um of overlap, and its 0.040 um cuts stick out of the M9 strap by 0.014 um
+* Where a cut end lies less than a cut's width inside a crossing M9 strap, pdngen puts a V8 array
+  into the sliver of overlap (0.026 um), and its 0.040 um cuts stick out of the M9 strap
   (V8.AUX.1: V8 must be inside M8 and M9). Every supply via above V1 whose cuts are not inside the
-  net's metal on both of its layers is removed. On the grid of main these are four V8 arrays of
-  three cuts on VSS, at x = 149.402 um east of the second state bank's halo; the strap meets the
-  next M9 strap of its net 1.792 um further on.
-* Where a strap ends flush with a crossing M9 strap, the M8 pads of the stacks under that strap are
-  0.188 um wide against the M9 strap's 0.160 um and stick out of the strap's end by 0.014 um, which
-  leaves M8 edges of 0.014 um against the 0.040 um minimum feature length (M8.L.1). Each such strap
-  is lengthened over those pads: 59 straps on the grid of main.
+  net's metal on both of its layers is removed. On this floorplan these are four V8 arrays of three
+  cuts on VSS at x = 149.402 um, east of the second state bank's halo; the strap meets the next M9
+  strap of its net 1.792 um further east.
+* Where a strap ends flush with a crossing M9 strap, the M8 pads of the stacks under that strap
+  (0.188 um wide against the M9 strap's 0.160 um) stick 0.014 um out of the strap's end and leave M8
+  edges shorter than the 0.040 um minimum feature length (M8.L.1). Such a strap is lengthened over
+  those pads: 59 straps on this floorplan.
 
-Both were measured on the floorplan database of main, streamed with its grid alone, with the
-project's whole-die layout check (``scripts/layout_rules.py``): before the repair 12 V8 cuts
-outside M9 and 136 M8 edges under 0.040 um, after it none.
+On the floorplan that this flow builds for main, streamed with its grid alone, the whole-die layout
+check (``scripts/layout_rules.py``) finds no cut outside its metals and no M8 or M9 edge under
+0.040 um, against 12 V8 cuts and 136 M8 edges without the repair (run R57's record).
 
 The macros are the weak points. Our own analysis (``analyze_power_grid`` on the placement of run
 R52 after the resizer, with the activity of the sign-off workload, M8 and M9 at the extraction

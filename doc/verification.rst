@@ -427,11 +427,13 @@ Own checks
 ----------
 
 The sign-off command does not measure the scan chains, the four-state behaviour after reset, the
-manufacturability rules, the Vt mix or the utilization, so five scripts of our own cover them. Each
-prints one ``PASS`` or ``FAIL`` line with its figure, and exits non-zero on a miss and whenever it
-cannot run (a missing or unreadable file, an unparsed netlist line, a crash or a time-out).
-``make own-checks`` runs all five on the flow's results, and ``make own-checks-rejects`` shows each
-one failing on a bad input from tests/cases/, for the reason that input was made for.
+manufacturability rules, the Vt mix or the utilization, and its DRC judges a fifth of the die's
+windows and passes tip-to-side gaps whose side is long, so six scripts of our own cover them. Each
+prints one ``PASS`` or ``FAIL`` line with its figure (the layout rules one for each rule), and exits
+non-zero on a miss and whenever it cannot run (a missing or unreadable file, an unparsed netlist
+line, a crash or a time-out). ``make own-checks`` runs all six on the flow's results, and
+``make own-checks-rejects`` and ``make layout-rules-rejects`` show each one failing on a bad input
+from tests/cases/, for the reason that input was made for.
 
 ==============================  ==========================  ====================================
 script                          input (Makefile variable)   default
@@ -441,6 +443,7 @@ scripts/vt_mix.py               ``OWN_ROUTED_ODB``          ``6_final.odb``
 scripts/utilization.py          ``OWN_FLOORPLAN_ODB``       ``2_floorplan.odb``
 scripts/four_state.py           ``OWN_SYNTH_NETLIST``       ``1_2_yosys.v``
 scripts/scan_shift.py           ``OWN_FINAL_NETLIST``       ``6_final.v``
+scripts/layout_rules.py         ``OWN_FINAL_GDS``           ``6_final.gds``
 ==============================  ==========================  ====================================
 
 The defaults are in build/flow/results/asap7/lilyturf_fec/base/.
@@ -467,6 +470,37 @@ The report reads the routed database and gives three items, each of which must p
   track from the west edge of the die, the first track being number 1. Each band is one M7 wire wide,
   centred on the track, as the obstruction is. Every shape on M7 of every net other than the
   supplies (wire segments, via enclosures, special wires and pins) is a hit when it overlaps a band.
+
+Layout rules
+~~~~~~~~~~~~
+
+The script reads the final GDS with KLayout's Python module and judges three kinds of rule of the
+ASAP7 design rule manual on the whole die, each layer merged first:
+
+* Cuts: every V1 to V8 cut lies inside the metal below and the metal above it (V1.AUX.1 to
+  V8.AUX.1).
+* Feature length: no M8 or M9 edge is shorter than 0.040 um (M8-M9 rule L.1).
+* Gaps at short edges, between facing edges (projection): on M1 to M3 a tip (an edge of 0.036 um or
+  less) keeps 0.025 um from a longer edge (S.2), 0.027 um from another tip when both are 0.024 to
+  0.036 um (S.3), and 0.031 um otherwise (S.4, S.5); on M8 and M9 a tip (under 0.080 um) keeps
+  0.043 um from a longer edge (S.2) and 0.046 um from another tip (S.3).
+
+A gap that lies wholly inside one of the kit's cells is the kit's own layout: each rule also runs on
+every cell by itself, and a gap of the die that matches one of those is printed apart and not
+counted. The sign-off deck checks the cut and length rules too, but in its sampled windows only, and
+its tip-to-side rules leave out every gap whose side is at least the rule's edge length; the check
+stands in for those (the pending row ``layout_rules``). ``make layout-rules-rejects``, which CI runs,
+draws a clean case and the same case with seven faults (tests/cases/layout_rules_faults.py): the
+clean one passes, the faulty one fails on V8.AUX.1, M2.S.2 (0.020 um), M3.S.4 (0.025 um), M3.S.5
+(0.028 um), M8.S.2 (0.030 um), M9.S.3 (0.040 um) and M8.L.1 (0.014 um), and a missing file stops the
+script with an error.
+
+Figures so far (no routed layout of the slice has been checked yet): on the floorplan of main with
+its grid alone, 12 V8 cuts outside M9 and 136 short M8 edges before the grid repair and none after
+it (run R57's record); on the platform's gcd example (routed at two threads, not kept), the stock
+M2/M3 rules left 8 M3 tip-to-side gaps of 0.021 um, the flow's line-end rules none, and M1 kept 78
+tip-to-side and 28 tip-to-tip gaps (smallest 0.018 um) outside the kit's cells, 104 of the 106 at
+the router's V1 pads beside cell pins.
 
 Vt mix
 ~~~~~~

@@ -27,8 +27,18 @@ missed. Static IR drop measured 0.76%, within the 1% share, and the ir check fai
 its pending row was still listed. The rtl check was killed for want of memory in that run, and
 run again alone it found two compare points of the veto unit that differ from the RTL. The
 hand-off views were written from R56's final database (`make do-views`). The flow on main now
-routes up to twenty iterations, which R56 did not run. The figures below come from the runs and
-commits that the table names.
+routes up to twenty iterations, which R56 did not run.
+
+The GDS of R56's flow has two faults of the power grid that sign-off's sampled DRC windows did not
+show: 12 V8 cuts outside their M9 strap east of the second state bank (V8.AUX.1), and M8 pads past
+59 strap ends (M8.L.1). The flow since 30aeae9 repairs both after pdngen (none of either on the whole
+floorplan of main), sets the design rule manual's M2 and M3 line-end gaps before detailed routing,
+and adds a whole-die layout check of cuts, M8 and M9 feature length and gaps at short edges
+(`make own-layout-rules`), since sign-off's deck passes tip-to-side gaps whose side is long. Run R57,
+this flow from synthesis, repeated R53's placement and tree and R55's global routes and was in
+detailed routing at the commit of these figures, so no routed layout of it has been judged yet
+(runs/r57_grid_repair_line_ends.rst). The figures below come from the runs and commits that the table
+names.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -47,6 +57,7 @@ commits that the table names.
 | clock port skew, clock slew | 45.45 ps, 60 ps | 57.6 ps at SS (22 of 222 port registers over); 286.6 ps at TT on 14 pins | sign-off run of R56, ca2f5d6 |
 | detailed routing | no violation | 23 after seven iterations (6 shorts) | R56, ca2f5d6 |
 | routing, DRC, LVS | clean | routing and LVS fail on the router's 23 violations; 22 DRC markers (16 M8.L.1, 4 M6.S.1, 2 M6.AUX.3) | sign-off run of R56, ca2f5d6 |
+| whole-die layout rules (own check) | no cut outside its metals, no M8 or M9 edge under 40 nm, no gap at a short edge under the manual's value | floorplan of main with its grid alone: 0 of 114,377 V8 cuts outside (12 of 114,389 before the grid repair), 0 short M8 edges (136 before); no routed layout of this flow checked yet | R57 floorplan, 30aeae9 |
 | outline | 2:1, long side east-west, fixed at RTL freeze: 339.66 x 169.83 um | 339.66 x 169.83 um | sign-off run of R56, ca2f5d6 |
 | utilization at placement | 52 +/- 0.5% | 60.37% on the fixed outline; 68.7% routed | floorplan of R53; sign-off run of R56 |
 | static IR drop | at most 1% per rail (the slice's share of 2%) | 0.67% VDD, 0.76% VSS at 138.1 mW | sign-off run of R56, ca2f5d6 |
@@ -55,7 +66,7 @@ commits that the table names.
 | padding, reserved M7 tracks | no miss, no signal shape | 0 of 71,768 padded cells, 0 shapes on 1,326 tracks | own manufacturability report, R56 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist, 26,611 flops | own scan shift, R56 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 clk and 728 hclk cycles (synthesized netlist) | own four-state run, R56 |
-| CI | green, aim 20 minutes | green in 26 minutes on 11cd063 with only the last hand-off SDC step beside it in its first three minutes, 37 on 452bfeb with a layout run's global routing beside it | clean clones of 11cd063 and 452bfeb |
+| CI | green, aim 20 minutes | green in 47 minutes on 30aeae9 with a layout run's clock tree and global routing beside it; 26 minutes on 11cd063 with the machine nearly idle | clean clones of 30aeae9 and 11cd063 |
 
 What is closed:
 
@@ -71,9 +82,13 @@ What is closed:
   stitching, clock tree and routing hooks (flow/).
 * The sign-off configuration with its crossing and structure entries.
 * The project's own checks: floorplan check (outline, macros, pins, scan, reserved tracks; it reads
-  the pending list for its own items), manufacturability report, Vt mix, utilization, four-state run
-  and scan shift simulation (scripts/, `make own-checks`), each seen to fail on a bad input
-  (`make check-floorplan-rejects`, `make own-checks-rejects`).
+  the pending list for its own items), manufacturability report, Vt mix, utilization, four-state run,
+  scan shift simulation and the whole-die layout rules (cuts inside their metals, M8 and M9 feature
+  length, gaps at short edges on M1 to M3, M8 and M9) (scripts/, `make own-checks`), each seen to
+  fail on a bad input (`make check-floorplan-rejects`, `make own-checks-rejects`,
+  `make layout-rules-rejects`).
+* The power grid's repair after pdngen (flow/pdn_repair.tcl): no V8 cut outside its M9 strap and no
+  M8 edge under the 0.040 um feature length where pdngen cuts the M8 straps at the macros' halos.
 * Hand-off views (`make views`): abstract LEF with the reserved M7 tracks open, GDS, netlist, SPEF,
   one timing model per mode and corner, each in a session of its own corner, and one plain SDC per
   mode written by `write_sdc` (doc/integration.rst), written from R56's final database.
@@ -100,8 +115,13 @@ What is open is listed with its figure in signoff/pending. In short:
   via stacks, and six shorts to the rails, which LVS reports too. The flow now routes up to twenty
   iterations. A repair step that routes the violating nets again on the routed database stopped
   twice on pins without an access point and is not part of the flow (the run record of R56).
-* DRC: 22 markers in the sampled windows, 16 of them M8.L.1 on short M8 pieces of the power grid,
-  as in R15 and R18, and six at the router's M6 violations.
+* DRC: 22 markers in R56's sampled windows, 16 of them M8.L.1 on short M8 pieces of the power grid
+  and six at the router's M6 violations, and 12 V8 cuts outside their M9 strap beyond those windows.
+  The flow since 30aeae9 mends both grid faults, but no layout of it has reached the GDS yet.
+* Sign-off's DRC judges a fifth of the die's windows and passes tip-to-side gaps whose side is long
+  (a 'tool:' row, `layout_rules`); the whole-die layout check stands in and has not yet run on a
+  routed layout of the slice. On the platform's gcd example, M1 kept gaps at short edges of 18 to
+  24 nm at the router's V1 pads beside cell pins, which the flow does not yet prevent.
 * Utilization: 60.37% of the fixed core against 52 +/- 0.5% (`floorplan:utilization`).
 * Size: 203,154 cells against 153,000 (R56); most of it is storage that the plan fixes.
 * The clock trunk keeps 3% of its wire on M2 to M4 (R56).
@@ -115,13 +135,15 @@ in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, OpenROAD, KLayout's Pytho
 3.11. Nothing else is installed. `build/` holds every result and is never committed.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model self-test, checks that the
-committed cases equal freshly generated ones, runs `signoff` on lock, design, bench, mutants and
-coverage, and, beside that, the flow through global placement with the floorplan and scan-chain
-check (and its rejections of bad databases), then `signoff run --early` on the placed database. On a
-clean clone of 11cd063 it passed 5 of 5 in 26 minutes with only the last hand-off SDC step beside it in its first three minutes (37 on 452bfeb
-with a layout run's global routing beside it): bench 12 of 12 (latency 1544, 64 bits per cycle),
-mutants 27 of 30 and 19 of 20 with the four known survivors, coverage 99.0% of lines and 98.6% of
-branches. Later commits change documents and run records only.
+committed cases equal freshly generated ones, runs the layout rules on their clean and faulty
+drawings (`make layout-rules-rejects`), runs `signoff` on lock, design, bench, mutants and coverage,
+and, beside that, the flow through global placement with the grid repair and the floorplan and
+scan-chain check (and its rejections of bad databases), then `signoff run --early` on the placed
+database. On a clean clone of 30aeae9 it passed 6 of 6 in 47 minutes with the clock tree and global
+routing of run R57 beside it (26 minutes on 11cd063 with the machine nearly idle): bench 12 of 12
+(latency 1544, 64 bits per cycle), mutants 27 of 30 and 19 of 20 with the four known survivors,
+coverage 99.0% of lines and 98.6% of branches; its floorplan's grid repair removed 4 vias and
+lengthened 59 straps, as in R57. Later commits change documents and run records only.
 
 | target | what it does |
 |---|---|
@@ -132,6 +154,7 @@ branches. Later commits change documents and run records only.
 | `make cts`, `make route`, `make gds` | clock tree, routing (global routing, then the setup repair on global routes, then detailed routing), finishing and GDS, restartable |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make own-checks`, `make own-checks-rejects` | the project's own sign-off scripts, and their failures on bad inputs |
+| `make own-layout-rules`, `make layout-rules-rejects` | the whole-die layout rules on the final GDS, and their pass and failures on drawn cases |
 | `make views` | hand-off views: abstract LEF, GDS, netlist, SPEF, a timing model per mode and corner, and a plain SDC per mode |
 | `make signoff` | the flow to GDS, `signoff`, the route check and the own checks |
 | `make ci` | the CI run |
