@@ -29,13 +29,29 @@ as R56's, and differs from R56 only in the line-end rules.
 Detailed routing
 ----------------
 
-Detailed routing started at 07:52 from those global routes with the line-end rules set (FLW-0976:
-25 DBU to any shape and 31 DBU to another end, for M2 and M3 ends under 37 DBU). Its first iteration
-ran slower than R56's, which took 17.5 minutes in all: the router reported 30,478 violations at 30%
-of it after about 9 minutes, and 58,276 at 60% after 23 minutes. The run was still in detailed
-routing when this record was written, so R57 has no routed database, no GDS, and no figure of the
-whole-die layout check or of sign-off's DRC yet; those are to be read from a run of this flow that
-reaches the GDS.
+Detailed routing started from those global routes with the line-end rules set (FLW-0976: 25 DBU to
+any shape and 31 DBU to another end, for M2 and M3 ends under 37 DBU). Its first iteration ended
+with 136,701 violations against R56's 122,712, after 34.2 minutes against 17.5, at 34.5 GB; a CI run
+on a clean clone shared the machine for the last eleven minutes of it. The router's count by kind and
+layer after that iteration::
+
+   Viol/Layer        M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Corner Spacing     0      0      2      0      0      0      0      0      1      0      0      0      0
+   CutSpcTbl          0      0      0      0      0    951      0   1380      0    251      0    211      0
+   EOL                0      0  10962      0  10034      0    959      0    209      0    168      0      9
+   Metal Spacing    667      0   2003      0   4135      0    827      0   1427      0  12923      0     30
+   Recheck           53      0  14908      0   9507      0   3002      0   1025      0    381      0    144
+   Short              0      2   6204    205   6416     42   1247    143   1110     22   1605      9     20
+   eolKeepOut         0      0  33816      0   3172      0   4563      0   1137      0    744      0     75
+
+The end-of-line kind on M2 and M3 (about 21,000) is the rule that the flow now sets. The second
+iteration had reached 87,966 violations at 60% of its work, 31 minutes in, with the CI run beside
+it, when the run was stopped so that the session could end with CI finished; the global routes
+(``5_1_grt.odb``) were kept for the next routing run. R57 therefore has no routed database, no GDS,
+and no figure of the whole-die layout check or of sign-off's DRC; those are to be read from a run
+of this flow that reaches the GDS. Whether the router converges on the
+fixed outline with these rules, as it did without them in R56 (23 violations after seven
+iterations), is not known yet.
 
 Grid repair on the floorplan
 ----------------------------

@@ -99,7 +99,7 @@ R57    R57 through the tree        30aeae9  clock tree    -177    -327 ns      9
 R57    R57 on global routes        30aeae9  global route  -198    -566 ns      8.8     0         .       .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  ======  ======
 
-R57 ran the flow of 30aeae9 from synthesis, its placement from a floorplan built before the grid repair, which was then run on the placed database (the run record); its global-route row is after the setup repair on global routes, and its detailed routing, with the line-end rules, had not ended when the table was written. R56 ran detailed routing, fill and finishing at fourteen threads from R55's global routes with the flow of ca2f5d6, which has R55's layer adjustments; its first DRC figure is the router's count after its last iteration, and its sign-off row has sign-off's figures (setup at SS, hold at FF, judged DRC markers, final standard-cell area). R55 ran the working tree of a595fdc with the layer adjustments of its record in the global-route
+R57 ran the flow of 30aeae9 from synthesis, its placement from a floorplan built before the grid repair, which was then run on the placed database (the run record); its global-route row is after the setup repair on global routes, and its detailed routing, with the line-end rules, was stopped in its second iteration. R56 ran detailed routing, fill and finishing at fourteen threads from R55's global routes with the flow of ca2f5d6, which has R55's layer adjustments; its first DRC figure is the router's count after its last iteration, and its sign-off row has sign-off's figures (setup at SS, hold at FF, judged DRC markers, final standard-cell area). R55 ran the working tree of a595fdc with the layer adjustments of its record in the global-route
 hook, from R53's clock tree, at twelve threads, and its detailed routing was stopped after its third
 iteration. R54 ran the setup repair on global routes at six threads from R53's global routes, and its detailed
 routing at twelve threads, stopped after its third iteration (its DRC column counts the router's

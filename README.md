@@ -35,9 +35,9 @@ show: 12 V8 cuts outside their M9 strap east of the second state bank (V8.AUX.1)
 floorplan of main), sets the design rule manual's M2 and M3 line-end gaps before detailed routing,
 and adds a whole-die layout check of cuts, M8 and M9 feature length and gaps at short edges
 (`make own-layout-rules`), since sign-off's deck passes tip-to-side gaps whose side is long. Run R57,
-this flow from synthesis, repeated R53's placement and tree and R55's global routes and was in
-detailed routing at the commit of these figures, so no routed layout of it has been judged yet
-(runs/r57_grid_repair_line_ends.rst). The figures below come from the runs and commits that the table
+this flow from synthesis, repeated R53's placement and tree and R55's global routes, and was
+stopped in its second detailed-routing iteration at the end of the working session, so no routed
+layout of it has been judged yet (runs/r57_grid_repair_line_ends.rst). The figures below come from the runs and commits that the table
 names.
 
 | target | required | measured | run, commit |
@@ -114,7 +114,10 @@ What is open is listed with its figure in signoff/pending. In short:
   iterations) with 23 violations, 16 of them M6 spacing between register clock nets and the grid's
   via stacks, and six shorts to the rails, which LVS reports too. The flow now routes up to twenty
   iterations. A repair step that routes the violating nets again on the routed database stopped
-  twice on pins without an access point and is not part of the flow (the run record of R56).
+  twice on pins without an access point and is not part of the flow (the run record of R56). With
+  the M2 and M3 line-end rules that the flow sets since 30aeae9, R57's first iteration left 136,701
+  violations against R56's 122,712 from the same global routes; whether it converges is not known
+  yet.
 * DRC: 22 markers in R56's sampled windows, 16 of them M8.L.1 on short M8 pieces of the power grid
   and six at the router's M6 violations, and 12 V8 cuts outside their M9 strap beyond those windows.
   The flow since 30aeae9 mends both grid faults, but no layout of it has reached the GDS yet.
