@@ -202,6 +202,7 @@ CELL_MODELS        = $(addprefix $(FLOW_HOME)/platforms/asap7/verilog/stdcell/, 
                      $(CURDIR)/models/fakeram_256x128.sv $(CURDIR)/models/fakeregfile_128x64.sv
 ODB_PYTHON         = $(OPENROAD) -no_splash -exit -python
 KLAYOUT_PYTHON     = $${PYTHON_EXE:-python3}
+KLAYOUT           ?= klayout
 OWN_CHECKS         = own-manufacturability own-vt-mix own-utilization own-four-state own-scan-shift \
                      own-layout-rules
 
@@ -252,6 +253,21 @@ layout-rules-rejects:
 	grep -E '^LAYOUT RULES FAILED: 7 rules' $(LAYOUT_REJECTS)/faults.log
 	! $(KLAYOUT_PYTHON) scripts/layout_rules.py --gds $(LAYOUT_REJECTS)/missing.gds > $(LAYOUT_REJECTS)/missing.log
 	grep -E '^ERROR layout_rules: .* can.t be read' $(LAYOUT_REJECTS)/missing.log
+	# As the DRC script that sign-off runs (decks.own): 26 rules in the report, no marker on the clean
+	# drawing, the eight markers of the seven faults, and no report where the GDS is missing.
+	$(KLAYOUT) -b -r scripts/layout_rules.py -rd input=$(LAYOUT_REJECTS)/clean.gds -rd top_cell=lilyturf_fec \
+	    -rd report=$(LAYOUT_REJECTS)/clean.lyrdb > $(LAYOUT_REJECTS)/clean_deck.log
+	test "$$(grep -cE '^   <name>[VM][0-9]\.' $(LAYOUT_REJECTS)/clean.lyrdb)" = 26
+	! grep -q '<item>' $(LAYOUT_REJECTS)/clean.lyrdb
+	$(KLAYOUT) -b -r scripts/layout_rules.py -rd input=$(LAYOUT_REJECTS)/faults.gds -rd top_cell=lilyturf_fec \
+	    -rd report=$(LAYOUT_REJECTS)/faults.lyrdb > $(LAYOUT_REJECTS)/faults_deck.log
+	test "$$(grep -c '<category>.V8.AUX.1.</category>' $(LAYOUT_REJECTS)/faults.lyrdb)" = 1
+	test "$$(grep -c '<category>.M2.S.2.</category>' $(LAYOUT_REJECTS)/faults.lyrdb)" = 1
+	test "$$(grep -c '<category>.M8.L.1.</category>' $(LAYOUT_REJECTS)/faults.lyrdb)" = 2
+	test "$$(grep -c '<item>' $(LAYOUT_REJECTS)/faults.lyrdb)" = 8
+	! $(KLAYOUT) -b -r scripts/layout_rules.py -rd input=$(LAYOUT_REJECTS)/missing.gds -rd top_cell=lilyturf_fec \
+	    -rd report=$(LAYOUT_REJECTS)/missing.lyrdb > $(LAYOUT_REJECTS)/missing_deck.log 2>&1
+	test ! -e $(LAYOUT_REJECTS)/missing.lyrdb
 
 # Each check must fail on its bad input from tests/cases/, for the reason that input was made for. The
 # manufacturability faults need a routed database, so they come last.

@@ -487,13 +487,18 @@ ASAP7 design rule manual on the whole die, each layer merged first:
 
 A gap that lies wholly inside one of the kit's cells is the kit's own layout: each rule also runs on
 every cell by itself, and a gap of the die that matches one of those is printed apart and not
-counted. The sign-off deck checks the cut and length rules too, but in its sampled windows only, and
-its tip-to-side rules leave out every gap whose side is at least the rule's edge length; the check
-stands in for those (the pending row ``layout_rules``). ``make layout-rules-rejects``, which CI runs,
-draws a clean case and the same case with seven faults (tests/cases/layout_rules_faults.py): the
-clean one passes, the faulty one fails on V8.AUX.1, M2.S.2 (0.020 um), M3.S.4 (0.025 um), M3.S.5
-(0.028 um), M8.S.2 (0.030 um), M9.S.3 (0.040 um) and M8.L.1 (0.014 um), and a missing file stops the
-script with an error.
+counted. The kit's deck checks the cut and length rules too, but in sign-off's sampled windows only,
+and its tip-to-side rules leave out every gap whose side is at least the rule's edge length; the
+script covers those on the whole die. Sign-off's drc runs it too, as a DRC script of the project's
+own (``decks.own`` in the sign-off configuration): run by KLayout, it writes each of its 26 rules as a
+category of a report database with a marker for each gap, cut or edge that breaks it, and drc fails
+each broken rule as ``own/layout_rules/RULE``. The window sampling of the kit's other rules stays a
+pending row (``layout_rules``). ``make layout-rules-rejects``, which CI runs, draws a clean case and
+the same case with seven faults (tests/cases/layout_rules_faults.py): the clean one passes, the
+faulty one fails on V8.AUX.1, M2.S.2 (0.020 um), M3.S.4 (0.025 um), M3.S.5 (0.028 um), M8.S.2
+(0.030 um), M9.S.3 (0.040 um) and M8.L.1 (0.014 um), and a missing file stops the script with an
+error; run as a DRC script, the clean case gives a report of 26 rules and no marker, the faulty one
+the eight markers of its seven faults, and the missing file no report.
 
 Figures so far (no routed layout of the slice has been checked yet): on the floorplan of main with
 its grid alone, 12 V8 cuts outside M9 and 136 short M8 edges before the grid repair and none after

@@ -16,12 +16,18 @@ leave out every gap whose long edge is at least the rule's edge length; this che
 those two gaps of its own. It prints one line for each rule, PASS or FAIL with the count, the
 smallest gap and up to five places, then LAYOUT RULES PASSED or LAYOUT RULES FAILED. It exits 1 on a
 failed rule and 2 when it can't run (no file, no top cell, no shape on a layer that must have some).
+
+Run by KLayout as a DRC script (klayout -b -r layout_rules.py -rd input=GDS -rd top_cell=TOP
+-rd report=LYRDB), as sign-off's drc does with the entries of decks.own, it also writes each rule as a
+category of a report database, with a marker for each gap, cut or edge that breaks it; it then raises
+an error instead of exiting 2 when it can't run, so that no report is written.
 """
 import argparse
 import sys
 
 try:
     import klayout.db as db
+    import klayout.rdb as rdb
 except ImportError as error:
     print(f"ERROR layout_rules: the klayout module can't be imported ({error})")
     sys.exit(2)
@@ -61,10 +67,27 @@ def smallest(pairs, dbu):
 
 
 class Report:
-    def __init__(self):
+    """Prints one line for each rule; with a report database, adds each rule as a category and each
+    marker as an item of it."""
+
+    def __init__(self, database=None, top=None, dbu=None):
         self.failed = 0
+        self.database = database
+        self.dbu = dbu
+        if database is not None:
+            self.top = database.create_cell(top).rdb_id()
+
+    def markers(self, name, text, shapes):
+        if self.database is None:
+            return
+        category = self.database.create_category(name)
+        category.description = text
+        for shape in shapes.each():
+            item = self.database.create_item(self.top, category.rdb_id())
+            item.add_value(shape.to_dtype(self.dbu))
 
     def rule(self, name, text, pairs, total, dbu):
+        self.markers(name, text, pairs)
         count = pairs.count()
         if count == 0:
             print(f"PASS {name}: {text}: 0 in {total}")
@@ -74,6 +97,7 @@ class Report:
               f"at {places(pairs, dbu)} um")
 
     def cuts(self, name, text, outside, total, dbu):
+        self.markers(name, text, outside)
         count = outside.count()
         if count == 0:
             print(f"PASS {name}: {text}: 0 of {total} cuts outside")
@@ -94,34 +118,39 @@ def main():
     parser.add_argument("--top", default="lilyturf_fec")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
+    return check(args.gds, args.top, args.threads)
 
+
+def check(gds, top, threads, database=None):
+    """Runs every rule on the top cell of a GDS: 0 when all hold, 1 when one fails, 2 when it can't run."""
     layout = db.Layout()
     try:
-        layout.read(args.gds)
+        layout.read(gds)
     except RuntimeError as error:
-        print(f"ERROR layout_rules: {args.gds} can't be read ({error})")
+        print(f"ERROR layout_rules: {gds} can't be read ({error})")
         return 2
-    cell = layout.cell(args.top)
+    cell = layout.cell(top)
     if cell is None:
-        print(f"ERROR layout_rules: no cell {args.top} in {args.gds}")
+        print(f"ERROR layout_rules: no cell {top} in {gds}")
         return 2
     dbu = layout.dbu
     nm = lambda value: int(round(value / 1000.0 / dbu))
-    report = Report()
+    report = Report(database, top, dbu)
 
     metals = {}
     for number, layer in METAL.items():
         metals[number] = region(layout, cell, layer, (0, PIN_DATATYPE))
-        metals[number].threads = args.threads
+        metals[number].threads = threads
     for number in (1, 2, 3, 8, 9):
         if metals[number].is_empty():
-            print(f"ERROR layout_rules: no shape on M{number} in {args.gds}")
+            print(f"ERROR layout_rules: no shape on M{number} in {gds}")
             return 2
 
     # CUTS IN THEIR METALS
     for number, layer in CUT.items():
         cuts = region(layout, cell, layer, (0,))
         if cuts.is_empty():
+            report.markers(f"V{number}.AUX.1", f"V{number} inside M{number} and M{number + 1}", cuts)
             print(f"PASS V{number}.AUX.1: V{number} inside M{number} and M{number + 1}: no V{number} cut")
             continue
         outside = (cuts - metals[number]) + (cuts - metals[number + 1])
@@ -186,6 +215,7 @@ def main():
     for number in UPPER:
         edges = metals[number].edges()
         tiny = edges.with_length(0, nm(40), False)
+        report.markers(f"M{number}.L.1", "edges >= 40 nm", tiny)
         count = tiny.count()
         if count == 0:
             print(f"PASS M{number}.L.1: edges >= 40 nm: 0 of {edges.count()} edges shorter")
@@ -207,5 +237,21 @@ def main():
     return 0
 
 
-if __name__ == "__main__":
+def deck(gds, top, path):
+    """As a KLayout DRC script: the same rules on the whole die, written to a report database. Sign-off
+    gives such a script one thread; the rules run on four."""
+    database = rdb.ReportDatabase("layout_rules")
+    database.top_cell_name = top
+    database.description = "Whole-die check: cuts in their metals, M8/M9 feature length, gaps at short edges"
+    status = check(gds, top, 4, database)
+    if status == 2:
+        raise RuntimeError("layout_rules can't run; no report written")
+    database.save(path)
+    print(f"layout_rules: report in {path}")
+
+
+if "input" in globals() and "report" in globals():
+    # Run by KLayout with -rd input=GDS -rd report=LYRDB (and top_cell=TOP).
+    deck(str(globals()["input"]), str(globals().get("top_cell", "lilyturf_fec")), str(globals()["report"]))
+elif __name__ == "__main__":
     sys.exit(main())

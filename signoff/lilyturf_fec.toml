@@ -7,6 +7,14 @@ synth = "build/flow/results/asap7/lilyturf_fec/base/1_2_yosys.v"
 odb = "build/flow/results/asap7/lilyturf_fec/base/6_final.odb"
 gds = "build/flow/results/asap7/lilyturf_fec/base/6_final.gds"
 
+# OWN LAYOUT RULES
+# The kit's deck is read on a sample of the die's 10 um windows, and its tip-to-side rules leave out
+# gaps whose side edge is long. scripts/layout_rules.py runs on the whole die as a DRC script of its
+# own: cuts inside their metals (V1-V8 AUX.1), M8/M9 feature length (L.1) and gaps at short edges on
+# M1-M3 (S.2-S.5) and M8/M9 (S.2, S.3), each rule of the ASAP7 design rule manual by its name.
+[decks]
+own = ["scripts/layout_rules.py"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
