@@ -247,7 +247,8 @@ leaves two kinds of fault that ``pdn_repair.tcl`` mends after pdngen and before 
 
 On the floorplan that this flow builds for main, streamed with its grid alone, the whole-die layout
 check (``scripts/layout_rules.py``) finds no cut outside its metals and no M8 or M9 edge under
-0.040 um, against 12 V8 cuts and 136 M8 edges without the repair (run R57's record).
+0.040 um, against 12 V8 cuts and 136 M8 edges without the repair; on the GDS of run R57, routed by
+this flow, it finds none of either on the whole die (run R57's record).
 
 The macros are the weak points. Our own analysis (``analyze_power_grid`` on the placement of run
 R52 after the resizer, with the activity of the sign-off workload, M8 and M9 at the extraction
@@ -435,9 +436,10 @@ Routing
   fixed outline lie mostly on M2 and M3. In run R55 the first two iterations then took 44 minutes
   against 78 and left 33,015 violations against 48,462, for about 35 ps of setup slack.
 * Detailed routing stops at its twentieth iteration (``DETAILED_ROUTE_END_ITERATION=20``), or earlier
-  once no violation is left. On the fixed outline the third iteration still leaves about 30,000
-  violations and the fourth a tenth of that (run R56: 29,883, then 2,281, 203 and 52, and 23 after a
-  seventh), each iteration after the fourth taking under three minutes. R56 ran with a bound of six.
+  once no violation is left. On the fixed outline the third iteration still leaves about 30,000 to
+  40,000 violations and the fourth a tenth of that (run R56: 29,883, then 2,281, 203 and 52, and 23
+  after a seventh, with a bound of six; run R57, with the line-end rules below: 37,254, then 3,189,
+  425 and 104, and none after a twelfth).
 * Before detailed routing, ``route_rules.tcl`` sets the M2 and M3 end-of-line rules in the database
   to the design rule manual's line-end gaps (ASAP7 design rule manual, section 3.12, M1-M3 rules S.2
   to S.5): a line end shorter than 0.037 um keeps 0.025 um from any shape and 0.031 um from another
@@ -447,7 +449,11 @@ Routing
   deck does not judge these gaps where the side is longer than 0.036 um. Placement and global
   routing do not read these rules. On the platform's small example design (gcd, at two threads, not
   part of this project) the stock rules left 8 M3 tip-to-side gaps of 0.021 um in the project's
-  whole-die layout check, and these rules none, with no router violation in either.
+  whole-die layout check, and these rules none, with no router violation in either. In run R57 the
+  router ended with no violation after its twelfth iteration (136,701 after the first, against
+  122,712 without these rules), in 123 minutes at fourteen threads, and the GDS has no M2 or M3 gap
+  at a short edge on the whole die. The flow sets no M1 rule: R57's GDS has 73,963 M1 gaps at short
+  edges, nearly all at the router's V1 pads (run R57's record).
 * Filler cells follow detailed routing. The platform has no metal fill rules for ASAP7.
 
 Finishing and GDS

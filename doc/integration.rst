@@ -11,9 +11,11 @@ The slice is not signed off. The views below come from the routed database of ru
 cc73710 on the outline fixed at the RTL freeze). It misses setup by 301 ps at SS and hold by 7 ps at
 FF, and its routing still has 23 violations with six shorts to the rails, as the README and the
 pending list give. The outline is fixed. The timing models will change as the slice closes. The
-flow since 30aeae9 repairs the grid after pdngen (it removes four V8 arrays and lengthens 59 M8
-straps inside the slice); the M9 supply pins below are unchanged by it, but the views have not yet
-been written from a layout of that flow.
+GDS of R56 has 12 V8 cuts outside their M9 strap east of the second state bank (V8.AUX.1). The flow
+since 30aeae9 repairs the grid after pdngen (it removes four V8 arrays and lengthens 59 M8 straps
+inside the slice), and its run R57 routed with no violation and has no cut outside its metals, with
+routing and LVS passing in sign-off; the M9 supply pins below are unchanged by it, but the views have
+not yet been written from R57.
 
 Views
 -----

@@ -500,12 +500,17 @@ faulty one fails on V8.AUX.1, M2.S.2 (0.020 um), M3.S.4 (0.025 um), M3.S.5 (0.02
 error; run as a DRC script, the clean case gives a report of 26 rules and no marker, the faulty one
 the eight markers of its seven faults, and the missing file no report.
 
-Figures so far (no routed layout of the slice has been checked yet): on the floorplan of main with
-its grid alone, 12 V8 cuts outside M9 and 136 short M8 edges before the grid repair and none after
-it (run R57's record); on the platform's gcd example (routed at two threads, not kept), the stock
-M2/M3 rules left 8 M3 tip-to-side gaps of 0.021 um, the flow's line-end rules none, and M1 kept 78
-tip-to-side and 28 tip-to-tip gaps (smallest 0.018 um) outside the kit's cells, 104 of the 106 at
-the router's V1 pads beside cell pins.
+Figures (run R57's record): on R57's GDS, routed by the flow of 30aeae9, inside sign-off's drc, every
+cut, length, M2, M3, M8 and M9 rule passes on the whole die (0 of 114,377 V8 cuts outside, 0 of
+164,780 M8 edges under 0.040 um, no M2 or M3 gap at a short edge among 2,412,784 and 1,840,298 short
+edges), and M1 fails three rules: S.2 at 44,198 gaps (smallest 0.018 um), S.4 at 20,041 (0.019 um)
+and S.5 at 9,724 (0.018 um). All but 1,876 of those markers touch a V1 pad of the router, and the
+rest lie within a few nanometres of one. On the floorplan of main with its grid alone, 12 V8 cuts
+outside M9 and 136 short M8 edges before the grid repair and none after it. On the platform's gcd
+example (routed at one or two threads, not kept), the stock M2/M3 rules left 8 M3 tip-to-side gaps of
+0.021 um and the flow's line-end rules none; M1 kept 106 gaps at short edges outside the kit's cells,
+and 26 with an M1 line-end rule of the same values added to the router's rules in a trial hook (not
+part of the flow), with no router violation in either.
 
 Vt mix
 ~~~~~~

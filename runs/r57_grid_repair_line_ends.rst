@@ -29,29 +29,92 @@ as R56's, and differs from R56 only in the line-end rules.
 Detailed routing
 ----------------
 
-Detailed routing started from those global routes with the line-end rules set (FLW-0976: 25 DBU to
-any shape and 31 DBU to another end, for M2 and M3 ends under 37 DBU). Its first iteration ended
-with 136,701 violations against R56's 122,712, after 34.2 minutes against 17.5, at 34.5 GB; a CI run
-on a clean clone shared the machine for the last eleven minutes of it. The router's count by kind and
-layer after that iteration::
+Detailed routing ran from those global routes with the line-end rules set (FLW-0976: 25 DBU to any
+shape and 31 DBU to another end, for M2 and M3 ends under 37 DBU). A first attempt was stopped at
+60% of its second iteration at the end of a working session, with the global routes
+(``5_1_grt.odb``) kept; the figures below are from the second attempt, which started again from that
+database with the same flow (``make do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc`` at
+fourteen threads, the machine otherwise idle). Its first iteration left the same 136,701 violations
+as the first attempt's. The router's counts (``5_2_route.log``), beside R56's from the same global
+routes without the line-end rules:
 
-   Viol/Layer        M1     V1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
-   Corner Spacing     0      0      2      0      0      0      0      0      1      0      0      0      0
-   CutSpcTbl          0      0      0      0      0    951      0   1380      0    251      0    211      0
-   EOL                0      0  10962      0  10034      0    959      0    209      0    168      0      9
-   Metal Spacing    667      0   2003      0   4135      0    827      0   1427      0  12923      0     30
-   Recheck           53      0  14908      0   9507      0   3002      0   1025      0    381      0    144
-   Short              0      2   6204    205   6416     42   1247    143   1110     22   1605      9     20
-   eolKeepOut         0      0  33816      0   3172      0   4563      0   1137      0    744      0     75
+===================  ==========  =======  ============
+iteration            violations  minutes  R56
+===================  ==========  =======  ============
+0                    136,701     26.0     122,712
+1                    40,775      29.3     33,015
+2                    37,254      27.6     29,883
+3                    3,189       17.1     2,281
+4                    425         6.1      203
+5                    104         1.9      52
+6                    56          0.9      23 (tiles)
+7 (guides tiles)     38          0.9      .
+8 (guides tiles)     38          0.8      .
+9 (stubborn tiles)   1           11.9     .
+10 (guides tiles)    1           0.1      .
+11 (stubborn tiles)  0           0.5      .
+===================  ==========  =======  ============
 
-The end-of-line kind on M2 and M3 (about 21,000) is the rule that the flow now sets. The second
-iteration had reached 87,966 violations at 60% of its work, 31 minutes in, with the CI run beside
-it, when the run was stopped so that the session could end with CI finished; the global routes
-(``5_1_grt.odb``) were kept for the next routing run. R57 therefore has no routed database, no GDS,
-and no figure of the whole-die layout check or of sign-off's DRC; those are to be read from a run
-of this flow that reaches the GDS. Whether the router converges on the
-fixed outline with these rules, as it did without them in R56 (23 violations after seven
-iterations), is not known yet.
+The router ended with no violation after its twelfth iteration. The step took 130 minutes (123 of
+them in the router) and peaked at 43.5 GB. Wire length is 1.873 m (M2 0.260, M3 0.532, M4 0.464, M5
+0.364, M6 0.187, M7 0.067 m) with 3.105 million vias, the same as R56's within 0.1%.
+``check_antennas`` reported no violation.
+
+Finishing
+---------
+
+Fill, finishing and the GDS (``make do-finish do-gds``) took 17 minutes. The flow's own final report
+(OpenSTA on ``6_final.odb`` with OpenRCX parasitics) gave setup -306.59 ps and -863.5 ns, hold
+-14.96 ps and -0.605 ns, 3,119 slew and three capacitance misses, and a design area of 37,729 um2
+(R56: -300.80 ps, -849.7 ns, hold -8.96 ps, 3,012 slew misses, 37,729 um2). The cells are R56's; the
+routes with the line-end rules cost about 6 ps at the worst setup endpoint. Sign-off's timing checks
+were not run on R57.
+
+Sign-off on the layout
+----------------------
+
+Sign-off was run on R57's results from the checkout of a29c187, whose drc also runs the project's
+whole-die layout rules as a DRC script of its own (``decks.own``: ``scripts/layout_rules.py``), each
+run with its own ``--out``: ``--only drc -j 8`` (26 minutes, 8.7 GB), ``--only drc -j 8 --seed 103``
+(26 minutes) and ``--only routing,lvs,antenna,grid -j 8`` (45 minutes). The pending list then still
+had R56's routing and lvs rows.
+
+* drc, kit's deck: the GDS holds every wire, via, pin and cell of the database, and the deck's 258
+  rules judged no marker in the 116 windows of either draw (of the die's 578; ``--seed 103`` draws
+  other windows than the default). Markers in rules that stock blocks break too are not judged:
+  110,472 in 20 rules and 118,981 in 18, among them 7,171 and 7,357 of the deck's own M1.S.2.
+* drc, the project's own deck, on the whole die (the same in both runs): 26 rules ran, and three
+  failed, all on M1.
+
+==================================================  ===============================================
+rule                                                R57's GDS
+==================================================  ===============================================
+V1.AUX.1 to V8.AUX.1, cuts inside both metals       0 outside (V8: 0 of 114,377; V1: 0 of 4,907,346)
+M8.L.1 and M9.L.1, edges of 0.040 um or longer      0 of 164,780 and 0 of 1,556 shorter
+M2.S.2 to M2.S.5, gaps at 2,412,784 short edges     0
+M3.S.2 to M3.S.5, gaps at 1,840,298 short edges     0
+M8.S.2, M8.S.3, M9.S.2, M9.S.3                      0
+M1.S.2, tip to side, 0.025 um                       44,198 gaps, smallest 0.018 um
+M1.S.3, tip to tip, 0.027 um                        0
+M1.S.4, tip to tip, 0.031 um, both tips under 24    20,041 gaps, smallest 0.019 um
+M1.S.5, tip to tip, 0.031 um, mixed tips            9,724 gaps, smallest 0.018 um
+==================================================  ===============================================
+
+* routing: pass (no open, short or rule violation among 237,642 signal nets; wire 1.8735 m);
+  lvs: pass (no open or short among 237,644 nets, every port labelled, every n-well tapped);
+  grid: pass; antenna: not applicable (the kit has no antenna rules). Routing and lvs failed only
+  on their pending rows, which R56's faults had filled; those rows are gone.
+
+The M1 gaps were sorted by a scratch KLayout script, not part of the project: of the 73,963 markers,
+72,087 touch the M1 pad of a V1 via that the router put on a cell pin (804,725 such pads), none
+touch the M1 supply rails, and the two of the other 1,876 that were looked at lie next to a pad,
+between it and the cell's own M1. The pad is 0.018 x 0.022 um; on a pin bar 0.018 um tall it stands
+out of the bar and leaves short edges close to the cell's other M1. The flow sets no M1 rule for the
+router. On the platform's gcd example (routed at one thread from its global routes, not kept), an
+M1 end-of-line rule with the M2 rule's values, added in a trial hook, left 26 of the 106 gaps that
+the flow's rules left (19 of S.2, 7 of S.5), with no router violation; the one of the 26 that was
+looked at is such a pad, 0.011 um out of a pin bar, 0.018 um from a leg of the same polygon. That
+rule has not been tried on the slice.
 
 Grid repair on the floorplan
 ----------------------------

@@ -97,9 +97,12 @@ R56    R56 finished, sign-off      ca2f5d6  sign-off      -301    -850 ns      -
 R57    grid repair, line ends      30aeae9  place repair  -65     -39 ns       .       .         .       .
 R57    R57 through the tree        30aeae9  clock tree    -177    -327 ns      9.4     .         .       .
 R57    R57 on global routes        30aeae9  global route  -198    -566 ns      8.8     0         .       .
+R57    R57 routed, twelve iters    30aeae9  detail route  .       .            .       .         0       .
+R57    R57 finished, flow report   30aeae9  final         -307    -864 ns      -15.0   .         .       32,111
+R57    R57 drc, routing, lvs       a29c187  sign-off      .       .            .       .         73,963  .
 =====  ==========================  =======  ============  ======  ===========  ======  ========  ======  ======
 
-R57 ran the flow of 30aeae9 from synthesis, its placement from a floorplan built before the grid repair, which was then run on the placed database (the run record); its global-route row is after the setup repair on global routes, and its detailed routing, with the line-end rules, was stopped in its second iteration. R56 ran detailed routing, fill and finishing at fourteen threads from R55's global routes with the flow of ca2f5d6, which has R55's layer adjustments; its first DRC figure is the router's count after its last iteration, and its sign-off row has sign-off's figures (setup at SS, hold at FF, judged DRC markers, final standard-cell area). R55 ran the working tree of a595fdc with the layer adjustments of its record in the global-route
+R57 ran the flow of 30aeae9 from synthesis, its placement from a floorplan built before the grid repair, which was then run on the placed database (the run record); its global-route row is after the setup repair on global routes, its detailed routing with the line-end rules ran from those global routes at fourteen threads, and its final row has the flow's own report (hold at the flow's corners, standard-cell area from the design area less the macros). Its sign-off row is sign-off's drc, routing, lvs, antenna and grid checks on the checkout of a29c187: the DRC figure is the project's own deck's markers on the whole die, all of them M1 gaps at short edges, with no marker of the kit's deck in two draws of 116 windows; routing and lvs passed. R56 ran detailed routing, fill and finishing at fourteen threads from R55's global routes with the flow of ca2f5d6, which has R55's layer adjustments; its first DRC figure is the router's count after its last iteration, and its sign-off row has sign-off's figures (setup at SS, hold at FF, judged DRC markers, final standard-cell area). R55 ran the working tree of a595fdc with the layer adjustments of its record in the global-route
 hook, from R53's clock tree, at twelve threads, and its detailed routing was stopped after its third
 iteration. R54 ran the setup repair on global routes at six threads from R53's global routes, and its detailed
 routing at twelve threads, stopped after its third iteration (its DRC column counts the router's

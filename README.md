@@ -9,8 +9,8 @@ and five `fakeregfile_128x64` state banks, and an AHB-Lite slave on a 400 MHz fa
 
 ![Routed layout of the slice, coloured by unit](doc/img/layout.png)
 
-Cells of the routed database of run R56 (RTL of cc73710 on the outline fixed at the RTL freeze), made
-by `make picture`. Blue ingress, green decode engines, red veto unit, purple state-bank ports, brown
+Cells of the routed database of run R57 (RTL of cc73710 on the outline fixed at the RTL freeze), made
+by `make picture`; R56 has the same cells and the same picture. Blue ingress, green decode engines, red veto unit, purple state-bank ports, brown
 hard-bit ports, pink egress, olive AHB slave, dark grey macros (five state banks along the south edge,
 three hard-bit banks in the east third), light grey buffers.
 
@@ -29,16 +29,19 @@ run again alone it found two compare points of the veto unit that differ from th
 hand-off views were written from R56's final database (`make do-views`). The flow on main now
 routes up to twenty iterations, which R56 did not run.
 
-The GDS of R56's flow has two faults of the power grid that sign-off's sampled DRC windows did not
-show: 12 V8 cuts outside their M9 strap east of the second state bank (V8.AUX.1), and M8 pads past
-59 strap ends (M8.L.1). The flow since 30aeae9 repairs both after pdngen (none of either on the whole
-floorplan of main), sets the design rule manual's M2 and M3 line-end gaps before detailed routing,
-and adds a whole-die layout check of cuts, M8 and M9 feature length and gaps at short edges
-(`make own-layout-rules`), since sign-off's deck passes tip-to-side gaps whose side is long. Run R57,
-this flow from synthesis, repeated R53's placement and tree and R55's global routes, and was
-stopped in its second detailed-routing iteration at the end of the working session, so no routed
-layout of it has been judged yet (runs/r57_grid_repair_line_ends.rst). The figures below come from the runs and commits that the table
-names.
+Run R57 (flow of 30aeae9, runs/r57_grid_repair_line_ends.rst) is the latest layout: R56's placement,
+tree and global routes, with the grid repaired after pdngen and the design rule manual's M2 and M3
+line-end gaps set for the detailed router, which ended with no violation after twelve iterations.
+Sign-off was run on R57 for drc (two draws of its sampled windows), routing, LVS, grid and antenna
+only: routing, LVS and grid pass, antenna is not applicable, and drc is open. Since a29c187 sign-off's
+drc also runs the project's whole-die layout rules as a DRC script of its own (`decks.own`,
+scripts/layout_rules.py). On R57 they find no cut outside its metals (the GDS of R56's flow had 12 V8
+cuts outside their M9 strap), no M8 edge under 40 nm and no M2, M3, M8 or M9 gap at a short edge
+under the manual's value, but 73,963 M1 gaps at short edges of 18 to 24 nm against 25 to 31 nm,
+nearly all at the router's V1 pads on cell pins, for which the flow sets no rule. The kit's deck
+judged no marker in either draw of windows. The flow's own final report on R57 gives setup
+-306.6 ps at SS; sign-off's timing and the other checks were last run on R56. The figures below come
+from the runs and commits that the table names.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
@@ -55,9 +58,10 @@ names.
 | hold slack | at least 0 ps | -7.1 ps at FF on 38 scan inputs, +14.0 at SS | sign-off run of R56, ca2f5d6 |
 | slew, capacitance | at most 0.32 ns | 3,012 pins over at SS, 60 at TT, 37 at FF; 3 to 6 capacitance misses | sign-off run of R56, ca2f5d6 |
 | clock port skew, clock slew | 45.45 ps, 60 ps | 57.6 ps at SS (22 of 222 port registers over); 286.6 ps at TT on 14 pins | sign-off run of R56, ca2f5d6 |
-| detailed routing | no violation | 23 after seven iterations (6 shorts) | R56, ca2f5d6 |
-| routing, DRC, LVS | clean | routing and LVS fail on the router's 23 violations; 22 DRC markers (16 M8.L.1, 4 M6.S.1, 2 M6.AUX.3) | sign-off run of R56, ca2f5d6 |
-| whole-die layout rules (own check) | no cut outside its metals, no M8 or M9 edge under 40 nm, no gap at a short edge under the manual's value | floorplan of main with its grid alone: 0 of 114,377 V8 cuts outside (12 of 114,389 before the grid repair), 0 short M8 edges (136 before); no routed layout of this flow checked yet | R57 floorplan, 30aeae9 |
+| detailed routing | no violation | 0 after twelve iterations | R57, 30aeae9 |
+| routing, LVS | clean | pass | sign-off routing and lvs of R57, a29c187 |
+| DRC, kit's deck | no marker | none judged in 116 of 578 windows, default draw and `--seed 103` (110,472 and 118,981 markers in rules that stock blocks break, not judged) | sign-off drc of R57, a29c187 |
+| DRC, whole-die layout rules (own deck in sign-off's drc) | no cut outside its metals, no M8 or M9 edge under 40 nm, no gap at a short edge under the manual's value | 0 of 114,377 V8 cuts outside, 0 short M8 edges, no M2, M3, M8 or M9 gap; M1: 44,198 tip-to-side gaps (S.2, smallest 18 nm), 20,041 and 9,724 tip-to-tip gaps (S.4, 19 nm; S.5, 18 nm) | sign-off drc of R57, a29c187 |
 | outline | 2:1, long side east-west, fixed at RTL freeze: 339.66 x 169.83 um | 339.66 x 169.83 um | sign-off run of R56, ca2f5d6 |
 | utilization at placement | 52 +/- 0.5% | 60.37% on the fixed outline; 68.7% routed | floorplan of R53; sign-off run of R56 |
 | static IR drop | at most 1% per rail (the slice's share of 2%) | 0.67% VDD, 0.76% VSS at 138.1 mW | sign-off run of R56, ca2f5d6 |
@@ -66,7 +70,7 @@ names.
 | padding, reserved M7 tracks | no miss, no signal shape | 0 of 71,768 padded cells, 0 shapes on 1,326 tracks | own manufacturability report, R56 |
 | scan chains | 16, 15 on clk and 1 on hclk | 16 of 16 flushed in the routed netlist, 26,611 flops | own scan shift, R56 |
 | control outputs after reset (four-state) | never unknown | none unknown in 1,960 clk and 728 hclk cycles (synthesized netlist) | own four-state run, R56 |
-| CI | green, aim 20 minutes | green in 47 minutes on 30aeae9 with a layout run's clock tree and global routing beside it; 26 minutes on 11cd063 with the machine nearly idle | clean clones of 30aeae9 and 11cd063 |
+| CI | green, aim 20 minutes | green in 41 minutes on a29c187 with two sign-off drc runs beside it; 26 minutes on 11cd063 with the machine nearly idle | clean clones of a29c187 and 11cd063 |
 
 What is closed:
 
@@ -86,12 +90,17 @@ What is closed:
   scan shift simulation and the whole-die layout rules (cuts inside their metals, M8 and M9 feature
   length, gaps at short edges on M1 to M3, M8 and M9) (scripts/, `make own-checks`), each seen to
   fail on a bad input (`make check-floorplan-rejects`, `make own-checks-rejects`,
-  `make layout-rules-rejects`).
+  `make layout-rules-rejects`). Sign-off's drc runs the layout rules on the whole die too
+  (`decks.own`).
 * The power grid's repair after pdngen (flow/pdn_repair.tcl): no V8 cut outside its M9 strap and no
-  M8 edge under the 0.040 um feature length where pdngen cuts the M8 straps at the macros' halos.
+  M8 edge under the 0.040 um feature length where pdngen cuts the M8 straps at the macros' halos
+  (R57, whole die).
+* Detailed routing with the manual's M2 and M3 line-end gaps (flow/route_rules.tcl): no router
+  violation, and no M2 or M3 gap at a short edge on the whole die; routing and LVS pass (R57).
 * Hand-off views (`make views`): abstract LEF with the reserved M7 tracks open, GDS, netlist, SPEF,
   one timing model per mode and corner, each in a session of its own corner, and one plain SDC per
-  mode written by `write_sdc` (doc/integration.rst), written from R56's final database.
+  mode written by `write_sdc` (doc/integration.rst), last written from R56's final database, whose
+  GDS has the 12 V8 cuts outside M9; they have not been written from R57 yet.
 * Static IR drop within the slice's 1% share: 0.67% on VDD and 0.76% on VSS in R56's sign-off run,
   with three M9 straps of each net in every 5.12 um.
 
@@ -110,21 +119,15 @@ What is open is listed with its figure in signoff/pending. In short:
 * Slew and capacitance: 3,012 pins over the limit at SS, none repaired after detailed routing.
 * Clocks: port skew on clk 57.6 ps against 45.45 ps at the east-edge `tx_data` registers, and clock
   slew 286.6 ps at TT on 14 pins of one veto flip bank.
-* Routing. R56 stopped after seven iterations (the flow of ca2f5d6 bounded it at six optimization
-  iterations) with 23 violations, 16 of them M6 spacing between register clock nets and the grid's
-  via stacks, and six shorts to the rails, which LVS reports too. The flow now routes up to twenty
-  iterations. A repair step that routes the violating nets again on the routed database stopped
-  twice on pins without an access point and is not part of the flow (the run record of R56). With
-  the M2 and M3 line-end rules that the flow sets since 30aeae9, R57's first iteration left 136,701
-  violations against R56's 122,712 from the same global routes; whether it converges is not known
-  yet.
-* DRC: 22 markers in R56's sampled windows, 16 of them M8.L.1 on short M8 pieces of the power grid
-  and six at the router's M6 violations, and 12 V8 cuts outside their M9 strap beyond those windows.
-  The flow since 30aeae9 mends both grid faults, but no layout of it has reached the GDS yet.
-* Sign-off's DRC judges a fifth of the die's windows and passes tip-to-side gaps whose side is long
-  (a 'tool:' row, `layout_rules`); the whole-die layout check stands in and has not yet run on a
-  routed layout of the slice. On the platform's gcd example, M1 kept gaps at short edges of 18 to
-  24 nm at the router's V1 pads beside cell pins, which the flow does not yet prevent.
+* DRC: R57's GDS has 73,963 M1 gaps at short edges (M1.S.2 44,198, smallest 18 nm against 25;
+  M1.S.4 20,041, 19 nm against 31; M1.S.5 9,724, 18 nm against 31), which the project's own deck
+  finds in sign-off's drc. Nearly all touch a V1 pad that the router put on a cell pin; the flow sets
+  no M1 line-end rule for the router. On the platform's gcd example such a rule, in a trial hook,
+  left 26 of 106 such gaps with no router violation; it has not been tried on the slice.
+* Sign-off's drc reads the kit's deck on a fifth of the die's windows, and the deck passes
+  tip-to-side gaps whose side is long (a 'tool:' row, `layout_rules`). The project's own deck covers
+  cuts, M8 and M9 feature length and gaps at short edges on the whole die; the kit's other rules
+  are read only in the drawn windows (two draws on R57).
 * Utilization: 60.37% of the fixed core against 52 +/- 0.5% (`floorplan:utilization`).
 * Size: 203,154 cells against 153,000 (R56); most of it is storage that the plan fixes.
 * The clock trunk keeps 3% of its wire on M2 to M4 (R56).
@@ -135,18 +138,18 @@ What is open is listed with its figure in signoff/pending. In short:
 
 The project needs the machine's `signoff` command (the project's sign-off), OpenROAD-flow-scripts
 in `$FLOW_HOME`, Yosys with `read_slang`, Verilator 5, OpenROAD, KLayout's Python module and Python
-3.11. Nothing else is installed. `build/` holds every result and is never committed.
+3.11, and KLayout itself for the layout rules as a DRC script. Nothing else is installed. `build/` holds every result and is never committed.
 
 The test command is `make ci` (what `.ci/run` calls). It runs the model self-test, checks that the
 committed cases equal freshly generated ones, runs the layout rules on their clean and faulty
-drawings (`make layout-rules-rejects`), runs `signoff` on lock, design, bench, mutants and coverage,
+drawings, as a script and as sign-off's DRC script (`make layout-rules-rejects`), runs `signoff` on lock, design, bench, mutants and coverage,
 and, beside that, the flow through global placement with the grid repair and the floorplan and
 scan-chain check (and its rejections of bad databases), then `signoff run --early` on the placed
-database. On a clean clone of 30aeae9 it passed 6 of 6 in 47 minutes with the clock tree and global
-routing of run R57 beside it (26 minutes on 11cd063 with the machine nearly idle): bench 12 of 12
-(latency 1544, 64 bits per cycle), mutants 27 of 30 and 19 of 20 with the four known survivors,
-coverage 99.0% of lines and 98.6% of branches; its floorplan's grid repair removed 4 vias and
-lengthened 59 straps, as in R57. Later commits change documents and run records only.
+database. On a clean clone of a29c187 it passed 6 of 6 in 41 minutes with two sign-off drc runs of
+R57 beside it (26 minutes on 11cd063 with the machine nearly idle): bench 12 of 12 (latency 1544, 64
+bits per cycle), mutants 90% and 95% with the four known survivors, coverage 99.0% of lines and
+98.6% of branches; its floorplan's grid repair removed the same 4 vias as R57's. Later commits change
+documents, run records and the pending list only.
 
 | target | what it does |
 |---|---|
